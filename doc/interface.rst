@@ -1,0 +1,384 @@
+Interface
+=========
+
+The refiner has four valid/ready data interfaces on ``clk``, a pass-through
+bus on ``clk`` with no ready, a register ring on ``ring_clk`` and the test
+ports. A transfer happens in a cycle where both valid and ready are high at
+the rising edge of the interface's clock. Every ready and every valid that the
+block drives comes straight from a flip-flop.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 135 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``win_valid``, ``win_ready``, ``win_data``
+     - in, out, in
+     - 1, 1, 128
+     - ``clk``
+     - north
+     - reference window rows
+   * - ``cur_valid``, ``cur_ready``, ``cur_data``
+     - in, out, in
+     - 1, 1, 64
+     - ``clk``
+     - north
+     - current block rows
+   * - ``vin_valid``, ``vin_ready``, ``vin_data``
+     - in, out, in
+     - 1, 1, 32
+     - ``clk``
+     - north
+     - integer vectors from the estimator
+   * - ``vout_valid``, ``vout_ready``, ``vout_data``
+     - out, in, out
+     - 1, 1, 32
+     - ``clk``
+     - south
+     - refined vectors
+   * - ``pt_in_valid``, ``pt_in_data``
+     - in
+     - 1, 272
+     - ``clk``
+     - west
+     - read-return bus from the memory controller
+   * - ``pt_out_valid``, ``pt_out_data``
+     - out
+     - 1, 272
+     - ``clk``
+     - east
+     - read-return bus to the frame interpolator
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - south
+     - register ring clock, 27 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - ring reset, active low
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - ``ring_clk``
+     - south
+     - ring bytes from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - ``ring_clk``
+     - south
+     - ring bytes to the next node
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - opens every clock gate and bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - south
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - ``clk`` (7: ``ring_clk``)
+     - south
+     - scan chains 0 to 7
+
+In the RTL ``scan_out`` is tied low and ``scan_in`` and ``scan_en`` drive
+nothing. The chains are stitched during layout.
+
+Timing budgets
+--------------
+
+All figures are in ns after the clock edge at the neighbour, in the
+functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Budget
+   * - ``win_valid``, ``win_data``, ``cur_valid``, ``cur_data``
+     - input delay
+     - 3.0
+   * - ``vin_valid``, ``vin_data``
+     - input delay
+     - 2.6
+   * - ``vout_ready``
+     - input delay
+     - 3.0
+   * - ``pt_in_valid``, ``pt_in_data``
+     - input delay
+     - 4.1
+   * - ``win_ready``, ``cur_ready``, ``vin_ready``
+     - output delay
+     - 3.0
+   * - ``vout_valid``, ``vout_data``
+     - output delay
+     - 3.3
+   * - ``pt_out_valid``, ``pt_out_data``
+     - output delay
+     - 3.7
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
+     - input and output delay
+     - 14.815 (40% of 37.037)
+
+In the shift mode both clocks run at 40 ns, ``scan_in`` arrives 10 ns after
+the edge and ``scan_out`` is due 10 ns before the next one.
+
+Data formats
+------------
+
+Pixels are 8-bit unsigned luma. Pixel ``i`` of a beat lies in bits
+``[8*i+7:8*i]``, so pixel 0 is the leftmost.
+
+.. list-table:: ``vin_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``mv_x``
+     - integer horizontal vector in pels, two's complement
+   * - 31:16
+     - ``mv_y``
+     - integer vertical vector in pels, two's complement
+
+.. list-table:: ``vout_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 13:0
+     - ``ref_x``
+     - refined horizontal vector in 1/8 pel, two's complement, saturated to -8192..8191
+   * - 26:14
+     - ``ref_y``
+     - refined vertical vector in 1/8 pel, two's complement, saturated to -4096..4095
+   * - 30:27
+     - ``confidence``
+     - 0 (none) to 15, from the exponent of the second pass's determinant
+   * - 31
+     - ``singular``
+     - the system of either pass was singular; offset and confidence are 0
+
+``ref_x = sat(8*mv_x + offset_x)`` and ``ref_y = sat(8*mv_y + offset_y)``,
+where the offsets lie in -8..8. The arithmetic is given in the
+specification, section "Arithmetic".
+
+``pt_in_data`` is carried unchanged to ``pt_out_data``.
+
+Streams
+-------
+
+A reference window is 14 beats on ``win_data``, one row of 16 pixels each,
+top row first. A current block is 8 beats on ``cur_data``, one row of 8
+pixels each, top row first. A vector is one beat on ``vin_data``. The k-th
+vector, the k-th window and the k-th current block belong together, and the
+three streams are independent of each other: any of them may run ahead of
+the others. The block sits at column 4, row 3 of its window, so current
+pixel ``(x, y)`` lies over window pixel ``(x + 4, y + 3)``.
+
+The block holds up to 64 windows, 64 current blocks and 256 vectors that have
+not been started. The k-th refined vector leaves on ``vout_data`` in order.
+
+The streams carry no framing. The producers on ``clk`` therefore restart at
+row 0 of item 0 whenever ``rst_n`` is asserted.
+
+Ready behaviour
+---------------
+
+Every ready may drop in any cycle, ``cur_ready`` included, and a producer
+must hold valid and data until the transfer happens. ``win_ready`` and
+``cur_ready`` drop while the stream's one-row skid buffer is full or while
+the buffer has no free slot for the item being written. ``vin_ready`` drops
+while 256 vectors wait. ``vout_valid`` stays high with the same data until
+``vout_ready`` is seen high.
+
+Pass-through bus
+----------------
+
+The bus has exactly two register stages on ``clk`` and no ready. A beat with
+``pt_in_valid`` high at edge ``n`` appears on ``pt_out_data`` with
+``pt_out_valid`` high from edge ``n + 2`` for one cycle. The data stages load
+only under the valid of the stage before, so ``pt_out_data`` holds the last
+valid beat while ``pt_out_valid`` is low.
+
+Register ring
+-------------
+
+The ring is a daisy chain of nodes on ``ring_clk``. A frame is three
+consecutive beats with ``ring_in_valid`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - 3:0
+     - ``hop``: 0 means this node
+   * - 0
+     - 6:4
+     - ``address`` of the register
+   * - 0
+     - 7
+     - ``write`` (1) or read (0)
+   * - 1
+     - 7:0
+     - data bits 15:8
+   * - 2
+     - 7:0
+     - data bits 7:0
+
+The node passes every beat to ``ring_out_*`` one ``ring_clk`` cycle later. It
+decrements ``hop`` modulo 16 in the header of every frame. A frame that
+arrives with ``hop`` equal to 0 is served by this node: a write updates the
+register when beat 2 arrives and is passed on unchanged, and a read has
+beats 1 and 2 replaced by the register's value. A beat counter counts 0, 1, 2
+and returns to 0 after beat 2 and whenever ``ring_in_valid`` is low, so a
+frame cut short by a gap is dropped from the count and changes nothing,
+although its beats are still passed on.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0
+     - ``ID``
+     - read
+     - 0x4D56
+     - identifies the block
+   * - 1
+     - ``THRESHOLD``
+     - read, write
+     - 0x0000
+     - determinant threshold, unsigned; a normalized determinant at or below
+       ``max(0, THRESHOLD)`` is singular
+   * - 2
+     - ``VECTORS``
+     - read
+     - 0x0000
+     - refined vectors handed out on ``vout``, modulo 65536
+   * - 3
+     - ``SINGULAR``
+     - read
+     - 0x0000
+     - refined vectors handed out with ``singular`` set, modulo 65536
+   * - 4 to 7
+     -
+     - read
+     - 0x0000
+     - read as 0; writes are ignored
+
+``VECTORS`` and ``SINGULAR`` are snapshots that the core sends back
+continuously. They trail ``vout`` by a few ring cycles and read 0 after a ring
+reset until the next snapshot lands.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A lane read and a window or current-block write on one bank
+     - The read goes first; the write waits in the stream's skid buffer.
+       Neither is lost and the read sees the old contents.
+   * - A window or block being written into a slot that a block still reads
+     - Cannot happen: the stream's ready stays low until the slot is freed
+       by the last read of that block's second pass.
+   * - A ring write of ``THRESHOLD`` and a block start
+     - A block uses the threshold that has landed in the core by its start
+       cycle, for both of its passes. Which of two blocks around the write
+       first sees the new value depends on the crossing's latency, so the
+       order is free; every block uses one value throughout.
+   * - A ring read of ``VECTORS`` and a ``vout`` transfer in the same cycle
+     - Free: the read returns a snapshot from before or after.
+   * - Two frames served by this node back to back
+     - Served in order; a read after a write sees the written value.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer in their own domain. ``test_mode`` bypasses the synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n`` alone
+     - 4 ``clk`` cycles
+     - Empties every buffer, slot and FIFO, drops ``win_ready``,
+       ``cur_ready``, ``vin_ready``, ``vout_valid`` and ``pt_out_valid``, and
+       marks the core's configuration as not landed. The ring keeps
+       answering with its registers unchanged and sends the whole
+       configuration again. No block starts until it has landed.
+   * - ``ring_rst_n`` alone
+     - 4 ``ring_clk`` cycles (148 ns)
+     - Returns the registers to their reset values and drops
+       ``ring_out_valid``. The core keeps running with its last landed
+       configuration and takes the reset values at the first block start
+       after their transfer has landed.
+   * - both
+     - the longer of the two
+     - as both together
+
+No port accepts a transfer while the logic behind it is in reset: the
+readies are low from the assertion of ``rst_n`` until at least two ``clk``
+cycles after its release, and the ring ignores ``ring_in_*`` while
+``ring_rst_n`` or its synchronizer holds the node in reset.
+
+``rst_n`` is the core reset of the whole converter. The memory controller's
+return path and the frame interpolator are reset with it, so read-return beats
+in flight are discarded at both ends, and the controller holds
+``pt_in_valid`` low from the assertion of ``rst_n`` until 3 ``clk`` cycles
+after its release. The estimator and the window and block producers restart at
+item 0, row 0.
+
+Clocks
+------
+
+``clk`` and ``ring_clk`` are asynchronous to each other. Configuration and
+status cross between them by a four-phase request and acknowledge handshake
+through two-flop synchronizers. The data of a transfer comes from a holding
+register that loads only while no request is open and is not reset, so a
+reset of the sending side cannot change it while the other side captures it.

@@ -1,0 +1,447 @@
+afloat-mvr specification
+========================
+
+The refiner takes an 8x8 luma block, its integer vector from the block
+matching estimator and a 16x14 reference window around that vector, and
+returns the vector refined to 1/8 pel with a confidence. It runs two
+Lucas-Kanade passes. Each pass forms the spatial gradients of the current
+block and the temporal difference against the reference, sums five products
+into a 2x2 system and solves it for an offset. The second pass reads the
+reference again at the offset of the first, with bilinear interpolation, and
+the output offset is the sum of both, clamped to one pel. The block is flat,
+named ``mvr``, on IHP SG13G2, with 12 SRAM macros, at 135 MHz (7.407 ns).
+
+Ports, formats and the ring are in the interface document. This document
+gives the arithmetic, the schedule, the units and their boundaries, the
+memories, clocks, resets, scan, gating and the floorplan.
+
+Arithmetic
+----------
+
+Everything below is integer arithmetic. ``>>`` on a signed value is an
+arithmetic shift, which rounds towards minus infinity. ``bitlen(v)`` is the
+number of bits of the unsigned value ``v`` (0 for 0). ``C[y][x]`` is the
+current block and ``R[r][c]`` the window, with ``x``, ``y`` in 0..7,
+``c`` in 0..15 and ``r`` in 0..13.
+
+Gradients
+~~~~~~~~~
+
+Gradients use central differences without the halving, and one-sided
+differences doubled at the block edge, so that every gradient has the same
+scale of twice the slope::
+
+    Ix = C[y][x+1] - C[y][x-1]          1 <= x <= 6
+    Ix = 2 * (C[y][1] - C[y][0])        x = 0
+    Ix = 2 * (C[y][7] - C[y][6])        x = 7
+
+``Iy`` is the same along columns. Both lie in -510..510.
+
+Warped reference
+~~~~~~~~~~~~~~~~
+
+A pass warps by an offset ``(ox, oy)`` in 1/8 pel, each in -8..8; the first
+pass uses ``(0, 0)``. With ``ix = 4 + (ox >> 3)``, ``fx = ox & 7``,
+``iy = 3 + (oy >> 3)`` and ``fy = oy & 7``::
+
+    P00 = R[y+iy][x+ix]      P01 = R[y+iy][x+ix+1]
+    P10 = R[y+iy+1][x+ix]    P11 = R[y+iy+1][x+ix+1]
+    W   = ((8-fx)*(8-fy)*P00 + fx*(8-fy)*P01 + (8-fx)*fy*P10 + fx*fy*P11 + 32) >> 6
+    It  = W - C[y][x]
+
+``It`` lies in -255..255. With a zero fraction ``W`` is ``P00``. Each row of a
+pass reads columns ``ix`` to ``ix + 8`` of rows ``y + iy`` and
+``y + iy + 1``, which the bank mapping delivers in one access.
+
+Products and sums
+~~~~~~~~~~~~~~~~~
+
+Each pixel gives ``xx = Ix*Ix``, ``xy = Ix*Iy``, ``yy = Iy*Iy``,
+``xt = Ix*It`` and ``yt = Iy*It``. The sums over the 64 pixels are
+``Sxx``, ``Sxy``, ``Syy``, ``Sxt`` and ``Syt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Range
+     - Format
+   * - ``xx``, ``yy``
+     - 0..260100
+     - 18-bit unsigned
+   * - ``xy``
+     - -260100..260100
+     - 19-bit signed
+   * - ``xt``, ``yt``
+     - -130050..130050
+     - 18-bit signed
+   * - ``Sxx``, ``Syy``
+     - 0..16646400
+     - 24-bit unsigned
+   * - ``Sxy``
+     - -16646400..16646400
+     - 25-bit signed
+   * - ``Sxt``, ``Syt``
+     - -8323200..8323200
+     - 24-bit signed
+
+Normalization and solution
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All five sums are shifted by one exponent, which leaves the solution
+unchanged::
+
+    m   = Sxx | Syy | abs(Sxy) | abs(Sxt) | abs(Syt)      (bitwise OR)
+    e   = max(0, bitlen(m) - 15)
+    a   = Sxx >> e     c = Syy >> e
+    b   = Sxy >> e     p = Sxt >> e     q = Syt >> e
+    det = a*c - b*b
+    nu  = c*p - b*q
+    nv  = a*q - b*p
+
+``a`` and ``c`` lie in 0..32767, ``b``, ``p`` and ``q`` in -32768..32767,
+``det`` below 2^30 and ``nu`` and ``nv`` in the 32-bit signed range. Because
+of the floor in the shift, ``det`` can come out slightly negative for a
+singular system, so it is always compared as a signed number.
+
+Because the gradients carry twice the slope, the offset in 1/8 pel is
+``-16 * nu / det`` and ``-16 * nv / det``. For ``det > 0`` the division is a
+reciprocal with a table seed and one Newton step::
+
+    k   = bitlen(det) - 1                   0..29
+    dh  = (det << (29 - k)) >> 14           32768..65535
+    i   = (dh >> 9) & 63
+    r0  = ((2^31 // (33024 + 512*i)) + 1) >> 1
+    t   = (dh * r0) >> 14
+    r1  = (r0 * (2^17 - t)) >> 16
+    sh  = k + 11
+    ox  = (-(nu * r1) + 2^(sh-1)) >> sh
+    oy  = (-(nv * r1) + 2^(sh-1)) >> sh
+    exp = k + 2*e
+
+``//`` is integer division. ``r0`` is a 64-entry table of 16-bit values and
+``r1`` approximates ``2^14 * 2^16 / dh``. The offsets of the first pass are
+clamped to -8..8 and those of the second to -16..16. For ``det <= 0`` the
+solver gives offsets and ``exp`` of 0.
+
+Threshold and result
+~~~~~~~~~~~~~~~~~~~~
+
+A pass is singular when ``det <= max(0, THRESHOLD)``, with the threshold that
+the block captured at its start. The first pass's offset, or ``(0, 0)`` if it
+was singular, is the warp of the second pass. Then::
+
+    singular   = singular1 | singular2
+    offset     = singular ? 0 : clamp(o1 + o2, -8, 8)        for x and y
+    confidence = singular ? 0 : clamp((exp2 - 16) >> 1, 0, 15)
+    ref_x      = clamp(8*mv_x + offset_x, -8192, 8191)
+    ref_y      = clamp(8*mv_y + offset_y, -4096, 4095)
+
+The reference model in ``model/`` computes exactly this.
+
+Schedule
+--------
+
+A free-running 32-cycle frame counter paces the block. A block starts only in
+a cycle where the counter is 0, its vector, its whole window and its whole
+current block are present, the core's configuration has landed, and
+``vout_fifo`` has room for every result in flight plus this one.
+
+``LANES`` (4 or 8) lanes each handle one pixel a cycle, so a pass takes
+``NP = 64 / LANES`` cycles (8 or 16). The sequencer issues a pass command for
+the first pass in the start cycle ``t`` and for the second pass at
+``t + NP + 32``. Both passes take the same path through the front end, with a
+fixed latency ``F`` from the command to the first product, so the first
+product of the second pass comes exactly 33 cycles after the last product of
+the first (the limit is 34). The second pass of a block falls in the frame
+after the next block's first pass, and never meets it:
+
+.. list-table:: 8 lanes, block n starting at cycle 0
+   :header-rows: 1
+
+   * - Cycles (commands)
+     - Lanes serve
+   * - 0..7
+     - block n, first pass
+   * - 8..31
+     - idle (gated) or block n-1, second pass at 8..15
+   * - 32..39
+     - block n+1, first pass
+   * - 40..47
+     - block n, second pass
+
+At 4 lanes the two kinds of pass fill every cycle.
+
+.. list-table:: Loop from the last product of the first pass
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - adder tree and accumulation, normalization, six multiplies,
+       determinant, reciprocal, offset multiply, round and clamp (back end
+       latency ``B``)
+     - at most 20
+   * - held in the sequencer until the second pass command
+     - the rest
+   * - address, registered SRAM read, row-group mux, pixel shift, bilinear,
+       temporal difference, products (front end latency ``F``)
+     - at most 12
+   * - last product of pass 1 to first product of pass 2
+     - 33
+
+``F + B`` must not exceed 32, so that the first pass's result is in the
+sequencer when the second pass command is issued.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - window cache
+     - ``mvr_window_cache``
+     - write skid buffer, slot accounting, bank control, DOUT capture
+       registers, row-group mux, pixel shift
+   * - current-block buffer
+     - ``mvr_current_buffer``
+     - ping-pong banks, skid buffer, three-row register window for ``Iy``
+   * - interpolator
+     - ``mvr_interpolator``
+     - bilinear weights on a 2-row, 9-pixel patch, ``LANES`` pixels out
+   * - lanes
+     - ``mvr_lane`` x ``LANES``
+     - ``Ix``, ``Iy``, ``It`` and the five products of one pixel
+   * - accumulator
+     - ``mvr_accumulator``
+     - the adder tree and five sums over a pass
+   * - solver
+     - ``mvr_solver``, ``mvr_reciprocal``
+     - normalization, determinant, reciprocal, offsets, clamp
+   * - sequencer
+     - ``mvr_sequencer``
+     - frame counter, block start, pass commands, ``vin_fifo`` and
+       ``vout_fifo``, per-block context, result assembly, status counters
+   * - pass-through
+     - ``mvr_pass_through``
+     - two gated register stages
+   * - ring
+     - ``mvr_ring_node``, ``mvr_registers``
+     - ring protocol, registers, configuration and status crossings
+   * - wrappers
+     - ``mvr_sram_sp``, ``mvr_sram_tp``, ``mvr_clock_gate``, ``mvr_sync``,
+       ``mvr_reset_sync``
+     - the only modules that name kit cells or macros
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+All signals below are on ``clk`` and registered at their source unless noted.
+
+.. list-table:: Pass command, sequencer to window cache and current buffer
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``cmd_valid``
+     - 1
+     - one cycle at the start of a pass
+   * - ``cmd_second``
+     - 1
+     - 0 for the first pass, 1 for the second
+   * - ``cmd_slot``
+     - 6
+     - window slot (block number modulo 64)
+   * - ``cmd_block``
+     - 6
+     - current block number modulo 64
+   * - ``cmd_offset_x``, ``cmd_offset_y``
+     - 5, 5
+     - warp in 1/8 pel, signed, -8..8; 0 in the first pass
+
+.. list-table:: Availability, window cache and current buffer to sequencer
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``win_available``
+     - 1
+     - the window of the next block to start is complete
+   * - ``cur_available``
+     - 1
+     - the current block of the next block to start is complete
+
+The window cache and the current buffer count the first-pass commands
+themselves to know which item is next, and free an item's slot when the
+command of its second pass has issued its last read.
+
+.. list-table:: Products, front end to accumulator
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``prod_valid``
+     - 1
+     - products of ``LANES`` pixels in this cycle
+   * - ``prod_first``, ``prod_last``
+     - 1, 1
+     - first and last cycle of a pass
+   * - ``prod_second``
+     - 1
+     - the pass is a second pass
+   * - ``prod_xx``, ``prod_yy``
+     - ``18*LANES``
+     - lane ``j`` in bits ``[18*j+17:18*j]``, unsigned
+   * - ``prod_xy``
+     - ``19*LANES``
+     - signed
+   * - ``prod_xt``, ``prod_yt``
+     - ``18*LANES``
+     - signed
+
+At 8 lanes, lane ``j`` takes pixel ``x = j`` of row ``y`` in the ``y``-th
+cycle of a pass. At 4 lanes row ``y`` takes two cycles, with lane ``j`` on
+pixel ``j`` in the first and pixel ``4 + j`` in the second.
+
+.. list-table:: Result, solver to sequencer
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``res_valid``
+     - 1
+     - one cycle, exactly ``B`` cycles after ``prod_last``
+   * - ``res_second``
+     - 1
+     - the pass was a second pass
+   * - ``res_offset_x``, ``res_offset_y``
+     - 6, 6
+     - clamped offset, signed (first pass -8..8, second -16..16)
+   * - ``res_det``
+     - 32
+     - normalized determinant, signed
+   * - ``res_exp``
+     - 6
+     - ``k + 2e``, 0 when ``det <= 0``
+
+.. list-table:: Configuration and status, registers to and from sequencer
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``cfg_valid``
+     - 1
+     - a configuration has landed since the core reset
+   * - ``cfg_threshold``
+     - 16
+     - the landed threshold
+   * - ``stat_vectors``, ``stat_singular``
+     - 16, 16
+     - counters of handed-out vectors, sent to the ring
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Organization
+   * - ``win_bank0`` to ``win_bank7``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - row ``y``, column word ``w`` (pixels 0-7 or 8-15) of slot ``s`` in
+       bank ``2*(y mod 4) + w`` at address ``4*s + y/4``
+   * - ``cur_bank0``, ``cur_bank1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - block ``k`` in bank ``k mod 2`` at address ``8*((k/2) mod 32) + row``
+   * - ``vin_fifo``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 256 vectors, written from ``vin_*``, read at block start
+   * - ``vout_fifo``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 256 results, written by the sequencer, read towards ``vout_*``
+
+Rows ``y`` and ``y + 1`` lie in different row groups, and a 9-pixel span
+always covers both words, so one access of four banks reads any two-row,
+nine-pixel patch. A window row write uses two banks, a current row write one.
+Lane reads have priority. Each write stream has a one-row skid buffer and
+writes in the first cycle where its banks are free, which the fixed read
+schedule tells a cycle ahead.
+
+Read data leaves a macro up to 5.45 ns after the clock at the slow corner, so
+DOUT goes straight into capture flip-flops with no logic in between, and the
+row-group mux comes a cycle later. A macro's ``MEN`` is high only in a cycle
+with a read or a write, which an assertion in each wrapper checks in every
+run. BIST inputs are tied off, ``A_DLY`` is tied high, and the byte masks are
+all ones. The macro clocks are gated with their unit.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+   * - ``clk``
+     - 7.407 ns
+     - 40 ns
+   * - ``ring_clk``
+     - 37.037 ns
+     - 40 ns
+
+The ring node and registers run on ``ring_clk``. Configuration crosses to
+``clk`` and status back by the handshake described in the interface
+document. The ring side starts a new transfer whenever the last one has
+finished, so the core receives the configuration again within a few ring
+cycles of either reset, and the status snapshots follow the counters
+continuously.
+
+Full scan uses scan flip-flops with reset in 8 chains, stitched by placement:
+chains 0 to 6 in the ``clk`` domain and chain 7 in the ``ring_clk`` domain, so
+no chain changes clock. ``test_mode`` bypasses the reset synchronizers and
+opens every clock gate through its test enable. In ``shift`` both clocks run
+at 40 ns with ``scan_en`` and ``test_mode`` held at 1.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are the kit's latch-based gates behind ``mvr_clock_gate``, with
+an enable from a flip-flop. Every pipeline register group is gated by the
+valid of its stage. A unit whose work comes in passes also has a coarse gate
+in front of its leaf gates, open only in the cycles where the fixed schedule
+gives that unit work, and computed one cycle ahead and registered next to the
+gate, because these gates sit near the clock root. The input registers, skid
+buffers, bank write paths and the ``vin_fifo`` write port have only leaf
+gates on their port's valid, since input also arrives in frames that start no
+block. The aim is 97% of flip-flops behind a gate.
+
+Floorplan
+---------
+
+The outline is a rectangle, 1.5 times as wide as tall, sized from the first
+synthesis for 52% utilization. The 12 macros stand in two strips, west and
+east, in the middle of the core's height. The west strip holds column word 0
+of every row group with ``cur_bank0`` and ``vin_fifo``; the east strip holds
+column word 1 with ``cur_bank1`` and ``vout_fifo``. Neighbouring macros face
+each other across a pin channel that holds their capture flip-flops, write
+registers and hold cells. A centre column over the full core height takes the
+row-group mux, interpolator, lanes, accumulator, solver and sequencer. The
+pass-through stages stand in narrow columns along the west and east edges,
+and the bus crosses the strips on Metal5.
+
+Signals use Metal1 to Metal5. The grid has Metal1 rails, TopMetal1 straps
+north to south, TopMetal2 straps east to west and Metal5 stripes over each
+macro to reach its Metal4 supply pins. Supply enters at five VDD and five VSS
+pins on TopMetal2: VDD three on the north edge and two on the south, VSS two
+north and three south. IR drop scales with current, so the limit of 2% at
+1.25 times full-load power is 1.6% at the full-load workload.
