@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each finding below gives the failing case they
+worked through, its severity, what the design does about it and the test or
+run that covers it. Bench runs are named by their ``+test=`` argument in the
+top-level testbench. A second round of cases came later from a reading of the
+plan and the requirements; those are S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 25 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Current-block writes land on a bank that a lane is reading. Pass 1 of
+       block n and pass 2 of block n-1 read both banks in every frame, and
+       block n+1 is written into the bank of n-1.
+     - Current-block writes work like window writes: lane reads first, a
+       one-row skid buffer, ``cur_ready`` from a flop that drops while the
+       skid buffer is full.
+     - run ``buffer_ahead``; the wrappers' assertion that a single-port macro
+       never sees a read and a write in one cycle
+   * - R2
+     - high
+     - Coarse clock gates stop input traffic and the tail of a block: at
+       quarter load, window k+1 arrives in frames that start no block.
+     - Input registers, skid buffers, bank write paths and the ``vin_fifo``
+       write port have leaf gates on their port's valid only. Coarse enables
+       follow each unit's own scheduled work.
+     - runs ``gaps`` and ``quarter``
+   * - R3
+     - high
+     - The centre column as first drawn was too small for the lanes,
+       accumulator and solver, at 72% to 78% local density.
+     - The centre column runs the full core height; write paths, sequencer,
+       ring and output port go above and below the strips.
+     - first placement: local density and congestion in the runs record
+   * - R4
+     - high (estimate)
+     - Power that does not fall with load must stay under 20% of full load
+       for the quarter-load target, and the bus at random data plus an idle
+       floor could reach 22% to 50%.
+     - Bus traffic derived from the converter's read rate (valid one cycle in
+       three, pixel data) in both load runs; 97% gated flip-flops aimed at.
+     - power estimate of the placed netlist with the three power runs'
+       activity, in the runs record
+   * - R5
+     - medium
+     - A block that starts off the frame boundary can run its first pass into
+       the previous block's second pass.
+     - A block starts only when the 32-cycle frame counter is 0.
+     - run ``gaps``; the sequencer's assertion that commands are at least
+       one pass apart
+   * - R6
+     - medium
+     - A core reset in mid-traffic leaves the producers mid-window, and every
+       later block pairs the wrong rows.
+     - The interface requires the producers on ``clk`` to restart at row 0 of
+       item 0 with ``rst_n``.
+     - run ``core_reset``, with a transfer offered in the first cycle after
+       the reset
+   * - R7
+     - medium
+     - The configuration crossing breaks when one side resets alone: a ring
+       reset during a capture could give a mix of old and default bits.
+     - Transfer data comes from a holding register that loads only while no
+       request is open and is not reset. The whole configuration is sent
+       again continuously, and no block starts until it has landed.
+     - runs ``ring_reset`` (reset in each cycle of a transfer) and
+       ``core_reset`` (core reset after a non-default write)
+   * - R8
+     - medium
+     - A singular system can give a slightly negative determinant, which read
+       as unsigned passes with full confidence; a threshold of 0 lets a zero
+       determinant through to the reciprocal.
+     - Signed comparison against ``max(0, THRESHOLD)``; a singular pass gives
+       zero offset, zero confidence and the flag.
+     - runs ``special`` and ``special_thr``
+   * - R9
+     - medium
+     - Hold into the macro inputs was not budgeted: ``A_DIN`` needs 1.05 ns
+       at slow and 0.41 ns at fast, ``A_ADDR`` 0.85 ns.
+     - Macro clock pins taken early in the tree; the remaining hold cells
+       counted in the size.
+     - hold at the macro pins at both corners, in the runs record
+   * - S1
+     - medium
+     - A core reset discards read-return beats in the two pass-through
+       stages, and beats that arrive during the reset or before the
+       synchronizer releases are lost, while neither end of the bus is told.
+     - The interface states that ``rst_n`` also resets the controller's
+       return path and the frame interpolator, which discard outstanding
+       reads, and that ``pt_in_valid`` stays low until 3 cycles after the
+       release.
+     - run ``core_reset``: ``pt_out_valid`` low in reset, beats sent 3 cycles
+       after the release arrive
+   * - S2
+     - medium
+     - The plan gave two behaviours for a ring reset during traffic: no block
+       starts until a configuration lands, or the core keeps running.
+     - Only a core reset stops block starts. During a ring reset the core
+       keeps its last landed configuration and takes the defaults at the
+       first block start after they land.
+     - run ``ring_reset`` with traffic running through the reset
+   * - S3
+     - medium
+     - A threshold change at a block boundary splits the two passes of the
+       block in flight, giving the first offset alone with the flag.
+     - Each block captures the threshold at its start and uses it for both
+       passes.
+     - run ``thr_change``: every result matches one threshold, and the switch
+       happens once
+   * - S4
+     - medium
+     - At quarter load, coarse gates that stay open for the block starts of
+       the last three frames leave clock power at 75%, so the target fails.
+     - Each unit's coarse gate opens only in that unit's own scheduled
+       cycles.
+     - power estimate of the placed netlist at quarter load, in the runs
+       record
