@@ -1,0 +1,533 @@
+#!/usr/bin/env python3
+# Generates the refiner's test case sets in tests/cases from the reference model
+
+import argparse
+import math
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model import mvr_model as mvr  # noqa: E402
+
+SET_SIZE = 64
+SEED = 20240611
+
+
+def clip_pixel(value):
+    return max(0, min(255, int(round(value))))
+
+
+# Test pictures
+
+class Texture:
+    """Sum of low-frequency sinusoids whose contrast drifts slowly across the picture."""
+
+    def __init__(self, rng, waves=4, contrast=(0.15, 1.0), mean=128.0, swing=110.0):
+        self.mean = mean
+        self.waves = []
+        total = 0.0
+        for _ in range(waves):
+            period = rng.uniform(8.0, 24.0)
+            angle = rng.uniform(0.0, math.pi)
+            amplitude = rng.uniform(0.4, 1.0)
+            total += amplitude
+            self.waves.append((amplitude,
+                               2 * math.pi * math.cos(angle) / period,
+                               2 * math.pi * math.sin(angle) / period,
+                               rng.uniform(0.0, 2 * math.pi)))
+        self.scale = swing / total
+        self.contrast = contrast
+        self.drift = (rng.uniform(0.02, 0.05), rng.uniform(0.02, 0.05),
+                      rng.uniform(0.0, 2 * math.pi))
+
+    def gain(self, x, y):
+        low, high = self.contrast
+        u, v, phase = self.drift
+        return low + (high - low) * (0.5 + 0.5 * math.sin(u * x + v * y + phase))
+
+    def value(self, x, y, gain=None):
+        if gain is None:
+            gain = self.gain(x, y)
+        total = sum(a * math.sin(u * x + v * y + p) for a, u, v, p in self.waves)
+        return self.mean + gain * self.scale * total
+
+
+def sample_item(function, x0, y0, shift_x, shift_y, rng=None, noise=0.0):
+    """Window around (x0, y0) at integer positions, current block moved by (shift_x, shift_y)."""
+
+    def pixel(x, y):
+        value = function(x, y)
+        if noise and rng is not None:
+            value += rng.gauss(0.0, noise)
+        return clip_pixel(value)
+
+    win = [[pixel(x0 + c - mvr.BLOCK_COLUMN, y0 + r - mvr.BLOCK_ROW)
+            for c in range(mvr.WINDOW_COLUMNS)] for r in range(mvr.WINDOW_ROWS)]
+    cur = [[pixel(x0 + x + shift_x, y0 + y + shift_y)
+            for x in range(mvr.BLOCK)] for y in range(mvr.BLOCK)]
+    return win, cur
+
+
+def texture_item(picture, x0, y0, shift_x, shift_y, rng, noise):
+    gain = picture.gain(x0, y0)
+    return sample_item(lambda x, y: picture.value(x, y, gain),
+                       x0, y0, shift_x, shift_y, rng, noise)
+
+
+def window_of_block(block, fill):
+    """Window with the block at its nominal place and fill() elsewhere."""
+    win = [[fill(c, r) for c in range(mvr.WINDOW_COLUMNS)] for r in range(mvr.WINDOW_ROWS)]
+    for y in range(mvr.BLOCK):
+        for x in range(mvr.BLOCK):
+            win[y + mvr.BLOCK_ROW][x + mvr.BLOCK_COLUMN] = block[y][x]
+    return win
+
+
+def tile(pattern):
+    return window_of_block(
+        [[pattern(x, y) for x in range(mvr.BLOCK)] for y in range(mvr.BLOCK)],
+        lambda c, r: pattern(c - mvr.BLOCK_COLUMN, r - mvr.BLOCK_ROW))
+
+
+def block_of(pattern):
+    return [[pattern(x, y) for x in range(mvr.BLOCK)] for y in range(mvr.BLOCK)]
+
+
+# Items and sets
+
+class Item:
+    def __init__(self, kind, mv_x, mv_y, win, cur, shift=None):
+        self.kind = kind
+        self.mv_x = mv_x
+        self.mv_y = mv_y
+        self.win = win
+        self.cur = cur
+        self.shift = shift
+        self.detail = mvr.refine_detail(mv_x, mv_y, win, cur, 0)
+
+    def min_det(self):
+        return min(self.detail["pass1"]["det"], self.detail["pass2"]["det"])
+
+    def result(self, threshold):
+        return mvr.refine_detail(self.mv_x, self.mv_y, self.win, self.cur, threshold)
+
+
+def search(rng, make, accept, tries=20000):
+    for _ in range(tries):
+        item = make(rng)
+        if item is not None and accept(item):
+            return item
+    raise RuntimeError("no candidate found")
+
+
+def random_vector(rng):
+    kind = rng.random()
+    if kind < 0.15:
+        return 0, 0
+    if kind < 0.45:
+        return rng.randint(-4, 4), rng.randint(-4, 4)
+    return rng.randint(-300, 300), rng.randint(-150, 150)
+
+
+def texture_set(rng, picture):
+    items = []
+    for k in range(SET_SIZE):
+        x0 = 40 + 8 * (k % 8)
+        y0 = 40 + 8 * (k // 8)
+        if k % 8 == 7:
+            shift_x = rng.choice((-1, 1)) * rng.uniform(1.1, 1.5)
+            shift_y = rng.choice((-1, 1)) * rng.uniform(1.1, 1.5)
+        else:
+            shift_x = rng.uniform(-1.0, 1.0)
+            shift_y = rng.uniform(-1.0, 1.0)
+        mv_x, mv_y = random_vector(rng)
+        win, cur = texture_item(picture, x0, y0, shift_x, shift_y, rng, 0.8)
+        items.append(Item("texture", mv_x, mv_y, win, cur, (shift_x, shift_y)))
+    items[21] = pass_two_singular_item(rng, 0)
+    return items
+
+
+def still_set(rng, picture):
+    moving = {15: (1.3, -0.6), 31: (-1.3, 0.4), 47: (0.5, 1.3), 63: (-0.4, -1.3)}
+    items = []
+    for k in range(SET_SIZE):
+        x0 = 40 + 8 * (k % 8)
+        y0 = 40 + 8 * (k // 8)
+        gain = picture.gain(x0, y0)
+        if k in moving:
+            win, cur = sample_item(lambda x, y: picture.value(x, y, gain), x0, y0, *moving[k])
+            items.append(Item("moving", 0, 0, win, cur, moving[k]))
+            continue
+        win, cur = sample_item(lambda x, y: picture.value(x, y, gain), x0, y0, 0, 0)
+        kind = "still"
+        # Every fourth block carries light sensor noise so that the residual is not always zero.
+        if k % 4 == 3:
+            cur = [[clip_pixel(p + rng.choice((-1, 0, 0, 1))) for p in row] for row in cur]
+            kind = "still, noise"
+        items.append(Item(kind, 0, 0, win, cur, (0.0, 0.0)))
+    items[40] = pass_two_singular_item(rng, 0)
+    return items
+
+
+def shifted_texture(picture, rng, shift_x, shift_y, noise=0.5):
+    x0 = rng.uniform(0, 500)
+    y0 = rng.uniform(0, 500)
+    gain = rng.uniform(0.5, 1.0)
+    return sample_item(lambda x, y: picture.value(x, y, gain),
+                       x0, y0, shift_x, shift_y, rng, noise)
+
+
+def step(value):
+    return 255 if value >= 0 else 0
+
+
+def soft_edge(distance, width=0.8):
+    return 127.5 + 127.5 * math.tanh(distance / width)
+
+
+def special_items(rng, picture):
+    items = []
+
+    # Flat blocks
+    for level in (0, 128, 255):
+        win, cur = sample_item(lambda x, y, v=level: v, 0, 0, 0, 0)
+        items.append(Item("flat %d" % level, 3, -2, win, cur))
+    win, cur = shifted_texture(picture, rng, 0.4, -0.3)
+    cur = [[77] * 8 for _ in range(8)]
+    items.append(Item("flat 77, textured window", -5, 7, win, cur))
+
+    # Horizontal and vertical edges
+    for name, function in (
+            ("horizontal step edge", lambda x, y: step(y - 3.5)),
+            ("horizontal soft edge", lambda x, y: soft_edge(y - 4.2)),
+            ("horizontal soft edge, falling", lambda x, y: 255 - soft_edge(y - 2.7, 1.5)),
+            ("horizontal ramp", lambda x, y: 20 + 30 * y)):
+        win, cur = sample_item(function, 0, 0, 0.0, 0.6)
+        items.append(Item(name, -1, 1, win, cur))
+    for name, function in (
+            ("vertical step edge", lambda x, y: step(x - 3.5)),
+            ("vertical soft edge", lambda x, y: soft_edge(x - 4.2)),
+            ("vertical soft edge, falling", lambda x, y: 255 - soft_edge(x - 2.7, 1.5)),
+            ("vertical ramp", lambda x, y: 240 - 30 * x)):
+        win, cur = sample_item(function, 0, 0, -0.6, 0.0)
+        items.append(Item(name, 2, 0, win, cur))
+
+    # Diagonal edges
+    for name, function, shift in (
+            ("diagonal step edge", lambda x, y: step(x + y - 7), (0.5, 0.5)),
+            ("anti-diagonal step edge", lambda x, y: step(x - y), (-0.5, 0.25)),
+            ("diagonal soft edge", lambda x, y: soft_edge((x + y - 7) / 1.414), (0.3, -0.4)),
+            ("steep diagonal soft edge", lambda x, y: soft_edge((2 * x - y - 4) / 2.236, 1.2), (-0.7, 0.2)),
+            ("diagonal ramp", lambda x, y: 10 + 16 * (x + y), (0.0, 0.0)),
+            ("2:1 ramp, rank one", lambda x, y: 5 + 24 * x + 12 * y, (0.5, 0.0))):
+        win, cur = sample_item(function, 0, 0, shift[0], shift[1])
+        items.append(Item(name, -7, 4, win, cur))
+
+    # Checkerboards
+    for name, pattern, window in (
+            ("checkerboard 1 px", lambda x, y: 255 * ((x + y) & 1), "same"),
+            ("checkerboard 1 px, inverted window", lambda x, y: 255 * ((x + y) & 1), "inverted"),
+            ("checkerboard 2 px", lambda x, y: 255 * (((x >> 1) + (y >> 1)) & 1), "same"),
+            ("checkerboard 2 px, window moved", lambda x, y: 255 * (((x >> 1) + (y >> 1)) & 1), "moved")):
+        cur = block_of(pattern)
+        if window == "same":
+            win = tile(pattern)
+        elif window == "inverted":
+            win = tile(lambda x, y, p=pattern: 255 - p(x, y))
+        else:
+            win = tile(lambda x, y, p=pattern: p(x + 1, y))
+        items.append(Item(name, 1, 1, win, cur))
+
+    # Extreme gradients with 0/255 pixels
+    bars = [0, 1, 1, 0, 0, 1, 1, 0]
+    grid = lambda x, y: 255 * (bars[x % 8] ^ bars[y % 8])
+    stripes = lambda x, y: 255 * bars[x % 8]
+    cur = block_of(grid)
+    items.append(Item("0/255 grid, inverted window", 0, 0, tile(lambda x, y: 255 - grid(x, y)), cur))
+    items.append(Item("0/255 grid, black window", 0, 0, tile(lambda x, y: 0), cur))
+    items.append(Item("0/255 grid, white window", 0, 0, tile(lambda x, y: 255), cur))
+    items.append(Item("0/255 grid, window moved", 0, 0, tile(lambda x, y: grid(x + 1, y + 1)), cur))
+    signs = block_of(lambda x, y: 255 * (mvr.gradients(cur)[0][y][x] > 0))
+    items.append(Item("0/255 grid, window on x gradient", 0, 0, window_of_block(signs, lambda c, r: 0), cur))
+    items.append(Item("0/255 stripes, inverted window", 0, 0,
+                      tile(lambda x, y: 255 - stripes(x, y)), block_of(stripes)))
+    items.append(Item("0/255 steep ramps", 0, 0, tile(lambda x, y: 255 * (x >= 4)),
+                      block_of(lambda x, y: min(255, 51 * x + 36 * y))))
+    items.append(Item("0/255 random", 0, 0,
+                      tile(lambda x, y: 255 * rng.randint(0, 1)),
+                      block_of(lambda x, y: 255 * rng.randint(0, 1))))
+    return items
+
+
+def limit_items(rng, picture):
+    """Textured blocks with vectors at the limits of ref_x and ref_y."""
+
+    def with_offset(want_x, want_y, shift_x, shift_y):
+        def make(generator):
+            win, cur = shifted_texture(picture, generator, shift_x, shift_y)
+            return Item("", 0, 0, win, cur, (shift_x, shift_y))
+
+        def accept(item):
+            d = item.detail
+            return (not d["singular"] and (want_x is None or d["offset_x"] == want_x)
+                    and (want_y is None or d["offset_y"] == want_y))
+        return search(rng, make, accept)
+
+    cases = (
+        ("mv_x max", 32767, 3, 4, 0, 0.5, 0.0),
+        ("mv_x min", -32768, -3, -4, 0, -0.5, 0.0),
+        ("mv_x -32767", -32767, 0, 8, 1, 1.3, 0.1),
+        ("mv_y max", 5, 32767, 0, 3, 0.0, 0.4),
+        ("mv_y min", -5, -32768, 0, -3, 0.0, -0.4),
+        ("mv_y -32767", 0, -32767, -1, 8, -0.1, 1.3),
+        ("both max", 32767, 32767, 8, 8, 1.3, 1.3),
+        ("both min", -32768, -32768, -8, -8, -1.3, -1.3),
+        ("ref_x saturates by offset", 1023, 0, 8, 0, 1.3, 0.0),
+        ("ref_x at 8191", 1023, 0, 7, None, 0.875, 0.0),
+        ("ref_x at -8192", -1023, 0, -8, None, -1.3, 0.0),
+        ("ref_x below -8192", -1024, 0, -4, None, -0.5, 0.0),
+        ("ref_x inside from -1024", -1024, 0, 4, None, 0.5, 0.0),
+        ("ref_x inside from 1024", 1024, 0, -8, None, -1.3, 0.0),
+        ("ref_y saturates by offset", 0, 511, None, 8, 0.0, 1.3),
+        ("ref_y at 4095", 0, 511, None, 7, 0.0, 0.875),
+        ("ref_y at -4096", 0, -511, None, -8, 0.0, -1.3),
+        ("ref_y below -4096", 0, -512, None, -3, 0.0, -0.4),
+        ("ref_y inside from 512", 0, 512, None, -8, 0.0, -1.3),
+        ("corner just inside", -1023, 511, -8, 7, -1.3, 0.875),
+    )
+    items = []
+    for name, mv_x, mv_y, want_x, want_y, shift_x, shift_y in cases:
+        found = with_offset(want_x, want_y, shift_x, shift_y)
+        items.append(Item(name, mv_x, mv_y, found.win, found.cur, found.shift))
+    win, cur = sample_item(lambda x, y: 90, 0, 0, 0, 0)
+    items.append(Item("flat at both max", 32767, 32767, win, cur))
+    items.append(Item("flat at 1023, -511", 1023, -511, win, cur))
+    return items
+
+
+def low_contrast_item(rng, picture, low=0.01, high=0.08, kind="low contrast"):
+    gain = rng.uniform(low, high)
+    x0 = rng.uniform(0, 500)
+    y0 = rng.uniform(0, 500)
+    shift_x = rng.uniform(-1.0, 1.0)
+    shift_y = rng.uniform(-1.0, 1.0)
+    win, cur = sample_item(lambda x, y: picture.value(x, y, gain), x0, y0,
+                           shift_x, shift_y, rng, rng.choice((0.0, 0.3)))
+    return Item(kind, rng.randint(-20, 20), rng.randint(-20, 20), win, cur, (shift_x, shift_y))
+
+
+def pass_two_singular_item(rng, threshold):
+    """Near rank-one ramp whose second pass lands on a larger exponent and a determinant at or below the threshold."""
+
+    def make(generator):
+        slope_x = generator.uniform(-30, 30)
+        slope_y = slope_x * generator.choice((0.5, 1.0, 2.0, -0.5, -1.0)) + generator.uniform(-0.4, 0.4)
+        base = 128 - 3.5 * (slope_x + slope_y)
+        cur = block_of(lambda x, y: clip_pixel(base + slope_x * x + slope_y * y))
+        level = generator.randint(0, 255)
+        win = tile(lambda x, y: clip_pixel(level + generator.gauss(0, 60)))
+        return Item("pass 2 singular", generator.randint(-9, 9), generator.randint(-9, 9), win, cur)
+
+    def accept(item):
+        det1 = item.detail["pass1"]["det"]
+        det2 = item.detail["pass2"]["det"]
+        return det1 > max(threshold, 0) and det2 <= threshold
+    return search(rng, make, accept, 200000)
+
+
+def special_set(rng, picture, threshold_rng):
+    items = special_items(rng, picture) + limit_items(rng, picture)
+
+    # Low-contrast blocks with determinants in the threshold's range
+    contrast = []
+    while len(contrast) < 8:
+        item = low_contrast_item(rng, picture)
+        if 0x0400 < item.min_det() < 0x4000 and not item.detail["singular"]:
+            contrast.append(item)
+    contrast.sort(key=Item.min_det)
+    threshold = contrast[3].min_det()
+    items += contrast
+
+    items.append(pass_two_singular_item(rng, 0))
+    items.append(pass_two_singular_item(rng, threshold))
+    items[-1].kind = "pass 2 singular at the threshold"
+
+    while len(items) < SET_SIZE:
+        item = Item("texture", *random_vector(rng), *shifted_texture(picture, rng, rng.uniform(-1.4, 1.4),
+                                                                     rng.uniform(-1.4, 1.4)))
+        items.append(item)
+    if len(items) != SET_SIZE:
+        raise RuntimeError("special set has %d items" % len(items))
+    return items, threshold
+
+
+def threshold_change_set(rng, picture):
+    pool = []
+    while len(pool) < 600:
+        item = low_contrast_item(rng, picture, 0.005, 0.12)
+        if item.min_det() > 0:
+            pool.append(item)
+    pool.sort(key=Item.min_det)
+
+    # Both thresholds are the determinant of a block, so that equality is covered
+    low = next(i for i in pool if 0x0600 <= i.min_det() <= 0x1000)
+    high = next(i for i in pool if 0x8000 <= i.min_det() <= 0xFFFF)
+    threshold = low.min_det()
+    alt_threshold = high.min_det()
+    between = [i for i in pool if threshold < i.min_det() <= alt_threshold]
+    below = [i for i in pool if i.min_det() <= threshold]
+    above = [i for i in pool if i.min_det() > alt_threshold]
+    chosen = [low, high]
+    chosen += rng.sample([i for i in below if i is not low], min(6, len(below) - 1))
+    chosen += rng.sample(above, min(3, len(above)))
+    for _ in range(6):
+        shift = (rng.uniform(-1.4, 1.4), rng.uniform(-1.4, 1.4))
+        chosen.append(Item("texture", *random_vector(rng), *shifted_texture(picture, rng, *shift), shift))
+    chosen.append(pass_two_singular_item(rng, threshold))
+    chosen.append(pass_two_singular_item(rng, alt_threshold))
+    chosen[-1].kind = "pass 2 singular at the alternative threshold"
+    rest = [i for i in between if i is not high]
+    chosen += rng.sample(rest, SET_SIZE - len(chosen))
+    rng.shuffle(chosen)
+    return chosen, threshold, alt_threshold
+
+
+# Output
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def describe(items, threshold):
+    results = [item.result(threshold) for item in items]
+    singular = [k for k, r in enumerate(results) if r["singular"]]
+    live = [r for r in results if not r["singular"]]
+    confidences = sorted({r["confidence"] for r in live})
+    offsets_x = [r["offset_x"] for r in live]
+    offsets_y = [r["offset_y"] for r in live]
+    saturated = sum(1 for item, r in zip(items, results)
+                    if r["ref_x"] != 8 * item.mv_x + r["offset_x"]
+                    or r["ref_y"] != 8 * item.mv_y + r["offset_y"])
+    clamped = sum(1 for r in live if 8 in (abs(r["offset_x"]), abs(r["offset_y"])))
+    errors = [max(abs(r["offset_x"] - round(8 * item.shift[0])),
+                  abs(r["offset_y"] - round(8 * item.shift[1])))
+              for item, r in zip(items, results)
+              if not r["singular"] and item.shift is not None
+              and max(abs(item.shift[0]), abs(item.shift[1])) <= 0.95]
+    return {
+        "results": results,
+        "singular": singular,
+        "confidences": confidences,
+        "offset_x": (min(offsets_x), max(offsets_x)) if live else (0, 0),
+        "offset_y": (min(offsets_y), max(offsets_y)) if live else (0, 0),
+        "saturated": saturated,
+        "clamped": clamped,
+        "error": max(errors) if errors else None,
+        "within": sum(1 for e in errors if e <= 1),
+        "measured": len(errors),
+    }
+
+
+def write_set(folder, name, items, threshold, note, alt_threshold=None):
+    path = os.path.join(folder, name)
+    os.makedirs(path, exist_ok=True)
+    summary = describe(items, threshold)
+    write_lines(os.path.join(path, "vin.hex"),
+                ["%08x" % mvr.format_vin(i.mv_x, i.mv_y) for i in items])
+    write_lines(os.path.join(path, "win.hex"),
+                [row for i in items for row in mvr.format_window(i.win)])
+    write_lines(os.path.join(path, "cur.hex"),
+                [row for i in items for row in mvr.format_block(i.cur)])
+    write_lines(os.path.join(path, "vout.hex"), ["%08x" % r["word"] for r in summary["results"]])
+    write_lines(os.path.join(path, "threshold.hex"), ["%04x" % threshold])
+    write_lines(os.path.join(path, "count.hex"), ["%08x" % len(items)])
+    alt = None
+    if alt_threshold is not None:
+        alt = describe(items, alt_threshold)
+        write_lines(os.path.join(path, "alt_threshold.hex"), ["%04x" % alt_threshold])
+        write_lines(os.path.join(path, "vout_alt.hex"), ["%08x" % r["word"] for r in alt["results"]])
+
+    lines = ["Generated by scripts/gen_cases.py from the reference model; do not edit.", "",
+             note, "", "Threshold 0x%04x (%d)." % (threshold, threshold)]
+    if alt is not None:
+        lines.append("Alternative threshold 0x%04x (%d) for vout_alt.hex." % (alt_threshold, alt_threshold))
+    lines += ["", "%-3s %-44s %7s %7s %10s %10s %5s %5s %3s %4s %8s" %
+              ("k", "block", "mv_x", "mv_y", "det1", "det2", "off_x", "off_y", "cf", "sing", "vout")]
+    for k, (item, r) in enumerate(zip(items, summary["results"])):
+        d = item.detail
+        flag = "yes" if r["singular"] else "no"
+        if alt is not None:
+            flag += "/" + ("yes" if alt["results"][k]["singular"] else "no")
+        lines.append("%-3d %-44s %7d %7d %10d %10d %5d %5d %3d %4s %08x" % (
+            k, item.kind[:44], item.mv_x, item.mv_y, d["pass1"]["det"], d["pass2"]["det"],
+            r["offset_x"], r["offset_y"], r["confidence"], flag, r["word"]))
+    write_lines(os.path.join(path, "README.txt"), lines)
+    return summary, alt
+
+
+def report(name, summary, threshold, alt=None, alt_threshold=None):
+    print("%-12s threshold %5d  singular %2d  offset x %d..%d y %d..%d  clamped %2d  "
+          "saturated %2d  confidence %s" % (
+              name, threshold, len(summary["singular"]), *summary["offset_x"], *summary["offset_y"],
+              summary["clamped"], summary["saturated"],
+              ",".join(str(c) for c in summary["confidences"]) or "-"))
+    if summary["measured"]:
+        print("%-12s shifts within 1/8 pel: %d of %d, worst %d" % (
+            "", summary["within"], summary["measured"], summary["error"]))
+    if summary["singular"] and len(summary["singular"]) < SET_SIZE:
+        print("%-12s singular items: %s" % ("", " ".join(map(str, summary["singular"]))))
+    if alt is not None:
+        print("%-12s alt threshold %d  singular %d" % ("", alt_threshold, len(alt["singular"])))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--seed", type=int, default=SEED)
+    args = parser.parse_args()
+
+    picture = Texture(random.Random(args.seed))
+    folder = args.out
+    os.makedirs(folder, exist_ok=True)
+
+    items = texture_set(random.Random(args.seed + 1), picture)
+    summary, _ = write_set(folder, "texture", items, 0,
+                           "Smooth textured picture, sub-pixel motion within about 1.5 pel, full load.")
+    report("texture", summary, 0)
+
+    items = still_set(random.Random(args.seed + 2), picture)
+    summary, _ = write_set(folder, "still", items, 0,
+                           "The same picture without motion, for the quarter-load run.")
+    report("still", summary, 0)
+
+    items, threshold = special_set(random.Random(args.seed + 3), picture, None)
+    summary, _ = write_set(folder, "special", items, 0,
+                           "Flat, edge, checkerboard and extreme blocks and vectors at the "
+                           "limits of ref_x and ref_y.")
+    report("special", summary, 0)
+    summary, _ = write_set(folder, "special_thr", items, threshold,
+                           "The blocks and vectors of the special set under a nonzero threshold.")
+    report("special_thr", summary, threshold)
+    flipped = [k for k, i in enumerate(items)
+               if not i.detail["singular"] and k in summary["singular"]]
+    print("%-12s flipped to singular: %s" % ("", " ".join(map(str, flipped))))
+
+    items, threshold, alt_threshold = threshold_change_set(random.Random(args.seed + 4), picture)
+    summary, alt = write_set(folder, "thr_change", items, threshold,
+                             "Low-contrast textured blocks whose determinants lie around two thresholds.",
+                             alt_threshold)
+    report("thr_change", summary, threshold, alt, alt_threshold)
+
+    write_lines(os.path.join(folder, "README.txt"), [
+        "Generated by scripts/gen_cases.py from the reference model; do not edit.",
+        "Each folder holds one set of %d vectors, described in its own README.txt." % SET_SIZE,
+    ])
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,192 @@
+# Hand-worked checks of the reference model and of the committed case sets
+
+import math
+import os
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model import mvr_model as mvr  # noqa: E402
+
+CASES = os.path.join(ROOT, "tests", "cases")
+
+
+def smooth(x, y):
+    return 128 + 60 * math.sin(0.35 * x + 0.2 * y + 1) + 40 * math.cos(0.15 * x - 0.3 * y)
+
+
+def shifted(function, shift_x, shift_y):
+    win = [[round(function(c, r)) for c in range(16)] for r in range(14)]
+    cur = [[round(function(x + 4 + shift_x, y + 3 + shift_y)) for x in range(8)] for y in range(8)]
+    return win, cur
+
+
+def flat(level):
+    return [[level] * 16 for _ in range(14)], [[level] * 8 for _ in range(8)]
+
+
+# Tables and formats
+
+def test_reciprocal_seed():
+    assert len(mvr.RECIPROCAL_SEED) == 64
+    assert mvr.RECIPROCAL_SEED[0] == 32514
+    assert mvr.RECIPROCAL_SEED[63] == 16448
+    assert all(v < 1 << 16 for v in mvr.RECIPROCAL_SEED)
+
+
+def test_reciprocal_accuracy():
+    for det in range(1 << 15, 1 << 16, 7):
+        k, r1 = mvr.reciprocal(det)
+        exact = (1 << 30) / ((det << (29 - k)) >> 14)
+        assert abs(r1 - exact) / exact < 2 ** -12
+
+
+def test_vector_words():
+    assert mvr.format_vin(-1, 2) == 0x0002FFFF
+    assert mvr.parse_vin(0x8000_7FFF) == (32767, -32768)
+    word = mvr.format_vout(-1, -4096, 9, False)
+    assert word == (9 << 27) | (0x1000 << 14) | 0x3FFF
+    assert mvr.parse_vout(word) == {"ref_x": -1, "ref_y": -4096, "confidence": 9, "singular": False}
+    assert mvr.format_vout(0, 0, 0, True) == 0x80000000
+
+
+def test_pixel_rows():
+    row = list(range(16))
+    assert mvr.format_row(row) == "0f0e0d0c0b0a09080706050403020100"
+    assert mvr.parse_row(mvr.format_row(row), 16) == row
+
+
+# Arithmetic steps
+
+def test_gradients_of_a_ramp():
+    cur = [[3 * x + 5 * y for x in range(8)] for y in range(8)]
+    ix, iy = mvr.gradients(cur)
+    assert all(v == 6 for row in ix for v in row)
+    assert all(v == 10 for row in iy for v in row)
+
+
+def test_warp_weights():
+    win = [[10 * c + r for c in range(16)] for r in range(14)]
+    assert mvr.warp(win, 0, 0)[0][0] == win[3][4]
+    assert mvr.warp(win, -8, 8)[7][7] == win[7 + 4][7 + 3]
+    assert mvr.warp(win, 4, 4)[0][0] == (16 * (43 + 53 + 44 + 54) + 32) >> 6
+    assert mvr.warp(win, -1, 0)[0][0] == (8 * win[3][3] + 56 * win[3][4] + 32) >> 6
+
+
+def test_solve_hand_worked():
+    sums = {"Sxx": 1000, "Syy": 1000, "Sxy": 0, "Sxt": -500, "Syt": 250}
+    assert mvr.solve(sums) == (8, -4, 1000000, 19)
+
+    # e = 7 and k = 27
+    sums = {"Sxx": 3 << 20, "Syy": 1 << 20, "Sxy": 1 << 19, "Sxt": -(1 << 20), "Syt": 0}
+    assert mvr.solve(sums) == (6, -3, 184549376, 41)
+
+
+def test_solve_clamps():
+    sums = {"Sxx": 100, "Syy": 100, "Sxy": 0, "Sxt": -1500, "Syt": 2000}
+    assert mvr.solve(sums, False)[:2] == (8, -8)
+    assert mvr.solve(sums, True)[:2] == (16, -16)
+
+
+def test_solve_singular():
+    sums = {"Sxx": 0, "Syy": 5000, "Sxy": 0, "Sxt": 0, "Syt": -300}
+    assert mvr.solve(sums) == (0, 0, 0, 0)
+
+    # Rank one, where the floor of the shift by e = 4 moves the determinant off zero
+    sums = {"Sxx": 4 * 70010, "Syy": 70010, "Sxy": 2 * 70010, "Sxt": 0, "Syt": 0}
+    assert mvr.solve(sums) == (0, 0, 17502 * 4375 - 8751 * 8751, 0)
+    sums = {"Sxx": 4 * 70005, "Syy": 70005, "Sxy": 2 * 70005, "Sxt": 0, "Syt": 0}
+    assert mvr.solve(sums)[2] == 4375
+
+
+# Whole blocks
+
+def test_flat_block_is_singular():
+    win, cur = flat(100)
+    result = mvr.parse_vout(mvr.refine(3, -2, win, cur, 0))
+    assert result == {"ref_x": 24, "ref_y": -16, "confidence": 0, "singular": True}
+
+
+def test_horizontal_edge_is_singular():
+    win = [[40 if r < 7 else 200 for _ in range(16)] for r in range(14)]
+    cur = [[40 if y < 4 else 200 for _ in range(8)] for y in range(8)]
+    detail = mvr.refine_detail(0, 0, win, cur, 0)
+    assert detail["pass1"]["det"] == 0
+    assert detail["singular"]
+    assert mvr.parse_vout(detail["word"])["singular"]
+
+
+@pytest.mark.parametrize("shift", [(0.3, -0.4), (-0.7, 0.5), (0.125, -0.875), (0.0, 0.6), (-0.45, -0.2)])
+def test_subpixel_shift_recovered(shift):
+    win, cur = shifted(smooth, *shift)
+    detail = mvr.refine_detail(0, 0, win, cur, 0)
+    assert not detail["singular"]
+    assert abs(detail["offset_x"] - 8 * shift[0]) <= 1
+    assert abs(detail["offset_y"] - 8 * shift[1]) <= 1
+    assert detail["confidence"] > 0
+
+
+def test_offset_clamped_to_one_pel():
+    win, cur = shifted(smooth, 1.6, -1.6)
+    detail = mvr.refine_detail(0, 0, win, cur, 0)
+    assert (detail["offset_x"], detail["offset_y"]) == (8, -8)
+
+
+def test_threshold_makes_singular():
+    win, cur = shifted(smooth, 0.3, -0.4)
+    det = mvr.refine_detail(0, 0, win, cur, 0)["pass1"]["det"]
+    assert det > 0xFFFF
+    scaled = [[128 + (p - 128) // 32 for p in row] for row in cur]
+    scaled_win = [[128 + (p - 128) // 32 for p in row] for row in win]
+    low = mvr.refine_detail(0, 0, scaled_win, scaled, 0)
+    det = min(low["pass1"]["det"], low["pass2"]["det"])
+    assert 0 < det <= 0xFFFF
+    assert not low["singular"]
+    assert mvr.refine_detail(0, 0, scaled_win, scaled, det)["singular"]
+    assert not mvr.refine_detail(0, 0, scaled_win, scaled, det - 1)["singular"]
+
+
+def test_ref_saturation_of_singular_blocks():
+    win, cur = flat(7)
+    assert mvr.parse_vout(mvr.refine(32767, 32767, win, cur, 0))["ref_x"] == 8191
+    assert mvr.parse_vout(mvr.refine(32767, 32767, win, cur, 0))["ref_y"] == 4095
+    assert mvr.parse_vout(mvr.refine(-32768, -32768, win, cur, 0))["ref_x"] == -8192
+    assert mvr.parse_vout(mvr.refine(-32768, -32768, win, cur, 0))["ref_y"] == -4096
+    assert mvr.parse_vout(mvr.refine(1023, 511, win, cur, 0))["ref_x"] == 8184
+    assert mvr.parse_vout(mvr.refine(1023, 511, win, cur, 0))["ref_y"] == 4088
+
+
+def test_ref_saturation_with_offsets():
+    win, cur = shifted(smooth, 1.6, 1.6)
+    result = mvr.parse_vout(mvr.refine(1023, 511, win, cur, 0))
+    assert (result["ref_x"], result["ref_y"]) == (8191, 4095)
+    result = mvr.parse_vout(mvr.refine(1022, 510, win, cur, 0))
+    assert (result["ref_x"], result["ref_y"]) == (8184, 4088)
+
+    win, cur = shifted(smooth, -1.6, -1.6)
+    result = mvr.parse_vout(mvr.refine(-1023, -511, win, cur, 0))
+    assert (result["ref_x"], result["ref_y"]) == (-8192, -4096)
+    result = mvr.parse_vout(mvr.refine(-1024, -512, win, cur, 0))
+    assert (result["ref_x"], result["ref_y"]) == (-8192, -4096)
+    result = mvr.parse_vout(mvr.refine(-1022, -510, win, cur, 0))
+    assert (result["ref_x"], result["ref_y"]) == (-8184, -4088)
+
+
+# Committed case sets
+
+SETS = ["texture", "still", "special", "special_thr", "thr_change"]
+
+
+@pytest.mark.parametrize("name", SETS)
+def test_case_set_matches_model(name):
+    case = mvr.load_set(os.path.join(CASES, name))
+    assert case["count"] == len(case["vectors"]) == len(case["windows"]) == len(case["blocks"]) == 64
+    runs = [("threshold", "vout")]
+    if "alt_threshold" in case:
+        runs.append(("alt_threshold", "vout_alt"))
+    for threshold, expected in runs:
+        for k, (vector, win, cur) in enumerate(zip(case["vectors"], case["windows"], case["blocks"])):
+            assert mvr.refine(*vector, win, cur, case[threshold]) == case[expected][k], (name, k)
