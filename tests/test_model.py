@@ -190,3 +190,17 @@ def test_case_set_matches_model(name):
     for threshold, expected in runs:
         for k, (vector, win, cur) in enumerate(zip(case["vectors"], case["windows"], case["blocks"])):
             assert mvr.refine(*vector, win, cur, case[threshold]) == case[expected][k], (name, k)
+
+
+def test_case_sets_are_current(tmp_path):
+    import filecmp
+    import subprocess
+
+    subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "gen_cases.py"), "--out", str(tmp_path)],
+                   check=True, capture_output=True)
+    for folder, _, files in os.walk(tmp_path):
+        for name in files:
+            generated = os.path.join(folder, name)
+            committed = os.path.join(CASES, os.path.relpath(generated, tmp_path))
+            assert os.path.exists(committed), committed
+            assert filecmp.cmp(generated, committed, shallow=False), committed
