@@ -338,7 +338,7 @@ def pass_two_singular_item(rng, threshold):
     return search(rng, make, accept, 200000)
 
 
-def special_set(rng, picture, threshold_rng):
+def special_set(rng, picture):
     items = special_items(rng, picture) + limit_items(rng, picture)
 
     # Low-contrast blocks with determinants in the threshold's range
@@ -549,7 +549,7 @@ def main():
                            "The same picture without motion, for the quarter-load run.")
     report("still", summary, 0)
 
-    items, threshold = special_set(random.Random(args.seed + 3), picture, None)
+    items, threshold = special_set(random.Random(args.seed + 3), picture)
     summary, _ = write_set(folder, "special", items, 0,
                            "Flat, edge, checkerboard and extreme blocks and vectors at the "
                            "limits of ref_x and ref_y.")
