@@ -101,8 +101,10 @@ unchanged::
 
 ``a`` and ``c`` lie in 0..32767, ``b``, ``p`` and ``q`` in -32768..32767,
 ``det`` below 2^30 and ``nu`` and ``nv`` in the 32-bit signed range. Because
-of the floor in the shift, ``det`` can come out slightly negative for a
-singular system, so it is always compared as a signed number.
+of the floor in the shift, ``det`` of a singular system can come out slightly
+negative or slightly positive, so it is always compared as a signed number,
+and a small threshold catches the positive remainders. For example the sums
+(280020, 140010, 70005) of a rank-one system give ``det`` = 4375.
 
 Because the gradients carry twice the slope, the offset in 1/8 pel is
 ``-16 * nu / det`` and ``-16 * nv / det``. For ``det > 0`` the division is a
@@ -128,7 +130,9 @@ Threshold and result
 ~~~~~~~~~~~~~~~~~~~~
 
 A pass is singular when ``det <= max(0, THRESHOLD)``, with the threshold that
-the block captured at its start. The first pass's offset, or ``(0, 0)`` if it
+the block captured at its start. ``THRESHOLD`` is unsigned (0 to 65535), so
+this is ``det <= THRESHOLD`` with ``det`` signed and the threshold
+zero-extended. The first pass's offset, or ``(0, 0)`` if it
 was singular, is the warp of the second pass. Then::
 
     singular   = singular1 | singular2
@@ -136,6 +140,12 @@ was singular, is the warp of the second pass. Then::
     confidence = singular ? 0 : clamp((exp2 - 16) >> 1, 0, 15)
     ref_x      = clamp(8*mv_x + offset_x, -8192, 8191)
     ref_y      = clamp(8*mv_y + offset_y, -4096, 4095)
+
+A block whose first pass is singular warps its second pass by ``(0, 0)``,
+which repeats the first pass, so it is singular in both. Only the reverse
+combination, a second pass alone singular, occurs. The second pass's clamp at
+-16..16 never shows at ``vout_data``, since the sum is clamped to -8..8
+anyway; only the solver's own result shows it.
 
 The reference model in ``model/`` computes exactly this.
 
