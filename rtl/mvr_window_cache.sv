@@ -1,0 +1,667 @@
+// Reference window cache. Window rows are stored in eight single-port banks,
+// interleaved by row group and column word, so that one access of four banks
+// returns the two rows and nine columns that a warped row needs. A pass command
+// starts a fixed schedule of one access per row, and a window row waits in a
+// one-row skid buffer until a cycle in which that schedule leaves its two banks
+// free. Read data is captured straight from the bank outputs and then muxed by
+// row group and shifted by the integer part of the horizontal offset.
+module mvr_window_cache #(
+  parameter int LANES = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+
+  input  logic         win_valid,
+  output logic         win_ready,
+  input  logic [127:0] win_data,
+
+  input  logic         cmd_valid,
+  input  logic         cmd_second,
+  input  logic [5:0]   cmd_slot,
+  input  logic [4:0]   cmd_offset_x,
+  input  logic [4:0]   cmd_offset_y,
+  output logic         win_available,
+
+  output logic         patch_early,
+  output logic         patch_valid,
+  output logic         patch_half,
+  output logic         patch_first,
+  output logic         patch_last,
+  output logic         patch_second,
+  output logic [2:0]   patch_fraction_x,
+  output logic [2:0]   patch_fraction_y,
+  output logic [71:0]  patch_top,
+  output logic [71:0]  patch_bottom
+);
+
+  localparam int PASS_CYCLES = 64 / LANES;
+  localparam int ROW_CYCLES = 8 / LANES;
+  localparam int COUNT_BITS = $clog2(PASS_CYCLES);
+  localparam logic [COUNT_BITS-1:0] LAST_COUNT = COUNT_BITS'(PASS_CYCLES - 1);
+  localparam logic [COUNT_BITS-1:0] LAST_FETCH = COUNT_BITS'(PASS_CYCLES - ROW_CYCLES);
+
+  // Pass command decode
+  logic [3:0] command_row;
+  logic [1:0] command_shift;
+
+  always_comb begin
+    case (cmd_offset_y[4:3])
+      2'b00: command_row = 4'd3;
+      2'b01: command_row = 4'd4;
+      2'b10: command_row = 4'd2;
+      2'b11: command_row = 4'd2;
+    endcase
+  end
+
+  always_comb begin
+    case (cmd_offset_x[4:3])
+      2'b00: command_shift = 2'd1;
+      2'b01: command_shift = 2'd2;
+      2'b10: command_shift = 2'd0;
+      2'b11: command_shift = 2'd0;
+    endcase
+  end
+
+  // Read state for the cycles after the command
+  logic                  read_active;
+  logic [COUNT_BITS-1:0] read_count;
+  logic [3:0]            read_row;
+  logic [5:0]            read_slot;
+  logic [1:0]            read_shift;
+  logic [2:0]            read_fraction_x;
+  logic [2:0]            read_fraction_y;
+  logic                  read_second;
+
+  // Issue stage, the command itself in its own cycle
+  logic                  issue_valid;
+  logic                  issue_fetch;
+  logic [COUNT_BITS-1:0] issue_count;
+  logic [3:0]            issue_row;
+  logic [3:0]            issue_row_below;
+  logic [5:0]            issue_slot;
+  logic [1:0]            issue_shift;
+  logic [2:0]            issue_fraction_x;
+  logic [2:0]            issue_fraction_y;
+  logic                  issue_second;
+  logic [1:0]            issue_group_top;
+  logic [1:0]            issue_group_bottom;
+  logic                  issue_release;
+
+  assign issue_valid = cmd_valid | read_active;
+  assign issue_count = cmd_valid ? '0 : read_count;
+  assign issue_row = cmd_valid ? command_row : read_row;
+  assign issue_row_below = issue_row + 4'd1;
+  assign issue_slot = cmd_valid ? cmd_slot : read_slot;
+  assign issue_shift = cmd_valid ? command_shift : read_shift;
+  assign issue_fraction_x = cmd_valid ? cmd_offset_x[2:0] : read_fraction_x;
+  assign issue_fraction_y = cmd_valid ? cmd_offset_y[2:0] : read_fraction_y;
+  assign issue_second = cmd_valid ? cmd_second : read_second;
+  assign issue_group_top = issue_row[1:0];
+  assign issue_group_bottom = issue_row_below[1:0];
+  assign issue_release = issue_fetch & issue_second & (issue_count == LAST_FETCH);
+
+  generate
+    if (ROW_CYCLES == 1) begin : full_rate
+      assign issue_fetch = issue_valid;
+    end else begin : half_rate
+      assign issue_fetch = issue_valid & !issue_count[0];
+    end
+  endgenerate
+
+  // Read state update
+  logic read_state_enable;
+  logic read_state_clk;
+
+  assign read_state_enable = cmd_valid | read_active;
+
+  mvr_clock_gate read_state_gate (
+    .clk         (clk),
+    .enable      (read_state_enable),
+    .test_enable (test_mode),
+    .gated_clk   (read_state_clk)
+  );
+
+  always_ff @(posedge read_state_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_active <= 1'b0;
+      read_count <= '0;
+      read_row <= '0;
+      read_slot <= '0;
+      read_shift <= '0;
+      read_fraction_x <= '0;
+      read_fraction_y <= '0;
+      read_second <= 1'b0;
+    end else begin
+      read_active <= issue_valid & (issue_count != LAST_COUNT);
+      read_count <= issue_count + COUNT_BITS'(1);
+      read_row <= issue_fetch ? issue_row_below : issue_row;
+      read_slot <= issue_slot;
+      read_shift <= issue_shift;
+      read_fraction_x <= issue_fraction_x;
+      read_fraction_y <= issue_fraction_y;
+      read_second <= issue_second;
+    end
+  end
+
+  // Write stream
+  logic         accept;
+  logic         hold_valid;
+  logic         hold_valid_next;
+  logic [127:0] hold_data;
+  logic [3:0]   write_row;
+  logic [3:0]   write_row_next;
+  logic [5:0]   write_slot;
+  logic [1:0]   write_group;
+  logic         write_issue;
+  logic         window_begin;
+  logic         window_end;
+  logic [6:0]   occupancy;
+  logic [6:0]   occupancy_next;
+  logic [6:0]   stored;
+  logic [6:0]   stored_next;
+  logic         ready_next;
+  logic         started;
+
+  assign accept = win_valid & win_ready;
+  assign write_group = write_row[1:0];
+  assign write_issue = (hold_valid | accept) & !(issue_fetch & ((write_group == issue_group_top) | (write_group == issue_group_bottom)));
+  assign hold_valid_next = (hold_valid | accept) & !write_issue;
+  assign window_begin = accept & (write_row == 4'd0);
+  assign window_end = write_issue & (write_row == 4'd13);
+  assign write_row_next = write_issue ? (window_end ? 4'd0 : write_row + 4'd1) : write_row;
+  assign started = cmd_valid & !cmd_second;
+
+  always_comb begin
+    case ({window_begin, issue_release})
+      2'b00: occupancy_next = occupancy;
+      2'b01: occupancy_next = occupancy - 7'd1;
+      2'b10: occupancy_next = occupancy + 7'd1;
+      2'b11: occupancy_next = occupancy;
+    endcase
+  end
+
+  always_comb begin
+    case ({window_end, started})
+      2'b00: stored_next = stored;
+      2'b01: stored_next = stored - 7'd1;
+      2'b10: stored_next = stored + 7'd1;
+      2'b11: stored_next = stored;
+    endcase
+  end
+
+  // A new window needs a free slot, so the ready waits for the release of the
+  // oldest block once all 64 slots hold a window.
+  assign ready_next = !hold_valid_next & !((write_row_next == 4'd0) & (occupancy_next == 7'd64));
+
+  // Write bookkeeping
+  logic write_control_enable;
+  logic write_control_clk;
+
+  assign write_control_enable = win_valid | hold_valid | cmd_valid | read_active | !win_ready;
+
+  mvr_clock_gate write_control_gate (
+    .clk         (clk),
+    .enable      (write_control_enable),
+    .test_enable (test_mode),
+    .gated_clk   (write_control_clk)
+  );
+
+  always_ff @(posedge write_control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      win_ready <= 1'b0;
+      write_row <= '0;
+      write_slot <= '0;
+      occupancy <= '0;
+      stored <= '0;
+      win_available <= 1'b0;
+    end else begin
+      hold_valid <= hold_valid_next;
+      win_ready <= ready_next;
+      write_row <= write_row_next;
+      if (window_end) begin
+        write_slot <= write_slot + 6'd1;
+      end
+      occupancy <= occupancy_next;
+      stored <= stored_next;
+      win_available <= (stored_next != 7'd0);
+    end
+  end
+
+  // Skid buffer
+  logic hold_load;
+  logic hold_clk;
+
+  assign hold_load = accept & !write_issue;
+
+  mvr_clock_gate hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (test_mode),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= win_data;
+  end
+
+  // Bank write data, word 0 to the even banks
+  logic [127:0] write_data;
+  logic         write_data_clk;
+
+  mvr_clock_gate write_data_gate (
+    .clk         (clk),
+    .enable      (write_issue),
+    .test_enable (test_mode),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    write_data <= hold_valid ? hold_data : win_data;
+  end
+
+  // Bank control, lane reads first
+  logic [7:0]  bank_read;
+  logic [7:0]  bank_write;
+  logic [7:0]  bank_address [8];
+  logic [63:0] bank_read_data [8];
+  logic [7:0]  bank_clk;
+
+  for (genvar bank = 0; bank < 8; bank++) begin : bank_control
+    localparam logic [1:0] GROUP = 2'(bank / 2);
+
+    logic       read_here;
+    logic       write_here;
+    logic [7:0] address_next;
+    logic       control_enable;
+    logic       control_clk;
+    logic       read_flag;
+    logic       write_flag;
+    logic [7:0] address;
+
+    assign read_here = issue_fetch & ((GROUP == issue_group_top) | (GROUP == issue_group_bottom));
+    assign write_here = write_issue & (GROUP == write_group);
+    assign control_enable = read_here | write_here | bank_read[bank] | bank_write[bank];
+
+    always_comb begin
+      case ({read_here, GROUP == issue_group_top})
+        2'b11: address_next = {issue_slot, issue_row[3:2]};
+        2'b10: address_next = {issue_slot, issue_row_below[3:2]};
+        2'b01: address_next = {write_slot, write_row[3:2]};
+        2'b00: address_next = {write_slot, write_row[3:2]};
+      endcase
+    end
+
+    mvr_clock_gate control_gate (
+      .clk         (clk),
+      .enable      (control_enable),
+      .test_enable (test_mode),
+      .gated_clk   (control_clk)
+    );
+
+    always_ff @(posedge control_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_flag <= 1'b0;
+        write_flag <= 1'b0;
+        address <= '0;
+      end else begin
+        read_flag <= read_here;
+        write_flag <= write_here;
+        address <= address_next;
+      end
+    end
+
+    assign bank_read[bank] = read_flag;
+    assign bank_write[bank] = write_flag;
+    assign bank_address[bank] = address;
+
+    // Macro clock runs only in access cycles
+    mvr_clock_gate macro_gate (
+      .clk         (clk),
+      .enable      (bank_read[bank] | bank_write[bank]),
+      .test_enable (test_mode),
+      .gated_clk   (bank_clk[bank])
+    );
+  end
+
+  // Banks
+  mvr_sram_sp win_bank0 (
+    .clk        (bank_clk[0]),
+    .read       (bank_read[0]),
+    .write      (bank_write[0]),
+    .address    (bank_address[0]),
+    .write_data (write_data[63:0]),
+    .read_data  (bank_read_data[0])
+  );
+
+  mvr_sram_sp win_bank1 (
+    .clk        (bank_clk[1]),
+    .read       (bank_read[1]),
+    .write      (bank_write[1]),
+    .address    (bank_address[1]),
+    .write_data (write_data[127:64]),
+    .read_data  (bank_read_data[1])
+  );
+
+  mvr_sram_sp win_bank2 (
+    .clk        (bank_clk[2]),
+    .read       (bank_read[2]),
+    .write      (bank_write[2]),
+    .address    (bank_address[2]),
+    .write_data (write_data[63:0]),
+    .read_data  (bank_read_data[2])
+  );
+
+  mvr_sram_sp win_bank3 (
+    .clk        (bank_clk[3]),
+    .read       (bank_read[3]),
+    .write      (bank_write[3]),
+    .address    (bank_address[3]),
+    .write_data (write_data[127:64]),
+    .read_data  (bank_read_data[3])
+  );
+
+  mvr_sram_sp win_bank4 (
+    .clk        (bank_clk[4]),
+    .read       (bank_read[4]),
+    .write      (bank_write[4]),
+    .address    (bank_address[4]),
+    .write_data (write_data[63:0]),
+    .read_data  (bank_read_data[4])
+  );
+
+  mvr_sram_sp win_bank5 (
+    .clk        (bank_clk[5]),
+    .read       (bank_read[5]),
+    .write      (bank_write[5]),
+    .address    (bank_address[5]),
+    .write_data (write_data[127:64]),
+    .read_data  (bank_read_data[5])
+  );
+
+  mvr_sram_sp win_bank6 (
+    .clk        (bank_clk[6]),
+    .read       (bank_read[6]),
+    .write      (bank_write[6]),
+    .address    (bank_address[6]),
+    .write_data (write_data[63:0]),
+    .read_data  (bank_read_data[6])
+  );
+
+  mvr_sram_sp win_bank7 (
+    .clk        (bank_clk[7]),
+    .read       (bank_read[7]),
+    .write      (bank_write[7]),
+    .address    (bank_address[7]),
+    .write_data (write_data[127:64]),
+    .read_data  (bank_read_data[7])
+  );
+
+  // Bank stage tags
+  logic                  bank_valid;
+  logic                  bank_fetch;
+  logic                  bank_half;
+  logic                  bank_first;
+  logic                  bank_last;
+  logic                  bank_second;
+  logic [1:0]            bank_group;
+  logic [1:0]            bank_shift;
+  logic [2:0]            bank_fraction_x;
+  logic [2:0]            bank_fraction_y;
+  logic                  bank_tag_enable;
+  logic                  bank_tag_clk;
+
+  assign bank_tag_enable = issue_valid | bank_valid;
+
+  mvr_clock_gate bank_tag_gate (
+    .clk         (clk),
+    .enable      (bank_tag_enable),
+    .test_enable (test_mode),
+    .gated_clk   (bank_tag_clk)
+  );
+
+  always_ff @(posedge bank_tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_valid <= 1'b0;
+      bank_fetch <= 1'b0;
+      bank_half <= 1'b0;
+      bank_first <= 1'b0;
+      bank_last <= 1'b0;
+      bank_second <= 1'b0;
+      bank_group <= '0;
+      bank_shift <= '0;
+      bank_fraction_x <= '0;
+      bank_fraction_y <= '0;
+    end else begin
+      bank_valid <= issue_valid;
+      bank_fetch <= issue_fetch;
+      bank_half <= (ROW_CYCLES == 2) & issue_count[0];
+      bank_first <= cmd_valid;
+      bank_last <= issue_valid & (issue_count == LAST_COUNT);
+      bank_second <= issue_second;
+      bank_group <= issue_group_top;
+      bank_shift <= issue_shift;
+      bank_fraction_x <= issue_fraction_x;
+      bank_fraction_y <= issue_fraction_y;
+    end
+  end
+
+  // Coarse gate of the read side, open from the first bank access to the
+  // last patch of a pass
+  logic read_side_enable;
+  logic read_side_clk;
+  logic dout_valid;
+  logic capture_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_side_enable <= 1'b0;
+    end else begin
+      read_side_enable <= issue_valid | bank_valid | dout_valid | capture_valid;
+    end
+  end
+
+  mvr_clock_gate read_side_gate (
+    .clk         (clk),
+    .enable      (read_side_enable),
+    .test_enable (test_mode),
+    .gated_clk   (read_side_clk)
+  );
+
+  // Read data stage tags
+  logic                  dout_fetch;
+  logic                  dout_half;
+  logic                  dout_first;
+  logic                  dout_last;
+  logic                  dout_second;
+  logic [1:0]            dout_group;
+  logic [1:0]            dout_shift;
+  logic [2:0]            dout_fraction_x;
+  logic [2:0]            dout_fraction_y;
+
+  always_ff @(posedge read_side_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dout_valid <= 1'b0;
+      dout_fetch <= 1'b0;
+      dout_half <= 1'b0;
+      dout_first <= 1'b0;
+      dout_last <= 1'b0;
+      dout_second <= 1'b0;
+      dout_group <= '0;
+      dout_shift <= '0;
+      dout_fraction_x <= '0;
+      dout_fraction_y <= '0;
+    end else begin
+      dout_valid <= bank_valid;
+      dout_fetch <= bank_valid & bank_fetch;
+      dout_half <= bank_half;
+      dout_first <= bank_first;
+      dout_last <= bank_last;
+      dout_second <= bank_second;
+      dout_group <= bank_group;
+      dout_shift <= bank_shift;
+      dout_fraction_x <= bank_fraction_x;
+      dout_fraction_y <= bank_fraction_y;
+    end
+  end
+
+  // Capture registers at the bank outputs
+  logic [63:0] capture [8];
+  logic [1:0]  dout_group_bottom;
+
+  assign dout_group_bottom = dout_group + 2'd1;
+
+  for (genvar bank = 0; bank < 8; bank++) begin : capture_stage
+    localparam logic [1:0] GROUP = 2'(bank / 2);
+
+    logic        load;
+    logic        capture_clk;
+    logic [63:0] captured;
+
+    assign load = dout_fetch & ((GROUP == dout_group) | (GROUP == dout_group_bottom));
+
+    mvr_clock_gate capture_gate (
+      .clk         (read_side_clk),
+      .enable      (load),
+      .test_enable (test_mode),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      captured <= bank_read_data[bank];
+    end
+
+    assign capture[bank] = captured;
+  end
+
+  // Capture stage tags
+  logic                  capture_fetch;
+  logic                  capture_half;
+  logic                  capture_first;
+  logic                  capture_last;
+  logic                  capture_second;
+  logic [1:0]            capture_group;
+  logic [1:0]            capture_shift;
+  logic [2:0]            capture_fraction_x;
+  logic [2:0]            capture_fraction_y;
+
+  always_ff @(posedge read_side_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+      capture_fetch <= 1'b0;
+      capture_half <= 1'b0;
+      capture_first <= 1'b0;
+      capture_last <= 1'b0;
+      capture_second <= 1'b0;
+      capture_group <= '0;
+      capture_shift <= '0;
+      capture_fraction_x <= '0;
+      capture_fraction_y <= '0;
+    end else begin
+      capture_valid <= dout_valid;
+      capture_fetch <= dout_fetch;
+      capture_half <= dout_half;
+      capture_first <= dout_first;
+      capture_last <= dout_last;
+      capture_second <= dout_second;
+      capture_group <= dout_group;
+      capture_shift <= dout_shift;
+      capture_fraction_x <= dout_fraction_x;
+      capture_fraction_y <= dout_fraction_y;
+    end
+  end
+
+  // Row-group mux, columns 3 to 13 only
+  logic [87:0] row_top;
+  logic [87:0] row_bottom;
+
+  always_comb begin
+    case (capture_group)
+      2'd0: begin
+        row_top = {capture[1][47:0], capture[0][63:24]};
+        row_bottom = {capture[3][47:0], capture[2][63:24]};
+      end
+      2'd1: begin
+        row_top = {capture[3][47:0], capture[2][63:24]};
+        row_bottom = {capture[5][47:0], capture[4][63:24]};
+      end
+      2'd2: begin
+        row_top = {capture[5][47:0], capture[4][63:24]};
+        row_bottom = {capture[7][47:0], capture[6][63:24]};
+      end
+      2'd3: begin
+        row_top = {capture[7][47:0], capture[6][63:24]};
+        row_bottom = {capture[1][47:0], capture[0][63:24]};
+      end
+    endcase
+  end
+
+  // Pixel shift to columns ix to ix + 8, ix = 3 + shift
+  logic [71:0] shifted_top;
+  logic [71:0] shifted_bottom;
+
+  always_comb begin
+    case (capture_shift)
+      2'd0: begin
+        shifted_top = row_top[71:0];
+        shifted_bottom = row_bottom[71:0];
+      end
+      2'd1: begin
+        shifted_top = row_top[79:8];
+        shifted_bottom = row_bottom[79:8];
+      end
+      2'd2: begin
+        shifted_top = row_top[87:16];
+        shifted_bottom = row_bottom[87:16];
+      end
+      2'd3: begin
+        shifted_top = row_top[87:16];
+        shifted_bottom = row_bottom[87:16];
+      end
+    endcase
+  end
+
+  // Patch registers
+  logic patch_clk;
+
+  mvr_clock_gate patch_gate (
+    .clk         (read_side_clk),
+    .enable      (capture_fetch),
+    .test_enable (test_mode),
+    .gated_clk   (patch_clk)
+  );
+
+  always_ff @(posedge patch_clk) begin
+    patch_top <= shifted_top;
+    patch_bottom <= shifted_bottom;
+  end
+
+  always_ff @(posedge read_side_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      patch_valid <= 1'b0;
+      patch_half <= 1'b0;
+      patch_first <= 1'b0;
+      patch_last <= 1'b0;
+      patch_second <= 1'b0;
+      patch_fraction_x <= '0;
+      patch_fraction_y <= '0;
+    end else begin
+      patch_valid <= capture_valid;
+      patch_half <= capture_half;
+      patch_first <= capture_valid & capture_first;
+      patch_last <= capture_valid & capture_last;
+      patch_second <= capture_second;
+      patch_fraction_x <= capture_fraction_x;
+      patch_fraction_y <= capture_fraction_y;
+    end
+  end
+
+  assign patch_early = capture_valid;
+
+  // Schedule checks
+  command_outside_pass: assert property (@(posedge clk) disable iff (!rst_n) !(cmd_valid && read_active));
+  window_present_at_start: assert property (@(posedge clk) disable iff (!rst_n) !(started && (stored == 7'd0)));
+  slot_held_at_release: assert property (@(posedge clk) disable iff (!rst_n) !(issue_release && (occupancy == 7'd0)));
+
+endmodule
