@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# Build the top-level testbench in Verilator and run every run of it
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+runs=("$@")
+if [ ${#runs[@]} -eq 0 ]; then
+    runs=(
+        "+test=workload"
+        "+test=quarter"
+        "+test=idle"
+        "+test=special +seed=4"
+        "+test=special_thr +seed=5"
+        "+test=buffer_ahead +seed=6"
+        "+test=gaps +seed=7"
+        "+test=core_reset +seed=8"
+        "+test=ring_reset +seed=9"
+        "+test=thr_change +seed=10"
+        "+test=resets +seed=11"
+        "+test=full +seed=12"
+    )
+fi
+
+period_ns=7.407
+build=build/bench
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+# RTL list from the design description unless given
+if [ -n "${MVR_RTL_FILES:-}" ]; then
+    rtl=($MVR_RTL_FILES)
+else
+    mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+fi
+
+mkdir -p "$build"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    --timescale 1ns/1ps -DFUNCTIONAL \
+    --top-module mvr_tb -Itb -Mdir "$build/obj" -o mvr_tb \
+    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+    "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
+    "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
+    "${rtl[@]}" tb/mvr_tb.sv > "$build/build.log" 2>&1
+if [ $? -ne 0 ]; then
+    tail -30 "$build/build.log"
+    echo "0 passed, ${#runs[@]} failed (build)"
+    exit 1
+fi
+
+passed=0
+failed=0
+start=$(date +%s.%N)
+for run in "${runs[@]}"; do
+    name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+    log="$build/$name.log"
+    run_start=$(date +%s.%N)
+    # shellcheck disable=SC2086
+    "$build/obj/mvr_tb" $run "+period_ns=$period_ns" > "$log" 2>&1
+    status=$?
+    seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
+    last=$(grep -v '^\s*$' "$log" | grep -v '^- ' | tail -1)
+    if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] \
+        && ! grep -qE 'BENCH FAIL|%Error|Assertion failed|\$error' "$log"; then
+        passed=$((passed + 1))
+        printf 'PASS %-28s %6.2f s  %s\n' "$name" "$seconds" "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
+    else
+        failed=$((failed + 1))
+        printf 'FAIL %-28s %6.2f s  %s\n' "$name" "$seconds" "$(grep -m1 -E 'BENCH FAIL|ERROR|%Error' "$log")"
+    fi
+done
+total=$(echo "$(date +%s.%N) - $start" | bc)
+printf '%d passed, %d failed, %.1f s of runs\n' "$passed" "$failed" "$total"
+[ $failed -eq 0 ]
