@@ -1,4 +1,4 @@
-// Refiner top; front-end latency F = 8 cycles from cmd_valid to prod_first
+// Refiner top; front-end latency F = 9 cycles from cmd_valid to prod_first
 module mvr #(
   parameter int LANES = 8
 ) (

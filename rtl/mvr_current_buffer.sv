@@ -34,58 +34,92 @@ module mvr_current_buffer #(
   localparam logic [COUNT_BITS-1:0] LAST_COUNT = COUNT_BITS'(PASS_CYCLES - 1);
   localparam logic [COUNT_BITS-1:0] WINDOW_COUNT = COUNT_BITS'(2 + ROW_CYCLES);
 
-  // Pass start, one cycle after the command at full rate so that every row
-  // reaches the window exactly one row ahead of the lanes
-  logic       start_valid;
-  logic       start_second;
-  logic [5:0] start_block;
+  // Pass start, delayed so that every row reaches the window exactly one row
+  // ahead of the lanes
+  localparam int START_DELAY = 3 - ROW_CYCLES;
 
-  generate
-    if (ROW_CYCLES == 1) begin : delayed_start
-      logic       delay_valid;
-      logic       delay_second;
-      logic [5:0] delay_block;
-      logic       delay_clk;
+  logic [START_DELAY-1:0] delay_valid;
+  logic [START_DELAY-1:0] delay_second;
+  logic [5:0]             delay_block [START_DELAY];
+  logic                   delay_clk;
+  logic                   start_valid;
+  logic                   start_second;
+  logic [5:0]             start_block;
 
-      mvr_clock_gate delay_gate (
-        .clk         (clk),
-        .enable      (cmd_valid | delay_valid),
-        .test_enable (test_mode),
-        .gated_clk   (delay_clk)
-      );
+  mvr_clock_gate delay_gate (
+    .clk         (clk),
+    .enable      (cmd_valid | (|delay_valid)),
+    .test_enable (test_mode),
+    .gated_clk   (delay_clk)
+  );
 
-      always_ff @(posedge delay_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          delay_valid <= 1'b0;
-          delay_second <= 1'b0;
-          delay_block <= '0;
-        end else begin
-          delay_valid <= cmd_valid;
-          delay_second <= cmd_second;
-          delay_block <= cmd_block;
-        end
-      end
-
-      assign start_valid = delay_valid;
-      assign start_second = delay_second;
-      assign start_block = delay_block;
-    end else begin : direct_start
-      assign start_valid = cmd_valid;
-      assign start_second = cmd_second;
-      assign start_block = cmd_block;
+  always_ff @(posedge delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_valid[0] <= 1'b0;
+      delay_second[0] <= 1'b0;
+      delay_block[0] <= '0;
+    end else begin
+      delay_valid[0] <= cmd_valid;
+      delay_second[0] <= cmd_second;
+      delay_block[0] <= cmd_block;
     end
-  endgenerate
+  end
+
+  for (genvar stage = 1; stage < START_DELAY; stage++) begin : start_delay
+    always_ff @(posedge delay_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        delay_valid[stage] <= 1'b0;
+        delay_second[stage] <= 1'b0;
+        delay_block[stage] <= '0;
+      end else begin
+        delay_valid[stage] <= delay_valid[stage - 1];
+        delay_second[stage] <= delay_second[stage - 1];
+        delay_block[stage] <= delay_block[stage - 1];
+      end
+    end
+  end
+
+  assign start_valid = delay_valid[START_DELAY - 1];
+  assign start_second = delay_second[START_DELAY - 1];
+  assign start_block = delay_block[START_DELAY - 1];
 
   // Read state
   logic                  read_active;
-  logic                  read_active_next;
   logic [COUNT_BITS-1:0] read_count;
   logic                  read_bank;
   logic [4:0]            read_base;
   logic                  read_second;
-  logic                  read_state_clk;
+  logic                  read_fetch;
+  logic [2:0]            read_row;
+  logic                  read_release;
+  logic                  window_start;
 
-  assign read_active_next = start_valid | (read_active & (read_count != LAST_COUNT));
+  // Read state of the next cycle
+  logic                  next_active;
+  logic [COUNT_BITS-1:0] next_count;
+  logic                  next_bank;
+  logic                  next_fetch;
+
+  assign next_active = start_valid | (read_active & (read_count != LAST_COUNT));
+  assign next_count = start_valid ? '0 : read_count + COUNT_BITS'(1);
+  assign next_bank = start_valid ? start_block[0] : read_bank;
+
+  generate
+    if (ROW_CYCLES == 1) begin : full_rate
+      assign read_fetch = read_active;
+      assign read_row = read_count;
+      assign next_fetch = next_active;
+    end else begin : half_rate
+      assign read_fetch = read_active & !read_count[0];
+      assign read_row = read_count[3:1];
+      assign next_fetch = next_active & !next_count[0];
+    end
+  endgenerate
+
+  assign read_release = read_fetch & read_second & (read_row == 3'd7);
+  assign window_start = read_active & (read_count == WINDOW_COUNT);
+
+  logic read_state_clk;
 
   mvr_clock_gate read_state_gate (
     .clk         (clk),
@@ -102,67 +136,51 @@ module mvr_current_buffer #(
       read_base <= '0;
       read_second <= 1'b0;
     end else begin
-      read_active <= read_active_next;
+      read_active <= next_active;
+      read_count <= next_count;
+      read_bank <= next_bank;
       if (start_valid) begin
-        read_count <= '0;
-        read_bank <= start_block[0];
         read_base <= start_block[5:1];
         read_second <= start_second;
-      end else begin
-        read_count <= read_count + COUNT_BITS'(1);
       end
     end
   end
 
-  // Issue stage
-  logic       issue_fetch;
-  logic [2:0] issue_row;
-  logic       issue_release;
-  logic       window_start;
-
-  generate
-    if (ROW_CYCLES == 1) begin : full_rate
-      assign issue_fetch = read_active;
-      assign issue_row = read_count;
-    end else begin : half_rate
-      assign issue_fetch = read_active & !read_count[0];
-      assign issue_row = read_count[3:1];
-    end
-  endgenerate
-
-  assign issue_release = issue_fetch & read_second & (issue_row == 3'd7);
-  assign window_start = read_active & (read_count == WINDOW_COUNT);
-
-  // Write stream
-  logic        accept;
-  logic        hold_valid;
-  logic        hold_valid_next;
-  logic [63:0] hold_data;
-  logic [2:0]  write_row;
-  logic [2:0]  write_row_next;
-  logic [5:0]  write_block;
-  logic        write_issue;
-  logic        block_begin;
-  logic        block_end;
-  logic [5:0]  write_block_next;
-  logic [6:0]  occupancy;
-  logic [6:0]  occupancy_next;
-  logic [6:0]  stored;
-  logic [6:0]  stored_next;
-  logic        ready_next;
-  logic        started;
+  // Write stream. A row always waits a cycle in the skid buffer, so that the
+  // bank choice and the ready come from registers and from the read schedule
+  // of the next cycle, never from the port.
+  logic       accept;
+  logic       hold_valid;
+  logic       hold_valid_next;
+  logic [2:0] write_row;
+  logic [5:0] write_block;
+  logic [5:0] write_block_next;
+  logic       write_free;
+  logic       write_free_next;
+  logic       write_issue;
+  logic [2:0] accept_row;
+  logic [2:0] accept_row_next;
+  logic       block_begin;
+  logic       block_end;
+  logic [6:0] occupancy;
+  logic [6:0] occupancy_next;
+  logic [6:0] stored;
+  logic [6:0] stored_next;
+  logic       ready_next;
+  logic       started;
 
   assign accept = cur_valid & cur_ready;
-  assign write_issue = (hold_valid | accept) & !(issue_fetch & (read_bank == write_block[0]));
-  assign hold_valid_next = (hold_valid | accept) & !write_issue;
-  assign block_begin = accept & (write_row == 3'd0);
+  assign write_issue = hold_valid & write_free;
+  assign hold_valid_next = accept | (hold_valid & !write_issue);
   assign block_end = write_issue & (write_row == 3'd7);
-  assign write_row_next = write_issue ? write_row + 3'd1 : write_row;
   assign write_block_next = block_end ? write_block + 6'd1 : write_block;
+  assign write_free_next = !(next_fetch & (next_bank == write_block_next[0]));
+  assign block_begin = accept & (accept_row == 3'd0);
+  assign accept_row_next = accept ? accept_row + 3'd1 : accept_row;
   assign started = cmd_valid & !cmd_second;
 
   always_comb begin
-    case ({block_begin, issue_release})
+    case ({block_begin, read_release})
       2'b00: occupancy_next = occupancy;
       2'b01: occupancy_next = occupancy - 7'd1;
       2'b10: occupancy_next = occupancy + 7'd1;
@@ -180,8 +198,14 @@ module mvr_current_buffer #(
   end
 
   // A new block needs a free slot, so the ready waits for the release of the
-  // oldest block once all 64 slots hold one.
-  assign ready_next = !hold_valid_next & !((write_row_next == 3'd0) & (occupancy_next == 7'd64));
+  // oldest block once all 64 slots hold one. The port's valid only enters the
+  // last gates of this decision.
+  logic slots_full_next;
+  logic row_zero_next;
+
+  assign slots_full_next = ((occupancy == 7'd64) & !(read_release & !block_begin)) | ((occupancy == 7'd63) & block_begin & !read_release);
+  assign row_zero_next = accept ? (accept_row == 3'd7) : (accept_row == 3'd0);
+  assign ready_next = (!hold_valid_next | write_free_next) & !(row_zero_next & slots_full_next);
 
   // Write bookkeeping
   logic write_control_clk;
@@ -197,16 +221,22 @@ module mvr_current_buffer #(
     if (!rst_n) begin
       hold_valid <= 1'b0;
       cur_ready <= 1'b0;
+      write_free <= 1'b0;
       write_row <= '0;
       write_block <= '0;
+      accept_row <= '0;
       occupancy <= '0;
       stored <= '0;
       cur_available <= 1'b0;
     end else begin
       hold_valid <= hold_valid_next;
       cur_ready <= ready_next;
-      write_row <= write_row_next;
+      write_free <= write_free_next;
+      if (write_issue) begin
+        write_row <= write_row + 3'd1;
+      end
       write_block <= write_block_next;
+      accept_row <= accept_row_next;
       occupancy <= occupancy_next;
       stored <= stored_next;
       cur_available <= (stored_next != 7'd0);
@@ -214,11 +244,12 @@ module mvr_current_buffer #(
   end
 
   // Skid buffer
-  logic hold_clk;
+  logic [63:0] hold_data;
+  logic        hold_clk;
 
   mvr_clock_gate hold_gate (
     .clk         (clk),
-    .enable      (accept & !write_issue),
+    .enable      (accept),
     .test_enable (test_mode),
     .gated_clk   (hold_clk)
   );
@@ -239,7 +270,7 @@ module mvr_current_buffer #(
   );
 
   always_ff @(posedge write_data_clk) begin
-    write_data <= hold_valid ? hold_data : cur_data;
+    write_data <= hold_data;
   end
 
   // Bank control, lane reads first
@@ -257,12 +288,12 @@ module mvr_current_buffer #(
     logic       write_flag;
     logic [7:0] address;
 
-    assign read_here = issue_fetch & (read_bank == 1'(bank));
+    assign read_here = read_fetch & (read_bank == 1'(bank));
     assign write_here = write_issue & (write_block[0] == 1'(bank));
 
     mvr_clock_gate control_gate (
       .clk         (clk),
-      .enable      (read_here | write_here | bank_read[bank] | bank_write[bank]),
+      .enable      (read_here | write_here | read_flag | write_flag),
       .test_enable (test_mode),
       .gated_clk   (control_clk)
     );
@@ -275,7 +306,7 @@ module mvr_current_buffer #(
       end else begin
         read_flag <= read_here;
         write_flag <= write_here;
-        address <= read_here ? {read_base, issue_row} : {write_block[5:1], write_row};
+        address <= read_here ? {read_base, read_row} : {write_block[5:1], write_row};
       end
     end
 
@@ -286,7 +317,7 @@ module mvr_current_buffer #(
     // Macro clock runs only in access cycles
     mvr_clock_gate macro_gate (
       .clk         (clk),
-      .enable      (bank_read[bank] | bank_write[bank]),
+      .enable      (read_flag | write_flag),
       .test_enable (test_mode),
       .gated_clk   (bank_clk[bank])
     );
@@ -320,7 +351,7 @@ module mvr_current_buffer #(
     if (!rst_n) begin
       read_side_enable <= 1'b0;
     end else begin
-      read_side_enable <= read_active_next | read_active | lane_active | (|bank_read);
+      read_side_enable <= next_active | read_active | lane_active | (|bank_read);
     end
   end
 
@@ -445,6 +476,6 @@ module mvr_current_buffer #(
   // Schedule checks
   command_outside_pass: assert property (@(posedge clk) disable iff (!rst_n) !(start_valid && read_active && (read_count != LAST_COUNT)));
   block_present_at_start: assert property (@(posedge clk) disable iff (!rst_n) !(started && (stored == 7'd0)));
-  slot_held_at_release: assert property (@(posedge clk) disable iff (!rst_n) !(issue_release && (occupancy == 7'd0)));
+  slot_held_at_release: assert property (@(posedge clk) disable iff (!rst_n) !(read_release && (occupancy == 7'd0)));
 
 endmodule

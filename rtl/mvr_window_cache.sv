@@ -63,61 +63,57 @@ module mvr_window_cache #(
     endcase
   end
 
-  // Read state for the cycles after the command
+  // Read state, one access per row from the cycle after the command
   logic                  read_active;
   logic [COUNT_BITS-1:0] read_count;
   logic [3:0]            read_row;
+  logic [3:0]            read_row_below;
   logic [5:0]            read_slot;
   logic [1:0]            read_shift;
   logic [2:0]            read_fraction_x;
   logic [2:0]            read_fraction_y;
   logic                  read_second;
+  logic                  read_fetch;
+  logic                  read_release;
 
-  // Issue stage, the command itself in its own cycle
-  logic                  issue_valid;
-  logic                  issue_fetch;
-  logic [COUNT_BITS-1:0] issue_count;
-  logic [3:0]            issue_row;
-  logic [3:0]            issue_row_below;
-  logic [5:0]            issue_slot;
-  logic [1:0]            issue_shift;
-  logic [2:0]            issue_fraction_x;
-  logic [2:0]            issue_fraction_y;
-  logic                  issue_second;
-  logic [1:0]            issue_group_top;
-  logic [1:0]            issue_group_bottom;
-  logic                  issue_release;
+  assign read_row_below = read_row + 4'd1;
+  assign read_release = read_fetch & read_second & (read_count == LAST_FETCH);
 
-  assign issue_valid = cmd_valid | read_active;
-  assign issue_count = cmd_valid ? '0 : read_count;
-  assign issue_row = cmd_valid ? command_row : read_row;
-  assign issue_row_below = issue_row + 4'd1;
-  assign issue_slot = cmd_valid ? cmd_slot : read_slot;
-  assign issue_shift = cmd_valid ? command_shift : read_shift;
-  assign issue_fraction_x = cmd_valid ? cmd_offset_x[2:0] : read_fraction_x;
-  assign issue_fraction_y = cmd_valid ? cmd_offset_y[2:0] : read_fraction_y;
-  assign issue_second = cmd_valid ? cmd_second : read_second;
-  assign issue_group_top = issue_row[1:0];
-  assign issue_group_bottom = issue_row_below[1:0];
-  assign issue_release = issue_fetch & issue_second & (issue_count == LAST_FETCH);
+  // Read state of the next cycle
+  logic                  next_active;
+  logic [COUNT_BITS-1:0] next_count;
+  logic [3:0]            next_row;
+  logic [1:0]            next_group_below;
+  logic                  next_fetch;
+
+  assign next_active = cmd_valid | (read_active & (read_count != LAST_COUNT));
+  assign next_count = cmd_valid ? '0 : read_count + COUNT_BITS'(1);
+  assign next_group_below = next_row[1:0] + 2'd1;
+
+  always_comb begin
+    case ({cmd_valid, read_fetch})
+      2'b10: next_row = command_row;
+      2'b11: next_row = command_row;
+      2'b01: next_row = read_row_below;
+      2'b00: next_row = read_row;
+    endcase
+  end
 
   generate
     if (ROW_CYCLES == 1) begin : full_rate
-      assign issue_fetch = issue_valid;
+      assign read_fetch = read_active;
+      assign next_fetch = next_active;
     end else begin : half_rate
-      assign issue_fetch = issue_valid & !issue_count[0];
+      assign read_fetch = read_active & !read_count[0];
+      assign next_fetch = next_active & !next_count[0];
     end
   endgenerate
 
-  // Read state update
-  logic read_state_enable;
   logic read_state_clk;
-
-  assign read_state_enable = cmd_valid | read_active;
 
   mvr_clock_gate read_state_gate (
     .clk         (clk),
-    .enable      (read_state_enable),
+    .enable      (cmd_valid | read_active),
     .test_enable (test_mode),
     .gated_clk   (read_state_clk)
   );
@@ -133,47 +129,54 @@ module mvr_window_cache #(
       read_fraction_y <= '0;
       read_second <= 1'b0;
     end else begin
-      read_active <= issue_valid & (issue_count != LAST_COUNT);
-      read_count <= issue_count + COUNT_BITS'(1);
-      read_row <= issue_fetch ? issue_row_below : issue_row;
-      read_slot <= issue_slot;
-      read_shift <= issue_shift;
-      read_fraction_x <= issue_fraction_x;
-      read_fraction_y <= issue_fraction_y;
-      read_second <= issue_second;
+      read_active <= next_active;
+      read_count <= next_count;
+      read_row <= next_row;
+      if (cmd_valid) begin
+        read_slot <= cmd_slot;
+        read_shift <= command_shift;
+        read_fraction_x <= cmd_offset_x[2:0];
+        read_fraction_y <= cmd_offset_y[2:0];
+        read_second <= cmd_second;
+      end
     end
   end
 
-  // Write stream
-  logic         accept;
-  logic         hold_valid;
-  logic         hold_valid_next;
-  logic [127:0] hold_data;
-  logic [3:0]   write_row;
-  logic [3:0]   write_row_next;
-  logic [5:0]   write_slot;
-  logic [1:0]   write_group;
-  logic         write_issue;
-  logic         window_begin;
-  logic         window_end;
-  logic [6:0]   occupancy;
-  logic [6:0]   occupancy_next;
-  logic [6:0]   stored;
-  logic [6:0]   stored_next;
-  logic         ready_next;
-  logic         started;
+  // Write stream. A row always waits a cycle in the skid buffer, so that the
+  // bank choice and the ready come from registers and from the read schedule
+  // of the next cycle, never from the port.
+  logic       accept;
+  logic       hold_valid;
+  logic       hold_valid_next;
+  logic [3:0] write_row;
+  logic [3:0] write_row_next;
+  logic [5:0] write_slot;
+  logic       write_free;
+  logic       write_free_next;
+  logic       write_issue;
+  logic [3:0] accept_row;
+  logic [3:0] accept_row_next;
+  logic       window_begin;
+  logic       window_end;
+  logic [6:0] occupancy;
+  logic [6:0] occupancy_next;
+  logic [6:0] stored;
+  logic [6:0] stored_next;
+  logic       ready_next;
+  logic       started;
 
   assign accept = win_valid & win_ready;
-  assign write_group = write_row[1:0];
-  assign write_issue = (hold_valid | accept) & !(issue_fetch & ((write_group == issue_group_top) | (write_group == issue_group_bottom)));
-  assign hold_valid_next = (hold_valid | accept) & !write_issue;
-  assign window_begin = accept & (write_row == 4'd0);
+  assign write_issue = hold_valid & write_free;
+  assign hold_valid_next = accept | (hold_valid & !write_issue);
   assign window_end = write_issue & (write_row == 4'd13);
   assign write_row_next = write_issue ? (window_end ? 4'd0 : write_row + 4'd1) : write_row;
+  assign write_free_next = !(next_fetch & ((write_row_next[1:0] == next_row[1:0]) | (write_row_next[1:0] == next_group_below)));
+  assign window_begin = accept & (accept_row == 4'd0);
+  assign accept_row_next = accept ? ((accept_row == 4'd13) ? 4'd0 : accept_row + 4'd1) : accept_row;
   assign started = cmd_valid & !cmd_second;
 
   always_comb begin
-    case ({window_begin, issue_release})
+    case ({window_begin, read_release})
       2'b00: occupancy_next = occupancy;
       2'b01: occupancy_next = occupancy - 7'd1;
       2'b10: occupancy_next = occupancy + 7'd1;
@@ -191,18 +194,21 @@ module mvr_window_cache #(
   end
 
   // A new window needs a free slot, so the ready waits for the release of the
-  // oldest block once all 64 slots hold a window.
-  assign ready_next = !hold_valid_next & !((write_row_next == 4'd0) & (occupancy_next == 7'd64));
+  // oldest block once all 64 slots hold a window. The port's valid only enters
+  // the last gates of this decision.
+  logic slots_full_next;
+  logic row_zero_next;
+
+  assign slots_full_next = ((occupancy == 7'd64) & !(read_release & !window_begin)) | ((occupancy == 7'd63) & window_begin & !read_release);
+  assign row_zero_next = accept ? (accept_row == 4'd13) : (accept_row == 4'd0);
+  assign ready_next = (!hold_valid_next | write_free_next) & !(row_zero_next & slots_full_next);
 
   // Write bookkeeping
-  logic write_control_enable;
   logic write_control_clk;
-
-  assign write_control_enable = win_valid | hold_valid | cmd_valid | read_active | !win_ready;
 
   mvr_clock_gate write_control_gate (
     .clk         (clk),
-    .enable      (write_control_enable),
+    .enable      (win_valid | hold_valid | cmd_valid | read_active | !win_ready),
     .test_enable (test_mode),
     .gated_clk   (write_control_clk)
   );
@@ -211,18 +217,22 @@ module mvr_window_cache #(
     if (!rst_n) begin
       hold_valid <= 1'b0;
       win_ready <= 1'b0;
+      write_free <= 1'b0;
       write_row <= '0;
       write_slot <= '0;
+      accept_row <= '0;
       occupancy <= '0;
       stored <= '0;
       win_available <= 1'b0;
     end else begin
       hold_valid <= hold_valid_next;
       win_ready <= ready_next;
+      write_free <= write_free_next;
       write_row <= write_row_next;
       if (window_end) begin
         write_slot <= write_slot + 6'd1;
       end
+      accept_row <= accept_row_next;
       occupancy <= occupancy_next;
       stored <= stored_next;
       win_available <= (stored_next != 7'd0);
@@ -230,14 +240,12 @@ module mvr_window_cache #(
   end
 
   // Skid buffer
-  logic hold_load;
-  logic hold_clk;
-
-  assign hold_load = accept & !write_issue;
+  logic [127:0] hold_data;
+  logic         hold_clk;
 
   mvr_clock_gate hold_gate (
     .clk         (clk),
-    .enable      (hold_load),
+    .enable      (accept),
     .test_enable (test_mode),
     .gated_clk   (hold_clk)
   );
@@ -258,7 +266,7 @@ module mvr_window_cache #(
   );
 
   always_ff @(posedge write_data_clk) begin
-    write_data <= hold_valid ? hold_data : win_data;
+    write_data <= hold_data;
   end
 
   // Bank control, lane reads first
@@ -274,20 +282,18 @@ module mvr_window_cache #(
     logic       read_here;
     logic       write_here;
     logic [7:0] address_next;
-    logic       control_enable;
     logic       control_clk;
     logic       read_flag;
     logic       write_flag;
     logic [7:0] address;
 
-    assign read_here = issue_fetch & ((GROUP == issue_group_top) | (GROUP == issue_group_bottom));
-    assign write_here = write_issue & (GROUP == write_group);
-    assign control_enable = read_here | write_here | bank_read[bank] | bank_write[bank];
+    assign read_here = read_fetch & ((GROUP == read_row[1:0]) | (GROUP == read_row_below[1:0]));
+    assign write_here = write_issue & (GROUP == write_row[1:0]);
 
     always_comb begin
-      case ({read_here, GROUP == issue_group_top})
-        2'b11: address_next = {issue_slot, issue_row[3:2]};
-        2'b10: address_next = {issue_slot, issue_row_below[3:2]};
+      case ({read_here, GROUP == read_row[1:0]})
+        2'b11: address_next = {read_slot, read_row[3:2]};
+        2'b10: address_next = {read_slot, read_row_below[3:2]};
         2'b01: address_next = {write_slot, write_row[3:2]};
         2'b00: address_next = {write_slot, write_row[3:2]};
       endcase
@@ -295,7 +301,7 @@ module mvr_window_cache #(
 
     mvr_clock_gate control_gate (
       .clk         (clk),
-      .enable      (control_enable),
+      .enable      (read_here | write_here | read_flag | write_flag),
       .test_enable (test_mode),
       .gated_clk   (control_clk)
     );
@@ -319,7 +325,7 @@ module mvr_window_cache #(
     // Macro clock runs only in access cycles
     mvr_clock_gate macro_gate (
       .clk         (clk),
-      .enable      (bank_read[bank] | bank_write[bank]),
+      .enable      (read_flag | write_flag),
       .test_enable (test_mode),
       .gated_clk   (bank_clk[bank])
     );
@@ -398,30 +404,41 @@ module mvr_window_cache #(
     .read_data  (bank_read_data[7])
   );
 
-  // Bank stage tags
-  logic                  bank_valid;
-  logic                  bank_fetch;
-  logic                  bank_half;
-  logic                  bank_first;
-  logic                  bank_last;
-  logic                  bank_second;
-  logic [1:0]            bank_group;
-  logic [1:0]            bank_shift;
-  logic [2:0]            bank_fraction_x;
-  logic [2:0]            bank_fraction_y;
-  logic                  bank_tag_enable;
-  logic                  bank_tag_clk;
+  // Coarse gate of the read side, open from the first access to the last
+  // patch of a pass
+  logic read_side_enable;
+  logic read_side_clk;
+  logic bank_valid;
+  logic dout_valid;
+  logic capture_valid;
 
-  assign bank_tag_enable = issue_valid | bank_valid;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_side_enable <= 1'b0;
+    end else begin
+      read_side_enable <= next_active | read_active | bank_valid | dout_valid | capture_valid;
+    end
+  end
 
-  mvr_clock_gate bank_tag_gate (
+  mvr_clock_gate read_side_gate (
     .clk         (clk),
-    .enable      (bank_tag_enable),
+    .enable      (read_side_enable),
     .test_enable (test_mode),
-    .gated_clk   (bank_tag_clk)
+    .gated_clk   (read_side_clk)
   );
 
-  always_ff @(posedge bank_tag_clk or negedge rst_n) begin
+  // Bank stage tags
+  logic       bank_fetch;
+  logic       bank_half;
+  logic       bank_first;
+  logic       bank_last;
+  logic       bank_second;
+  logic [1:0] bank_group;
+  logic [1:0] bank_shift;
+  logic [2:0] bank_fraction_x;
+  logic [2:0] bank_fraction_y;
+
+  always_ff @(posedge read_side_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_valid <= 1'b0;
       bank_fetch <= 1'b0;
@@ -434,40 +451,18 @@ module mvr_window_cache #(
       bank_fraction_x <= '0;
       bank_fraction_y <= '0;
     end else begin
-      bank_valid <= issue_valid;
-      bank_fetch <= issue_fetch;
-      bank_half <= (ROW_CYCLES == 2) & issue_count[0];
-      bank_first <= cmd_valid;
-      bank_last <= issue_valid & (issue_count == LAST_COUNT);
-      bank_second <= issue_second;
-      bank_group <= issue_group_top;
-      bank_shift <= issue_shift;
-      bank_fraction_x <= issue_fraction_x;
-      bank_fraction_y <= issue_fraction_y;
+      bank_valid <= read_active;
+      bank_fetch <= read_fetch;
+      bank_half <= (ROW_CYCLES == 2) & read_count[0];
+      bank_first <= read_active & (read_count == '0);
+      bank_last <= read_active & (read_count == LAST_COUNT);
+      bank_second <= read_second;
+      bank_group <= read_row[1:0];
+      bank_shift <= read_shift;
+      bank_fraction_x <= read_fraction_x;
+      bank_fraction_y <= read_fraction_y;
     end
   end
-
-  // Coarse gate of the read side, open from the first bank access to the
-  // last patch of a pass
-  logic read_side_enable;
-  logic read_side_clk;
-  logic dout_valid;
-  logic capture_valid;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_side_enable <= 1'b0;
-    end else begin
-      read_side_enable <= issue_valid | bank_valid | dout_valid | capture_valid;
-    end
-  end
-
-  mvr_clock_gate read_side_gate (
-    .clk         (clk),
-    .enable      (read_side_enable),
-    .test_enable (test_mode),
-    .gated_clk   (read_side_clk)
-  );
 
   // Read data stage tags
   logic                  dout_fetch;
@@ -660,8 +655,8 @@ module mvr_window_cache #(
   assign patch_early = capture_valid;
 
   // Schedule checks
-  command_outside_pass: assert property (@(posedge clk) disable iff (!rst_n) !(cmd_valid && read_active));
+  command_outside_pass: assert property (@(posedge clk) disable iff (!rst_n) !(cmd_valid && read_active && (read_count != LAST_COUNT)));
   window_present_at_start: assert property (@(posedge clk) disable iff (!rst_n) !(started && (stored == 7'd0)));
-  slot_held_at_release: assert property (@(posedge clk) disable iff (!rst_n) !(issue_release && (occupancy == 7'd0)));
+  slot_held_at_release: assert property (@(posedge clk) disable iff (!rst_n) !(read_release && (occupancy == 7'd0)));
 
 endmodule

@@ -5,10 +5,10 @@ module frontend_tb;
 
   localparam int PASS_CYCLES = 64 / LANES;
   localparam int ROW_CYCLES = 8 / LANES;
-  localparam int LATENCY = 8;
+  localparam int LATENCY = 9;
   localparam int MAX_ITEMS = 2048;
-  localparam int WINDOW_RELEASE = PASS_CYCLES - ROW_CYCLES;
-  localparam int BLOCK_RELEASE = 3 + 6 * ROW_CYCLES;
+  localparam int WINDOW_RELEASE = 1 + PASS_CYCLES - ROW_CYCLES;
+  localparam int BLOCK_RELEASE = 4 + 6 * ROW_CYCLES;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
