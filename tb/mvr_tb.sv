@@ -88,7 +88,7 @@ module mvr_tb;
     if (errors == 1)
       first_error = message;
     if (errors <= MAX_ERRORS)
-      $display("%0t ns ERROR %s", $realtime, message);
+      $display("%0t ERROR %s", $realtime, message);
   endtask
 
   task automatic conclude();
@@ -1024,7 +1024,15 @@ module mvr_tb;
     core_reset(4);
     vout_ready_low = 0;
 
+    // Core reset at each offset of the configuration transfer after a write
     wait_results(5, 4000, "after the second reset");
+    for (int offset = 0; offset < 24; offset++) begin
+      ring_write(3'd1, threshold_main, 4'd0);
+      clk_cycles(offset);
+      core_reset(4);
+      wait_results(3, 2000, $sformatf("after the reset at offset %0d", offset));
+    end
+
     core_reset(4, 96);
     finish_traffic(10000);
     final_status();
@@ -1142,7 +1150,7 @@ module mvr_tb;
     stream_gaps(10);
     vout_ready_percent = 85;
     traffic_on = 1;
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 9; round++) begin
       wait_results(4 + 3 * round, 4000, $sformatf("before reset %0d", round));
       clk_cycles(round * 7);
       case (round % 3)
@@ -1281,6 +1289,7 @@ module mvr_tb;
     record_counters(0);
     add_epoch(16'h0000);
 
+    $timeformat(-9, 1, " ns", 0);
     clk_period = 7.407;
     if ($value$plusargs("period_ns=%f", period_arg))
       clk_period = period_arg;
@@ -1331,8 +1340,18 @@ module mvr_tb;
       end
     join_none
 
-    // Both resets from power-up; outputs are judged once they have acted
+    // Power-up reset twice. The first brings the synchronizers to a known
+    // state, so that the second gives every internal reset net an edge even
+    // from a random start. Outputs are judged from the second on.
     #1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(5.0 * ring_period);
+    ring_rst_n = 1'b1;
+    core_reset(2);
+    ring_cycles(4);
+    @(negedge clk);
+    #(clk_period / 4.0);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     checking = 1;
