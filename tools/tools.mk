@@ -1,0 +1,60 @@
+# Tool invocations for the root Makefile: synthesis, equivalence, the router
+# and the simulator. The Makefile sets TOP, LANES, RTL_FILES and CLOCK_PORTS.
+
+GATESYN := gatesyn
+EQCHECK := eqcheck
+LAYPNR := laypnr
+POPPY := poppy
+
+# Versions go into the content stamps, so a new tool reruns its stages
+SYNTH_TOOL_VERSION := $(shell $(GATESYN) --version 2>&1 | head -1)
+EQUIV_TOOL_VERSION := $(shell $(EQCHECK) --version 2>&1 | head -1)
+
+# Slow-corner views, standard cells first since they set the units
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+SYNTH_SCRIPT := tools/synth.tcl
+EQUIV_JOB := tools/equiv.job
+
+# Synthesis into folder $(1) with the constraints $(2)
+define run_synthesis
+	rm -rf $(1) && mkdir -p $(1)
+	SYNTH_OUT=$(1) SYNTH_SDC=$(2) SYNTH_LANES='$(LANES)' SYNTH_FILES='$(RTL_FILES)' \
+	    $(GATESYN) --run-record $(1)/run.json $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 \
+	    || { tail -20 $(1)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(1)/synth.log
+	cat $(1)/reports/timing.txt
+endef
+
+# Equivalence of netlist $(1), synthesized with the stages $(2), to the RTL,
+# in folder $(3). The checker refuses links and inputs beside its job, so it
+# runs in the real folder with its inputs in in/.
+define run_equivalence
+	rm -rf $(3) && mkdir -p $(3)/in
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) \
+	    $(if $(LANES),-G LANES=$(LANES)) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
+	    --findings $(3)/in/ref.findings -o $(3)/in/ref.v $(RTL_FILES) > $(3)/ref.log 2>&1 \
+	    || { tail -20 $(3)/ref.log; exit 1; }
+	cp $(1) $(3)/in/netlist.v
+	cp -r $(2) $(3)/in/stages
+	sed -e "s|@TOP@|$(TOP)|" \
+	    -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,\]|]|" \
+	    -e "s|@CLOCKS@|$(foreach port,$(CLOCK_PORTS),'$(port)',)|; s|,\]|]|" \
+	    $(EQUIV_JOB) > $(3)/job.yaml
+	$(if $(EQUIV_CONSTANTS),echo 'constants: {$(EQUIV_CONSTANTS)}' >> $(3)/job.yaml)
+	cd "$$(realpath $(3))" && $(EQCHECK) --config job.yaml > run.log 2>&1 \
+	    || { tail -20 run.log; exit 1; }
+	grep -h 'Verdict' $(3)/run.log
+endef
+
+# The router runs one flow script: $(call run_router,SCRIPT,LOG)
+ROUTER_THREADS ?= 4
+define run_router
+	$(LAYPNR) -no_init -no_splash -threads $(ROUTER_THREADS) -exit -log $(2) $(1)
+endef
+
+# The simulator, four-state, with the kit's cell and macro models
+SIMULATOR := $(POPPY) sim
