@@ -518,35 +518,62 @@ module mvr_sequencer #(
     final_vector <= context_vector[final_index];
   end
 
-  // Result assembly, second stage
-  logic signed [19:0] position_x;
-  logic signed [19:0] position_y;
+  // Result assembly, second stage. We write 8*mv + offset as
+  // 8*(mv + step) + offset[2:0] with step in -1..1, so that only an 11-bit
+  // increment and a few range tests on mv remain.
+  logic [15:0] vector_x;
+  logic [15:0] vector_y;
+  logic [10:0] step_x;
+  logic [9:0]  step_y;
+  logic [10:0] moved_x;
+  logic [9:0]  moved_y;
+  logic        high_x;
+  logic        low_x;
+  logic        high_y;
+  logic        low_y;
   logic [13:0] reference_x;
   logic [12:0] reference_y;
   logic        vout_write;
   logic        vout_write_clk;
   logic [31:0] vout_write_data;
 
-  assign position_x = {final_vector[15], final_vector[15:0], 3'd0} + {{15{final_offset_x[4]}}, final_offset_x};
-  assign position_y = {final_vector[31], final_vector[31:16], 3'd0} + {{15{final_offset_y[4]}}, final_offset_y};
+  assign vector_x = final_vector[15:0];
+  assign vector_y = final_vector[31:16];
+
+  assign step_x = {{10{final_offset_x[4]}}, final_offset_x[4] | final_offset_x[3]};
+  assign step_y = {{9{final_offset_y[4]}}, final_offset_y[4] | final_offset_y[3]};
+  assign moved_x = vector_x[10:0] + step_x;
+  assign moved_y = vector_y[9:0] + step_y;
+
+  // mv + step above 1023 or below -1024 saturates ref_x
+  assign high_x = (!vector_x[15] && (vector_x[14:10] != 5'd0) && !((vector_x == 16'h0400) && final_offset_x[4]))
+                | ((vector_x == 16'h03FF) && !final_offset_x[4] && final_offset_x[3]);
+  assign low_x = (vector_x[15] && (vector_x[14:10] != 5'h1F) && !((vector_x == 16'hFBFF) && step_x[0] && !final_offset_x[4]))
+               | ((vector_x == 16'hFC00) && final_offset_x[4]);
+
+  // mv + step above 511 or below -512 saturates ref_y
+  assign high_y = (!vector_y[15] && (vector_y[14:9] != 6'd0) && !((vector_y == 16'h0200) && final_offset_y[4]))
+                | ((vector_y == 16'h01FF) && !final_offset_y[4] && final_offset_y[3]);
+  assign low_y = (vector_y[15] && (vector_y[14:9] != 6'h3F) && !((vector_y == 16'hFDFF) && step_y[0] && !final_offset_y[4]))
+               | ((vector_y == 16'hFE00) && final_offset_y[4]);
 
   always_comb begin
-    if (position_x > 20'sd8191) begin
+    if (high_x) begin
       reference_x = 14'h1FFF;
-    end else if (position_x < -20'sd8192) begin
+    end else if (low_x) begin
       reference_x = 14'h2000;
     end else begin
-      reference_x = position_x[13:0];
+      reference_x = {moved_x, final_offset_x[2:0]};
     end
   end
 
   always_comb begin
-    if (position_y > 20'sd4095) begin
+    if (high_y) begin
       reference_y = 13'h0FFF;
-    end else if (position_y < -20'sd4096) begin
+    end else if (low_y) begin
       reference_y = 13'h1000;
     end else begin
-      reference_y = position_y[12:0];
+      reference_y = {moved_y, final_offset_y[2:0]};
     end
   end
 

@@ -247,10 +247,10 @@ module control_tb;
       case ($urandom_range(7, 0))
         0: component[index] = 16'h7FFF;
         1: component[index] = 16'h8000;
-        2: component[index] = 16'(1024 + $urandom_range(2, 0) - 1);
-        3: component[index] = 16'(-1024 - $urandom_range(2, 0) + 1);
-        4: component[index] = 16'(512 + $urandom_range(2, 0) - 1);
-        5: component[index] = 16'(-512 - $urandom_range(2, 0) + 1);
+        2: component[index] = 16'(1024 + $urandom_range(4, 0) - 2);
+        3: component[index] = 16'(-1024 - $urandom_range(4, 0) + 2);
+        4: component[index] = 16'(512 + $urandom_range(4, 0) - 2);
+        5: component[index] = 16'(-512 - $urandom_range(4, 0) + 2);
         default: component[index] = 16'($urandom_range(400, 0) - 200);
       endcase
     end
