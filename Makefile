@@ -1,0 +1,113 @@
+# Refiner build: synthesis, layout, equivalence, bench and sign-off.
+# Tool command lines are in tools/tools.mk, the layout's rules in flow/flow.mk.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP := mvr
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# Empty LANES builds the RTL's default, which sign-off also reads
+LANES ?=
+
+# Sources and clocks from the design description
+design_field = $(shell python3 -c 'import json; design = json.load(open("design.json")); print(" ".join($(1)))')
+RTL_FILES := $(call design_field,design["files"])
+CLOCK_PORTS := $(call design_field,[clock["port"] for clock in design["clocks"]])
+BENCH_FILES := $(call design_field,design["bench"]["files"])
+BENCH_DATA := $(call design_field,design["bench"]["data"])
+
+FUNC_SDC := constraints/$(TOP)_func.sdc
+# Every constraint file, for the layout stamps
+SDC_FILES := $(FUNC_SDC) constraints/$(TOP)_shift.sdc constraints/$(TOP)_common.tcl
+
+include tools/tools.mk
+
+# Content stamps. A stage reruns when the content of its inputs or its
+# settings changes, whatever the files' dates: the stamp is rewritten only
+# when the hashes differ from the last run.
+STAMPS := build/stamps
+define content_stamp
+	@mkdir -p $(@D)
+	@for input in $(1); do [ -e "$$input" ] || { echo "missing input $$input"; exit 1; }; done
+	@{ find $(1) -type f | LC_ALL=C sort | xargs sha256sum; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Stage outputs
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+EQUIV_DIR := build/equiv
+BENCH_DIR := build/bench
+
+# Layout rules: flow/flow.mk builds these files
+-include flow/flow.mk
+FLOORPLAN_DEF ?= build/floorplan/$(TOP).def
+PLACE_DEF ?= build/place/4_place.def
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+ifeq ($(wildcard flow/flow.mk),)
+$(FLOORPLAN_DEF) $(PLACE_DEF) gds check-floorplan:
+	@echo "flow/flow.mk is missing, so nothing builds $@"; exit 1
+endif
+
+.PHONY: all synth equiv bench model-test floorplan place early signoff-bench signoff ci
+
+all: synth
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(STAMPS)/synth.sha256: FORCE
+	$(call content_stamp,design.json $(RTL_FILES) $(FUNC_SDC) constraints/$(TOP)_common.tcl $(SYNTH_SCRIPT),LANES=$(LANES) $(SYNTH_TOOL_VERSION))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha256
+	$(call run_synthesis,$(SYNTH_DIR),$(FUNC_SDC))
+
+# Equivalence of the synthesized netlist to the RTL
+equiv: $(EQUIV_DIR)/passed
+
+$(STAMPS)/equiv.sha256: $(EQUIV_NETLIST) FORCE
+	$(call content_stamp,design.json $(RTL_FILES) $(EQUIV_NETLIST) $(EQUIV_JOB),LANES=$(LANES) $(EQUIV_CONSTANTS) $(EQUIV_REMOVED_PORTS) $(EQUIV_TOOL_VERSION))
+
+$(EQUIV_DIR)/passed: $(STAMPS)/equiv.sha256
+	$(call run_equivalence,$(EQUIV_NETLIST),$(EQUIV_STAGES),$(EQUIV_DIR))
+	touch $@
+
+# Top-level bench in the simulator, every run
+bench: $(BENCH_DIR)/passed
+
+$(STAMPS)/bench.sha256: FORCE
+	$(call content_stamp,design.json $(RTL_FILES) $(BENCH_FILES) $(BENCH_DATA) scripts/run_bench.sh,)
+
+$(BENCH_DIR)/passed: $(STAMPS)/bench.sha256
+	scripts/run_bench.sh
+	touch $@
+
+# Reference model
+model-test:
+	python3 -m pytest -q tests
+
+# Layout
+floorplan: $(FLOORPLAN_DEF)
+
+place: $(PLACE_DEF)
+
+# Sign-off: constraints and taps on the placed design, the RTL checks, and
+# the whole run on the finished layout
+early: $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
+
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+signoff: synth equiv gds
+	signoff run $(SIGNOFF_CONFIG)
+
+# Everything that CI runs on a landing
+ci: model-test signoff-bench synth place equiv early check-floorplan
