@@ -1,9 +1,8 @@
-// Ring registers and their crossings to the core. THRESHOLD goes to the core
-// and the status counters come back by four-phase request and acknowledge
-// handshakes through two-flop synchronizers. Each sender starts a new
-// transfer as soon as the last one has finished, from a holding register that
-// loads only while no request is open and has no reset. A receiver captures
-// on the rising edge of its synchronized request and acknowledges it.
+// THRESHOLD goes to the core and the status counters come back by four-phase
+// request and acknowledge handshakes through two-flop synchronizers. Each
+// sender starts a new transfer as soon as the last one has finished, from a
+// holding register that loads only while no request is open and has no reset.
+// A receiver captures on the rising edge of its synchronized request.
 module mvr_registers (
   input  logic        ring_clk,
   input  logic        ring_rst_n,

@@ -1,9 +1,9 @@
-// Block sequencer. A free-running 32-cycle frame counter paces the refiner,
-// and a block starts in the first cycle of a frame once its vector, window,
-// current block, configuration and a place in vout_fifo are all there. The
-// second pass of a block follows its first by PASS_CYCLES + 32 cycles and
-// warps by the first pass's offset. We keep a small context per block in
-// flight and turn the second result into the refined vector for vout_fifo.
+// A free-running 32-cycle frame counter paces the refiner, and a block starts
+// in the first cycle of a frame once its vector, window, current block,
+// configuration and a place in vout_fifo are all there. The second pass
+// follows the first by PASS_CYCLES + 32 cycles and warps by the first pass's
+// offset. We keep a small context for each block in flight and turn its second
+// result into the refined vector that waits in vout_fifo.
 module mvr_sequencer #(
   parameter int LANES = 8
 ) (
@@ -37,6 +37,7 @@ module mvr_sequencer #(
 );
 
   localparam int PASS_CYCLES = 64 / LANES;
+  // a block lives at most 2 * PASS_CYCLES + 64 cycles, so three are in flight
   localparam int CONTEXTS = 4;
   localparam logic [4:0] START_CHECK = 5'd30;
   localparam logic [4:0] FRAME_LAST = 5'd31;
