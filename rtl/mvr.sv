@@ -73,14 +73,13 @@ module mvr #(
   // Patch, window cache to interpolator
   logic        patch_early;
   logic        patch_valid;
-  logic        patch_half;
   logic        patch_first;
   logic        patch_last;
   logic        patch_second;
   logic [2:0]  patch_fraction_x;
   logic [2:0]  patch_fraction_y;
-  logic [71:0] patch_top;
-  logic [71:0] patch_bottom;
+  logic [8*LANES+7:0] patch_top;
+  logic [8*LANES+7:0] patch_bottom;
 
   mvr_window_cache #(
     .LANES (LANES)
@@ -99,7 +98,6 @@ module mvr #(
     .win_available    (win_available),
     .patch_early      (patch_early),
     .patch_valid      (patch_valid),
-    .patch_half       (patch_half),
     .patch_first      (patch_first),
     .patch_last       (patch_last),
     .patch_second     (patch_second),
@@ -158,7 +156,6 @@ module mvr #(
     .test_mode        (test_mode),
     .patch_early      (patch_early),
     .patch_valid      (patch_valid),
-    .patch_half       (patch_half),
     .patch_first      (patch_first),
     .patch_last       (patch_last),
     .patch_second     (patch_second),

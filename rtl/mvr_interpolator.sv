@@ -12,14 +12,13 @@ module mvr_interpolator #(
 
   input  logic               patch_early,
   input  logic               patch_valid,
-  input  logic               patch_half,
   input  logic               patch_first,
   input  logic               patch_last,
   input  logic               patch_second,
   input  logic [2:0]         patch_fraction_x,
   input  logic [2:0]         patch_fraction_y,
-  input  logic [71:0]        patch_top,
-  input  logic [71:0]        patch_bottom,
+  input  logic [8*LANES+7:0] patch_top,
+  input  logic [8*LANES+7:0] patch_bottom,
 
   output logic               lane_clk,
   output logic               warp_valid,
@@ -82,7 +81,6 @@ module mvr_interpolator #(
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : horizontal
-    logic [3:0]  position;
     logic [7:0]  top_left;
     logic [7:0]  top_right;
     logic [7:0]  bottom_left;
@@ -90,11 +88,10 @@ module mvr_interpolator #(
     logic [10:0] top_sum;
     logic [10:0] bottom_sum;
 
-    assign position = 4'(lane) + ((patch_half && (LANES == 4)) ? 4'd4 : 4'd0);
-    assign top_left = patch_top[8*position +: 8];
-    assign top_right = patch_top[8*(position + 4'd1) +: 8];
-    assign bottom_left = patch_bottom[8*position +: 8];
-    assign bottom_right = patch_bottom[8*(position + 4'd1) +: 8];
+    assign top_left = patch_top[8*lane +: 8];
+    assign top_right = patch_top[8*lane+8 +: 8];
+    assign bottom_left = patch_bottom[8*lane +: 8];
+    assign bottom_right = patch_bottom[8*lane+8 +: 8];
     assign top_sum = weight_left * top_left + weight_right * top_right;
     assign bottom_sum = weight_left * bottom_left + weight_right * bottom_right;
 

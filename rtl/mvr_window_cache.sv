@@ -25,14 +25,13 @@ module mvr_window_cache #(
 
   output logic         patch_early,
   output logic         patch_valid,
-  output logic         patch_half,
   output logic         patch_first,
   output logic         patch_last,
   output logic         patch_second,
   output logic [2:0]   patch_fraction_x,
   output logic [2:0]   patch_fraction_y,
-  output logic [71:0]  patch_top,
-  output logic [71:0]  patch_bottom
+  output logic [8*LANES+7:0] patch_top,
+  output logic [8*LANES+7:0] patch_bottom
 );
 
   localparam int PASS_CYCLES = 64 / LANES;
@@ -90,8 +89,12 @@ module mvr_window_cache #(
   assign next_count = cmd_valid ? '0 : read_count + COUNT_BITS'(1);
   assign next_group_below = next_row[1:0] + 2'd1;
 
+  // The row advances after its last cycle, so that the tags of both halves
+  // name the same row group
+  logic read_row_end;
+
   always_comb begin
-    case ({cmd_valid, read_fetch})
+    case ({cmd_valid, read_row_end})
       2'b10: next_row = command_row;
       2'b11: next_row = command_row;
       2'b01: next_row = read_row_below;
@@ -102,9 +105,11 @@ module mvr_window_cache #(
   generate
     if (ROW_CYCLES == 1) begin : full_rate
       assign read_fetch = read_active;
+      assign read_row_end = read_active;
       assign next_fetch = next_active;
     end else begin : half_rate
       assign read_fetch = read_active & !read_count[0];
+      assign read_row_end = read_active & read_count[0];
       assign next_fetch = next_active & !next_count[0];
     end
   endgenerate
@@ -531,7 +536,6 @@ module mvr_window_cache #(
   end
 
   // Capture stage tags
-  logic                  capture_fetch;
   logic                  capture_half;
   logic                  capture_first;
   logic                  capture_last;
@@ -544,7 +548,6 @@ module mvr_window_cache #(
   always_ff @(posedge read_side_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
-      capture_fetch <= 1'b0;
       capture_half <= 1'b0;
       capture_first <= 1'b0;
       capture_last <= 1'b0;
@@ -555,7 +558,6 @@ module mvr_window_cache #(
       capture_fraction_y <= '0;
     end else begin
       capture_valid <= dout_valid;
-      capture_fetch <= dout_fetch;
       capture_half <= dout_half;
       capture_first <= dout_first;
       capture_last <= dout_last;
@@ -592,37 +594,24 @@ module mvr_window_cache #(
     endcase
   end
 
-  // Pixel shift to columns ix to ix + 8, ix = 3 + shift
-  logic [71:0] shifted_top;
-  logic [71:0] shifted_bottom;
+  // Pixel shift to columns ix + 4 * half to ix + 4 * half + LANES, with
+  // ix = 3 + shift, so that the patch holds exactly what the lanes take
+  localparam int PATCH_BITS = 8 * LANES + 8;
 
-  always_comb begin
-    case (capture_shift)
-      2'd0: begin
-        shifted_top = row_top[71:0];
-        shifted_bottom = row_bottom[71:0];
-      end
-      2'd1: begin
-        shifted_top = row_top[79:8];
-        shifted_bottom = row_bottom[79:8];
-      end
-      2'd2: begin
-        shifted_top = row_top[87:16];
-        shifted_bottom = row_bottom[87:16];
-      end
-      2'd3: begin
-        shifted_top = row_top[87:16];
-        shifted_bottom = row_bottom[87:16];
-      end
-    endcase
-  end
+  logic [2:0]            patch_offset;
+  logic [PATCH_BITS-1:0] shifted_top;
+  logic [PATCH_BITS-1:0] shifted_bottom;
+
+  assign patch_offset = {1'b0, capture_shift} + (capture_half ? 3'd4 : 3'd0);
+  assign shifted_top = PATCH_BITS'(row_top >> (8 * patch_offset));
+  assign shifted_bottom = PATCH_BITS'(row_bottom >> (8 * patch_offset));
 
   // Patch registers
   logic patch_clk;
 
   mvr_clock_gate patch_gate (
     .clk         (read_side_clk),
-    .enable      (capture_fetch),
+    .enable      (capture_valid),
     .test_enable (test_mode),
     .gated_clk   (patch_clk)
   );
@@ -635,7 +624,6 @@ module mvr_window_cache #(
   always_ff @(posedge read_side_clk or negedge rst_n) begin
     if (!rst_n) begin
       patch_valid <= 1'b0;
-      patch_half <= 1'b0;
       patch_first <= 1'b0;
       patch_last <= 1'b0;
       patch_second <= 1'b0;
@@ -643,7 +631,6 @@ module mvr_window_cache #(
       patch_fraction_y <= '0;
     end else begin
       patch_valid <= capture_valid;
-      patch_half <= capture_half;
       patch_first <= capture_valid & capture_first;
       patch_last <= capture_valid & capture_last;
       patch_second <= capture_second;

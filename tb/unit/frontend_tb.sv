@@ -38,14 +38,13 @@ module frontend_tb;
   logic               cur_available;
   logic               patch_early;
   logic               patch_valid;
-  logic               patch_half;
   logic               patch_first;
   logic               patch_last;
   logic               patch_second;
   logic [2:0]         patch_fraction_x;
   logic [2:0]         patch_fraction_y;
-  logic [71:0]        patch_top;
-  logic [71:0]        patch_bottom;
+  logic [8*LANES+7:0] patch_top;
+  logic [8*LANES+7:0] patch_bottom;
   logic [8*LANES-1:0] lane_center;
   logic [8*LANES-1:0] lane_right;
   logic [8*LANES-1:0] lane_left;
@@ -72,7 +71,7 @@ module frontend_tb;
     .win_valid(win_valid), .win_ready(win_ready), .win_data(win_data),
     .cmd_valid(cmd_valid), .cmd_second(cmd_second), .cmd_slot(cmd_slot),
     .cmd_offset_x(cmd_offset_x), .cmd_offset_y(cmd_offset_y), .win_available(win_available),
-    .patch_early(patch_early), .patch_valid(patch_valid), .patch_half(patch_half),
+    .patch_early(patch_early), .patch_valid(patch_valid),
     .patch_first(patch_first), .patch_last(patch_last), .patch_second(patch_second),
     .patch_fraction_x(patch_fraction_x), .patch_fraction_y(patch_fraction_y),
     .patch_top(patch_top), .patch_bottom(patch_bottom)
@@ -88,7 +87,7 @@ module frontend_tb;
 
   mvr_interpolator #(.LANES(LANES)) interpolator (
     .clk(clk), .rst_n(rst_n), .test_mode(1'b0),
-    .patch_early(patch_early), .patch_valid(patch_valid), .patch_half(patch_half),
+    .patch_early(patch_early), .patch_valid(patch_valid),
     .patch_first(patch_first), .patch_last(patch_last), .patch_second(patch_second),
     .patch_fraction_x(patch_fraction_x), .patch_fraction_y(patch_fraction_y),
     .patch_top(patch_top), .patch_bottom(patch_bottom),
