@@ -307,7 +307,10 @@ although its beats are still passed on.
 
 ``VECTORS`` and ``SINGULAR`` are snapshots that the core sends back
 continuously. They trail ``vout`` by a few ring cycles and read 0 after a ring
-reset until the next snapshot lands.
+reset until the next snapshot lands. After a core reset the core waits 32
+``clk`` cycles before it loads its first snapshot, so that a request cut short
+by the reset has left the ring side's synchronizer before the holding register
+changes.
 
 Where requests meet
 -------------------

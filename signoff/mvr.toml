@@ -14,6 +14,37 @@ sdc = ["constraints/mvr_func.sdc"]
 name = "shift"
 sdc = ["constraints/mvr_shift.sdc"]
 
+# Port drivers and loads, every mode
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Consumer of refined vectors, same budget as the other readies
+[[timing.port]]
+name = "vout_ready"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+# Shift mode: functional ports keep their functional budgets, scan ports get a quarter of 40 ns
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 3.0]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
