@@ -22,7 +22,7 @@ if [ ${#runs[@]} -eq 0 ]; then
 fi
 
 period_ns=7.407
-build=build/bench
+build=${MVR_BENCH_BUILD:-build/bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 

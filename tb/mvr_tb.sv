@@ -473,10 +473,10 @@ module mvr_tb;
   task automatic drive_pass_through(input bit in_reset);
     bit valid;
     bit allowed;
-    allowed = !in_reset && since_release >= 4;
+    allowed = !in_reset && since_release >= 3;
     case (pt_mode)
       1: valid = allowed && (cycle % 3 == 0);
-      2: valid = allowed && (since_release == 4 || $urandom % 3 == 0);
+      2: valid = allowed && (since_release == 3 || $urandom % 3 == 0);
       default: valid = 0;
     endcase
     pt_in_valid <= valid;
@@ -926,8 +926,11 @@ module mvr_tb;
     set_items(items);
     stream_gaps(gaps);
     vout_ready_percent = ready;
+    vout_ready_low = 1;
     poll_on = 1;
     traffic_on = 1;
+    clk_cycles(400);
+    vout_ready_low = 0;
     finish_traffic(30000);
     final_status();
   endtask
@@ -991,6 +994,7 @@ module mvr_tb;
   // Core reset alone in mid-traffic, with a written threshold that must survive it
   task automatic run_core_reset();
     longint start;
+    int count;
     load_inputs("thr_change");
     read_value("tests/cases/thr_change/alt_threshold.hex", threshold_main);
     read_expectations("tests/cases/thr_change/vout_alt.hex", 0);
@@ -1031,6 +1035,17 @@ module mvr_tb;
       clk_cycles(offset);
       core_reset(4);
       wait_results(3, 2000, $sformatf("after the reset at offset %0d", offset));
+    end
+
+    // Core reset at each cycle of the frame, counted from a result
+    vout_ready_percent = 100;
+    for (int offset = 0; offset < 32; offset++) begin
+      wait_results(3, 2000, $sformatf("before the reset at frame cycle %0d", offset));
+      count = out_count;
+      while (out_count == count)
+        @(negedge clk);
+      clk_cycles(offset);
+      core_reset(4);
     end
 
     core_reset(4, 96);
@@ -1203,6 +1218,7 @@ module mvr_tb;
       fail("no result waiting with vout_ready low");
     if (done_items[VIN] != item_limit || done_items[WIN] != item_limit)
       fail($sformatf("only %0d vectors and %0d windows taken while results wait", done_items[VIN], done_items[WIN]));
+    vout_ready_percent = 50;
     vout_ready_low = 0;
     finish_traffic(10000);
     final_status();
