@@ -342,10 +342,11 @@ module mvr_current_buffer #(
     .read_data  (bank_read_data[1])
   );
 
-  // Coarse gate of the read side
-  logic                  read_side_enable;
-  logic                  read_side_clk;
-  logic                  lane_active;
+  // Coarse gate of the read side, open from the first access to the last
+  // lane cycle of a pass
+  logic read_side_enable;
+  logic read_side_clk;
+  logic lane_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -408,7 +409,7 @@ module mvr_current_buffer #(
       if (window_start) begin
         lane_count <= '0;
         lane_bank <= read_bank;
-      end else begin
+      end else if (lane_active) begin
         lane_count <= lane_count + COUNT_BITS'(1);
       end
     end

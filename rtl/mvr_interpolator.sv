@@ -1,8 +1,9 @@
-// Bilinear interpolator. Each cycle of a pass takes LANES pixels of the 2 x 9
-// patch, first across each row with weights 8 - fx and fx, then down with
-// 8 - fy and fy, and rounds once at the end, which equals the four-weight
-// form exactly. It also carries the pass tags on to the lanes and drives the
-// lanes' clock, which runs only while warped pixels or products are in flight.
+// Bilinear interpolator. Each cycle of a pass turns two rows of LANES + 1
+// reference pixels into LANES warped pixels, first across each row with the
+// weights 8 - fx and fx, then down with 8 - fy and fy, rounding once at the
+// end, which gives exactly the four-weight form. It also carries the pass tags
+// on to the lanes and drives their clock, which runs only while warped pixels
+// or products are in flight.
 module mvr_interpolator #(
   parameter int LANES = 8
 ) (

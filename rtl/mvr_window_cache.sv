@@ -470,15 +470,15 @@ module mvr_window_cache #(
   end
 
   // Read data stage tags
-  logic                  dout_fetch;
-  logic                  dout_half;
-  logic                  dout_first;
-  logic                  dout_last;
-  logic                  dout_second;
-  logic [1:0]            dout_group;
-  logic [1:0]            dout_shift;
-  logic [2:0]            dout_fraction_x;
-  logic [2:0]            dout_fraction_y;
+  logic       dout_fetch;
+  logic       dout_half;
+  logic       dout_first;
+  logic       dout_last;
+  logic       dout_second;
+  logic [1:0] dout_group;
+  logic [1:0] dout_shift;
+  logic [2:0] dout_fraction_x;
+  logic [2:0] dout_fraction_y;
 
   always_ff @(posedge read_side_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -536,14 +536,14 @@ module mvr_window_cache #(
   end
 
   // Capture stage tags
-  logic                  capture_half;
-  logic                  capture_first;
-  logic                  capture_last;
-  logic                  capture_second;
-  logic [1:0]            capture_group;
-  logic [1:0]            capture_shift;
-  logic [2:0]            capture_fraction_x;
-  logic [2:0]            capture_fraction_y;
+  logic       capture_half;
+  logic       capture_first;
+  logic       capture_last;
+  logic       capture_second;
+  logic [1:0] capture_group;
+  logic [1:0] capture_shift;
+  logic [2:0] capture_fraction_x;
+  logic [2:0] capture_fraction_y;
 
   always_ff @(posedge read_side_clk or negedge rst_n) begin
     if (!rst_n) begin

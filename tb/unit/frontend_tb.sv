@@ -342,11 +342,30 @@ module frontend_tb;
     end
   end
 
+  // The lanes' clock runs only while warped pixels, gradients or products are in flight
+  int lane_clock_edges;
+  int clock_edges;
+
+  always @(posedge clk) begin
+    clock_edges++;
+  end
+
+  always @(posedge lane_clk) begin
+    if (rst_n) begin
+      lane_clock_edges++;
+      if (!(warp_valid || product_enable || prod_valid)) begin
+        $error("lane clock running without work");
+        errors++;
+      end
+    end
+  end
+
   // Runs: each but the last is cut short by a reset in mid-traffic
   initial begin
     string data;
     int    runs;
     int    run_cycles;
+    // +data names the folder that tb/unit/frontend_gen.py --out wrote
     if (!$value$plusargs("data=%s", data)) begin
       $fatal(1, "no +data=DIR");
     end
@@ -422,6 +441,7 @@ module frontend_tb;
 
     $display("passes checked %0d, window slots peak %0d, block slots peak %0d, window stall cycles %0d",
              passes_checked, window_fill_peak, block_fill_peak, window_stall_cycles);
+    $display("lane clock in %0d of %0d cycles", lane_clock_edges, clock_edges);
     if (window_fill_peak < 64 || block_fill_peak < 64) begin
       $error("the slot limit was never reached");
       errors++;
