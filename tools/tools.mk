@@ -58,3 +58,12 @@ endef
 
 # The simulator, four-state, with the kit's cell and macro models
 SIMULATOR := $(POPPY) sim
+
+# Gate-level run for power: the kit's models without their timing, and the
+# switching activity of instance $(4) from time $(5), in the bench's
+# precision, written as SAIF to $(3). The bench's plusargs follow the call.
+# $(call run_activity,FILES.f,TOP,SAIF,SCOPE,FROM)
+SIMULATOR_THREADS ?= 4
+define run_activity
+	$(SIMULATOR) -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threads $(SIMULATOR_THREADS) --activity $(3) --activity-scope $(4) --activity-from $(5)
+endef
