@@ -1,6 +1,6 @@
 // Refiner top; front-end latency F = 9 cycles from cmd_valid to prod_first
 module mvr #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
