@@ -345,4 +345,10 @@ module mvr #(
     .stat_singular  (stat_singular)
   );
 
+  // Refinement loop: a second pass starts exactly 33 product cycles after
+  // the last product of its first pass, within the limit of 34. A second
+  // pass that never comes shows as a missing result in the testbench.
+  refinement_loop: assert property (@(posedge clk) disable iff (!core_rst_n)
+    (prod_valid && prod_first && prod_second) |-> $past(prod_valid && prod_last && !prod_second, 33));
+
 endmodule
