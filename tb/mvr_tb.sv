@@ -561,11 +561,11 @@ module mvr_tb;
 
       if (quiet) begin
         if (win_ready !== 1'b0 || cur_ready !== 1'b0 || vin_ready !== 1'b0)
-          fail($sformatf("ready high or unknown in core reset (win %b cur %b vin %b)", win_ready, cur_ready, vin_ready));
+          fail($sformatf("ready high or unknown in core reset or the two cycles after it (win %b cur %b vin %b)", win_ready, cur_ready, vin_ready));
         if (vout_valid !== 1'b0)
-          fail($sformatf("vout_valid is %b in core reset", vout_valid));
+          fail($sformatf("vout_valid is %b in core reset or the two cycles after it", vout_valid));
         if (pt_out_valid !== 1'b0)
-          fail($sformatf("pt_out_valid is %b in core reset", pt_out_valid));
+          fail($sformatf("pt_out_valid is %b in core reset or the two cycles after it", pt_out_valid));
       end else if ($isunknown({win_ready, cur_ready, vin_ready, vout_valid, pt_out_valid})) begin
         fail("a ready or valid output is unknown");
       end
@@ -784,6 +784,25 @@ module mvr_tb;
     ring_rst_n = 1'b0;
     #(4.0 * ring_period);
     ring_rst_n = 1'b1;
+  endtask
+
+  // Ring reset with a write frame starting at its release. The synchronizer
+  // holds the node for two more edges, so these beats must be ignored. The
+  // caller holds ring_busy.
+  task automatic ring_reset_early_frame();
+    @(negedge ring_clk);
+    #(ring_period / 4.0);
+    ring_rst_n = 1'b0;
+    #(3.5 * ring_period);
+    ring_in_valid = 1'b1;
+    ring_in_data = {1'b1, 3'd1, 4'd0};
+    #(ring_period / 2.0);
+    ring_rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_in_data = 8'hA5;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_cycles(3);
   endtask
 
   task automatic both_reset();
@@ -1066,6 +1085,11 @@ module mvr_tb;
     set_items(600);
     traffic_on = 1;
 
+    ring_acquire();
+    ring_reset_early_frame();
+    ring_frame(1'b0, 3'd1, 16'($urandom), 4'd0, 1'b1);
+    ring_busy = 0;
+
     for (int offset = 0; offset < 64; offset++) begin
       ring_acquire();
       ring_frame(1'b1, 3'd1, threshold_main, 4'd0, 1'b1);
@@ -1172,9 +1196,13 @@ module mvr_tb;
         0: core_reset(4);
         1: begin
           ring_acquire();
-          #(clk_period * (0.3 + round));
-          ring_reset();
-          ring_cycles(4);
+          if (round == 4) begin
+            ring_reset_early_frame();
+          end else begin
+            #(clk_period * (0.3 + round));
+            ring_reset();
+            ring_cycles(4);
+          end
           ring_frame(1'b1, 3'd1, threshold_main, 4'd0, 1'b0);
           ring_frame(1'b0, 3'd1, 16'($urandom), 4'd0, 1'b0);
           ring_frame(1'b0, 3'd0, 16'($urandom), 4'd0, 1'b1);
