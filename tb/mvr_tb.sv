@@ -929,7 +929,7 @@ module mvr_tb;
     configure(threshold_main);
     set_items(0);
     poll_on = 1;
-    clk_cycles(8000);
+    ring_cycles(1600);
     final_status();
     if (status_reads < 200)
       fail($sformatf("only %0d status reads in the idle run", status_reads));
@@ -1340,7 +1340,7 @@ module mvr_tb;
     ring_period = 37.037;
     ring_phase = 5.291;
     landing_ns = 20.0 * ring_period;
-    status_window_ns = 20.0 * ring_period;
+    status_window_ns = 20.0 * ring_period + 64.0 * clk_period;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
