@@ -1,0 +1,200 @@
+Floorplan
+=========
+
+The refiner is laid out flat, with its 12 SRAM macros in two strips across
+the middle of the core and the logic in a centre column between them. This
+note derives the sizes from the netlist and lists what the layout scripts in
+``flow/`` build. The rules themselves are in the specification, section
+"Floorplan".
+
+Outline
+-------
+
+The outline is computed at every floorplan from the synthesized netlist, so
+it follows the design. Every flip-flop is counted as its scan twin, because
+the flops are swapped right after the floorplan (a scan flop with reset
+takes 63.5 um2 against 49.0 um2). The core then takes
+
+    core area = (cell area + macro area) / 0.52
+
+and is 1.5 times as wide as tall, with both sides snapped to whole sites
+(0.48 um) and rows (3.78 um). With the netlist of 31,819 cells (LANES = 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - cells, with scan flops
+     - 520,733 um2
+   * - macros, 10 of 784.48 x 118.78 um and 2 of 702.83 x 136.97 um
+     - 1,124,339 um2
+   * - core, 384 rows of 4,536 sites
+     - 2,177.28 x 1,451.52 um
+   * - die, margins of 20.16 um west and east and 22.68 um north and south
+     - 2,217.60 x 1,496.88 um
+
+The margins hold the supply pins on TopMetal2, clear of the TopMetal2
+straps inside the core.
+
+Macro strips
+------------
+
+Each strip stacks six macros from north to south. Pairs face each other
+across a pin channel, because the SRAM pins all lie on one long edge (the
+south edge in R0). The upper macro of a pair is R0 with its pins down, the
+lower one is MX with its pins up, and the next pair stands back to back
+with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - North to south
+   * - west
+     - ``vin_fifo`` R0, channel, ``win_bank0`` MX, ``win_bank2`` R0,
+       channel, ``win_bank4`` MX, ``win_bank6`` R0, channel, ``cur_bank0`` MX
+   * - east
+     - ``win_bank1`` R0, channel, ``win_bank3`` MX, ``win_bank5`` R0,
+       channel, ``win_bank7`` MX, ``cur_bank1`` R0, channel, ``vout_fifo`` MX
+
+A strip is 5 x 118.78 + 136.97 + 3 x 80 + 2 x 10 = 991 um tall, with 80 um
+channels and 10 um between backs. Every macro sits on a row boundary, which
+makes the channels 81.6 um, and the strip is centred on the core again by
+whole rows. This leaves about 225 um of core above and below the strips.
+
+Across the core, from west to east, come a 60 um pass-through column, a
+10 um keep-out, the 784.48 um macros, a 10 um keep-out and the centre column.
+The narrower FIFO macros are aligned to the centre column, like the banks.
+The centre column is therefore 2,177.28 - 2 x (60 + 10 + 784.48 + 10) =
+448.3 um wide over the full core height.
+
+Keep-outs and channels
+----------------------
+
+Every macro has a hard placement blockage 10 um beyond its outline, and the
+rows under it and its keep-out are cut. The macros block Metal1 to Metal4,
+so a channel is a wall for vertical wires: a cell placed in it sends all its
+wires along the channel. A soft blockage over each channel keeps the placer
+out and leaves room for repair buffers and, later, hold cells. Without them
+the placer fills the channels with unrelated logic, and the global route
+overflows at the inner end of every channel:
+
+.. list-table:: Global route estimate, same netlist and settings
+   :header-rows: 1
+
+   * - Channels
+     - Overfull gcells at global placement
+     - Tightest area after placement
+     - Tracks over 115% after placement
+   * - open
+     - 1,920
+     - 133%
+     - 837
+   * - soft blockages
+     - 1,050
+     - 105%
+     - 11
+
+Most of the overfull gcells that remain lie in the west pass-through column
+at global placement, and legalization clears them.
+
+The capture flops of the read data therefore stand at the channel mouths,
+in the centre column, and not inside the channels.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stretch
+     - Ports
+   * - north
+     - over the west strip
+     - ``win_data[63:0]``
+   * - north
+     - over the centre column
+     - ``vin_*``, ``cur_*``, ``win_valid``, ``win_ready``
+   * - north
+     - over the east strip
+     - ``win_data[127:64]``
+   * - south
+     - under the west strip
+     - ``ring_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - south
+     - under the centre column
+     - ``clk``, ``rst_n``
+   * - south
+     - under the east strip
+     - ``vout_*``
+   * - west
+     - heights where both strips have a macro
+     - ``pt_in_valid``, ``pt_in_data``
+   * - east
+     - the same heights as on the west
+     - ``pt_out_valid``, ``pt_out_data``
+
+Pins are spread evenly over their stretch in bit order, on Metal2 at the
+north and south edges and on Metal3 at the west and east. Bit ``n`` of the
+pass-through bus enters and leaves at the same height, and only at heights
+where a macro stands in both strips, so the bus crosses the strips straight
+over the macros on Metal5 and leaves the channels to the macros. The flops
+of the two bus stages are held in the pass-through columns.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+   * - Metal1
+     - rails along the rows, 0.44 um
+   * - Metal5
+     - stripes over each macro, 2 um every 20 um for each net, joined to
+       the macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
+   * - TopMetal1
+     - straps north to south, 10 um every 60 um for each net, out to the
+       die edge
+   * - TopMetal2
+     - straps east to west, 10 um every 60 um for each net
+
+The vias from the rails up to TopMetal1 are at most four cuts wide, so that
+a strap costs Metal2 to Metal5 about 1.5 um of width and not 10 um. Supply
+enters only at ten TopMetal2 pins, each 24 um wide over the end of a
+TopMetal1 strap of its net, between the die edge and the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - West to east
+   * - north
+     - VDD, VSS, VDD, VSS, VDD
+   * - south
+     - VSS, VDD, VSS, VDD, VSS
+
+Scan
+----
+
+The flops are swapped for their scan twins after the floorplan, and a first
+global placement orders them along a Hilbert curve over the die. Chains 0
+to 6 take equal shares of the ``clk`` flops in that order and chain 7 takes
+every ``ring_clk`` flop. The first stage of a synchronizer is always
+stitched just ahead of its own second stage, so no chain ends on it and its
+output reaches no other flop. Each chain starts at the end nearer the scan
+ports. ``scan_out`` no longer comes from the tie of the RTL but from the
+last flop of its chain.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` reads the placed DEF and checks the outline,
+the strips, keep-outs, pin edges against the interface document, pin
+layers, the supply pins, the chains and the pass-through columns. It
+accepts a utilization of cells and macros over the core of 51 to 57%.
+Placement adds repair buffers to the 52% of the floorplan, and a value
+outside the band means that the outline no longer fits the netlist.

@@ -1,0 +1,62 @@
+# Layout rules for the root Makefile: floorplan, scan and placement
+
+PLACE_DIR := build/place
+FLOORPLAN_DEF := $(PLACE_DIR)/1_floorplan.def
+PLACE_DEF := $(PLACE_DIR)/4_place.def
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Each run takes four threads, pinned to its own cores
+ROUTER_THREADS := 4
+ROUTER_CPUS ?= 0-3
+
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/floorplan_settings.tcl flow/pdn.tcl flow/scan_settings.tcl
+SCAN_SCRIPTS := flow/setup.tcl flow/scan.tcl flow/scan_settings.tcl flow/place_settings.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/place_settings.tcl flow/congestion.tcl
+
+# $(call layout_step,SCRIPT,LOG[,STAGE])
+define layout_step
+	@mkdir -p $(PLACE_DIR)/logs $(PLACE_DIR)/reports
+	NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    RESULTS_DIR=$(PLACE_DIR) REPORTS_DIR=$(PLACE_DIR)/reports NUM_CORES=$(ROUTER_THREADS) STAGE=$(3) \
+	    taskset -c $(ROUTER_CPUS) $(call run_router,$(1),$(PLACE_DIR)/logs/$(2).log) > /dev/null \
+	    || { tail -20 $(PLACE_DIR)/logs/$(2).log; exit 1; }
+endef
+
+# Floorplan, macro strips, pins and grid
+$(STAMPS)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS),$(PLATFORM_DIR))
+
+$(FLOORPLAN_DEF): $(STAMPS)/floorplan.sha256
+	$(call layout_step,flow/floorplan.tcl,1_floorplan)
+	grep -E '^(outline|macro|channel|pass-through)' $(PLACE_DIR)/logs/1_floorplan.log
+
+# Scan flops and chains
+$(STAMPS)/scan.sha256: $(FLOORPLAN_DEF) FORCE
+	$(call content_stamp,$(FLOORPLAN_DEF) $(SCAN_SCRIPTS),)
+
+$(PLACE_DIR)/2_scan.odb: $(STAMPS)/scan.sha256
+	$(call layout_step,flow/scan.tcl,2_scan)
+	cat $(PLACE_DIR)/reports/scan_chains.txt
+
+# Placement, with the global-route estimate of congestion at its ends
+$(STAMPS)/place.sha256: $(PLACE_DIR)/2_scan.odb FORCE
+	$(call content_stamp,$(PLACE_DIR)/2_scan.odb $(PLACE_SCRIPTS) $(SDC_FILES),)
+
+$(PLACE_DEF): $(STAMPS)/place.sha256
+	$(call layout_step,flow/place.tcl,4_place)
+	$(call layout_step,flow/congestion.tcl,3_gpl_congestion,3_gpl)
+	$(call layout_step,flow/congestion.tcl,4_place_congestion,4_place)
+	grep -E '^(3_gpl|4_repair|4_place):' $(PLACE_DIR)/logs/4_place.log
+
+# Floorplan rules on the placed design
+.PHONY: check-floorplan place-images
+check-floorplan: $(PLACE_DEF)
+	python3 scripts/check_floorplan.py $(PLACE_DEF)
+
+# Pictures of the global and detailed placement
+place-images: $(PLACE_DIR)/3_gpl.png $(PLACE_DIR)/4_place.png
+
+$(PLACE_DIR)/%.png: $(PLACE_DIR)/%.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$< IMAGE_FILE=$@ \
+	    taskset -c $(ROUTER_CPUS) openroad -gui -exit flow/image.tcl > $(PLACE_DIR)/logs/$*_image.log 2>&1 \
+	    || { tail -20 $(PLACE_DIR)/logs/$*_image.log; exit 1; }
