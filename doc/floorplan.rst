@@ -177,6 +177,10 @@ TopMetal1 strap of its net, between the die edge and the core:
    * - south
      - VSS, VDD, VSS, VDD, VSS
 
+Fed at these pins alone, the grid's own estimate of static drop was 0.75%
+on VDD and 0.65% on VSS for 77 mW (the slow corner at an activity of 0.2),
+against the 1.6% that the specification allows at full load.
+
 Scan
 ----
 

@@ -597,7 +597,7 @@ def check_scan(report, design, lef, cells, scan_settings, core, pass_column):
         if not chain or source is None or source[0] != chain[-1]:
             problems.append(f"chain {index} does not run from scan_in[{index}] to scan_out[{index}]")
         clocks = {domain[flop] for flop in chain}
-        if clocks != {clock}:
+        if chain and clocks != {clock}:
             problems.append(f"chain {index} on {', '.join(sorted(clocks))}, wanted {clock}")
         if chain and first_stage(chain[-1]):
             problems.append(f"chain {index} ends on a synchronizer's first stage, {chain[-1]}")
