@@ -1166,11 +1166,19 @@ module mvr_tb;
     pt_mode = 2;
     poll_gap = 16;
     configure(threshold_main);
-    set_items(192);
+    set_items(320);
     stream_gaps(5);
     poll_on = 1;
     traffic_on = 1;
     wait_results(64, 4000, "before the threshold change");
+    ring_write(3'd1, threshold_other, 4'd0);
+
+    // Blocks around each write may take either value, but each one value throughout
+    wait_results(128, 4000, "after the threshold change");
+    for (int i = 0; i < 40; i++) begin
+      ring_write(3'd1, (i % 2 == 0) ? threshold_main : threshold_other, 4'd0);
+      ring_cycles(2 + $urandom % 24);
+    end
     ring_write(3'd1, threshold_other, 4'd0);
     finish_traffic(10000);
     final_status();
