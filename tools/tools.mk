@@ -50,6 +50,24 @@ define run_equivalence
 	grep -h 'Verdict' $(3)/run.log
 endef
 
+# Equivalence of netlist $(2) to the proven netlist $(1), register by
+# register, in folder $(3), with scan outputs $(4) taken off both and the
+# inputs $(5) held (a map such as "scan_en: 0").
+EQUIV_NETLIST_JOB := tools/equiv_netlist.job
+define run_netlist_equivalence
+	rm -rf $(3) && mkdir -p $(3)/in
+	python3 scripts/strip_outputs.py $(1) $(3)/in/golden.v $(4)
+	python3 scripts/strip_outputs.py $(2) $(3)/in/netlist.v $(4)
+	sed -e "s|@TOP@|$(TOP)|" \
+	    -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,\]|]|" \
+	    -e "s|@CLOCKS@|$(foreach port,$(CLOCK_PORTS),'$(port)',)|; s|,\]|]|" \
+	    $(EQUIV_NETLIST_JOB) > $(3)/job.yaml
+	echo 'constants: {$(5)}' >> $(3)/job.yaml
+	cd "$$(realpath $(3))" && $(EQCHECK) --config job.yaml > run.log 2>&1 \
+	    || { tail -20 run.log; exit 1; }
+	grep -h 'Verdict' $(3)/run.log
+endef
+
 # The router runs one flow script: $(call run_router,SCRIPT,LOG)
 ROUTER_THREADS ?= 4
 define run_router
