@@ -56,7 +56,7 @@ $(FLOORPLAN_DEF) $(PLACE_DEF) gds check-floorplan:
 	@echo "flow/flow.mk is missing, so nothing builds $@"; exit 1
 endif
 
-.PHONY: all synth equiv bench model-test floorplan place early signoff-bench signoff ci
+.PHONY: all synth equiv equiv-place bench model-test floorplan place early signoff-bench signoff ci
 
 all: synth
 
@@ -77,6 +77,23 @@ $(STAMPS)/equiv.sha256: $(EQUIV_NETLIST) FORCE
 
 $(EQUIV_DIR)/passed: $(STAMPS)/equiv.sha256
 	$(call run_equivalence,$(EQUIV_NETLIST),$(EQUIV_STAGES),$(EQUIV_DIR))
+	touch $@
+
+# Equivalence of the placed netlist, with its scan chains, to the proven
+# synthesized netlist. Placement keeps every register's name, so the proof
+# pairs them one to one; scan outputs leave both designs and scan_en is held
+# low, so the functional logic is compared. With the proof of the synthesized
+# netlist against the RTL this ties the placed netlist to the RTL.
+PLACE_NETLIST := $(PLACE_DIR)/4_place.v
+EQUIV_PLACE_DIR := build/equiv_place
+
+equiv-place: $(EQUIV_PLACE_DIR)/passed
+
+$(STAMPS)/equiv_place.sha256: $(PLACE_DEF) $(EQUIV_DIR)/passed FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) $(PLACE_NETLIST) $(EQUIV_NETLIST_JOB) scripts/strip_outputs.py,$(EQUIV_TOOL_VERSION))
+
+$(EQUIV_PLACE_DIR)/passed: $(STAMPS)/equiv_place.sha256
+	$(call run_netlist_equivalence,$(SYNTH_NETLIST),$(PLACE_NETLIST),$(EQUIV_PLACE_DIR),scan_out,scan_en: 0)
 	touch $@
 
 # Top-level bench in the simulator, every run
@@ -110,4 +127,4 @@ signoff: synth equiv gds
 	signoff run $(SIGNOFF_CONFIG)
 
 # Everything that CI runs on a landing
-ci: model-test signoff-bench synth place equiv early check-floorplan
+ci: model-test signoff-bench synth place equiv equiv-place early check-floorplan

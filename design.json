@@ -21,24 +21,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.407, "target_ns": 7.407},
-    {"port": "ring_clk", "period_ns": 37.037, "target_ns": 37.037}
+    {
+      "port": "clk",
+      "period_ns": 7.407,
+      "target_ns": 7.407
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 37.037,
+      "target_ns": 37.037
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mvr_tb",
-    "files": ["tb/mvr_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/mvr_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=quarter",
+      "+test=idle",
+      "+test=special +seed=4",
+      "+test=special_thr +seed=5",
+      "+test=buffer_ahead +seed=6",
+      "+test=gaps +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=ring_reset +seed=9",
+      "+test=thr_change +seed=10",
+      "+test=resets +seed=11",
+      "+test=full +seed=12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mvr_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/mvr_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_vector", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/mvr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_vector",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

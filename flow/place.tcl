@@ -47,3 +47,4 @@ report_stage 4_place
 
 write_db $results_dir/4_place.odb
 write_def $results_dir/4_place.def
+write_verilog $results_dir/4_place.v

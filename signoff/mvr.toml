@@ -26,6 +26,13 @@ name = "vout_ready"
 modes = ["func"]
 input_ns = [0.0, 3.0]
 
+# Scan ports in the functional mode: a quarter of the core period each way
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.85]
+output_ns = [0.0, 1.85]
+
 # Shift mode: functional ports keep their functional budgets, scan ports get a quarter of 40 ns
 [[timing.port]]
 name = "scan_*"
