@@ -121,10 +121,13 @@ early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
 
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).bench
 
 signoff: synth equiv gds
 	signoff run $(SIGNOFF_CONFIG)
 
 # Everything that CI runs on a landing
-ci: model-test signoff-bench synth place equiv equiv-place early check-floorplan
+CI_STEPS := model-test signoff-bench synth place equiv equiv-place early check-floorplan
+ci: $(CI_STEPS)
+	@echo "$(words $(CI_STEPS)) passed, 0 failed"
+
