@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are at the slow
+corner (1.08 V, 125 C) with 5% derates and 220 ps setup uncertainty; before
+the clock tree they use ideal clocks. Area is standard-cell area without
+macros. Each row names its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first synthesis, LANES = 8
+     - 2a0e77a
+     - synthesis
+     - +0.20 (estimate)
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 589,700
+     - 2026-12-23-first-synthesis
+   * - first synthesis, LANES = 4
+     - 2a8e385
+     - synthesis
+     - +0.17 (estimate)
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 462,120
+     - 2026-12-23-first-synthesis
+   * - first placement
+     - 90f9dcf
+     - detailed placement
+     - +0.653
+     - 0
+     - not timed
+     - 269 gcell edges over adjusted capacity, all with free tracks
+     - not run
+     - 579,674
+     - 2026-12-23-first-placement
