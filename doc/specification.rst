@@ -443,8 +443,11 @@ synthesis for 52% utilization. The 12 macros stand in two strips, west and
 east, in the middle of the core's height. The west strip holds column word 0
 of every row group with ``cur_bank0`` and ``vin_fifo``; the east strip holds
 column word 1 with ``cur_bank1`` and ``vout_fifo``. Neighbouring macros face
-each other across a pin channel that holds their capture flip-flops, write
-registers and hold cells. A centre column over the full core height takes the
+each other across a pin channel. The macros block Metal1 to Metal4, so every
+wire of a cell inside a channel must run along it; the channels therefore
+carry a soft placement blockage that leaves room only for repair buffers and
+hold cells, and the capture flip-flops and write registers stand at the
+channel mouths in the centre column. A centre column over the full core height takes the
 row-group mux, interpolator, lanes, accumulator, solver and sequencer. The
 pass-through stages stand in narrow columns along the west and east edges,
 and the bus crosses the strips on Metal5.
