@@ -60,3 +60,37 @@ $(PLACE_DIR)/%.png: $(PLACE_DIR)/%.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$< IMAGE_FILE=$@ \
 	    taskset -c $(ROUTER_CPUS) openroad -gui -exit flow/image.tcl > $(PLACE_DIR)/logs/$*_image.log 2>&1 \
 	    || { tail -20 $(PLACE_DIR)/logs/$*_image.log; exit 1; }
+
+# Clock trees, routing and the final layout
+CTS_DIR := build/cts
+ROUTE_DIR := build/route
+CTS_DB := $(CTS_DIR)/5_cts.odb
+ROUTE_DB := $(ROUTE_DIR)/6_route.odb
+FINAL_DEF := $(ROUTE_DIR)/final.def
+FINAL_GDS := $(ROUTE_DIR)/final.gds
+SHIFT_SDC := constraints/$(TOP)_shift.sdc
+
+CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl flow/cts_settings.tcl flow/place_settings.tcl
+ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl flow/route_settings.tcl flow/place_settings.tcl
+FINISH_SCRIPTS := flow/setup.tcl flow/finish.tcl flow/route_settings.tcl
+
+# $(call route_step,SCRIPT,FOLDER,LOG): a stage after placement, in its own folder
+define route_step
+	@mkdir -p $(2)/logs $(2)/reports
+	PLACE_DB=$(PLACE_DIR)/4_place.odb CTS_DB=$(CTS_DB) ROUTE_DB=$(ROUTE_DB) \
+	    SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    RESULTS_DIR=$(2) REPORTS_DIR=$(2)/reports NUM_CORES=$(ROUTER_THREADS) \
+	    taskset -c $(ROUTER_CPUS) $(call run_router,$(1),$(2)/logs/$(3).log) > /dev/null \
+	    || { tail -20 $(2)/logs/$(3).log; exit 1; }
+endef
+
+.PHONY: cts
+cts: $(CTS_DB)
+
+# Clock trees, macro clocks ahead of the registers, repair at both corners
+$(STAMPS)/cts.sha256: $(PLACE_DEF) FORCE
+	$(call content_stamp,$(PLACE_DIR)/4_place.odb $(CTS_SCRIPTS) $(SDC_FILES),)
+
+$(CTS_DB): $(STAMPS)/cts.sha256
+	$(call route_step,flow/cts.tcl,$(CTS_DIR),5_cts)
+	grep -E '^(macro clock|5_[0-9a-z_]*:)' $(CTS_DIR)/logs/5_cts.log

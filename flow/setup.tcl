@@ -22,10 +22,22 @@ foreach master $sram_masters {
   }
 }
 
-# Slow corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach master $sram_masters {
-  read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+# Timing views: the slow corner alone, unless a stage lists more corners
+# before it sources this file
+set cell_views {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C}
+set sram_views {slow slow_1p08V_125C fast fast_1p32V_m55C}
+if {![info exists timing_corners]} {
+  set timing_corners slow
+}
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+}
+foreach corner $timing_corners {
+  set corner_option [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
+  read_liberty {*}$corner_option $kit/sg13g2_stdcell/lib/[dict get $cell_views $corner].lib
+  foreach master $sram_masters {
+    read_liberty {*}$corner_option $kit/sg13g2_sram/lib/${master}_[dict get $sram_views $corner].lib
+  }
 }
 
 # Instances of one unit, by master and name pattern

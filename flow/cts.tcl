@@ -1,0 +1,203 @@
+# Clock trees, macro clocks ahead of the registers, repair at both corners
+
+set flow_dir [file dirname [file normalize [info script]]]
+set timing_corners {slow fast}
+source $flow_dir/setup.tcl
+source $flow_dir/place_settings.tcl
+source $flow_dir/cts_settings.tcl
+
+read_db $::env(PLACE_DB)
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+proc report_stage {stage} {
+  global reports_dir timing_corners
+  set path $reports_dir/$stage.rpt
+  report_worst_slack -max > $path
+  report_worst_slack -min >> $path
+  report_tns >> $path
+  report_design_area >> $path
+  foreach corner $timing_corners {
+    report_checks -path_delay max -scenes $corner -group_path_count 3 -fields {slew cap fanout} >> $path
+    report_checks -path_delay min -scenes $corner -group_path_count 3 -fields {slew cap fanout} >> $path
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
+  foreach corner $timing_corners {
+    puts [format "%s: %s setup %.3f ns, total %.2f ns, hold %.3f ns, total %.2f ns" $stage $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+  }
+}
+
+# Worst hold slack into the SRAMs, by corner and pin group
+proc report_macro_hold {stage} {
+  global reports_dir timing_corners
+  set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+  set path $reports_dir/${stage}_macro_hold.rpt
+  close [open $path w]
+  foreach corner $timing_corners {
+    foreach group {A_DIN A_ADDR A_WEN A_MEN B_DIN B_ADDR B_WEN B_MEN} {
+      set pins [get_pins -of_objects $macros -filter "lib_pin_name =~ ${group}*"]
+      report_checks -path_delay min -scenes $corner -to $pins -group_path_count 1 >> $path
+      with_output_to_variable text {
+        report_checks -path_delay min -scenes $corner -to $pins -group_path_count 1 -format slack_only
+      }
+      if {[regexp {(-?[0-9]+\.[0-9]+)} $text -> slack]} {
+        puts [format "%s: %s hold at %s %.3f ns" $stage $corner $group $slack]
+      }
+    }
+  }
+}
+
+# Late arrival of the rising clock edge at a pin, slow corner
+proc clock_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  return $late
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Clock gates that drive SRAMs, found before the tree buffers their outputs
+set macro_gates {}
+foreach inst [find_insts sg13g2_slgcp_* *] {
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[$iterm getInst] isBlock]} {
+      lappend macro_gates $inst
+      break
+    }
+  }
+}
+
+# Hold with ideal clocks
+estimate_parasitics -placement
+report_macro_hold 5_0_ideal
+
+# Register trees, one for each clock. The builder spaces the trunk's buffers
+# itself: a distance of 100 to 400 um between them made the tree 6 to 12
+# levels deeper and 0.3 to 1 ns later.
+clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew \
+  -buf_list $clock_buffers -root_buf $root_buffer
+estimate_parasitics -placement
+report_macro_hold 5_1_tree
+
+# Macro clocks ahead of the registers. Each macro's clock gate leaves its leaf
+# net for the nearest tree net of clk that arrives macro_clock_lead earlier
+# and has room under the fanout limit. Hold into the SRAM inputs (A_DIN needs
+# 1.05 ns at the slow corner) is then met without delay cells, and read data
+# gains the same time. The SRAM inputs have over 5 ns of setup to spare.
+set taps {}
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set arrival [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+  if {$arrival ne ""} {
+    lappend taps [list [$net getName] $arrival {*}[[$driver getInst] getLocation]]
+  }
+}
+
+foreach gate $macro_gates {
+  set clock_pin [$gate findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set target [expr {[clock_arrival [get_pins [$gate getName]/CLK]] - $macro_clock_lead}]
+  lassign [$gate getLocation] gate_x gate_y
+  set best {}
+  foreach tap $taps {
+    lassign $tap name arrival x y
+    set net [$block findNet $name]
+    if {$net eq "NULL" || $arrival > $target || [net_loads $net] >= $cluster_size} {
+      continue
+    }
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance $arrival]
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no tree net of clk arrives by $target ns for [$gate getName]"
+  }
+  lassign $best net distance arrival
+  $clock_pin disconnect
+  $clock_pin connect $net
+  puts [format "macro clock: %s on %s, %.2f ns, %.0f um away" [$gate getName] [$net getName] $arrival [dbu $distance]]
+
+  # A leaf buffer left without loads goes
+  while {[net_loads $leaf] == 0} {
+    set driver [net_driver $leaf]
+    if {$driver eq ""} {
+      break
+    }
+    set buffer [$driver getInst]
+    set upstream [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $leaf
+    set leaf $upstream
+  }
+}
+
+# Port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew > $reports_dir/5_2_skew.rpt
+report_clock_latency >> $reports_dir/5_2_skew.rpt
+report_macro_hold 5_2_macro_clocks
+report_stage 5_2_macro_clocks
+report_checks -path_delay min -slack_max $hold_margin -group_path_count 5000 -format end \
+  > $reports_dir/5_2_hold_endpoints.rpt
+
+# Setup, then hold, at both corners
+repair_timing -setup -setup_margin $setup_margin
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+puts "5_3_hold: [expr {[llength [$block getInsts]] - $cells_before}] hold cells, functional mode"
+
+# Shift mode. The test bypass takes the reset ports straight to every flop,
+# within one core period, a path that the functional mode never sees.
+read_sdc $::env(SHIFT_SDC_FILE)
+estimate_parasitics -placement
+report_stage 5_3_shift
+repair_timing -setup -setup_margin $setup_margin
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+puts "5_3_hold: [expr {[llength [$block getInsts]] - $cells_before}] hold cells, shift mode"
+report_stage 5_3_shift_repaired
+
+# Functional mode again, for what the shift repair changed
+read_sdc $::env(SDC_FILE)
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_macro_hold 5_cts
+report_stage 5_cts
+
+write_db $results_dir/5_cts.odb
