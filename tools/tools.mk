@@ -85,3 +85,10 @@ SIMULATOR_THREADS ?= 4
 define run_activity
 	$(SIMULATOR) -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threads $(SIMULATOR_THREADS) --activity $(3) --activity-scope $(4) --activity-from $(5)
 endef
+
+# Four-state run of testbench $(2) from file list $(1), with the kit's models
+# without their timing. Plusargs follow the call.
+# $(call run_four_state,FILES.f,TOP)
+define run_four_state
+	$(SIMULATOR) -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threads $(SIMULATOR_THREADS)
+endef
