@@ -83,6 +83,57 @@ proc net_loads {net} {
   return $count
 }
 
+# A buffer of its own at every port but the clocks, at the port's pin
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports [get_full_name [get_property $clock sources]]
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    if {![is_buffer [$iterm getInst]] || ([$bterm getIoType] eq "OUTPUT" && [$iterm isInputSignal])} {
+      set buffered 0
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$port_buffers]
+  set port_net [odb::dbNet_create $block port_net_$port_buffers]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+  }
+  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [um 5])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [um 4])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+global_connect
+detailed_placement
+puts "5_0_ports: $port_buffers port buffers"
+
 # Clock gates that drive SRAMs, found before the tree buffers their outputs
 set macro_gates {}
 foreach inst [find_insts sg13g2_slgcp_* *] {

@@ -1,4 +1,6 @@
-# Clock tree settings
+# Port buffers, clock tree and repair settings
+
+set port_buffer sg13g2_buf_4
 
 # The kit's Liberty limits every net to a fanout of 8, clock nets included
 set cluster_size 8
