@@ -84,8 +84,10 @@ define route_step
 	    || { tail -20 $(2)/logs/$(3).log; exit 1; }
 endef
 
-.PHONY: cts
+.PHONY: cts route gds
 cts: $(CTS_DB)
+route: $(FINAL_DEF)
+gds: $(FINAL_GDS)
 
 # Clock trees, macro clocks ahead of the registers, repair at both corners
 $(STAMPS)/cts.sha256: $(PLACE_DEF) FORCE
@@ -94,3 +96,23 @@ $(STAMPS)/cts.sha256: $(PLACE_DEF) FORCE
 $(CTS_DB): $(STAMPS)/cts.sha256
 	$(call route_step,flow/cts.tcl,$(CTS_DIR),5_cts)
 	grep -E '^(macro clock|5_[0-9a-z_]*:)' $(CTS_DIR)/logs/5_cts.log
+
+# Global and detailed route
+$(STAMPS)/route.sha256: $(CTS_DB) FORCE
+	$(call content_stamp,$(CTS_DB) $(ROUTE_SCRIPTS) $(SDC_FILES),)
+
+$(ROUTE_DB): $(STAMPS)/route.sha256
+	$(call route_step,flow/route.tcl,$(ROUTE_DIR),6_route)
+	grep -E '^6_[0-9a-z_]*:' $(ROUTE_DIR)/logs/6_route.log
+
+# Final database, DEF and netlist
+$(FINAL_DEF): $(ROUTE_DB) $(FINISH_SCRIPTS) $(SDC_FILES)
+	$(call route_step,flow/finish.tcl,$(ROUTE_DIR),6_final)
+	grep -E '^final:' $(ROUTE_DIR)/logs/6_final.log
+
+# Layout merged with the kit's cells and SRAMs
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ > $(ROUTE_DIR)/logs/gds.log 2>&1 \
+	    || { tail -20 $(ROUTE_DIR)/logs/gds.log; exit 1; }
+	tail -3 $(ROUTE_DIR)/logs/gds.log

@@ -1,0 +1,83 @@
+# Global route and repair on it, antennas, detailed route and repair on extracted wires
+
+set flow_dir [file dirname [file normalize [info script]]]
+set timing_corners {slow fast}
+source $flow_dir/setup.tcl
+source $flow_dir/place_settings.tcl
+source $flow_dir/route_settings.tcl
+
+read_db $::env(CTS_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+proc report_stage {stage} {
+  global reports_dir timing_corners
+  set path $reports_dir/$stage.rpt
+  report_worst_slack -max > $path
+  report_worst_slack -min >> $path
+  report_tns >> $path
+  report_design_area >> $path
+  foreach corner $timing_corners {
+    report_checks -path_delay max -scenes $corner -group_path_count 3 -fields {slew cap fanout} >> $path
+    report_checks -path_delay min -scenes $corner -group_path_count 3 -fields {slew cap fanout} >> $path
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
+  foreach corner $timing_corners {
+    puts [format "%s: %s setup %.3f ns, total %.2f ns, hold %.3f ns, total %.2f ns" $stage $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+  }
+}
+
+# Global route, which stops on overflow
+global_route -congestion_report_file $reports_dir/6_1_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 6_1_grt
+
+# Repair on the global routes, both modes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+read_sdc $::env(SHIFT_SDC_FILE)
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+read_sdc $::env(SDC_FILE)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/6_2_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 6_2_grt_repaired
+
+# Antennas on the global routes
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+check_antennas -report_file $reports_dir/6_2_antennas.rpt
+
+detailed_route -output_drc $reports_dir/6_3_route_drc.rpt -verbose 1
+
+# Repair on extracted wires, both modes
+set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
+set cells_before [llength [$block getInsts]]
+repair_routed_timing -hold_margin $route_hold_margin -extract_args $extraction
+read_sdc $::env(SHIFT_SDC_FILE)
+extract_parasitics {*}$extraction
+report_stage 6_4_shift
+repair_routed_timing -hold_margin $route_hold_margin -extract_args $extraction
+read_sdc $::env(SDC_FILE)
+extract_parasitics {*}$extraction
+puts "6_4_routed: [expr {[llength [$block getInsts]] - $cells_before}] cells added on extracted wires"
+report_stage 6_4_routed
+
+filler_placement $filler_cells
+global_connect
+check_placement
+puts "6_route: [check_antennas -report_file $reports_dir/6_4_antennas.rpt] antenna violations"
+puts "6_route: [check_wiring] wiring faults"
+
+write_db $results_dir/6_route.odb
