@@ -395,6 +395,166 @@ def threshold_change_set(rng, picture):
     return chosen, threshold, alt_threshold
 
 
+# Solver corners. A block is kept when its output word changes as soon as one
+# bit of the solver's arithmetic is dropped, which the model shows with a
+# faulty copy of one of its steps standing in.
+
+SUMS = ("Sxx", "Syy", "Sxy", "Sxt", "Syt")
+
+
+def normalize_dropping(name, bit, negative):
+    """normalize() with one bit cleared in the magnitude of one sum, which only sets the exponent.
+    The scaled values wrap to their register widths, as they would in the solver."""
+
+    def normalize(sums):
+        magnitude = 0
+        for key in SUMS:
+            value = abs(sums[key])
+            if key == name and (sums[key] < 0) == negative:
+                value &= ~(1 << bit)
+            magnitude |= value
+        e = max(0, magnitude.bit_length() - 15)
+        a = (sums["Sxx"] >> e) & 0x7FFF
+        c = (sums["Syy"] >> e) & 0x7FFF
+        b = mvr.to_signed(sums["Sxy"] >> e, 16)
+        p = mvr.to_signed(sums["Sxt"] >> e, 16)
+        q = mvr.to_signed(sums["Syt"] >> e, 16)
+        return e, a * c - b * b, c * p - b * q, a * q - b * p
+    return normalize
+
+
+def reciprocal_dropping(bit):
+    """reciprocal() with one divisor bit below the leading one cleared in the normalizing shift."""
+
+    def reciprocal(det):
+        k = det.bit_length() - 1
+        shifted = det & ~(1 << bit) if bit < k else det
+        dh = (shifted << (29 - k)) >> 14
+        r0 = mvr.RECIPROCAL_SEED[(dh >> 9) & 63]
+        t = (dh * r0) >> 14
+        r1 = (r0 * ((1 << 17) - t)) >> 16
+        return k, r1
+    return reciprocal
+
+
+def changed_by(item, step, stand_in):
+    saved = getattr(mvr, step)
+    setattr(mvr, step, stand_in)
+    try:
+        word = item.result(0)["word"]
+    finally:
+        setattr(mvr, step, saved)
+    return word != item.detail["word"]
+
+
+def unwarped_sums(cur, win):
+    """products_and_sums() at offset (0, 0), written out for the climb below."""
+    sxx = sxy = syy = sxt = syt = 0
+    for y in range(8):
+        row = cur[y]
+        above = cur[y - 1] if y else cur[0]
+        below = cur[y + 1] if y < 7 else cur[7]
+        scale_y = 2 if y in (0, 7) else 1
+        reference = win[y + mvr.BLOCK_ROW]
+        for x in range(8):
+            if x == 0:
+                gx = 2 * (row[1] - row[0])
+            elif x == 7:
+                gx = 2 * (row[7] - row[6])
+            else:
+                gx = row[x + 1] - row[x - 1]
+            gy = scale_y * (below[x] - above[x])
+            it = reference[x + mvr.BLOCK_COLUMN] - row[x]
+            sxx += gx * gx
+            sxy += gx * gy
+            syy += gy * gy
+            sxt += gx * it
+            syt += gy * it
+    return {"Sxx": sxx, "Sxy": sxy, "Syy": syy, "Sxt": sxt, "Syt": syt}
+
+
+def top_bit_penalty(sums, name, bit, negative):
+    """How far the sums are from `name` alone setting bit `bit`, the top bit of m, with the given sign."""
+    low, high = 1 << bit, 1 << (bit + 1)
+    value = -sums[name] if negative else sums[name]
+    penalty = max(0, low - value) + max(0, value - high + 1)
+    for key in SUMS:
+        if key != name:
+            penalty += max(0, abs(sums[key]) - low + 1)
+    return penalty
+
+
+def top_bit_item(rng, name, bit, negative, steps=6000):
+    """Block and window climbed pixel by pixel until one sum alone sets the exponent."""
+    spread = max(4, int(70 * 2 ** ((bit - 19) / 2)))
+    bars = [0, 1, 1, 0, 0, 1, 1, 0]
+    if name in ("Sxx", "Syy"):
+        # bars along the sum's own axis, weaker ones across it to keep the system regular
+        along = min(spread, 100)
+        cur = [[128 + along * (2 * bars[x] - 1) + along // 4 * (2 * bars[y] - 1) for x in range(8)]
+               for y in range(8)]
+        if name == "Syy":
+            cur = [list(row) for row in zip(*cur)]
+    else:
+        cur = [[128 + rng.randint(-spread, spread) for x in range(8)] for y in range(8)]
+    cur = [[clip_pixel(p) for p in row] for row in cur]
+    win = [[rng.randint(0, 255) for c in range(mvr.WINDOW_COLUMNS)] for r in range(mvr.WINDOW_ROWS)]
+    penalty = top_bit_penalty(unwarped_sums(cur, win), name, bit, negative)
+    for _ in range(steps):
+        if penalty == 0:
+            break
+        y, x = rng.randrange(8), rng.randrange(8)
+        grid, row, column = (cur, y, x) if rng.random() < 0.5 else \
+            (win, y + mvr.BLOCK_ROW, x + mvr.BLOCK_COLUMN)
+        old = grid[row][column]
+        grid[row][column] = clip_pixel(old + rng.randint(-spread, spread))
+        moved = top_bit_penalty(unwarped_sums(cur, win), name, bit, negative)
+        if moved <= penalty:
+            penalty = moved
+        else:
+            grid[row][column] = old
+    if penalty:
+        return None
+    sign = "-" if negative else ""
+    return Item("%s%s alone at bit %d" % (sign, name, bit), *random_vector(rng), win, cur)
+
+
+def precision_set(rng, picture):
+    items = []
+
+    # Mantissa bits of small and middle determinants
+    for bit in range(16):
+        def make(generator, bit=bit):
+            return low_contrast_item(generator, picture, 0.005, 0.12 if bit < 10 else 0.5)
+
+        def accept(item, bit=bit):
+            return not item.detail["singular"] and changed_by(item, "reciprocal", reciprocal_dropping(bit))
+        found = search(rng, make, accept)
+        found.kind = "det %d, mantissa bit %d" % (found.min_det(), bit)
+        items.append(found)
+
+    # One sum alone setting the exponent, at every bit it can reach
+    reach = {"Sxx": range(15, 23), "Syy": range(15, 23), "Sxt": range(15, 21), "Syt": range(15, 21)}
+    for name, bits in reach.items():
+        for negative in ((False,) if name in ("Sxx", "Syy") else (True, False)):
+            for bit in bits:
+                def make(generator, name=name, bit=bit, negative=negative):
+                    return top_bit_item(generator, name, bit, negative)
+
+                def accept(item, name=name, bit=bit, negative=negative):
+                    return not item.detail["singular"] and changed_by(
+                        item, "normalize", normalize_dropping(name, bit, negative))
+                items.append(search(rng, make, accept, 200))
+
+    items.append(pass_two_singular_item(rng, 0))
+    while len(items) < SET_SIZE:
+        shift = (rng.uniform(-1.4, 1.4), rng.uniform(-1.4, 1.4))
+        items.append(Item("texture", *random_vector(rng), *shifted_texture(picture, rng, *shift), shift))
+    if len(items) != SET_SIZE:
+        raise RuntimeError("precision set has %d items" % len(items))
+    return items
+
+
 # Output
 
 def write_lines(path, lines):
@@ -471,7 +631,7 @@ def summary_lines(summary, threshold):
     ]
 
 
-def write_set(folder, name, items, threshold, note, alt_threshold=None):
+def write_set(folder, name, items, threshold, note, alt_threshold=None, zero=False):
     path = os.path.join(folder, name)
     os.makedirs(path, exist_ok=True)
     summary = describe(items, threshold)
@@ -489,6 +649,9 @@ def write_set(folder, name, items, threshold, note, alt_threshold=None):
         alt = describe(items, alt_threshold)
         write_lines(os.path.join(path, "alt_threshold.hex"), ["%04x" % alt_threshold])
         write_lines(os.path.join(path, "vout_alt.hex"), ["%08x" % r["word"] for r in alt["results"]])
+    if zero:
+        at_zero = describe(items, 0)
+        write_lines(os.path.join(path, "vout_zero.hex"), ["%08x" % r["word"] for r in at_zero["results"]])
 
     lines = ["Generated by scripts/gen_cases.py from the reference model; do not edit.", "",
              note, ""]
@@ -496,6 +659,9 @@ def write_set(folder, name, items, threshold, note, alt_threshold=None):
     if alt is not None:
         lines += ["", "vout_alt.hex holds the results under alt_threshold.hex."]
         lines += summary_lines(alt, alt_threshold)
+    if zero:
+        lines += ["", "vout_zero.hex holds the results at threshold 0."]
+        lines += summary_lines(at_zero, 0)
     lines += ["",
               "det1 and det2 are the normalized determinants of the two passes at threshold 0,",
               "off_x and off_y the output offsets in 1/8 pel, cf the confidence.", "",
@@ -564,8 +730,14 @@ def main():
     items, threshold, alt_threshold = threshold_change_set(random.Random(args.seed + 4), picture)
     summary, alt = write_set(folder, "thr_change", items, threshold,
                              "Low-contrast textured blocks whose determinants lie around two thresholds.",
-                             alt_threshold)
+                             alt_threshold, zero=True)
     report("thr_change", summary, threshold, alt, alt_threshold)
+
+    items = precision_set(random.Random(args.seed + 5), picture)
+    summary, _ = write_set(folder, "precision", items, 0,
+                           "Solver corners: blocks whose word changes when one mantissa bit of the "
+                           "determinant or one bit of the sum that alone sets the exponent is dropped.")
+    report("precision", summary, 0)
 
     write_lines(os.path.join(folder, "README.txt"), [
         "Generated by scripts/gen_cases.py from the reference model; do not edit.",

@@ -9,6 +9,8 @@ module mvr_tb;
   localparam int WINDOW_ROWS = 14;
   localparam int BLOCK_ROWS = 8;
   localparam int MAX_ERRORS = 40;
+  localparam int SET_ENTRIES = 64;
+  localparam int MAX_ENTRIES = 2 * SET_ENTRIES;
 
   // Clocks, resets and ports
   real clk_period;
@@ -105,16 +107,18 @@ module mvr_tb;
     $finish;
   endtask
 
-  // Case sets
+  // Case sets. A run takes one set, or two one after the other.
   int entries;
+  int set_base;
+  int set_count;
   logic [31:0] count_file [0:0];
   logic [31:0] threshold_file [0:0];
-  logic [31:0] vin_mem [0:63];
-  logic [127:0] win_mem [0:64*WINDOW_ROWS-1];
-  logic [63:0] cur_mem [0:64*BLOCK_ROWS-1];
-  logic [127:0] picture_mem [0:64*WINDOW_ROWS-1];
-  logic [31:0] expect_main [0:63];
-  logic [31:0] expect_other [0:63];
+  logic [31:0] vin_mem [0:MAX_ENTRIES-1];
+  logic [127:0] win_mem [0:MAX_ENTRIES*WINDOW_ROWS-1];
+  logic [63:0] cur_mem [0:MAX_ENTRIES*BLOCK_ROWS-1];
+  logic [127:0] picture_mem [0:SET_ENTRIES*WINDOW_ROWS-1];
+  logic [31:0] expect_main [0:MAX_ENTRIES-1];
+  logic [31:0] expect_other [0:MAX_ENTRIES-1];
   logic [15:0] threshold_main;
   logic [15:0] threshold_other;
   bit other_valid;
@@ -130,40 +134,43 @@ module mvr_tb;
     value = threshold_file[0][15:0];
   endtask
 
-  logic [31:0] words [0:63];
+  logic [31:0] words [0:SET_ENTRIES-1];
 
+  // Expectations of the set loaded last
   task automatic read_expectations(input string path, input bit other);
-    for (int i = 0; i < 64; i++)
+    for (int i = 0; i < SET_ENTRIES; i++)
       words[i] = 32'hDEAD_0BAD;
     $readmemh(path, words);
-    if (words[entries-1] === 32'hDEAD_0BAD) begin
+    if (words[set_count-1] === 32'hDEAD_0BAD) begin
       fail($sformatf("cannot read %s", path));
       conclude();
     end
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < set_count; i++) begin
       if (other)
-        expect_other[i] = words[i];
+        expect_other[set_base + i] = words[i];
       else
-        expect_main[i] = words[i];
+        expect_main[set_base + i] = words[i];
     end
   endtask
 
-  task automatic load_inputs(input string set);
+  task automatic load_inputs(input string set, input bit append = 0);
     string folder;
     folder = {"tests/cases/", set, "/"};
+    set_base = append ? entries : 0;
     count_file[0] = 0;
     $readmemh({folder, "count.hex"}, count_file);
-    entries = int'(count_file[0]);
-    if (entries < 1 || entries > 64) begin
+    set_count = int'(count_file[0]);
+    entries = set_base + set_count;
+    if (set_count < 1 || set_count > SET_ENTRIES) begin
       fail($sformatf("cannot read %scount.hex", folder));
       conclude();
     end
     vin_mem[entries-1] = 32'hDEAD_0BAD;
     win_mem[entries*WINDOW_ROWS-1] = {4{32'hDEAD_0BAD}};
     cur_mem[entries*BLOCK_ROWS-1] = {2{32'hDEAD_0BAD}};
-    $readmemh({folder, "vin.hex"}, vin_mem);
-    $readmemh({folder, "win.hex"}, win_mem);
-    $readmemh({folder, "cur.hex"}, cur_mem);
+    $readmemh({folder, "vin.hex"}, vin_mem, set_base);
+    $readmemh({folder, "win.hex"}, win_mem, set_base * WINDOW_ROWS);
+    $readmemh({folder, "cur.hex"}, cur_mem, set_base * BLOCK_ROWS);
     if (vin_mem[entries-1] === 32'hDEAD_0BAD || win_mem[entries*WINDOW_ROWS-1] === {4{32'hDEAD_0BAD}}
         || cur_mem[entries*BLOCK_ROWS-1] === {2{32'hDEAD_0BAD}}) begin
       fail($sformatf("cannot read the inputs in %s", folder));
@@ -173,9 +180,9 @@ module mvr_tb;
 
   // The pass-through bus carries rows of the textured picture in every run
   task automatic load_picture();
-    picture_mem[64*WINDOW_ROWS-1] = {4{32'hDEAD_0BAD}};
+    picture_mem[SET_ENTRIES*WINDOW_ROWS-1] = {4{32'hDEAD_0BAD}};
     $readmemh("tests/cases/texture/win.hex", picture_mem);
-    if (picture_mem[64*WINDOW_ROWS-1] === {4{32'hDEAD_0BAD}}) begin
+    if (picture_mem[SET_ENTRIES*WINDOW_ROWS-1] === {4{32'hDEAD_0BAD}}) begin
       fail("cannot read tests/cases/texture/win.hex");
       conclude();
     end
@@ -354,7 +361,7 @@ module mvr_tb;
   function automatic logic [271:0] picture_word(input int index);
     int rows;
     int first;
-    rows = 64 * WINDOW_ROWS;
+    rows = SET_ENTRIES * WINDOW_ROWS;
     first = (3 * index) % rows;
     return {picture_mem[(first+2) % rows][15:0], picture_mem[(first+1) % rows], picture_mem[first]};
   endfunction
@@ -935,10 +942,19 @@ module mvr_tb;
       fail($sformatf("only %0d status reads in the idle run", status_reads));
   endtask
 
-  task automatic run_special(input string set, input int items, input int gaps, input int ready);
+  task automatic run_special(input string set, input int items, input int gaps, input int ready,
+                             input string second_set = "");
+    logic [15:0] second_threshold;
     load_inputs(set);
     read_value({"tests/cases/", set, "/threshold.hex"}, threshold_main);
     read_expectations({"tests/cases/", set, "/vout.hex"}, 0);
+    if (second_set != "") begin
+      load_inputs(second_set, 1);
+      read_value({"tests/cases/", second_set, "/threshold.hex"}, second_threshold);
+      if (second_threshold != threshold_main)
+        fail($sformatf("sets %s and %s have different thresholds", set, second_set));
+      read_expectations({"tests/cases/", second_set, "/vout.hex"}, 0);
+    end
     pt_mode = 2;
     poll_gap = 20;
     configure(threshold_main);
@@ -1072,13 +1088,15 @@ module mvr_tb;
     final_status();
   endtask
 
-  // Ring reset alone at each offset of a configuration transfer
+  // Ring reset alone at each offset of a configuration transfer. Most blocks
+  // of the set are singular at the written threshold and none but one at the
+  // reset value 0, so the results tell which threshold each block used.
   task automatic run_ring_reset();
-    load_inputs("special_thr");
-    read_value("tests/cases/special_thr/threshold.hex", threshold_main);
-    read_expectations("tests/cases/special_thr/vout.hex", 0);
-    read_value("tests/cases/special/threshold.hex", threshold_other);
-    read_expectations("tests/cases/special/vout.hex", 1);
+    load_inputs("thr_change");
+    read_value("tests/cases/thr_change/alt_threshold.hex", threshold_main);
+    read_expectations("tests/cases/thr_change/vout_alt.hex", 0);
+    threshold_other = 16'h0000;
+    read_expectations("tests/cases/thr_change/vout_zero.hex", 1);
     other_valid = 1;
     pt_mode = 2;
     configure(threshold_main);
@@ -1302,7 +1320,9 @@ module mvr_tb;
     threshold_main = 16'h0000;
     threshold_other = 16'h0000;
     other_valid = 0;
-    entries = 64;
+    entries = SET_ENTRIES;
+    set_base = 0;
+    set_count = SET_ENTRIES;
     rows_of[WIN] = WINDOW_ROWS;
     rows_of[CUR] = BLOCK_ROWS;
     rows_of[VIN] = 1;
@@ -1417,7 +1437,7 @@ module mvr_tb;
       "workload": run_workload();
       "quarter": run_quarter();
       "idle": run_idle();
-      "special": run_special("special", 128, 20, 50);
+      "special": run_special("special", 128, 20, 50, "precision");
       "special_thr": run_special("special_thr", 96, 10, 80);
       "buffer_ahead": run_buffer_ahead();
       "gaps": run_gaps();

@@ -177,7 +177,7 @@ def test_ref_saturation_with_offsets():
 
 # Committed case sets
 
-SETS = ["texture", "still", "special", "special_thr", "thr_change"]
+SETS = ["texture", "still", "special", "special_thr", "thr_change", "precision"]
 
 
 @pytest.mark.parametrize("name", SETS)
