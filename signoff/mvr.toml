@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/mvr.v"
-def = "build/place/4_place.def"
+def = "build/route/final.def"
+gds = "build/route/final.gds"
 
 [[mode]]
 name = "func"
@@ -98,6 +99,10 @@ from = ["u_registers.status_hold"]
 to = ["u_registers.vectors", "u_registers.singular"]
 modes = ["func"]
 reason = "the holding register is stable while the request is open; the ring side captures it on the synchronized request's rising edge"
+
+# Over 10,000 cells: the kit's main rules, as at a release
+[decks]
+extra_rules = false
 
 [power]
 workload = "test=workload"
