@@ -1,0 +1,299 @@
+Verification
+============
+
+The refiner is checked against the reference model in ``model/``, which
+computes the arithmetic of the specification bit for bit. A self-checking
+top-level testbench (``tb/mvr_tb.sv``) drives the block through its ports
+with case sets made from the model, and sign-off measures it with coverage
+and mutants. Two checks of our own cover what the bench cannot see: a scan
+shift through every chain of a gate-level netlist, and a four-state run that
+looks for unknown control outputs after reset.
+
+Case sets
+---------
+
+``scripts/gen_cases.py`` writes the sets in ``tests/cases`` from fixed seeds,
+and ``tests/test_model.py`` checks that the committed files are exactly what
+the generator and the model give today. Each set holds 64 blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Threshold
+     - Contents
+   * - ``texture``
+     - 0
+     - smooth textured picture, sub-pixel motion up to about 1.5 pel
+   * - ``still``
+     - 0
+     - the same picture without motion, four moving blocks
+   * - ``special``, ``special_thr``
+     - 0, 8919
+     - flat, edge, checkerboard and 0/255 blocks, vectors at the limits of
+       ``ref_x`` and ``ref_y``, low-contrast blocks around the threshold
+   * - ``thr_change``
+     - 1571, 33217 and 0
+     - low-contrast blocks whose determinants lie around two thresholds, with
+       the results at each (``vout.hex``, ``vout_alt.hex``, ``vout_zero.hex``)
+   * - ``precision``
+     - 0
+     - solver corners, described below
+
+Every set holds a block that is singular in the second pass only.
+
+The precision set comes from a search in which a faulty copy of one step of
+the model stands in for the real one, and a block is kept when its output
+word changes. Blocks 0 to 15 are low-contrast blocks whose word changes when
+determinant bit 0 to 15 is dropped below the leading one in the reciprocal's
+normalizing shift, so every mantissa bit of small and middle determinants
+matters somewhere. Blocks 16 to 55 are climbed pixel by pixel until one sum
+alone sets the top bit of ``m`` and with it the exponent ``e``: ``Sxx`` and
+``Syy`` at bits 15 to 22, ``Sxt`` and ``Syt`` of either sign at bits 15 to 20,
+each with a word that changes when that bit of the sum's magnitude is
+dropped. The faulty copy wraps the scaled values to their register widths
+as the solver does. ``Sxy`` never sets the top bit alone, because
+``abs(Sxy)`` cannot exceed the larger of ``Sxx`` and ``Syy``. Neither can
+``Syt`` at bit 22, because ``abs(Syt)`` is at most the square root of ``Syy``
+times the sum of ``It^2``, below sqrt(2^22 * 64 * 255^2) = 4,177,920, and
+the same holds for ``Sxt``. At bit 21 the search found no block. The rest are
+a second-pass singular block and textured blocks.
+
+Bench runs
+----------
+
+Every run compares each refined vector with the model's word for the
+threshold the block used, follows the pass-through bus and the ring node
+beat by beat, checks every status read against the counts of a window of
+20 ring cycles and 64 ``clk`` cycles, and checks that readies and valids are
+low in reset and known outside it. The runs are named after their plusargs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Set
+     - What it covers
+   * - ``workload``
+     - texture
+     - 512 blocks back to back, at most 32 cycles per vector (32.000
+       measured), pass-through beat every third cycle
+   * - ``quarter``
+     - still
+     - one block every 128 cycles, the quarter load
+   * - ``idle``
+     - none
+     - no traffic, at least 200 status reads over 1600 ring cycles
+   * - ``special``, seed 4
+     - special, then precision
+     - 128 blocks, each entry once, 20% input gaps, ``vout_ready`` low for
+       400 cycles and then high half the time
+   * - ``special_thr``, seed 5
+     - special_thr
+     - the special blocks at threshold 8919, 96 blocks
+   * - ``buffer_ahead``, seed 6
+     - texture
+     - 64 windows and blocks taken before any vector, so that window writes
+       meet second-pass reads and every slot is full
+   * - ``gaps``, seed 7
+     - texture
+     - block and idle frames, inputs completing at every phase of the frame,
+       random gaps, ``vout_ready`` 60%
+   * - ``core_reset``, seed 8
+     - thr_change at 33217
+     - core reset in mid-traffic, at 24 offsets after a threshold write and at
+       each of the 32 frame cycles, the written threshold kept
+   * - ``ring_reset``, seed 9
+     - thr_change at 33217 and 0
+     - ring reset at 64 offsets of a threshold write, frames for other nodes,
+       a frame cut by a gap, writes to read-only registers, back-to-back frames
+   * - ``thr_change``, seed 10
+     - thr_change at 1571 and 33217
+     - the threshold changed during traffic and then rewritten 40 times,
+       alternating, both values seen
+   * - ``resets``, seed 11
+     - texture
+     - nine rounds of core, ring and both resets at their minimum lengths,
+       one with a frame starting at the ring reset's release
+   * - ``full``, seed 12
+     - texture
+     - 256 vectors waiting, then 256 results waiting behind ``vout_ready``
+
+The twelve runs take 1.7 s of simulation in Verilator, after a build of about
+21 s on four threads.
+
+In ``ring_reset`` a block may use the written threshold or the reset value
+0, depending on where the reset fell. With the special sets only 5 entries
+differed between the two, so a block that used the wrong one was seldom
+seen. The threshold-change blocks differ in 54 of 64 entries (55 are
+singular at 33217, one at 0), and in the current run 176 results showed the
+written threshold and 200 the reset value.
+
+The largest confidence is 14, and the special set reaches it (blocks 22 to
+26 and 29, the 0/255 grids and random pixels). Confidence 15 needs ``exp2 = k + 2e`` of at least 46.
+An interior gradient is at most 255 and an edge one 510, so ``Sxx`` and
+``Syy`` are at most 8 * (6 * 255^2 + 2 * 510^2) = 7,282,800, ``abs(Sxt)`` and
+``abs(Syt)`` at most 8 * (6 * 255 + 2 * 510) * 255 = 5,202,000 and
+``abs(Sxy)`` at most the larger of ``Sxx`` and ``Syy``. All lie below 2^23,
+so ``e`` is at most 8 and ``k`` at most 29, which gives 45. No input reaches
+the clamp at 15.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules, of which 26 must be caught, and 20
+in control logic, of which 14 must be caught. We ran the check with
+``signoff run signoff/mvr.toml --only mutants -j 4`` before and after the
+precision set and the ring reset change; each run took about two minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (``build/signoff/mvr.mut_base_23009``)
+     - After (``build/signoff/mvr.mut_after_23009``)
+   * - all modules
+     - 25 of 30 (83%)
+     - 27 of 30 (90%)
+   * - control logic
+     - 19 of 20 (95%)
+     - 19 of 20 (95%)
+
+Mutant 1 was proved equivalent, and 11 and 22 were set aside by sign-off's
+rules and redrawn.
+
+Mutants 0 and 9 are now caught by the ``special`` run:
+
+* 0, ``divisor[1]`` stuck at 0 in the normalizing shift of the reciprocal.
+  Precision block 1 (determinant 743, ``k`` = 9) changes its word.
+* 9, bit 19 of ``-sum_yt`` stuck at 0 in the magnitude that sets the
+  exponent. Precision block 48, where ``Syt`` = -524,427 alone sets bit 19,
+  loses one step of ``e``, its ``q`` wraps and the offset changes.
+
+The four survivors change no port in the functional mode:
+
+* 13, ``settle_count[3]`` inverted at the register output. The register
+  holds ``s`` and reads ``s ^ 8``, so from reset the count reads 8, 1, 10, 3,
+  12, 5, 14, 7, 0, 9, 2, 11, 4, 13, 6, 15, 24, 17, 26, 19, 28, 21, 30, 23, 16,
+  25, 18, 27, 20, 29, 22, 31. It reaches 31 in the 32nd cycle, exactly as the
+  plain count does, so the status sender leaves its settle state in the same
+  cycle. The count is read nowhere else, stops outside the settle state, and
+  that state is entered again only through reset, which clears ``s``.
+* 21, ``GROUP == read_row[1:0]`` stuck at 1 in the address of window bank 3
+  (row group 1). The two arms differ only for a read of the row below, that is
+  ``read_row[1:0]`` = 0. Then ``read_row + 1`` has no carry into bits 3:2, so
+  ``read_row_below[3:2]`` equals ``read_row[3:2]`` and both arms give the same
+  address. The arms without a read are equal anyway. No signal changes at
+  all. The same holds in groups 2 and 3, but not in group 0.
+* 8, the clock of the sequencer's command gate inverted. With ``test_mode``
+  low, the gate's latch is open while ``clk`` is high and its output rises at
+  the falling edge, so the command registers load half a cycle before the
+  rising edge at which they would load. Their inputs come from registers on
+  the rising edge and do not change in between, so they load the same
+  values, in the cycle before ``cmd_valid`` rises. Every reader qualifies the
+  command fields with ``cmd_valid`` or with a valid delayed from it (the
+  current buffer's start delay, ``vector_read``, ``vector_capture``), and all
+  of those are low in that cycle. Reset clears both versions alike. Only with
+  ``test_mode`` high, when the gate passes the inverted clock every cycle, do
+  the registers differ, and sign-off holds that pin low.
+* 109, ``vout_write`` without its reset. It takes ``final_valid``, which
+  reset holds at 0, at the first rising edge after reset is asserted, so it
+  can differ only until that edge. A write at that edge lands in
+  ``vout_fifo`` entry 0, because the write address and ``vout_count`` are
+  held at 0. After release the FIFO counts as empty, and the first result
+  writes entry 0 again before anything can read it.
+
+Scan shift check
+----------------
+
+``scripts/scan_shift_sim NETLIST`` (``make scan-sim``, with
+``SCAN_NETLIST``) traces each chain in the netlist from ``scan_in[i]``
+through the scan flops' ``SCD`` and ``Q`` pins, passing buffers and
+inverter pairs, to ``scan_out[i]``. It fails if a chain branches, loops,
+inverts or misses a scan flop. It then runs ``tb/scan_shift_tb.sv`` with the
+lengths as plusargs: ``test_mode`` and ``scan_en`` high, both resets
+released, both clocks at 40 ns, ``scan_in`` changed 10 ns after the edge and
+``scan_out`` read 10 ns before the next. Every chain shifts 256 random bits
+from a start where every flop is unknown, and bit ``n`` must leave chain
+``i`` exactly ``length[i] + n`` cycles after it entered. A wrong or unknown
+bit fails.
+
+We use the four-state simulator with the kit's cell models without timing,
+because an unknown must show as such. Verilator with cells from Liberty
+starts every flop at a random value, so a flop that never loads its scan
+input would still put out zeros and ones, and some of them would match. In
+zero delay a flop behind a clock gate or a clock buffer takes its clock
+events later than its neighbour. To be sure that this does not shorten a
+chain, we put four buffers into the clock of every other ``ring_clk`` flop in
+a copy of the placed netlist, and the check still passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Chain lengths (0 to 7)
+     - Result
+   * - placed (``build/place/4_place.v``)
+     - 561 562 561 562 561 562 561 98
+     - pass, 4028 flops, 1 s of simulation, 3 s in all
+   * - routed (``build/route/final.v``)
+     - 561 562 561 562 561 562 561 98
+     - pass, 4028 flops, 1 s of simulation, 3 s in all
+
+Seen to fail: with chain 0 given as 560 flops long, 123 of its 256 bits came
+out wrong, and a copy of the placed netlist with the scan enable of
+``u_registers.status_hold[3]`` tied low gave 256 unknown bits on chain 0.
+
+Reset unknown check
+-------------------
+
+``scripts/reset_xcheck`` (``make reset-xcheck``) runs
+``tb/reset_xcheck_tb.sv`` on the RTL, and on a netlist as well when
+``XCHECK_NETLIST`` names one. Every input is driven from time 0 and every
+register and memory starts unknown. Both resets are asserted together
+two cycles later, ``rst_n`` for 4 ``clk`` cycles and ``ring_rst_n`` for 4
+``ring_clk`` cycles. From 1 ns after the assertion on, ``win_ready``,
+``cur_ready``, ``vin_ready``, ``vout_valid`` and ``pt_out_valid`` must be
+known at every falling ``clk`` edge and ``ring_out_valid`` at every falling
+``ring_clk`` edge. After the release a threshold is written and two blocks
+are sent, which must come out as two results, and the pass-through bus
+carries random beats. The design's assertions are switched off until the
+reset reaches them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Result
+   * - RTL
+     - pass, under 1 s
+   * - synthesized netlist (``build/synth/mvr.v``)
+     - pass, under 1 s
+   * - placed and routed netlists
+     - pass, about 1 s each
+
+Seen to fail: a copy of the synthesized netlist in which bit 0 of
+``vout_count`` had lost its reset left ``vout_valid`` unknown in every cycle
+after the reset (768 errors).
+
+Known weaknesses
+----------------
+
+* The bench runs the RTL at its default of four lanes only.
+* A status read is accepted against any count of its window and may be torn
+  between two snapshots, so a late or early snapshot of a few cycles passes.
+* Blocks near a threshold write may take either value. A crossing that
+  delivered the threshold a few ring cycles late would not be seen.
+* The precision blocks are noise found by search. Each is sensitive to the
+  one dropped bit that it was chosen for, and other faults in the solver rest
+  on the remaining sets.
+* Nothing runs the RTL with ``test_mode`` high, so a fault that shows only
+  in test mode, such as survivor 8, is seen only as a broken chain in the
+  scan shift of a netlist.
+* The scan shift check covers shift alone, in phase on both clocks and
+  without timing. Capture and the transition from capture to shift are not
+  simulated.
+* The reset check sees only unknowns that last. A valid register without a
+  reset whose input is driven clears itself within a cycle or two and is not
+  seen there (the pass-through valids were tried). The bench's own reset
+  checks cover the values.
