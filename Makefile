@@ -47,6 +47,7 @@ BENCH_DIR := build/bench
 
 # Layout rules: flow/flow.mk builds these files
 -include flow/flow.mk
+include scripts/checks.mk
 FLOORPLAN_DEF ?= build/floorplan/$(TOP).def
 PLACE_DEF ?= build/place/4_place.def
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
@@ -56,7 +57,7 @@ $(FLOORPLAN_DEF) $(PLACE_DEF) gds check-floorplan:
 	@echo "flow/flow.mk is missing, so nothing builds $@"; exit 1
 endif
 
-.PHONY: all synth equiv equiv-place bench model-test floorplan place early signoff-bench signoff ci
+.PHONY: own-checks all synth equiv equiv-place bench model-test floorplan place early signoff-bench signoff ci
 
 all: synth
 
@@ -123,8 +124,27 @@ early: $(PLACE_DEF)
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).bench
 
+SIGNOFF_OUT := build/signoff/$(TOP)
+FINAL_NETLIST := $(ROUTE_DIR)/final.v
+
 signoff: synth equiv gds
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) || status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The project's own checks on the final layout, each under its key in
+# signoff/pending; power uses the parasitics that sign-off extracted
+own-checks:
+	status=0; \
+	scripts/own_check floorplan python3 scripts/check_floorplan.py $(FINAL_DEF) || status=1; \
+	scripts/own_check scan_shift scripts/scan_shift_sim $(FINAL_NETLIST) --out build/scan_sim || status=1; \
+	scripts/own_check reset_unknown_rtl scripts/reset_xcheck --out build/reset_xcheck || status=1; \
+	scripts/own_check reset_unknown scripts/reset_xcheck $(FINAL_NETLIST) --out build/reset_xcheck || status=1; \
+	scripts/own_check gated_share python3 scripts/gated_share.py $(FINAL_NETLIST) || status=1; \
+	scripts/own_check power_ratios python3 scripts/power_runs.py $(FINAL_NETLIST) --odb $(ROUTE_DIR)/final.odb \
+	    --spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef --out build/power_final || status=1; \
+	exit $$status
 
 # Everything that CI runs on a landing
 CI_STEPS := model-test signoff-bench synth place equiv equiv-place early check-floorplan

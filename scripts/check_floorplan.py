@@ -23,6 +23,9 @@ ROOT = Path(__file__).resolve().parent.parent
 # and above 57% repair has grown the cells by over a tenth, which leaves too
 # little for the clock tree and hold cells: either way the floorplan is rerun.
 UTILIZATION_BAND = (51.0, 57.0)
+# After the clock tree and hold repair, which add 7 to 10 points to a start
+# of 52%; filler cells are not counted
+ROUTED_UTILIZATION_BAND = (51.0, 65.0)
 ASPECT_TOLERANCE = 0.01
 
 # Supply pins on TopMetal2 per the specification, west to east
@@ -107,7 +110,7 @@ def read_lef_macros(paths):
         for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
             name, body = match.group(1), match.group(2)
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
-            macro_class = re.search(r"CLASS (\w+)", body)
+            macro_class = re.search(r"CLASS (\w+(?: SPACER)?)", body)
             pins = {}
             for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
                 direction = re.search(r"DIRECTION (\w+)", pin.group(2))
@@ -308,7 +311,7 @@ def check(def_path, flow_dir, interface_path, lef_paths):
             max(r[2] for r in rows), max(r[3] for r in rows) + design["row_height"])
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     macros = {name: c for name, c in components.items() if lef[c["master"]]["class"] == "BLOCK"}
-    cells = {name: c for name, c in components.items() if lef[c["master"]]["class"] != "BLOCK"}
+    cells = {name: c for name, c in components.items() if lef[c["master"]]["class"] not in ("BLOCK", "CORE SPACER")}
 
     def cell_box(component):
         master = lef[component["master"]]
@@ -321,10 +324,11 @@ def check(def_path, flow_dir, interface_path, lef_paths):
     cell_area = sum(lef[c["master"]]["width"] * lef[c["master"]]["height"] for c in cells.values())
     macro_area = sum(lef[c["master"]]["width"] * lef[c["master"]]["height"] for c in macros.values())
     utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
-    report.result("utilization", UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1],
+    band = ROUTED_UTILIZATION_BAND if design["routed_layers"] else UTILIZATION_BAND
+    report.result("utilization", band[0] <= utilization <= band[1],
                   f"{utilization:.1f}% of a {core_width:.2f} x {core_height:.2f} um core "
-                  f"(target {target:.0f}% at the floorplan, band {UTILIZATION_BAND[0]:.0f} "
-                  f"to {UTILIZATION_BAND[1]:.0f}%)")
+                  f"(target {target:.0f}% at the floorplan, band {band[0]:.0f} "
+                  f"to {band[1]:.0f}%, fillers not counted)")
     report.note(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, cells {cell_area:.0f} um2, "
                 f"macros {macro_area:.0f} um2")
     ratio = core_width / core_height
