@@ -83,7 +83,9 @@ proc net_loads {net} {
   return $count
 }
 
-# A buffer of its own at every port but the clocks, at the port's pin
+# A buffer of its own at every port but the clocks, at the port's pin, which
+# the repairs keep
+set_opt_config -keep_port_buffers 1
 proc is_buffer {inst} {
   set master [[$inst getMaster] getName]
   expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}
@@ -111,16 +113,20 @@ foreach bterm [$block getBTerms] {
   if {$buffered} {
     continue
   }
+
+  # The port keeps its net, whose name is the port's, and the cells move to a new one
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$port_buffers]
-  set port_net [odb::dbNet_create $block port_net_$port_buffers]
-  $bterm disconnect
-  $bterm connect $port_net
+  set inner_net [odb::dbNet_create $block port_net_$port_buffers]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm X] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $port_net
+    [$buffer findITerm X] connect $inner_net
+  } else {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm X] connect $net
   }
   set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set core [$block getCoreArea]
