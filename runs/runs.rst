@@ -49,3 +49,13 @@ macros. Each row names its record.
      - not run
      - 579,674
      - 2026-12-23-first-placement
+   * - first route
+     - 6cae1b5
+     - sign-off (PASS)
+     - +0.913
+     - 0
+     - +0.079 (fast)
+     - none; 472 gcell edges over adjusted capacity, all with free tracks
+     - 0
+     - 616,970
+     - 2026-12-23-first-route
