@@ -37,6 +37,12 @@ set row_height [dbu [$site getHeight]]
 set core_area [expr {($cell_area + $macro_area) / ($core_utilization / 100.0)}]
 set core_height [expr {round(sqrt($core_area / $outline_aspect) / $row_height) * $row_height}]
 set core_width [expr {round($core_height * $outline_aspect / $site_width) * $site_width}]
+puts [format "outline from the netlist: core %.2f x %.2f um" $core_width $core_height]
+if {[info exists frozen_core_size]} {
+  lassign $frozen_core_size core_width core_height
+  puts [format "outline frozen: core %.2f x %.2f um, %.1f%% utilization" $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_lx $margin_x

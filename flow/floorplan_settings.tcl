@@ -1,8 +1,10 @@
 # Floorplan and grid settings
 
-# Outline, sized from the netlist with its scan flops
+# Outline, sized from the netlist with its scan flops up to RTL freeze and
+# fixed since: the core of the frozen RTL's first synthesis at 52% and 1.5:1
 set core_utilization 52
 set outline_aspect 1.5
+set frozen_core_size {2177.28 1451.52}
 set core_margin 20
 set site_name CoreSite
 
