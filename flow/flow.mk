@@ -116,3 +116,11 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	    $(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ > $(ROUTE_DIR)/logs/gds.log 2>&1 \
 	    || { tail -20 $(ROUTE_DIR)/logs/gds.log; exit 1; }
 	tail -3 $(ROUTE_DIR)/logs/gds.log
+
+# Picture of the routed layout, the one in the README
+route-image: $(ROUTE_DIR)/final.png
+
+$(ROUTE_DIR)/final.png: $(FINAL_DEF) flow/image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$< IMAGE_FILE=$@ \
+	    taskset -c $(ROUTER_CPUS) openroad -gui -exit flow/image.tcl > $(ROUTE_DIR)/logs/final_image.log 2>&1 \
+	    || { tail -20 $(ROUTE_DIR)/logs/final_image.log; exit 1; }
