@@ -127,10 +127,14 @@ signoff-bench:
 SIGNOFF_OUT := build/signoff/$(TOP)
 FINAL_NETLIST := $(ROUTE_DIR)/final.v
 
+# Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC and the pin order
+-include flow/handoff.mk
+
 signoff: synth equiv gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # The project's own checks on the final layout, each under its key in

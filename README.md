@@ -9,54 +9,62 @@ every 32 cycles. It is one flat block on IHP SG13G2 with 12 SRAM macros,
 clocked at 135 MHz, with a register ring on its own 27 MHz clock and a
 272-bit read-return bus passing through it.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture is the placed design (commit 6814fe9 onwards): ten window and
-current-block banks and the two vector FIFOs in two strips, the lanes,
-accumulator and solver in the centre column, the pass-through stages at the
-west and east edges.
+The routed layout (2,217.60 x 1,496.88 um): ten window and current-block
+banks and the two vector FIFOs stand in two strips, with the lanes,
+accumulator, solver and sequencer in the centre column and the pass-through
+stages at the west and east edges.
 
 ## Status
 
-The RTL, testbench, constraints and flow reach a placed design that meets
-timing at the slow corner. Clock tree, routing, GDS and the complete sign-off
-run are the next stage, so the design is **not signed off**. Open items stand
-in `signoff/pending`.
+The RTL is frozen (commit d66de77) and the outline fixed. The sign-off command
+passes every check on the routed layout, but the project's own quarter-load
+power check misses by 0.7 points, so the design is **not signed off** yet.
+Open items stand in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | one vector per 32 cycles | 32.000 cycles per vector | bench `+test=workload`, commit 90f9dcf |
-| Loop, last product to first product | at most 34 cycles | 33, asserted in every RTL run | bench, commit d66de77 |
-| Setup, slow corner, placed, ideal clocks | WNS >= 0 after routing | +0.653 ns, TNS 0 | first placement, commit 90f9dcf |
-| Hold, both corners | met | not yet timed (no clock tree) | |
-| Idle standard-cell power | at most 15% of full load | 2.7% (placement estimate) | first placement, commit 90f9dcf |
-| Quarter-load power | at most 40% of full load | 35.3% standard cells, 30.8% total (placement estimate) | first placement, commit 90f9dcf |
-| Flops behind clock gates | at least 90% | 95.0% (3,825 of 4,028) | synthesized netlist, commit 2a8e385 |
-| Static IR drop | at most 1.6% at the full-load workload | not yet measured | |
-| Size | 31,000 instances planned | 31,819 cells at synthesis | commit 2a8e385 |
-| Mutants | 85% of 30, 70% of 20 in control | 83% (25 of 30), 95% (19 of 20) | `make signoff-bench`, commit 90f9dcf |
-| Coverage | 90% of lines and branches | 99.1% lines, 98.0% branches | sign-off coverage, commit 6814fe9 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 4 not applicable | full run on the layout of commit 6cae1b5 |
+| Throughput | one vector per 32 cycles | 32.000 cycles per vector | bench `+test=workload` |
+| Loop, last product to first product | at most 34 cycles | 33, asserted in every RTL run | bench |
+| Setup, slow corner, both modes | slack >= 0 | +0.913 ns (func), +2.094 ns (shift) | sign-off, commit 6cae1b5 |
+| Hold, slow and fast, both modes | slack >= 0 | +0.079 ns (fast) | sign-off, commit 6cae1b5 |
+| Port skew | within 300 ps of the mean | 238 ps | sign-off, commit 6cae1b5 |
+| Idle standard-cell power | at most 15% of full load | 9.5% | `scripts/power_runs.py`, routed netlist, sign-off's typical parasitics |
+| Quarter-load power | at most 40% of full load | 40.7% standard cells (open), 36.5% total | same |
+| Flops behind clock gates | at least 90% | 95.0% (3,825 of 4,028) | `scripts/gated_share.py`, routed netlist |
+| No SRAM enabled without an access | asserted in all three power runs | held in every bench run | wrapper assertions |
+| Static IR drop | at most 1.6% at the full-load workload | 0.49% (5.9 mV) | sign-off, commit 6cae1b5 |
+| DRC, LVS | no marker, no waiver | 0 markers (main rules), LVS clean | sign-off, commit 6cae1b5 |
+| Size | 31,000 instances planned | 31,807 cells at synthesis | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | sign-off mutants |
+| Coverage | 90% of lines and branches | 99.1% lines, 98.0% branches | sign-off coverage |
 
-Closed: function against the reference model in all twelve bench runs,
-equivalence of the synthesized and placed netlists to the RTL, clock-domain
-crossings, the early constraint checks, the floorplan check. Open: the
-mutant score, and everything from the clock tree on (hold, routing, DRC, LVS,
-IR drop, power from extracted parasitics).
+Closed: function against the reference model, equivalence, crossings,
+timing in both modes at every corner, electrical rules, placement, routing,
+antennas, the power grid and IR drop, DRC and LVS, scan shift through all
+eight chains, unknown control outputs after reset, the gated-flop share and
+the floorplan check. Open: the quarter-load power ratio, whose cause is the
+clock buffers ahead of the clock gates (`runs/2026-12-23-first-route.rst`).
+DRC ran the kit's main rules, as sign-off does at a release of this size; the
+extra rules and the stricter antenna deck for the SRAM inputs were not run.
+Power figures rest on the SRAMs' Liberty models.
 
 ## Layout of the repository
 
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; top `mvr` |
-| `tb/` | top-level testbench `mvr_tb` with twelve runs; unit benches in `tb/unit/` |
+| `tb/` | top-level testbench `mvr_tb` with twelve runs, scan and reset checks; unit benches in `tb/unit/` |
 | `model/` | bit-exact reference model in Python |
 | `tests/` | model tests; `tests/cases/` holds the bench's case files, made by `scripts/gen_cases.py` |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | floorplan, power grid, scan, placement scripts and their make rules |
-| `scripts/` | the project's own checks: floorplan, power ratios, gated-flop share, bench runner |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS scripts with their make rules |
+| `scripts/` | the project's own checks: floorplan, power ratios, gated-flop share, scan shift, reset unknowns |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, floorplan and design review |
-| `runs/` | table of runs and a record of each run that decided something |
+| `doc/` | specification, interface, floorplan, integration notes, verification and design review |
+| `runs/` | table of runs and a record of each run that decided something; `signoff.csv` holds the recorded sign-off figures |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions |
 
 ## Building
@@ -64,19 +72,20 @@ IR drop, power from extracted parasitics).
 The tools needed are the synthesis, router, simulator and equivalence tools
 listed in `tools/README.rst`, Verilator, OpenROAD, KLayout, Python 3 with
 pytest, the IHP SG13G2 kit under `$PDK_ROOT`, and the machine's `signoff`
-command, which is the project's sign-off: only its `SIGNOFF PASS` counts as
-signed off.
+command, which is the project's sign-off: only its `SIGNOFF PASS` together
+with the project's own checks counts as signed off.
 
     make synth           # synthesis at the slow corner
     make place           # floorplan, scan, placement
+    make gds             # clock tree, routing, final database and GDS
     make bench           # all bench runs in Verilator
-    make equiv           # synthesized netlist against the RTL
+    make signoff         # everything to GDS, the sign-off run and the own checks
     make ci              # what CI runs
 
 The test command is `make ci` (called by `.ci/run`). It runs the model tests,
 `signoff run signoff/mvr.toml --only lock,design,bench,coverage,mutants`,
-synthesis, placement, both equivalence proofs, the early sign-off run on the
-placed DEF and the floorplan check.
+synthesis, placement, the equivalence proofs of the synthesized and placed
+netlists, the early sign-off run on the placed DEF and the floorplan check.
 
 Stages rerun only when the content of their inputs changes. `build/` may be
 a link to a folder elsewhere.
