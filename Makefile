@@ -147,7 +147,8 @@ own-checks:
 	scripts/own_check reset_unknown scripts/reset_xcheck $(FINAL_NETLIST) --out build/reset_xcheck || status=1; \
 	scripts/own_check gated_share python3 scripts/gated_share.py $(FINAL_NETLIST) || status=1; \
 	scripts/own_check power_ratios python3 scripts/power_runs.py $(FINAL_NETLIST) --odb $(ROUTE_DIR)/final.odb \
-	    --spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef --out build/power_final || status=1; \
+	    --spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef --signoff-report $(SIGNOFF_OUT)/report.json \
+	    --out build/power_final || status=1; \
 	exit $$status
 
 # Everything that CI runs on a landing

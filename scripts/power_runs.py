@@ -293,6 +293,9 @@ def analyse(run, out_dir, netlist, pin_activity, layout, spef):
     return figures
 
 
+SIGNOFF_TOLERANCE = 0.15
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", nargs="?", help="default: build/synth/mvr.v")
@@ -300,12 +303,14 @@ def main():
     parser.add_argument("--odb", help="placed or routed database of the netlist")
     parser.add_argument("--spef", help="extracted parasitics of the netlist")
     parser.add_argument("--out", help="default: build/power")
+    parser.add_argument("--signoff-report", help="sign-off's report.json, whose full-load power "
+                        "this run's must match")
     parser.add_argument("--activity", action="append", default=[], metavar="RUN=SAIF",
                         help="use this simulator activity for a run instead of simulating")
     args = parser.parse_args()
 
     # Paths given are the caller's, defaults the project's
-    for name in ("netlist", "layout_def", "odb", "spef", "out"):
+    for name in ("netlist", "layout_def", "odb", "spef", "out", "signoff_report"):
         if getattr(args, name):
             setattr(args, name, os.path.abspath(getattr(args, name)))
     args.activity = [f"{run}={os.path.abspath(path)}" for run, _, path in
@@ -435,6 +440,23 @@ def report(args, runs, layout):
         for name, value, limit in figures:
             writer.writerow([name, f"{value:.4f}", "" if limit is None else limit,
                              "" if limit is None else ("pass" if value <= limit else "fail")])
+
+    # Full load against sign-off's own power run. Sign-off averages the whole
+    # workload run, configuration phase included, and computes power in
+    # another session of the timer, so the two agree only to within 15%.
+    if args.signoff_report:
+        with open(args.signoff_report) as file:
+            signoff_figures = json.load(file).get("figures", {})
+        if "power_mw" not in signoff_figures:
+            raise CheckError(f"{args.signoff_report} has no figure power_mw")
+        signoff_mw = float(signoff_figures["power_mw"])
+        difference = full["Total"] / signoff_mw - 1.0
+        agrees = abs(difference) <= SIGNOFF_TOLERANCE
+        print(f"{'full_load_against_signoff':34s} {100 * difference:+6.1f}%  "
+              f"{'limit 15%':10s} {'pass' if agrees else 'FAIL'}  "
+              f"({full['Total']:.3f} mW here, {signoff_mw:.3f} mW in sign-off)")
+        if not agrees:
+            failed.append("full_load_against_signoff")
 
     if failed:
         print(f"power runs FAIL: {', '.join(failed)}")
