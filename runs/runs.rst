@@ -59,3 +59,13 @@ macros. Each row names its record.
      - 0
      - 616,970
      - 2026-12-23-first-route
+   * - make signoff from a clean checkout
+     - 405e0ca
+     - sign-off (PASS), own checks (power ratio open)
+     - +0.913
+     - 0
+     - +0.079 (fast)
+     - none
+     - 0
+     - 616,970
+     - 2026-12-23-clean-signoff
