@@ -155,27 +155,258 @@ foreach inst [find_insts sg13g2_slgcp_* *] {
 estimate_parasitics -placement
 report_macro_hold 5_0_ideal
 
-# Register trees, one for each clock. The builder spaces the trunk's buffers
-# itself: a distance of 100 to 400 um between them made the tree 6 to 12
-# levels deeper and 0.3 to 1 ns later.
+# SRAM clock gates stand at their macro's clock pins, so that each drives its
+# pins without a buffer
+foreach gate $macro_gates {
+  set x 0
+  set y 0
+  set pins 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[$iterm getInst] isBlock]} {
+      set box [$iterm getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr pins
+    }
+  }
+  $gate setLocation [expr {$x / $pins}] [expr {$y / $pins}]
+}
+detailed_placement
+
+# The registers on the clock port share one buffer, so that their branch is
+# delayed like a gated one
+set free_pins {}
+set x 0
+set y 0
+foreach iterm [[$block findNet clk] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && ![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    lappend free_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+}
+set free_count [llength $free_pins]
+set free_buffer [insert_buffer -buffer_cell $free_buffer_cell -load_pins $free_pins \
+  -buffer_name clk_free -net_name clk_free \
+  -location [list [dbu [expr {$x / $free_count}]] [dbu [expr {$y / $free_count}]]]]
+puts "5_1_tree: $free_count ungated registers behind [$free_buffer getName]"
+
+# Register trees, one for each clock. The builder would balance the branches
+# behind the gates by delay cells on the root side, which toggle in every
+# cycle, so it builds the root to the gates' clock pins alone and the delay
+# goes behind the gates below. The builder spaces the trunk's buffers itself:
+# a distance of 100 to 400 um between them made the tree 6 to 12 levels
+# deeper and 0.3 to 1 ns later.
 clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew \
-  -buf_list $clock_buffers -root_buf $root_buffer
+  -buf_list $clock_buffers -root_buf $root_buffer -no_insertion_delay
 estimate_parasitics -placement
 report_macro_hold 5_1_tree
 
-# Macro clocks ahead of the registers. Each macro's clock gate leaves its leaf
-# net for the nearest tree net of clk that arrives macro_clock_lead earlier
-# and has room under the fanout limit. Hold into the SRAM inputs (A_DIN needs
-# 1.05 ns at the slow corner) is then met without delay cells, and read data
-# gains the same time. The SRAM inputs have over 5 ns of setup to spare.
-set taps {}
-foreach net [$block getNets] {
-  set driver [net_driver $net]
-  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
-    continue
+proc clock_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_slgcp_* $master]} {
+    return [$inst findITerm GCLK]
   }
-  set arrival [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
-  if {$arrival ne ""} {
+  if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+    return [$inst findITerm X]
+  }
+  return ""
+}
+
+proc iterm_pin {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Latest register arrival behind a clock net, slow corner
+proc latest_behind {net} {
+  global latest
+  set name [$net getName]
+  if {![info exists latest($name)]} {
+    set latest($name) -1e9
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set output [clock_output [$iterm getInst]]
+      if {$output eq ""} {
+        set arrival [get_property [iterm_pin $iterm] arrival_max_rise]
+      } else {
+        set arrival [latest_behind [$output getNet]]
+      }
+      set latest($name) [expr {max($latest($name), $arrival)}]
+    }
+  }
+  return $latest($name)
+}
+
+# A chain of delay cells in front of some loads of a net, placed at their
+# centre. Cells are taken by their longest delay at the slow corner, so that
+# the chain falls short rather than overshoots. A chain that drives several
+# loads ends in a buffer, since the delay cells have weak outputs.
+proc insert_delay {loads delay} {
+  global delay_cells delay_driver delay_driver_delay
+  set chain {}
+  if {[llength $loads] > 1} {
+    set chain [list $delay_driver]
+    set delay [expr {$delay - $delay_driver_delay}]
+  }
+  foreach {cell cell_delay} $delay_cells {
+    while {$delay >= $cell_delay} {
+      lappend chain $cell
+      set delay [expr {$delay - $cell_delay}]
+    }
+  }
+  if {[llength $chain] < 1 + ([llength $loads] > 1)} {
+    return 0
+  }
+
+  set x 0
+  set y 0
+  set pins {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+    lappend pins [iterm_pin $iterm]
+  }
+  set location [list [dbu [expr {$x / [llength $loads]}]] [dbu [expr {$y / [llength $loads]}]]]
+
+  # The cell next to the loads goes in first, the others each in front of
+  # the last
+  set cell [insert_buffer -buffer_cell [lindex $chain 0] -load_pins $pins \
+    -buffer_name clkdelay -net_name clkdelay -location $location]
+  foreach master [lrange $chain 1 end] {
+    set cell [insert_buffer -buffer_cell $master -load_pins [iterm_pin [$cell findITerm A]] \
+      -buffer_name clkdelay -net_name clkdelay -location $location]
+  }
+  return [llength $chain]
+}
+
+# Loads of a net whose registers all come early by more than the shortest
+# delay cell get one chain; the others are searched further down
+proc delay_branches {net target} {
+  global delay_cells
+  set threshold [lindex $delay_cells end]
+  set early {}
+  set shortest 1e9
+  set below {}
+  set early_below {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set output [clock_output [$iterm getInst]]
+    if {$output eq ""} {
+      set lack [expr {$target - [get_property [iterm_pin $iterm] arrival_max_rise]}]
+    } else {
+      set lack [expr {$target - [latest_behind [$output getNet]]}]
+    }
+    if {$lack >= $threshold} {
+      lappend early $iterm
+      set shortest [expr {min($shortest, $lack)}]
+      if {$output ne ""} {
+        lappend early_below [$output getNet]
+      }
+    } elseif {$output ne ""} {
+      lappend below [$output getNet]
+    }
+  }
+
+  # Where a shared chain is too short for its buffer, the early loads are
+  # searched further down too
+  set cells 0
+  if {[llength $early]} {
+    set cells [insert_delay $early $shortest]
+    if {!$cells} {
+      lappend below {*}$early_below
+    }
+  }
+  foreach child $below {
+    incr cells [delay_branches $child $target]
+  }
+  return $cells
+}
+
+# Branches behind the gates on the root side, and the ungated registers'
+set root_nets {}
+set branches [list [[$free_buffer findITerm X] getNet]]
+set queue [list [$block findNet clk]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  lappend root_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || $inst eq $free_buffer || $inst in $macro_gates} {
+      continue
+    }
+    set output [clock_output $inst]
+    if {$output eq ""} {
+      continue
+    }
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+      lappend branches [$output getNet]
+    } else {
+      lappend queue [$output getNet]
+    }
+  }
+}
+
+# Every branch comes up to the latest register, in rounds, since each chain
+# loads the net in front of it
+set delay_count 0
+for {set round 1} {$round <= $delay_rounds} {incr round} {
+  array unset latest
+  if {$round == 1} {
+    set target -1e9
+    foreach net $branches {
+      set target [expr {max($target, [latest_behind $net])}]
+    }
+  }
+  set cells 0
+  foreach net $branches {
+    incr cells [delay_branches $net $target]
+  }
+  incr delay_count $cells
+  if {!$cells} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts [format "5_1_delay: %d delay cells behind the gates, registers at %.2f ns" $delay_count $target]
+
+# Mean register arrival of clk, slow corner
+set arrivals {}
+proc collect_arrivals {net} {
+  global arrivals
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set output [clock_output [$iterm getInst]]
+    if {$output ne ""} {
+      collect_arrivals [$output getNet]
+    } elseif {![[$iterm getInst] isBlock]} {
+      lappend arrivals [get_property [iterm_pin $iterm] arrival_max_rise]
+    }
+  }
+}
+collect_arrivals [$block findNet clk]
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+# Macro clocks ahead of the registers. A macro whose clock does not lead the
+# registers' mean arrival by macro_clock_lead has its gate leave its net for
+# the nearest root net of clk that arrives early enough and has room under the
+# fanout limit. Hold into the SRAM inputs (A_DIN needs 1.05 ns at the slow
+# corner) is then met without delay cells, and read data gains the same time.
+# The SRAM inputs have over 5 ns of setup to spare.
+set taps {}
+foreach net $root_nets {
+  set driver [net_driver $net]
+  if {$driver ne ""} {
+    set arrival [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
     lappend taps [list [$net getName] $arrival {*}[[$driver getInst] getLocation]]
   }
 }
@@ -183,7 +414,18 @@ foreach net [$block getNets] {
 foreach gate $macro_gates {
   set clock_pin [$gate findITerm CLK]
   set leaf [$clock_pin getNet]
-  set target [expr {[clock_arrival [get_pins [$gate getName]/CLK]] - $macro_clock_lead}]
+  set macro_arrival 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[$iterm getInst] isBlock]} {
+      set macro_arrival [expr {max($macro_arrival, [get_property [iterm_pin $iterm] arrival_max_rise])}]
+    }
+  }
+  set advance [expr {$macro_clock_lead - ($mean_arrival - $macro_arrival)}]
+  if {$advance <= 0} {
+    puts [format "macro clock: %s leads by %.2f ns" [$gate getName] [expr {$mean_arrival - $macro_arrival}]]
+    continue
+  }
+  set target [expr {[clock_arrival [get_pins [$gate getName]/CLK]] - $advance}]
   lassign [$gate getLocation] gate_x gate_y
   set best {}
   foreach tap $taps {
@@ -198,7 +440,7 @@ foreach gate $macro_gates {
     }
   }
   if {$best eq ""} {
-    error "cts: no tree net of clk arrives by $target ns for [$gate getName]"
+    error "cts: no root net of clk arrives by $target ns for [$gate getName]"
   }
   lassign $best net distance arrival
   $clock_pin disconnect

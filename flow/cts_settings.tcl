@@ -8,8 +8,18 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set root_buffer sg13g2_buf_16
 set max_skew 0.12
 
-# Macro clock gates move up the tree by this much at the slow corner
-set macro_clock_lead 1.3
+# The ungated registers' branch starts at one buffer
+set free_buffer_cell sg13g2_buf_8
+
+# Delay behind the gates, with the longest delay of each cell at the slow
+# corner. A branch may stay early by less than the last one.
+set delay_cells {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd2_1 0.48 sg13g2_dlygate4sd1_1 0.34 sg13g2_buf_1 0.10}
+set delay_rounds 8
+set delay_driver sg13g2_buf_4
+set delay_driver_delay 0.12
+
+# SRAM clocks lead the registers' mean arrival by this much at the slow corner
+set macro_clock_lead 1.2
 
 # Repair at both corners
 set setup_margin 0.1
