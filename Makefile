@@ -57,7 +57,7 @@ $(FLOORPLAN_DEF) $(PLACE_DEF) gds check-floorplan:
 	@echo "flow/flow.mk is missing, so nothing builds $@"; exit 1
 endif
 
-.PHONY: own-checks all synth equiv equiv-place bench model-test floorplan place early signoff-bench signoff ci
+.PHONY: own-checks all synth equiv equiv-place bench model-test floorplan place early signoff-bench signoff ci clock-power
 
 all: synth
 
@@ -150,6 +150,16 @@ own-checks:
 	    --spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef --signoff-report $(SIGNOFF_OUT)/report.json \
 	    --out build/power_final || status=1; \
 	exit $$status
+
+# Clock power ahead of the clock gates and behind them, from the activity of
+# the last power runs
+POWER_OUT ?= build/power_final
+clock-power:
+	POWER_LAYOUT=$(ROUTE_DIR)/final.odb POWER_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+	    POWER_SDC=$(FUNC_SDC) POWER_ACTIVITY=$(POWER_OUT) taskset -c $(ROUTER_CPUS) \
+	    $(call run_router,scripts/clock_power.tcl,$(POWER_OUT)/clock_power.log) > /dev/null \
+	    || { tail -20 $(POWER_OUT)/clock_power.log; exit 1; }
+	grep '^CLOCK POWER' $(POWER_OUT)/clock_power.log
 
 # Everything that CI runs on a landing
 CI_STEPS := model-test signoff-bench synth place equiv equiv-place early check-floorplan
