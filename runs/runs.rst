@@ -69,3 +69,13 @@ macros. Each row names its record.
      - 0
      - 616,970
      - 2026-12-23-clean-signoff
+   * - clock power: root to the gates, delay behind them
+     - 4b007c8
+     - sign-off (PASS)
+     - +0.699
+     - 0
+     - +0.071 (fast)
+     - none
+     - 0
+     - 625,462
+     - 2026-12-24-clock-power
