@@ -79,3 +79,13 @@ macros. Each row names its record.
      - 0
      - 625,462
      - 2026-12-24-clock-power
+   * - make signoff from a clean checkout, final layout
+     - 554ed6e
+     - sign-off (PASS), every own check passes
+     - +0.699
+     - 0
+     - +0.071 (fast)
+     - none
+     - 0
+     - 625,462
+     - 2026-12-24-final-signoff

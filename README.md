@@ -18,38 +18,40 @@ stages at the west and east edges.
 
 ## Status
 
-The RTL is frozen (commit d66de77) and the outline fixed. The sign-off command
-passes every check on the routed layout, but the project's own quarter-load
-power check misses by 0.7 points, so the design is **not signed off** yet.
-Open items stand in `signoff/pending`.
+The RTL is frozen (commit d66de77) and the outline fixed. `make signoff` from
+a clean checkout of commit 554ed6e rebuilds the design to GDS, and on that
+routed database the sign-off command gives SIGNOFF PASS and every check of
+the project's own passes, so every target below holds at once
+(`runs/2026-12-24-final-signoff.rst`). `signoff/pending` is empty.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 4 not applicable | full run on the layout of commit 6cae1b5 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable | `make signoff`, commit 554ed6e |
 | Throughput | one vector per 32 cycles | 32.000 cycles per vector | bench `+test=workload` |
 | Loop, last product to first product | at most 34 cycles | 33, asserted in every RTL run | bench |
-| Setup, slow corner, both modes | slack >= 0 | +0.913 ns (func), +2.094 ns (shift) | sign-off, commit 6cae1b5 |
-| Hold, slow and fast, both modes | slack >= 0 | +0.079 ns (fast) | sign-off, commit 6cae1b5 |
-| Port skew | within 300 ps of the mean | 238 ps | sign-off, commit 6cae1b5 |
-| Idle standard-cell power | at most 15% of full load | 9.5% | `scripts/power_runs.py`, routed netlist, sign-off's typical parasitics |
-| Quarter-load power | at most 40% of full load | 40.7% standard cells (open), 36.5% total | same |
+| Setup, slow corner, both modes | slack >= 0 | +0.699 ns (func), +2.268 ns (shift) | sign-off, commit 554ed6e |
+| Hold, slow and fast, both modes | slack >= 0 | +0.071 ns (fast) | sign-off, commit 554ed6e |
+| Port skew | within 300 ps of the mean | 143 ps | sign-off, commit 554ed6e |
+| Idle standard-cell power | at most 15% of full load | 7.1% | `scripts/power_runs.py`, routed netlist, sign-off's typical parasitics, commit 554ed6e |
+| Quarter-load power | at most 40% of full load | 39.1% standard cells, 35.0% total | same |
+| Full-load power | | 37.93 mW (sign-off), 29.37 mW in standard cells | same |
 | Flops behind clock gates | at least 90% | 95.0% (3,825 of 4,028) | `scripts/gated_share.py`, routed netlist |
 | No SRAM enabled without an access | asserted in all three power runs | held in every bench run | wrapper assertions |
-| Static IR drop | at most 1.6% at the full-load workload | 0.49% (5.9 mV) | sign-off, commit 6cae1b5 |
-| DRC, LVS | no marker, no waiver | 0 markers (main rules), LVS clean | sign-off, commit 6cae1b5 |
+| Static IR drop | at most 1.6% at the full-load workload | 0.48% (5.7 mV) | sign-off, commit 554ed6e |
+| DRC, LVS | no marker, no waiver | 0 markers (main rules), LVS clean | sign-off, commit 554ed6e |
 | Size | 31,000 instances planned | 31,807 cells at synthesis | sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | sign-off mutants |
 | Coverage | 90% of lines and branches | 99.1% lines, 98.0% branches | sign-off coverage |
 
-Closed: function against the reference model, equivalence, crossings,
-timing in both modes at every corner, electrical rules, placement, routing,
+Closed: function against the reference model, equivalence, crossings, timing
+in both modes at every corner, electrical rules, placement, routing,
 antennas, the power grid and IR drop, DRC and LVS, scan shift through all
-eight chains, unknown control outputs after reset, the gated-flop share and
-the floorplan check. Open: the quarter-load power ratio, whose cause is the
-clock buffers ahead of the clock gates (`runs/2026-12-23-first-route.rst`).
-DRC ran the kit's main rules, as sign-off does at a release of this size; the
-extra rules and the stricter antenna deck for the SRAM inputs were not run.
-Power figures rest on the SRAMs' Liberty models.
+eight chains, unknown control outputs after reset, the gated-flop share, the
+power ratios and the floorplan check. DRC ran the kit's main rules, as
+sign-off does at a release of this size; the extra rules were not run. The
+stricter antenna deck for the SRAM inputs found no marker on the GDS of
+commit 405e0ca and was not run again on the final one. Power figures rest on
+the SRAMs' Liberty models. The quarter-load ratio has 0.9 points of margin.
 
 ## Layout of the repository
 
@@ -79,13 +81,17 @@ with the project's own checks counts as signed off.
     make place           # floorplan, scan, placement
     make gds             # clock tree, routing, final database and GDS
     make bench           # all bench runs in Verilator
-    make signoff         # everything to GDS, the sign-off run and the own checks
+    make signoff         # everything to GDS, the sign-off run, the own checks and the hand-off views
     make ci              # what CI runs
 
 The test command is `make ci` (called by `.ci/run`). It runs the model tests,
 `signoff run signoff/mvr.toml --only lock,design,bench,coverage,mutants`,
 synthesis, placement, the equivalence proofs of the synthesized and placed
 netlists, the early sign-off run on the placed DEF and the floorplan check.
+
+`make handoff` writes the views that chip integration receives into
+`build/handoff/`: GDS, netlist, LEF abstract, Liberty at the slow, typical
+and fast corners, SPEF, SDC and the pin order (also in `doc/pin_order.rst`).
 
 Stages rerun only when the content of their inputs changes. `build/` may be
 a link to a folder elsewhere.
