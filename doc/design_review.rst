@@ -41,7 +41,9 @@ plan and the requirements; those are S1 to S4.
        accumulator and solver, at 72% to 78% local density.
      - The centre column runs the full core height; write paths, sequencer,
        ring and output port go above and below the strips.
-     - first placement: local density and congestion in the runs record
+     - first placement: the centre column at 53.2% local density, and a
+       global-route estimate with free tracks everywhere once the pin
+       channels carry soft blockages (runs record of the first placement)
    * - R4
      - high (estimate)
      - Power that does not fall with load must stay under 20% of full load
@@ -49,8 +51,9 @@ plan and the requirements; those are S1 to S4.
        floor could reach 22% to 50%.
      - Bus traffic derived from the converter's read rate (valid one cycle in
        three, pixel data) in both load runs; 97% gated flip-flops aimed at.
-     - power estimate of the placed netlist with the three power runs'
-       activity, in the runs record
+     - power of the placed netlist with the three power runs' activity:
+       10.6% of full load does not fall with load (first placement); on the
+       routed netlist 12.6% (final sign-off)
    * - R5
      - medium
      - A block that starts off the frame boundary can run its first pass into
@@ -89,7 +92,9 @@ plan and the requirements; those are S1 to S4.
        at slow and 0.41 ns at fast, ``A_ADDR`` 0.85 ns.
      - Macro clock pins taken early in the tree; the remaining hold cells
        counted in the size.
-     - hold at the macro pins at both corners, in the runs record
+     - hold at the macro pins at both corners: with the SRAM clock gates
+       ahead of the register tree every macro input holds with no delay cell
+       (records of the first route and the clock power run)
    * - S1
      - medium
      - A core reset discards read-return beats in the two pass-through
@@ -123,5 +128,6 @@ plan and the requirements; those are S1 to S4.
        the last three frames leave clock power at 75%, so the target fails.
      - Each unit's coarse gate opens only in that unit's own scheduled
        cycles.
-     - power estimate of the placed netlist at quarter load, in the runs
-       record
+     - quarter load on the routed netlist: 39.1% of full load in
+       standard-cell power, after the clock buffers ahead of the gates were
+       cut from 2.13 to 1.41 mW (clock power run, final sign-off)
