@@ -435,6 +435,21 @@ buffers, bank write paths and the ``vin_fifo`` write port have only leaf
 gates on their port's valid, since input also arrives in frames that start no
 block. The aim is 97% of flip-flops behind a gate.
 
+Clock tree
+~~~~~~~~~~
+
+Power that does not fall with load counts against the quarter-load target, so
+the ``clk`` tree is built with as little as possible ahead of the clock gates.
+The root reaches the top-level clock gates and one buffer for the ungated
+flip-flops in three levels, balanced to each other, and the delay that
+balances a short gated branch against a long one sits behind its gate, where
+it stops with the gate. Each SRAM's clock gate stands at its macro's clock
+pins and its clock leads the registers' mean arrival by at least 1.2 ns at
+the slow corner, because the macros need up to 1.05 ns of hold on their data
+and address inputs and have over 5 ns of setup to spare. Every clock net,
+gate outputs included, drives at most 8 loads, the kit's fanout limit.
+``ring_clk`` has a tree of its own.
+
 Floorplan
 ---------
 
