@@ -11,7 +11,7 @@ ROUTER_CPUS ?= 0-3
 
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/floorplan_settings.tcl flow/pdn.tcl flow/scan_settings.tcl
 SCAN_SCRIPTS := flow/setup.tcl flow/scan.tcl flow/scan_settings.tcl flow/place_settings.tcl
-PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/place_settings.tcl flow/congestion.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/place_checks.tcl flow/place_settings.tcl flow/congestion.tcl
 
 # $(call layout_step,SCRIPT,LOG[,STAGE])
 define layout_step

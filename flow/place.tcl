@@ -44,6 +44,7 @@ improve_placement
 check_placement
 estimate_parasitics -placement
 report_stage 4_place
+source $flow_dir/place_checks.tcl
 
 write_db $results_dir/4_place.odb
 write_def $results_dir/4_place.def
