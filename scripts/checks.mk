@@ -1,10 +1,10 @@
-# Project checks: scan shift through every chain of a netlist, and unknown
-# control outputs after reset from an unknown start
+# Project checks: scan shift through every chain of a netlist, unknown
+# control outputs after reset from an unknown start, and the unit testbenches
 
 SCAN_NETLIST ?= build/place/4_place.v
 XCHECK_NETLIST ?=
 
-.PHONY: scan-sim reset-xcheck
+.PHONY: scan-sim reset-xcheck unit
 
 scan-sim:
 	scripts/scan_shift_sim $(SCAN_NETLIST) --out build/scan_sim
@@ -13,3 +13,7 @@ scan-sim:
 reset-xcheck:
 	scripts/reset_xcheck --out build/reset_xcheck
 	$(if $(XCHECK_NETLIST),scripts/reset_xcheck $(XCHECK_NETLIST) --out build/reset_xcheck)
+
+# Back end, front end and control side, each at 4 and 8 lanes
+unit:
+	scripts/run_unit_benches.sh
