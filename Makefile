@@ -162,7 +162,7 @@ clock-power:
 	grep '^CLOCK POWER' $(POWER_OUT)/clock_power.log
 
 # Everything that CI runs on a landing
-CI_STEPS := model-test signoff-bench synth place equiv equiv-place early check-floorplan
+CI_STEPS := model-test unit signoff-bench synth place equiv equiv-place early check-floorplan
 ci: $(CI_STEPS)
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 
