@@ -88,6 +88,7 @@ Own checks of that run::
 
 The stricter antenna deck for the SRAM inputs (the kit's antenna deck with
 diodes not counted, as the sign-off command's notes describe) was run by hand
-on the GDS of the earlier layout, commit 405e0ca, and found no marker in 10
-minutes. It was not run on this layout. The kit's extra DRC rules were not
+on this GDS and on the GDS of the earlier layout, commit 405e0ca, and found no
+marker in either (31 rule categories, 0 items, about 10 minutes each). It is
+not a committed check. The kit's extra DRC rules were not
 run: sign-off runs the main rules at this size, as at a release.

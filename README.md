@@ -49,8 +49,8 @@ antennas, the power grid and IR drop, DRC and LVS, scan shift through all
 eight chains, unknown control outputs after reset, the gated-flop share, the
 power ratios and the floorplan check. DRC ran the kit's main rules, as
 sign-off does at a release of this size; the extra rules were not run. The
-stricter antenna deck for the SRAM inputs found no marker on the GDS of
-commit 405e0ca and was not run again on the final one. Power figures rest on
+stricter antenna deck for the SRAM inputs, run by hand, found no marker on
+the final GDS. Power figures rest on
 the SRAMs' Liberty models. The quarter-load ratio has 0.9 points of margin.
 
 ## Layout of the repository
