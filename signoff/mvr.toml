@@ -100,9 +100,5 @@ to = ["u_registers.vectors", "u_registers.singular"]
 modes = ["func"]
 reason = "the holding register is stable while the request is open; the ring side captures it on the synchronized request's rising edge"
 
-# Over 10,000 cells: the kit's main rules, as at a release
-[decks]
-extra_rules = false
-
 [power]
 workload = "test=workload"
