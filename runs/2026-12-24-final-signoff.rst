@@ -86,9 +86,14 @@ Own checks of that run::
     PASS gated_share
     PASS power_ratios
 
+The run was repeated from a clean clone of commit c87cbfb, which adds the
+kit's extra DRC rules to sign-off. It took 20 minutes 34 seconds, DRC alone
+1,096 s, and again ended ``SIGNOFF PASS mvr: 30 passed; not applicable:
+frozen, rebuilt, levels, faults`` with every own check passing and the same
+routed DEF.
+
 The stricter antenna deck for the SRAM inputs (the kit's antenna deck with
 diodes not counted, as the sign-off command's notes describe) was run by hand
 on this GDS and on the GDS of the earlier layout, commit 405e0ca, and found no
 marker in either (31 rule categories, 0 items, about 10 minutes each). It is
-not a committed check. The kit's extra DRC rules were not
-run: sign-off runs the main rules at this size, as at a release.
+not a committed check. The kit's density rules were not checked.

@@ -89,3 +89,13 @@ macros. Each row names its record.
      - 0
      - 625,462
      - 2026-12-24-final-signoff
+   * - make signoff from a clean checkout, with the extra DRC rules
+     - c87cbfb
+     - sign-off (PASS), every own check passes
+     - +0.699
+     - 0
+     - +0.071 (fast)
+     - none
+     - 0
+     - 625,462
+     - 2026-12-24-final-signoff
