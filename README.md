@@ -29,16 +29,16 @@ the project's own passes, so every target below holds at once
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable | `make signoff`, commit c87cbfb |
 | Throughput | one vector per 32 cycles | 32.000 cycles per vector | bench `+test=workload` |
 | Loop, last product to first product | at most 34 cycles | 33, asserted in every RTL run | bench |
-| Setup, slow corner, both modes | slack >= 0 | +0.699 ns (func), +2.268 ns (shift) | sign-off, commit 554ed6e |
-| Hold, slow and fast, both modes | slack >= 0 | +0.071 ns (fast) | sign-off, commit 554ed6e |
-| Port skew | within 300 ps of the mean | 143 ps | sign-off, commit 554ed6e |
-| Idle standard-cell power | at most 15% of full load | 7.1% | `scripts/power_runs.py`, routed netlist, sign-off's typical parasitics, commit 554ed6e |
+| Setup, slow corner, both modes | slack >= 0 | +0.699 ns (func), +2.268 ns (shift) | sign-off, commit c87cbfb |
+| Hold, slow and fast, both modes | slack >= 0 | +0.071 ns (fast) | sign-off, commit c87cbfb |
+| Port skew | within 300 ps of the mean | 143 ps | sign-off, commit c87cbfb |
+| Idle standard-cell power | at most 15% of full load | 7.1% | `scripts/power_runs.py`, routed netlist, sign-off's typical parasitics, commit c87cbfb |
 | Quarter-load power | at most 40% of full load | 39.1% standard cells, 35.0% total | same |
 | Full-load power | | 37.93 mW (sign-off), 29.37 mW in standard cells | same |
 | Flops behind clock gates | at least 90% | 95.0% (3,825 of 4,028) | `scripts/gated_share.py`, routed netlist |
 | No SRAM enabled without an access | asserted in all three power runs | held in every bench run | wrapper assertions |
-| Static IR drop | at most 1.6% at the full-load workload | 0.48% (5.7 mV) | sign-off, commit 554ed6e |
-| DRC, LVS | no marker, no waiver | 0 markers (main and extra rules), LVS clean | sign-off, commit 554ed6e |
+| Static IR drop | at most 1.6% at the full-load workload | 0.48% (5.7 mV) | sign-off, commit c87cbfb |
+| DRC, LVS | no marker, no waiver | 0 markers (main and extra rules), LVS clean | sign-off, commit c87cbfb |
 | Size | 31,000 instances planned | 31,807 cells at synthesis | sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | sign-off mutants |
 | Coverage | 90% of lines and branches | 99.1% lines, 98.0% branches | sign-off coverage |
