@@ -96,3 +96,10 @@ output_pct = [0.0, 40.0]
 [[goal]]
 figure = "bench_cycles_per_vector"
 max = 32.0
+
+# Outline fixed at RTL freeze: the 1.5:1 die around the frozen core
+# (2,177.28 x 1,451.52 um, 52% utilization), with west and east margins that
+# make the die 2,245.32 x 1,496.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 3361000.0
