@@ -31,11 +31,17 @@ and is 1.5 times as wide as tall, with both sides snapped to whole sites
      - 1,124,339 um2
    * - core, 384 rows of 4,536 sites
      - 2,177.28 x 1,451.52 um
-   * - die, margins of 20.16 um west and east and 22.68 um north and south
-     - 2,217.60 x 1,496.88 um
+   * - die, margins of 33.60 um west, 34.44 um east and 22.68 um north and south
+     - 2,245.32 x 1,496.88 um
 
-The margins hold the supply pins on TopMetal2, clear of the TopMetal2
-straps inside the core.
+The die is 1.5:1 as well, because the chip sees the die and not the core.
+Its height is the core's plus six rows (22.68 um) at each of north and south,
+which hold the supply pins on TopMetal2 clear of the TopMetal2 straps inside
+the core. Its width is then 1.5 times that height, 2,245.32 um, and the
+68.04 um left over from the core is split between west and east. The west
+margin is a whole number of sites (70 x 0.48 um), so that the rows start on
+the grid of the routing tracks, which count from the die's origin; the east
+margin takes the remaining 34.44 um. The die is 3,360,955 um2.
 
 Macro strips
 ------------
@@ -137,11 +143,33 @@ Pins
      - ``pt_out_valid``, ``pt_out_data``
 
 Pins are spread evenly over their stretch in bit order, on Metal2 at the
-north and south edges and on Metal3 at the west and east. Bit ``n`` of the
-pass-through bus enters and leaves at the same height, and only at heights
-where a macro stands in both strips, so the bus crosses the strips straight
-over the macros on Metal5 and leaves the channels to the macros. The flops
-of the two bus stages are held in the pass-through columns.
+north and south edges and on Metal3 at the west and east. The flops of the
+two bus stages are held in the pass-through columns.
+
+The pass-through bus (``pt_in_valid`` and ``pt_in_data[271:0]`` on the west,
+``pt_out_*`` on the east) enters and leaves only at heights where a macro
+stands in both strips, so that it crosses the strips straight over the
+macros on Metal5 and leaves the channels to the macros. These heights are
+the overlaps of each west macro with each east macro, merged into eight
+stretches that do not overlap, 647.13 um in all between y = 245.70 um and
+y = 1,248.29 um. The 273 pins go south to north in bit order, valid first
+and ``pt_in_data[0]`` next, one every 2.37 um, and bit ``n`` leaves at the
+same height on the east edge as it enters on the west, so neither neighbour
+has to reorder the bus.
+
+We spread the bus over all of these heights rather than keeping it in one
+compact band, from a count of Metal5 tracks. Metal5 runs east to west at a
+pitch of 0.42 um. Over a macro the grid's Metal5 stripes take 2 x 2 um every
+20 um, which with their spacing leaves about 36 of the 47 tracks in every
+20 um, or some 1,160 tracks over the 647 um of shared height. The bus needs
+273 of them, a quarter. Packed onto every free track, it would need a band
+of about 150 um, taller than any one shared stretch (at most 119 um), and it
+would take every Metal5 track of that band across the centre column too,
+where the logic routes its own east-west wires on Metal3 and Metal5. Spread,
+it takes one track in nine over the centre column. In the first layout, which
+had the bus bunched between y = 247 and 467 um by a fault in the pin script,
+the global-route estimate after placement reported 235 overfull regions;
+spread, it reported 30.
 
 Power grid
 ----------
@@ -196,9 +224,12 @@ last flop of its chain.
 Checks
 ------
 
-``scripts/check_floorplan.py`` reads the placed DEF and checks the outline,
-the strips, keep-outs, pin edges against the interface document, pin
-layers, the supply pins, the chains and the pass-through columns. It
+``scripts/check_floorplan.py`` reads the placed DEF and checks the outline
+(the core's and the die's 1.5:1, the die within one site of width), the
+strips, keep-outs, pin edges against the interface document, pin layers,
+each bus in bit order along its edge, every bit of the pass-through bus at
+one height on both edges, the supply pins, the chains and the pass-through
+columns. It
 accepts a utilization of cells and macros over the core of 51 to 57%.
 Placement adds repair buffers to the 52% of the floorplan, and a value
 outside the band means that the outline no longer fits the netlist.

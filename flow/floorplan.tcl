@@ -43,14 +43,21 @@ if {[info exists frozen_core_size]} {
   puts [format "outline frozen: core %.2f x %.2f um, %.1f%% utilization" $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 }
-set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+set die_uy [expr {$core_height + 2 * $margin_y}]
+set die_ux [expr {round($die_uy * $die_aspect / 0.005) * 0.005}]
+
+# The west margin is a whole number of sites, so that the rows start on the
+# tracks' grid, which counts from the die's origin. The east margin takes the
+# rest of the 1.5:1 die.
+set margin_x [expr {floor(($die_ux - $core_width) / 2.0 / $site_width + 1e-6) * $site_width}]
+if {$margin_x < $core_margin} {
+  error "floorplan: a 1.5:1 die leaves a west margin of $margin_x um"
+}
 set core_lx $margin_x
 set core_ly $margin_y
 set core_ux [expr {$margin_x + $core_width}]
 set core_uy [expr {$margin_y + $core_height}]
-set die_ux [expr {$core_ux + $margin_x}]
-set die_uy [expr {$core_uy + $margin_y}]
 
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height $die_ux $die_uy]
@@ -193,8 +200,9 @@ proc place_pin_row {names edge stretches} {
     set length [expr {$length + [lindex $stretch 1] - [lindex $stretch 0]}]
   }
   set step [expr {$length / [llength $names]}]
-  set offset [expr {$step / 2.0}]
+  set distance [expr {$step / 2.0}]
   foreach name $names {
+    set offset $distance
     foreach stretch $stretches {
       lassign $stretch from to
       if {$offset <= $to - $from} {
@@ -210,7 +218,7 @@ proc place_pin_row {names edge stretches} {
       east { set layer $pin_layer_horizontal; set location [list $die_ux $position] }
     }
     place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
-    set offset [expr {$offset + $step}]
+    set distance [expr {$distance + $step}]
   }
 }
 
@@ -234,8 +242,10 @@ place_pin_row [ports clk rst_n] south [list [list $centre_from $centre_to]]
 place_pin_row [ports vout_valid vout_ready vout_data*] south [list [list $east_from $east_to]]
 
 # The bus keeps to heights where it crosses a macro in both strips, so that
-# it runs over them on Metal5 and leaves the pin channels to the macros.
-set lanes {}
+# it runs straight over them on Metal5 and leaves the pin channels to the
+# macros. It is spread over all of those heights in bit order, with bit n at
+# the same height on both edges (doc/floorplan.rst gives the track count).
+set shared {}
 foreach west_unit $west_strip {
   set west_box [[strip_macro $west_unit] getBBox]
   foreach east_unit $east_strip {
@@ -243,13 +253,31 @@ foreach west_unit $west_strip {
     set low [dbu [expr {max([$west_box yMin], [$east_box yMin])}]]
     set high [dbu [expr {min([$west_box yMax], [$east_box yMax])}]]
     if {$high > $low} {
-      lappend lanes [list $low $high]
+      lappend shared [list $low $high]
     }
   }
 }
-set lanes [lsort -real -index 0 $lanes]
-place_pin_row [ports pt_in_valid pt_in_data*] west $lanes
-place_pin_row [ports pt_out_valid pt_out_data*] east $lanes
+
+# Merged into stretches that do not overlap, south to north
+set lanes {}
+foreach stretch [lsort -real -index 0 $shared] {
+  lassign $stretch low high
+  if {[llength $lanes] > 0 && $low <= [lindex $lanes end 1]} {
+    lset lanes end 1 [expr {max($high, [lindex $lanes end 1])}]
+  } else {
+    lappend lanes [list $low $high]
+  }
+}
+set bus_height 0.0
+foreach stretch $lanes {
+  set bus_height [expr {$bus_height + [lindex $stretch 1] - [lindex $stretch 0]}]
+}
+puts [format "pass-through bus: %d stretches, %.2f um of shared height" [llength $lanes] $bus_height]
+
+set pass_in [concat pt_in_valid [bits pt_in_data 0 271]]
+set pass_out [concat pt_out_valid [bits pt_out_data 0 271]]
+place_pin_row $pass_in west $lanes
+place_pin_row $pass_out east $lanes
 
 foreach bterm [$block getBTerms] {
   if {[llength [$bterm getBPins]] == 0} {

@@ -6,6 +6,8 @@ set core_utilization 52
 set outline_aspect 1.5
 set frozen_core_size {2177.28 1451.52}
 set core_margin 20
+# The die is 1.5:1 too: west and east margins take up the difference
+set die_aspect 1.5
 set site_name CoreSite
 
 # Macro strips, listed north to south

@@ -178,15 +178,18 @@ def read_def(path):
     design["die"] = tuple(int(value) / scale for value in die.groups())
 
     rows = []
+    steps = []
     for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
         rows.append((x / scale, y / scale, (x + max(count_x * step_x, 1)) / scale, y / scale))
+        steps.append(step_x / scale)
     if not rows:
         raise CheckError(f"{path}: no rows")
     design["row_height"] = min((b[1] - a[1] for a, b in zip(sorted(rows, key=lambda r: r[1]),
                                                          sorted(rows, key=lambda r: r[1])[1:])
                                 if b[1] > a[1]), default=0.0)
     design["rows"] = rows
+    design["site_width"] = min(step for step in steps if step > 0)
 
     components = {}
     for statement in def_statements(text, "COMPONENTS"):
@@ -334,6 +337,11 @@ def check(def_path, flow_dir, interface_path, lef_paths):
     ratio = core_width / core_height
     report.result("aspect", abs(ratio - aspect) <= ASPECT_TOLERANCE,
                   f"core width over height {ratio:.3f}, wanted {aspect}")
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    die_aspect = number(settings, "die_aspect")
+    report.result("die aspect", abs(die_width - die_aspect * die_height) <= design["site_width"] + 1e-6,
+                  f"die {die_width:.2f} x {die_height:.2f} um, {die_width / die_height:.4f}:1, "
+                  f"wanted {die_aspect}:1 within one site ({design['site_width']:.2f} um) of width")
 
     # Macro strips
     halo = number(settings, "macro_halo")
@@ -471,6 +479,41 @@ def check(def_path, flow_dir, interface_path, lef_paths):
     report.result("pin layers", not wrong_layer,
                   f"signal pins on {', '.join(sorted(SIGNAL_LAYERS))}"
                   + (f"; {', '.join(wrong_layer[:4])}" if wrong_layer else ""))
+
+    # Bus bits in order along their edge, and the pass-through bus straight
+    # across, bit n at the same height on both edges
+    def pin_centre(name):
+        _, box = signal_ports[name]["shapes"][0]
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    buses = defaultdict(dict)
+    for name, pin in signal_ports.items():
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        if match and pin["shapes"]:
+            buses[match.group(1)][int(match.group(2))] = name
+    disorder = []
+    for bus, members in sorted(buses.items()):
+        axis = 0 if edges_expected.get(bus) in ("north", "south") else 1
+        positions = [pin_centre(members[bit])[axis] for bit in sorted(members)]
+        steps = [b - a for a, b in zip(positions, positions[1:])]
+        if steps and not (all(step > 0 for step in steps) or all(step < 0 for step in steps)):
+            rising = steps[0] > 0
+            bit = sorted(members)[next(index for index, step in enumerate(steps) if (step > 0) != rising) + 1]
+            disorder.append(f"{bus}[{bit}]")
+    report.result("bus order", not disorder,
+                  f"{len(buses)} buses in bit order along their edges" if not disorder
+                  else f"out of order from {', '.join(disorder[:6])}{' ...' if len(disorder) > 6 else ''}")
+    pairs = [("pt_in_valid", "pt_out_valid")] + [
+        (f"pt_in_data[{bit}]", f"pt_out_data[{bit}]") for bit in sorted(buses.get("pt_in_data", {}))]
+    uneven = [f"{a} at {pin_centre(a)[1]:.2f}, {b} at {pin_centre(b)[1]:.2f}" for a, b in pairs
+              if a not in signal_ports or b not in signal_ports or not signal_ports[b]["shapes"]
+              or abs(pin_centre(a)[1] - pin_centre(b)[1]) > tolerance]
+    if len(pairs) < 273:
+        uneven.insert(0, f"{len(pairs)} bus pairs, wanted 273")
+    heights = sorted(pin_centre(a)[1] for a, _ in pairs if a in signal_ports and signal_ports[a]["shapes"])
+    report.result("pass-through heights", not uneven,
+                  f"{len(pairs)} pairs level, y {heights[0]:.2f} to {heights[-1]:.2f} um" if not uneven
+                  else f"{len(uneven)} pairs not level: {'; '.join(uneven[:3])}")
 
     # Signal wires, once routed
     layers = design["routed_layers"]
