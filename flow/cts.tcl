@@ -480,7 +480,7 @@ puts "5_3_hold: [expr {[llength [$block getInsts]] - $cells_before}] hold cells,
 
 # Shift mode. The test bypass takes the reset ports straight to every flop,
 # within one core period, a path that the functional mode never sees.
-read_sdc $::env(SHIFT_SDC_FILE)
+read_shift_mode
 estimate_parasitics -placement
 report_stage 5_3_shift
 repair_timing -setup -setup_margin $setup_margin

@@ -46,7 +46,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
-read_sdc $::env(SHIFT_SDC_FILE)
+read_shift_mode
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 read_sdc $::env(SDC_FILE)
@@ -60,15 +60,31 @@ repair_antennas $diode_cell -ratio_margin $antenna_margin
 check_antennas -report_file $reports_dir/6_2_antennas.rpt
 
 detailed_route -output_drc $reports_dir/6_3_route_drc.rpt -verbose 1
+write_db $results_dir/6_3_droute.odb
 
 # Repair on extracted wires, both modes
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 set cells_before [llength [$block getInsts]]
 repair_routed_timing -hold_margin $route_hold_margin -extract_args $extraction
-read_sdc $::env(SHIFT_SDC_FILE)
+read_shift_mode
 extract_parasitics {*}$extraction
 report_stage 6_4_shift
 repair_routed_timing -hold_margin $route_hold_margin -extract_args $extraction
+
+# Scan enable, from its port to the scan flops at the slow corner
+report_checks -from [get_ports scan_en] -path_delay max -scenes slow -group_path_count 3 \
+  -fields {slew cap fanout} > $reports_dir/6_4_scan_enable.rpt
+report_checks -from [get_ports scan_en] -path_delay min -scenes fast \
+  >> $reports_dir/6_4_scan_enable.rpt
+foreach {kind corner} {max slow min fast} {
+  set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay $kind -scenes $corner] 0]
+  if {$path eq ""} {
+    error "route: no timed path from scan_en in the shift mode"
+  }
+  puts [format "6_4_scan_enable: %s %s slack %.3f ns to %s" $corner [expr {$kind eq "max" ? "setup" : "hold"}] \
+    [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+
 read_sdc $::env(SDC_FILE)
 extract_parasitics {*}$extraction
 puts "6_4_routed: [expr {[llength [$block getInsts]] - $cells_before}] cells added on extracted wires"

@@ -59,3 +59,11 @@ proc um {value} {
 proc dbu {value} {
   return [ord::dbu_to_microns $value]
 }
+
+# Constraints of the shift mode. read_sdc adds to the constraints in force,
+# and the functional mode holds scan_en at 0, which the shift mode leaves
+# free: that constant is lifted first, or the enable stays untimed.
+proc read_shift_mode {} {
+  unset_case_analysis [get_ports scan_en]
+  read_sdc $::env(SHIFT_SDC_FILE)
+}
