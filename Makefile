@@ -130,9 +130,14 @@ FINAL_NETLIST := $(ROUTE_DIR)/final.v
 # Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC and the pin order
 -include flow/handoff.mk
 
+# A release run leaves the kit's extra DRC rules out at this size, so a
+# second run of DRC alone keeps them. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: synth equiv gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only drc --out $(SIGNOFF_OUT).extra_drc || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
@@ -149,7 +154,13 @@ own-checks:
 	scripts/own_check power_ratios python3 scripts/power_runs.py $(FINAL_NETLIST) --odb $(ROUTE_DIR)/final.odb \
 	    --spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef --signoff-report $(SIGNOFF_OUT)/report.json \
 	    --out build/power_final || status=1; \
+	scripts/own_check antenna_strict scripts/antenna_strict $(FINAL_GDS) $(TOP) build/antenna_strict || status=1; \
 	exit $$status
+
+# Antenna rules on the final GDS with diodes not counted, for the SRAM inputs
+.PHONY: antenna-strict
+antenna-strict: $(FINAL_GDS)
+	scripts/antenna_strict $(FINAL_GDS) $(TOP) build/antenna_strict
 
 # Clock power ahead of the clock gates and behind them, from the activity of
 # the last power runs
