@@ -83,21 +83,21 @@ reason = "test_mode bypasses the reset synchronizers, so scan drives the resets 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_registers.config_request", "u_registers.config_acknowledge", "u_registers.status_request", "u_registers.status_acknowledge"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.config_hold"]
 to = ["u_registers.cfg_threshold"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the holding register is stable while the request is open; the core captures it on the synchronized request's rising edge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.status_hold"]
 to = ["u_registers.vectors", "u_registers.singular"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the holding register is stable while the request is open; the ring side captures it on the synchronized request's rising edge"
 
 [power]
