@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import hashlib
 import json
 import os
 import re
@@ -131,7 +132,12 @@ def simulate(run, out_dir, file_list, top):
             not any(line == "BENCH PASS" for line in lines) or \
             any(re.search(r"BENCH FAIL|ERROR|Error|Assertion", line) for line in lines):
         raise CheckError(f"run {run} did not pass on the netlist, log {log_path}")
-    return activity, start, probe_seconds + seconds
+    cycles = re.findall(r"^FIGURE cycles (\d+)$", text, re.M)
+    summary = re.findall(rf"^run {run}: (.+)$", text, re.M)
+    bench = {"plusargs": " ".join(plusargs), "period_ns": PERIOD_NS,
+             "cycles": int(cycles[-1]) if cycles else "",
+             "bench_summary": summary[-1] if summary else ""}
+    return activity, start, probe_seconds + seconds, bench
 
 
 # Activity of nets onto pins
@@ -276,6 +282,7 @@ def analyse(run, out_dir, netlist, pin_activity, layout, spef):
         if not match:
             raise CheckError(f"run {run}: no {group} line in {log_path}")
         figures[group] = float(match.group(4)) * 1e3
+        figures[f"{group} parts"] = [float(match.group(index)) * 1e3 for index in (1, 2, 3)]
     annotated = re.search(r"^saif\s+(\d+)$", text, re.M)
     unannotated = re.search(r"^unannotated\s+(\d+)$", text, re.M)
     if not annotated or not unannotated:
@@ -343,10 +350,10 @@ def measure(args):
     runs = {}
     for run in RUNS:
         if run in given:
-            runs[run] = {"activity": given[run], "sim_seconds": 0.0}
+            runs[run] = {"activity": given[run], "sim_seconds": 0.0, "bench": {}}
             continue
-        activity, start, seconds = simulate(run, args.out, file_list, top)
-        runs[run] = {"activity": activity, "sim_seconds": seconds}
+        activity, start, seconds, bench = simulate(run, args.out, file_list, top)
+        runs[run] = {"activity": activity, "sim_seconds": seconds, "bench": bench}
         print(f"simulated {run}: window from {start / 1e6:.3f} us, {seconds:.0f} s")
 
     # Net activity onto cell pins
@@ -379,6 +386,14 @@ def measure(args):
     return report(args, runs, layout)
 
 
+def file_hash(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
 def report(args, runs, layout):
     full = runs["workload"]["power"]
     quarter = runs["quarter"]["power"]
@@ -405,6 +420,16 @@ def report(args, runs, layout):
                      "pins_unannotated": power["unannotated"],
                      "simulation_s": f"{runs[run]['sim_seconds']:.1f}",
                      "power_s": f"{power['seconds']:.1f}"})
+        bench = runs[run]["bench"]
+        cell_parts = [total - macro - pad for total, macro, pad in
+                      zip(power["Total parts"], power["Macro parts"], power["Pad parts"])]
+        rows[-1].update({"plusargs": bench.get("plusargs", ""),
+                         "period_ns": bench.get("period_ns", ""),
+                         "cycles": bench.get("cycles", ""),
+                         "bench_summary": bench.get("bench_summary", ""),
+                         "standard_cell_internal_mw": f"{cell_parts[0]:.4f}",
+                         "standard_cell_switching_mw": f"{cell_parts[1]:.4f}",
+                         "standard_cell_leakage_mw": f"{cell_parts[2]:.6f}"})
 
     # The bus carries the same traffic at every load, so with the idle floor
     # it makes up the part of full-load power that does not fall with load
@@ -434,6 +459,11 @@ def report(args, runs, layout):
         writer = csv.DictWriter(file, fieldnames=list(rows[0]))
         writer.writeheader()
         writer.writerows(rows)
+    with open(os.path.join(args.out, "inputs.csv"), "w", newline="") as file:
+        writer = csv.writer(file)
+        writer.writerow(["input", "path", "sha256"])
+        for name, path in (("netlist", args.netlist), ("layout", layout), ("spef", args.spef)):
+            writer.writerow([name, path or "", file_hash(path) if path else ""])
     with open(os.path.join(args.out, "ratios.csv"), "w", newline="") as file:
         writer = csv.writer(file)
         writer.writerow(["figure", "value", "limit", "verdict"])

@@ -1,0 +1,44 @@
+# Power, IR and supply reports for chip integration, from the last power runs
+# and sign-off's output. Include after the Makefile's own variables.
+
+HANDOFF_DIR ?= build/handoff
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+POWER_OUT ?= build/power_final
+
+# The specification's rail limit: 2% static drop on each rail at 1.25 times
+# full-load power
+SUPPLY_LOAD_FACTOR := 1.25
+RAIL_DROP_PCT := 2
+
+POWER_REPORT := $(HANDOFF_DIR)/$(TOP)_power.rpt
+IR_REPORT := $(HANDOFF_DIR)/$(TOP)_ir.rpt
+CURRENT_DENSITY := $(HANDOFF_DIR)/$(TOP)_current_density.csv
+REPORT_FILES := $(POWER_REPORT) $(IR_REPORT) $(CURRENT_DENSITY)
+
+.PHONY: reports power-report ir-report current-density
+reports: $(REPORT_FILES)
+power-report: $(POWER_REPORT)
+ir-report: $(IR_REPORT)
+current-density: $(CURRENT_DENSITY)
+
+# Clock power of the same runs, whenever they are newer
+$(POWER_OUT)/clock_power.log: $(POWER_OUT)/power.csv scripts/clock_power.tcl
+	$(MAKE) --no-print-directory clock-power POWER_OUT=$(POWER_OUT)
+
+# The reports are remade on every call, and each one fails unless its inputs
+# come from the layout that sign-off read
+$(POWER_REPORT): $(POWER_OUT)/clock_power.log FORCE
+	@mkdir -p $(@D)
+	python3 scripts/power_report.py --power $(POWER_OUT) --signoff $(SIGNOFF_OUT) \
+	    --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --top $(TOP) --out $@
+
+$(CURRENT_DENSITY): FORCE
+	@mkdir -p $(@D)
+	python3 scripts/current_density.py $(FINAL_DEF) --signoff $(SIGNOFF_OUT) \
+	    --load-factor $(SUPPLY_LOAD_FACTOR) --csv $@
+
+$(IR_REPORT): $(CURRENT_DENSITY) FORCE
+	@mkdir -p $(@D)
+	python3 scripts/ir_report.py --signoff $(SIGNOFF_OUT) --def $(FINAL_DEF) \
+	    --current-density $(CURRENT_DENSITY) --load-factor $(SUPPLY_LOAD_FACTOR) \
+	    --rail-limit-pct $(RAIL_DROP_PCT) --top $(TOP) --out $@
