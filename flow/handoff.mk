@@ -12,28 +12,48 @@ signoff_corner_slow := slow_1p08V_125C
 signoff_corner_typ := typ_1p20V_25C
 signoff_corner_fast := fast_1p32V_m40C
 
-HANDOFF_SDC := $(HANDOFF_WORK)/sdc/$(TOP)_func.sdc
-HANDOFF_CONSTRAINTS := $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC_FILES)))
-HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .lef _pins.csv) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
-    $(HANDOFF_CONSTRAINTS)
+# Each mode's constraints at each corner, named MODE_CORNER
+HANDOFF_MODES := func shift
+HANDOFF_CASES := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
+mode_of = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
+
+HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .lef _pins.csv _port_reference.txt) $(HANDOFF_VIEWS) \
+    $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/$(TOP)_$(case).sdc)
+HANDOFF_NOTES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(corner).parasitics)
+
+# Steps between, kept for a look after the run
+.SECONDARY: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/ports/$(case).readback.tsv) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc/$(corner).sdc $(HANDOFF_WORK)/flat/$(corner).tsv)
+
+# How far a view may stray from the flat block's timing. An optimistic arc
+# hides a miss at the chip, so it is held to 2 ps, 4% of the hold
+# uncertainty; a pessimistic one only costs margin and may take 15 ps, 7% of
+# the setup uncertainty. The table interpolation at the port loads and the
+# view's own paths at the ring inputs stay within both.
+VIEW_OPTIMISM_PS ?= 2
+VIEW_PESSIMISM_PS ?= 15
 
 .PHONY: handoff pin-order-doc
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) $(HANDOFF_WORK)/views.txt
+	rm -f $(addprefix $(HANDOFF_DIR)/$(TOP),_func.sdc _shift.sdc _common.tcl)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) $$(find . -maxdepth 1 -name '*.spef' -printf '%f ') > SHA256SUMS
 	ls -l $(HANDOFF_DIR)
 
-# $(call handoff_step,VIEW,SPEF): one view, in a router session of its own
+# $(call handoff_step,STEP,CORNER,SDC,OUTPUT,LOG,ENVIRONMENT): one step in
+# a router session of its own, with the corner's parasitics
 define handoff_step
-	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/logs
-	FINAL_DB=$(FINAL_DB) HANDOFF_VIEW=$(1) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_SPEF=$(2) \
-	    PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(HANDOFF_DIR) REPORTS_DIR=$(HANDOFF_WORK) NUM_CORES=$(ROUTER_THREADS) \
-	    taskset -c $(ROUTER_CPUS) $(call run_router,flow/handoff.tcl,$(HANDOFF_WORK)/logs/$(1).log) > /dev/null \
-	    || { tail -20 $(HANDOFF_WORK)/logs/$(1).log; exit 1; }
-	grep '^handoff:' $(HANDOFF_WORK)/logs/$(1).log
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/ports $(@D)
+	FINAL_DB=$(FINAL_DB) HANDOFF_STEP=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(3) HANDOFF_OUTPUT=$(4) $(6) \
+	    HANDOFF_SPEF=$(if $(2),$$(awk '$$1 == "spef" {print $$2}' $(HANDOFF_WORK)/$(2).parasitics)) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(ROUTER_THREADS) \
+	    taskset -c $(ROUTER_CPUS) $(call run_router,flow/handoff.tcl,$(HANDOFF_WORK)/logs/$(5).log) > /dev/null \
+	    || { tail -20 $(HANDOFF_WORK)/logs/$(5).log; exit 1; }
+	grep '^handoff:' $(HANDOFF_WORK)/logs/$(5).log
 endef
 
-# Copies of the layout, the netlist and the constraints
+# Copies of the layout and the netlist
 $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
@@ -42,23 +62,13 @@ $(HANDOFF_DIR)/$(TOP).v: $(FINAL_DEF)
 	@mkdir -p $(@D)
 	cp $(ROUTE_DIR)/final.v $@
 
-$(HANDOFF_CONSTRAINTS): $(HANDOFF_DIR)/%: constraints/%
-	@mkdir -p $(@D)
-	cp $< $@
-
 # Abstract with pins and obstructions
 $(HANDOFF_DIR)/$(TOP).lef: $(FINAL_DEF) flow/handoff.tcl
-	$(call handoff_step,abstract,)
-
-# The functional constraints without the port drivers, for the timing views
-$(HANDOFF_SDC): $(SDC_FILES)
-	@mkdir -p $(@D)
-	cp $(FUNC_SDC) $@
-	grep -v '^set_driving_cell' constraints/$(TOP)_common.tcl > $(@D)/$(TOP)_common.tcl
+	$(call handoff_step,abstract,,,$@,abstract)
 
 # Parasitics of a corner: sign-off's SPEF if that run read this final DEF,
 # the router's estimate otherwise. The note changes only when the choice or
-# the SPEF does, so the view is remade only then.
+# the SPEF does, so the views are remade only then.
 $(HANDOFF_WORK)/%.parasitics: $(FINAL_DEF) FORCE
 	@mkdir -p $(@D)
 	@spef=$(SIGNOFF_OUT)/parasitics/$(signoff_corner_$*).spef; \
@@ -75,11 +85,47 @@ $(HANDOFF_WORK)/%.parasitics: $(FINAL_DEF) FORCE
 
 .PRECIOUS: $(HANDOFF_WORK)/%.parasitics
 
-# Timing view of a corner, with a copy of the SPEF it was made from
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_WORK)/%.parasitics $(FINAL_DEF) $(HANDOFF_SDC) flow/handoff.tcl
-	$(call handoff_step,$*,$$(awk '$$1 == "spef" {print $$2}' $<))
-	spef=$$(awk '$$1 == "spef" {print $$2}' $<); copy=$(HANDOFF_DIR)/$(TOP)_$(signoff_corner_$*).spef; \
-	if [ -n "$$spef" ]; then cp $$spef $$copy; else rm -f $$copy; echo "$*: $$(cat $<)"; fi
+# Constraints of a mode at a corner, written by the timer from the committed
+# ones with the port budgets' reference resolved into numbers, and the port
+# delays that a fresh session must read back from them
+written_ports = HANDOFF_PORTS=$(HANDOFF_WORK)/ports/$(1).written.tsv HANDOFF_REFERENCE=$(HANDOFF_WORK)/ports/$(1).reference.tsv
+
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(FINAL_DEF) $(SDC_FILES) $(HANDOFF_NOTES) flow/handoff.tcl
+	$(call handoff_step,constraints,$(call corner_of,$*),constraints/$(TOP)_$(call mode_of,$*).sdc,$@,$*,$(call written_ports,$*))
+
+$(HANDOFF_WORK)/ports/%.readback.tsv: $(HANDOFF_DIR)/$(TOP)_%.sdc
+	$(call handoff_step,readback,$(call corner_of,$*),$<,,$*_readback,HANDOFF_PORTS=$@)
+
+# Where the port delays count from, for the integration notes; written only
+# when every file reads back alone to the same port delays
+$(HANDOFF_DIR)/$(TOP)_port_reference.txt: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/ports/$(case).readback.tsv) \
+        scripts/check_constraints.py
+	python3 scripts/check_constraints.py --top $(TOP) --sdc-dir $(HANDOFF_DIR) --ports $(HANDOFF_WORK)/ports \
+	    --note $@ $(HANDOFF_CASES)
+
+# Timing view of a corner from the functional constraints without port
+# drivers, with a copy of the SPEF it was made from
+$(HANDOFF_WORK)/sdc/%.sdc: $(HANDOFF_DIR)/$(TOP)_func_%.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_WORK)/sdc/%.sdc flow/handoff.tcl
+	$(call handoff_step,model,$*,$<,$@,$*)
+	spef=$$(awk '$$1 == "spef" {print $$2}' $(HANDOFF_WORK)/$*.parasitics); copy=$(HANDOFF_DIR)/$(TOP)_$(signoff_corner_$*).spef; \
+	if [ -n "$$spef" ]; then cp $$spef $$copy; else rm -f $$copy; echo "$*: $$(cat $(HANDOFF_WORK)/$*.parasitics)"; fi
+
+# The same ports timed flat on the block, and each view held against them
+$(HANDOFF_WORK)/flat/%.tsv: $(HANDOFF_WORK)/sdc/%.sdc flow/handoff.tcl
+	$(call handoff_step,flat,$*,$<,$@,$*_flat)
+
+$(HANDOFF_WORK)/views.txt: $(HANDOFF_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/flat/$(corner).tsv) \
+        scripts/check_views.py
+	python3 scripts/check_views.py --optimism-ps $(VIEW_OPTIMISM_PS) --pessimism-ps $(VIEW_PESSIMISM_PS) \
+	    $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF_DIR)/$(TOP)_$(corner).lib \
+	    $(HANDOFF_WORK)/flat/$(corner).tsv $(HANDOFF_WORK)/sdc/$(corner).sdc) > $@.new \
+	    || { cat $@.new; rm -f $@.new $@; exit 1; }
+	mv $@.new $@
+	cat $@
 
 # Pin order along each edge, for the neighbours
 $(HANDOFF_DIR)/$(TOP)_pins.csv: $(FINAL_DEF) scripts/pin_order.py

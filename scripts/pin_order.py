@@ -84,13 +84,21 @@ def edge_of(pin, outline):
 
 
 def order_pins(outline, scale, pins):
-    """Pins by edge, west to east on north and south, south to north on west and east."""
+    """Pins by edge, west to east on north and south, south to north on west and east.
+
+    Each pin gets its centre, its width along the edge and its depth into the block.
+    """
     edges = {edge: [] for edge in EDGES}
     for pin in pins:
         box = pin["box"]
         pin["x"] = (box[0] + box[2]) / 2 / scale
         pin["y"] = (box[1] + box[3]) / 2 / scale
-        edges[edge_of(pin, outline)].append(pin)
+        edge = edge_of(pin, outline)
+        across = (box[2] - box[0], box[3] - box[1])
+        if edge in ("east", "west"):
+            across = across[::-1]
+        pin["width"], pin["depth"] = (size / scale for size in across)
+        edges[edge].append(pin)
     for edge, members in edges.items():
         along = "x" if edge in ("north", "south") else "y"
         members.sort(key=lambda pin: (pin[along], pin["pin"]))
@@ -100,11 +108,11 @@ def order_pins(outline, scale, pins):
 def write_csv(path, edges):
     with open(path, "w", newline="") as stream:
         writer = csv.writer(stream, lineterminator="\n")
-        writer.writerow(["edge", "position", "pin", "direction", "layer", "x_um", "y_um"])
+        writer.writerow(["edge", "position", "pin", "direction", "layer", "x_um", "y_um", "width_um", "depth_um"])
         for edge in EDGES:
             for position, pin in enumerate(edges[edge], 1):
                 writer.writerow([edge, position, pin["pin"], pin["direction"], pin["layer"],
-                                 f"{pin['x']:.3f}", f"{pin['y']:.3f}"])
+                                 f"{pin['x']:.3f}", f"{pin['y']:.3f}", f"{pin['width']:.3f}", f"{pin['depth']:.3f}"])
 
 
 # Compact table: consecutive bits of a bus on one layer share a row
@@ -145,20 +153,22 @@ def run_label(run):
 
 def rst_table(edge, members):
     along = "x" if edge in ("north", "south") else "y"
-    rows = [["Pins", "Count", "Direction", "Layer", f"{along} from (um)", f"{along} to (um)"]]
+    rows = [["Pins", "Count", "Direction", "Layer", f"{along} from (um)", f"{along} to (um)", "Width (um)"]]
     notes = []
     for run in runs(members):
         label, order = run_label(run)
         if order:
             notes.append(order)
+        widths = sorted({round(pin["width"], 3) for pin in run["pins"]})
+        width = f"{widths[0]:.2f}" if len(widths) == 1 else f"{widths[0]:.2f} to {widths[-1]:.2f}"
         rows.append([label, str(len(run["pins"])), run["key"][2], run["key"][1],
-                     f"{run['pins'][0][along]:.2f}", f"{run['pins'][-1][along]:.2f}"])
+                     f"{run['pins'][0][along]:.2f}", f"{run['pins'][-1][along]:.2f}", width])
 
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule]
     for index, row in enumerate(rows):
-        cells = [cell.rjust(width) if column in (1, 4, 5) and index else cell.ljust(width)
+        cells = [cell.rjust(width) if column in (1, 4, 5, 6) and index else cell.ljust(width)
                  for column, (cell, width) in enumerate(zip(row, widths))]
         lines.append("  ".join(cells).rstrip())
         if index == 0:
@@ -199,8 +209,9 @@ def write_rst(path, def_path, digest, outline, scale, edges):
                  f"{supplies} supply pins lie on the edges, and each table below lists one edge's pins in "
                  "order, west to east on the north and south edges and south to north on the west and "
                  "east edges. Consecutive pins of one bus on one layer share a row, from the centre of the "
-                 "first to the centre of the last. The hand-off's ``mvr_pins.csv`` gives every pin with "
-                 "its centre.", 78),
+                 "first to the centre of the last, and the width is measured along the edge. The "
+                 "hand-off's ``mvr_pins.csv`` gives every pin with its layer, centre, width and depth "
+                 "into the block.", 78),
              ""]
     for edge in EDGES:
         title = f"{edge.capitalize()} edge"
