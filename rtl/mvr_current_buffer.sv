@@ -479,4 +479,124 @@ module mvr_current_buffer #(
   block_present_at_start: assert property (@(posedge clk) disable iff (!rst_n) !(started && (stored == 7'd0)));
   slot_held_at_release: assert property (@(posedge clk) disable iff (!rst_n) !(read_release && (occupancy == 7'd0)));
 
+`ifndef SYNTHESIS
+  // SRAM access check. A bank read is needed only if the capture register
+  // takes its data in the next cycle and the row window shifts that row in
+  // within two more cycles, before the capture register loads again. A bank
+  // write is needed only if it stores the oldest accepted row not yet
+  // written, in its block's bank and at its address. Reads whose row a core
+  // reset cleared are counted as cut. The totals are checked and printed once
+  // the banks have been idle for TALLY_QUIET cycles.
+  localparam int TALLY_QUIET = 256;
+
+  // What the macros see
+  logic [1:0] macro_enabled;
+  logic [1:0] macro_write;
+  logic [7:0] macro_address [2];
+  logic [1:0] macro_read;
+
+  assign macro_enabled = {cur_bank1.macro_enable, cur_bank0.macro_enable};
+  assign macro_write = {cur_bank1.write, cur_bank0.write};
+  assign macro_address = '{cur_bank0.address, cur_bank1.address};
+  assign macro_read = macro_enabled & ~macro_write;
+
+  // Consumer of each read
+  logic [1:0] capture_load;
+  logic [1:0] row_shift;
+
+  assign capture_load = bank_was_read;
+  assign row_shift = {window_shift & window_bank, window_shift & !window_bank};
+
+  // History, sampled without reset. capture_age counts the cycles since a
+  // capture that the row window has not taken yet.
+  logic [1:0] read_before = '0;
+  logic [1:0] capture_age [2] = '{2'd0, 2'd0};
+  int         cut_reads = 0;
+
+  always_ff @(posedge clk) begin
+    read_before <= macro_read;
+    for (int bank = 0; bank < 2; bank++) begin
+      if (!rst_n)
+        capture_age[bank] <= 2'd0;
+      else if (capture_load[bank])
+        capture_age[bank] <= 2'd1;
+      else if (row_shift[bank])
+        capture_age[bank] <= 2'd0;
+      else if (capture_age[bank] != 2'd0)
+        capture_age[bank] <= capture_age[bank] + 2'd1;
+    end
+    cut_reads <= cut_reads + (rst_n ? 0 : int'(read_before[0]) + int'(read_before[1])
+                                         + int'(capture_age[0] != 2'd0) + int'(capture_age[1] != 2'd0));
+  end
+
+  current_read_captured: assert property (@(posedge clk) disable iff (!rst_n)
+      (read_before & ~capture_load) == '0)
+    else $error("mvr_current_buffer: banks %b read but not captured", read_before & ~capture_load);
+
+  for (genvar bank = 0; bank < 2; bank++) begin : access_use
+    current_capture_used: assert property (@(posedge clk) disable iff (!rst_n)
+        ((capture_age[bank] != 2'd0) && !row_shift[bank]) |-> !capture_load[bank] && (capture_age[bank] != 2'd2))
+      else $error("mvr_current_buffer: row captured from bank %0d %0d cycles ago never entered the row window", bank, capture_age[bank]);
+
+    current_shift_captured: assert property (@(posedge clk) disable iff (!rst_n)
+        row_shift[bank] |-> (capture_age[bank] != 2'd0))
+      else $error("mvr_current_buffer: row window took bank %0d without a new capture", bank);
+  end
+
+  // Accepted rows in port order since the last reset
+  int rows_accepted = 0;
+  int rows_written = 0;
+  int rows_dropped = 0;
+  int accepted_total = 0;
+  int written_block;
+  logic [1:0] written_mask;
+  logic [7:0] written_address;
+
+  assign written_block = rows_written / 8;
+  assign written_mask = 2'b01 << (written_block % 2);
+  assign written_address = {5'((written_block / 2) % 32), 3'(rows_written % 8)};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rows_dropped <= rows_dropped + rows_accepted - rows_written;
+      rows_accepted <= 0;
+      rows_written <= 0;
+    end else begin
+      rows_accepted <= rows_accepted + int'(cur_valid & cur_ready);
+      rows_written <= rows_written + int'(macro_write != '0);
+      accepted_total <= accepted_total + int'(cur_valid & cur_ready);
+    end
+  end
+
+  current_write_needed: assert property (@(posedge clk) disable iff (!rst_n)
+      (macro_write != '0) |-> (rows_accepted > rows_written) && (macro_write == written_mask)
+                              && (macro_address[written_block % 2] == written_address))
+    else $error("mvr_current_buffer: write to banks %b with %0d of %0d accepted rows written, expected banks %b at %0d",
+                macro_write, rows_written, rows_accepted, written_mask, written_address);
+
+  // Totals over the run
+  int enabled_reads = 0;
+  int enabled_writes = 0;
+  int needed_reads = 0;
+  int quiet_cycles = 0;
+  int reported = -1;
+
+  always_ff @(posedge clk) begin
+    enabled_reads <= enabled_reads + int'(macro_read[0]) + int'(macro_read[1]);
+    enabled_writes <= enabled_writes + int'(macro_enabled[0] & macro_write[0]) + int'(macro_enabled[1] & macro_write[1]);
+    needed_reads <= needed_reads + int'(row_shift[0]) + int'(row_shift[1]);
+    quiet_cycles <= (!rst_n || (macro_enabled != '0)) ? 0 : quiet_cycles + 1;
+    if (quiet_cycles == TALLY_QUIET && enabled_reads + enabled_writes != reported) begin
+      reported <= enabled_reads + enabled_writes;
+      current_access_tally: assert (enabled_reads == needed_reads + cut_reads
+                                    && enabled_writes == accepted_total - rows_dropped)
+        $display("SRAM ACCESS current: enabled %0d needed %0d (reads %0d, writes %0d), reads cut by a reset %0d",
+                 enabled_reads + enabled_writes, needed_reads + accepted_total - rows_dropped,
+                 needed_reads, accepted_total - rows_dropped, cut_reads);
+      else $error("mvr_current_buffer: %0d reads and %0d writes enabled, %0d reads used, %0d cut, %0d rows stored",
+                  enabled_reads, enabled_writes, needed_reads, cut_reads, accepted_total - rows_dropped);
+    end
+  end
+`endif
+
 endmodule

@@ -774,6 +774,126 @@ module mvr_sequencer #(
   vout_hold: assert property (@(posedge clk) disable iff (!rst_n)
       (vout_valid && !vout_ready) |=> (vout_valid && $stable(vout_data)))
     else $error("mvr_sequencer: vout_valid or vout_data changed before the transfer");
+
+  // SRAM access check. A vin_fifo write is needed only for the oldest
+  // accepted vector not yet written, and a read only for the oldest vector
+  // written and not yet read, which a context register must take in the next
+  // cycle. A vout_fifo write is needed only for the oldest second-pass result
+  // not yet written, and a read only for the oldest result written and not
+  // yet read, which the output register must take in the next cycle. Reads
+  // whose data a core reset cleared are counted as cut. The totals are
+  // checked and printed once both FIFOs have been idle for TALLY_QUIET cycles.
+  localparam int TALLY_QUIET = 256;
+
+  // What the macros see
+  logic       vin_write_enabled;
+  logic       vin_read_enabled;
+  logic       vout_write_enabled;
+  logic       vout_read_enabled;
+
+  assign vin_write_enabled = vin_fifo.write_enable;
+  assign vin_read_enabled = vin_fifo.read_enable;
+  assign vout_write_enabled = vout_fifo.write_enable;
+  assign vout_read_enabled = vout_fifo.read_enable;
+
+  // FIFO order since the last reset
+  int vectors_accepted = 0;
+  int vectors_written = 0;
+  int vectors_read = 0;
+  int results_solved = 0;
+  int results_written = 0;
+  int results_read = 0;
+  int vectors_dropped = 0;
+  int results_dropped = 0;
+  int accepted_total = 0;
+  int solved_total = 0;
+  int vin_cut_reads = 0;
+  int vout_cut_reads = 0;
+  logic vin_read_before = 1'b0;
+  logic vout_read_before = 1'b0;
+
+  always_ff @(posedge clk) begin
+    vin_read_before <= vin_read_enabled;
+    vout_read_before <= vout_read_enabled;
+    if (!rst_n) begin
+      vectors_dropped <= vectors_dropped + vectors_accepted - vectors_written;
+      results_dropped <= results_dropped + results_solved - results_written;
+      vin_cut_reads <= vin_cut_reads + int'(vin_read_before);
+      vout_cut_reads <= vout_cut_reads + int'(vout_read_before);
+      vectors_accepted <= 0;
+      vectors_written <= 0;
+      vectors_read <= 0;
+      results_solved <= 0;
+      results_written <= 0;
+      results_read <= 0;
+    end else begin
+      vectors_accepted <= vectors_accepted + int'(vin_valid & vin_ready);
+      vectors_written <= vectors_written + int'(vin_write_enabled);
+      vectors_read <= vectors_read + int'(vin_read_enabled);
+      results_solved <= results_solved + int'(res_valid & res_second);
+      results_written <= results_written + int'(vout_write_enabled);
+      results_read <= results_read + int'(vout_read_enabled);
+      accepted_total <= accepted_total + int'(vin_valid & vin_ready);
+      solved_total <= solved_total + int'(res_valid & res_second);
+    end
+  end
+
+  vin_write_needed: assert property (@(posedge clk) disable iff (!rst_n)
+      vin_write_enabled |-> (vectors_accepted > vectors_written) && (vin_fifo.write_address == 8'(vectors_written)))
+    else $error("mvr_sequencer: vin_fifo write with %0d of %0d accepted vectors written", vectors_written, vectors_accepted);
+
+  vin_read_needed: assert property (@(posedge clk) disable iff (!rst_n)
+      vin_read_enabled |-> (vectors_written > vectors_read) && (vin_fifo.read_address == 8'(vectors_read)))
+    else $error("mvr_sequencer: vin_fifo read with %0d of %0d written vectors read", vectors_read, vectors_written);
+
+  vin_read_captured: assert property (@(posedge clk) disable iff (!rst_n)
+      vin_read_before |-> vector_capture)
+    else $error("mvr_sequencer: vin_fifo read but no context register took the vector");
+
+  vout_write_needed: assert property (@(posedge clk) disable iff (!rst_n)
+      vout_write_enabled |-> (results_solved > results_written) && (vout_fifo.write_address == 8'(results_written)))
+    else $error("mvr_sequencer: vout_fifo write with %0d of %0d results written", results_written, results_solved);
+
+  vout_read_needed: assert property (@(posedge clk) disable iff (!rst_n)
+      vout_read_enabled |-> (results_written > results_read) && (vout_fifo.read_address == 8'(results_read)))
+    else $error("mvr_sequencer: vout_fifo read with %0d of %0d written results read", results_read, results_written);
+
+  vout_read_captured: assert property (@(posedge clk) disable iff (!rst_n)
+      vout_read_before |-> vout_load)
+    else $error("mvr_sequencer: vout_fifo read but the output register did not take the result");
+
+  // Totals over the run
+  int vin_enabled = 0;
+  int vin_reads_used = 0;
+  int vout_enabled = 0;
+  int vout_reads_used = 0;
+  int quiet_cycles = 0;
+  int reported = -1;
+
+  always_ff @(posedge clk) begin
+    vin_enabled <= vin_enabled + int'(vin_write_enabled) + int'(vin_read_enabled);
+    vin_reads_used <= vin_reads_used + int'(rst_n & vector_capture);
+    vout_enabled <= vout_enabled + int'(vout_write_enabled) + int'(vout_read_enabled);
+    vout_reads_used <= vout_reads_used + int'(rst_n & vout_load);
+    quiet_cycles <= (!rst_n || vin_write_enabled || vin_read_enabled || vout_write_enabled || vout_read_enabled)
+                  ? 0 : quiet_cycles + 1;
+    if (quiet_cycles == TALLY_QUIET && vin_enabled + vout_enabled != reported) begin
+      reported <= vin_enabled + vout_enabled;
+      fifo_access_tally: assert (vin_enabled == vin_reads_used + vin_cut_reads + accepted_total - vectors_dropped
+                                 && vout_enabled == vout_reads_used + vout_cut_reads + solved_total - results_dropped)
+        begin
+          $display("SRAM ACCESS vin_fifo: enabled %0d needed %0d (reads %0d, writes %0d), reads cut by a reset %0d",
+                   vin_enabled, vin_reads_used + accepted_total - vectors_dropped,
+                   vin_reads_used, accepted_total - vectors_dropped, vin_cut_reads);
+          $display("SRAM ACCESS vout_fifo: enabled %0d needed %0d (reads %0d, writes %0d), reads cut by a reset %0d",
+                   vout_enabled, vout_reads_used + solved_total - results_dropped,
+                   vout_reads_used, solved_total - results_dropped, vout_cut_reads);
+        end
+      else $error("mvr_sequencer: %0d vin_fifo and %0d vout_fifo accesses enabled, %0d and %0d reads used, %0d and %0d cut, %0d and %0d writes needed",
+                  vin_enabled, vout_enabled, vin_reads_used, vout_reads_used, vin_cut_reads, vout_cut_reads,
+                  accepted_total - vectors_dropped, solved_total - results_dropped);
+    end
+  end
 `endif
 
 endmodule

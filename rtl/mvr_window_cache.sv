@@ -646,4 +646,129 @@ module mvr_window_cache #(
   window_present_at_start: assert property (@(posedge clk) disable iff (!rst_n) !(started && (stored == 7'd0)));
   slot_held_at_release: assert property (@(posedge clk) disable iff (!rst_n) !(read_release && (occupancy == 7'd0)));
 
+`ifndef SYNTHESIS
+  // SRAM access check. A bank read is needed only if the capture register
+  // takes its data in the next cycle and the row-group mux passes that bank
+  // to the patch of a live row in the cycle after. A bank write is needed only
+  // if it stores the oldest accepted row not yet written, in both banks of
+  // its row group and at its address. Reads whose patch row a core reset
+  // cleared are counted as cut. The totals are checked and printed once the
+  // banks have been idle for TALLY_QUIET cycles.
+  localparam int TALLY_QUIET = 256;
+
+  function automatic int count_ones(input logic [7:0] bits);
+    count_ones = 0;
+    for (int i = 0; i < 8; i++)
+      count_ones += int'(bits[i]);
+  endfunction
+
+  // What the macros see
+  logic [7:0] macro_enabled;
+  logic [7:0] macro_write;
+  logic [7:0] macro_address [8];
+  logic [7:0] macro_read;
+
+  assign macro_enabled = {win_bank7.macro_enable, win_bank6.macro_enable, win_bank5.macro_enable, win_bank4.macro_enable,
+                          win_bank3.macro_enable, win_bank2.macro_enable, win_bank1.macro_enable, win_bank0.macro_enable};
+  assign macro_write = {win_bank7.write, win_bank6.write, win_bank5.write, win_bank4.write,
+                        win_bank3.write, win_bank2.write, win_bank1.write, win_bank0.write};
+  assign macro_address = '{win_bank0.address, win_bank1.address, win_bank2.address, win_bank3.address,
+                           win_bank4.address, win_bank5.address, win_bank6.address, win_bank7.address};
+  assign macro_read = macro_enabled & ~macro_write;
+
+  // Consumer of each read
+  logic [7:0] capture_load;
+  logic [7:0] patch_use;
+  logic [1:0] capture_group_bottom;
+
+  assign capture_group_bottom = capture_group + 2'd1;
+
+  for (genvar bank = 0; bank < 8; bank++) begin : access_use
+    localparam logic [1:0] GROUP = 2'(bank / 2);
+
+    assign capture_load[bank] = capture_stage[bank].load;
+    assign patch_use[bank] = capture_valid & ((ROW_CYCLES == 1) | !capture_half)
+                           & ((GROUP == capture_group) | (GROUP == capture_group_bottom));
+  end
+
+  // History, sampled without reset
+  logic [7:0] read_before = '0;
+  logic [7:0] read_before_2 = '0;
+  logic       rst_n_before = 1'b0;
+
+  always_ff @(posedge clk) begin
+    read_before <= macro_read;
+    read_before_2 <= read_before;
+    rst_n_before <= rst_n;
+  end
+
+  window_read_captured: assert property (@(posedge clk) disable iff (!rst_n)
+      (read_before & ~capture_load) == '0)
+    else $error("mvr_window_cache: banks %b read but not captured", read_before & ~capture_load);
+
+  window_read_used: assert property (@(posedge clk) disable iff (!rst_n)
+      rst_n_before |-> (read_before_2 == patch_use))
+    else $error("mvr_window_cache: banks %b read, banks %b taken into the patch", read_before_2, patch_use);
+
+  // Accepted rows in port order since the last reset
+  int rows_accepted = 0;
+  int rows_written = 0;
+  int rows_dropped = 0;
+  int accepted_total = 0;
+  int written_row;
+  int written_window;
+  logic [7:0] written_mask;
+  logic [7:0] written_address;
+
+  assign written_row = rows_written % 14;
+  assign written_window = rows_written / 14;
+  assign written_mask = 8'b11 << (2 * (written_row % 4));
+  assign written_address = {6'(written_window % 64), 2'(written_row / 4)};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rows_dropped <= rows_dropped + rows_accepted - rows_written;
+      rows_accepted <= 0;
+      rows_written <= 0;
+    end else begin
+      rows_accepted <= rows_accepted + int'(win_valid & win_ready);
+      rows_written <= rows_written + int'(macro_write != '0);
+      accepted_total <= accepted_total + int'(win_valid & win_ready);
+    end
+  end
+
+  window_write_needed: assert property (@(posedge clk) disable iff (!rst_n)
+      (macro_write != '0) |-> (rows_accepted > rows_written) && (macro_write == written_mask)
+                              && (macro_address[2 * (written_row % 4)] == written_address)
+                              && (macro_address[2 * (written_row % 4) + 1] == written_address))
+    else $error("mvr_window_cache: write to banks %b with %0d of %0d accepted rows written, row %0d expects banks %b at %0d",
+                macro_write, rows_written, rows_accepted, written_row, written_mask, written_address);
+
+  // Totals over the run
+  int enabled_reads = 0;
+  int enabled_writes = 0;
+  int needed_reads = 0;
+  int cut_reads = 0;
+  int quiet_cycles = 0;
+  int reported = -1;
+
+  always_ff @(posedge clk) begin
+    enabled_reads <= enabled_reads + count_ones(macro_read);
+    enabled_writes <= enabled_writes + count_ones(macro_enabled & macro_write);
+    needed_reads <= needed_reads + count_ones(patch_use);
+    cut_reads <= cut_reads + ((rst_n & rst_n_before) ? 0 : count_ones(read_before_2));
+    quiet_cycles <= (!rst_n || (macro_enabled != '0)) ? 0 : quiet_cycles + 1;
+    if (quiet_cycles == TALLY_QUIET && enabled_reads + enabled_writes != reported) begin
+      reported <= enabled_reads + enabled_writes;
+      window_access_tally: assert (enabled_reads == needed_reads + cut_reads
+                                   && enabled_writes == 2 * (accepted_total - rows_dropped))
+        $display("SRAM ACCESS window: enabled %0d needed %0d (reads %0d, writes %0d), reads cut by a reset %0d",
+                 enabled_reads + enabled_writes, needed_reads + 2 * (accepted_total - rows_dropped),
+                 needed_reads, 2 * (accepted_total - rows_dropped), cut_reads);
+      else $error("mvr_window_cache: %0d reads and %0d writes enabled, %0d reads used, %0d cut, %0d rows stored",
+                  enabled_reads, enabled_writes, needed_reads, cut_reads, accepted_total - rows_dropped);
+    end
+  end
+`endif
+
 endmodule

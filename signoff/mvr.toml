@@ -100,5 +100,14 @@ to = ["u_registers.vectors", "u_registers.singular"]
 modes = ["func"]
 reason = "the holding register is stable while the request is open; the ring side captures it on the synchronized request's rising edge"
 
+# Needless SRAM accesses that leave every result unchanged
+[[fault]]
+patch = "tests/faults/window_read_both_halves.patch"
+fails = "bench:run/test=quarter"
+
+[[fault]]
+patch = "tests/faults/vin_read_every_command.patch"
+fails = "bench:run/test=workload"
+
 [power]
 workload = "test=workload"
