@@ -129,6 +129,7 @@ FINAL_NETLIST := $(ROUTE_DIR)/final.v
 
 # Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC and the pin order
 -include flow/handoff.mk
+include scripts/reports.mk
 
 # A release run leaves the kit's extra DRC rules out at this size, so a
 # second run of DRC alone keeps them. SIGNOFF_FLAGS=--record renews
@@ -139,6 +140,7 @@ signoff: synth equiv gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only drc --out $(SIGNOFF_OUT).extra_drc || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-power || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 

@@ -36,9 +36,12 @@ VIEW_OPTIMISM_PS ?= 2
 VIEW_PESSIMISM_PS ?= 15
 
 .PHONY: handoff pin-order-doc
-handoff: $(HANDOFF_FILES) $(HANDOFF_WORK)/views.txt
+handoff: $(HANDOFF_FILES) $(HANDOFF_WORK)/views.txt $(REPORT_FILES)
 	rm -f $(addprefix $(HANDOFF_DIR)/$(TOP),_func.sdc _shift.sdc _common.tcl)
-	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) $$(find . -maxdepth 1 -name '*.spef' -printf '%f ') > SHA256SUMS
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES) $(REPORT_FILES)) \
+	    $$(find . -maxdepth 1 -name '*.spef' -printf '%f ') > SHA256SUMS
+	python3 scripts/handoff_manifest.py --top $(TOP) --signoff $(SIGNOFF_OUT)/report.json \
+	    --def $(FINAL_DEF) --checksums $(HANDOFF_DIR)/SHA256SUMS --out $(HANDOFF_DIR)/MANIFEST.txt
 	ls -l $(HANDOFF_DIR)
 
 # $(call handoff_step,STEP,CORNER,SDC,OUTPUT,LOG,ENVIRONMENT): one step in
@@ -66,21 +69,20 @@ $(HANDOFF_DIR)/$(TOP).v: $(FINAL_DEF)
 $(HANDOFF_DIR)/$(TOP).lef: $(FINAL_DEF) flow/handoff.tcl
 	$(call handoff_step,abstract,,,$@,abstract)
 
-# Parasitics of a corner: sign-off's SPEF if that run read this final DEF,
-# the router's estimate otherwise. The note changes only when the choice or
-# the SPEF does, so the views are remade only then.
+# Parasitics of a corner: sign-off's SPEF, and only if that run read this
+# final DEF, since views from an estimate would not be the block's. The note
+# changes only when the SPEF does, so the views are remade only then.
 $(HANDOFF_WORK)/%.parasitics: $(FINAL_DEF) FORCE
 	@mkdir -p $(@D)
 	@spef=$(SIGNOFF_OUT)/parasitics/$(signoff_corner_$*).spef; \
 	read_def=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"][sys.argv[2]])' \
 	    $(SIGNOFF_OUT)/report.json $(FINAL_DEF) 2>/dev/null || true); \
 	if [ ! -f $$spef ]; then \
-	    echo "estimate, no $$spef" > $@.new; \
+	    echo "handoff: no $$spef; run sign-off on this layout first"; exit 1; \
 	elif [ "$$read_def" != "$$(sha256sum < $(FINAL_DEF) | cut -d' ' -f1)" ]; then \
-	    echo "estimate, $(SIGNOFF_OUT)/report.json names another $(FINAL_DEF) or none" > $@.new; \
-	else \
-	    echo "spef $$spef $$(sha256sum < $$spef | cut -d' ' -f1)" > $@.new; \
+	    echo "handoff: $(SIGNOFF_OUT)/report.json names another $(FINAL_DEF) or none"; exit 1; \
 	fi; \
+	echo "spef $$spef $$(sha256sum < $$spef | cut -d' ' -f1)" > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PRECIOUS: $(HANDOFF_WORK)/%.parasitics
@@ -111,8 +113,7 @@ $(HANDOFF_WORK)/sdc/%.sdc: $(HANDOFF_DIR)/$(TOP)_func_%.sdc
 
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_WORK)/sdc/%.sdc flow/handoff.tcl
 	$(call handoff_step,model,$*,$<,$@,$*)
-	spef=$$(awk '$$1 == "spef" {print $$2}' $(HANDOFF_WORK)/$*.parasitics); copy=$(HANDOFF_DIR)/$(TOP)_$(signoff_corner_$*).spef; \
-	if [ -n "$$spef" ]; then cp $$spef $$copy; else rm -f $$copy; echo "$*: $$(cat $(HANDOFF_WORK)/$*.parasitics)"; fi
+	cp $$(awk '$$1 == "spef" {print $$2}' $(HANDOFF_WORK)/$*.parasitics) $(HANDOFF_DIR)/$(TOP)_$(signoff_corner_$*).spef
 
 # The same ports timed flat on the block, and each view held against them
 $(HANDOFF_WORK)/flat/%.tsv: $(HANDOFF_WORK)/sdc/%.sdc flow/handoff.tcl

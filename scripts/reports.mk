@@ -42,3 +42,26 @@ $(IR_REPORT): $(CURRENT_DENSITY) FORCE
 	python3 scripts/ir_report.py --signoff $(SIGNOFF_OUT) --def $(FINAL_DEF) \
 	    --current-density $(CURRENT_DENSITY) --load-factor $(SUPPLY_LOAD_FACTOR) \
 	    --rail-limit-pct $(RAIL_DROP_PCT) --top $(TOP) --out $@
+
+# Sign-off's own power on the quarter-load and idle runs: its configuration
+# with another workload, the power check alone. The ratios are recorded
+# beside those of the power runs; the targets are judged there.
+SIGNOFF_POWER_RUNS := quarter idle
+SIGNOFF_POWER_DIR := build/signoff_power
+
+.PHONY: signoff-power
+signoff-power:
+	@mkdir -p $(SIGNOFF_POWER_DIR)
+	for run in $(SIGNOFF_POWER_RUNS); do \
+	    mkdir -p $(SIGNOFF_POWER_DIR)/$$run; \
+	    sed 's/^workload = .*/workload = "test='$$run'"/' $(SIGNOFF_CONFIG) > $(SIGNOFF_POWER_DIR)/$$run/$(TOP).toml; \
+	    grep -q '^workload = "test='$$run'"' $(SIGNOFF_POWER_DIR)/$$run/$(TOP).toml || exit 1; \
+	    signoff run $(SIGNOFF_POWER_DIR)/$$run/$(TOP).toml -j 2 --only power --out $(SIGNOFF_OUT).power_$$run \
+	        > $(SIGNOFF_POWER_DIR)/$$run.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	tail -n 3 $(addprefix $(SIGNOFF_POWER_DIR)/,$(addsuffix .log,$(SIGNOFF_POWER_RUNS))); \
+	[ $$status -eq 0 ] || exit 1
+	python3 scripts/signoff_power_ratios.py $(SIGNOFF_OUT)/report.json \
+	    $(foreach run,$(SIGNOFF_POWER_RUNS),$(run)=$(SIGNOFF_OUT).power_$(run)/report.json) \
+	    | tee $(SIGNOFF_POWER_DIR)/ratios.txt
