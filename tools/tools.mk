@@ -68,6 +68,31 @@ define run_netlist_equivalence
 	grep -h 'Verdict' $(3)/run.log
 endef
 
+# Proof that the mutant in patch $(1) leaves module $(2) equal to the RTL's
+# at its ports from reset, with clocks $(3) and resets $(4) (port names,
+# active low), in folder $(5). The checker takes word-level cells in the
+# golden alone, so the mutant's reference is lowered to gate cells first.
+MUTANT_JOB := tools/equiv_mutant.job
+define run_mutant_equivalence
+	rm -rf $(5) && mkdir -p $(5)/in $(5)/mutant
+	cp -r rtl $(5)/mutant/
+	patch -s -p1 -d $(5)/mutant < $(1)
+	$(GATESYN) ref --top $(2) $(addprefix --lib ,$(SLOW_LIBS)) -o $(5)/in/ref.v $(RTL_FILES) \
+	    > $(5)/ref.log 2>&1 || { tail -20 $(5)/ref.log; exit 1; }
+	cd $(5)/mutant && $(GATESYN) ref --top $(2) $(addprefix --lib ,$(SLOW_LIBS)) -o ../mutant_ref.v $(RTL_FILES) \
+	    > ../mutant_ref.log 2>&1 || { tail -20 ../mutant_ref.log; exit 1; }
+	yosys -q -l $(5)/lower.log -p 'read_liberty -lib $(SLOW_LIBS); read_verilog -icells $(5)/mutant_ref.v; hierarchy -top $(2); techmap; setundef -zero; opt_clean; write_verilog -noexpr -noattr $(5)/in/mutant.v' \
+	    > /dev/null || { tail -20 $(5)/lower.log; exit 1; }
+	sed -e "s|@TOP@|$(2)|" \
+	    -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,\]|]|" \
+	    -e "s|@CLOCKS@|$(foreach port,$(3),'$(port)',)|; s|,\]|]|" \
+	    -e "s|@RESETS@|$(foreach port,$(4),$(port): 0,)|; s|,}|}|" \
+	    $(MUTANT_JOB) > $(5)/job.yaml
+	cd "$$(realpath $(5))" && $(EQCHECK) --config job.yaml > run.log 2>&1 \
+	    || { tail -20 run.log; exit 1; }
+	grep -h 'Verdict' $(5)/run.log
+endef
+
 # The router runs one flow script: $(call run_router,SCRIPT,LOG)
 ROUTER_THREADS ?= 4
 define run_router
