@@ -57,7 +57,7 @@ $(FLOORPLAN_DEF) $(PLACE_DEF) gds check-floorplan:
 	@echo "flow/flow.mk is missing, so nothing builds $@"; exit 1
 endif
 
-.PHONY: own-checks all synth equiv equiv-place bench model-test floorplan place early signoff-bench signoff ci clock-power
+.PHONY: own-checks all synth equiv equiv-place equiv-mutants bench bench-lanes8 model-test floorplan place early signoff-bench signoff ci clock-power
 
 all: synth
 
@@ -97,6 +97,14 @@ $(EQUIV_PLACE_DIR)/passed: $(STAMPS)/equiv_place.sha256
 	$(call run_netlist_equivalence,$(SYNTH_NETLIST),$(PLACE_NETLIST),$(EQUIV_PLACE_DIR),scan_out,scan_en: 0)
 	touch $@
 
+# Survivors of sign-off's mutant draw that change no port, each proved on
+# the module that it touches, from reset
+EQUIV_MUTANT_DIR := build/equiv_mutants
+
+equiv-mutants:
+	$(call run_mutant_equivalence,tests/mutants/13.patch,mvr_registers,clk ring_clk,rst_n ring_rst_n,$(EQUIV_MUTANT_DIR)/13)
+	$(call run_mutant_equivalence,tests/mutants/21.patch,mvr_window_cache,clk,rst_n,$(EQUIV_MUTANT_DIR)/21)
+
 # Top-level bench in the simulator, every run
 bench: $(BENCH_DIR)/passed
 
@@ -105,6 +113,20 @@ $(STAMPS)/bench.sha256: FORCE
 
 $(BENCH_DIR)/passed: $(STAMPS)/bench.sha256
 	scripts/run_bench.sh
+	touch $@
+
+# The workload and a core reset run at eight lanes, the specification's
+# other lane count
+BENCH_LANES8_DIR := build/bench_lanes8
+BENCH_LANES8_RUNS := "+test=workload" "+test=core_reset +seed=8"
+
+bench-lanes8: $(BENCH_LANES8_DIR)/passed
+
+$(STAMPS)/bench_lanes8.sha256: FORCE
+	$(call content_stamp,design.json $(RTL_FILES) $(BENCH_FILES) $(BENCH_DATA) scripts/run_bench.sh,$(BENCH_LANES8_RUNS))
+
+$(BENCH_LANES8_DIR)/passed: $(STAMPS)/bench_lanes8.sha256
+	MVR_BENCH_LANES=8 MVR_BENCH_BUILD=$(BENCH_LANES8_DIR) scripts/run_bench.sh $(BENCH_LANES8_RUNS)
 	touch $@
 
 # Reference model
@@ -162,7 +184,7 @@ clock-power:
 	grep '^CLOCK POWER' $(POWER_OUT)/clock_power.log
 
 # Everything that CI runs on a landing
-CI_STEPS := model-test unit signoff-bench synth place equiv equiv-place early check-floorplan
+CI_STEPS := model-test unit bench-lanes8 equiv-mutants signoff-bench synth place equiv equiv-place early check-floorplan
 ci: $(CI_STEPS)
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 

@@ -122,6 +122,35 @@ low in reset and known outside it. The runs are named after their plusargs.
 The twelve runs take 1.7 s of simulation in Verilator, after a build of about
 21 s on four threads.
 
+The bench instantiates the design without parameters, so it runs the RTL's
+default of four lanes. ``make bench-lanes8``, which CI runs, builds it a
+second time with ``MVR_BENCH_LANES=8``, from a copy of ``rtl/mvr.sv`` whose
+``LANES`` default is 8, and runs ``workload`` and ``core_reset`` (seed 8).
+The frame is 32 cycles at either lane count (specification, section
+Schedule), so the workload's limit of 32 cycles per vector holds at eight
+lanes too. Nothing else in the bench depends on the lane count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Four lanes
+     - Eight lanes
+   * - ``workload``
+     - 32.000 cycles per vector, 17197 cycles
+     - 32.000 cycles per vector, 17177 cycles
+   * - ``core_reset``, seed 8
+     - pass, 18512 cycles
+     - pass, 17857 cycles
+
+The eight-lane build took 27 s on two cores and the two runs 0.4 s. All
+twelve runs passed once at eight lanes as well. Seen to fail: with lane 7's
+warped pixel tied to 0 in a copy of the top, which four lanes never build,
+both runs failed (``workload`` with ``result 0 (entry 0) is 1ffa0000,
+expected 1ff94010``). A top whose ``LANES`` line the script cannot rewrite
+(one with a trailing comment was tried), or an RTL list without the top,
+stops the build with ``cannot set LANES = 8 in the top's RTL``.
+
 In ``ring_reset`` a block may use the written threshold or the reset value
 0, depending on where the reset fell. With the special sets only 5 entries
 differed between the two, so a block that used the wrong one was seldom
@@ -137,6 +166,112 @@ An interior gradient is at most 255 and an edge one 510, so ``Sxx`` and
 ``abs(Sxy)`` at most the larger of ``Sxx`` and ``Syy``. All lie below 2^23,
 so ``e`` is at most 8 and ``k`` at most 29, which gives 45. No input reaches
 the clamp at 15.
+
+SRAM access check
+~~~~~~~~~~~~~~~~~
+
+The specification allows a macro's ``MEN`` only in a cycle with a read or a
+write. The wrappers assert this, but they drive ``MEN`` from exactly those
+pins, so their assertion cannot fail. The check that can fail stands in each
+unit that drives macros, beside its other assertions and outside synthesis.
+It takes the enables, write pins and addresses at the wrappers and judges
+every enabled cycle by what the next stage does with it, or by the port
+transfer that a write stores. The needed side comes from the consumers'
+registers and the port handshakes, not from the enable logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - A read is needed when
+     - A write is needed when
+   * - ``win_bank0`` to ``win_bank7``
+     - the bank's capture register loads in the next cycle, and in the cycle
+       after that the row-group mux takes the bank into the first patch of a
+       live row
+     - it stores the oldest accepted window row not yet written, in both
+       banks of the row's group, at ``4*s + y/4``
+   * - ``cur_bank0``, ``cur_bank1``
+     - the capture register loads in the next cycle, and the row window takes
+       the row within two more cycles and before the next load
+     - it stores the oldest accepted row not yet written, in bank ``k mod 2``
+       at ``8*((k/2) mod 32) + row``
+   * - ``vin_fifo``
+     - it reads the oldest vector not yet read, and a context register takes
+       the vector in the next cycle
+     - it stores the oldest accepted vector not yet written, at the next
+       address
+   * - ``vout_fifo``
+     - it reads the oldest result not yet read, and the output register takes
+       the result in the next cycle
+     - it stores the oldest second-pass result not yet written, at the next
+       address
+
+The order counts restart with every core reset. A read whose consumer a core
+reset cleared is counted as cut, and a row or vector that a reset dropped
+before it was written is not needed. An assertion fails in the cycle of any
+access that is not needed, and the read checks also fail when a needed read
+is missing. Once a unit's macros have been idle for 256 cycles, the unit
+checks that the enabled cycles over the run equal the needed accesses plus
+the cut reads, and prints one line per group. The last line of a group in a
+run's log is the run's total::
+
+    SRAM ACCESS window: enabled 47104 needed 47104 (reads 32768, writes 14336), reads cut by a reset 0
+
+The totals of the power runs in sign-off's bench check are below, as enabled
+cycles / needed accesses. In ``workload`` each of the 512 blocks takes two
+passes of eight rows from four window banks and one current bank, and 14
+window rows into two banks and 8 current rows into one, so 92 window and 24
+current accesses a block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - window
+     - current
+     - ``vin_fifo``
+     - ``vout_fifo``
+   * - ``workload``
+     - 47104 / 47104
+     - 12288 / 12288
+     - 1024 / 1024
+     - 1024 / 1024
+   * - ``quarter``
+     - 11040 / 11040
+     - 2880 / 2880
+     - 240 / 240
+     - 240 / 240
+   * - ``idle``
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+
+The other nine runs balance as well. Only the reset runs cut reads:
+``core_reset`` 232 window, 80 current and 4 reads of each FIFO, ``resets``
+24 window, 9 current and 1 ``vin_fifo`` read.
+
+Two planted faults are kept as fault entries of the sign-off configuration.
+Neither changes a result, and with either of them the bench without this
+check passed all twelve runs.
+
+* ``tests/faults/window_read_both_halves.patch`` makes the window cache's
+  half-rate fetch equal to the full-rate one, so at four lanes every row's
+  banks are read in both cycles of the row and the write slots follow.
+  ``workload`` still measured 32.000 cycles per vector. With the check every
+  run but ``idle`` fails, ``quarter`` with ``window_read_used: mvr_window_cache:
+  banks 11000011 read, banks 00000000 taken into the patch``.
+* ``tests/faults/vin_read_every_command.patch`` reads ``vin_fifo`` on
+  second-pass commands too. Every run but ``idle`` fails, ``workload`` with
+  ``vin_read_captured: mvr_sequencer: vin_fifo read but no context register
+  took the vector``.
+
+Sign-off's fault check planted both and passed (2 of 2 caught). Three more
+faults were tried by hand: reads of a third row group, window reads in both
+cycles of a row with the write slots unchanged, and current-bank reads in both
+cycles. They collide with writes, so the wrappers' one-access assertion
+caught them in ten runs, but not in ``quarter``, where this check fails too.
 
 Mutants
 -------
@@ -162,6 +297,12 @@ precision set and the ring reset change; each run took about two minutes.
 Mutant 1 was proved equivalent, and 11 and 22 were set aside by sign-off's
 rules and redrawn.
 
+A later draw with ``signoff run signoff/mvr.toml -j 2 --only
+lock,design,bench,coverage,mutants`` gave the same 27 of 30 and 19 of 20 with
+the same four survivors, both before and after the proofs below were added
+(about four minutes on two cores each). Sign-off does not read our proofs, so
+a survivor stays one in its count until a test catches it.
+
 Mutants 0 and 9 are now caught by the ``special`` run:
 
 * 0, ``divisor[1]`` stuck at 0 in the normalizing shift of the reciprocal.
@@ -170,7 +311,9 @@ Mutants 0 and 9 are now caught by the ``special`` run:
   exponent. Precision block 48, where ``Syt`` = -524,427 alone sets bit 19,
   loses one step of ``e``, its ``q`` wraps and the offset changes.
 
-The four survivors change no port in the functional mode:
+The four survivors change no port in the functional mode. ``make
+equiv-mutants`` proves this for 13 and 21 with the equivalence checker, and
+8 and 109 rest on the arguments below:
 
 * 13, ``settle_count[3]`` inverted at the register output. The register
   holds ``s`` and reads ``s ^ 8``, so from reset the count reads 8, 1, 10, 3,
@@ -179,12 +322,16 @@ The four survivors change no port in the functional mode:
   plain count does, so the status sender leaves its settle state in the same
   cycle. The count is read nowhere else, stops outside the settle state, and
   that state is entered again only through reset, which clears ``s``.
+  Proved on ``mvr_registers`` in under a second. The same proof on the whole
+  top found no answer in 15 minutes, twice.
 * 21, ``GROUP == read_row[1:0]`` stuck at 1 in the address of window bank 3
   (row group 1). The two arms differ only for a read of the row below, that is
   ``read_row[1:0]`` = 0. Then ``read_row + 1`` has no carry into bits 3:2, so
   ``read_row_below[3:2]`` equals ``read_row[3:2]`` and both arms give the same
   address. The arms without a read are equal anyway. No signal changes at
-  all. The same holds in groups 2 and 3, but not in group 0.
+  all. The same holds in groups 2 and 3, but not in group 0. Proved on
+  ``mvr_window_cache`` in about a second, and on the whole top register by
+  register in 8 s.
 * 8, the clock of the sequencer's command gate inverted. With ``test_mode``
   low, the gate's latch is open while ``clk`` is high and its output rises at
   the falling edge, so the command registers load half a cycle before the
@@ -195,13 +342,40 @@ The four survivors change no port in the functional mode:
   current buffer's start delay, ``vector_read``, ``vector_capture``), and all
   of those are low in that cycle. Reset clears both versions alike. Only with
   ``test_mode`` high, when the gate passes the inverted clock every cycle, do
-  the registers differ, and sign-off holds that pin low.
+  the registers differ, and sign-off holds that pin low. The mutant shows
+  only in timing: the paths into the command registers would have half a
+  cycle, and their hold would be checked at the falling edge. On the
+  sequencer alone the equivalence checker finds ``cmd_block`` different at the
+  sequencer's ports, which is the early load in the cycle before
+  ``cmd_valid``. On the whole top it reported a difference at
+  ``win_bank0``'s ``A_ADDR[3]`` after 76 frames, but marked its witness
+  incomplete, and in its trace the address register of bank 0 is 0 in both
+  designs and no named net differs. We take that as no answer.
 * 109, ``vout_write`` without its reset. It takes ``final_valid``, which
   reset holds at 0, at the first rising edge after reset is asserted, so it
   can differ only until that edge. A write at that edge lands in
   ``vout_fifo`` entry 0, because the write address and ``vout_count`` are
   held at 0. After release the FIFO counts as empty, and the first result
-  writes entry 0 again before anything can read it.
+  writes entry 0 again before anything can read it. On the sequencer alone
+  the equivalence checker reports the write at ``vout_fifo``'s ``A_WEN`` in
+  reset. It compares macros at their pins and cannot follow the entry being
+  written again. A test
+  cannot see the mutant either. ``core_reset`` already asserts ``rst_n``
+  while a result waits on ``vout`` and checks that the readies and
+  ``vout_valid`` drop, which is all that the interface document (section
+  Resets) asks of the outputs in reset. ``vout_data`` is not specified in reset, and the mutant
+  leaves it unchanged anyway, because ``vout_load`` is reset.
+
+Each proof applies a patch from ``tests/mutants`` to a copy of the RTL and
+compares the module that it touches with the original. Both start from their
+resets asserted together, registers are free rather than paired, and a
+register without a reset may hold any value once the reset has been seen.
+The rest of the top is the same in both designs, so a module that equals the
+original at its ports leaves the top's ports unchanged. Glitches on clocks and
+resets are not looked for. Seen to fail: with ``settle_count[0]`` inverted
+instead of bit 3 the count reaches 31 after 16 cycles, and the checker
+reports a difference at ``reg_read_data[11]``. With the stuck-at moved to
+bank 1 (row group 0) it reports one at ``win_bank1``'s ``A_ADDR[0]``.
 
 Scan shift check
 ----------------
@@ -279,7 +453,10 @@ after the reset (768 errors).
 Known weaknesses
 ----------------
 
-* The bench runs the RTL at its default of four lanes only.
+* At eight lanes only ``workload`` and ``core_reset`` run in CI, and
+  sign-off's bench, coverage and mutants see four lanes alone.
+* Survivors 8 and 109 rest on the arguments in the section on mutants. No
+  proof or test covers them.
 * A status read is accepted against any count of its window and may be torn
   between two snapshots, so a late or early snapshot of a few cycles passes.
 * Blocks near a threshold write may take either value. A crossing that
@@ -297,3 +474,12 @@ Known weaknesses
   reset whose input is driven clears itself within a cycle or two and is not
   seen there (the pass-through valids were tried). The bench's own reset
   checks cover the values.
+* The SRAM access check runs only in RTL simulation. The power runs simulate
+  the netlist with the same stimulus and do not check it again.
+* A window or current bank read is judged by the read side's own stage
+  registers, which come from the same read state as the enables. A fault in
+  that shared state moves both sides and is seen only if a result changes.
+  Bank read addresses are not compared either.
+* The access totals print only after 256 idle cycles. Every run ends with a
+  longer drain and status reads, but a shorter run would show an earlier
+  total.

@@ -22,7 +22,9 @@ if [ ${#runs[@]} -eq 0 ]; then
 fi
 
 period_ns=7.407
-build=${MVR_BENCH_BUILD:-build/bench}
+lanes=${MVR_BENCH_LANES:-}
+build=${MVR_BENCH_BUILD:-build/bench${lanes:+_lanes$lanes}}
+jobs=${MVR_BENCH_JOBS:-4}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
@@ -34,7 +36,27 @@ else
 fi
 
 mkdir -p "$build"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+
+# Another lane count builds a copy of the top whose default is changed,
+# because the bench instantiates the design without parameters
+if [ -n "$lanes" ]; then
+    top=-1
+    for i in "${!rtl[@]}"; do
+        [ "$(basename "${rtl[$i]}")" = mvr.sv ] && top=$i
+    done
+    mkdir -p "$build/rtl"
+    if [ $top -ge 0 ]; then
+        sed -E "s/^(  parameter int LANES = )[0-9]+\$/\1$lanes/" "${rtl[$top]}" > "$build/rtl/mvr.sv"
+    fi
+    if [ $top -lt 0 ] || [ "$(grep -c "^  parameter int LANES = $lanes\$" "$build/rtl/mvr.sv")" -ne 1 ]; then
+        echo "cannot set LANES = $lanes in the top's RTL"
+        echo "0 passed, ${#runs[@]} failed (build)"
+        exit 1
+    fi
+    rtl[$top]="$build/rtl/mvr.sv"
+fi
+
+verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps -DFUNCTIONAL \
     --top-module mvr_tb -Itb -Mdir "$build/obj" -o mvr_tb \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \

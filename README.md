@@ -80,12 +80,16 @@ with the project's own checks counts as signed off.
     make place           # floorplan, scan, placement
     make gds             # clock tree, routing, final database and GDS
     make bench           # all bench runs in Verilator
+    make bench-lanes8    # the workload and a core reset run at LANES = 8
+    make equiv-mutants   # proofs that surviving mutants 13 and 21 change no port
     make unit            # the unit testbenches of the back end, front end and control
     make signoff         # everything to GDS, the sign-off run, the own checks and the hand-off views
     make ci              # what CI runs
 
 The test command is `make ci` (called by `.ci/run`). It runs the model tests,
-the three unit testbenches (`make unit`),
+the three unit testbenches (`make unit`), the workload and core reset bench
+runs at eight lanes (`make bench-lanes8`), the proofs of two surviving mutants
+(`make equiv-mutants`),
 `signoff run signoff/mvr.toml --only lock,design,bench,coverage,mutants`,
 synthesis, placement, the equivalence proofs of the synthesized and placed
 netlists, the early sign-off run on the placed DEF and the floorplan check.
