@@ -150,8 +150,8 @@ SIGNOFF_OUT := build/signoff/$(TOP)
 FINAL_NETLIST := $(ROUTE_DIR)/final.v
 
 # Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC and the pin order
--include flow/handoff.mk
 include scripts/reports.mk
+-include flow/handoff.mk
 
 # A release run leaves the kit's extra DRC rules out at this size, so a
 # second run of DRC alone keeps them. SIGNOFF_FLAGS=--record renews
