@@ -6,7 +6,9 @@ requirements and the plan. Each finding below gives the failing case they
 worked through, its severity, what the design does about it and the test or
 run that covers it. Bench runs are named by their ``+test=`` argument in the
 top-level testbench. A second round of cases came later from a reading of the
-plan and the requirements; those are S1 to S4.
+plan and the requirements; those are S1 to S4. A third round, C0 to C7, came
+from a reading of the signed-off layout, its pin order, constraints, flow
+scripts, checks and records, without running the flow.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +133,76 @@ plan and the requirements; those are S1 to S4.
      - quarter load on the routed netlist: 39.1% of full load in
        standard-cell power, after the clock buffers ahead of the gates were
        cut from 2.13 to 1.41 mW (clock power run, final sign-off)
+   * - C0
+     - medium
+     - The outline was fixed at RTL freeze but held by no limit, so a later
+       layout could grow the die unnoticed.
+     - The die area joins the specification's limits as a goal of at most
+       3,361,000 um2.
+     - sign-off goal ``die_area_um2``: 3,360,955 um2
+   * - C1
+     - high
+     - The SRAM access check could not fail. Each wrapper asserted that its
+       enable implied its own read or write, which the enable is built from,
+       so a needless read passed every run.
+     - Each unit checks every enable against the stage that consumes it: a
+       read must be captured and used, a write must store the oldest accepted
+       transfer not yet written. Totals of enabled against needed cycles are
+       printed per macro group in every run.
+     - every bench run; sign-off faults ``window_read_both_halves`` and
+       ``vin_read_every_command``, which the old check passed in all twelve
+       runs
+   * - C2
+     - high
+     - The pass-through pins were bunched in one 220 um band and out of bit
+       order (200, 150, 100, 0, 50, 201, ...), so both neighbours would
+       reorder 272 bits. The pin row walker kept the distance it had already
+       subtracted and fell back into the first stretch.
+     - Pins walk merged, non-overlapping stretches of shared macro height in
+       bit order, bit ``n`` level on both edges, spread over 647 um because a
+       compact band would take every Metal5 track over the centre column.
+     - floorplan check ``bus order`` and ``pass-through heights``, which fail
+       on the earlier DEF and on one moved pin
+   * - C3
+     - medium
+     - The die was 1.481:1 (2,217.60 x 1,496.88 um) around a 1.5:1 core.
+     - West and east margins of 33.60 and 34.44 um make it 2,245.32 x
+       1,496.88 um, 1.5:1, with the core unchanged.
+     - floorplan check ``die aspect``, which fails on the earlier DEF
+   * - C4
+     - medium
+     - ``scan_en`` was a constant in both modes, so its buffer tree to 4,028
+       flops was never timed.
+     - The shift mode leaves ``scan_en`` free with 10 ns of input delay, and
+       its crossing to chain 7 is bounded by one shift period. The flow lifts
+       the functional mode's constant before it reads the shift constraints.
+     - sign-off slack and crossings in the shift mode; the routing stage's
+       report of the enable's worst paths
+   * - C5
+     - low
+     - Four surviving mutants were argued unobservable, not shown.
+     - Mutants 13 and 21 are proved equal to the original at the ports of
+       the module they touch, from reset, with the equivalence checker.
+       Mutant 8 shows only in timing (the command registers load half a
+       cycle early with values that no reader uses), and 109 changes nothing
+       that the interface specifies in reset; both stay listed as argued.
+     - ``make equiv-mutants`` in CI, which fails on a wrong-bit variant of
+       each proved mutant
+   * - C6
+     - low
+     - The top level ran only at four lanes, so the 8-lane derivative was
+       integrated nowhere.
+     - The bench builds the top with ``LANES`` = 8, and CI runs the workload
+       and a core reset at eight lanes.
+     - ``make bench-lanes8`` in CI: 32.000 cycles per vector; a broken lane 7
+       fails both runs
+   * - C7
+     - low
+     - The quarter-load margin rested on the router's power figure alone,
+       the fast-corner hold path was unnamed and the stricter antenna deck
+       was a hand run.
+     - Sign-off's own power on the quarter and idle runs is recorded beside
+       the script's, the worst hold path is named in the run record, and the
+       stricter deck runs in ``make signoff`` and fails on any marker.
+     - ``make signoff`` (``antenna_strict``, which fails on an inverter with
+       200 um of Metal1 on its input); run record of the release

@@ -389,8 +389,10 @@ schedule tells a cycle ahead.
 Read data leaves a macro up to 5.45 ns after the clock at the slow corner, so
 DOUT goes straight into capture flip-flops with no logic in between, and the
 row-group mux comes a cycle later. A macro's ``MEN`` is high only in a cycle
-with a read or a write, which an assertion in each wrapper checks in every
-run. BIST inputs are tied off, ``A_DLY`` is tied high, and the byte masks are
+with a needed access: a read whose data the next stage captures and uses, or
+a write that stores a transfer its port accepted. Each unit that drives
+macros checks every enable against that consumer in every simulation run and
+prints enabled against needed cycles per macro group. BIST inputs are tied off, ``A_DLY`` is tied high, and the byte masks are
 all ones. The macro clocks are gated with their unit.
 
 Clocks, resets and test
