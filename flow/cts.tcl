@@ -155,22 +155,43 @@ foreach inst [find_insts sg13g2_slgcp_* *] {
 estimate_parasitics -placement
 report_macro_hold 5_0_ideal
 
-# SRAM clock gates stand at their macro's clock pins, so that each drives its
-# pins without a buffer
+# SRAM clock gates stand at their macro's clock pins. The only gate cell
+# alone gives 0.59 ns of slew at an SRAM clock pin at the slow corner, where
+# the SRAM allows 0.595, so each gate drives its pins through one buffer
+# beside them.
+set drive_master [[ord::get_db] findMaster $macro_clock_buffer]
+set index 0
 foreach gate $macro_gates {
   set x 0
   set y 0
-  set pins 0
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+  set pins {}
+  set gated_net [[$gate findITerm GCLK] getNet]
+  foreach iterm [$gated_net getITerms] {
     if {[[$iterm getInst] isBlock]} {
       set box [$iterm getBBox]
       incr x [expr {([$box xMin] + [$box xMax]) / 2}]
       incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-      incr pins
+      lappend pins $iterm
     }
   }
-  $gate setLocation [expr {$x / $pins}] [expr {$y / $pins}]
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+
+  set buffer [odb::dbInst_create $block $drive_master macro_clock_drive_$index]
+  set driven [odb::dbNet_create $block macro_clock_$index]
+  $driven setSigType CLOCK
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $driven
+  }
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm X] connect $driven
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $gate setLocation $x $y
+  incr index
 }
+global_connect
 detailed_placement
 
 # The registers on the clock port share one buffer, so that their branch is
@@ -411,14 +432,33 @@ foreach net $root_nets {
   }
 }
 
+# SRAM clock pins behind a gate, on its output or behind its buffer
+proc sram_clock_pins {gate} {
+  set found {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[$iterm getInst] isBlock]} {
+      lappend found $iterm
+    } elseif {[$iterm isInputSignal] && [set output [clock_output [$iterm getInst]]] ne ""} {
+      foreach load [[$output getNet] getITerms] {
+        if {[[$load getInst] isBlock]} {
+          lappend found $load
+        }
+      }
+    }
+  }
+  return $found
+}
+
 foreach gate $macro_gates {
   set clock_pin [$gate findITerm CLK]
   set leaf [$clock_pin getNet]
   set macro_arrival 0
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[[$iterm getInst] isBlock]} {
-      set macro_arrival [expr {max($macro_arrival, [get_property [iterm_pin $iterm] arrival_max_rise])}]
-    }
+  set pins [sram_clock_pins $gate]
+  if {[llength $pins] == 0} {
+    error "cts: no SRAM clock pin behind [$gate getName]"
+  }
+  foreach iterm $pins {
+    set macro_arrival [expr {max($macro_arrival, [get_property [iterm_pin $iterm] arrival_max_rise])}]
   }
   set advance [expr {$macro_clock_lead - ($mean_arrival - $macro_arrival)}]
   if {$advance <= 0} {

@@ -20,6 +20,8 @@ set delay_driver_delay 0.12
 
 # SRAM clocks lead the registers' mean arrival by this much at the slow corner
 set macro_clock_lead 1.2
+# Drives each SRAM clock pin behind its gate
+set macro_clock_buffer sg13g2_buf_4
 
 # Repair at both corners
 set setup_margin 0.1
