@@ -154,17 +154,25 @@ include scripts/reports.mk
 -include flow/handoff.mk
 
 # A release run leaves the kit's extra DRC rules out at this size, so a
-# second run of DRC alone keeps them. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# second run of DRC alone keeps them, beside the own checks.
 SIGNOFF_FLAGS ?=
 signoff: synth equiv gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --only drc --out $(SIGNOFF_OUT).extra_drc || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 6 --only drc --out $(SIGNOFF_OUT).extra_drc > $(SIGNOFF_OUT).extra_drc.log 2>&1 & \
+	extra_drc=$$!; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-power || status=1; \
+	wait $$extra_drc || status=1; \
+	tail -n 4 $(SIGNOFF_OUT).extra_drc.log; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
+
+# A release compares its figures with runs/signoff.csv, which only a run of
+# its own may renew
+.PHONY: signoff-record
+signoff-record: synth equiv gds
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT).record
 
 # The project's own checks on the final layout, each under its key in
 # signoff/pending; power uses the parasitics that sign-off extracted
