@@ -139,7 +139,7 @@ scripts, checks and records, without running the flow.
        layout could grow the die unnoticed.
      - The die area joins the specification's limits as a goal of at most
        3,361,000 um2.
-     - sign-off goal ``die_area_um2``: 3,360,955 um2
+     - sign-off goal ``die_area_um2``: 3,360,975 um2
    * - C1
      - high
      - The SRAM access check could not fail. Each wrapper asserted that its

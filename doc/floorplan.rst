@@ -41,7 +41,7 @@ the core. Its width is then 1.5 times that height, 2,245.32 um, and the
 68.04 um left over from the core is split between west and east. The west
 margin is a whole number of sites (70 x 0.48 um), so that the rows start on
 the grid of the routing tracks, which count from the die's origin; the east
-margin takes the remaining 34.44 um. The die is 3,360,955 um2.
+margin takes the remaining 34.44 um. The die is 3,360,975 um2.
 
 Macro strips
 ------------
