@@ -1,39 +1,265 @@
 Integration notes
 =================
 
-The refiner is one flat block. This note lists what the chip around it must
-provide and what it gets, beyond the port list in the interface document.
+The refiner is delivered as one flat hard macro, 2,245.32 x 1,496.88 um, with
+its 12 SRAMs inside. This note is for the chip team: what the block needs
+from the chip, what the hand-off files are, and where the figures come from.
+The ports themselves are specified in the interface document. Figures below
+come from the release run named in the README.
 
-Clocks and resets
------------------
+Outline and orientation
+-----------------------
 
-``clk`` runs at 135 MHz and ``ring_clk`` at 27 MHz, asynchronous to each
-other. In scan shift both run at 25 MHz. The block's constraints are
-``constraints/mvr_func.sdc`` and ``constraints/mvr_shift.sdc``; both read
-``constraints/mvr_common.tcl``, which counts the port budgets from the mean
-clock arrival at the block's registers once the clock tree is built.
+The die is 2,245.32 um wide and 1,496.88 um tall (1.5:1, 3,360,975 um2), and
+is meant to be placed unrotated (R0, the orientation of the DEF and the LEF
+abstract), with ``win_*``, ``cur_*`` and ``vin_*`` on the north edge. A
+mirrored placement works electrically but reverses the pin order that the
+neighbours route to.
 
-``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released inside
-the block through two-flop synchronizers, so the chip may release them at any
-time. ``rst_n`` must be the core reset of the whole converter: the estimator,
-the window and block producers, the memory controller's return path and the
-frame interpolator restart with it, and the controller holds ``pt_in_valid``
-low until 3 ``clk`` cycles after its release.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Signal pins
+     - Layer
+   * - north
+     - ``win_data[63:0]`` over the west strip, ``vin_*``, ``cur_*``,
+       ``win_valid`` and ``win_ready`` over the centre, ``win_data[127:64]``
+       over the east strip
+     - Metal2
+   * - south
+     - ``ring_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` in
+       the west, ``clk`` and ``rst_n`` in the centre, ``vout_*`` in the east
+     - Metal2
+   * - west
+     - ``pt_in_valid``, ``pt_in_data[271:0]``
+     - Metal3
+   * - east
+     - ``pt_out_valid``, ``pt_out_data[271:0]``
+     - Metal3
+
+Every bus is in bit order along its edge. The pass-through bus enters and
+leaves at the same heights, bit ``n`` of ``pt_in_data`` level with bit ``n``
+of ``pt_out_data``, spread from y = 246.96 to 1,246.98 um in eight stretches,
+so the memory controller and the frame interpolator connect to it without
+reordering. ``mvr_pins.csv`` and the pin order document give each pin's edge,
+layer, centre and width.
+
+Routing over the block
+----------------------
+
+No layer is free over the block. Its logic routes on Metal1 to Metal5, the
+grid has TopMetal1 straps north to south and TopMetal2 straps east to west,
+10 um wide, and the abstract obstructs all seven layers over the whole block
+except a 5 um band inside the outline, where only the pins' own wires run.
+The chip reaches a signal pin from outside the outline on the pin's layer.
+The supply pins are TopMetal2 patches under the TopMetal2 obstruction; a
+chip router may report its stripe on them as touching an obstruction, which
+is the same net and is clean in the GDS.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Scan shift
+     - Insertion delay to the registers, slow / typical / fast
+   * - ``clk``
+     - 7.407 ns (135 MHz)
+     - 40 ns
+     - 2.53 / 1.62 / 1.10 ns
+   * - ``ring_clk``
+     - 37.037 ns (27 MHz)
+     - 40 ns
+     - 0.51 / 0.32 / 0.21 ns
+
+The two clocks are asynchronous to each other. The insertion delays are the
+mean clock arrival at the block's registers, and the block's port budgets in
+the interface document count from that arrival, not from the clock pin. The
+hand-off's constraint files have the reference already resolved: each is
+written per mode and corner with plain numbers, and
+``mvr_port_reference.txt`` gives the register and the arrival they were
+taken from. For example, ``vin_data`` has an input budget of 2.6 ns, and at
+the slow corner the reference register's clock arrives 2.2977 ns (early) to
+2.6141 ns (late) after the clock port, so ``mvr_func_slow.sdc`` sets its
+-max input delay to 5.2141 ns and its -min to 2.2977 ns. The numbers give a
+path no credit for clock buffers that it shares with the reference register,
+so they are slightly pessimistic. The chip's clock tree should deliver each
+clock to the block's clock pin so that the block's registers see the same
+edge as the neighbours' registers that talk to them.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+     - The other domain meanwhile
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - every buffer, slot and FIFO, the readies, ``vout_valid`` and
+       ``pt_out_valid``; the core's configuration is marked as not landed
+     - the ring keeps answering with its registers and sends the whole
+       configuration again; no block starts until it has landed
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles (148 ns)
+     - the registers to their reset values, ``ring_out_valid``
+     - the core keeps running with its last configuration and takes the
+       reset values at the first block start after they land
+
+Both resets are asserted asynchronously and released through two-flop
+synchronizers inside the block, so the chip may release them at any time.
+No port accepts a transfer in reset: the readies are low from the assertion
+of ``rst_n`` until at least two ``clk`` cycles after its release, and the
+ring ignores ``ring_in_*`` while ``ring_rst_n`` holds the node. ``rst_n`` must
+be the core reset of the whole converter, because the memory controller's
+return path and the frame interpolator are reset with it and the controller
+holds ``pt_in_valid`` low until 3 ``clk`` cycles after the release.
+
+Pass-through bus
+----------------
+
+The 272-bit read-return bus passes through two ``clk`` register stages with
+no ready: a beat at ``pt_in_*`` at edge ``n`` leaves on ``pt_out_*`` from edge
+``n + 2`` for one cycle. Its flops stand in 60 um columns along the west and
+east edges, next to their pins. In reset ``pt_out_valid`` is low and
+``pt_out_data`` holds its last valid beat, and a beat presented during reset
+is lost, which the controller's own reset ensures does not happen.
 
 Test
 ----
 
-``test_mode`` opens every clock gate and bypasses both reset synchronizers,
-and must stay low in the system. ``scan_en`` and ``test_mode`` are static in
-the functional mode. Chains 0 to 6 shift on ``clk`` and chain 7 on
-``ring_clk``; the chain lengths are written by the placement stage to
-``build/place/reports/scan_chains.txt``.
+``test_mode`` opens every clock gate and takes both reset ports straight to
+the flops, past their synchronizers; it must be held low in the system. In
+test, ``scan_en`` selects shift (high) or capture (low), and both clocks run
+at 40 ns from the tester. ``scan_en`` is timed in the shift mode: it may
+arrive up to 10 ns after the clock edge and settles at every scan flop within
+the cycle, with 23.9 ns of setup slack at the slow corner and 0.151 ns of
+hold slack at the fast one after routing.
 
-Pins and floorplan
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 6
+     - ``clk``
+     - 561, 562, 561, 562, 561, 562, 561
+   * - 7
+     - ``ring_clk``
+     - 98
+
+Every flop of the block is on a chain (4,028 in all). Chain ``k`` runs from
+``scan_in[k]`` to ``scan_out[k]``, with ``scan_in`` sampled and ``scan_out``
+changing on the rising edge of the chain's clock.
+
+Supply and IR drop
 ------------------
 
-The north edge carries ``win_*``, ``cur_*`` and ``vin_*``; the south edge
-``vout_*``, ``ring_*``, ``clk``, ``rst_n`` and the test ports; the west edge
-``pt_in_*`` and the east edge ``pt_out_*``. Signals use Metal1 to Metal5.
-Supply enters only at five VDD and five VSS pins on TopMetal2 along the north
-and south edges, and the chip's grid must reach each of them.
+The block has one supply, 1.2 V, entering only at ten pins on TopMetal2,
+each 24 x 16.68 um at the die edge over the end of a TopMetal1 strap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - North edge, centre x (um)
+     - South edge, centre x (um)
+   * - VDD
+     - 408.60, 1,128.60, 1,848.60
+     - 768.60, 1,488.60
+   * - VSS
+     - 738.60, 1,458.60
+     - 378.60, 1,098.60, 1,818.60
+
+The chip's grid must reach every pin. At sign-off's full-load power
+(38.10 mW, typical corner) each net carries 31.75 mA, and 39.69 mA at 1.25
+times that load. The specification allows 2% (24 mV) of static drop on each
+rail at 1.25 times full-load power, from the chip's supply to the block's
+cells, and the drops add. The block's own grid takes 4.06 mV on VDD and
+7.13 mV on VSS of it, which leaves 19.9 mV (1.66%) on VDD and 16.9 mV (1.41%)
+on VSS for the chip's grid up to the block's pins (``mvr_ir.rpt``). In
+sign-off's solution the two north VSS pins carry about 14 mA each and the
+three south ones about 1 mA each, so the chip should not count on the south
+VSS pins to share the current evenly. The grid's current density at 1.25
+times full load is at most a third of the kit's limits, which the kit gives
+for 105 C only; it gives none at 125 C.
+
+Metal fill and density
+----------------------
+
+The block is delivered without metal fill, and the kit's density rules were
+not run on it, so its per-layer densities are unmeasured. The chip's fill
+must be added on the merged GDS around the block's own shapes (the abstract
+obstructs every layer, so a fill step that honours the abstract would leave
+the block empty), and the chip's density check then covers the block's area.
+The fill must keep the kit's spacing to the block's wires and stay off the
+SRAMs, whose layouts the kit provides.
+
+Antennas
+--------
+
+Sign-off checks antennas by the technology LEF's rules on every net of the
+block and found none. Because the kit's antenna deck counts a diode that only
+a higher metal joins, a stricter copy of it, with diodes not counted, runs on
+the block's GDS at every sign-off and found no marker. The abstract gives each
+signal pin its antenna areas, so the chip's router can check its own nets
+into the block.
+
+Hand-off files
+--------------
+
+``make handoff`` builds these into ``build/handoff`` from the routed block
+and the sign-off run on it, with ``SHA256SUMS`` and ``MANIFEST.txt``, which
+names the commit and the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Purpose
+   * - ``mvr.gds``
+     - layout, without fill, for the chip's GDS merge
+   * - ``mvr.lef``
+     - abstract: size, pins and obstructions, for placement and routing
+   * - ``mvr.v``
+     - routed netlist, for chip-level simulation and equivalence
+   * - ``mvr_slow.lib``, ``mvr_typ.lib``, ``mvr_fast.lib``
+     - timing views, for chip-level timing (see below)
+   * - ``mvr_slow_1p08V_125C.spef`` and the typical and fast ones
+     - the block's extracted parasitics, for flat chip-level timing
+   * - ``mvr_func_*.sdc``, ``mvr_shift_*.sdc``
+     - the block's constraints per mode and corner, plain SDC
+   * - ``mvr_port_reference.txt``
+     - the clock arrival that the port budgets count from
+   * - ``mvr_pins.csv``
+     - every pin with edge, layer, centre and width
+   * - ``mvr_power.rpt``
+     - power of the full-load, quarter-load and idle runs with their parts
+   * - ``mvr_ir.rpt``, ``mvr_current_density.csv``
+     - static drop per supply net and the grid's current density
+
+Timing views
+~~~~~~~~~~~~
+
+The views were written from the routed block with sign-off's parasitics, one
+corner per session, from the functional constraints without port drivers.
+Their setup and hold arcs include the block's on-chip variation derates,
+while the clock-to-output arcs are nominal and take the chip's 5% derates.
+Output tables count the output pin's own capacitance in the load. Held
+against the same paths timed flat on the block, no arc is more than 0.01 ps
+optimistic, and none more than 7.1 ps pessimistic at the slow corner, 6.6 ps
+at typical and 4.0 ps at fast (``make handoff`` fails beyond 2 ps optimistic
+or 15 ps pessimistic). The views leave out the scan shift mode (``scan_en``
+and ``test_mode`` have no arcs), the reset bound (the block bounds ``rst_n``
+and ``ring_rst_n`` to 7.407 ns from the port to the synchronizers, and the
+views hold a looser recovery arc instead), clock uncertainty, power and
+noise. The fast view times the SRAMs with the kit's -55 C models, because the
+kit has no -40 C view for them; no port path passes through an SRAM.

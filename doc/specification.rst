@@ -394,9 +394,10 @@ a write that stores a transfer its port accepted. Each unit that drives
 macros checks every enable against that consumer in every simulation run and
 prints enabled against needed cycles per macro group. BIST inputs are tied off, ``A_DLY`` is tied high, and the byte masks are
 all ones. The macro clocks are gated with their unit, and each gate drives its
-SRAM's clock pins through one buffer beside them, because the gate cell alone
-leaves about 0.59 ns of slew at an SRAM clock pin at the slow corner, where
-the SRAM allows 0.595 ns.
+SRAM's clock pins through one buffer beside them. The gate cell, the kit's
+only one, has the drive of a unit inverter, and alone it left between 0.34
+and 0.64 ns of slew at an SRAM clock pin at the slow corner, depending on
+its wire, where the SRAM allows 0.595 ns.
 
 Clocks, resets and test
 -----------------------

@@ -99,3 +99,23 @@ macros. Each row names its record.
      - 0
      - 625,462
      - 2026-12-24-final-signoff
+   * - first full sign-off on the 1.5:1 die, before the SRAM clock buffers
+     - 438276e
+     - sign-off (FAIL: slew 0.636 ns at an SRAM clock pin)
+     - +0.277 (router, after routing)
+     - 0
+     - +0.250 (router, slow)
+     - none
+     - 0
+     - not recorded
+     - 2026-12-24-release-1.0
+   * - release 1.0: make signoff from a clean checkout, as a release
+     - e6639ac
+     - sign-off (PASS, release), extra DRC rules pass, every own check passes
+     - +0.517
+     - 0
+     - +0.076 (fast)
+     - none
+     - 0
+     - 632,687
+     - 2026-12-24-release-1.0

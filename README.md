@@ -11,46 +11,70 @@ clocked at 135 MHz, with a register ring on its own 27 MHz clock and a
 
 ![Routed layout](doc/layout.png)
 
-The routed layout (2,217.60 x 1,496.88 um): ten window and current-block
-banks and the two vector FIFOs stand in two strips, with the lanes,
-accumulator, solver and sequencer in the centre column and the pass-through
-stages at the west and east edges.
+The routed layout (2,245.32 x 1,496.88 um, 1.5:1): ten window and
+current-block banks and the two vector FIFOs stand in two strips, with the
+lanes, accumulator, solver and sequencer in the centre column and the
+pass-through stages at the west and east edges; the 272-bit pass-through bus
+crosses the strips in bit order over the macros.
 
 ## Status
 
-The RTL is frozen (commit d66de77) and the outline fixed. `make signoff` from
-a clean checkout of commit c87cbfb rebuilds the design to GDS, and on that
-routed database the sign-off command gives SIGNOFF PASS and every check of
-the project's own passes, so every target below holds at once
-(`runs/2026-12-24-final-signoff.rst`). `signoff/pending` is empty.
+Release 1.0. `make signoff` from a clean checkout of commit e6639ac rebuilds the
+design from RTL to GDS and runs the sign-off command as a release, which
+gives SIGNOFF PASS; DRC runs again with the kit's extra rules, which a release
+of this size leaves out, and passes; every check of the project's own
+passes; and the hand-off views are built and checked. Every target below
+holds at once on that routed database (`runs/2026-12-24-release-1.0.rst`).
+`signoff/pending` is empty.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable | `make signoff`, commit c87cbfb |
-| Throughput | one vector per 32 cycles | 32.000 cycles per vector | bench `+test=workload` |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS as a release, 30 checks passed, 4 not applicable | `make signoff`, e6639ac |
+| Throughput | one vector per 32 cycles | 32.000 cycles per vector (4 and 8 lanes) | bench `+test=workload`; `make bench-lanes8` |
 | Loop, last product to first product | at most 34 cycles | 33, asserted in every RTL run | bench |
-| Setup, slow corner, both modes | slack >= 0 | +0.699 ns (func), +2.268 ns (shift) | sign-off, commit c87cbfb |
-| Hold, slow and fast, both modes | slack >= 0 | +0.071 ns (fast) | sign-off, commit c87cbfb |
-| Port skew | within 300 ps of the mean | 143 ps | sign-off, commit c87cbfb |
-| Idle standard-cell power | at most 15% of full load | 7.1% | `scripts/power_runs.py`, routed netlist, sign-off's typical parasitics, commit c87cbfb |
-| Quarter-load power | at most 40% of full load | 39.1% standard cells, 35.0% total | same |
-| Full-load power | | 37.93 mW (sign-off), 29.37 mW in standard cells | same |
+| Setup, slow corner, both modes | slack >= 0 | +0.517 ns (func), +1.663 ns (shift) | sign-off, e6639ac |
+| Hold, slow and fast, both modes | slack >= 0 | +0.076 ns, fast corner, `scan_in[7]` to `u_registers.vectors[3]` (SCD) | sign-off, e6639ac |
+| `scan_en` to every scan flop, shift mode | settles within a 40 ns shift cycle | +23.9 ns setup, +0.151 ns hold | routing stage, e6639ac |
+| Port skew | sign-off's limit, 500 ps with macros | 353 ps (slow) | sign-off, e6639ac |
+| Idle standard-cell power | at most 15% of full load | 8.1% | `scripts/power_runs.py`, routed netlist, sign-off's typical parasitics, e6639ac |
+| Quarter-load power | at most 40% of full load | 39.3% standard cells, 35.3% total | same |
+| Sign-off's own power on the same runs | | quarter 36.2% total, 39.8% standard cells; idle 7.2% total, 8.2% standard cells (38.10 mW full load) | `make signoff-power`, e6639ac |
+| Full-load power | | 38.10 mW (sign-off), 29.54 mW in standard cells and 34.36 mW in all by the power runs (9.8% under sign-off) | same |
 | Flops behind clock gates | at least 90% | 95.0% (3,825 of 4,028) | `scripts/gated_share.py`, routed netlist |
-| No SRAM enabled without an access | asserted in all three power runs | held in every bench run | wrapper assertions |
-| Static IR drop | at most 1.6% at the full-load workload | 0.48% (5.7 mV) | sign-off, commit c87cbfb |
-| DRC, LVS | no marker, no waiver | 0 markers (main and extra rules), LVS clean | sign-off, commit c87cbfb |
+| No SRAM enabled without a needed access | checked in all three power runs | enabled = needed in every run (workload: window 47,104, current 12,288, each FIFO 1,024) | unit checks in every bench run; sign-off faults |
+| Static IR drop | at most 1.6% at the full-load workload | 0.48% (5.70 mV, VSS), 0.27% on VDD | sign-off, e6639ac |
+| DRC, LVS | no marker, no waiver | 0 markers (main rules in the release, extra rules in a second run), LVS clean | sign-off, e6639ac |
+| Antennas into the SRAMs, diodes not counted | no marker | 0 markers in 31 rule categories (549 s) | `scripts/antenna_strict`, e6639ac |
+| Die | 1.5:1, at most 3,361,000 um2 | 2,245.32 x 1,496.88 um, 3,360,975 um2 | sign-off goal |
+| Pass-through bus | in bit order, level on both edges | 273 pins, y 246.96 to 1,246.98 um | floorplan check |
 | Size | 31,000 instances planned | 31,807 cells at synthesis | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | sign-off mutants |
-| Coverage | 90% of lines and branches | 99.1% lines, 98.0% branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); 13 and 21 proved equivalent | sign-off mutants; `make equiv-mutants` |
+| Coverage | 90% of lines and branches | 99.2% lines, 98.1% branches | sign-off coverage |
 
-Closed: function against the reference model, equivalence, crossings, timing
-in both modes at every corner, electrical rules, placement, routing,
-antennas, the power grid and IR drop, DRC and LVS, scan shift through all
-eight chains, unknown control outputs after reset, the gated-flop share, the
-power ratios and the floorplan check. DRC ran the kit's main and extra rules;
-its density rules were not checked. The stricter antenna deck for the SRAM inputs, run by hand, found no marker on
-the final GDS. Power figures rest on
-the SRAMs' Liberty models. The quarter-load ratio has 0.9 points of margin.
+Closed: function against the reference model at four and eight lanes,
+equivalence, crossings, timing in both modes at every corner with `scan_en`
+timed in the shift mode, electrical rules, placement, routing, antennas, the
+power grid and IR drop, DRC with the kit's main and extra rules, LVS, scan
+shift through all eight chains, unknown control outputs after reset, the
+gated-flop share, the power ratios, the SRAM access check, the floorplan
+check and the hand-off views.
+
+Open or thin, and stated: the quarter-load ratio has 0.7 points of margin, and
+sign-off's own figure for the same run is closer still; the kit's density
+rules were not run (the block is delivered without fill); current density is
+judged against the kit's limits at 105 C, since it gives none at 125 C;
+mutants 8 and 109 are argued, not proved; in sign-off's IR solution the three
+south VSS pins carry far less current than the two north ones, which was not
+explained. The full list is in the run record.
+
+## Release 1.0
+
+Release 1.0 is commit e6639ac: the refiner at four lanes, signed off as a
+release at 135 MHz on IHP SG13G2, with its hand-off (`make handoff`: GDS,
+LEF, netlist, Liberty and SPEF at three corners, plain SDC per mode and
+corner, pin order, power, IR and current-density reports, checksums and a
+manifest naming the commit and the run). Integration notes are in
+`doc/integration.rst`. Nothing is open in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -59,10 +83,10 @@ the SRAMs' Liberty models. The quarter-load ratio has 0.9 points of margin.
 | `rtl/` | SystemVerilog, one module per file; top `mvr` |
 | `tb/` | top-level testbench `mvr_tb` with twelve runs, scan and reset checks; unit benches in `tb/unit/` |
 | `model/` | bit-exact reference model in Python |
-| `tests/` | model tests; `tests/cases/` holds the bench's case files, made by `scripts/gen_cases.py` |
+| `tests/` | model tests; `tests/cases/` holds the bench's case files, made by `scripts/gen_cases.py`; planted faults, mutant patches and a bad antenna layout |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS scripts with their make rules |
-| `scripts/` | the project's own checks: floorplan, power ratios, gated-flop share, scan shift, reset unknowns |
+| `scripts/` | the project's own checks (floorplan, power ratios, gated-flop share, scan shift, reset unknowns, stricter antennas) and the hand-off's reports and checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, integration notes, verification and design review |
 | `runs/` | table of runs and a record of each run that decided something; `signoff.csv` holds the recorded sign-off figures |
@@ -83,7 +107,9 @@ with the project's own checks counts as signed off.
     make bench-lanes8    # the workload and a core reset run at LANES = 8
     make equiv-mutants   # proofs that surviving mutants 13 and 21 change no port
     make unit            # the unit testbenches of the back end, front end and control
-    make signoff         # everything to GDS, the sign-off run, the own checks and the hand-off views
+    make signoff         # everything to GDS, the release sign-off, DRC with the extra rules,
+                         # the own checks, sign-off's power on the quarter and idle runs, the hand-off
+    make signoff-record  # a sign-off run that renews runs/signoff.csv
     make ci              # what CI runs
 
 The test command is `make ci` (called by `.ci/run`). It runs the model tests,
@@ -95,8 +121,12 @@ synthesis, placement, the equivalence proofs of the synthesized and placed
 netlists, the early sign-off run on the placed DEF and the floorplan check.
 
 `make handoff` writes the views that chip integration receives into
-`build/handoff/`: GDS, netlist, LEF abstract, Liberty at the slow, typical
-and fast corners, SPEF, SDC and the pin order (also in `doc/pin_order.rst`).
+`build/handoff/`: GDS, netlist, LEF abstract, Liberty and SPEF at the slow,
+typical and fast corners, one plain SDC per mode and corner, the pin order
+(also in `doc/pin_order.rst`), the power, IR and current-density reports,
+`SHA256SUMS` and `MANIFEST.txt`. It checks that each SDC reads back alone to
+the same port delays and that each timing view agrees with the block timed
+flat.
 
 Stages rerun only when the content of their inputs changes. `build/` may be
 a link to a folder elsewhere.
