@@ -30,8 +30,8 @@ holds at once on that routed database (`runs/2026-12-24-release-1.0.rst`).
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS as a release, 31 checks passed, 3 not applicable | `make signoff`, e6639ac |
-| Throughput | one vector per 32 cycles | 32.000 cycles per vector (4 and 8 lanes) | bench `+test=workload`; `make bench-lanes8` |
-| Loop, last product to first product | at most 34 cycles | 33, asserted in every RTL run | bench |
+| Throughput | one vector per 32 cycles | 32.000 cycles per vector (4 and 8 lanes) | sign-off bench `+test=workload`, e6639ac; `make bench-lanes8` in CI |
+| Loop, last product to first product | at most 34 cycles | 33, asserted in every RTL run | sign-off bench, e6639ac |
 | Setup, slow corner, both modes | slack >= 0 | +0.517 ns (func), +1.663 ns (shift) | sign-off, e6639ac |
 | Hold, slow and fast, both modes | slack >= 0 | +0.076 ns, fast corner, `scan_in[7]` to `u_registers.vectors[3]` (SCD) | sign-off, e6639ac |
 | `scan_en` to every scan flop, shift mode | settles within a 40 ns shift cycle | +23.9 ns setup, +0.151 ns hold | routing stage, e6639ac |
@@ -40,16 +40,16 @@ holds at once on that routed database (`runs/2026-12-24-release-1.0.rst`).
 | Quarter-load power | at most 40% of full load | 39.3% standard cells, 35.3% total | same |
 | Sign-off's own power on the same runs | | quarter 36.2% total, 39.8% standard cells; idle 7.2% total, 8.2% standard cells (38.10 mW full load) | `make signoff-power`, e6639ac |
 | Full-load power | | 38.10 mW (sign-off), 29.54 mW in standard cells and 34.36 mW in all by the power runs (9.8% under sign-off) | same |
-| Flops behind clock gates | at least 90% | 95.0% (3,825 of 4,028) | `scripts/gated_share.py`, routed netlist |
+| Flops behind clock gates | at least 90% | 95.0% (3,825 of 4,028) | `scripts/gated_share.py`, routed netlist, e6639ac |
 | No SRAM enabled without a needed access | checked in all three power runs | enabled cycles = needed accesses in every run; workload: window 47,104, current 12,288, each FIFO 1,024; quarter: 11,040, 2,880 and 240; idle: 0 in every group | unit checks in every bench run of sign-off's bench, e6639ac; sign-off faults `window_read_both_halves`, `vin_read_every_command` |
 | Static IR drop | at most 1.6% at the full-load workload | 0.48% (5.70 mV, VSS), 0.27% on VDD | sign-off, e6639ac |
 | DRC, LVS | no marker, no waiver | 0 markers (main rules in the release, extra rules in a second run), LVS clean | sign-off, e6639ac |
 | Antennas into the SRAMs, diodes not counted | no marker | 0 markers in 31 rule categories (549 s) | `scripts/antenna_strict`, e6639ac |
-| Die | 1.5:1, at most 3,361,000 um2 | 2,245.32 x 1,496.88 um, 3,360,975 um2 | sign-off goal |
-| Pass-through bus | in bit order, level on both edges | 273 pins, y 246.96 to 1,246.98 um | floorplan check |
-| Size | 31,000 instances planned | 31,807 cells at synthesis | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); survivors 13 and 21 proved to change no port | sign-off mutants; `make equiv-mutants` |
-| Coverage | 90% of lines and branches | 99.2% lines, 98.1% branches | sign-off coverage |
+| Die | 1.5:1, at most 3,361,000 um2 | 2,245.32 x 1,496.88 um, 3,360,975 um2 | sign-off goal, e6639ac |
+| Pass-through bus | in bit order, level on both edges | 273 pins, y 246.96 to 1,246.98 um | floorplan check, routed DEF, e6639ac |
+| Size | 31,000 instances planned | 31,807 cells at synthesis | sign-off, e6639ac |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); survivors 13 and 21 proved to change no port | sign-off mutants, e6639ac; `make equiv-mutants` |
+| Coverage | 90% of lines and branches | 99.2% lines, 98.1% branches | sign-off coverage, e6639ac |
 
 Closed: function against the reference model at four and eight lanes,
 equivalence, crossings, timing in both modes at every corner with `scan_en`
