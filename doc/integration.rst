@@ -140,8 +140,9 @@ the flops, past their synchronizers; it must be held low in the system. In
 test, ``scan_en`` selects shift (high) or capture (low), and both clocks run
 at 40 ns from the tester. ``scan_en`` is timed in the shift mode: it may
 arrive up to 10 ns after the clock edge and settles at every scan flop within
-the cycle, with 23.9 ns of setup slack at the slow corner and 0.151 ns of
-hold slack at the fast one after routing.
+the cycle: at the slow corner its latest arrival at a scan flop is 11.9 ns
+after the port, with 17.1 ns of setup slack, and its hold slack at the fast
+corner is 0.151 ns.
 
 .. list-table::
    :header-rows: 1

@@ -41,7 +41,9 @@ Before and after
      - +0.076 ns
    * - ``scan_en`` in the shift mode
      - a constant, not timed
-     - +23.9 ns setup (slow), +0.151 ns hold (fast), after routing
+     - latest arrival at a scan flop 24.51 ns (12.62 ns at the port, so 11.9 ns
+       through the tree), +17.14 ns setup at the slow corner; +0.151 ns hold
+       (fast)
    * - worst slew at an SRAM clock pin, slow corner (limit 0.595 ns)
      - 0.335 ns
      - below 0.312 ns, the worst slew at any pin (an SRAM data input)
@@ -94,8 +96,15 @@ and the configuration and status crossings, which the functional paths now
 carry in the shift mode too, are listed for both modes. The flow lifts the
 functional mode's constant before it reads the shift constraints, since
 ``read_sdc`` adds to the constraints in force. The enable's tree is the
-placement's buffering of a 4,028-load net, about 22 buffers deep and some 9 ns
-long at the slow corner; it is timed but not balanced.
+placement's buffering of a 4,028-load net, about 22 buffers deep and some 9 to 12 ns
+long at the slow corner; it is timed but not balanced. Its latest arrival,
+read in a session of the router's timer on the routed database with sign-off's
+slow parasitics over all 4,126 SCE pins, is 24.51 ns after the clock edge at
+``u_pass_through.pt_out_data[198]``, which leaves +17.14 ns of setup slack.
+The routing stage's own report of the enable's worst path, on the router's
+extraction, named a ring flop at +23.87 ns and missed that endpoint; the cause
+was not traced. Sign-off's slack check covers these paths in the shift mode
+(worst shift setup +1.663 ns, on another path).
 
 The first full sign-off run of these changes failed sign-off's slew check at
 ``win_bank6``'s clock pin, 0.636 ns against 0.595, after the new shift
@@ -227,5 +236,7 @@ Not run or not judged
 - In sign-off's IR solution the three south VSS pins carry 1 to 2 mA each
   against some 14 to 20 mA at the two north ones; the grid there was read
   and looks symmetric to VDD's, and the cause was not found.
+- The routing stage's report of ``scan_en``'s worst path missed the worst
+  endpoint (+23.87 against +17.14 ns); the cause was not traced.
 - The timing views' read-back and comparison use the router's timer; a
   second timer read one view once by hand, outside make.

@@ -34,7 +34,7 @@ holds at once on that routed database (`runs/2026-12-24-release-1.0.rst`).
 | Loop, last product to first product | at most 34 cycles | 33, asserted in every RTL run | sign-off bench, e6639ac |
 | Setup, slow corner, both modes | slack >= 0 | +0.517 ns (func), +1.663 ns (shift) | sign-off, e6639ac |
 | Hold, slow and fast, both modes | slack >= 0 | +0.076 ns, fast corner, `scan_in[7]` to `u_registers.vectors[3]` (SCD) | sign-off, e6639ac |
-| `scan_en` to every scan flop, shift mode | settles within a 40 ns shift cycle | +23.9 ns setup, +0.151 ns hold | routing stage, e6639ac |
+| `scan_en` to every scan flop, shift mode | settles within a 40 ns shift cycle | latest arrival 11.9 ns after the port (24.51 ns from the clock edge with the 10 ns input delay), +17.14 ns setup at the slow corner; +0.151 ns hold (fast) | timer on the routed database with sign-off's slow parasitics, e6639ac; hold from the routing stage |
 | Port skew | sign-off's limit, 500 ps with macros | 353 ps (slow) | sign-off, e6639ac |
 | Idle standard-cell power | at most 15% of full load | 8.1% | `scripts/power_runs.py`, routed netlist, sign-off's typical parasitics, e6639ac |
 | Quarter-load power | at most 40% of full load | 39.3% standard cells, 35.3% total | same |
