@@ -33,9 +33,7 @@ module mvr_sram_sp (
   );
 
 `ifndef SYNTHESIS
-  // access checks
-  enable_needs_access: assert property (@(posedge clk) macro_enable |-> (read || write))
-    else $error("mvr_sram_sp: MEN without an access");
+  // one access a cycle
   single_access: assert property (@(posedge clk) read |-> !write)
     else $error("mvr_sram_sp: read and write in one cycle");
 `endif

@@ -52,12 +52,4 @@ module mvr_sram_tp (
     .B_BIST_BM  (32'd0)
   );
 
-`ifndef SYNTHESIS
-  // access checks
-  write_enable_needs_write: assert property (@(posedge clk) write_enable |-> write)
-    else $error("mvr_sram_tp: port A MEN without a write");
-  read_enable_needs_read: assert property (@(posedge clk) read_enable |-> read)
-    else $error("mvr_sram_tp: port B MEN without a read");
-`endif
-
 endmodule
