@@ -48,6 +48,7 @@ BENCH_DIR := build/bench
 # Layout rules: flow/flow.mk builds these files
 -include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 FLOORPLAN_DEF ?= build/floorplan/$(TOP).def
 PLACE_DEF ?= build/place/4_place.def
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
