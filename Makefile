@@ -48,7 +48,6 @@ BENCH_DIR := build/bench
 # Layout rules: flow/flow.mk builds these files
 -include flow/flow.mk
 include scripts/checks.mk
-include eco/eco.mk
 FLOORPLAN_DEF ?= build/floorplan/$(TOP).def
 PLACE_DEF ?= build/place/4_place.def
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
@@ -153,6 +152,7 @@ FINAL_NETLIST := $(ROUTE_DIR)/final.v
 # Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC and the pin order
 include scripts/reports.mk
 -include flow/handoff.mk
+include eco/eco.mk
 
 # A release run leaves the kit's extra DRC rules out at this size, so a
 # second run of DRC alone keeps them, beside the own checks.
