@@ -215,6 +215,7 @@ def main():
     parser.add_argument("--layout", required=True, help="netlist of the released layout")
     parser.add_argument("--registers", required=True, help="file of the registers that must change")
     parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--max-fanout", type=int, default=8, help="loads a layout net may reach")
     parser.add_argument("--out", required=True, help="Tcl file of the patch")
     args = parser.parse_args()
 
@@ -269,17 +270,26 @@ def main():
             raise SystemExit(f"register {name} is not in the layout")
     print(f"registers changed: {len(changed)}")
 
-    # Layout nets by value, their roots ahead of buffers first
-    by_value = {}
+    # Layout nets by value, roots ahead of buffers, then the fewest loads
+    by_value = defaultdict(list)
     for net in list(layout.driver) + sorted(layout.inputs):
         word = layout.value(net)
         if weight(word) < MIN_WEIGHT:
             continue
         driver = layout.driver.get(net)
         buffered = driver is not None and is_buffer(cells[layout.instances[driver[0]].cell])
-        rank = (buffered, len(layout.loads.get(net, [])))
-        if word not in by_value or rank < by_value[word][0]:
-            by_value[word] = (rank, net)
+        by_value[word].append(((buffered, len(layout.loads.get(net, []))), net))
+    for candidates in by_value.values():
+        candidates.sort()
+    added_loads = defaultdict(int)
+
+    def layout_net(word, uses):
+        """A layout net of this value that can take these loads, if any."""
+        for (_, loads), net in by_value.get(word, []):
+            if loads + added_loads[net] + uses <= args.max_fanout:
+                added_loads[net] += uses
+                return net
+        return None
 
     # Cones of the new synthesis, cut where the layout has the net
     mapped = {}
@@ -307,21 +317,23 @@ def main():
             connections.append((tie, pin, out))
             mapped[net] = out
             return out
-        if word in by_value:
-            mapped[net] = by_value[word][1]
+        uses = max(1, len(new.loads.get(net, [])))
+        source = layout_net(word, uses)
+        if source is not None:
+            mapped[net] = source
             return mapped[net]
         complement = ~word & MASK
-        if complement in by_value:
-            source = by_value[complement][1]
-            if source not in inverters:
+        source = None if complement in inverters else layout_net(complement, 1)
+        if complement in inverters or source is not None:
+            if complement not in inverters:
                 inverter = new_name("cell")
                 out = new_name("net")
                 new_cells.append((inverter, "sg13g2_inv_1"))
                 nets.append(out)
                 connections.append((inverter, "A", source))
                 connections.append((inverter, "Y", out))
-                inverters[source] = out
-            mapped[net] = inverters[source]
+                inverters[complement] = out
+            mapped[net] = inverters[complement]
             return mapped[net]
         if net not in new.driver:
             raise SystemExit(f"net {net} of the new cone has no driver and no match in the layout")
@@ -351,6 +363,15 @@ def main():
     registers = []
     for name, pin in changed:
         registers.append((name, pin, map_net(new.pin_net(name, pin))))
+
+    # Loads that the patch puts on layout nets, held to the fanout limit
+    layout_loads = defaultdict(int)
+    for name, pin, net in connections:
+        if net in layout.driver and not pin.startswith(("X", "Y")):
+            layout_loads[net] += 1
+    for net, count in layout_loads.items():
+        if len(layout.loads.get(net, [])) + count > args.max_fanout:
+            raise SystemExit(f"layout net {net} would reach {len(layout.loads[net]) + count} loads")
 
     def word(text):
         return "{" + text + "}"
