@@ -177,17 +177,21 @@ signoff-record: synth equiv gds
 
 # The project's own checks on the final layout, each under its key in
 # signoff/pending; power uses the parasitics that sign-off extracted
+# (OWN_DESIGN and OWN_OUT let the ECO run them on its own database)
+OWN_DESIGN ?= design.json
+OWN_OUT ?= build
 own-checks:
 	status=0; \
 	scripts/own_check floorplan python3 scripts/check_floorplan.py $(FINAL_DEF) || status=1; \
-	scripts/own_check scan_shift scripts/scan_shift_sim $(FINAL_NETLIST) --out build/scan_sim || status=1; \
-	scripts/own_check reset_unknown_rtl scripts/reset_xcheck --out build/reset_xcheck || status=1; \
-	scripts/own_check reset_unknown scripts/reset_xcheck $(FINAL_NETLIST) --out build/reset_xcheck || status=1; \
+	scripts/own_check scan_shift scripts/scan_shift_sim $(FINAL_NETLIST) --out $(OWN_OUT)/scan_sim || status=1; \
+	scripts/own_check reset_unknown_rtl scripts/reset_xcheck --design $(OWN_DESIGN) --out $(OWN_OUT)/reset_xcheck || status=1; \
+	scripts/own_check reset_unknown scripts/reset_xcheck $(FINAL_NETLIST) --out $(OWN_OUT)/reset_xcheck || status=1; \
 	scripts/own_check gated_share python3 scripts/gated_share.py $(FINAL_NETLIST) || status=1; \
-	scripts/own_check power_ratios python3 scripts/power_runs.py $(FINAL_NETLIST) --odb $(ROUTE_DIR)/final.odb \
+	scripts/own_check power_ratios python3 scripts/power_runs.py $(FINAL_NETLIST) --design $(OWN_DESIGN) \
+	    --odb $(ROUTE_DIR)/final.odb \
 	    --spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef --signoff-report $(SIGNOFF_OUT)/report.json \
-	    --out build/power_final || status=1; \
-	scripts/own_check antenna_strict scripts/antenna_strict $(FINAL_GDS) $(TOP) build/antenna_strict || status=1; \
+	    --out $(POWER_OUT) || status=1; \
+	scripts/own_check antenna_strict scripts/antenna_strict $(FINAL_GDS) $(TOP) $(OWN_OUT)/antenna_strict || status=1; \
 	exit $$status
 
 # Antenna rules on the final GDS with diodes not counted, for the SRAM inputs

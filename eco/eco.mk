@@ -4,7 +4,7 @@
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
-ECO_COPIED := design.json rtl tb model tests scripts
+ECO_COPIED := design.json rtl tb model tests scripts/gen_cases.py scripts/run_bench.sh scripts/run_unit_benches.sh
 
 # Patched copy: the 1.0 tree with the patches in eco/, its case sets made
 # again by the patched generator and model
@@ -16,7 +16,9 @@ $(STAMPS)/eco_src.sha256: FORCE
 
 $(ECO_SRC)/design.json: $(STAMPS)/eco_src.sha256
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	mkdir -p $(ECO_SRC)/scripts
+	cp -r $(filter-out scripts/%,$(ECO_COPIED)) $(ECO_SRC)/
+	cp $(filter scripts/%,$(ECO_COPIED)) $(ECO_SRC)/scripts/
 	rm -rf $(ECO_SRC)/tests/cases
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch; done
 	cd $(ECO_SRC) && python3 scripts/gen_cases.py > gen_cases.log
@@ -87,3 +89,56 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/gds.py
 	    $(PYTHON_EXE) flow/gds.py $(ECO_FINAL_DEF) $@ > $(ECO_ROUTE_DIR)/logs/gds.log 2>&1 \
 	    || { tail -20 $(ECO_ROUTE_DIR)/logs/gds.log; exit 1; }
 	tail -3 $(ECO_ROUTE_DIR)/logs/gds.log
+
+# Proof of the ECO's routed netlist against the patched RTL's synthesis,
+# register by register with scan held off; with eco-equiv it ties the ECO
+# netlist to the patched RTL
+ECO_EQUIV_LAYOUT_DIR := $(ECO_DIR)/equiv_layout
+
+.PHONY: eco-equiv-layout
+eco-equiv-layout: $(ECO_EQUIV_LAYOUT_DIR)/passed
+
+$(STAMPS)/eco_equiv_layout.sha256: $(ECO_FINAL_DEF) $(ECO_EQUIV_DIR)/passed FORCE
+	$(call content_stamp,$(ECO_SYNTH) $(ECO_FINAL_NETLIST) $(EQUIV_NETLIST_JOB) scripts/strip_outputs.py,$(EQUIV_TOOL_VERSION))
+
+$(ECO_EQUIV_LAYOUT_DIR)/passed: $(STAMPS)/eco_equiv_layout.sha256
+	$(call run_netlist_equivalence,$(ECO_SYNTH),$(ECO_FINAL_NETLIST),$(ECO_EQUIV_LAYOUT_DIR),scan_out,scan_en: 0)
+	touch $@
+
+# Sign-off of the ECO, and the 1.0 targets' own checks, power runs and
+# hand-off on its database. The sub-makes take the ECO's files in place of
+# the 1.0 ones and never remake them.
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+ECO_SIGNOFF_OUT := build/signoff/$(TOP)-eco
+ECO_ON_LAYOUT := --no-print-directory ROUTE_DIR=$(ECO_ROUTE_DIR) FINAL_DEF=$(ECO_FINAL_DEF) \
+    FINAL_GDS=$(ECO_FINAL_GDS) FINAL_NETLIST=$(ECO_FINAL_NETLIST) \
+    SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+    HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff_work POWER_OUT=$(ECO_DIR)/power_final \
+    SIGNOFF_POWER_DIR=$(ECO_DIR)/signoff_power OWN_DESIGN=$(ECO_DIR)/design.json OWN_OUT=$(ECO_DIR) \
+    -o $(ECO_FINAL_DEF) -o $(ECO_FINAL_GDS) -o $(ECO_ROUTE_DIR)/final.odb -o $(ECO_FINAL_NETLIST)
+
+.PHONY: eco-own-checks eco-signoff-power eco-handoff eco-signoff eco-signoff-record
+eco-own-checks:
+	$(MAKE) own-checks $(ECO_ON_LAYOUT)
+
+eco-signoff-power:
+	$(MAKE) signoff-power $(ECO_ON_LAYOUT)
+
+eco-handoff:
+	$(MAKE) handoff $(ECO_ON_LAYOUT)
+
+eco-signoff: eco-src eco-equiv eco-gds eco-equiv-layout
+	status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --release --out $(ECO_SIGNOFF_OUT) || status=$$?; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 6 --only drc --out $(ECO_SIGNOFF_OUT).extra_drc > $(ECO_SIGNOFF_OUT).extra_drc.log 2>&1 & \
+	extra_drc=$$!; \
+	$(MAKE) --no-print-directory eco-bench eco-bench-lanes8 eco-model-test || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-power || status=1; \
+	wait $$extra_drc || status=1; \
+	tail -n 4 $(ECO_SIGNOFF_OUT).extra_drc.log; \
+	$(MAKE) --no-print-directory eco-handoff || status=1; \
+	exit $$status
+
+eco-signoff-record: eco-src eco-equiv eco-gds
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --record --out $(ECO_SIGNOFF_OUT).record

@@ -85,12 +85,12 @@ def run_logged(command, log_path, timeout, environment=None):
 
 # Simulation
 
-def write_file_list(out_dir, netlist):
-    with open("design.json") as file:
+def write_file_list(out_dir, netlist, design):
+    with open(design) as file:
         bench = json.load(file)["bench"]
     sram = f"{KIT}/sg13g2_sram/verilog"
     cells = f"{KIT}/sg13g2_stdcell/verilog"
-    lines = ["+define+FUNCTIONAL"]
+    lines = ["+define+FUNCTIONAL"] + [f"+define+{define}" for define in bench.get("defines") or []]
     lines += [f"+incdir+{folder}" for folder in bench["inc"]]
     lines += [f"{sram}/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
               f"{sram}/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
@@ -310,6 +310,7 @@ def main():
     parser.add_argument("--odb", help="placed or routed database of the netlist")
     parser.add_argument("--spef", help="extracted parasitics of the netlist")
     parser.add_argument("--out", help="default: build/power")
+    parser.add_argument("--design", default="design.json", help="design description of the bench")
     parser.add_argument("--signoff-report", help="sign-off's report.json, whose full-load power "
                         "this run's must match")
     parser.add_argument("--activity", action="append", default=[], metavar="RUN=SAIF",
@@ -346,7 +347,7 @@ def measure(args):
         given[run] = path
 
     # Simulation, one run at a time with the simulator's threads
-    file_list, top = write_file_list(args.out, args.netlist)
+    file_list, top = write_file_list(args.out, args.netlist, args.design)
     runs = {}
     for run in RUNS:
         if run in given:
