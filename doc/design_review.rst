@@ -8,7 +8,11 @@ run that covers it. Bench runs are named by their ``+test=`` argument in the
 top-level testbench. A second round of cases came later from a reading of the
 plan and the requirements; those are S1 to S4. A third round, C0 to C7, came
 from a reading of the signed-off layout, its pin order, constraints, flow
-scripts, checks and records, without running the flow.
+scripts, checks and records, without running the flow. A fourth round, E1 to
+E15, came from a review of the release 1.1 ECO's plan against the
+requirements and the specification, made before any patch was accepted,
+with the 1.0 reference model run on the blocks it names. Its words are
+``vout_data`` in hexadecimal.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +210,125 @@ scripts, checks and records, without running the flow.
        stricter deck runs in ``make signoff`` and fails on any marker.
      - ``make signoff`` (``antenna_strict``, which fails on an inverter with
        200 um of Metal1 on its input); run record of the release
+   * - E1
+     - none
+     - The fallback with the first offset at -8 and +8, each axis and mixed:
+       still#40, mv (9, 8), det1 18871, det2 0, o1 (+8, -8) leaves 1.0
+       singular with offset 0, and 1.1 with offset (+8, -8), confidence 0.
+       The warp is the solver's first-pass result, which the solver clamps
+       to -8..8, so its five bits are exact.
+     - none needed
+     - regenerated case sets (fallbacks at both limits), ``warp_in_range``
+       assertion
+   * - E2
+     - low
+     - No fallback block near ``ref`` saturation: mv (1023, 511) with
+       o1 (+8, -8) gives ``03fc1fff`` in 1.1, mv (1024, 512) with o1 (-8, -8)
+       steps back inside to ``03fe1ff8``. The second stage is unchanged and
+       matches the rule for every 16-bit mv and offset in -8..8, but only in
+       that range.
+     - fallback items at mv 1023, 1024, -1024, -1025 and 511, 512, -512,
+       -513 in the generator; an assertion that the warp lies in -8..8
+     - case set ``special`` of the 1.1 bench, ``warp_in_range``
+   * - E3
+     - low
+     - No block with det2 exactly at a threshold above 0. At THRESHOLD =
+       15516 with det2 = 15516 the block falls back (``04001ff0``); at 15515 it
+       solves (``04021ff0``). A sign-extended threshold of 65535 would solve a
+       block that must fall back.
+     - a block with det2 = THRESHOLD > 0, the same block at THRESHOLD - 1,
+       and one at 65535
+     - case set ``special_thr`` of the 1.1 bench; the control unit bench draws
+       T - 1, T and T + 1
+   * - E4
+     - none
+     - THRESHOLD changing between the passes of one block: special_thr#61 at
+       its captured threshold 8919 gives ``00063fd8``; had the second pass
+       seen 0 it would give ``10057fe8``. Both passes read one captured entry.
+     - none needed
+     - runs ``thr_change`` and ``ring_reset`` with 1.1 expectations
+   * - E5
+     - none
+     - Interleaved blocks: block 4's first result writes context entry 0
+       before block 3's second result reads entry 3, and entry 3 is reloaded
+       only after its last read, at both lane counts.
+     - none needed
+     - the workload at 4 and 8 lanes with 1.1 expectations
+   * - E6
+     - none
+     - A first-singular block whose solver offset is not 0 (det1 = 2975,
+       o1 (-8, -8), THRESHOLD = 2975): the sequencer stores a warp of 0, so
+       1.1 gives ``80000000``.
+     - none needed
+     - ``singular_warp_zero`` assertion; first-pass threshold-edge blocks in
+       the 1.1 sets
+   * - E7
+     - low
+     - Nothing stated why a second result can never read a context entry
+       left over from before a core reset, which 1.1 would now pass on as an
+       offset.
+     - ``context_written_first``: a simulation-only mask, cleared by the
+       reset, asserts that every second result reads an entry that its first
+       pass wrote
+     - the assertion in every 1.1 run, ``core_reset`` and ``resets`` among
+       them
+   * - E8
+     - none
+     - Context registers have no reset and hold scan values after test; 1.1
+       passes the warp through where 1.0 forced 0.
+     - none needed: every entry is written before it is read (E7)
+     - four-state reset check on the patched RTL and the ECO netlist
+   * - E9
+     - medium
+     - The interface defined ``singular`` as "either pass was singular", and
+       the specification's result formula had only the 1.0 rule.
+     - both rules, by release, in the specification (section "Threshold and
+       result") and the interface (``vout_data``)
+     - this review of the documents
+   * - E10
+     - medium
+     - ``SINGULAR`` reads less in 1.1 for the same input (special_thr 22 to
+       20, thr_change 8 to 7), and a fallback cannot be told from a block
+       that barely solved.
+     - ``SINGULAR`` keeps counting vectors handed out with ``singular`` set;
+       the interface and the integration notes say that 1.1 counts
+       first-pass-singular blocks alone
+     - the top-level bench's status check, which counts bit 31 of accepted
+       words
+   * - E11
+     - medium
+     - Every fallback in the 1.0 sets has both first offsets at +8 or -8,
+       so a variant that kept only the warp's top bits would pass.
+     - fallback blocks with inside offsets, a zero axis and unequal axes,
+       (+4, -8) and (+8, +3) among them; the control unit bench's result
+       rule follows 1.1
+     - 1.1 case sets; mutants of the patched RTL
+   * - E12
+     - low
+     - Regenerating the cases with a patched model could change the test
+       inputs themselves, since the generator selects blocks on the model's
+       ``singular`` field.
+     - the generator selects on the pass fields, so the 1.1 sets keep the
+       1.0 inputs and only expected words change
+     - the generator's own comparison of the regenerated inputs
+   * - E13
+     - medium
+     - The plan did not name the 1.1 hand-off, the power runs on the ECO
+       netlist or the README's table for 1.1.
+     - ``make signoff`` runs the ECO's own checks, power runs and hand-off;
+       the 1.0 hand-off stays buildable
+     - ``make signoff``; the README's release 1.1 section
+   * - E14
+     - low
+     - ``ID`` stays 0x4D56, so software cannot tell the releases apart.
+     - kept, since a new ID would change the ring's registers; the interface
+       says the release is known from the chip's own identification
+     - none
+   * - E15
+     - none
+     - Confidence, pass-through, rate and loop: ``final_confidence`` and
+       ``final_vector`` keep their functions, and the 11 listed registers are
+       exactly those whose next state changes.
+     - none needed
+     - the ECO's first step, which stops unless exactly those 11 change;
+       the proofs of the ECO netlist

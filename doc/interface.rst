@@ -186,10 +186,19 @@ Pixels are 8-bit unsigned luma. Pixel ``i`` of a beat lies in bits
      - refined vertical vector in 1/8 pel, two's complement, saturated to -4096..4095
    * - 30:27
      - ``confidence``
-     - 0 (none) to 15, from the exponent of the second pass's determinant
+     - 0 (none) to 15, from the exponent of the second pass's determinant;
+       0 if either pass was singular
    * - 31
      - ``singular``
-     - the system of either pass was singular; offset and confidence are 0
+     - from release 1.1, the first pass's system was singular, and offset and
+       confidence are 0 (release 1.0: the system of either pass was singular)
+
+A block whose second pass alone is singular leaves release 1.1 with the first
+pass's offset, confidence 0 and ``singular`` clear. Release 1.0 handed it out
+with offset 0 and ``singular`` set. Such a fallback looks like a block that
+solved with confidence 0, and only the pair of releases tells them apart: the
+``ID`` register is 0x4D56 in both, so the release in a chip is known from the
+chip's own identification.
 
 ``ref_x = sat(8*mv_x + offset_x)`` and ``ref_y = sat(8*mv_y + offset_y)``,
 where the offsets lie in -8..8. The arithmetic is given in the
@@ -298,7 +307,9 @@ although its beats are still passed on.
      - ``SINGULAR``
      - read
      - 0x0000
-     - refined vectors handed out with ``singular`` set, modulo 65536
+     - refined vectors handed out with ``singular`` set, modulo 65536; from
+       release 1.1 these are the blocks whose first pass is singular, and a
+       block that falls back to its first pass is not counted
    * - 4 to 7
      -
      - read

@@ -133,13 +133,54 @@ A pass is singular when ``det <= max(0, THRESHOLD)``, with the threshold that
 the block captured at its start. ``THRESHOLD`` is unsigned (0 to 65535), so
 this is ``det <= THRESHOLD`` with ``det`` signed and the threshold
 zero-extended. The first pass's offset, or ``(0, 0)`` if it
-was singular, is the warp of the second pass. Then::
+was singular, is the warp of the second pass. From release 1.1 on::
 
-    singular   = singular1 | singular2
-    offset     = singular ? 0 : clamp(o1 + o2, -8, 8)        for x and y
-    confidence = singular ? 0 : clamp((exp2 - 16) >> 1, 0, 15)
+    singular   = singular1
+    offset     = singular1 ? 0 : singular2 ? o1 : clamp(o1 + o2, -8, 8)   for x and y
+    confidence = (singular1 | singular2) ? 0 : clamp((exp2 - 16) >> 1, 0, 15)
     ref_x      = clamp(8*mv_x + offset_x, -8192, 8191)
     ref_y      = clamp(8*mv_y + offset_y, -4096, 4095)
+
+So a block whose second pass alone is singular falls back to its first
+pass's offset, which is already in -8..8, with confidence 0 and ``singular``
+clear. Release 1.0, whose hand-off stays as it was signed off, treated such a
+block as singular::
+
+    singular   = singular1 | singular2                               (1.0)
+    offset     = singular ? 0 : clamp(o1 + o2, -8, 8)                (1.0)
+    confidence = singular ? 0 : clamp((exp2 - 16) >> 1, 0, 15)       (1.0)
+
+.. list-table:: Result by release
+   :header-rows: 1
+
+   * - First pass
+     - Second pass
+     - Offset, 1.0
+     - Offset, 1.1
+     - Confidence
+     - ``singular``, 1.0
+     - ``singular``, 1.1
+   * - singular
+     - singular
+     - 0
+     - 0
+     - 0
+     - 1
+     - 1
+   * - solved
+     - singular
+     - 0
+     - ``o1``
+     - 0
+     - 1
+     - 0
+   * - solved
+     - solved
+     - clamp(o1 + o2, -8, 8)
+     - clamp(o1 + o2, -8, 8)
+     - from ``exp2``
+     - 0
+     - 0
 
 A block whose first pass is singular warps its second pass by ``(0, 0)``,
 which repeats the first pass, so it is singular in both. Only the reverse
@@ -147,7 +188,11 @@ combination, a second pass alone singular, occurs. The second pass's clamp at
 -16..16 never shows at ``vout_data``, since the sum is clamped to -8..8
 anyway; only the solver's own result shows it.
 
-The reference model in ``model/`` computes exactly this.
+The reference model in ``model/`` computes the 1.0 rule, and the release 1.1
+ECO's patch to it the 1.1 rule. The ``SINGULAR`` status register counts the
+vectors handed out with ``singular`` set in either release, so from 1.1 on it
+counts the blocks whose first pass is singular, and a block that falls back
+is not counted.
 
 Schedule
 --------
