@@ -155,10 +155,12 @@ foreach inst [find_insts sg13g2_slgcp_* *] {
 estimate_parasitics -placement
 report_macro_hold 5_0_ideal
 
-# SRAM clock gates stand at their macro's clock pins. The only gate cell
-# alone gives 0.59 ns of slew at an SRAM clock pin at the slow corner, where
-# the SRAM allows 0.595, so each gate drives its pins through one buffer
-# beside them.
+# SRAM clock gates start at their macro's clock pins, but the later
+# legalizations and the setup repair pull each gate towards its own clock
+# driver, up to 430 um from the pins on this outline. Over that wire the
+# kit's clock gate, which comes in one size, gives up to 0.59 ns of slew at
+# an SRAM clock pin at the slow corner, where the SRAM allows 0.595, so each
+# gate drives its pins through a buffer (0.12 to 0.17 ns).
 set drive_master [[ord::get_db] findMaster $macro_clock_buffer]
 set index 0
 foreach gate $macro_gates {
