@@ -153,6 +153,7 @@ FINAL_NETLIST := $(ROUTE_DIR)/final.v
 include scripts/reports.mk
 -include flow/handoff.mk
 include eco/eco.mk
+include eco/bench.mk
 
 # A release run leaves the kit's extra DRC rules out at this size, so a
 # second run of DRC alone keeps them, beside the own checks.
@@ -210,7 +211,8 @@ clock-power:
 	grep '^CLOCK POWER' $(POWER_OUT)/clock_power.log
 
 # Everything that CI runs on a landing
-CI_STEPS := model-test unit bench-lanes8 equiv-mutants signoff-bench synth place equiv equiv-place early check-floorplan
+CI_STEPS := model-test unit bench-lanes8 equiv-mutants signoff-bench eco-model-test eco-unit eco-bench-on-1.0 eco-signoff-bench \
+    synth place equiv equiv-place early check-floorplan
 ci: $(CI_STEPS)
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 

@@ -142,3 +142,9 @@ eco-signoff: eco-src eco-equiv eco-gds eco-equiv-layout
 
 eco-signoff-record: eco-src eco-equiv eco-gds
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --record --out $(ECO_SIGNOFF_OUT).record
+
+# The ECO configuration's lock, design and testbench checks on the patched
+# copy, for CI
+.PHONY: eco-signoff-bench
+eco-signoff-bench: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out $(ECO_SIGNOFF_OUT).bench
