@@ -90,7 +90,17 @@ def write_file_list(out_dir, netlist, design):
         bench = json.load(file)["bench"]
     sram = f"{KIT}/sg13g2_sram/verilog"
     cells = f"{KIT}/sg13g2_stdcell/verilog"
-    lines = ["+define+FUNCTIONAL"] + [f"+define+{define}" for define in bench.get("defines") or []]
+    lines = ["+define+FUNCTIONAL"]
+    # The bench's own defines go into a file read first, since a file list
+    # drops the quotes of a string value
+    defines = bench.get("defines") or []
+    if defines:
+        header = os.path.join(out_dir, "bench_defines.svh")
+        with open(header, "w") as file:
+            for define in defines:
+                name, _, value = define.partition("=")
+                file.write(f"`define {name} {value}\n")
+        lines.append(header)
     lines += [f"+incdir+{folder}" for folder in bench["inc"]]
     lines += [f"{sram}/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
               f"{sram}/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
