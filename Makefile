@@ -154,9 +154,11 @@ include scripts/reports.mk
 -include flow/handoff.mk
 include eco/eco.mk
 include eco/bench.mk
+include eco/mutants.mk
 
 # A release run leaves the kit's extra DRC rules out at this size, so a
-# second run of DRC alone keeps them, beside the own checks.
+# second run of DRC alone keeps them, beside the own checks. Release 1.1's
+# ECO follows on the 1.0 database, with the same steps.
 SIGNOFF_FLAGS ?=
 signoff: synth equiv gds
 	status=0; \
@@ -168,6 +170,7 @@ signoff: synth equiv gds
 	wait $$extra_drc || status=1; \
 	tail -n 4 $(SIGNOFF_OUT).extra_drc.log; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # A release compares its figures with runs/signoff.csv, which only a run of
@@ -211,7 +214,7 @@ clock-power:
 	grep '^CLOCK POWER' $(POWER_OUT)/clock_power.log
 
 # Everything that CI runs on a landing
-CI_STEPS := model-test unit bench-lanes8 equiv-mutants signoff-bench eco-model-test eco-unit eco-bench-on-1.0 eco-signoff-bench \
+CI_STEPS := model-test unit bench-lanes8 equiv-mutants signoff-bench eco-model-test eco-unit eco-bench-on-1.0 eco-mutants eco-signoff-bench \
     synth place equiv equiv-place early check-floorplan
 ci: $(CI_STEPS)
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"

@@ -132,7 +132,7 @@ eco-signoff: eco-src eco-equiv eco-gds eco-equiv-layout
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --release --out $(ECO_SIGNOFF_OUT) || status=$$?; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 6 --only drc --out $(ECO_SIGNOFF_OUT).extra_drc > $(ECO_SIGNOFF_OUT).extra_drc.log 2>&1 & \
 	extra_drc=$$!; \
-	$(MAKE) --no-print-directory eco-bench eco-bench-lanes8 eco-model-test || status=1; \
+	$(MAKE) --no-print-directory eco-model-test eco-unit eco-bench eco-bench-lanes8 eco-bench-on-1.0 eco-mutants || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff-power || status=1; \
 	wait $$extra_drc || status=1; \
@@ -148,3 +148,14 @@ eco-signoff-record: eco-src eco-equiv eco-gds
 .PHONY: eco-signoff-bench
 eco-signoff-bench: eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out $(ECO_SIGNOFF_OUT).bench
+
+# Worst paths through the changed logic, with sign-off's parasitics
+.PHONY: eco-paths
+eco-paths:
+	@mkdir -p $(ECO_DIR)/paths
+	ECO_DB=$(ECO_ROUTE_DIR)/final.odb SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics ECO_REGISTERS=eco/registers.txt \
+	    SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ECO_DIR)/paths REPORTS_DIR=$(ECO_DIR)/paths \
+	    NUM_CORES=$(ROUTER_THREADS) taskset -c $(ROUTER_CPUS) \
+	    $(call run_router,flow/eco_paths.tcl,$(ECO_DIR)/paths/eco_paths.log) > /dev/null \
+	    || { tail -20 $(ECO_DIR)/paths/eco_paths.log; exit 1; }
+	grep '^eco_paths:' $(ECO_DIR)/paths/eco_paths.log
