@@ -218,8 +218,8 @@ with the 1.0 reference model run on the blocks it names. Its words are
        The warp is the solver's first-pass result, which the solver clamps
        to -8..8, so its five bits are exact.
      - none needed
-     - regenerated case sets (fallbacks at both limits), ``warp_in_range``
-       assertion
+     - blocks 0 to 7 of the 1.1 ``fallback`` set, and one fallback in each
+       1.0 set; ``warp_in_range``
    * - E2
      - low
      - No fallback block near ``ref`` saturation: mv (1023, 511) with
@@ -227,19 +227,21 @@ with the 1.0 reference model run on the blocks it names. Its words are
        steps back inside to ``03fe1ff8``. The second stage is unchanged and
        matches the rule for every 16-bit mv and offset in -8..8, but only in
        that range.
-     - fallback items at mv 1023, 1024, -1024, -1025 and 511, 512, -512,
-       -513 in the generator; an assertion that the warp lies in -8..8
-     - case set ``special`` of the 1.1 bench, ``warp_in_range``
+     - fallback blocks with ``ref_x`` and ``ref_y`` at, beyond and just
+       inside saturation; an assertion that the warp lies in -8..8
+     - blocks 8 to 21 of the 1.1 ``fallback`` set, in run ``special_thr``;
+       ``warp_in_range``
    * - E3
      - low
      - No block with det2 exactly at a threshold above 0. At THRESHOLD =
        15516 with det2 = 15516 the block falls back (``04001ff0``); at 15515 it
        solves (``04021ff0``). A sign-extended threshold of 65535 would solve a
        block that must fall back.
-     - a block with det2 = THRESHOLD > 0, the same block at THRESHOLD - 1,
-       and one at 65535
-     - case set ``special_thr`` of the 1.1 bench; the control unit bench draws
-       T - 1, T and T + 1
+     - blocks with det2 equal to a threshold above 0 (8919) that fall back,
+       and blocks one above it that solve; no block at 65535 was added
+     - blocks 22 to 25 of the 1.1 ``fallback`` set, in run ``special_thr``;
+       the control unit bench draws det at T - 1, T and T + 1. Threshold
+       65535 stays a listed weakness of the 1.1 bench
    * - E4
      - none
      - THRESHOLD changing between the passes of one block: special_thr#61 at
@@ -260,8 +262,8 @@ with the 1.0 reference model run on the blocks it names. Its words are
        o1 (-8, -8), THRESHOLD = 2975): the sequencer stores a warp of 0, so
        1.1 gives ``80000000``.
      - none needed
-     - ``singular_warp_zero`` assertion; first-pass threshold-edge blocks in
-       the 1.1 sets
+     - ``singular_warp_zero``; block 55 of ``special_thr`` has det1 equal
+       to its threshold
    * - E7
      - low
      - Nothing stated why a second result can never read a context entry
@@ -299,18 +301,21 @@ with the 1.0 reference model run on the blocks it names. Its words are
      - medium
      - Every fallback in the 1.0 sets has both first offsets at +8 or -8,
        so a variant that kept only the warp's top bits would pass.
-     - fallback blocks with inside offsets, a zero axis and unequal axes,
-       (+4, -8) and (+8, +3) among them; the control unit bench's result
-       rule follows 1.1
-     - 1.1 case sets; mutants of the patched RTL
+     - the 1.1 ``fallback`` set holds blocks with one axis of the first
+       offset inside the range (every one still has the other axis at 8 or
+       -8, a listed weakness); the control unit bench's result rule follows
+       1.1 and draws offsets across -8..8
+     - run ``special_thr`` with the ``fallback`` set; the control unit bench;
+       mutants of the patched RTL
    * - E12
      - low
      - Regenerating the cases with a patched model could change the test
        inputs themselves, since the generator selects blocks on the model's
        ``singular`` field.
-     - the generator selects on the pass fields, so the 1.1 sets keep the
-       1.0 inputs and only expected words change
-     - the generator's own comparison of the regenerated inputs
+     - the patched generator selects the 1.0 sets' blocks by the 1.0 rule,
+       so their inputs stay the same and only expected words change
+     - ``make eco-model-test``, which compares the 31 regenerated input files
+       with the 1.0 ones
    * - E13
      - medium
      - The plan did not name the 1.1 hand-off, the power runs on the ECO

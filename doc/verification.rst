@@ -171,8 +171,9 @@ SRAM access check
 ~~~~~~~~~~~~~~~~~
 
 The specification allows a macro's ``MEN`` only in a cycle with a read or a
-write. The wrappers assert this, but they drive ``MEN`` from exactly those
-pins, so their assertion cannot fail. The check that can fail stands in each
+write. The wrappers drive ``MEN`` from exactly those pins, so an assertion
+there could not fail, and they keep only the single-port macro's check that a
+read and a write never meet in one cycle. The check that can fail stands in each
 unit that drives macros, beside its other assertions and outside synthesis.
 It takes the enables, write pins and addresses at the wrappers and judges
 every enabled cycle by what the next stage does with it, or by the port
@@ -449,6 +450,61 @@ reset reaches them.
 Seen to fail: a copy of the synthesized netlist in which bit 0 of
 ``vout_count`` had lost its reset left ``vout_valid`` unknown in every cycle
 after the reset (768 errors).
+
+Release 1.1
+-----------
+
+The ECO's patches in ``eco/`` bring the model, the top-level bench, the
+control unit bench and the case generator to the 1.1 rule in the copy that
+``make eco-src`` builds. The generator still selects the 1.0 sets' blocks by
+the 1.0 rule, so all 31 input files of those sets come out byte for byte the
+same, and only their expected words change: each set holds at least one
+block that now falls back to its first pass (texture 21, still 40, special
+60, special_thr 60 and 61, precision 56, thr_change 20 and, at its other
+threshold, 0). The ``special_thr`` run also loads a new set, ``fallback``, at
+threshold 8919, 128 blocks in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Blocks
+     - What they reach
+   * - 0 to 7
+     - fallback with the first offset at (8, 8), (-8, -8), (8, -8), (-8, 8),
+       and one axis alone at a limit
+   * - 8 to 21
+     - fallback with ``ref_x`` and ``ref_y`` at, beyond and just inside their
+       saturation, and mv at (32767, 32767) and (-32768, -32768)
+   * - 22, 23
+     - second-pass ``det`` equal to the threshold with the first pass solved:
+       fallback
+   * - 24, 25
+     - ``det`` one above the threshold in both passes: solved
+   * - 26 to 51
+     - other fallbacks
+   * - 52 to 63
+     - textured blocks that solve in both passes
+
+For example, block 22 (mv (214, -83), first offset (-8, 8), ``det1`` 43963,
+``det2`` 8919 at threshold 8919) gave ``875a06b0`` in 1.0 and gives
+``075c06a8`` in 1.1. The patched sequencer adds three assertions: a second
+result reads a context entry that its first pass wrote since the last core
+reset, the warp that it passes on lies in -8..8, and a first pass that was
+singular left a warp of 0.
+
+``make eco-bench-on-1.0`` runs the patched bench on the 1.0 RTL and passes only
+if runs fail on a result mismatch: 11 of the 12 fail (``idle`` has no traffic),
+each first at a block that falls back. The patched model tests (50) take each
+row of the rule with fixed solver results and with real blocks.
+
+Weaknesses of the 1.1 bench: every fallback block has at least one axis of
+its first offset at 8 or -8, and the new ones come from one synthetic pattern;
+no top-level block has a second-pass ``det`` of 1 at threshold 0, and none
+runs at threshold 65535 (whether the control unit bench's thresholds reach
+it was not checked);
+blocks 24 and 25 sit one above the threshold in both passes, not in the second
+alone; and the bench counts ``SINGULAR`` against the design's own singular
+bits, not against the expected words.
 
 Known weaknesses
 ----------------
