@@ -153,9 +153,11 @@ eco-signoff-bench: eco-src
 .PHONY: eco-paths
 eco-paths:
 	@mkdir -p $(ECO_DIR)/paths
-	ECO_DB=$(ECO_ROUTE_DIR)/final.odb SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics ECO_REGISTERS=eco/registers.txt \
-	    SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ECO_DIR)/paths REPORTS_DIR=$(ECO_DIR)/paths \
-	    NUM_CORES=$(ROUTER_THREADS) taskset -c $(ROUTER_CPUS) \
-	    $(call run_router,flow/eco_paths.tcl,$(ECO_DIR)/paths/eco_paths.log) > /dev/null \
-	    || { tail -20 $(ECO_DIR)/paths/eco_paths.log; exit 1; }
-	grep '^eco_paths:' $(ECO_DIR)/paths/eco_paths.log
+	for corner in slow fast; do \
+	    CORNER=$$corner ECO_DB=$(ECO_ROUTE_DIR)/final.odb SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
+	    ECO_REGISTERS=eco/registers.txt SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    RESULTS_DIR=$(ECO_DIR)/paths REPORTS_DIR=$(ECO_DIR)/paths NUM_CORES=$(ROUTER_THREADS) taskset -c $(ROUTER_CPUS) \
+	    $(call run_router,flow/eco_paths.tcl,$(ECO_DIR)/paths/eco_paths_$$corner.log) > /dev/null \
+	    || { tail -20 $(ECO_DIR)/paths/eco_paths_$$corner.log; exit 1; }; \
+	done
+	grep -h '^eco_paths:' $(ECO_DIR)/paths/eco_paths_slow.log $(ECO_DIR)/paths/eco_paths_fast.log
