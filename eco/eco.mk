@@ -161,3 +161,12 @@ eco-paths:
 	    || { tail -20 $(ECO_DIR)/paths/eco_paths_$$corner.log; exit 1; }; \
 	done
 	grep -h '^eco_paths:' $(ECO_DIR)/paths/eco_paths_slow.log $(ECO_DIR)/paths/eco_paths_fast.log
+
+# Picture of the ECO's region, doc/eco_region.png in the README
+.PHONY: eco-image
+eco-image: $(ECO_ROUTE_DIR)/eco_region.png
+
+$(ECO_ROUTE_DIR)/eco_region.png: $(ECO_FINAL_DEF) flow/eco_image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$< IMAGE_FILE=$@ ECO_PREFIX=eco11 \
+	    taskset -c $(ROUTER_CPUS) openroad -gui -exit flow/eco_image.tcl > $(ECO_ROUTE_DIR)/logs/eco_image.log 2>&1 \
+	    || { tail -20 $(ECO_ROUTE_DIR)/logs/eco_image.log; exit 1; }
