@@ -160,3 +160,42 @@ GDS. Its ``[frozen]`` table starts from the 1.0 routed database and keeps the
 ports, pins, pin order, outline and clock tree. Every target of the
 specification is judged again on the ECO database, with the project's own
 checks.
+
+Result
+------
+
+The first run of the stage, against the estimate made above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Run
+   * - registers whose next state changes
+     - 11
+     - 11, found by simulation of both syntheses
+   * - cells added
+     - 15 to 40 (bound 80)
+     - 36: 12 inverters and 24 gates, no repair buffer
+   * - cells removed, filler aside
+     - 10 to 30 (bound 60)
+     - 15
+   * - 1.0 cells moved or resized
+     - 0
+     - 0
+   * - nets rerouted
+     - 40 to 120 (bound 250)
+     - 97 by sign-off's count; the stage took the wires off 68
+   * - filler cells taken out around the new cells
+     - not estimated
+     - 132, with the gaps filled again after routing
+
+Twelve of the added cells are inverters. Where the patched synthesis needs a
+net whose complement the layout already has, the stage adds an inverter
+rather than copying the logic, and a net that already drives its share of
+the fanout limit of 8 is taken in complement from another driver. The worst
+path into the changed registers lost 0.40 ns against 1.0 and keeps 0.33 ns
+of setup slack at the slow corner, above the design's worst path, so the
+stage repaired nothing. The run record of release 1.1 gives the figures and
+the runs behind them.

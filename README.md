@@ -19,8 +19,70 @@ crosses the strips in bit order over the macros.
 
 ## Status
 
-Release 1.0. `make signoff` from a clean checkout of commit e6639ac rebuilds the
-design from RTL to GDS and runs the sign-off command as a release, which
+Release 1.1, an ECO on the 1.0 layout. A block whose second pass alone is
+singular now keeps its first pass's offset, with confidence 0 and
+`singular` clear (`doc/eco.rst`). `make signoff` from a clean checkout of
+commit 3b072b4 rebuilds 1.0 and signs it off as a release as before, then
+applies the ECO to the 1.0 routed database and signs it off as a release
+with its own configuration, `signoff/mvr_eco.toml` (SIGNOFF PASS); DRC with
+the kit's extra rules, every own check, sign-off's power runs and the 1.1
+hand-off pass on the ECO database (`runs/2026-12-24-release-1.1.rst`).
+`signoff/pending` is empty.
+
+| Target | Specification | Measured, release 1.1 | Run |
+| --- | --- | --- | --- |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS as a release for 1.0 and for the ECO | `make signoff`, 3b072b4 |
+| Result rule | 1.1 table of the specification | 12 of 12 runs pass against the patched model, 128 blocks in `special_thr`; 11 of 12 fail on the 1.0 RTL; 7 of 7 targeted mutants of the changed lines caught | ECO sign-off bench, `make eco-bench-on-1.0`, `make eco-mutants`, 3b072b4 |
+| ECO confined | no 1.0 cell moved; ports, pins, pin order, outline, clock tree kept | 36 cells added, 15 removed, 0 resized, 0 moved, 97 nets rerouted (bounds 80, 60, 0, 250) | sign-off `frozen` and goals, 3b072b4 |
+| Equivalence | ECO netlist equal to the patched RTL | proved: patched synthesis to patched RTL, ECO netlist to patched synthesis; sign-off `equiv` and `rtl` pass | `make eco-equiv eco-equiv-layout`, sign-off, 3b072b4 |
+| Throughput | one vector per 32 cycles | 32.000 cycles per vector (4 and 8 lanes) | ECO sign-off bench, `make eco-bench-lanes8`, 3b072b4 |
+| Setup, slow corner, both modes | slack >= 0 | +0.517 ns (func), +1.663 ns (shift); into the changed registers +0.324 ns | sign-off, 3b072b4; `make eco-paths` |
+| Hold, every corner, both modes | slack >= 0 | +0.076 ns (fast); into the changed registers +0.261 ns | same |
+| Port skew | 500 ps with macros | 352 ps | sign-off, 3b072b4 |
+| Idle standard-cell power | at most 15% of full load | 8.1% (sign-off's own run 8.2%) | power runs on the ECO netlist, `make eco-signoff-power`, 3b072b4 |
+| Quarter-load power | at most 40% of full load | 39.4% standard cells, 35.3% total (sign-off's own 39.8% and 36.2%) | same |
+| Full-load power | | 38.11 mW (sign-off) | sign-off, 3b072b4 |
+| Flops behind clock gates | at least 90% | 95.0% (3,825 of 4,028) | ECO netlist, 3b072b4 |
+| No SRAM enabled without a needed access | all three power runs | enabled = needed in every run; workload 47,104 / 12,288 / 1,024 / 1,024 | ECO sign-off bench, 3b072b4 |
+| Static IR drop | at most 1.6% | 0.48% (5.70 mV, VSS) | sign-off, 3b072b4 |
+| DRC, LVS | no marker | 0 markers (main and extra rules), LVS clean | sign-off, 3b072b4 |
+| Antennas into the SRAMs, diodes not counted | no marker | 0 markers in 31 rule categories | `scripts/antenna_strict`, 3b072b4 |
+| Scan, reset unknowns, floorplan | own checks | 8 chains shift, no unknown control output after reset (patched RTL and ECO netlist), floorplan check passes | `make eco-own-checks`, 3b072b4 |
+| Coverage, mutants | 90%; 85% and 70% | 99.2% lines, 98.1% branches; 27 of 30, 19 of 20 | ECO sign-off, 3b072b4 |
+| Die | 1.5:1, at most 3,361,000 um2 | unchanged, 3,360,975 um2 | sign-off, 3b072b4 |
+
+Open or thin, and stated: the router's and OpenSTA's own timing of the
+unchanged layout differ from sign-off's (+0.978 and +0.29 ns setup against
++0.517) and were not traced; the changed paths lost 0.40 ns; the 1.1 bench
+has no fallback block with both offset axes inside the range and none at
+threshold 65535; the quarter-load margin is 0.6 points (0.2 by sign-off's own run); density rules
+were not run. The full list is in the run record.
+
+## Release 1.1
+
+![ECO region](doc/eco_region.png)
+
+The ECO's 36 new cells (green) among the 1.0 cells of the sequencer's result
+assembly, in a 178 x 98 um window near (1,354, 1,300) um; fillers are not
+drawn. The picture is made by `make eco-image` (`flow/eco_image.tcl`).
+
+The ECO's patches, stage and checks live in `eco/` (patches, make rules,
+the list of changed registers), `flow/eco.tcl`, `scripts/eco_patch.py` and
+`signoff/mvr_eco.toml`. The frozen 1.0 RTL, testbench, constraints and
+scripts are untouched, and `make` still rebuilds the 1.0 database.
+
+    make eco-src          # the patched copy in build/eco/src, with its case sets
+    make eco-bench        # its 12 runs; eco-bench-lanes8, eco-unit, eco-model-test
+    make eco-bench-on-1.0 # the patched bench must fail on the 1.0 RTL
+    make eco-mutants      # targeted mutants of the changed lines
+    make eco-gds          # the ECO stage on the 1.0 routed database, and its GDS
+    make eco-signoff      # its release sign-off, own checks, power runs and hand-off
+    make eco-handoff      # the 1.1 hand-off in build/eco/handoff
+
+## Release 1.0
+
+Release 1.0 is commit e6639ac. `make signoff` from a clean checkout of that
+commit rebuilt the design from RTL to GDS and runs the sign-off command as a release, which
 gives SIGNOFF PASS; DRC runs again with the kit's extra rules, which a release
 of this size leaves out, and passes; every check of the project's own
 passes; and the hand-off views are built and checked. Every target below
@@ -64,17 +126,14 @@ sign-off's own figure for the same run is closer still; the kit's density
 rules were not run (the block is delivered without fill); current density is
 judged against the kit's limits at 105 C, since it gives none at 125 C;
 mutants 8 and 109 are argued, not proved; in sign-off's IR solution the three
-south VSS pins carry far less current than the two north ones, which was not
-explained. The full list is in the run record.
+south VSS pins carry far less current than the two north ones; release 1.1's
+run record traces this to the solver's mesh of the strap, and the reported
+drop is conservative. The full list is in the run record.
 
-## Release 1.0
-
-Release 1.0 is commit e6639ac: the refiner at four lanes, signed off as a
-release at 135 MHz on IHP SG13G2, with its hand-off (`make handoff`: GDS,
-LEF, netlist, Liberty and SPEF at three corners, plain SDC per mode and
-corner, pin order, power, IR and current-density reports, checksums and a
-manifest naming the commit and the run). Integration notes are in
-`doc/integration.rst`. Nothing is open in `signoff/pending`.
+Its hand-off (`make handoff`) holds GDS, LEF, netlist, Liberty and SPEF at
+three corners, plain SDC per mode and corner, pin order, power, IR and
+current-density reports, checksums and a manifest naming the commit and the
+run. Integration notes are in `doc/integration.rst`.
 
 ## Layout of the repository
 
@@ -87,7 +146,8 @@ manifest naming the commit and the run). Integration notes are in
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS scripts with their make rules |
 | `scripts/` | the project's own checks (floorplan, power ratios, gated-flop share, scan shift, reset unknowns, stricter antennas) and the hand-off's reports and checks |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `eco/` | release 1.1: RTL, model and bench patches, the changed registers, make rules of the patched copy, its benches, mutants, ECO stage and sign-off |
+| `signoff/` | sign-off configurations of 1.0 (`mvr.toml`) and of the ECO (`mvr_eco.toml`), locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, integration notes, verification and design review |
 | `runs/` | table of runs and a record of each run that decided something; `signoff.csv` holds the recorded sign-off figures |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions |
@@ -108,7 +168,8 @@ with the project's own checks counts as signed off.
     make equiv-mutants   # proofs that surviving mutants 13 and 21 change no port
     make unit            # the unit testbenches of the back end, front end and control
     make signoff         # everything to GDS, the release sign-off, DRC with the extra rules,
-                         # the own checks, sign-off's power on the quarter and idle runs, the hand-off
+                         # the own checks, sign-off's power on the quarter and idle runs, the hand-off;
+                         # then the same for the release 1.1 ECO
     make signoff-record  # a sign-off run that renews runs/signoff.csv
     make ci              # what CI runs
 
@@ -117,7 +178,9 @@ the three unit testbenches (`make unit`), the workload and core reset bench
 runs at eight lanes (`make bench-lanes8`), the proofs of two surviving mutants
 (`make equiv-mutants`),
 `signoff run signoff/mvr.toml --only lock,design,bench,coverage,mutants`,
-synthesis, placement, the equivalence proofs of the synthesized and placed
+the release 1.1 model tests, unit benches, the patched bench on the 1.0 RTL,
+the targeted mutants and the ECO configuration's lock, design and bench
+checks, synthesis, placement, the equivalence proofs of the synthesized and placed
 netlists, the early sign-off run on the placed DEF and the floorplan check.
 
 `make handoff` writes the views that chip integration receives into
