@@ -492,6 +492,16 @@ result reads a context entry that its first pass wrote since the last core
 reset, the warp that it passes on lies in -8..8, and a first pass that was
 singular left a warp of 0.
 
+Sign-off's mutant draw placed no mutant on the changed lines, so
+``tests/eco_mutants`` holds seven one-line mutants of them (the 1.0
+``singular`` bit, the offset without its fallback, the warp's top bits
+alone, swapped axes, an inverted bit and two more); ``make eco-mutants``
+passes only if each fails a run on a result or a sequencer assertion, and
+all seven do. Two of them (the x offset without fallback, and the y fallback
+taken only after a singular first pass) show only at a threshold above 0,
+and two are caught by one run alone (``special_thr``), so the margin there
+is thin.
+
 ``make eco-bench-on-1.0`` runs the patched bench on the 1.0 RTL and passes only
 if runs fail on a result mismatch: 11 of the 12 fail (``idle`` has no traffic),
 each first at a block that falls back. The patched model tests (50) take each

@@ -119,3 +119,36 @@ macros. Each row names its record.
      - 0
      - 632,687
      - 2026-12-24-release-1.0
+   * - release 1.1, first ECO stage run, sign-off's logic, layout and timing
+       checks on it
+     - 7d9c2ae
+     - sign-off (FAIL: one driver at 12 loads, limit 8)
+     - +0.517
+     - 0
+     - +0.076 (fast)
+     - none
+     - 0
+     - 632,819
+     - 2026-12-24-release-1.1
+   * - release 1.1, whole sign-off of the ECO with --record
+     - d4e29be
+     - sign-off (PASS), 30 checks
+     - +0.517
+     - 0
+     - +0.076 (fast)
+     - none
+     - 0
+     - 632,830
+     - 2026-12-24-release-1.1
+   * - release 1.1: make signoff from a clean checkout, 1.0 and the ECO as
+       releases
+     - 3b072b4
+     - sign-off (PASS, release) for 1.0 and the ECO, extra DRC rules pass,
+       every own check passes on both
+     - +0.517
+     - 0
+     - +0.076 (fast)
+     - none
+     - 0
+     - 632,830
+     - 2026-12-24-release-1.1
