@@ -27,7 +27,8 @@ applies the ECO to the 1.0 routed database and signs it off as a release
 with its own configuration, `signoff/mvr_eco.toml` (SIGNOFF PASS); DRC with
 the kit's extra rules, every own check, sign-off's power runs and the 1.1
 hand-off pass on the ECO database (`runs/2026-12-24-release-1.1.rst`).
-`signoff/pending` is empty.
+`signoff/pending` is empty. Later commits add only the picture's rule
+(`make eco-image`), documents and records.
 
 | Target | Specification | Measured, release 1.1 | Run |
 | --- | --- | --- | --- |
