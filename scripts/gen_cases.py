@@ -683,11 +683,14 @@ def extended(block):
         min(max(c - mvr.BLOCK_COLUMN, 0), mvr.BLOCK - 1)]
 
 
-def edge_item(rng, threshold, det2, kind, jump, starts=200, steps=20000):
+def edge_item(rng, threshold, det2, kind, jump, starts=200, steps=20000, first_above=None):
     """Block whose second pass has the given determinant. With jump, the first pass stays at
     exponent 0 above the threshold and the second reaches exponent 1; without, both passes
-    have exponent 0 and the same determinant."""
+    have exponent 0 and the same determinant. The first pass's determinant lies above
+    first_above, which is the threshold unless given."""
     exponent = 1 if jump else 0
+    if first_above is None:
+        first_above = threshold
     for _ in range(starts):
         cur, sign = framed_ramp(rng, 2, 0)
         walk = GradientWalk(cur)
@@ -701,7 +704,7 @@ def edge_item(rng, threshold, det2, kind, jump, starts=200, steps=20000):
             if walk.top() >= 1 << 15 or abs(walk.determinant(exponent) - det2) > max(before, 2000):
                 walk.nudge(y, x, -step)
                 continue
-            if walk.determinant(exponent) == det2 and walk.determinant(0) > threshold:
+            if walk.determinant(exponent) == det2 and walk.determinant(0) > first_above:
                 break
         else:
             continue
@@ -714,7 +717,7 @@ def edge_item(rng, threshold, det2, kind, jump, starts=200, steps=20000):
                                       extended(block))
             item = Item(kind, *random_vector(rng), win, block)
             result = item.result(threshold)
-            if result["pass2"]["det"] == det2 and result["pass1"]["det"] > threshold:
+            if result["pass2"]["det"] == det2 and result["pass1"]["det"] > first_above:
                 return item
     raise RuntimeError("no block with a second-pass determinant of %d" % det2)
 
@@ -894,6 +897,66 @@ def fallback_set(rng, picture, threshold):
     for k, (sign_x, sign_y) in enumerate(((1, 1), (-1, -1), (1, -1), (-1, 1)), 48):
         items[k] = inside_fallback_item(rng, threshold, *random_vector(rng), sign_x, sign_y)
     return items
+
+
+# Threshold at the top of the register's range. Determinants reach 2^30, so
+# blocks on both sides of 65535 are found among the same kinds as above, and
+# 65536, whose low 16 bits are zero, sits just above it.
+
+THRESHOLD_MAX = 0xFFFF
+
+
+def threshold_max_set(rng, picture):
+    threshold = THRESHOLD_MAX
+    items = []
+
+    # First pass's offset kept, at its limits and at the limits of ref_x and ref_y
+    for want_x, want_y in ((8, 8), (-8, -8), (8, -8), (-8, 8)):
+        items.append(fallback_item(rng, threshold, "first offset %d, %d" % (want_x, want_y),
+                                   *random_vector(rng), first_offset(want_x, want_y)))
+    for name, mv_x, mv_y, want_x, want_y in (
+            ("ref_x saturates by first offset", 1023, 0, 8, None),
+            ("ref_y at -4096", 0, -511, None, -8),
+            ("both max", 32767, 32767, 8, 8),
+            ("both min", -32768, -32768, -8, -8)):
+        items.append(fallback_item(rng, threshold, name, mv_x, mv_y, first_offset(want_x, want_y)))
+
+    # First pass's offset kept inside one pel, one block per quadrant
+    for sign_x, sign_y in ((1, 1), (-1, -1), (1, -1), (-1, 1)):
+        items.append(inside_fallback_item(rng, threshold, *random_vector(rng), sign_x, sign_y))
+
+    # Determinants at 65535 and 65536, in the second pass alone and in both
+    for _ in range(2):
+        items.append(edge_item(rng, threshold, threshold, "second det 65535", True))
+    for _ in range(2):
+        items.append(edge_item(rng, threshold, threshold + 1, "second det 65536", True))
+    for _ in range(2):
+        items.append(edge_item(rng, threshold, threshold + 1, "both dets 65536", False))
+    for _ in range(2):
+        items.append(edge_item(rng, threshold, threshold, "both dets 65535", False,
+                               first_above=threshold - 1))
+
+    items.append(pass_two_singular_item(rng, threshold))
+    while len(items) < 28:
+        items.append(fallback_item(rng, threshold, "first offset kept", *random_vector(rng)))
+
+    # Low-contrast blocks on either side of the threshold
+    below = []
+    while len(below) < 16:
+        item = low_contrast_item(rng, picture, kind="low contrast, det at most 65535")
+        if 0 < item.detail["pass1"]["det"] <= threshold:
+            below.append(item)
+    above = []
+    while len(above) < 8:
+        item = low_contrast_item(rng, picture, 0.05, 0.3, kind="low contrast, dets above 65535")
+        if threshold < item.min_det() <= 4 * threshold:
+            above.append(item)
+    items += sorted(below, key=Item.min_det) + sorted(above, key=Item.min_det)
+
+    while len(items) < SET_SIZE:
+        shift = (rng.uniform(-1.4, 1.4), rng.uniform(-1.4, 1.4))
+        items.append(Item("texture", *random_vector(rng), *shifted_texture(picture, rng, *shift), shift))
+    return items, threshold
 
 
 # Output
@@ -1094,6 +1157,13 @@ def main():
                            "at the offset limits and the limits of ref_x and ref_y, and second-pass "
                            "determinants at the threshold and one above it.")
     report("fallback", summary, threshold)
+
+    items, threshold = threshold_max_set(random.Random(args.seed + 7), picture)
+    summary, alt = write_set(folder, "thr_max", items, threshold,
+                             "Blocks on both sides of the largest threshold, 65535, among them "
+                             "fallbacks and determinants of 65535 and 65536 in one or both passes.",
+                             0)
+    report("thr_max", summary, threshold, alt, 0)
 
     write_lines(os.path.join(folder, "README.txt"), [
         "Generated by scripts/gen_cases.py from the reference model; do not edit.",

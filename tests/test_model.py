@@ -275,7 +275,7 @@ def test_first_offset_saturates_ref_on_pixels():
 
 # Committed case sets
 
-SETS = ["texture", "still", "special", "special_thr", "thr_change", "precision", "fallback"]
+SETS = ["texture", "still", "special", "special_thr", "thr_change", "precision", "fallback", "thr_max"]
 
 
 @pytest.mark.parametrize("name", SETS)
@@ -309,6 +309,29 @@ def test_fallback_set_reaches_each_row():
                  and (d["ref_x"] != 8 * mv_x + d["offset_x"] or d["ref_y"] != 8 * mv_y + d["offset_y"])]
     assert {d["ref_x"] for d in saturated} >= {8191, -8192}
     assert {d["ref_y"] for d in saturated} >= {4095, -4096}
+
+
+def test_thr_max_set_reaches_each_row():
+    case = mvr.load_set(os.path.join(CASES, "thr_max"))
+    assert case["threshold"] == 0xFFFF
+    details = [mvr.refine_detail(*vector, win, cur, 0xFFFF)
+               for vector, win, cur in zip(case["vectors"], case["windows"], case["blocks"])]
+    singular = [d for d in details if d["singular"]]
+    kept = [d for d in details if d["fallback"]]
+    summed = [d for d in details if not d["singular"] and not d["fallback"]]
+    assert singular and kept and summed
+    assert all(0 < d["pass1"]["det"] <= 0xFFFF for d in singular)
+    assert any(d["pass1"]["det"] == d["pass2"]["det"] == 0xFFFF for d in singular)
+    assert any(d["pass1"]["det"] == d["pass2"]["det"] == 0x10000 for d in summed)
+    assert any(d["pass2"]["det"] == 0xFFFF for d in kept)
+    assert any(d["pass2"]["det"] == 0x10000 and d["pass1"]["det"] != 0x10000 for d in summed)
+    firsts = {(d["pass1"]["ox"], d["pass1"]["oy"]) for d in kept}
+    assert {(8, 8), (-8, -8), (8, -8), (-8, 8)} <= firsts
+    assert any(0 < abs(ox) < 8 and 0 < abs(oy) < 8 for ox, oy in firsts)
+
+    # At threshold 0 every block solves, so each written value shows in the results
+    assert case["alt_threshold"] == 0
+    assert not any(mvr.parse_vout(word)["singular"] for word in case["vout_alt"])
 
 
 def test_precision_set_reaches_determinant_one():
