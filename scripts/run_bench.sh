@@ -25,6 +25,7 @@ period_ns=7.407
 lanes=${MVR_BENCH_LANES:-}
 build=${MVR_BENCH_BUILD:-build/bench${lanes:+_lanes$lanes}}
 jobs=${MVR_BENCH_JOBS:-4}
+cases=${MVR_BENCH_CASES:-}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
@@ -56,8 +57,13 @@ if [ -n "$lanes" ]; then
     rtl[$top]="$build/rtl/mvr.sv"
 fi
 
+# Another case folder replaces tests/cases/ in the bench's paths, so its
+# runs read the sets that the folder holds under the usual names
+defines=(-DFUNCTIONAL)
+[ -n "$cases" ] && defines+=("-DMVR_CASES=\"${cases%/}/\"")
+
 verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ns/1ps -DFUNCTIONAL \
+    --timescale 1ns/1ps "${defines[@]}" \
     --top-module mvr_tb -Itb -Mdir "$build/obj" -o mvr_tb \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
