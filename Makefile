@@ -57,7 +57,7 @@ $(FLOORPLAN_DEF) $(PLACE_DEF) gds check-floorplan:
 	@echo "flow/flow.mk is missing, so nothing builds $@"; exit 1
 endif
 
-.PHONY: own-checks all synth equiv equiv-place equiv-mutants bench bench-lanes8 model-test floorplan place early signoff-bench signoff ci clock-power
+.PHONY: own-checks all synth equiv equiv-place equiv-mutants bench bench-lanes8 bench-thr-max model-test floorplan place early signoff-bench signoff ci clock-power
 
 all: synth
 
@@ -172,6 +172,24 @@ $(BENCH_LANES8_DIR)/passed: $(STAMPS)/bench_lanes8.sha256
 	MVR_BENCH_LANES=8 MVR_BENCH_BUILD=$(BENCH_LANES8_DIR) scripts/run_bench.sh $(BENCH_LANES8_RUNS)
 	touch $@
 
+# The special_thr and thr_change runs on the thr_max set, at threshold 65535
+# and between 65535 and 0. The runs load their sets by name from one folder,
+# so a copy of tests/cases holds thr_max under those names.
+BENCH_THR_MAX_DIR := build/bench_thr_max
+BENCH_THR_MAX_RUNS := "+test=special_thr +seed=13" "+test=thr_change +seed=14"
+
+bench-thr-max: $(BENCH_THR_MAX_DIR)/passed
+
+$(STAMPS)/bench_thr_max.sha256: FORCE
+	$(call content_stamp,design.json $(RTL_FILES) $(BENCH_FILES) $(BENCH_DATA) scripts/run_bench.sh,$(BENCH_THR_MAX_RUNS))
+
+$(BENCH_THR_MAX_DIR)/passed: $(STAMPS)/bench_thr_max.sha256
+	rm -rf $(BENCH_THR_MAX_DIR)/cases && mkdir -p $(BENCH_THR_MAX_DIR)/cases
+	cp -r tests/cases/texture $(BENCH_THR_MAX_DIR)/cases/
+	for name in special_thr fallback thr_change; do cp -r tests/cases/thr_max $(BENCH_THR_MAX_DIR)/cases/$$name; done
+	MVR_BENCH_CASES=$(BENCH_THR_MAX_DIR)/cases MVR_BENCH_BUILD=$(BENCH_THR_MAX_DIR) scripts/run_bench.sh $(BENCH_THR_MAX_RUNS)
+	touch $@
+
 # Reference model
 model-test:
 	python3 -m pytest -q tests
@@ -251,7 +269,7 @@ clock-power:
 	grep '^CLOCK POWER' $(POWER_OUT)/clock_power.log
 
 # Everything that CI runs on a landing
-CI_STEPS := model-test unit bench-lanes8 equiv-mutants result-mutants signoff-bench \
+CI_STEPS := model-test unit bench-lanes8 bench-thr-max equiv-mutants result-mutants signoff-bench \
     synth place equiv equiv-place early check-floorplan
 ci: $(CI_STEPS)
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
