@@ -39,6 +39,10 @@ the generator and the model give today. Each set holds 64 blocks.
    * - ``precision``
      - 0
      - solver corners, described below
+   * - ``thr_max``
+     - 65535 and 0
+     - fallbacks, low-contrast blocks on both sides of 65535 and
+       determinants of 65535 and 65536, described under bench runs
 
 Every set holds a block that is singular in the second pass only.
 
@@ -157,6 +161,82 @@ both runs failed (``workload`` with ``result 0 (entry 0) is 1ffa0000,
 expected 1ff94010``). A top whose ``LANES`` line the script cannot rewrite
 (one with a trailing comment was tried), or an RTL list without the top,
 stops the build with ``cannot set LANES = 8 in the top's RTL``.
+
+Threshold 65535
+~~~~~~~~~~~~~~~
+
+None of the twelve runs writes the largest threshold, 65535, because each run
+loads its sets by fixed names and no set at that threshold can take one of
+those names (see Release 1.1). The bench does take its case folder from the
+define ``MVR_CASES``, which defaults to ``tests/cases/``. ``make
+bench-thr-max``, which CI runs, copies ``tests/cases/thr_max`` into
+``build/bench_thr_max/cases`` under the names ``special_thr``, ``fallback``
+and ``thr_change`` beside a copy of ``texture`` (the pass-through picture),
+builds the bench against that folder with ``MVR_BENCH_CASES`` and runs two
+runs:
+
+* ``special_thr`` (seed 13) writes 65535 and sends the 64 blocks twice, 128
+  results, with input gaps and ``vout_ready`` held low at first.
+* ``thr_change`` (seed 14) starts at 65535 and switches between 65535 and 0
+  during traffic. Every block solves at 0, so a block that used the wrong
+  value shows in 36 of the 64 entries.
+
+The set holds these blocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Blocks
+     - What they reach at 65535
+   * - 0 to 7
+     - fallback with the first offset at (8, 8), (-8, -8), (8, -8) and
+       (-8, 8), with ``ref_x`` saturated, ``ref_y`` at -4096, and mv at
+       (32767, 32767) and (-32768, -32768)
+   * - 8 to 11
+     - fallback with the first offset inside -8..8, one block per quadrant
+   * - 12, 13
+     - second-pass ``det`` of 65535 with the first pass solved: fallback
+   * - 14, 15
+     - second-pass ``det`` of 65536 with the first pass solved: both
+       offsets add
+   * - 16, 17
+     - ``det`` of 65536 in both passes: solved
+   * - 18, 19
+     - ``det`` of 65535 in both passes: singular
+   * - 20 to 27
+     - other fallbacks, one of them the second-pass singular ramp
+   * - 28 to 43
+     - low-contrast blocks with ``det`` from 143 to 30069: singular
+   * - 44 to 51
+     - low-contrast blocks with ``det`` from 80791 to 203634: solved
+   * - 52 to 63
+     - textured blocks
+
+A ``det`` of 65536 has its low 16 bits at zero, so a comparison that drops
+the high bits would call blocks 14 to 17 singular. For example, block 12
+(mv (-269, 28), first offset (4, 8), ``det1`` 266148, ``det2`` 65535) gives
+``003a379c`` at 65535 and ``003a3790`` at 0, and block 18 (mv (3, -2))
+gives ``87fc0018`` and ``07fc001a``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``special_thr``, seed 13
+     - pass, 128 results (36 singular), 4937 cycles
+   * - ``thr_change``, seed 14
+     - pass, 320 results (37 singular), 78 told 65535 and 102 told 0,
+       11082 cycles
+
+The build took about 50 s on three threads and the two runs 0.6 s. Seen to
+fail: with bit 31 of entry 18 cleared in a copy of the folder, both runs
+failed with ``result 18 (entry 18) is 87fc0018, expected 07fc0018
+(threshold ffff)``. Two faults in copies of ``rtl/mvr_sequencer.sv`` pass all
+twelve runs and fail both of these at result 0 (``07f63ff8``, expected
+``07fa3ff8``): a limit of ``threshold + 1`` in 16 bits with ``<`` in place of
+``<=``, which wraps to 0 at 65535, in both passes, and the same in the second
+pass alone.
 
 In ``ring_reset`` a block may use the written threshold or the reset value
 0, depending on where the reset fell. With the special sets only 5 entries
@@ -528,15 +608,16 @@ bits, not against the expected words.
 
 Fallback blocks 48 to 51 now keep a first offset with both axes inside
 -8..8, from a steeper ramp whose window is raised by a few levels only, and
-precision block 57 has a second-pass ``det`` of 1 at threshold 0. Threshold
-65535 stays open: the bench lands only the thresholds of its case sets (0,
-1571, 8919 and 33217) in the register, and none can move there without losing
-what its set is for. The special threshold must sit among
+precision block 57 has a second-pass ``det`` of 1 at threshold 0. The twelve
+runs land only the thresholds of their case sets (0, 1571, 8919 and 33217) in
+the register, and none of these sets can move to 65535 without losing what it
+is for. The special threshold must sit among
 the low-contrast determinants of the special set, whose run shares it with the
 fallback set, and the alternative threshold of ``thr_change`` is the
 determinant of one of its own blocks, chosen with the rest of the set around
 it, and is the value that the ``core_reset``, ``ring_reset`` and
-``thr_change`` runs write.
+``thr_change`` runs write. Threshold 65535 therefore has a set of its own,
+``thr_max``, run outside the twelve (section Threshold 65535).
 
 Known weaknesses
 ----------------
@@ -568,9 +649,11 @@ Known weaknesses
   registers, which come from the same read state as the enables. A fault in
   that shared state moves both sides and is seen only if a result changes.
   Bank read addresses are not compared either.
-* No bench run writes threshold 65535, and the model's tests do not use it
-  either, so the comparison at the top of the threshold's range is not
-  simulated.
+* Threshold 65535 is written only by ``make bench-thr-max``. Sign-off builds
+  the bench against ``tests/cases`` and runs design.json's twelve runs, so
+  its coverage and mutants never see that threshold, and no reset run writes
+  it. Sign-off's bench would take it only through a run in ``tb/mvr_tb.sv``
+  that loads ``thr_max`` by name, and the bench is locked.
 * The threshold and status gates' assertions look at the gated clocks'
   rising edges in RTL simulation alone. The netlist's gates are judged by
   the equivalence proof and sign-off's clock-gating checks.

@@ -205,6 +205,7 @@ with the project's own checks counts as signed off.
     make gds             # clock tree, routing, final database and GDS
     make bench           # all bench runs in Verilator
     make bench-lanes8    # the workload and a core reset run at LANES = 8
+    make bench-thr-max   # two runs on the thr_max set, at threshold 65535 and between 65535 and 0
     make equiv-mutants   # proofs that surviving mutants 13 and 21 change no port
     make result-mutants  # targeted mutants of the result assembly, each must be caught
     make unit            # the unit testbenches of the back end, front end and control
@@ -217,7 +218,8 @@ with the project's own checks counts as signed off.
 
 The test command is `make ci` (called by `.ci/run`). It runs the model tests,
 the three unit testbenches (`make unit`), the workload and core reset bench
-runs at eight lanes (`make bench-lanes8`), the proofs of two surviving mutants
+runs at eight lanes (`make bench-lanes8`), the two runs at threshold 65535
+(`make bench-thr-max`), the proofs of two surviving mutants
 (`make equiv-mutants`),
 the targeted mutants of the result assembly (`make result-mutants`),
 `signoff run signoff/mvr.toml --only lock,design,bench,coverage,mutants`,
