@@ -143,7 +143,11 @@ puts "5_0_ports: $port_buffers port buffers"
 # Clock gates that drive SRAMs, found before the tree buffers their outputs
 set macro_gates {}
 foreach inst [find_insts sg13g2_slgcp_* *] {
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$gated_net getITerms] {
     if {[[$iterm getInst] isBlock]} {
       lappend macro_gates $inst
       break

@@ -11,7 +11,8 @@ ROUTER_CPUS ?= 0-3
 
 FLOORPLAN_SCRIPTS := flow/setup.tcl $(ROUTER_HOOKS) flow/floorplan.tcl flow/floorplan_settings.tcl flow/pdn.tcl flow/scan_settings.tcl
 SCAN_SCRIPTS := flow/setup.tcl $(ROUTER_HOOKS) flow/scan.tcl flow/scan_settings.tcl flow/place_settings.tcl
-PLACE_SCRIPTS := flow/setup.tcl $(ROUTER_HOOKS) flow/place.tcl flow/place_checks.tcl flow/place_settings.tcl flow/congestion.tcl
+PLACE_SCRIPTS := flow/setup.tcl $(ROUTER_HOOKS) flow/place.tcl flow/place_checks.tcl flow/place_settings.tcl flow/congestion.tcl \
+    flow/spares.tcl flow/spare_settings.tcl
 
 # $(call layout_step,SCRIPT,LOG[,STAGE])
 define layout_step
