@@ -1,0 +1,657 @@
+#!/usr/bin/env python3
+"""Spare cell clusters of a placed or routed DEF: counts, ties and reach."""
+
+import argparse
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parent.parent
+SPARE = re.compile(r"spare_c(\d\d)_(\d+)$")
+SPARE_TIE = re.compile(r"spare_c(\d\d)_tie_(\d+)$")
+TIE_MASTERS = {"sg13g2_tielo", "sg13g2_tiehi"}
+PLACEMENTS = {"PLACED", "FIXED", "COVER", "FIRM"}
+ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+LISTED = 20
+
+
+class InputError(Exception):
+    pass
+
+
+# Settings
+
+def read_cluster_cells(path):
+    try:
+        text = path.read_text()
+    except OSError as error:
+        raise InputError(f"settings: {error}")
+    found = re.findall(r'^\s*set\s+spare_cluster_cells\s+(?:\{([^{}]*)\}|"([^"]*)")', text, re.M)
+    if not found:
+        raise InputError(f"{path}: no `set spare_cluster_cells {{...}}` line")
+    braced, quoted = found[-1]
+    words = (braced or quoted).split()
+    if not words or len(words) % 2:
+        raise InputError(f"{path}: spare_cluster_cells is not a list of master and count pairs")
+    cells = {}
+    for master, count in zip(words[::2], words[1::2]):
+        if not count.isdigit() or int(count) == 0:
+            raise InputError(f"{path}: count '{count}' of {master} is not a positive whole number")
+        cells[master] = cells.get(master, 0) + int(count)
+    return cells
+
+
+# LEF
+
+def read_lef(path, masters):
+    master = None
+    pin = None
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise InputError(f"LEF: {error}")
+    with handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            key = words[0]
+            if key == "MACRO" and len(words) > 1:
+                master = {"width": None, "height": None, "class": "", "pins": {}}
+                masters[words[1]] = master
+                name = words[1]
+            elif master is None:
+                continue
+            elif key == "END" and len(words) > 1:
+                if pin is not None and words[1] == pin:
+                    pin = None
+                elif words[1] == name:
+                    if master["width"] is None:
+                        raise InputError(f"{path}: {name} has no SIZE")
+                    master = None
+            elif key == "PIN" and len(words) > 1:
+                pin = words[1]
+                master["pins"][pin] = {"direction": "INOUT", "use": "SIGNAL"}
+            elif pin is not None:
+                if key == "DIRECTION":
+                    master["pins"][pin]["direction"] = words[1].rstrip(";")
+                elif key == "USE":
+                    master["pins"][pin]["use"] = words[1].rstrip(";")
+            elif key == "SIZE" and len(words) >= 4:
+                master["width"], master["height"] = float(words[1]), float(words[3])
+            elif key == "CLASS":
+                master["class"] = " ".join(words[1:]).rstrip(";").strip()
+
+
+def signal_pins(master, direction):
+    return [name for name, pin in master["pins"].items()
+            if pin["use"] in ("SIGNAL", "CLOCK") and pin["direction"] == direction]
+
+
+def sequential_kind(master):
+    pins = master["pins"]
+    if "GCLK" in pins:
+        return "clock gate"
+    if "CLK" in pins:
+        return "flop"
+    if "GATE" in pins or "GATE_N" in pins:
+        return "latch"
+    return None
+
+
+# DEF
+
+def read_def(path):
+    design = {"scale": None, "components": {}, "ports": {}, "nets": {}}
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise InputError(f"DEF: {error}")
+    with handle:
+        lines = enumerate(handle, 1)
+        for number, line in lines:
+            words = line.split()
+            if not words:
+                continue
+            key = words[0]
+            if key == "UNITS" and len(words) >= 4:
+                design["scale"] = float(words[3])
+            elif key == "COMPONENTS":
+                read_components(path, lines, int(words[1]), design)
+            elif key == "PINS":
+                read_ports(path, lines, design)
+            elif key == "NETS":
+                read_nets(path, lines, int(words[1]), design)
+    if design["scale"] is None:
+        raise InputError(f"{path}: no UNITS DISTANCE MICRONS line")
+    if not design["components"]:
+        raise InputError(f"{path}: no COMPONENTS section")
+    if not design["nets"]:
+        raise InputError(f"{path}: no NETS section")
+    return design
+
+
+def statements(path, lines, section):
+    """Whole statements of a section, with the line each one starts on."""
+    words = []
+    start = 0
+    for number, line in lines:
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        if text.startswith("END ") and text.split()[1] == section and not words:
+            return
+        if not words:
+            if not text.startswith("- "):
+                raise InputError(f"{path}:{number}: cannot read {section} line: {text[:100]}")
+            start = number
+        words.extend(text.split())
+        if text.endswith(";"):
+            yield start, words
+            words = []
+    raise InputError(f"{path}: no END {section}")
+
+
+def read_components(path, lines, declared, design):
+    components = design["components"]
+    scale = design["scale"] or 1000.0
+    for number, words in statements(path, lines, "COMPONENTS"):
+        if len(words) < 4 or words[3] not in ("+", ";"):
+            raise InputError(f"{path}:{number}: cannot read component: {' '.join(words)[:100]}")
+        place = None
+        orient = None
+        for index in range(3, len(words) - 1):
+            if words[index] == "+" and words[index + 1] in PLACEMENTS:
+                group = words[index + 2:index + 7]
+                if len(group) < 5 or group[0] != "(" or group[3] != ")" or group[4] not in ORIENTS:
+                    raise InputError(f"{path}:{number}: cannot read placement of {words[1]}")
+                try:
+                    place = (int(group[1]) / scale, int(group[2]) / scale)
+                except ValueError:
+                    raise InputError(f"{path}:{number}: cannot read placement of {words[1]}")
+                orient = group[4]
+        components[words[1]] = {"master": words[2], "place": place, "orient": orient}
+    if len(components) != declared:
+        raise InputError(f"{path}: COMPONENTS declares {declared}, {len(components)} read")
+
+
+def read_ports(path, lines, design):
+    for number, words in statements(path, lines, "PINS"):
+        direction = "INOUT"
+        for index in range(len(words) - 2):
+            if words[index] == "+" and words[index + 1] == "DIRECTION":
+                direction = words[index + 2]
+        design["ports"][words[1]] = direction
+
+
+def read_nets(path, lines, declared, design):
+    """Connections alone: wiring is checked for its line form and skipped."""
+    nets = design["nets"]
+    connections = None
+    in_wiring = False
+    for number, line in lines:
+        text = line.strip()
+        if not text or text[0] == "#":
+            continue
+        if connections is None:
+            if text.startswith("END NETS"):
+                break
+            if not text.startswith("- "):
+                raise InputError(f"{path}:{number}: cannot read NETS line: {text[:100]}")
+            words = text.split()
+            connections = []
+            nets[words[1]] = connections
+            words = words[2:]
+            in_wiring = False
+        elif in_wiring:
+            if not (text[0] in "+(" or text.startswith("NEW ")):
+                raise InputError(f"{path}:{number}: cannot read NETS line: {text[:100]}")
+            if text[-1] == ";":
+                connections = None
+            continue
+        else:
+            words = text.split()
+
+        # Connections up to the first attribute
+        index = 0
+        while index < len(words):
+            word = words[index]
+            if word == "(":
+                try:
+                    close = words.index(")", index)
+                except ValueError:
+                    raise InputError(f"{path}:{number}: unclosed connection: {text[:100]}")
+                if close - index < 3:
+                    raise InputError(f"{path}:{number}: cannot read connection: {text[:100]}")
+                connections.append((words[index + 1], words[index + 2]))
+                index = close + 1
+            elif word == "+":
+                in_wiring = True
+                break
+            elif word == ";":
+                break
+            else:
+                raise InputError(f"{path}:{number}: cannot read NETS line: {text[:100]}")
+        if text[-1] == ";":
+            connections = None
+    else:
+        raise InputError(f"{path}: no END NETS")
+    if connections is not None:
+        raise InputError(f"{path}: NETS ends inside a statement")
+    if len(nets) != declared:
+        raise InputError(f"{path}: NETS declares {declared}, {len(nets)} read")
+
+
+# Geometry
+
+def cell_box(component, master):
+    x, y = component["place"]
+    width, height = master["width"], master["height"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def macro_strips(boxes):
+    """Macros grouped into strips by overlapping x, west to east, each north to south."""
+    strips = []
+    for box in sorted(boxes):
+        if strips and box[0] < strips[-1]["x1"]:
+            strips[-1]["boxes"].append(box)
+            strips[-1]["x1"] = max(strips[-1]["x1"], box[2])
+        else:
+            strips.append({"x0": box[0], "x1": box[2], "boxes": [box]})
+    names = ["west", "east"] if len(strips) == 2 else [f"strip {index + 1}" for index in range(len(strips))]
+    for strip, name in zip(strips, names):
+        strip["name"] = name
+        strip["boxes"].sort(key=lambda box: -box[3])
+        strip["y0"] = min(box[1] for box in strip["boxes"])
+        strip["y1"] = max(box[3] for box in strip["boxes"])
+    return strips
+
+
+def region_names(strips):
+    if not strips:
+        return ["core"]
+    names = ["west pass-through column"]
+    for index, strip in enumerate(strips):
+        names += [f"{strip['name']} channel {number}" for number in range(1, len(strip["boxes"]))]
+        names.append(f"{strip['name']} strip, beside a macro")
+        if index + 1 < len(strips):
+            names.append("centre column" if len(strips) == 2 else f"column {index + 1}")
+    return names + ["east pass-through column", "north band", "south band"]
+
+
+def region_of(x, y, strips):
+    if not strips:
+        return "core"
+    if x < strips[0]["x0"]:
+        return "west pass-through column"
+    if x > strips[-1]["x1"]:
+        return "east pass-through column"
+    for index, strip in enumerate(strips):
+        if x <= strip["x1"]:
+            if x < strip["x0"]:
+                return "centre column" if len(strips) == 2 else f"column {index}"
+            if y >= strip["y1"]:
+                return "north band"
+            if y <= strip["y0"]:
+                return "south band"
+            boxes = strip["boxes"]
+            for number, (upper, lower) in enumerate(zip(boxes, boxes[1:]), 1):
+                if lower[3] <= y <= upper[1]:
+                    return f"{strip['name']} channel {number}"
+            return f"{strip['name']} strip, beside a macro"
+    return "core"
+
+
+# Report
+
+class Report:
+    def __init__(self):
+        self.lines = []
+        self.misses = []
+
+    def result(self, name, passed, detail):
+        self.lines.append(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        if not passed:
+            self.misses.append(name)
+
+
+def short(master):
+    return master[len("sg13g2_"):] if master.startswith("sg13g2_") else master
+
+
+def grouped(number, digits=0):
+    return f"{number:,.{digits}f}"
+
+
+def counted(number, noun, plural=None):
+    return f"{grouped(number)} {noun if number == 1 else plural or noun + 's'}"
+
+
+def such_as(items, count=3, separator="; "):
+    return separator.join(items[:count]) + (" ..." if len(items) > count else "")
+
+
+class Layout:
+    def __init__(self, design, masters):
+        self.components = design["components"]
+        self.nets = design["nets"]
+        self.ports = design["ports"]
+        self.masters = masters
+        for name, component in self.components.items():
+            if component["master"] not in masters:
+                raise InputError(f"unknown master {component['master']} of {name}: in no LEF read")
+        self.pin_net = {}
+        for net, connections in self.nets.items():
+            for connection in connections:
+                self.pin_net[connection] = net
+
+    def master(self, name):
+        return self.masters[self.components[name]["master"]]
+
+    def area(self, name):
+        master = self.master(name)
+        return master["width"] * master["height"]
+
+    def box(self, name):
+        return cell_box(self.components[name], self.master(name))
+
+    def centre(self, name):
+        box = self.box(name)
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    def drives(self, instance, pin):
+        if instance == "PIN":
+            return self.ports.get(pin, "INOUT") != "OUTPUT"
+        if instance not in self.components:
+            raise InputError(f"net connection to {instance} {pin}, which is not a component")
+        pins = self.master(instance)["pins"]
+        if pin not in pins:
+            raise InputError(f"{self.components[instance]['master']} has no pin {pin} ({instance})")
+        return pins[pin]["direction"] in ("OUTPUT", "INOUT")
+
+
+def find_clusters(layout):
+    spares = defaultdict(list)
+    ties = defaultdict(list)
+    stray = []
+    for name, component in layout.components.items():
+        match = SPARE.match(name)
+        if match:
+            spares[match.group(1)].append(name)
+            continue
+        match = SPARE_TIE.match(name)
+        if match:
+            ties[match.group(1)].append(name)
+            if component["master"] not in TIE_MASTERS:
+                stray.append(f"{name} is a {component['master']}")
+        elif name.startswith("spare_"):
+            stray.append(f"{name} fits neither spare_cNN_<index> nor spare_cNN_tie_<index>")
+    unplaced = [name for group in (spares, ties) for names in group.values() for name in names
+                if layout.components[name]["place"] is None]
+    if unplaced:
+        raise InputError(f"{counted(len(unplaced), 'spare cell')} not placed, such as {unplaced[0]}")
+    return spares, ties, stray
+
+
+def cluster_table(layout, clusters, spares, ties, kinds, centres):
+    widths = [max(len(short(kind)), 3) for kind in kinds]
+    print(f"{'cluster':<8} {'x um':>8} {'y um':>8}  "
+          + " ".join(f"{short(kind):>{width}}" for kind, width in zip(kinds, widths))
+          + f"  {'cells':>5} {'area um2':>9} {'ties':>4}")
+    totals = Counter()
+    for cluster in clusters:
+        counts = Counter(layout.components[name]["master"] for name in spares[cluster])
+        totals.update(counts)
+        x, y = centres.get(cluster, (float("nan"), float("nan")))
+        print(f"c{cluster:<7} {x:8.1f} {y:8.1f}  "
+              + " ".join(f"{counts[kind]:>{width}}" for kind, width in zip(kinds, widths))
+              + f"  {len(spares[cluster]):>5} {sum(layout.area(name) for name in spares[cluster]):9.1f}"
+              + f" {len(ties[cluster]):>4}")
+    print(f"{'total':<8} {'':>8} {'':>8}  "
+          + " ".join(f"{totals[kind]:>{width}}" for kind, width in zip(kinds, widths))
+          + f"  {sum(totals.values()):>5} "
+          + f"{sum(layout.area(name) for names in spares.values() for name in names):9.1f} "
+          + f"{sum(len(names) for names in ties.values()):>4}")
+
+
+def check_connections(layout, spare_names, checks):
+    floating = []
+    untied = defaultdict(list)
+    connected = []
+    inputs = outputs = 0
+    for name in spare_names:
+        master = layout.master(name)
+        for pin in signal_pins(master, "INPUT"):
+            inputs += 1
+            net = layout.pin_net.get((name, pin))
+            if net is None:
+                floating.append(f"{name}/{pin}")
+                continue
+            sources = [(instance, source) for instance, source in layout.nets[net]
+                       if layout.drives(instance, source)]
+            if len(sources) != 1 or sources[0][0] == "PIN" \
+                    or layout.components[sources[0][0]]["master"] not in TIE_MASTERS:
+                untied[net].append(f"{name}/{pin}")
+        for pin in signal_pins(master, "OUTPUT") + signal_pins(master, "INOUT"):
+            outputs += 1
+            net = layout.pin_net.get((name, pin))
+            # A net of the output alone is as good as none
+            if net is not None and len(layout.nets[net]) > 1:
+                connected.append(f"{name}/{pin} on {net} with {counted(len(layout.nets[net]) - 1, 'more pin')}")
+
+    def sources(net):
+        found = [f"port {pin}" if instance == "PIN" else f"{instance}/{pin}"
+                 for instance, pin in layout.nets[net] if layout.drives(instance, pin)]
+        return ", ".join(found) or "nothing"
+
+    problems = []
+    if floating:
+        problems.append(f"{len(floating)} unconnected, such as {such_as(floating, separator=', ')}")
+    if untied:
+        problems.append(f"{sum(len(pins) for pins in untied.values())} on {counted(len(untied), 'net')} "
+                        "not driven by one tie cell alone: "
+                        + such_as([f"{net} ({pins[0]}{' and more' if len(pins) > 1 else ''}) driven by {sources(net)}"
+                                   for net, pins in untied.items()]))
+    checks.result("inputs", not problems,
+                  "; ".join(problems) or f"{counted(inputs, 'spare input')}, each on a net of one tie cell")
+    checks.result("outputs", not connected,
+                  f"{counted(outputs, 'spare output')}, all unconnected" if not connected else
+                  f"{len(connected)} connected, such as {such_as(connected)}")
+
+
+def check_reach(layout, spare_set, centres, limit, checks):
+    registers = []
+    for name, component in layout.components.items():
+        kind = sequential_kind(layout.masters[component["master"]])
+        if kind is None or name in spare_set:
+            continue
+        if component["place"] is None:
+            raise InputError(f"{name} is not placed")
+        registers.append((name, kind))
+    points = np.array([layout.centre(name) for name, _ in registers]).reshape(-1, 2)
+    cluster_list = sorted(centres)
+    if cluster_list:
+        targets = np.array([centres[cluster] for cluster in cluster_list])
+        spans = np.abs(points[:, None, 0] - targets[None, :, 0]) + np.abs(points[:, None, 1] - targets[None, :, 1])
+        nearest = spans.argmin(axis=1)
+        distance = spans[np.arange(len(registers)), nearest]
+    else:
+        nearest = np.zeros(len(registers), dtype=int)
+        distance = np.full(len(registers), np.inf)
+    over = distance > limit
+    kinds = Counter(kind for _, kind in registers)
+    print(f"reach: {counted(kinds['flop'], 'flop')}, {counted(kinds['latch'], 'latch', 'latches')} and "
+          f"{counted(kinds['clock gate'], 'clock gate')}, Manhattan from cell centre to the nearest cluster centre")
+
+    # Regions from the macro strips
+    macro_boxes = [cell_box(component, layout.masters[component["master"]])
+                   for component in layout.components.values()
+                   if layout.masters[component["master"]]["class"].startswith("BLOCK") and component["place"]]
+    strips = macro_strips(macro_boxes)
+    regions = [region_of(x, y, strips) for x, y in points]
+    print(f"regions from {counted(len(macro_boxes), 'macro')} in {counted(len(strips), 'strip')}"
+          + "".join(f"; {strip['name']} x {strip['x0']:.1f} to {strip['x1']:.1f}, "
+                    f"y {strip['y0']:.1f} to {strip['y1']:.1f} um" for strip in strips))
+    print(f"{'region':<34} {'registers':>9} {'gates':>6} {'worst um':>9} {'over':>6}")
+    for region in region_names(strips):
+        members = [index for index, name in enumerate(regions) if name == region]
+        if not members:
+            continue
+        gates = sum(1 for index in members if registers[index][1] == "clock gate")
+        worst = distance[members].max()
+        print(f"{region:<34} {len(members) - gates:>9} {gates:>6} "
+              f"{'none' if np.isinf(worst) else f'{worst:.1f}':>9} {int(over[members].sum()):>6}")
+    print()
+
+    def where(index):
+        x, y = points[index]
+        return f"{layout.components[registers[index][0]]['master']} at ({x:.1f}, {y:.1f}), {regions[index]}"
+
+    if over.any():
+        listed = min(LISTED, int(over.sum()))
+        print(f"out of reach, the first {listed} of {int(over.sum())}:")
+        for index in np.argsort(-distance, kind="stable")[:listed]:
+            span = "no cluster" if np.isinf(distance[index]) else \
+                f"{distance[index]:.1f} um from c{cluster_list[nearest[index]]}"
+            print(f"  {registers[index][0]}  {where(index)}, {span}")
+        print()
+
+    if registers and cluster_list:
+        worst_index = int(distance.argmax())
+        worst = f"{distance[worst_index]:.1f} um"
+        checks.result("reach", not over.any(),
+                      f"worst {worst} ({registers[worst_index][0]}, {where(worst_index)}, "
+                      f"from c{cluster_list[nearest[worst_index]]}), limit {limit:g} um, {int(over.sum())} over")
+    else:
+        worst = "none"
+        checks.result("reach", not registers,
+                      f"no clusters, so none of the {len(registers)} registers and clock gates is in reach")
+    return worst, int(over.sum())
+
+
+def report(layout, cluster_cells, args):
+    for master in cluster_cells:
+        if master not in layout.masters:
+            raise InputError(f"unknown master {master} in spare_cluster_cells")
+    spares, ties, stray = find_clusters(layout)
+    clusters = sorted(set(spares) | set(ties))
+    spare_names = [name for cluster in clusters for name in spares[cluster]]
+    tie_names = [name for cluster in clusters for name in ties[cluster]]
+    spare_set = set(spare_names) | set(tie_names)
+    kinds = list(cluster_cells) + sorted({layout.components[name]["master"] for name in spare_names}
+                                         - set(cluster_cells))
+    centres = {}
+    for cluster in clusters:
+        if spares[cluster]:
+            boxes = [layout.box(name) for name in spares[cluster]]
+            centres[cluster] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                                (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+
+    print(f"spare clusters of {args.def_file}, kinds from {args.settings}")
+    print("cluster centre: middle of the bounding box of its spare cells, tie cells left out")
+    print()
+    cluster_table(layout, clusters, spares, ties, kinds, centres)
+    print()
+
+    # Totals, against the functional cells: every standard cell but fillers,
+    # decaps, antenna diodes, the spares and their ties
+    spare_area = sum(layout.area(name) for name in spare_names)
+    tie_area = sum(layout.area(name) for name in tie_names)
+    functional_area = sum(layout.area(name) for name, component in layout.components.items()
+                          if name not in spare_set
+                          and layout.masters[component["master"]]["class"] in ("CORE", "CORE TIEHIGH", "CORE TIELOW"))
+    share = 100.0 * spare_area / functional_area if functional_area else 0.0
+    flop_kinds = Counter(layout.components[name]["master"] for name in spare_names
+                         if sequential_kind(layout.master(name)) in ("flop", "latch"))
+    spare_flops = sum(flop_kinds.values())
+    print(f"spare cells: {grouped(len(spare_names))} in {counted(len(clusters), 'cluster')}, "
+          f"{grouped(spare_area, 1)} um2, {share:.2f}% of the {grouped(functional_area)} um2 of functional cells")
+    print(f"spare flops and latches: {spare_flops}"
+          + (f" ({', '.join(f'{short(kind)} {count}' for kind, count in sorted(flop_kinds.items()))})"
+             if flop_kinds else ""))
+    print(f"tie cells: {len(tie_names)}, {grouped(tie_area, 1)} um2, not counted in the spare area")
+    print()
+
+    checks = Report()
+    checks.result("clusters", bool(clusters) and not stray,
+                  (counted(len(clusters), "cluster") if clusters else "no cell named spare_cNN_<index>")
+                  + (f"; {counted(len(stray), 'name')} off the convention: {such_as(stray)}" if stray else ""))
+
+    short_of = []
+    for cluster in clusters:
+        counts = Counter(layout.components[name]["master"] for name in spares[cluster])
+        missing = [f"{short(kind)} {counts[kind]} of {wanted}"
+                   for kind, wanted in cluster_cells.items() if counts[kind] < wanted]
+        if missing:
+            short_of.append(f"c{cluster} has {', '.join(missing)}")
+    if not clusters:
+        detail = "no clusters"
+    elif short_of:
+        detail = f"{counted(len(short_of), 'cluster')} short: {such_as(short_of, 6)}"
+    else:
+        detail = f"every cluster holds the {sum(cluster_cells.values())} cells of {len(cluster_cells)} kinds listed"
+    checks.result("kinds", bool(clusters) and not short_of, detail)
+    checks.result("area", spare_area >= args.min_area,
+                  f"{grouped(spare_area, 1)} um2 of spares, at least {grouped(args.min_area)} wanted")
+    checks.result("flops", spare_flops >= args.min_flops,
+                  f"{spare_flops} spare flops and latches, at least {args.min_flops} wanted")
+    check_connections(layout, spare_names, checks)
+    worst, over = check_reach(layout, spare_set, centres, args.reach, checks)
+
+    for line in checks.lines:
+        print(line)
+    print(f"spares: {len(clusters)} clusters, {grouped(len(spare_names))} cells, {grouped(spare_area)} um2 "
+          f"({share:.2f}% of {grouped(functional_area)}), {spare_flops} flops; ties {len(tie_names)}; "
+          f"reach worst {worst} (limit {args.reach:g}), {grouped(over)} over")
+    return checks
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", type=Path, help="placed or routed DEF")
+    parser.add_argument("--settings", type=Path, default=ROOT / "flow" / "spare_settings.tcl")
+    parser.add_argument("--min-area", type=float, default=9300.0, help="um2 of spare cells, ties left out")
+    parser.add_argument("--min-flops", type=int, default=64)
+    parser.add_argument("--reach", type=float, default=200.0, help="um, Manhattan")
+    parser.add_argument("--lef", type=Path, action="append", default=[], help="another LEF to read")
+    args = parser.parse_args()
+
+    platform = os.environ.get("PLATFORM_DIR") or (
+        os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2") if os.environ.get("FLOW_HOME") else None)
+    try:
+        if platform is None:
+            raise InputError("neither PLATFORM_DIR nor FLOW_HOME is set, so the kit's LEF cannot be found")
+        cluster_cells = read_cluster_cells(args.settings)
+        masters = {}
+        read_lef(Path(platform) / "lef" / "sg13g2_stdcell.lef", masters)
+        for path in args.lef:
+            read_lef(path, masters)
+        design = read_def(args.def_file)
+
+        # Macro views from the platform, else from the kit
+        sram = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lef"
+        for master in sorted({component["master"] for component in design["components"].values()} - set(masters)):
+            for folder in (Path(platform) / "lef", sram):
+                if (folder / f"{master}.lef").is_file():
+                    read_lef(folder / f"{master}.lef", masters)
+                    break
+        checks = report(Layout(design, masters), cluster_cells, args)
+    except (InputError, ValueError, IndexError) as error:
+        print(f"FAIL inputs: {error}")
+        return 2
+    if checks.misses:
+        print(f"FAIL: {counted(len(checks.misses), 'check')} missed ({', '.join(checks.misses)})")
+        return 1
+    print("PASS: every spare check met")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
