@@ -126,6 +126,18 @@ $(ROUTE_DIR)/final.png: $(FINAL_DEF) flow/image.tcl
 	    taskset -c $(ROUTER_CPUS) openroad -gui -exit flow/image.tcl > $(ROUTE_DIR)/logs/final_image.log 2>&1 \
 	    || { tail -20 $(ROUTE_DIR)/logs/final_image.log; exit 1; }
 
+# Spare cell clusters on the final layout, or on another DEF given as
+# SPARE_DEF
+SPARE_DEF ?= $(FINAL_DEF)
+SPARE_REPORT ?= $(ROUTE_DIR)/reports/spares.txt
+SPARE_SETTINGS := flow/spare_settings.tcl
+
+.PHONY: spare-report
+spare-report: $(SPARE_DEF)
+	@mkdir -p $(dir $(SPARE_REPORT))
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/spare_report.py $(SPARE_DEF) --settings $(SPARE_SETTINGS) \
+	    | tee $(SPARE_REPORT)
+
 # The flow's own timing of the final database, both modes and corners, on
 # its extraction and, beside it, on sign-off's parasitics: the correlation
 # that the run records quote
