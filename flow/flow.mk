@@ -126,17 +126,26 @@ $(ROUTE_DIR)/final.png: $(FINAL_DEF) flow/image.tcl
 	    taskset -c $(ROUTER_CPUS) openroad -gui -exit flow/image.tcl > $(ROUTE_DIR)/logs/final_image.log 2>&1 \
 	    || { tail -20 $(ROUTE_DIR)/logs/final_image.log; exit 1; }
 
-# Spare cell clusters on the final layout, or on another DEF given as
-# SPARE_DEF
+# Spare cell clusters: the report on the final layout, or on another DEF
+# given as SPARE_DEF, and the picture of the routed layout with each
+# cluster framed
 SPARE_DEF ?= $(FINAL_DEF)
 SPARE_REPORT ?= $(ROUTE_DIR)/reports/spares.txt
 SPARE_SETTINGS := flow/spare_settings.tcl
 
-.PHONY: spare-report
+.PHONY: spare-report spare-image
 spare-report: $(SPARE_DEF)
 	@mkdir -p $(dir $(SPARE_REPORT))
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/spare_report.py $(SPARE_DEF) --settings $(SPARE_SETTINGS) \
 	    | tee $(SPARE_REPORT)
+
+spare-image: $(ROUTE_DIR)/spares.png
+
+$(ROUTE_DIR)/spares.png: $(FINAL_DEF) flow/spare_image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$< IMAGE_FILE=$@ \
+	    taskset -c $(ROUTER_CPUS) openroad -gui -exit flow/spare_image.tcl > $(ROUTE_DIR)/logs/spare_image.log 2>&1 \
+	    || { tail -20 $(ROUTE_DIR)/logs/spare_image.log; exit 1; }
+	grep '^spare_image:' $(ROUTE_DIR)/logs/spare_image.log
 
 # The flow's own timing of the final database, both modes and corners, on
 # its extraction and, beside it, on sign-off's parasitics: the correlation
