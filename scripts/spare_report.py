@@ -400,21 +400,22 @@ def find_clusters(layout):
     return spares, ties, stray
 
 
-def cluster_table(layout, clusters, spares, ties, kinds, centres):
+def cluster_table(layout, clusters, spares, ties, kinds, bounds):
     widths = [max(len(short(kind)), 3) for kind in kinds]
-    print(f"{'cluster':<8} {'x um':>8} {'y um':>8}  "
+    print(f"{'cluster':<8} {'x um':>8} {'y um':>8} {'w um':>6} {'h um':>6}  "
           + " ".join(f"{short(kind):>{width}}" for kind, width in zip(kinds, widths))
           + f"  {'cells':>5} {'area um2':>9} {'ties':>4}")
     totals = Counter()
     for cluster in clusters:
         counts = Counter(layout.components[name]["master"] for name in spares[cluster])
         totals.update(counts)
-        x, y = centres.get(cluster, (float("nan"), float("nan")))
-        print(f"c{cluster:<7} {x:8.1f} {y:8.1f}  "
+        box = bounds.get(cluster, (float("nan"),) * 4)
+        print(f"c{cluster:<7} {(box[0] + box[2]) / 2:8.1f} {(box[1] + box[3]) / 2:8.1f} "
+              f"{box[2] - box[0]:6.1f} {box[3] - box[1]:6.1f}  "
               + " ".join(f"{counts[kind]:>{width}}" for kind, width in zip(kinds, widths))
               + f"  {len(spares[cluster]):>5} {sum(layout.area(name) for name in spares[cluster]):9.1f}"
               + f" {len(ties[cluster]):>4}")
-    print(f"{'total':<8} {'':>8} {'':>8}  "
+    print(f"{'total':<8} {'':>8} {'':>8} {'':>6} {'':>6}  "
           + " ".join(f"{totals[kind]:>{width}}" for kind, width in zip(kinds, widths))
           + f"  {sum(totals.values()):>5} "
           + f"{sum(layout.area(name) for names in spares.values() for name in names):9.1f} "
@@ -547,17 +548,18 @@ def report(layout, cluster_cells, args):
     spare_set = set(spare_names) | set(tie_names)
     kinds = list(cluster_cells) + sorted({layout.components[name]["master"] for name in spare_names}
                                          - set(cluster_cells))
-    centres = {}
+    bounds = {}
     for cluster in clusters:
         if spares[cluster]:
             boxes = [layout.box(name) for name in spares[cluster]]
-            centres[cluster] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
-                                (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+            bounds[cluster] = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                               max(box[2] for box in boxes), max(box[3] for box in boxes))
+    centres = {cluster: ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for cluster, box in bounds.items()}
 
     print(f"spare clusters of {args.def_file}, kinds from {args.settings}")
-    print("cluster centre: middle of the bounding box of its spare cells, tie cells left out")
+    print("cluster centre and size: bounding box of its spare cells, tie cells left out")
     print()
-    cluster_table(layout, clusters, spares, ties, kinds, centres)
+    cluster_table(layout, clusters, spares, ties, kinds, bounds)
     print()
 
     # Totals, against the functional cells: every standard cell but fillers,
@@ -577,6 +579,11 @@ def report(layout, cluster_cells, args):
           + (f" ({', '.join(f'{short(kind)} {count}' for kind, count in sorted(flop_kinds.items()))})"
              if flop_kinds else ""))
     print(f"tie cells: {len(tie_names)}, {grouped(tie_area, 1)} um2, not counted in the spare area")
+    if bounds:
+        widest = max(bounds, key=lambda cluster: bounds[cluster][2] - bounds[cluster][0]
+                     + bounds[cluster][3] - bounds[cluster][1])
+        box = bounds[widest]
+        print(f"widest cluster: c{widest}, {box[2] - box[0]:.1f} x {box[3] - box[1]:.1f} um")
     print()
 
     checks = Report()
