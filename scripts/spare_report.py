@@ -533,7 +533,7 @@ def check_reach(layout, spare_set, centres, limit, checks):
     else:
         worst = "none"
         checks.result("reach", not registers,
-                      f"no clusters, so none of the {len(registers)} registers and clock gates is in reach")
+                      f"no clusters, so none of the {grouped(len(registers))} registers and clock gates is in reach")
     return worst, int(over.sum())
 
 
