@@ -11,8 +11,7 @@ ROUTER_CPUS ?= 0-3
 
 FLOORPLAN_SCRIPTS := flow/setup.tcl $(ROUTER_HOOKS) flow/floorplan.tcl flow/floorplan_settings.tcl flow/pdn.tcl flow/scan_settings.tcl
 SCAN_SCRIPTS := flow/setup.tcl $(ROUTER_HOOKS) flow/scan.tcl flow/scan_settings.tcl flow/place_settings.tcl
-PLACE_SCRIPTS := flow/setup.tcl $(ROUTER_HOOKS) flow/place.tcl flow/place_checks.tcl flow/place_settings.tcl flow/congestion.tcl \
-    flow/spares.tcl flow/spare_settings.tcl
+PLACE_SCRIPTS := flow/setup.tcl $(ROUTER_HOOKS) flow/place.tcl flow/place_checks.tcl flow/place_settings.tcl flow/congestion.tcl
 
 # $(call layout_step,SCRIPT,LOG[,STAGE])
 define layout_step
@@ -71,7 +70,8 @@ FINAL_DEF := $(ROUTE_DIR)/final.def
 FINAL_GDS := $(ROUTE_DIR)/final.gds
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 
-CTS_SCRIPTS := flow/setup.tcl $(ROUTER_HOOKS) flow/cts.tcl flow/cts_settings.tcl flow/place_settings.tcl
+CTS_SCRIPTS := flow/setup.tcl $(ROUTER_HOOKS) flow/cts.tcl flow/cts_settings.tcl flow/place_settings.tcl \
+    flow/spares.tcl flow/spare_settings.tcl
 ROUTE_SCRIPTS := flow/setup.tcl $(ROUTER_HOOKS) flow/route.tcl flow/route_settings.tcl flow/place_settings.tcl
 FINISH_SCRIPTS := flow/setup.tcl $(ROUTER_HOOKS) flow/finish.tcl flow/route_settings.tcl
 

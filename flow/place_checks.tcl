@@ -2,32 +2,8 @@
 # endpoints, a supply net in pieces, and a macro off the core, off the grid
 # or over another
 
-with_output_to_variable report {
+with_output_to_variable gaps {
   check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay
-}
-
-# Spare flops hold their clock pins on a tie until a metal change uses them,
-# so their pins are dropped from the report, and a warning that lists no
-# other pin goes with them
-set gaps ""
-set section ""
-set kept 0
-foreach line [split $report \n] {
-  if {[string match Warning:* $line]} {
-    if {$kept} {
-      append gaps $section
-    }
-    set section "$line\n"
-    set kept 0
-  } elseif {[regexp {^\s+spare_c[0-9]+_[0-9]+/CLK$} $line]} {
-    continue
-  } elseif {[string trim $line] ne ""} {
-    append section "$line\n"
-    set kept 1
-  }
-}
-if {$kept} {
-  append gaps $section
 }
 if {[string trim $gaps] ne ""} {
   puts $gaps

@@ -22,11 +22,14 @@ set spare_cluster_cells {
 set spare_tie_cell sg13g2_tielo
 set spare_tie_fanout 8
 
-# Clusters cover every register and clock gate within this radius at global
-# placement. The routed layout is measured against 200 um, and the margin
-# takes up legalization, repair and the clock gates that the tree step moves.
+# Clusters cover every register and clock gate within this radius, counted
+# on a grid, once the clock tree is built. A target still further than the
+# second figure from every cluster as placed, because a cluster had to step
+# aside, gets a cluster of its own. The routed layout is measured against
+# 200 um, and the rest takes up the legalizations still to come.
 set spare_radius 160
 set spare_grid 20
+set spare_reach 175
 
 # Cells of a cluster stand in rows of about this width, um, and a cluster
 # that meets a macro, another cluster or a fixed cell moves up to this many

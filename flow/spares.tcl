@@ -1,12 +1,11 @@
-# Spare cell clusters, sourced by the placement stage after global placement
+# Spare cell clusters, sourced by the clock tree stage once the tree is built
 
 source $flow_dir/spare_settings.tcl
 
 set block [ord::get_db_block]
 set grid [um $spare_grid]
 
-# Registers and clock gates. The tree step moves each SRAM clock gate to its
-# macro's clock pins, so such a gate counts there.
+# Registers and clock gates
 set targets {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -16,23 +15,6 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set gated [$inst findITerm GCLK]
-  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
-    set pins {}
-    foreach iterm [[$gated getNet] getITerms] {
-      if {[[$iterm getInst] isBlock]} {
-        lappend pins [$iterm getBBox]
-      }
-    }
-    if {[llength $pins] > 0} {
-      set x 0
-      set y 0
-      foreach pin $pins {
-        incr x [expr {([$pin xMin] + [$pin xMax]) / 2 / [llength $pins]}]
-        incr y [expr {([$pin yMin] + [$pin yMax]) / 2 / [llength $pins]}]
-      }
-    }
-  }
   lappend targets [list $x $y]
 }
 
@@ -51,7 +33,7 @@ set squares [lsort -dictionary [array names weight]]
 
 # Squares within the radius of each square; a cluster stands on a square
 # that holds targets, so the cover is symmetric
-set reach [expr {int($spare_radius / $spare_grid)}]
+set reach [expr {int(round(double($spare_radius) / $spare_grid))}]
 array set near {}
 foreach square $squares {
   lassign [split $square ,] i j
@@ -163,14 +145,24 @@ proc cluster_places {masters x0 y0} {
 # Cells of each cluster in a block around its centre, legal and fixed, so
 # that no later step moves them. Where the block does not fit, it moves out
 # a row or a few sites at a time.
-set tie_master [[ord::get_db] findMaster $spare_tie_cell]
-set core [$block getCoreArea]
-set spare_cells 0
-set spare_area 0
-set spare_flops 0
-set tie_cells 0
-set cluster 0
-foreach centre $centres {
+# Centre of a cluster: the middle of its spare cells, ties left out
+proc cluster_centre {prefix} {
+  set xs {}
+  set ys {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${prefix}_* [$inst getName]] && ![string match ${prefix}_tie_* [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+  }
+  list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+
+proc place_cluster {centre} {
+  global block grid core site_width row_height spare_cluster_cells spare_tie_fanout spare_row_width \
+    spare_search tie_master taken spare_cells spare_area spare_flops tie_cells cluster
   lassign [split $centre ,] i j
   set prefix [format spare_c%02d $cluster]
   set masters {}
@@ -263,6 +255,35 @@ foreach centre $centres {
     }
   }
   incr cluster
+  return [cluster_centre $prefix]
+}
+
+set tie_master [[ord::get_db] findMaster $spare_tie_cell]
+set core [$block getCoreArea]
+set spare_cells 0
+set spare_area 0
+set spare_flops 0
+set tie_cells 0
+set cluster 0
+set placed {}
+foreach centre $centres {
+  lappend placed [place_cluster $centre]
+}
+
+# A cluster that stepped aside can leave a target out of reach, which then
+# gets a cluster on its own square
+set added 0
+foreach target $targets {
+  lassign $target x y
+  set nearest inf
+  foreach centre $placed {
+    lassign $centre cx cy
+    set nearest [expr {min($nearest, abs($cx - $x) + abs($cy - $y))}]
+  }
+  if {$nearest > [um $spare_reach]} {
+    lappend placed [place_cluster "[expr {$x / $grid}],[expr {$y / $grid}]"]
+    incr added
+  }
 }
 global_connect
 
@@ -280,6 +301,6 @@ foreach net [$block getNets] {
 }
 
 set dbu_area [expr {[ord::microns_to_dbu 1] ** 2}]
-puts [format "spares: %d clusters, %d cells, %.0f um2, %d flops, %d ties, %d registers and clock gates covered at %g um from their grid squares" \
-  $cluster $spare_cells [expr {double($spare_area) / $dbu_area}] $spare_flops $tie_cells \
+puts [format "spares: %d clusters, %d added for targets left over, %d cells, %.0f um2, %d flops, %d ties, %d registers and clock gates within %g um" \
+  $cluster $added $spare_cells [expr {double($spare_area) / $dbu_area}] $spare_flops $tie_cells \
   [llength $targets] $spare_radius]
