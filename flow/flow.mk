@@ -165,3 +165,13 @@ timing: $(FINAL_DEF)
 	    || { tail -20 $(TIMING_DIR)/signoff/timing.log; exit 1; }
 	grep -h '^timing:' $(TIMING_DIR)/flow/timing.log | sed 's/^/flow extraction  /'
 	grep -h '^timing:' $(TIMING_DIR)/signoff/timing.log | sed 's/^/sign-off SPEF    /'
+
+# Spacing that the pass-through bus keeps in the routed layout, measured from
+# its wires against every other net's metal on the same layer
+NDR_SPACING_DIR := build/ndr_spacing
+.PHONY: ndr-spacing
+ndr-spacing:
+	@mkdir -p $(NDR_SPACING_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/ndr_spacing.py $(FINAL_DEF) --rule spaced_nets \
+	    --csv $(NDR_SPACING_DIR)/nets.csv > $(NDR_SPACING_DIR)/summary.txt
+	cat $(NDR_SPACING_DIR)/summary.txt

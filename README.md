@@ -214,6 +214,7 @@ with the project's own checks counts as signed off.
     make signoff-record  # a sign-off run that renews runs/signoff.csv
     make timing          # the final database timed with the flow's extraction and sign-off's parasitics
     make power-breakdown # sign-off's power of the three runs split into rows
+    make ndr-spacing     # how much of the pass-through bus keeps its doubled spacing
     make ci              # what CI runs
 
 The test command is `make ci` (called by `.ci/run`). It runs the model tests,
