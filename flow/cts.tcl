@@ -159,12 +159,15 @@ foreach inst [find_insts sg13g2_slgcp_* *] {
 estimate_parasitics -placement
 report_macro_hold 5_0_ideal
 
-# SRAM clock gates start at their macro's clock pins, but the later
-# legalizations and the setup repair pull each gate towards its own clock
-# driver, up to 430 um from the pins on this outline. Over that wire the
-# kit's clock gate, which comes in one size, gives up to 0.59 ns of slew at
-# an SRAM clock pin at the slow corner, where the SRAM allows 0.595, so each
-# gate drives its pins through a buffer (0.12 to 0.17 ns).
+# SRAM clock gates start at their macro's clock pins. Once the tree stands,
+# the legalizations of the delay rounds and the setup repairs pull each gate
+# and its buffer towards the core, up to 430 um from the pins on this
+# outline. Over that wire the kit's clock gate, which comes in one size,
+# gives up to 0.59 ns of slew at an SRAM clock pin at the slow corner, where
+# the SRAM allows 0.595, so each gate drives its pins through a buffer (0.12
+# to 0.17 ns). The long wire then lies behind the gate and toggles only in
+# the macro's access cycles. Holding the gates at the pins moves it ahead of
+# the gate, where it toggles in every cycle, and sends more gates up the root.
 set drive_master [[ord::get_db] findMaster $macro_clock_buffer]
 set index 0
 foreach gate $macro_gates {
