@@ -65,27 +65,38 @@ def measure(netlist_path, liberty_paths):
             bit = instance.pins[input_pin][0]
         raise ReadError(f"clock net {bit} is on a loop of buffers")
 
+    # A spare flop's clock is held by a tie cell until a change uses it
+    def tied(bit):
+        if bit not in drivers:
+            return False
+        instance, cell, pin = drivers[bit]
+        return cell.functions.get(pin, "").strip() in ("0", "1")
+
     gated = 0
     ungated = Counter()
     flops = 0
+    held = 0
     for instance in module.instances:
         cell = cells[instance.cell]
         if not cell.flop or cell.memory:
             continue
-        flops += 1
         if len(cell.clock_pins) != 1:
             raise ReadError(f"{cell.name} has clock pins {sorted(cell.clock_pins)}")
         (clock_pin,) = cell.clock_pins
         bits = instance.pins.get(clock_pin)
         if not bits:
             raise ReadError(f"{instance.name} has no net on {clock_pin}")
+        if tied(bits[0]):
+            held += 1
+            continue
+        flops += 1
         if clock_source(bits[0]) is not None:
             gated += 1
         else:
             ungated[instance.name.split(".")[0]] += 1
     if flops == 0:
         raise ReadError(f"{netlist_path}: no flip-flop of the given libraries")
-    return flops, gated, ungated
+    return flops, gated, ungated, held
 
 
 def main():
@@ -98,14 +109,14 @@ def main():
     args = parser.parse_args()
 
     try:
-        flops, gated, ungated = measure(args.netlist, args.liberty or [CELL_LIBERTY] + MACRO_LIBERTY)
+        flops, gated, ungated, held = measure(args.netlist, args.liberty or [CELL_LIBERTY] + MACRO_LIBERTY)
     except (OSError, ReadError) as error:
         print(f"gated share: cannot measure: {error}")
         return 2
 
     share = gated / flops
     print(f"{args.netlist}: {gated} of {flops} flip-flops behind a clock gate, "
-          f"{100 * share:.1f}% (limit {100 * args.limit:.0f}%)")
+          f"{100 * share:.1f}% (limit {100 * args.limit:.0f}%), {held} spare flops on a tied clock left out")
     for unit, count in ungated.most_common(8):
         print(f"  ungated {count:5d}  {unit}")
     if share < args.limit:
