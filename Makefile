@@ -235,6 +235,19 @@ signoff: synth equiv gds
 signoff-record: synth equiv gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT).record
 
+# The metal-only rehearsal on the release database: its own sign-off, and
+# the scan shift and reset checks on its netlist
+REHEARSAL_CONFIG := signoff/$(TOP)_rehearsal.toml
+REHEARSAL_OUT := build/signoff/$(TOP)_rehearsal
+.PHONY: rehearsal
+rehearsal: synth equiv gds metal-eco
+	status=0; \
+	signoff run $(REHEARSAL_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(REHEARSAL_OUT) || status=$$?; \
+	scripts/own_check scan_shift scripts/scan_shift_sim $(ECO_DIR)/final.v --out $(ECO_DIR)/scan_sim || status=1; \
+	scripts/own_check reset_unknown scripts/reset_xcheck $(ECO_DIR)/final.v --out $(ECO_DIR)/reset_xcheck || status=1; \
+	scripts/own_check antenna_strict scripts/antenna_strict $(ECO_GDS) $(TOP) $(ECO_DIR)/antenna_strict || status=1; \
+	exit $$status
+
 # The project's own checks on the final layout, each under its key in
 # signoff/pending; power uses the parasitics that sign-off extracted
 OWN_DESIGN ?= design.json
@@ -251,6 +264,7 @@ own-checks:
 	    --spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef --signoff-report $(SIGNOFF_OUT)/report.json \
 	    --out $(POWER_OUT) || status=1; \
 	scripts/own_check antenna_strict scripts/antenna_strict $(FINAL_GDS) $(TOP) $(OWN_OUT)/antenna_strict || status=1; \
+	scripts/own_check spares python3 scripts/spare_report.py $(FINAL_DEF) --settings flow/spare_settings.tcl || status=1; \
 	exit $$status
 
 # Antenna rules on the final GDS with diodes not counted, for the SRAM inputs

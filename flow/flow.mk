@@ -118,6 +118,37 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	    || { tail -20 $(ROUTE_DIR)/logs/gds.log; exit 1; }
 	tail -3 $(ROUTE_DIR)/logs/gds.log
 
+# Metal-only change on the routed database, from a list of changes. The
+# rehearsal's list swaps cells for spares; a fix would bring its own.
+ECO_CHANGES ?= eco/rehearsal.tcl
+ECO_DIR ?= build/rehearsal
+ECO_DEF := $(ECO_DIR)/final.def
+ECO_GDS := $(ECO_DIR)/final.gds
+# Layers that the change must leave as released: the grid's top layers
+ECO_HELD_LAYERS ?= TopVia1,TopMetal1,TopVia2,TopMetal2
+ECO_SCRIPTS := flow/setup.tcl $(ROUTER_HOOKS) flow/metal_eco.tcl flow/eco_settings.tcl flow/place_settings.tcl flow/route_settings.tcl
+
+$(STAMPS)/metal_eco.sha256: $(FINAL_DEF) FORCE
+	$(call content_stamp,$(ROUTE_DIR)/final.odb $(ECO_CHANGES) $(ECO_SCRIPTS) $(SDC_FILES),)
+
+$(ECO_DEF): $(STAMPS)/metal_eco.sha256
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	START_DB=$(ROUTE_DIR)/final.odb ECO_CHANGES=$(ECO_CHANGES) SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports NUM_CORES=$(ROUTER_THREADS) \
+	    taskset -c $(ROUTER_CPUS) $(call run_router,flow/metal_eco.tcl,$(ECO_DIR)/logs/metal_eco.log) > /dev/null \
+	    || { tail -20 $(ECO_DIR)/logs/metal_eco.log; exit 1; }
+	grep -E '^metal_eco:' $(ECO_DIR)/logs/metal_eco.log
+	python3 scripts/layer_changes.py $(FINAL_DEF) $@ --held $(ECO_HELD_LAYERS) | tee $(ECO_DIR)/reports/layer_changes.txt
+
+$(ECO_GDS): $(ECO_DEF) flow/gds.py
+	PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PYTHON_EXE) flow/gds.py $(ECO_DEF) $@ > $(ECO_DIR)/logs/gds.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/logs/gds.log; exit 1; }
+	tail -3 $(ECO_DIR)/logs/gds.log
+
+.PHONY: metal-eco
+metal-eco: $(ECO_GDS)
+
 # Picture of the routed layout, the one in the README
 route-image: $(ROUTE_DIR)/final.png
 

@@ -1,0 +1,259 @@
+# Metal-only change on the routed database: spares take over cells or get
+# new connections, and only the touched nets are routed again
+
+set flow_dir [file dirname [file normalize [info script]]]
+set timing_corners {slow fast}
+source $flow_dir/setup.tcl
+source $flow_dir/place_settings.tcl
+source $flow_dir/route_settings.tcl
+source $flow_dir/eco_settings.tcl
+
+read_db $::env(START_DB)
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+# Every cell's master and place, to prove that none changes
+proc base_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lappend cells [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  lsort $cells
+}
+set base [base_cells]
+
+set touched {}
+proc touch {net} {
+  global touched
+  if {$net ne "NULL"} {
+    dict set touched [$net getName] 1
+  }
+}
+
+proc signal_iterms {inst} {
+  set iterms {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+proc is_free_spare {inst} {
+  if {![regexp {^spare_c[0-9]+_[0-9]+$} [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [signal_iterms $inst] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The free spare of a master nearest to a place
+proc nearest_spare {master x y} {
+  global block
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master || ![is_free_spare $inst]} {
+      continue
+    }
+    lassign [centre $inst] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "metal_eco: no free spare $master left"
+  }
+  return $best
+}
+
+# A spare of the same master takes over every connection of a cell, and the
+# cell takes the spare's ties, so that it becomes a spare itself
+proc swap_cell {name {spare_name ""}} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "metal_eco: no cell $name"
+  }
+  set master [[$inst getMaster] getName]
+  lassign [centre $inst] x y
+  if {$spare_name eq ""} {
+    set spare [nearest_spare $master $x $y]
+  } else {
+    set spare [$block findInst $spare_name]
+    if {$spare eq "NULL" || [[$spare getMaster] getName] ne $master || ![is_free_spare $spare]} {
+      error "metal_eco: $spare_name is no free spare $master"
+    }
+  }
+  # Spares and their ties are held against repair, and the cell that is
+  # taken over is held from now on
+  $spare setDoNotTouch 0
+  foreach iterm [signal_iterms $inst] {
+    set pin [[$iterm getMTerm] getName]
+    set spare_iterm [$spare findITerm $pin]
+    set net [$iterm getNet]
+    set spare_net [$spare_iterm getNet]
+    foreach held [list $net $spare_net] {
+      if {$held ne "NULL"} {
+        $held setDoNotTouch 0
+      }
+    }
+    $iterm disconnect
+    $spare_iterm disconnect
+    if {$net ne "NULL"} {
+      $spare_iterm connect $net
+    }
+    if {$spare_net ne "NULL"} {
+      $iterm connect $spare_net
+    }
+    touch $net
+    touch $spare_net
+    if {$spare_net ne "NULL"} {
+      $spare_net setDoNotTouch 1
+    }
+  }
+  $inst setDoNotTouch 1
+
+  lassign [centre $spare] sx sy
+  puts [format "metal_eco: %s takes over %s (%s), %.1f um away" [$spare getName] $name $master \
+    [expr {double(abs($sx - $x) + abs($sy - $y)) / [um 1]}]]
+
+  # Names go with the function, so that equivalence, scan and test patterns
+  # find a register where they expect it, and the freed cell becomes a spare
+  # by name too
+  set spare_name [$spare getName]
+  $spare rename ${name}_moving
+  $inst rename $spare_name
+  $spare rename $name
+}
+
+# A pin moves to another net. A driven net takes one driver and at most the
+# fanout limit of loads, since no buffer can be added.
+proc connect_pin {pin_name net_name} {
+  global block eco_max_fanout
+  lassign [split $pin_name /] name pin
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+    error "metal_eco: no pin $pin_name"
+  }
+  set iterm [$inst findITerm $pin]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "metal_eco: no net $net_name"
+  }
+  $inst setDoNotTouch 0
+  foreach held [list [$iterm getNet] $net] {
+    if {$held ne "NULL"} {
+      $held setDoNotTouch 0
+    }
+  }
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+  set drivers 0
+  set loads 0
+  foreach other [$net getITerms] {
+    if {[$other getIoType] eq "OUTPUT"} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  if {$drivers > 1 || $loads > $eco_max_fanout} {
+    error "metal_eco: $net_name has $drivers drivers and $loads loads"
+  }
+  puts "metal_eco: $pin_name on $net_name"
+}
+
+# A net for a spare's output, which has none while the spare waits
+proc new_net {net_name} {
+  global block
+  if {[$block findNet $net_name] ne "NULL"} {
+    error "metal_eco: net $net_name exists"
+  }
+  odb::dbNet_create $block $net_name
+  puts "metal_eco: new net $net_name"
+}
+
+# A pin back onto the nearest spare tie with room
+proc tie_pin {pin_name} {
+  global block eco_max_fanout
+  lassign [split $pin_name /] name pin
+  lassign [centre [$block findInst $name]] x y
+  set best ""
+  set best_distance 0
+  foreach net [$block getNets] {
+    if {![string match spare_c*_low_* [$net getName]] || [llength [$net getITerms]] > $eco_max_fanout} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        lassign [centre [$iterm getInst]] tx ty
+        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "metal_eco: no spare tie has room for $pin_name"
+  }
+  connect_pin $pin_name [$best getName]
+}
+
+# Changes. The global route keeps off the layers that the change must hold.
+foreach layer $eco_held_layers {
+  set_global_routing_layer_adjustment $layer 1.0
+}
+global_route -start_incremental
+source $::env(ECO_CHANGES)
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
+puts "metal_eco: [dict size $touched] nets routed again"
+
+detailed_route -output_drc $reports_dir/eco_route_drc.rpt -verbose 1
+
+# Base layers: the same cells in the same places
+if {[base_cells] ne $base} {
+  error "metal_eco: a cell was added, removed or moved"
+}
+
+# A metal-only change can add no diode or buffer, so any fault stops it
+set markers [regexp -all {violation type} [read [open $reports_dir/eco_route_drc.rpt]]]
+set antennas [check_antennas -report_file $reports_dir/eco_antennas.rpt]
+set faults [flow_hook wiring_faults]
+puts "metal_eco: $markers router violations"
+puts "metal_eco: $antennas antenna violations"
+puts "metal_eco: $faults wiring faults"
+if {$markers || $antennas || $faults} {
+  error "metal_eco: the routed change is not clean"
+}
+
+write_db $results_dir/final.odb
+write_def $results_dir/final.def
+write_verilog -remove_cells $filler_cells $results_dir/final.v

@@ -1,0 +1,130 @@
+# Design, modes, ports, macros, crossings, faults and the power goal, shared by the
+# release and the metal-only rehearsal
+
+design = "design.json"
+patience = 3
+
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mvr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mvr_shift.sdc"]
+
+# Port drivers and loads, every mode
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Consumer of refined vectors, same budget as the other readies
+[[timing.port]]
+name = "vout_ready"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+# Scan ports in the functional mode: a quarter of the core period each way
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.85]
+output_ns = [0.0, 1.85]
+
+# Shift mode: functional ports keep their functional budgets, scan ports get a quarter of 40 ns
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 3.0]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Scan chains are stitched during layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by placement after synthesis"
+
+# Asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside resets, asserted asynchronously and released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so scan drives the resets directly"
+
+# Configuration and status handshakes between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.config_request", "u_registers.config_acknowledge", "u_registers.status_request", "u_registers.status_acknowledge"]
+modes = ["func", "shift"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.config_hold"]
+to = ["u_registers.cfg_threshold"]
+modes = ["func", "shift"]
+reason = "the holding register is stable while the request is open; the core captures it on the synchronized request's rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.status_hold"]
+to = ["u_registers.vectors", "u_registers.singular"]
+modes = ["func", "shift"]
+reason = "the holding register is stable while the request is open; the ring side captures it on the synchronized request's rising edge"
+
+# Needless SRAM accesses that leave every result unchanged
+[[fault]]
+patch = "tests/faults/window_read_both_halves.patch"
+fails = "bench:run/test=quarter"
+
+[[fault]]
+patch = "tests/faults/vin_read_every_command.patch"
+fails = "bench:run/test=workload"
+
+# Clock gates of the threshold and the status holding register
+[[fault]]
+patch = "tests/faults/threshold_gate_closed.patch"
+fails = "bench:run/test=thr_change,seed=10"
+
+[[fault]]
+patch = "tests/faults/status_gate_closed.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/threshold_gate_open.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/status_gate_open.patch"
+fails = "bench:run/test=workload"
+
+# Release 1.2: full-load power 5% under release 1.1's 38.11 mW
+[[goal]]
+figure = "power_mw"
+max = 36.2
