@@ -632,16 +632,16 @@ repair_timing -hold -hold_margin $hold_margin
 puts "5_3_hold: [expr {[llength [$block getInsts]] - $cells_before}] hold cells, shift mode"
 report_stage 5_3_shift_repaired
 
-# Spare cells where the registers and clock gates now stand, and the cells
-# that they push aside legalized
-source $flow_dir/spares.tcl
-detailed_placement
-estimate_parasitics -placement
-
-# Functional mode again, for what the shift repair and the spares changed
+# Functional mode again, for what the shift repair changed
 read_sdc $::env(SDC_FILE)
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# Spare cells where the registers and clock gates now stand, after the last
+# repair here, which still moves the SRAM clock gates. The cells that they
+# push aside are legalized, and the routing stage repairs both modes.
+source $flow_dir/spares.tcl
 detailed_placement
 check_placement
 estimate_parasitics -placement
