@@ -16,7 +16,12 @@ with the 1.0 reference model run on the blocks it names. Its words are
 power plan, one row per plan item, read by one reviewer against the release
 1.1 power breakdown before any RTL or clock change, and read again with the
 trial layouts' logs once the leads and the spacing rule had changed. Trials
-are named as in the release 1.2 run record.
+are named as in the release 1.2 run record. A sixth round, S5 to S17,
+continues the S rows with the release 1.3 spare plan: the spare note, the
+insertion and metal-only scripts and the rehearsal's configuration, read by
+one reviewer on a trial layout's clock tree database, with the spares
+inserted, legalized and counted there, before the rehearsal's list was
+written.
 
 .. list-table::
    :header-rows: 1
@@ -402,8 +407,17 @@ are named as in the release 1.2 run record.
      - should-fix
      - One SRAM gate (window bank 7) is still moved up the root, 367 um from
        its macro, a wire that toggles in every cycle.
-     - not done in 1.2; listed open
-     - the tree step's log, line ``moved up``
+     - not done in 1.2; listed open. Traced in 1.3: the gate is pulled
+       from its pins by the legalizations of the delay rounds and by the
+       setup repairs (80, 86, 107 and 110 um), and then no longer leads the
+       registers, so it goes up the root. The long wire lies behind the gate
+       (0.39 uW at full load) and to the SRAM behind its buffer (3.50 uW),
+       toggling only in access cycles. Holding the gates at their pins
+       (tried from the 1.2 placement) sent 7 of 12 gates up the root with
+       clock wire that toggles in every cycle, +0.70 mW at full load and
+       0.23 ns less setup slack, so the gates stay where the repairs leave
+       them.
+     - the tree step's log, line ``moved up``; the trial of held gates
    * - P8
      - note
      - Operand isolation in the lanes, solver and interpolator: their logic
@@ -413,3 +427,110 @@ are named as in the release 1.2 run record.
        the ``ring_clk`` network (0.059 mW).
      - not done
      - ``make power-breakdown``
+   * - S5
+     - high
+     - The scan shift check counts every cell with a scan input as a chain
+       member, so a netlist with spares fails it (4,028 flops in the chains
+       of 4,140), and the gated share counts the spare flops as ungated
+       (96.2% falls to 93.6%).
+     - both leave out a flop whose clock is driven by a tie cell and say
+       how many; a spare clocked from a real net outside any chain still
+       fails the scan check
+     - ``make own-checks``; the scan check on a netlist with one spare's
+       clock moved to ``clk`` (4,028 of 4,029)
+   * - S6
+     - high
+     - No list of changes was committed, so the rehearsal could not run.
+       Sign-off's frozen check could not read the router's database as its
+       start (a newer schema).
+     - ``eco/rehearsal.tcl`` swaps four cells in four clusters; the
+       ``[frozen]`` start is the release DEF
+     - ``make rehearsal``
+   * - S7
+     - high
+     - A swap takes the whole wire off each touched net, Metal5 included,
+       and the detailed router moves neighbouring wires. 280 of the 286
+       spare-kind cells in the west pass-through column sit on nets with
+       Metal5 wire, so holding Metal5 cannot be promised.
+     - the global route of a change keeps off Metal5; the held layers are
+       the grid's top layers, and ``layer_changes.py`` fails a change that
+       touches one of them. Holding Metal5 was tried and failed on six
+       swaps, each moving one or two neighbouring Metal5 wires.
+     - ``make metal-eco``, the rehearsal's frozen check
+   * - S8
+     - high
+     - A new register needs new nets (mux to flop, flop to mux and to the
+       next scan input), and ``connect_pin`` could neither create a net nor
+       see two drivers or a ninth load.
+     - ``new_net``, ``tie_pin`` and a driver and fanout check in
+       ``connect_pin``
+     - not exercised: the rehearsal only swaps cells
+   * - S9
+     - medium
+     - 263 of the 658 nets with flop or gate clock pins hold eight loads, so
+       a new register may find no clock slot near it. A cluster among the
+       ``ring_clk`` registers of chain 7 has a chain-7 flop as its nearest
+       scan neighbour, and a ``clk`` register stitched there makes a mixed
+       chain whose hold is never timed.
+     - rules in the spare note: a bank of new registers goes behind the
+       cluster's clock gate on a branch net with room, and a used flop joins
+       a chain of its own clock
+     - not checked by a script
+   * - S10
+     - medium
+     - A used spare clock gate keeps SCE on its tie, so the registers behind
+       it do not shift in test mode.
+     - rule in the spare note: SCE goes to ``test_mode``; ``swap_cell``
+       moves it with the other pins
+     - the scan shift check on a fix's netlist
+   * - S11
+     - medium
+     - A metal-only change can add no diode, and a new net of 200 um or more
+       can break the antenna rule, while the stage only printed the count.
+     - the stage stops on any router, antenna or wiring fault; the strict
+       antenna deck runs on the rehearsal's GDS
+     - ``make metal-eco``, ``make rehearsal``
+   * - S12
+     - medium
+     - The stage reports no timing, and a spare 100 um away adds about
+       15 fF of clock wire to a leaf net, with no delay cell to mend hold.
+     - the fix's sign-off times both modes at every corner; the spare note
+       says that hold can only be mended with the cluster's buffer and
+       inverters
+     - the rehearsal's sign-off: setup and hold against release 1.3 in its
+       run record
+   * - S13
+     - medium
+     - Reach is measured straight through the macros: a channel gate with a
+       cluster 173.5 um away behind a macro needs about 390 um of wire. The
+       reach target was not judged on the release.
+     - reach stays Manhattan, as specified; the spare report is an own
+       check of ``make signoff``, and the note says that channel clusters
+       are intended
+     - ``make own-checks``
+   * - S14
+     - low
+     - ``swap_cell`` needs the same master, so the 319 ``sdfrbpq_2``, 791
+       ``inv_2`` and 874 ``buf_4`` cells have no spare of their own.
+       Replaying the 1.1 change needs six ``o21ai`` near the result
+       assembly; the sixth is 306 um away.
+     - not changed; a fix of another drive strength uses ``connect_pin``
+     - none
+   * - S15
+     - low
+     - A fix that needs the falling edge would put a lock-up in a chain.
+     - rule in the spare note: retime to the rising edge
+     - the scan shift check
+   * - S16
+     - low
+     - The hand-off netlist carries spare flops on a tied clock and cells
+       that drive nothing, which a chip-level netlist sweep would delete.
+     - the integration notes name the spares and ask the chip team to keep
+       them
+     - none
+   * - S17
+     - note
+     - Spare leakage is about 3.5 nW a cluster at the typical corner, and
+       the tie cells are not spare area.
+     - none needed
+     - sign-off's power check

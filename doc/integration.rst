@@ -157,9 +157,27 @@ corner is 0.151 ns.
      - ``ring_clk``
      - 98
 
-Every flop of the block is on a chain (4,028 in all). Chain ``k`` runs from
-``scan_in[k]`` to ``scan_out[k]``, with ``scan_in`` sampled and ``scan_out``
-changing on the rising edge of the chain's clock.
+Every functional flop of the block is on a chain (4,028 in all). Chain
+``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, with ``scan_in`` sampled
+and ``scan_out`` changing on the rising edge of the chain's clock. The
+spare flops are on no chain (see below).
+
+Spare cells
+-----------
+
+From release 1.3 the block holds 56 clusters of spare cells for metal-only
+fixes, 784 cells in all with 112 spare scan flops, and 280 tie cells that
+hold their inputs. The spare note describes them. For the chip they mean:
+
+* The hand-off netlist and GDS carry every spare (instances
+  ``spare_c*``), so LVS and timing at the chip see them. A netlist sweep
+  at the chip would delete them, since they drive nothing: they must be
+  kept.
+* The spare flops are held in reset with their clock pin on a tie, so a
+  chip-level timing check lists them as unclocked, on purpose. They are not
+  part of any scan chain, and test generation should leave them out.
+* A metal-only fix exchanges the names of a cell and its spare, so after a
+  fix a ``spare_c*`` name may stand outside its cluster.
 
 Supply and IR drop
 ------------------
