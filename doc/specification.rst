@@ -470,7 +470,9 @@ continuously.
 
 Full scan uses scan flip-flops with reset in 8 chains, stitched by placement:
 chains 0 to 6 in the ``clk`` domain and chain 7 in the ``ring_clk`` domain, so
-no chain changes clock. ``test_mode`` bypasses the reset synchronizers and
+no chain changes clock. From release 1.3 the layout also holds spare scan
+flops for metal-only fixes, outside the chains, held in reset with their
+clock on a tie until a fix uses them (see the spare note). ``test_mode`` bypasses the reset synchronizers and
 opens every clock gate through its test enable. In ``shift`` both clocks run
 at 40 ns with ``scan_en`` and ``test_mode`` held at 1.
 

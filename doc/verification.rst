@@ -472,7 +472,11 @@ Scan shift check
 ``SCAN_NETLIST``) traces each chain in the netlist from ``scan_in[i]``
 through the scan flops' ``SCD`` and ``Q`` pins, passing buffers and
 inverter pairs, to ``scan_out[i]``. It fails if a chain branches, loops,
-inverts or misses a scan flop. It then runs ``tb/scan_shift_tb.sv`` with the
+inverts or misses a scan flop. A spare flop, whose clock pin is on a tie
+cell, stands outside the chains and is left out of the count, and the check
+says how many there are; a spare whose clock is moved to a real clock net
+without joining a chain fails it (tried on a copy of a 1.3 trial netlist:
+4,028 of 4,029). It then runs ``tb/scan_shift_tb.sv`` with the
 lengths as plusargs: ``test_mode`` and ``scan_en`` high, both resets
 released, both clocks at 40 ns, ``scan_in`` changed 10 ns after the edge and
 ``scan_out`` read 10 ns before the next. Every chain shifts 256 random bits
