@@ -608,6 +608,17 @@ def check_scan(report, design, lef, cells, scan_settings, core, pass_column):
                   f"{len(flops)} flops, {len(plain)} without a scan input"
                   + (f", such as {plain[0]}" if plain else ""))
 
+    # Spare flops wait outside the chains with their clock on a tie cell
+    def tied(net):
+        source = driver.get(net)
+        master = master_of(source[0]) if source else None
+        return bool(master) and not signal_pins(master, "INPUT") and not is_flop(master)
+
+    held = {flop for flop in flops if pin_net.get((flop, "CLK")) and tied(pin_net[(flop, "CLK")])}
+    flops -= held
+    if held:
+        report.note(f"{len(held)} spare flops on a tied clock are left out of the chains and scan_en")
+
     domain = {}
     for flop in flops:
         source = follow_back(pin_net.get((flop, "CLK")), through_gates=True) \
