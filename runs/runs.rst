@@ -175,3 +175,35 @@ macros. Each row names its record.
      - 0
      - 620,178
      - 2026-12-24-release-1.2
+   * - release 1.3 trials t1 to t6: where the spares go in, cover radius
+       and grid, each to GDS with sign-off's power and timing checks and
+       the spare report
+     - main after 2cca794, with the change named in the record
+     - GDS
+     - +0.129 to +0.548
+     - 0
+     - +0.069 to +0.078 (fast)
+     - none
+     - not run
+     - not recorded
+     - 2026-12-24-release-1.3
+   * - release 1.3: --record runs of the release and the rehearsal
+     - the sources of 4399cce, before its record
+     - sign-off (PASS, 30 and 31 passed), frozen passes on the rehearsal
+     - +0.506
+     - 0
+     - +0.078 (fast)
+     - none
+     - 0
+     - 632,719
+     - 2026-12-24-release-1.3
+   * - release 1.3: make signoff and make rehearsal from a clean checkout
+     - c5c482e
+     - sign-off (PASS, release, 31 passed), every own check, extra DRC rules; rehearsal PASS (32 passed)
+     - +0.506
+     - 0
+     - +0.078 (fast)
+     - none
+     - 0
+     - 632,719
+     - 2026-12-24-release-1.3

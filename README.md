@@ -19,11 +19,12 @@ crosses the strips in bit order over the macros.
 
 ## Status
 
-Main holds release 1.2, a new implementation of the 1.1 function for lower
-power on the same outline and pins. Release 1.2 was signed off from a clean
-checkout of commit e902467 (`runs/2026-12-24-release-1.2.rst`); the commits
-after it change documents, records and comments only, and the figures
-below are from that run.
+Main holds release 1.3: the 1.2 RTL implemented anew on the same outline
+and pins, with 56 clusters of spare cells for metal-only fixes and a
+rehearsal of such a fix on its routed database. Release 1.3 was signed off
+from a clean checkout of commit c5c482e (`runs/2026-12-24-release-1.3.rst`);
+the commits after it change documents and records only, and the figures
+below are from that run unless a row says otherwise.
 
 ## Releases
 
@@ -34,6 +35,48 @@ Each release is rebuilt from a clean checkout of its commit.
 | 1.0 | e6639ac | the first implementation, RTL to GDS | `make signoff` |
 | 1.1 | 3b072b4 | an ECO on the 1.0 layout: a block whose second pass alone is singular keeps its first pass's offset | `make signoff` (1.0, then the ECO on its database); hand-off by `make eco-handoff` |
 | 1.2 | e902467 | the 1.1 function implemented anew, RTL to GDS, for lower power; same outline and pins | `make signoff` |
+| 1.3 | c5c482e | the 1.2 RTL implemented anew with spare cells for metal-only fixes; same outline and pins | `make signoff`; the metal-only rehearsal by `make rehearsal` |
+
+## Release 1.3
+
+Release 1.3 implements the 1.2 RTL anew, synthesis to GDS, with spare cells
+placed where the registers are, so that a later fix can be made in the
+metal masks alone (`doc/spares.rst`, `runs/2026-12-24-release-1.3.rst`).
+The spares go in at the end of the clock tree stage, so the tree is 1.2's.
+A rehearsal swaps four cells for spares by metal alone on the release
+database and passes a sign-off of its own (`signoff/mvr_rehearsal.toml`).
+Each figure below is from the release run of commit c5c482e unless the row
+says otherwise.
+
+| Target | Specification or release goal | Measured, release 1.3 | Run |
+| --- | --- | --- | --- |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS as a release (31 passed; not applicable: frozen, rebuilt, levels) | `make signoff`, c5c482e |
+| Spare cells | every cluster holds every kind; at least 9,300 um2 and 64 flops | 56 clusters of 14 cells of 11 kinds, 14,530 um2 (2.34% of 1.2's cell area), 112 flops; 280 tie cells besides | `make spare-report` (own check), c5c482e |
+| Reach | every functional register and clock gate within 200 um of a cluster | worst 173.2 um, 0 over, among 4,028 registers and 100 clock gates | same |
+| Spare inputs and outputs | every input on a tie, outputs open | 2,016 inputs on tie cells, 784 outputs unconnected | same |
+| Full-load power | at most 36.2 mW (a goal) | 35.63 mW (1.2: 35.64 mW) | sign-off, c5c482e |
+| Quarter-load power | at most 38% of full load, by the power runs and by sign-off's own run | 37.2% standard cells, 33.2% total (sign-off's own run 37.7% and 34.2%) | `make signoff` (own checks and `make signoff-power`), c5c482e |
+| Idle standard-cell power | at most 15% of full load | 6.6% (sign-off's own run 6.4%) | same |
+| Setup, slow corner | at least +0.20 ns in functional mode, >= 0 in shift | +0.506 ns (func), +0.963 ns (shift) | sign-off, c5c482e |
+| Hold, every corner, both modes | slack >= 0 | +0.078 ns (fast) | same |
+| Outline, pins, pin order | those of 1.2 | `doc/pin_order.rst` from the 1.3 DEF equals 1.2's apart from its source line | `make pin-order-doc`, c5c482e |
+| Rehearsal | SIGNOFF PASS on its own configuration, base layers, pins, pin order, outline, ports and the grid's top layers frozen | SIGNOFF PASS (32 passed); 4 cells in 4 clusters swapped, 22 nets rerouted, frozen items all unchanged | `make rehearsal`, c5c482e |
+| Port skew | 500 ps with macros | 319 ps | sign-off, c5c482e |
+| Flops behind clock gates | at least 90% | 96.2% (3,873 of 4,028; 112 spare flops on a tied clock left out) | `scripts/gated_share.py` (own check), c5c482e |
+| Static IR drop | at most 1.6% | 0.44% (5.32 mV, VSS) | sign-off, c5c482e |
+| DRC, LVS | no marker | 0 markers (main and extra rules), LVS clean | sign-off, c5c482e |
+| Antennas into the SRAMs, diodes not counted | no marker | 0 markers in 31 rule categories, release and rehearsal GDS | `scripts/antenna_strict`, c5c482e |
+| Scan, reset unknowns, floorplan | own checks | 8 chains shift (4,028 flops), no unknown control output after reset (RTL and final netlist), floorplan check passes | `make signoff` own checks, c5c482e |
+| Coverage, mutants, deliberate bugs | 90%; 85% and 70%; each caught | 99.2% lines, 97.6% branches; 27 of 30, 19 of 20; 6 of 6 | sign-off, c5c482e |
+| Threshold 65535 | a further run of the locked bench | 2 runs on the `thr_max` set pass, and fail with one expected word changed | `make bench-thr-max` (in CI) |
+| Die | 1.5:1, at most 3,361,000 um2 | unchanged, 3,360,975 um2 | sign-off, c5c482e |
+
+Open or thin, and stated: the rehearsal's change touched Metal1 to Metal5
+(the router moves neighbouring wires), so only the grid's top layers are
+held; the spare flops are outside the scan chains while unused; a new
+register built from spares has no rehearsal, since the rehearsal only swaps
+cells; the threshold 65535 runs are outside sign-off's bench; density rules
+were not run. The full list is in the run record.
 
 ## Release 1.2
 
