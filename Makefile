@@ -213,6 +213,7 @@ FINAL_NETLIST := $(ROUTE_DIR)/final.v
 # Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC and the pin order
 include scripts/reports.mk
 -include flow/handoff.mk
+include eco/1.4/release.mk
 
 # A release run leaves the kit's extra DRC rules out at this size, so a
 # second run of DRC alone keeps them, beside the own checks
