@@ -265,7 +265,7 @@ own-checks:
 	    --spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef --signoff-report $(SIGNOFF_OUT)/report.json \
 	    --out $(POWER_OUT) || status=1; \
 	scripts/own_check antenna_strict scripts/antenna_strict $(FINAL_GDS) $(TOP) $(OWN_OUT)/antenna_strict || status=1; \
-	scripts/own_check spares python3 scripts/spare_report.py $(FINAL_DEF) --settings flow/spare_settings.tcl || status=1; \
+	scripts/own_check spares python3 scripts/spare_report.py $(FINAL_DEF) --settings flow/spare_settings.tcl $(if $(SPARE_CHANGES),--changes $(SPARE_CHANGES)) || status=1; \
 	exit $$status
 
 # Antenna rules on the final GDS with diodes not counted, for the SRAM inputs

@@ -221,12 +221,209 @@ proc tie_pin {pin_name} {
   connect_pin $pin_name [$best getName]
 }
 
+# A net that the change brings. Names of new nets start with eco, so that a
+# misspelt layout net stops the stage instead of making a new one.
+proc change_net {net_name} {
+  global block created_nets
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} {
+    return $net
+  }
+  if {![string match eco* $net_name]} {
+    error "metal_eco: no net $net_name"
+  }
+  set net [odb::dbNet_create $block $net_name]
+  lappend created_nets $net_name
+  return $net
+}
+set created_nets {}
+
+proc free_spare {name masters} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![is_free_spare $inst]} {
+    error "metal_eco: $name is no free spare"
+  }
+  if {[[$inst getMaster] getName] ni $masters} {
+    error "metal_eco: $name is a [[$inst getMaster] getName], not one of $masters"
+  }
+  return $inst
+}
+
+# A spare gate takes a function: its output drives a net, new or not, and
+# each input named moves from its tie to a net. Inputs left out stay tied low.
+proc use_gate {name output_net inputs} {
+  global block
+  set inst [free_spare $name {sg13g2_inv_1 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1
+    sg13g2_o21ai_1 sg13g2_a22oi_1 sg13g2_xnor2_1 sg13g2_mux2_1}]
+  change_net $output_net
+  foreach iterm [signal_iterms $inst] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      connect_pin $name/[[$iterm getMTerm] getName] $output_net
+    }
+  }
+  foreach {pin net_name} $inputs {
+    change_net $net_name
+    connect_pin $name/$pin $net_name
+  }
+}
+
+# The clock port behind a clock pin, through the tree's buffers, inverters
+# and clock gates
+proc clock_root {net} {
+  set seen 0
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [incr seen] > 64} {
+      return ""
+    }
+    set inputs {}
+    foreach iterm [signal_iterms $driver] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        dict set inputs [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    if {[dict exists $inputs CLK]} {
+      set net [dict get $inputs CLK]
+    } elseif {[dict size $inputs] == 1} {
+      set net [lindex [dict values $inputs] 0]
+    } else {
+      return ""
+    }
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# A port behind a pin through buffers and inverters, with the inversions
+# counted
+proc driving_port {net} {
+  set inversions 0
+  set seen 0
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [incr seen] > 64} {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      return {}
+    }
+    if {[string match sg13g2_inv* $master]} {
+      incr inversions
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+  }
+  list [[lindex [$net getBTerms] 0] getName] [expr {$inversions % 2}]
+}
+
+# A spare flop becomes the synthesized register: its clock, reset, data and
+# scan enable, and a place in the scan chain right after another register
+set used_flops {}
+proc use_flop {name register pins chain_after} {
+  global block used_flops
+  set inst [free_spare $name {sg13g2_sdfrbpq_1}]
+  set previous [$block findInst $chain_after]
+  if {$previous eq "NULL"} {
+    error "metal_eco: no register $chain_after"
+  }
+  set chain_net [[$previous findITerm Q] getNet]
+  set next ""
+  foreach iterm [$chain_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      set next [$iterm getInst]
+    }
+  }
+  if {$next eq ""} {
+    error "metal_eco: $chain_after drives no scan input directly"
+  }
+  set output_net [regsub {\$_.*$} $register ""]
+  if {[$block findNet $output_net] ne "NULL"} {
+    error "metal_eco: net $output_net exists"
+  }
+  odb::dbNet_create $block $output_net
+  lappend ::created_nets $output_net
+  connect_pin $name/Q $output_net
+  foreach {pin net_name} $pins {
+    if {$pin ni {CLK RESET_B D SCE}} {
+      error "metal_eco: $pin of $register is set by the chain"
+    }
+    change_net $net_name
+    connect_pin $name/$pin $net_name
+  }
+  connect_pin $name/SCD [$chain_net getName]
+  connect_pin [$next getName]/SCD $output_net
+  $inst rename $register
+  dict set used_flops $register [list $chain_after [$next getName]]
+  puts "metal_eco: $name becomes $register, in the chain between $chain_after and [$next getName]"
+}
+
 # Changes. The global route keeps off the layers that the change must hold.
 foreach layer $eco_held_layers {
   set_global_routing_layer_adjustment $layer 1.0
 }
 global_route -start_incremental
 source $::env(ECO_CHANGES)
+
+# Each used flop is clocked by the clock of its chain, on both sides of it
+foreach register [dict keys $used_flops] {
+  lassign [dict get $used_flops $register] before after
+  set roots {}
+  foreach name [list $register $before $after] {
+    lappend roots [clock_root [[[$block findInst $name] findITerm CLK] getNet]]
+  }
+  if {[lindex $roots 0] eq "" || [llength [lsort -unique $roots]] != 1} {
+    error "metal_eco: $register is clocked by '[lindex $roots 0]' in a chain of '[lindex $roots 1]' and '[lindex $roots 2]'"
+  }
+  puts "metal_eco: $register on [lindex $roots 0], as its chain"
+}
+
+# A used clock gate's test enable is test_mode, not inverted
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![string match spare_* [$inst getName]]} {
+    continue
+  }
+  if {[[$inst findITerm GCLK] getNet] eq "NULL"} {
+    continue
+  }
+  set enable [[$inst findITerm SCE] getNet]
+  if {$enable eq "NULL" || [driving_port $enable] ne {test_mode 0}} {
+    error "metal_eco: clock gate [$inst getName] has its test enable off test_mode"
+  }
+  puts "metal_eco: clock gate [$inst getName] has its test enable on test_mode"
+}
+
+# Every net that the change brings has one driver and a load
+foreach net_name $created_nets {
+  set drivers 0
+  set loads 0
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  if {$drivers != 1 || $loads == 0} {
+    error "metal_eco: new net $net_name has $drivers drivers and $loads loads"
+  }
+}
+puts "metal_eco: [llength $created_nets] new nets, [dict size $used_flops] spare flops used"
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {

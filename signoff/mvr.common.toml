@@ -1,7 +1,6 @@
-# Design, modes, ports, macros, crossings, faults and the power goal, shared by the
-# release and the metal-only rehearsal
+# Modes, ports, macros, crossings and the power goal, shared by the release,
+# the metal-only rehearsal and release 1.4
 
-design = "design.json"
 patience = 3
 
 
@@ -97,32 +96,6 @@ from = ["u_registers.status_hold"]
 to = ["u_registers.vectors", "u_registers.singular"]
 modes = ["func", "shift"]
 reason = "the holding register is stable while the request is open; the ring side captures it on the synchronized request's rising edge"
-
-# Needless SRAM accesses that leave every result unchanged
-[[fault]]
-patch = "tests/faults/window_read_both_halves.patch"
-fails = "bench:run/test=quarter"
-
-[[fault]]
-patch = "tests/faults/vin_read_every_command.patch"
-fails = "bench:run/test=workload"
-
-# Clock gates of the threshold and the status holding register
-[[fault]]
-patch = "tests/faults/threshold_gate_closed.patch"
-fails = "bench:run/test=thr_change,seed=10"
-
-[[fault]]
-patch = "tests/faults/status_gate_closed.patch"
-fails = "bench:run/test=workload"
-
-[[fault]]
-patch = "tests/faults/threshold_gate_open.patch"
-fails = "bench:run/test=workload"
-
-[[fault]]
-patch = "tests/faults/status_gate_open.patch"
-fails = "bench:run/test=workload"
 
 # Release 1.2: full-load power 5% under release 1.1's 38.11 mW
 [[goal]]

@@ -1,4 +1,5 @@
-include = ["signoff/mvr.limits.toml", "signoff/mvr.common.toml"]
+include = ["signoff/mvr.limits.toml", "signoff/mvr.common.toml", "signoff/mvr.faults.toml"]
+design = "design.json"
 
 [files]
 synth = "build/synth/mvr.v"

@@ -1,4 +1,5 @@
-include = ["signoff/mvr.limits.toml", "signoff/mvr.common.toml"]
+include = ["signoff/mvr.limits.toml", "signoff/mvr.common.toml", "signoff/mvr.faults.toml"]
+design = "design.json"
 
 # The metal-only rehearsal on the routed release database: spares take over
 # cells through the metal layers alone, so the netlist still equals the

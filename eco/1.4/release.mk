@@ -48,3 +48,103 @@ $(R14_EQUIV_DIR)/passed: RTL_FILES := $(R14_RTL_FILES)
 $(R14_EQUIV_DIR)/passed: $(STAMPS)/r14_equiv.sha256
 	$(call run_equivalence,$(R14_SYNTH),$(R14_SYNTH_DIR)/stages,$(R14_EQUIV_DIR))
 	touch $@
+
+# The metal-only change on the 1.3 routed database, with the stage of the
+# rehearsal and the change list of eco/1.4
+R14_LAYOUT := $(R14_DIR)/layout
+R14_ECO := --no-print-directory ECO_CHANGES=$(R14)/changes.tcl ECO_DIR=$(R14_LAYOUT)
+
+.PHONY: r14-layout
+r14-layout:
+	$(MAKE) $(R14_ECO) metal-eco
+
+
+# Proof of the changed layout's netlist against the 1.4 synthesis, register
+# by register with scan held off; with r14-equiv it ties the layout to the
+# 1.4 RTL
+R14_EQUIV_LAYOUT_DIR := $(R14_DIR)/equiv_layout
+
+.PHONY: r14-equiv-layout
+r14-equiv-layout: $(R14_EQUIV_LAYOUT_DIR)/passed
+
+$(STAMPS)/r14_equiv_layout.sha256: r14-layout $(R14_EQUIV_DIR)/passed FORCE
+	$(call content_stamp,$(R14_SYNTH) $(R14_LAYOUT)/final.v $(EQUIV_NETLIST_JOB) scripts/strip_outputs.py,$(EQUIV_TOOL_VERSION))
+
+$(R14_EQUIV_LAYOUT_DIR)/passed: $(STAMPS)/r14_equiv_layout.sha256
+	$(call run_netlist_equivalence,$(R14_SYNTH),$(R14_LAYOUT)/final.v,$(R14_EQUIV_LAYOUT_DIR),scan_out,scan_en: 0)
+	touch $@
+
+include eco/1.4/bench.mk
+
+# Sign-off of 1.4 as a release, and the specification's own checks, power
+# runs and hand-off on its database. The sub-makes take the 1.4 files in
+# place of the 1.3 ones and never remake them.
+R14_SIGNOFF_CONFIG := signoff/$(TOP)_1.4.toml
+R14_SIGNOFF_OUT := build/signoff/$(TOP)-1.4
+R14_ON_LAYOUT := --no-print-directory ROUTE_DIR=$(R14_LAYOUT) FINAL_DEF=$(R14_LAYOUT)/final.def \
+    FINAL_GDS=$(R14_LAYOUT)/final.gds FINAL_NETLIST=$(R14_LAYOUT)/final.v \
+    SIGNOFF_CONFIG=$(R14_SIGNOFF_CONFIG) SIGNOFF_OUT=$(R14_SIGNOFF_OUT) \
+    HANDOFF_DIR=$(R14_DIR)/handoff HANDOFF_WORK=$(R14_DIR)/handoff_work POWER_OUT=$(R14_DIR)/power_final \
+    SIGNOFF_POWER_DIR=$(R14_DIR)/signoff_power OWN_DESIGN=$(R14_DIR)/design.json OWN_OUT=$(R14_DIR) \
+    SPARE_CHANGES=$(R14)/changes.tcl \
+    -o $(R14_LAYOUT)/final.def -o $(R14_LAYOUT)/final.gds -o $(R14_LAYOUT)/final.odb -o $(R14_LAYOUT)/final.v
+
+.PHONY: r14-own-checks r14-signoff-power r14-handoff r14-signoff r14-signoff-record r14-signoff-bench
+r14-own-checks:
+	$(MAKE) own-checks $(R14_ON_LAYOUT)
+
+r14-signoff-power:
+	$(MAKE) signoff-power $(R14_ON_LAYOUT)
+
+r14-handoff:
+	$(MAKE) handoff $(R14_ON_LAYOUT)
+
+R14_CHECKS ?= r14-model-test r14-unit r14-bench r14-bench-on-1.3 r14-mutants r14-eco-faults
+
+r14-signoff: r14-src r14-equiv r14-layout r14-equiv-layout
+	status=0; \
+	signoff run $(R14_SIGNOFF_CONFIG) -j 8 --release $(SIGNOFF_FLAGS) --out $(R14_SIGNOFF_OUT) || status=$$?; \
+	signoff run $(R14_SIGNOFF_CONFIG) -j 6 --only drc --out $(R14_SIGNOFF_OUT).extra_drc > $(R14_SIGNOFF_OUT).extra_drc.log 2>&1 & \
+	extra_drc=$$!; \
+	$(MAKE) --no-print-directory $(R14_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory r14-own-checks || status=1; \
+	$(MAKE) --no-print-directory r14-signoff-power || status=1; \
+	wait $$extra_drc || status=1; \
+	tail -n 4 $(R14_SIGNOFF_OUT).extra_drc.log; \
+	$(MAKE) --no-print-directory r14-handoff || status=1; \
+	exit $$status
+
+r14-signoff-record: r14-src r14-equiv r14-layout
+	signoff run $(R14_SIGNOFF_CONFIG) -j 8 --record --out $(R14_SIGNOFF_OUT).record
+
+# The 1.4 configuration's lock, design and bench checks on the patched copy,
+# for CI
+r14-signoff-bench: r14-src
+	signoff run $(R14_SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out $(R14_SIGNOFF_OUT).bench
+
+# The stage's own checks on change lists that break them: each list names
+# the message that must stop the stage. A list that routes, or stops on
+# another message, fails the target.
+R14_FAULT_LISTS := $(sort $(wildcard tests/eco_faults/*.tcl))
+R14_FAULT_DIR := $(R14_DIR)/eco_faults
+
+.PHONY: r14-eco-faults
+r14-eco-faults: $(FINAL_DEF)
+	@test -n "$(R14_FAULT_LISTS)" || { echo "no change lists in tests/eco_faults"; exit 1; }
+	@status=0; \
+	for list in $(R14_FAULT_LISTS); do \
+	    name=$$(basename $$list .tcl); dir=$(R14_FAULT_DIR)/$$name; \
+	    expected=$$(sed -n 's/^# expect: //p' $$list); \
+	    rm -rf $$dir && mkdir -p $$dir/reports; \
+	    if [ -z "$$expected" ]; then echo "$$name: no '# expect:' line"; status=1; continue; fi; \
+	    if START_DB=$(ROUTE_DIR)/final.odb ECO_CHANGES=$$list SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	        RESULTS_DIR=$$dir REPORTS_DIR=$$dir/reports NUM_CORES=$(ROUTER_THREADS) \
+	        taskset -c $(ROUTER_CPUS) $(call run_router,flow/metal_eco.tcl,$$dir/metal_eco.log) > /dev/null 2>&1; then \
+	        echo "$$name: the stage ran to its end"; status=1; \
+	    elif grep -qF "$$expected" $$dir/metal_eco.log; then \
+	        echo "$$name: stopped as expected: $$expected"; \
+	    else \
+	        echo "$$name: stopped otherwise: $$(grep -m1 'metal_eco: .*' $$dir/metal_eco.log | tail -1)"; status=1; \
+	    fi; \
+	done; \
+	exit $$status

@@ -1,0 +1,27 @@
+# Faults that the 1.3 bench must catch, for the release and the rehearsal
+
+# Needless SRAM accesses that leave every result unchanged
+[[fault]]
+patch = "tests/faults/window_read_both_halves.patch"
+fails = "bench:run/test=quarter"
+
+[[fault]]
+patch = "tests/faults/vin_read_every_command.patch"
+fails = "bench:run/test=workload"
+
+# Clock gates of the threshold and the status holding register
+[[fault]]
+patch = "tests/faults/threshold_gate_closed.patch"
+fails = "bench:run/test=thr_change,seed=10"
+
+[[fault]]
+patch = "tests/faults/status_gate_closed.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/threshold_gate_open.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/status_gate_open.patch"
+fails = "bench:run/test=workload"
