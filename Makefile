@@ -215,10 +215,19 @@ include scripts/reports.mk
 -include flow/handoff.mk
 include eco/1.4/release.mk
 
+# Release 1.3 is signed off first, then release 1.4 is made on its routed
+# database and signed off in turn (eco/1.4/release.mk)
+.PHONY: signoff-1.3
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-1.3 || status=1; \
+	$(MAKE) --no-print-directory r14-signoff || status=1; \
+	exit $$status
+
 # A release run leaves the kit's extra DRC rules out at this size, so a
 # second run of DRC alone keeps them, beside the own checks
 SIGNOFF_FLAGS ?=
-signoff: synth equiv gds
+signoff-1.3: synth equiv gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	signoff run $(SIGNOFF_CONFIG) -j 6 --only drc --out $(SIGNOFF_OUT).extra_drc > $(SIGNOFF_OUT).extra_drc.log 2>&1 & \
