@@ -219,3 +219,46 @@ Its configuration is ``signoff/mvr_rehearsal.toml``. Its ``[frozen]``
 table starts from the release DEF and keeps base layers, pins, pin order,
 outline, ports and the grid's top layers (TopMetal1, TopMetal2 and their
 vias). The rehearsal's figures are in the release 1.3 run record.
+
+Spares in use
+-------------
+
+A change that builds new logic from spares lists them in its change list
+with ``use_gate`` and ``use_flop``, as release 1.4 does in
+``eco/1.4/changes.tcl``. A used flop is renamed to the register it becomes,
+so it is found by that name. The spare report reads such a list with
+``--changes FILE``, and the release's own checks pass it when
+``SPARE_CHANGES`` is set. A line that names a spare or a register missing
+from the layout, or a ``use_`` line that cannot be read, fails the inputs.
+
+Used spares still count in the kinds, area and flop checks, and in the
+cluster boxes, so the cluster centres and the reach check stay as placed.
+The checks then differ as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - With a change list
+   * - inputs, outputs
+     - Made on the free spares alone.
+   * - used
+     - Every used gate drives a net with at least one other pin. Every used
+       flop is of the cluster's flop kind and stands within or against the
+       box of the cells of its cluster that keep their spare names, ties
+       included.
+
+The report adds a table of the used cells by cluster and kind, with the used
+and free totals and their area, and the reach from every register to the
+nearest cluster that still has a free flop. That last figure is for the
+next change and is not held to the 200 um limit. On the 1.4 layout 41 spares
+are used in six clusters (533 um2, 3 of them flops), c04 has no free flop
+left, and the worst register is 331.5 um from a free flop, with 60 beyond
+200 um.
+
+``make r14-spare-image`` draws ``build/r14/layout/spares_used.png`` with the
+used cells in magenta and a wide frame and a count on each cluster that gives
+cells. ``make r14-spare-faults`` runs the report on faulty copies of the 1.4
+list (a free spare named as used, a missing spare or register, a line that
+cannot be read, a flop outside its cluster and a flop of another kind) and
+fails unless each is caught.

@@ -45,6 +45,88 @@ def read_cluster_cells(path):
     return cells
 
 
+# Change list
+
+def tcl_words(text):
+    """Words of one command: braces keep their text as written, so names keep
+    the DEF's escapes."""
+    words = []
+    index = 0
+    while index < len(text):
+        char = text[index]
+        if char.isspace():
+            index += 1
+        elif char == "{":
+            depth = 0
+            end = index
+            while end < len(text):
+                if text[end] == "\\":
+                    end += 2
+                    continue
+                depth += {"{": 1, "}": -1}.get(text[end], 0)
+                end += 1
+                if depth == 0:
+                    break
+            if depth:
+                raise ValueError("unclosed brace")
+            if end < len(text) and not text[end].isspace():
+                raise ValueError("text after a closing brace")
+            words.append(text[index + 1:end - 1])
+            index = end
+        elif char == '"':
+            end = text.find('"', index + 1)
+            while end > 0 and text[end - 1] == "\\":
+                end = text.find('"', end + 1)
+            if end < 0:
+                raise ValueError("unclosed quote")
+            words.append(text[index + 1:end])
+            index = end + 1
+        else:
+            end = index
+            while end < len(text) and not text[end].isspace():
+                end += 2 if text[end] == "\\" else 1
+            words.append(text[index:end])
+            index = end
+    return words
+
+
+def read_changes(path):
+    """The use_gate and use_flop commands of a change list, with their lines."""
+    try:
+        lines = path.read_text().splitlines()
+    except OSError as error:
+        raise InputError(f"changes: {error}")
+    used = []
+    command = ""
+    start = 0
+    for number, line in enumerate(lines, 1):
+        if not command:
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            start = number
+        command += line + "\n"
+        depth = command.count("{") - command.count("\\{") - command.count("}") + command.count("\\}")
+        if depth > 0 or line.endswith("\\"):
+            continue
+        text = command.replace("\\\n", " ")
+        command = ""
+        if not text.lstrip().startswith("use_"):
+            continue
+        try:
+            words = tcl_words(text)
+        except ValueError as error:
+            raise InputError(f"{path}:{start}: cannot read {text.split()[0]} line ({error})")
+        if words[0] == "use_gate" and len(words) == 4 and len(words[3].split()) % 2 == 0:
+            used.append({"spare": words[1], "register": None, "line": start})
+        elif words[0] == "use_flop" and len(words) == 5 and len(words[3].split()) % 2 == 0:
+            used.append({"spare": words[1], "register": words[2], "line": start})
+        else:
+            raise InputError(f"{path}:{start}: cannot read {words[0]} line: {' '.join(words)[:100]}")
+    if command:
+        raise InputError(f"{path}:{start}: braces not closed by the end of the file")
+    return used
+
+
 # LEF
 
 def read_lef(path, masters):
@@ -422,7 +504,111 @@ def cluster_table(layout, clusters, spares, ties, kinds, bounds):
           + f"{sum(len(names) for names in ties.values()):>4}")
 
 
-def check_connections(layout, spare_names, checks):
+def used_spares(layout, changes, path, clusters):
+    """Spares of the change list by their names in the DEF: a used flop goes by
+    its register's name."""
+    used = []
+    seen = set()
+    for change in changes:
+        spare = change["spare"]
+        register = change["register"]
+        line = f"{path}:{change['line']}"
+        match = SPARE.match(spare)
+        if not match:
+            raise InputError(f"{line}: {spare} is not a spare's name (spare_cNN_<index>)")
+        if spare in seen:
+            raise InputError(f"{line}: {spare} is used twice")
+        seen.add(spare)
+        if match.group(1) not in clusters:
+            raise InputError(f"{line}: {spare} names cluster c{match.group(1)}, which is not in the DEF")
+        if register is None and spare not in layout.components:
+            raise InputError(f"{line}: spare {spare} is not in the DEF")
+        if register is not None and register not in layout.components:
+            raise InputError(f"{line}: register {register}, made from {spare}, is not in the DEF")
+        name = spare if register is None else register
+        if layout.components[name]["place"] is None:
+            raise InputError(f"{line}: {name} is not placed")
+        used.append({"spare": spare, "name": name, "cluster": match.group(1), "flop": register is not None})
+    return used
+
+
+def used_table(layout, clusters, spares, used_names, kinds, source):
+    widths = [max(len(short(kind)), 3) for kind in kinds]
+
+    def row(label, names):
+        counts = Counter(layout.components[name]["master"] for name in names)
+        print(f"{label:<8} " + " ".join(f"{counts[kind]:>{width}}" for kind, width in zip(kinds, widths))
+              + f"  {len(names):>5} {sum(layout.area(name) for name in names):9.1f}")
+
+    print(f"used spares of {source}, by cluster")
+    print(f"{'cluster':<8} " + " ".join(f"{short(kind):>{width}}" for kind, width in zip(kinds, widths))
+          + f"  {'cells':>5} {'area um2':>9}")
+    for cluster in clusters:
+        names = [name for name in spares[cluster] if name in used_names]
+        if names:
+            row(f"c{cluster}", names)
+    all_names = [name for cluster in clusters for name in spares[cluster]]
+    row("used", [name for name in all_names if name in used_names])
+    row("free", [name for name in all_names if name not in used_names])
+
+
+def check_used(layout, used, named_bounds, flop_masters, checks):
+    problems = []
+    for entry in used:
+        name = entry["name"]
+        master = layout.master(name)
+        if not entry["flop"]:
+            for pin in signal_pins(master, "OUTPUT") + signal_pins(master, "INOUT"):
+                net = layout.pin_net.get((name, pin))
+                if net is None or len(layout.nets[net]) < 2:
+                    problems.append(f"{name}/{pin} {'unconnected' if net is None else 'alone on ' + net}")
+            continue
+        if entry["spare"] in layout.components:
+            problems.append(f"{entry['spare']} keeps its spare name beside {name}")
+        if layout.components[name]["master"] not in flop_masters:
+            problems.append(f"{name} ({entry['spare']}) is a {layout.components[name]['master']}, "
+                            f"not a spare flop ({', '.join(short(kind) for kind in flop_masters)})")
+
+        # Measured against the box of the cells that keep their spare names,
+        # ties included, so that the flop cannot stretch the box itself. A
+        # used flop can have a row of its own, so touching the box is enough.
+        box = named_bounds[entry["cluster"]]
+        cell = layout.box(name)
+        gap = max(box[0] - cell[2], cell[0] - box[2], 0) + max(box[1] - cell[3], cell[1] - box[3], 0)
+        if gap > 1e-6:
+            problems.append(f"{name} ({entry['spare']}) at ({cell[0]:.1f}, {cell[1]:.1f}) is "
+                            f"{gap:.1f} um outside c{entry['cluster']}")
+    gates = sum(1 for entry in used if not entry["flop"])
+    flops = len(used) - gates
+    checks.result("used", not problems,
+                  f"{counted(len(problems), 'problem')} in {counted(len(used), 'used spare')}: {such_as(problems)}"
+                  if problems else
+                  f"{counted(len(used), 'used spare')}: {counted(gates, 'gate')}, each output on a net, and "
+                  f"{counted(flops, 'flop')}, each a spare kind within or against its cluster's spare cells")
+
+
+def write_markers(path, layout, used, bounds, margin):
+    """Used spares as a marker report: a wide frame per cluster and each cell."""
+    try:
+        handle = open(path, "w")
+    except OSError as error:
+        raise InputError(f"markers: {error}")
+
+    def marker(kind, box):
+        handle.write(f"violation type: {kind}\n\tsrcs: \n"
+                     f"\tbbox = ( {box[0]:.3f}, {box[1]:.3f} ) - ( {box[2]:.3f}, {box[3]:.3f} ) on Layer Metal1\n")
+
+    with handle:
+        counts = Counter(entry["cluster"] for entry in used)
+        for cluster in sorted(counts):
+            box = bounds[cluster]
+            marker(f"spare cluster c{cluster}, {counts[cluster]} used",
+                   (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin))
+        for entry in used:
+            marker(f"used spare {entry['name']}", layout.box(entry["name"]))
+
+
+def check_connections(layout, spare_names, checks, noun="spare"):
     floating = []
     untied = defaultdict(list)
     connected = []
@@ -461,13 +647,22 @@ def check_connections(layout, spare_names, checks):
                         + such_as([f"{net} ({pins[0]}{' and more' if len(pins) > 1 else ''}) driven by {sources(net)}"
                                    for net, pins in untied.items()]))
     checks.result("inputs", not problems,
-                  "; ".join(problems) or f"{counted(inputs, 'spare input')}, each on a net of one tie cell")
+                  "; ".join(problems) or f"{counted(inputs, noun + ' input')}, each on a net of one tie cell")
     checks.result("outputs", not connected,
-                  f"{counted(outputs, 'spare output')}, all unconnected" if not connected else
+                  f"{counted(outputs, noun + ' output')}, all unconnected" if not connected else
                   f"{len(connected)} connected, such as {such_as(connected)}")
 
 
-def check_reach(layout, spare_set, centres, limit, checks):
+def nearest_centre(points, centres, cluster_list):
+    if not cluster_list:
+        return np.zeros(len(points), dtype=int), np.full(len(points), np.inf)
+    targets = np.array([centres[cluster] for cluster in cluster_list])
+    spans = np.abs(points[:, None, 0] - targets[None, :, 0]) + np.abs(points[:, None, 1] - targets[None, :, 1])
+    nearest = spans.argmin(axis=1)
+    return nearest, spans[np.arange(len(points)), nearest]
+
+
+def check_reach(layout, spare_set, centres, limit, checks, free_flop_clusters=None):
     registers = []
     for name, component in layout.components.items():
         kind = sequential_kind(layout.masters[component["master"]])
@@ -478,14 +673,7 @@ def check_reach(layout, spare_set, centres, limit, checks):
         registers.append((name, kind))
     points = np.array([layout.centre(name) for name, _ in registers]).reshape(-1, 2)
     cluster_list = sorted(centres)
-    if cluster_list:
-        targets = np.array([centres[cluster] for cluster in cluster_list])
-        spans = np.abs(points[:, None, 0] - targets[None, :, 0]) + np.abs(points[:, None, 1] - targets[None, :, 1])
-        nearest = spans.argmin(axis=1)
-        distance = spans[np.arange(len(registers)), nearest]
-    else:
-        nearest = np.zeros(len(registers), dtype=int)
-        distance = np.full(len(registers), np.inf)
+    nearest, distance = nearest_centre(points, centres, cluster_list)
     over = distance > limit
     kinds = Counter(kind for _, kind in registers)
     print(f"reach: {counted(kinds['flop'], 'flop')}, {counted(kinds['latch'], 'latch', 'latches')} and "
@@ -524,6 +712,22 @@ def check_reach(layout, spare_set, centres, limit, checks):
             print(f"  {registers[index][0]}  {where(index)}, {span}")
         print()
 
+    # Reach of the spare flops still free, which a later change may need
+    if free_flop_clusters is not None:
+        empty = sorted(set(centres) - set(free_flop_clusters))
+        print(f"clusters with a free spare flop: {len(free_flop_clusters)} of {len(centres)}"
+              + (f", none left in {', '.join(f'c{cluster}' for cluster in empty)}" if empty else ""))
+        free_nearest, free_distance = nearest_centre(points, centres, free_flop_clusters)
+        if registers and free_flop_clusters:
+            index = int(free_distance.argmax())
+            print(f"reach to a free spare flop, for information and not held to the {limit:g} um limit: "
+                  f"worst {free_distance[index]:.1f} um ({registers[index][0]}, {where(index)}, "
+                  f"from c{free_flop_clusters[free_nearest[index]]}), "
+                  f"{grouped(int((free_distance > limit).sum()))} over {limit:g} um")
+        else:
+            print("reach to a free spare flop, for information: no free spare flop left")
+        print()
+
     if registers and cluster_list:
         worst_index = int(distance.argmax())
         worst = f"{distance[worst_index]:.1f} um"
@@ -537,13 +741,30 @@ def check_reach(layout, spare_set, centres, limit, checks):
     return worst, int(over.sum())
 
 
-def report(layout, cluster_cells, args):
+def report(layout, cluster_cells, args, changes):
     for master in cluster_cells:
         if master not in layout.masters:
             raise InputError(f"unknown master {master} in spare_cluster_cells")
     spares, ties, stray = find_clusters(layout)
     clusters = sorted(set(spares) | set(ties))
+
+    # Used flops go by their registers' names and join their clusters here,
+    # so that the clusters and their centres stay as placed
+    listed = args.changes is not None
+    used = used_spares(layout, changes, args.changes, clusters)
+    named_bounds = {}
+    for cluster in clusters:
+        boxes = [layout.box(name) for name in spares[cluster] + ties[cluster]]
+        named_bounds[cluster] = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                                 max(box[2] for box in boxes), max(box[3] for box in boxes))
+    for entry in used:
+        if entry["flop"]:
+            spares[entry["cluster"]].append(entry["name"])
+    used_names = {entry["name"] for entry in used}
+    used_flops = {entry["name"] for entry in used if entry["flop"]}
+
     spare_names = [name for cluster in clusters for name in spares[cluster]]
+    free_names = [name for name in spare_names if name not in used_names]
     tie_names = [name for cluster in clusters for name in ties[cluster]]
     spare_set = set(spare_names) | set(tie_names)
     kinds = list(cluster_cells) + sorted({layout.components[name]["master"] for name in spare_names}
@@ -557,10 +778,14 @@ def report(layout, cluster_cells, args):
     centres = {cluster: ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for cluster, box in bounds.items()}
 
     print(f"spare clusters of {args.def_file}, kinds from {args.settings}")
-    print("cluster centre and size: bounding box of its spare cells, tie cells left out")
+    print("cluster centre and size: bounding box of its spare cells, tie cells left out"
+          + (", used cells counted" if listed else ""))
     print()
     cluster_table(layout, clusters, spares, ties, kinds, bounds)
     print()
+    if listed:
+        used_table(layout, clusters, spares, used_names, kinds, args.changes)
+        print()
 
     # Totals, against the functional cells: every standard cell but fillers,
     # decaps, antenna diodes, the spares and their ties
@@ -573,6 +798,8 @@ def report(layout, cluster_cells, args):
     flop_kinds = Counter(layout.components[name]["master"] for name in spare_names
                          if sequential_kind(layout.master(name)) in ("flop", "latch"))
     spare_flops = sum(flop_kinds.values())
+    free_flops = sum(1 for name in free_names if sequential_kind(layout.master(name)) in ("flop", "latch"))
+    free_area = sum(layout.area(name) for name in free_names)
     print(f"spare cells: {grouped(len(spare_names))} in {counted(len(clusters), 'cluster')}, "
           f"{grouped(spare_area, 1)} um2, {share:.2f}% of the {grouped(functional_area)} um2 of functional cells")
     print(f"spare flops and latches: {spare_flops}"
@@ -603,20 +830,37 @@ def report(layout, cluster_cells, args):
     elif short_of:
         detail = f"{counted(len(short_of), 'cluster')} short: {such_as(short_of, 6)}"
     else:
-        detail = f"every cluster holds the {sum(cluster_cells.values())} cells of {len(cluster_cells)} kinds listed"
+        detail = f"every cluster holds the {sum(cluster_cells.values())} cells of {len(cluster_cells)} kinds listed" \
+            + (", used and free together" if listed else "")
     checks.result("kinds", bool(clusters) and not short_of, detail)
     checks.result("area", spare_area >= args.min_area,
-                  f"{grouped(spare_area, 1)} um2 of spares, at least {grouped(args.min_area)} wanted")
+                  f"{grouped(spare_area, 1)} um2 of spares"
+                  + (f" ({grouped(free_area, 1)} free)" if listed else "")
+                  + f", at least {grouped(args.min_area)} wanted")
     checks.result("flops", spare_flops >= args.min_flops,
-                  f"{spare_flops} spare flops and latches, at least {args.min_flops} wanted")
-    check_connections(layout, spare_names, checks)
-    worst, over = check_reach(layout, spare_set, centres, args.reach, checks)
+                  f"{spare_flops} spare flops and latches"
+                  + (f" ({free_flops} free)" if listed else "")
+                  + f", at least {args.min_flops} wanted")
+    check_connections(layout, free_names, checks, "free spare" if listed else "spare")
+    if listed:
+        flop_masters = [kind for kind in cluster_cells if sequential_kind(layout.masters[kind]) == "flop"]
+        check_used(layout, used, named_bounds, flop_masters, checks)
+        free_flop_clusters = [cluster for cluster in clusters if any(
+            name not in used_names and sequential_kind(layout.master(name)) in ("flop", "latch")
+            for name in spares[cluster])]
+    else:
+        free_flop_clusters = None
+    worst, over = check_reach(layout, spare_set - used_flops, centres, args.reach, checks, free_flop_clusters)
 
     for line in checks.lines:
         print(line)
     print(f"spares: {len(clusters)} clusters, {grouped(len(spare_names))} cells, {grouped(spare_area)} um2 "
           f"({share:.2f}% of {grouped(functional_area)}), {spare_flops} flops; ties {len(tie_names)}; "
-          f"reach worst {worst} (limit {args.reach:g}), {grouped(over)} over")
+          f"reach worst {worst} (limit {args.reach:g}), {grouped(over)} over"
+          + (f"; used {len(used)} cells, {grouped(spare_area - free_area)} um2, {spare_flops - free_flops} flops"
+             if listed else ""))
+    if args.markers:
+        write_markers(args.markers, layout, used, bounds, args.marker_margin)
     return checks
 
 
@@ -628,7 +872,12 @@ def main():
     parser.add_argument("--min-flops", type=int, default=64)
     parser.add_argument("--reach", type=float, default=200.0, help="um, Manhattan")
     parser.add_argument("--lef", type=Path, action="append", default=[], help="another LEF to read")
+    parser.add_argument("--changes", type=Path, help="change list of a metal-only change; its spares count as used")
+    parser.add_argument("--markers", type=Path, help="marker report (.tr) of the used spares, for the picture")
+    parser.add_argument("--marker-margin", type=float, default=20.0, help="um around a used cluster's frame")
     args = parser.parse_args()
+    if args.markers and not args.changes:
+        parser.error("--markers needs --changes")
 
     platform = os.environ.get("PLATFORM_DIR") or (
         os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2") if os.environ.get("FLOW_HOME") else None)
@@ -636,6 +885,7 @@ def main():
         if platform is None:
             raise InputError("neither PLATFORM_DIR nor FLOW_HOME is set, so the kit's LEF cannot be found")
         cluster_cells = read_cluster_cells(args.settings)
+        changes = read_changes(args.changes) if args.changes else []
         masters = {}
         read_lef(Path(platform) / "lef" / "sg13g2_stdcell.lef", masters)
         for path in args.lef:
@@ -649,7 +899,7 @@ def main():
                 if (folder / f"{master}.lef").is_file():
                     read_lef(folder / f"{master}.lef", masters)
                     break
-        checks = report(Layout(design, masters), cluster_cells, args)
+        checks = report(Layout(design, masters), cluster_cells, args, changes)
     except (InputError, ValueError, IndexError) as error:
         print(f"FAIL inputs: {error}")
         return 2
