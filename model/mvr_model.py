@@ -128,7 +128,7 @@ def solve(sums, second=False):
 
 # Whole block
 
-def refine_detail(mv_x, mv_y, win, cur, threshold):
+def refine_detail(mv_x, mv_y, win, cur, threshold, singular_either=False):
     limit = max(0, threshold)
     sums1 = products_and_sums(cur, win, 0, 0)
     ox1, oy1, det1, exp1 = solve(sums1, False)
@@ -139,9 +139,14 @@ def refine_detail(mv_x, mv_y, win, cur, threshold):
     ox2, oy2, det2, exp2 = solve(sums2, True)
     singular2 = det2 <= limit
 
-    # A second pass alone singular falls back to the first pass's offset
-    singular = singular1
-    fallback = singular2 and not singular1
+    # A second pass alone singular falls back to the first pass's offset,
+    # unless CONTROL.SINGULAR_EITHER asks for the release 1.0 result
+    if singular_either:
+        singular = singular1 or singular2
+        fallback = False
+    else:
+        singular = singular1
+        fallback = singular2 and not singular1
     if singular:
         offset_x = offset_y = confidence = 0
     elif fallback:
@@ -170,8 +175,8 @@ def refine_detail(mv_x, mv_y, win, cur, threshold):
     }
 
 
-def refine(mv_x, mv_y, win, cur, threshold):
-    return refine_detail(mv_x, mv_y, win, cur, threshold)["word"]
+def refine(mv_x, mv_y, win, cur, threshold, singular_either=False):
+    return refine_detail(mv_x, mv_y, win, cur, threshold, singular_either)["word"]
 
 
 # Vector words
@@ -250,4 +255,6 @@ def load_set(folder):
     if os.path.exists(os.path.join(folder, "alt_threshold.hex")):
         case["alt_threshold"] = int(lines("alt_threshold.hex")[0], 16)
         case["vout_alt"] = [int(w, 16) for w in lines("vout_alt.hex")]
+    if os.path.exists(os.path.join(folder, "vout_either.hex")):
+        case["vout_either"] = [int(w, 16) for w in lines("vout_either.hex")]
     return case

@@ -111,8 +111,8 @@ class Item:
     def min_det(self):
         return min(self.detail["pass1"]["det"], self.detail["pass2"]["det"])
 
-    def result(self, threshold):
-        return mvr.refine_detail(self.mv_x, self.mv_y, self.win, self.cur, threshold)
+    def result(self, threshold, singular_either=False):
+        return mvr.refine_detail(self.mv_x, self.mv_y, self.win, self.cur, threshold, singular_either)
 
 
 def search(rng, make, accept, tries=20000):
@@ -959,6 +959,74 @@ def threshold_max_set(rng, picture):
     return items, threshold
 
 
+# CONTROL.SINGULAR_EITHER. Blocks whose second pass alone is singular under
+# the fallback set's threshold give a different word for each value of the
+# bit, so most of the set is made of them, with the offset limits, the limits
+# of ref_x and ref_y and second-pass determinants at the threshold. Blocks
+# singular in the first pass, and so in both, and solved blocks give the same
+# word for both values.
+
+def first_singular_item(rng, picture, threshold, kind, mv_x=None, mv_y=None):
+    def make(generator):
+        item = low_contrast_item(generator, picture, 0.005, 0.05, kind)
+        if mv_x is not None:
+            item = Item(kind, mv_x, mv_y, item.win, item.cur, item.shift)
+        return item
+    return search(rng, make, lambda item: 0 < item.detail["pass1"]["det"] <= threshold)
+
+
+def either_set(rng, picture, threshold):
+    items = []
+
+    # Second pass alone singular: first offset at its limits and inside one pel
+    for want_x, want_y in ((8, 8), (-8, -8), (8, -8), (-8, 8)):
+        items.append(fallback_item(rng, threshold, "first offset %d, %d" % (want_x, want_y),
+                                   *random_vector(rng), first_offset(want_x, want_y)))
+    for axis, limit in (("ox", 8), ("oy", -8)):
+        items.append(fallback_item(rng, threshold, "first offset %s %d alone" % (axis[1], limit),
+                                   *random_vector(rng), one_axis_limit(axis, limit)))
+    for sign_x, sign_y in ((1, 1), (-1, -1), (1, -1), (-1, 1)):
+        items.append(inside_fallback_item(rng, threshold, *random_vector(rng), sign_x, sign_y))
+
+    # Second pass alone singular at the limits of ref_x and ref_y, where 8*mv
+    # saturates or not
+    for name, mv_x, mv_y, want_x, want_y in (
+            ("ref_x saturates by first offset", 1023, 0, 8, None),
+            ("ref_x at -8192", -1023, 0, -8, None),
+            ("ref_y saturates by first offset", 0, 511, None, 8),
+            ("ref_y at -4096", 0, -511, None, -8),
+            ("both max", 32767, 32767, 8, 8),
+            ("both min", -32768, -32768, -8, -8)):
+        items.append(fallback_item(rng, threshold, name, mv_x, mv_y, first_offset(want_x, want_y)))
+
+    # Second pass's determinant at the threshold, and a ramp over noise
+    for _ in range(2):
+        items.append(edge_item(rng, threshold, threshold, "second det at the threshold", True))
+    items.append(pass_two_singular_item(rng, threshold))
+    items[-1].kind = "pass 2 singular at the threshold"
+    while len(items) < 40:
+        items.append(fallback_item(rng, threshold, "first offset kept", *random_vector(rng)))
+
+    # Singular in the first pass, and so in both
+    for level, mv_x, mv_y in ((0, 3, -2), (200, 32767, -32768)):
+        win, cur = sample_item(lambda x, y, v=level: v, 0, 0, 0, 0)
+        items.append(Item("flat %d" % level, mv_x, mv_y, win, cur))
+    items.append(edge_item(rng, threshold, threshold, "both dets at the threshold", False,
+                           first_above=threshold - 1))
+    items.append(first_singular_item(rng, picture, threshold, "low contrast at 1023, 511", 1023, 511))
+    items.append(first_singular_item(rng, picture, threshold, "low contrast at -1024, -512", -1024, -512))
+    while len(items) < 48:
+        items.append(first_singular_item(rng, picture, threshold, "low contrast, det1 at most the threshold"))
+
+    # Solved in both passes
+    for _ in range(2):
+        items.append(edge_item(rng, threshold, threshold + 1, "both dets one above the threshold", False))
+    while len(items) < SET_SIZE:
+        shift = (rng.uniform(-1.4, 1.4), rng.uniform(-1.4, 1.4))
+        items.append(Item("texture", *random_vector(rng), *shifted_texture(picture, rng, *shift), shift))
+    return items
+
+
 # Output
 
 def write_lines(path, lines):
@@ -977,8 +1045,8 @@ def raw_offsets(sums):
             (-(nv * r1) + (1 << (shift - 1))) >> shift)
 
 
-def describe(items, threshold):
-    results = [item.result(threshold) for item in items]
+def describe(items, threshold, singular_either=False):
+    results = [item.result(threshold, singular_either) for item in items]
     singular = [k for k, r in enumerate(results) if r["singular"]]
     live = [r for r in results if not r["singular"]]
     confidences = sorted({r["confidence"] for r in live})
@@ -1034,7 +1102,7 @@ def summary_lines(summary, threshold):
     ]
 
 
-def write_set(folder, name, items, threshold, note, alt_threshold=None, zero=False):
+def write_set(folder, name, items, threshold, note, alt_threshold=None, zero=False, either=False):
     path = os.path.join(folder, name)
     os.makedirs(path, exist_ok=True)
     summary = describe(items, threshold)
@@ -1055,6 +1123,9 @@ def write_set(folder, name, items, threshold, note, alt_threshold=None, zero=Fal
     if zero:
         at_zero = describe(items, 0)
         write_lines(os.path.join(path, "vout_zero.hex"), ["%08x" % r["word"] for r in at_zero["results"]])
+    if either:
+        at_either = describe(items, threshold, True)
+        write_lines(os.path.join(path, "vout_either.hex"), ["%08x" % r["word"] for r in at_either["results"]])
 
     lines = ["Generated by scripts/gen_cases.py from the reference model; do not edit.", "",
              note, ""]
@@ -1065,6 +1136,10 @@ def write_set(folder, name, items, threshold, note, alt_threshold=None, zero=Fal
     if zero:
         lines += ["", "vout_zero.hex holds the results at threshold 0."]
         lines += summary_lines(at_zero, 0)
+    if either:
+        lines += ["", "vout_either.hex holds the results with CONTROL.SINGULAR_EITHER set, where a",
+                  "block singular in either pass leaves singular with offset 0."]
+        lines += summary_lines(at_either, threshold)
     lines += ["",
               "det1 and det2 are the normalized determinants of the two passes at threshold 0,",
               "off_x and off_y the output offsets in 1/8 pel, cf the confidence. The result",
@@ -1081,6 +1156,8 @@ def write_set(folder, name, items, threshold, note, alt_threshold=None, zero=Fal
         flag = rule(r)
         if alt is not None:
             flag += "/" + rule(alt["results"][k])
+        if either:
+            flag += "/" + rule(at_either["results"][k])
         lines.append("%-3d %-44s %7d %7d %10d %10d %5d %5d %3d %-6s %08x" % (
             k, item.kind[:44], item.mv_x, item.mv_y, d["pass1"]["det"], d["pass2"]["det"],
             r["offset_x"], r["offset_y"], r["confidence"], flag, r["word"]))
@@ -1165,6 +1242,18 @@ def main():
                              0)
     report("thr_max", summary, threshold, alt, 0)
 
+    threshold = special_threshold
+    items = either_set(random.Random(args.seed + 8), picture, threshold)
+    summary, _ = write_set(folder, "either", items, threshold,
+                           "Blocks singular in the second pass alone, in both passes and in neither, "
+                           "under the special set's threshold, for both values of "
+                           "CONTROL.SINGULAR_EITHER.", either=True)
+    report("either", summary, threshold)
+    either = describe(items, threshold, True)
+    print("%-12s with SINGULAR_EITHER singular %d, words changed by the bit: %d" % (
+        "", len(either["singular"]),
+        sum(1 for r, e in zip(summary["results"], either["results"]) if r["word"] != e["word"])))
+
     write_lines(os.path.join(folder, "README.txt"), [
         "Generated by scripts/gen_cases.py from the reference model; do not edit.",
         "",
@@ -1176,6 +1265,12 @@ def main():
         "repeats the first pass, so a block that is singular in the first pass only",
         "cannot occur. Every set holds a block that is singular in the second pass only,",
         "which keeps its first pass's offset with confidence 0 and singular clear.",
+        "",
+        "The either set holds such blocks, blocks singular in both passes and solved",
+        "ones, under the special set's threshold. Its vout.hex holds the results with",
+        "CONTROL.SINGULAR_EITHER clear and vout_either.hex those with the bit set, which",
+        "the model gives with refine(..., singular_either=True). The set is drawn last,",
+        "from a seed of its own, so the other sets come out unchanged.",
     ])
 
 

@@ -248,6 +248,63 @@ def test_rule_first_offset_saturates_ref(monkeypatch, mv, first, ref):
     assert not mvr.parse_vout(detail["word"])["singular"]
 
 
+# CONTROL.SINGULAR_EITHER, with the solver's results given. Set, a block
+# singular in either pass leaves as in release 1.0; clear, as above.
+
+SECOND_ALONE = ((6, -5, THRESHOLD + 1, 30), (-7, 4, THRESHOLD, 44))
+FIRST_ALONE = ((6, -2, THRESHOLD, 20), (5, -3, 90000, 40))
+BOTH = ((6, -2, THRESHOLD, 20), (0, 0, THRESHOLD, 0))
+NEITHER = ((3, -5, THRESHOLD + 1, 30), (-1, 2, THRESHOLD + 1, 37))
+SINGULAR_WORD = {"ref_x": 24, "ref_y": -16, "confidence": 0, "singular": True}
+
+
+def either_result(monkeypatch, passes, either, mv=(3, -2)):
+    monkeypatch.setattr(mvr, "solve", stand_in_solver(*passes))
+    return mvr.refine_detail(*mv, FLAT_WIN, FLAT_CUR, THRESHOLD, singular_either=either)
+
+
+@pytest.mark.parametrize("either, expected", [
+    (False, {"ref_x": 30, "ref_y": -21, "confidence": 0, "singular": False}),
+    (True, SINGULAR_WORD),
+])
+def test_either_second_pass_alone(monkeypatch, either, expected):
+    detail = either_result(monkeypatch, SECOND_ALONE, either)
+    assert (detail["singular"], detail["fallback"]) == (either, not either)
+    assert mvr.parse_vout(detail["word"]) == expected
+
+
+@pytest.mark.parametrize("either", [False, True])
+@pytest.mark.parametrize("passes", [FIRST_ALONE, BOTH], ids=["first", "both"])
+def test_either_first_pass(monkeypatch, passes, either):
+    detail = either_result(monkeypatch, passes, either)
+    assert (detail["singular"], detail["fallback"]) == (True, False)
+    assert (detail["offset_x"], detail["offset_y"], detail["confidence"]) == (0, 0, 0)
+    assert mvr.parse_vout(detail["word"]) == SINGULAR_WORD
+
+
+@pytest.mark.parametrize("either", [False, True])
+def test_either_solved(monkeypatch, either):
+    detail = either_result(monkeypatch, NEITHER, either)
+    assert (detail["singular"], detail["fallback"]) == (False, False)
+    assert (detail["offset_x"], detail["offset_y"], detail["confidence"]) == (2, -3, 10)
+
+
+# The first offset saturates ref_x and ref_y, where 8*mv alone does not
+@pytest.mark.parametrize("either, ref", [(False, (8191, 4095)), (True, (8184, 4088))])
+def test_either_saturation(monkeypatch, either, ref):
+    passes = ((8, 8, THRESHOLD + 1, 30), (1, 1, THRESHOLD, 0))
+    detail = either_result(monkeypatch, passes, either, (1023, 511))
+    assert (detail["ref_x"], detail["ref_y"]) == ref
+    assert mvr.parse_vout(detail["word"])["singular"] == either
+
+
+def test_either_default_is_clear(monkeypatch):
+    monkeypatch.setattr(mvr, "solve", stand_in_solver(*SECOND_ALONE))
+    assert mvr.refine(3, -2, FLAT_WIN, FLAT_CUR, THRESHOLD) == \
+        mvr.refine(3, -2, FLAT_WIN, FLAT_CUR, THRESHOLD, singular_either=False)
+    assert not mvr.parse_vout(mvr.refine(3, -2, FLAT_WIN, FLAT_CUR, THRESHOLD))["singular"]
+
+
 # First pass's offset kept on real pixels. The second pass, warped by the
 # first pass's clamped offset, reads more of the noise and lands on a larger
 # exponent, where the nearly rank-one system gives a determinant of 0.
@@ -264,6 +321,21 @@ def test_first_offset_kept_on_pixels(slope_y, seed, first):
                                                "confidence": 0, "singular": False}
 
 
+@pytest.mark.parametrize("either", [False, True])
+def test_either_on_pixels(either):
+    win, cur = ramp_over_noise(-10, 10)
+    detail = mvr.refine_detail(2, -1, win, cur, 0, singular_either=either)
+    assert detail["pass1"]["det"] > 0 and detail["pass2"]["det"] == 0
+    first = (8, 8) if not either else (0, 0)
+    assert mvr.parse_vout(detail["word"]) == {"ref_x": 16 + first[0], "ref_y": -8 + first[1],
+                                               "confidence": 0, "singular": either}
+
+    win, cur = flat(100)
+    detail = mvr.refine_detail(3, -2, win, cur, 0, singular_either=either)
+    assert detail["pass1"]["singular"] and detail["pass2"]["singular"]
+    assert mvr.parse_vout(detail["word"]) == SINGULAR_WORD
+
+
 def test_first_offset_saturates_ref_on_pixels():
     win, cur = ramp_over_noise(-10, 10)
     assert mvr.parse_vout(mvr.refine(1023, 511, win, cur, 0)) == {
@@ -275,19 +347,21 @@ def test_first_offset_saturates_ref_on_pixels():
 
 # Committed case sets
 
-SETS = ["texture", "still", "special", "special_thr", "thr_change", "precision", "fallback", "thr_max"]
+SETS = ["texture", "still", "special", "special_thr", "thr_change", "precision", "fallback", "thr_max", "either"]
 
 
 @pytest.mark.parametrize("name", SETS)
 def test_case_set_matches_model(name):
     case = mvr.load_set(os.path.join(CASES, name))
     assert case["count"] == len(case["vectors"]) == len(case["windows"]) == len(case["blocks"]) == 64
-    runs = [("threshold", "vout")]
+    runs = [("threshold", "vout", False)]
     if "alt_threshold" in case:
-        runs.append(("alt_threshold", "vout_alt"))
-    for threshold, expected in runs:
+        runs.append(("alt_threshold", "vout_alt", False))
+    if "vout_either" in case:
+        runs.append(("threshold", "vout_either", True))
+    for threshold, expected, either in runs:
         for k, (vector, win, cur) in enumerate(zip(case["vectors"], case["windows"], case["blocks"])):
-            assert mvr.refine(*vector, win, cur, case[threshold]) == case[expected][k], (name, k)
+            assert mvr.refine(*vector, win, cur, case[threshold], either) == case[expected][k], (name, k)
 
 
 def test_fallback_set_reaches_each_row():
@@ -309,6 +383,33 @@ def test_fallback_set_reaches_each_row():
                  and (d["ref_x"] != 8 * mv_x + d["offset_x"] or d["ref_y"] != 8 * mv_y + d["offset_y"])]
     assert {d["ref_x"] for d in saturated} >= {8191, -8192}
     assert {d["ref_y"] for d in saturated} >= {4095, -4096}
+
+
+def test_either_set_reaches_each_row():
+    case = mvr.load_set(os.path.join(CASES, "either"))
+    threshold = case["threshold"]
+    assert threshold > 0 and "vout_either" in case
+    rows = list(zip(case["vectors"], case["windows"], case["blocks"], case["vout"], case["vout_either"]))
+    details = [mvr.refine_detail(*vector, win, cur, threshold) for vector, win, cur, _, _ in rows]
+    kept = [k for k, d in enumerate(details) if d["fallback"]]
+    both = [k for k, d in enumerate(details) if d["pass1"]["singular"] and d["pass2"]["singular"]]
+    solved = [k for k, d in enumerate(details) if not d["pass1"]["singular"] and not d["pass2"]["singular"]]
+    assert len(kept) >= 32 and len(both) >= 4 and len(solved) >= 8
+
+    # Only the fallbacks change with the bit, and each of them in its singular bit
+    changed = [k for k, row in enumerate(rows) if row[3] != row[4]]
+    assert changed == kept
+    assert all(rows[k][4] >> 31 and not rows[k][3] >> 31 for k in kept)
+    assert any(details[k]["pass2"]["det"] == threshold for k in kept)
+    assert any(details[k]["pass1"]["det"] == threshold for k in both)
+    assert sum(word >> 31 for word in case["vout_either"]) == len(kept) + len(both)
+
+    # First offsets at both limits of each axis, and ref saturated by the first offset alone
+    firsts = {(details[k]["pass1"]["ox"], details[k]["pass1"]["oy"]) for k in kept}
+    assert {(8, 8), (-8, -8), (8, -8), (-8, 8)} <= firsts
+    saturated = [k for k in kept if mvr.parse_vout(rows[k][4])["ref_x"] != details[k]["ref_x"]
+                 and details[k]["ref_x"] in (8191, -8192)]
+    assert saturated
 
 
 def test_thr_max_set_reaches_each_row():
