@@ -21,7 +21,12 @@ continues the S rows with the release 1.3 spare plan: the spare note, the
 insertion and metal-only scripts and the rehearsal's configuration, read by
 one reviewer on a trial layout's clock tree database, with the spares
 inserted, legalized and counted there, before the rehearsal's list was
-written.
+written. A seventh round, M1 to M15, is the one-reviewer review of the
+release 1.4 change, held on its RTL patch and its list of changes against the
+specification and the spare note, with the synthesized difference against
+1.3 and the stage's result on the 1.3 routed database. Runs ``registers``,
+``either``, ``either_change``, ``either_flight`` and ``either_resets`` are
+the bench runs that release 1.4 adds.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +469,8 @@ written.
        see two drivers or a ninth load.
      - ``new_net``, ``tie_pin`` and a driver and fanout check in
        ``connect_pin``
-     - not exercised: the rehearsal only swaps cells
+     - not exercised by the rehearsal, which only swaps cells; release 1.4
+       makes three registers from spares (row M14)
    * - S9
      - medium
      - 263 of the 658 nets with flop or gate clock pins hold eight loads, so
@@ -475,14 +481,16 @@ written.
      - rules in the spare note: a bank of new registers goes behind the
        cluster's clock gate on a branch net with room, and a used flop joins
        a chain of its own clock
-     - not checked by a script
+     - from release 1.4, the stage's clock check, shown by
+       ``make r14-eco-faults`` (row M15)
    * - S10
      - medium
      - A used spare clock gate keeps SCE on its tie, so the registers behind
        it do not shift in test mode.
      - rule in the spare note: SCE goes to ``test_mode``; ``swap_cell``
        moves it with the other pins
-     - the scan shift check on a fix's netlist
+     - the scan shift check on a fix's netlist; from release 1.4 also the
+       stage's test-enable check, shown by ``make r14-eco-faults`` (row M15)
    * - S11
      - medium
      - A metal-only change can add no diode, and a new net of 200 um or more
@@ -534,3 +542,163 @@ written.
        the tie cells are not spare area.
      - none needed
      - sign-off's power check
+   * - M1
+     - high
+     - A ``CONTROL`` write while a block is in flight. Had the bit been taken
+       at the block's start for some fields and at its assembly for others,
+       or had ``SINGULAR`` counted by the bit of another cycle, a block could
+       leave with offset 0 and ``singular`` clear, or be counted against its
+       own bit 31.
+     - The bit is read once, on the edge that assembles the result, and one
+       net (``singular_fallback``) clears the offset and sets ``singular``.
+       Confidence is already 0 for any singular pass. ``SINGULAR`` counts
+       bit 31 of the result as it leaves.
+     - the RTL assertion ``fallback_one_value``; runs ``either_flight`` (the
+       bit changed at full load, every result one of its block's two
+       results in every field) and ``either_change``
+   * - M2
+     - medium
+     - A ring reset with the bit at 1. ``CONTROL`` returns to 0 at once, but
+       the core copy keeps 1 until the reset value's transfer lands, so the
+       results assembled in those few ring cycles still follow the 1.0 rule.
+     - Kept, as for the threshold (row S2): the core runs on its last landed
+       configuration and takes the reset value when its transfer lands. The
+       specification and the interface say so.
+     - runs ``registers`` (ring reset with the bit set, ``CONTROL`` reads 0)
+       and ``either_resets``
+   * - M3
+     - medium
+     - A core reset with the bit at 1. The core copy resets to 0 while
+       ``CONTROL`` holds 1, so a block could follow the 1.1 rule although
+       software chose the 1.0 rule.
+     - The ring side sends the holding register again continually, so the
+       copy returns to ``CONTROL``'s value with the next transfer, and after a
+       core reset no block starts until the configuration has landed.
+     - run ``either_resets`` (core resets at each cycle of the frame and at
+       each offset of a transfer that changes the bit)
+   * - M4
+     - high
+     - The holding register while a request is open. Had bit 16 loaded
+       while the core may capture it, the core could take a new bit with an
+       old threshold, or a bit that is changing.
+     - Bit 16 loads under the threshold bits' enable, only while no request
+       is open. A ``CONTROL`` write during an open request waits in
+       ``CONTROL`` and goes with the next transfer.
+     - the RTL assertion ``threshold_captured``, which now compares both
+       fields with the holding register; sign-off's crossings check on
+       mvr-1.4 (holding register to ``cfg_singular_either``, qualified, in
+       both modes); run ``either_resets``
+   * - M5
+     - high
+     - The chains' new order. The new registers join chains 0 and 7, which
+       grow from 561 to 562 and from 98 to 100 flops. A 1.3 pattern on 1.4
+       would misplace every bit after the insertion point, by 1 in chain 0
+       and by 1 or 2 in chain 7.
+     - Every test pattern of 1.3 must be regenerated for 1.4. The
+       integration notes give the new lengths.
+     - ``scripts/scan_shift_sim`` on the 1.4 netlist (256 bits out of every
+       chain); no run covers the regenerated patterns
+   * - M6
+     - medium
+     - The clock of each new register. A flop on another leaf than its chain
+       neighbours gives its scan links leaf-to-leaf skew, with no delay cell
+       to mend the hold, and a spare clock gate would bring a test enable to
+       wire.
+     - Each new flop takes the leaf of its chain neighbours: ``CONTROL``
+       ``clknet_leaf_6_ring_clk`` (7 to 8 loads), the holding bit
+       ``clknet_leaf_9_ring_clk`` (7 to 8), the core copy the threshold
+       capture's gated leaf ``clknet_leaf_3__00861_`` (4 to 5). No clock gate
+       is used.
+     - sign-off's slack check on mvr-1.4: functional setup +0.506 ns and
+       hold +0.0786 ns, as in 1.3 (+0.506 and +0.078 ns); the stage's clock
+       check (row M15)
+   * - M7
+     - low
+     - The reset of the holding bit. The spare flop's reset pin is held low
+       while it waits, which would keep bit 16 at 0, and on a reset net a
+       ring reset could change the bit while the core captures it (row R7).
+     - The reset pin goes to the constant 1 (``net1006``) of the other
+       holding bits. The holding register has no reset.
+     - ``make r14-equiv-layout``
+   * - M8
+     - medium
+     - The fanout limit. ``reg_address[0]`` had room for one more load only,
+       and the new decodes need it in several gates. The two ring leaves of
+       the new flops reach 8 loads. ``connect_pin`` stops on a ninth load.
+     - A spare ``buf_2`` in c04 carries a copy of ``reg_address[0]`` to the
+       new decodes. The two ring leaves are full after 1.4, so a later ring
+       register there needs another leaf.
+     - the fanout check of ``connect_pin`` in the stage's run of the 1.4
+       list; no fault list breaks it
+   * - M9
+     - medium
+     - The long ``SINGULAR_EITHER`` net. The core copy stands in c08 beside
+       the threshold's copy, and the result assembly uses the bit in c34,
+       about 1.4 mm away. One spare output over that length would give the
+       bit a slow edge at the far end.
+     - A spare ``buf_2`` in c21, half way, repeats the net.
+     - sign-off's slack check on mvr-1.4 (functional setup +0.506 ns, as in
+       1.3)
+   * - M10
+     - medium
+     - The second pass's singular flag is no single net in the layout. It
+       folds into ``block_singular = or3(det[31], context_singular[final_index],
+       net15000)``, and the random-simulation net match first took
+       ``_03081_``, the first pass's compare, for it, because uniformly random
+       determinants never fall in the small positive range.
+     - The change uses ``det[31] | net15000``, and the matcher now draws the
+       determinant's upper half mostly zero. The net match stays a weakness
+       of the method: equivalence decides.
+     - ``make r14-equiv`` and ``make r14-equiv-layout``, both equivalent
+   * - M11
+     - low
+     - NOR, NAND and AND from other kinds. Spares cannot change the kind mix.
+       A cluster has one ``nor2`` and one ``nand2`` and no AND, while offset
+       bits 0 to 2 (driven by inverters in 1.3) take a NOR on the
+       inverter's input and bits 3 and 4 (driven by ``a22oi`` and ``a21oi``)
+       need an AND.
+     - ``a21oi`` and ``a22oi`` with paired inputs serve as NOR2, ``o21ai``
+       with A1 and A2 paired, or ``a21oi`` and ``a22oi`` with their B inputs
+       on the tie, as NAND2, and an AND is a NAND with an inverter or a
+       ``mux2`` with the complement on A1. No kind was missing.
+     - ``make r14-equiv-layout``
+   * - M12
+     - high
+     - Metal5 changing. The global route keeps the change's nets off Metal5,
+       but the detailed router still moves neighbouring wires there, so
+       Metal5 cannot be held, as in the rehearsal (row S7).
+     - Metal5 is not held. The held layers are TopVia1, TopMetal1, TopVia2
+       and TopMetal2, and Metal2 to Metal5 with Via1 to Via4 change
+       (121 nets).
+     - sign-off's frozen check on mvr-1.4 (9 of 9 items);
+       ``scripts/layer_changes.py``
+   * - M13
+     - medium
+     - The ``REVISION`` read. Bits 2 and 8 are 1 in both ``ID`` and
+       ``REVISION``, and bit 8's ``ID`` term (``_01553_``) also feeds four
+       high bits, so widening that term would set those bits in a read of
+       ``REVISION``.
+     - The ``ID`` term of bits 2 and 8 widens to a served read with address
+       bits 1 and 0 low, bit 8 takes a new term of its own in place of the
+       shared one, and bit 0 adds the read of ``CONTROL`` at address 5.
+     - run ``registers``; ``make r14-equiv-layout``
+   * - M14
+     - note
+     - Row S8, a register built from spares, is exercised by 1.4: three spare
+       flops become the synthesized registers, and their next state and
+       decodes come from 38 spare gates on new nets.
+     - ``use_flop`` and ``use_gate`` in the stage, with the driver and
+       fanout check of ``connect_pin``
+     - ``make r14-equiv-layout``; ``scripts/scan_shift_sim`` on the 1.4
+       netlist
+   * - M15
+     - note
+     - Rows S9 and S10 are checked by the stage from 1.4: a used flop's
+       clock root must equal its chain neighbours', and a used spare clock
+       gate's test enable must lead to ``test_mode`` through buffers, with
+       no inversion.
+     - both checks stop the stage
+     - ``make r14-eco-faults``: four change lists (a ``CONTROL`` flop on
+       ``clk`` in the ring chain, a gate with its test enable on the tie,
+       one inverted by a spare inverter, a good gate), each stopping on its
+       own message

@@ -1,5 +1,15 @@
-Release 1.1 ECO
-===============
+ECOs
+====
+
+The refiner's function has changed twice after its first sign-off, each
+time on the routed database of the release before, so that the rest of the
+layout stays as it was signed off. Release 1.1 changed the result of a block
+whose second pass alone is singular, as an ECO on the 1.0 layout. Release
+1.4 adds ``REVISION`` and ``CONTROL`` to the ring and lets software choose
+between the two rules, by metal alone from the 1.3 spare cells.
+
+Release 1.1
+-----------
 
 This is the plan and result of release 1.1, kept as its history. The patches,
 make rules and ECO stage that it names are in the release commit 3b072b4;
@@ -47,7 +57,7 @@ RTL, testbench, constraints and layout scripts stay as they are, so that
 ``make`` still rebuilds the 1.0 database.
 
 The RTL change
---------------
+~~~~~~~~~~~~~~
 
 Only the first stage of the result assembly in ``mvr_sequencer`` changes.
 The second pass's result is already combined there with the block's context
@@ -73,7 +83,7 @@ gate or memory is added or removed, and no other register's function
 changes.
 
 Files
------
+~~~~~
 
 The patches in ``eco/`` apply to a copy of the project in ``build/eco/src``:
 
@@ -95,7 +105,7 @@ The patches in ``eco/`` apply to a copy of the project in ``build/eco/src``:
 patched model.
 
 Layout
-------
+~~~~~~
 
 The ECO stage (``flow/eco.tcl``) works on the 1.0 routed database. Its
 inputs are the patched RTL's synthesis and a patch netlist that
@@ -122,7 +132,7 @@ saved after each step. The proof that the ECO netlist equals the patched RTL
 decides whether the simulated match in step 2 was right.
 
 Estimate
---------
+~~~~~~~~
 
 Each ``final_offset`` bit needs a two-input multiplexer between the warp and
 the clamped sum in place of the 1.0 AND with the inverted ``block_singular``.
@@ -155,7 +165,7 @@ The bounds are the ECO sign-off's goals. Filler cells removed where new cells
 go and put back after them are counted apart.
 
 Sign-off
---------
+~~~~~~~~
 
 The ECO has its own sign-off configuration, ``signoff/mvr_eco.toml``. It
 includes the same locked limits, takes design and testbench from the patched
@@ -166,7 +176,7 @@ specification is judged again on the ECO database, with the project's own
 checks.
 
 Result
-------
+~~~~~~
 
 The first run of the stage, against the estimate made above:
 
@@ -203,3 +213,336 @@ path into the changed registers lost 0.40 ns against 1.0 and keeps 0.33 ns
 of setup slack at the slow corner, above the design's worst path, so the
 stage repaired nothing. The run record of release 1.1 gives the figures and
 the runs behind them.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the ``REVISION`` register and ``CONTROL.SINGULAR_EITHER``,
+which brings back the 1.0 result for a block singular in either pass
+(specification, section "Result control"). It is made by metal alone on the
+1.3 routed database, from the spare cells that 1.3 placed for such a change,
+with the stage of the spare note. The 1.4 RTL and testbench are kept as
+patches on the 1.3 sources (``eco/1.4/rtl.patch`` and
+``eco/1.4/bench.patch``), which ``make r14-src`` applies to a copy in
+``build/r14/src``, so the 1.3 tree builds as before. The sign-off
+configuration ``signoff/mvr_1.4.toml`` (mvr-1.4) starts its ``[frozen]``
+table from the 1.3 routed DEF, keeps base layers, pins, pin order, outline,
+ports and the grid's top layers, and allows no cell to be added, removed or
+resized.
+
+The RTL change
+~~~~~~~~~~~~~~
+
+The bit is applied at the narrowest point, the result assembly in
+``mvr_sequencer``, where the second pass's singular flag already meets every
+field of the result, on the registers that the 1.1 change touched. A
+singular first pass already gives offset 0 and ``singular`` set, so the first
+pass's flag stays out of it:
+
+.. code-block:: systemverilog
+
+    assign singular_fallback = cfg_singular_either & second_singular;
+
+    final_singular <= context_singular[final_index] | singular_fallback;
+    final_offset_x <= (block_singular ? warp_x : clamped_x) & {5{~singular_fallback}};
+    final_offset_y <= (block_singular ? warp_y : clamped_y) & {5{~singular_fallback}};
+
+``final_confidence`` is unchanged, because it is already 0 for any singular
+pass. In ``mvr_registers`` the bit has a register on the ring side
+(``singular_either``, read as ``CONTROL``), bit 16 of the holding register
+``config_hold`` and a core copy, ``cfg_singular_either``, captured with the
+threshold. The read adds ``REVISION`` and ``CONTROL``. The assertion
+``fallback_one_value`` checks every result against the one value of the bit
+kept from the assembling edge.
+
+Synthesized difference
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make r14-synth`` synthesizes the 1.4 RTL with the 1.3 script and
+constraints. Against the 1.3 synthesis, three registers are added, all
+``dfrbpq_1``: ``u_registers.singular_either``,
+``u_registers.config_hold[16]`` and ``u_registers.cfg_singular_either``.
+Fourteen change their next state: ``u_sequencer.final_singular``,
+``final_offset_x[4:0]`` and ``final_offset_y[4:0]``, and for the read data
+``u_ring_node.held_byte[0]``, ``held_byte[2]`` and ``ring_out_data[0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 1.4
+   * - cells
+     - 31,583
+     - 31,570
+   * - registers
+     - 4,028
+     - 4,031
+
+The whole-netlist counts say little about the size of the change, because
+synthesis optimizes the netlist afresh and the kinds move by far more than
+the change (``xnor2`` -219, ``xor2`` +203, ``inv_1`` +157, for example). A
+count by cones, which copies the new cones of the 17 registers from the 1.4
+synthesis wherever the 1.3 layout lacks the net, asks for 79 cells. Mapped by
+hand onto the layout's own nets, the change takes 38 gates.
+
+Mapping onto spares
+~~~~~~~~~~~~~~~~~~~
+
+Every cluster holds two ``sdfrbpq_1``, a ``slgcp_1``, a ``mux2_1``, three
+``inv_1``, one each of ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``,
+``a22oi_1`` and ``xnor2_1``, and a ``buf_2`` (spare note, section "Kinds and
+counts"). The list of changes, ``eco/1.4/changes.tcl``, uses six clusters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Place (um)
+     - Used
+     - What the spares carry
+   * - c04
+     - 484, 131
+     - 12
+     - the ``CONTROL`` flop and holding bit 16, their next state (a
+       ``mux2``, and an ``a22oi`` with an inverter), a ``buf_2`` copy of
+       ``reg_address[0]``, the read decode (``nor2``, ``nand2``, ``o21ai``
+       and two inverters) and an ``a21oi`` as NOR2 in the write decode; the
+       clock gate and ``xnor2`` stay free
+   * - c08
+     - 564, 210
+     - 7
+     - the core copy's flop and its ``mux2`` (select ``net2499``, the
+       capture's complement), and the write decode (``nand2``, ``nor2``, and
+       ``o21ai``, ``a21oi`` and ``a22oi`` as NAND2)
+   * - c09
+     - 763, 225
+     - 4
+     - the ``CONTROL`` write enable (``nor2``), the read of ``CONTROL``
+       (``nand2``), the read term of addresses 0 and 4 (``a21oi`` as NOR2)
+       and bit 8's high-beat term (``a22oi`` as NAND2)
+   * - c21
+     - 924, 551
+     - 1
+     - a ``buf_2`` repeater half way along ``SINGULAR_EITHER``, which runs
+       about 1.4 mm from c08 to c34
+   * - c34
+     - 1183, 951
+     - 8
+     - ``fallback_n`` (``o21ai``) and ``fallback`` (inverter),
+       ``final_singular`` (``mux2``), offset x bits 0 to 2 (``nor2``, and
+       ``a21oi`` and ``a22oi`` as NOR2) and x bit 3 (``nand2`` and inverter)
+   * - c40
+     - 1303, 1110
+     - 9
+     - a second ``fallback`` (inverter), y bits 0 to 2 (``nor2``, and
+       ``a21oi`` and ``a22oi`` as NOR2), y bit 3 (``mux2``), y bit 4
+       (``nand2`` and inverter) and x bit 4 (``o21ai`` as NAND2 and inverter)
+   * - all
+     -
+     - 41
+     - 38 gates and 3 flops
+
+Spares cannot change the kind mix. Offset bits 0 to 2 are driven by
+inverters in 1.3, so each takes a NOR of its inverter's input with
+``fallback``, and bits 3 and 4, driven by ``a22oi`` and ``a21oi``, need an AND
+with ``fallback_n``. An ``a21oi`` or ``a22oi`` with paired inputs serves as a
+NOR2, an ``o21ai`` with A1 and A2 paired, or an ``a21oi`` or ``a22oi`` with
+its B inputs on the tie, as a NAND2, and an AND is a NAND with an inverter or
+a ``mux2`` with the complement on A1. No kind was missing.
+
+The second pass's singular flag is no single net in the layout. It folds into
+``block_singular = or3(det[31], context_singular[final_index], net15000)``,
+so the change takes ``det[31] | net15000``, a negative determinant or one
+from 0 to the block's threshold. The first random-simulation net match took
+``_03081_``, the first pass's compare, for it, because uniformly random
+determinants never fall in the small positive range. The matcher now draws
+the determinant's upper half mostly zero. The match stays a weakness of the
+method, and the equivalence proof decides.
+
+``ID`` (0x4D56) and ``REVISION`` (0x0104) both have bits 2 and 8 set, so the
+``ID`` term of those bits (a served read at address 0) widens to a served
+read with address bits 1 and 0 low. Bit 8's ``ID`` term ``_01553_`` also
+feeds four high bits, so bit 8 takes a term of its own. Bit 0 adds a served
+read at address 5 with ``CONTROL`` set. ``reg_address[0]`` had room for one
+more load only, so the ``buf_2`` copy carries it to the new decodes.
+
+.. list-table:: New registers
+   :header-rows: 1
+
+   * - Register
+     - Spare
+     - Clock leaf (loads, 1.3 to 1.4)
+     - Reset
+     - Chain (flops, 1.3 to 1.4)
+   * - ``u_registers.singular_either`` (``CONTROL``)
+     - ``spare_c04_0``
+     - ``clknet_leaf_6_ring_clk`` (7 to 8)
+     - ring reset (``net13635``)
+     - 7 (98 to 100), between ``threshold[0]`` and ``threshold[4]``
+   * - ``u_registers.config_hold[16]``
+     - ``spare_c04_1``
+     - ``clknet_leaf_9_ring_clk`` (7 to 8)
+     - constant 1 (``net1006``), as the other holding bits
+     - 7, between ``config_hold[0]`` and ``config_hold[15]``
+   * - ``u_registers.cfg_singular_either``
+     - ``spare_c08_0``
+     - ``clknet_leaf_3__00861_`` (4 to 5), the threshold capture's gated
+       clock
+     - core reset (``net6080``)
+     - 0 (561 to 562), between ``cfg_threshold[0]`` and ``cfg_threshold[1]``
+
+Each new flop is on the clock leaf of its chain neighbours, so the new scan
+links have no leaf-to-leaf skew, and no clock gate is used. The two ring
+leaves reach the fanout limit of 8. The scan enable is ``net1538`` in
+chain 7 and ``net1272`` in chain 0.
+
+The stage
+~~~~~~~~~
+
+``make r14-layout`` runs ``flow/metal_eco.tcl`` with ``eco/1.4/changes.tcl``
+on the 1.3 routed database. Two commands join those of the spare note:
+
+``use_gate SPARE NET {PIN NET ...}``
+    A free spare gate drives ``NET`` from its output, and each input named
+    moves from its tie to a net. Inputs left out stay on the tie, at 0.
+
+``use_flop SPARE REGISTER {CLK NET RESET_B NET D NET SCE NET} AFTER``
+    A free spare flop becomes the synthesized register and takes its name.
+    Its output drives a new net of the register's name, and it enters the
+    scan chain right after ``AFTER``: ``AFTER``'s scan output goes to its SCD
+    and its output to the SCD of the flop that followed.
+
+``connect_pin CELL/PIN NET``
+    A pin moves to a net, as before. The stage stops on two drivers or a
+    ninth load, which holds the fanout limit of 8.
+
+Besides its checks from 1.3 (no cell added, removed or moved, and no router,
+antenna or wiring fault), the stage stops when:
+
+* a used flop's clock root differs from that of its chain neighbours on
+  either side (design review, row S9);
+* a used spare clock gate's test enable does not lead to ``test_mode``
+  through buffers and inverters without inversion (row S10);
+* a new net has other than one driver, or no load;
+* a net that the list names neither exists nor starts with ``eco``, so a
+  misspelt layout net stops the stage instead of making a new one.
+
+``make r14-eco-faults`` runs the stage on the four lists of
+``tests/eco_faults``, each of which names the message that must stop it, in
+about 7 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - List
+     - Fault
+     - Stops on
+   * - ``clock_of_other_chain``
+     - the ``CONTROL`` flop on a ``clk`` leaf, in the ``ring_clk`` chain 7
+     - the clock check
+   * - ``gate_test_enable_tied``
+     - a spare clock gate on ``ring_clk`` with its test enable on the tie
+     - the test-enable check
+   * - ``gate_test_enable_inverted``
+     - a spare clock gate whose test enable is ``test_mode`` through a spare
+       inverter
+     - the test-enable check
+   * - ``gate_test_enable_good``
+     - the same gate with its test enable on ``test_mode``
+     - passes the test-enable check, then a new net with no load
+
+Result
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - spares used
+     - 41, 38 gates and 3 flops, in 6 clusters
+   * - new nets
+     - 41
+   * - nets routed again
+     - 110
+   * - router violations, antenna violations, wiring faults
+     - 0, 0, 0
+   * - run time of the stage
+     - about 1 minute
+   * - masks changed against 1.3
+     - Metal2, Metal3, Metal4, Metal5 and Via1 to Via4, on 121 nets
+   * - masks unchanged
+     - base layers (sign-off's frozen check, 9 of 9 items), Metal1, TopVia1,
+       TopMetal1, TopVia2, TopMetal2
+   * - ``make r14-equiv``
+     - the 1.4 synthesis equals the 1.4 RTL
+   * - ``make r14-equiv-layout``
+     - the layout netlist equals the 1.4 synthesis, register by register
+       with ``scan_en`` at 0
+   * - scan chains 0 to 7
+     - 562 562 561 562 561 562 561 100; the scan shift check passes
+   * - functional setup and hold (sign-off)
+     - +0.506 ns and +0.0786 ns (1.3: +0.506 and +0.078 ns)
+
+Metal1 carries none of the change's routing, and ``scripts/layer_changes.py``
+does not list it.
+
+Open items of 1.3
+~~~~~~~~~~~~~~~~~
+
+Flow extraction against sign-off
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The release 1.3 run record left the flow's timing 57 ps below sign-off in
+functional setup (sign-off +0.506 ns) and 69 ps above it in shift setup
+(sign-off +0.963 ns), untraced. With sign-off's own SPEF the router's timer
+reads +0.5056 ns, so the gap lies in the extraction. Two causes were
+measured:
+
+* Resistance. The router's extraction takes resistance from the database,
+  where the platform's RC settings (``set_layer_rc``) have overwritten the
+  LEF's values. Vias read 2.0, 0.4 and 0.22 ohm where the LEF and sign-off
+  have 20, 4 and 2.2 ohm, and Metal1 to Metal5 read 1.2 to 12 times
+  sign-off's wire resistance. Overall the flow's resistance is 0.59 of
+  sign-off's.
+* Capacitance. The router's extractor counts the router's metal patches and
+  via metal, which sign-off's extractor (OpenRCX) leaves out: +23% on nets
+  under 1 fF, +8% at 1 to 5 fF and +1.5% above 20 fF. The flow's slow-corner
+  factor of 1.08 (sign-off 1.12) offsets this only on long nets.
+
+.. list-table:: Gap in worst setup slack, flow minus sign-off (ps)
+   :header-rows: 1
+
+   * - Part
+     - Functional
+     - Shift
+   * - resistance
+     - +7
+     - +43
+   * - corner factor
+     - +44
+     - +38
+   * - extra capacitance
+     - -108
+     - -19
+   * - timer
+     - -1
+     - +8
+   * - total
+     - -57
+     - +69
+
+On the worst functional path the whole gap lies in the data path, 58 ps
+slower in the flow over 30 nets. The clock trees come out about 30 ps faster
+in the flow at both launch and capture, and cancel.
+
+Resistance can be made exact by resetting the cut resistances to the LEF's
+and extracting without the database's values. Capacitance can only be
+matched by a fitted factor: 1.06 puts both modes within 50 ps (functional
++0.464 ns and shift +1.007 ns, against sign-off's +0.506 and +0.963 ns, in a
+scratch run from the 1.3 final database). Changing the flow's extraction
+would reroute and change 1.3's layout, which must stay as released and on
+which 1.4 is built, so the change is not applied. It stays a known difference: the
+flow's slack is pessimistic in the functional mode by 42 to 57 ps and
+optimistic in shift by 44 to 69 ps.

@@ -294,3 +294,86 @@ and ``ring_rst_n`` to 7.407 ns from the port to the synchronizers, and the
 views hold a looser recovery arc instead), clock uncertainty, power and
 noise. The fast view times the SRAMs with the kit's -55 C models, because the
 kit has no -40 C view for them; no port path passes through an SRAM.
+
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only change of the 1.3 layout. Outline, pins, pin
+order, ports, cells and their places stay those of 1.3, and only metal and
+via masks change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masks
+     - Against 1.3
+   * - Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4
+     - changed (121 nets)
+   * - all base layers, Metal1, TopVia1, TopMetal1, TopVia2, TopMetal2
+     - unchanged
+
+The register ring gains ``REVISION`` at address 4 (0x0104) and ``CONTROL`` at
+address 5, and addresses 6 and 7 still read 0 (interface document, section
+"Register ring"). ``ID`` stays 0x4D56. Software tells the releases apart by
+``REVISION``: 0 means 1.3 or earlier, 0x0104 means 1.4. ``CONTROL`` resets to
+0, which gives the 1.3 results, so software that never writes it sees 1.3's
+behaviour. Bit 0, ``SINGULAR_EITHER``, brings back the 1.0 result for a
+block singular in either pass.
+
+The change uses 41 spares, 38 gates and 3 flops, in six clusters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Place (um)
+     - Spares used
+   * - c04
+     - 484, 131
+     - 12 of 14; only its clock gate and ``xnor2`` stay free
+   * - c08
+     - 564, 210
+     - 7
+   * - c09
+     - 763, 225
+     - 4
+   * - c21
+     - 924, 551
+     - 1
+   * - c34
+     - 1183, 951
+     - 8
+   * - c40
+     - 1303, 1110
+     - 9
+
+Every other cluster stays whole, and 109 spare flops remain on a tied clock,
+outside the chains. The three used flops are renamed after their registers
+(``u_registers.singular_either``, ``u_registers.config_hold[16]`` and
+``u_registers.cfg_singular_either``), while the used gates keep their
+``spare_c*`` names. The new registers join the scan chains, 4,031 flops in
+all, so chains 0 and 7 grow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops, 1.3
+     - Flops, 1.4
+   * - 0
+     - ``clk``
+     - 561
+     - 562
+   * - 7
+     - ``ring_clk``
+     - 98
+     - 100
+
+Chains 1 to 6 keep their lengths. Every test pattern of 1.3 must be
+regenerated for 1.4, since the bits after each insertion point move by 1 in
+chain 0 and by 1 or 2 in chain 7.
+
+The hand-off of 1.4 brings a new GDS, DEF, netlist, parasitics and timing
+models. The abstract (LEF) is that of 1.3, since outline, pins and
+obstructions are unchanged.

@@ -191,14 +191,29 @@ Pixels are 8-bit unsigned luma. Pixel ``i`` of a beat lies in bits
    * - 31
      - ``singular``
      - from release 1.1, the first pass's system was singular, and offset and
-       confidence are 0 (release 1.0: the system of either pass was singular)
+       confidence are 0 (release 1.0, and 1.4 with ``SINGULAR_EITHER`` set:
+       the system of either pass was singular)
 
 A block whose second pass alone is singular leaves release 1.1 with the first
 pass's offset, confidence 0 and ``singular`` clear. Release 1.0 handed it out
 with offset 0 and ``singular`` set. Such a fallback looks like a block that
-solved with confidence 0, and only the pair of releases tells them apart: the
-``ID`` register is 0x4D56 in both, so the release in a chip is known from the
-chip's own identification.
+solved with confidence 0.
+
+The ``ID`` register reads 0x4D56 in every release. From release 1.4 the
+``REVISION`` register tells releases apart: it reads 0x0104 in 1.4, and 0 in
+1.3 and earlier, which have no register at address 4. Between 1.0 and 1.3
+the release is known from the chip's own identification.
+
+Release 1.4 lets software choose the rule with ``CONTROL.SINGULAR_EITHER``.
+At 0, the reset value, a block whose second pass alone is singular keeps its
+first pass's offset as in 1.1 to 1.3. At 1 it leaves as in 1.0, with offset 0,
+confidence 0 and ``singular`` set, and ``SINGULAR`` counts it. Blocks singular
+in the first pass, or in neither, leave the same under both values. For
+example, a block with vector (0, 0) whose first pass gives the offset (8, 8)
+and whose second pass is singular leaves as ``00020008`` (``ref`` (8, 8),
+confidence 0, ``singular`` clear) with the bit at 0, and as ``80000000``
+(``ref`` (0, 0), ``singular`` set) with the bit at 1. The rule and the point
+where the bit is applied are in the specification, section "Result control".
 
 ``ref_x = sat(8*mv_x + offset_x)`` and ``ref_y = sat(8*mv_y + offset_y)``,
 where the offsets lie in -8..8. The arithmetic is given in the
@@ -309,8 +324,22 @@ although its beats are still passed on.
      - 0x0000
      - refined vectors handed out with ``singular`` set, modulo 65536; from
        release 1.1 these are the blocks whose first pass is singular, and a
-       block that falls back to its first pass is not counted
-   * - 4 to 7
+       block that falls back to its first pass is not counted unless
+       ``SINGULAR_EITHER`` is set
+   * - 4
+     - ``REVISION``
+     - read
+     - 0x0104
+     - from release 1.4, the release: major in bits 15:8, minor in bits 7:0;
+       0 in releases 1.0 to 1.3; writes are ignored
+   * - 5
+     - ``CONTROL``
+     - read, write
+     - 0x0000
+     - from release 1.4, bit 0 ``SINGULAR_EITHER``: 1 gives the 1.0 result to
+       a block singular in either pass, 0 the 1.1 result; bits 15:1 read 0
+       and ignore writes (0 in releases 1.0 to 1.3)
+   * - 6, 7
      -
      - read
      - 0x0000
@@ -342,6 +371,12 @@ Where requests meet
        cycle, for both of its passes. Which of two blocks around the write
        first sees the new value depends on the crossing's latency, so the
        order is free; every block uses one value throughout.
+   * - A ring write of ``CONTROL`` and blocks in flight
+     - ``SINGULAR_EITHER`` is read where a block's result is assembled, after
+       its second pass. Every block assembled after the new value has landed
+       in the core takes it, including a block that started before the
+       write, and every block takes one value for all of its fields and for
+       ``SINGULAR``.
    * - A ring read of ``VECTORS`` and a ``vout`` transfer in the same cycle
      - Free: the read returns a snapshot from before or after.
    * - Two frames served by this node back to back
@@ -371,7 +406,8 @@ synchronizer in their own domain. ``test_mode`` bypasses the synchronizers.
      - Returns the registers to their reset values and drops
        ``ring_out_valid``. The core keeps running with its last landed
        configuration and takes the reset values at the first block start
-       after their transfer has landed.
+       after their transfer has landed (``SINGULAR_EITHER`` at the first
+       result assembled after it).
    * - both
      - the longer of the two
      - as both together

@@ -189,11 +189,87 @@ combination, a second pass alone singular, occurs. The second pass's clamp at
 anyway; only the solver's own result shows it.
 
 The RTL and the reference model in ``model/`` compute the 1.1 rule, which
-every later release keeps. Release 1.0's rule is kept above only as history,
-for chips that carry that release. The ``SINGULAR`` status register counts the
-vectors handed out with ``singular`` set in either release, so from 1.1 on it
-counts the blocks whose first pass is singular, and a block that falls back
-is not counted.
+every later release keeps as its default. From release 1.4 the 1.0 rule can
+be chosen again by a register bit (section "Result control" below); before
+1.4 it is kept above only as history, for chips that carry release 1.0. The
+``SINGULAR`` status register counts the vectors handed out with ``singular``
+set in every release, so under the 1.1 rule it counts the blocks whose first
+pass is singular, and a block that falls back is not counted.
+
+Result control
+~~~~~~~~~~~~~~
+
+Release 1.4 adds two registers to the ring. ``REVISION`` tells software
+which release it talks to, and bit 0 of ``CONTROL``, ``SINGULAR_EITHER``,
+chooses the rule for a block whose second pass alone is singular.
+
+.. list-table:: Registers added in release 1.4
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 4
+     - ``REVISION``
+     - read
+     - 0x0104
+     - the release, major in bits 15:8 and minor in bits 7:0; writes are
+       ignored
+   * - 5
+     - ``CONTROL``
+     - read, write
+     - 0x0000, by the ring reset
+     - bit 0 ``SINGULAR_EITHER``; bits 15:1 read 0 and ignore writes
+
+``ID``, ``THRESHOLD``, ``VECTORS`` and ``SINGULAR`` are unchanged, and
+addresses 6 and 7 still read 0 and ignore writes. Releases 1.0 to 1.3 read 0
+at address 4.
+
+With ``SINGULAR_EITHER`` at 0, its reset value, the result follows the 1.1
+rule. With the bit at 1 it follows the 1.0 rule: a block that is singular in
+either pass leaves with offset 0, so ``ref`` is ``8*mv`` saturated, with
+confidence 0 and ``singular`` set, and ``SINGULAR`` counts it. The two values
+differ only for a block whose second pass alone is singular, because a
+singular first pass already gives offset 0 and ``singular`` set, and the
+confidence is 0 for any singular pass under either value.
+
+The bit is applied in the sequencer on the edge of ``final_clk`` that
+assembles the block's result, the cycle after the second pass's result
+(``second_result``)::
+
+    fallback   = SINGULAR_EITHER & singular2
+    singular   = singular1 | fallback
+    offset     = fallback ? 0 : (offset of the 1.1 rule)      for x and y
+    confidence = as in the 1.1 rule
+
+A block takes one value of the bit, the one present on that edge, for all of
+its fields. ``SINGULAR`` counts bit 31 of the result as it leaves on ``vout``,
+so the count follows the same value. The RTL assertion
+``fallback_one_value`` in ``mvr_sequencer`` checks on every result that
+offset, confidence and ``singular`` follow the value of the bit kept from the
+assembling edge.
+
+A write reaches the core as the threshold does. The ring write sets
+``CONTROL`` on ``ring_clk``, and the configuration holding register carries
+the bit in its bit 16, beside the threshold in bits 15:0. The holding
+register loads only while no request is open, so a write that comes while a
+request is open waits in ``CONTROL`` and goes with the next transfer, and the
+holding bit never changes while the core may capture it. Like the other
+holding bits, bit 16 has no reset. The request crosses through a two-flop
+synchronizer, and the core copy (``cfg_singular_either``) takes the bit on
+the synchronized request's rising edge, together with the threshold. The
+threshold is captured per block at its start, while ``SINGULAR_EITHER`` is
+read at result assembly, so a write takes effect for every block whose
+result is assembled after the new value has reached the core.
+
+The ring reset clears ``CONTROL``, and the core keeps its copy until the
+transfer of the reset value lands. The core reset clears the core copy to 0
+and leaves ``CONTROL`` as it was. The ring side sends the holding register
+again continually, so the copy returns to ``CONTROL``'s value with the next
+transfer, a few ring cycles later, as the threshold's copy does. After a
+core reset no block starts until that transfer has landed.
 
 Schedule
 --------
@@ -398,6 +474,9 @@ pixel ``j`` in the first and pixel ``4 + j`` in the second.
    * - ``cfg_threshold``
      - 16
      - the landed threshold
+   * - ``cfg_singular_either``
+     - 1
+     - the landed ``SINGULAR_EITHER``, from release 1.4
    * - ``stat_vectors``, ``stat_singular``
      - 16, 16
      - counters of handed-out vectors, sent to the ring
@@ -472,7 +551,8 @@ Full scan uses scan flip-flops with reset in 8 chains, stitched by placement:
 chains 0 to 6 in the ``clk`` domain and chain 7 in the ``ring_clk`` domain, so
 no chain changes clock. From release 1.3 the layout also holds spare scan
 flops for metal-only fixes, outside the chains, held in reset with their
-clock on a tie until a fix uses them (see the spare note). ``test_mode`` bypasses the reset synchronizers and
+clock on a tie until a fix uses them (see the spare note). Release 1.4 uses
+three of them as registers, which join chains 0 and 7. ``test_mode`` bypasses the reset synchronizers and
 opens every clock gate through its test enable. In ``shift`` both clocks run
 at 40 ns with ``scan_en`` and ``test_mode`` held at 1.
 

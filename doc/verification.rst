@@ -623,6 +623,80 @@ it, and is the value that the ``core_reset``, ``ring_reset`` and
 ``thr_change`` runs write. Threshold 65535 therefore has a set of its own,
 ``thr_max``, run outside the twelve (section Threshold 65535).
 
+Release 1.4
+-----------
+
+Release 1.4's RTL and bench are patches on the 1.3 sources, and its checks
+run on the patched copy in ``build/r14/src``. The copy's bench adds five runs,
+which load the ``either`` set (64 blocks at threshold 8919) with its results
+for both values of ``CONTROL.SINGULAR_EITHER``, and its sequencer carries the
+assertion ``fallback_one_value``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``registers``, seed 15
+     - register reads and writes with no traffic: ``REVISION`` read only,
+       ``CONTROL`` keeping bit 0 alone, registers 6 and 7 reading 0, writes
+       elsewhere and frames for another node leaving ``CONTROL`` alone, and a
+       ring reset with the bit set
+   * - ``either``, seed 16
+     - the whole set under each value of the bit, with ``SINGULAR`` counted
+       exactly
+   * - ``either_change``, seed 17
+     - the bit changed between blocks, one block in the core at a time
+   * - ``either_flight``, seed 18
+     - the bit changed while blocks are in flight at full load; every result
+       must be one of its block's two results in every field
+   * - ``either_resets``, seed 19
+     - core resets at each cycle of the frame and at each offset of a
+       transfer that changes the bit, and a ring reset with the bit set
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+     - Result
+   * - ``make r14-model-test``
+     - the copy's model tests; the case sets of 1.3 must be unchanged apart
+       from the ``either`` set
+     - 68 tests pass; the 1.3 sets unchanged
+   * - ``make r14-unit``
+     - the unit benches on the copy, whose control bench models
+       ``REVISION`` and ``CONTROL`` in the patch
+     - 18 of 18 pass; the locked control bench fails its 6 runs on the 1.4
+       RTL, on reads of address 4 and 5
+   * - ``make r14-bench``
+     - every run of the copy, the twelve and the five above
+     - 17 of 17 pass
+   * - ``make r14-bench-on-1.3``
+     - the five 1.4 runs on the 1.3 RTL, each of which must fail on a result
+       or a register read
+     - all 5 fail, each first on a register read
+   * - ``make r14-mutants``
+     - the mutants of the 1.4 logic in ``tests/r14_mutants``, each on
+       every run of the copy; each must fail a run on a result, a register
+       read or an RTL assertion
+     - 14 of 15 caught (7 by ``fallback_one_value`` first); one,
+       the core copy without its reset, changes no port: a second result
+       only comes with ``cfg_valid`` set, and once it is set the copy equals
+       the reset one (two property proofs, not in the repository)
+   * - ``make r14-equiv``
+     - the 1.4 synthesis against the 1.4 RTL
+     - equivalent
+   * - ``make r14-equiv-layout``
+     - the netlist of the 1.4 layout against the 1.4 synthesis, register by
+       register with ``scan_en`` at 0
+     - equivalent
+   * - ``make r14-eco-faults``
+     - the metal-only stage on four change lists that break its checks, each
+       of which must stop it with its own message (ECO document, section
+       "Release 1.4")
+     - each list stops on its message, about 7 s
+
 Known weaknesses
 ----------------
 
