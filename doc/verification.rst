@@ -630,7 +630,12 @@ Release 1.4's RTL and bench are patches on the 1.3 sources, and its checks
 run on the patched copy in ``build/r14/src``. The copy's bench adds five runs,
 which load the ``either`` set (64 blocks at threshold 8919) with its results
 for both values of ``CONTROL.SINGULAR_EITHER``, and its sequencer carries the
-assertion ``fallback_one_value``.
+assertion ``fallback_one_value``. Sign-off takes at most 12 runs, so the 1.4
+design description lists the five new runs with seven of the locked ones
+(``workload``, ``quarter``, ``idle``, ``special_thr``, ``core_reset``,
+``ring_reset`` and ``thr_change``). The other five locked runs (``special``,
+``buffer_ahead``, ``gaps``, ``resets`` and ``full``) run on the copy in
+``make r14-bench`` and the mutants, outside sign-off's bench.
 
 .. list-table::
    :header-rows: 1
@@ -683,7 +688,10 @@ assertion ``fallback_one_value``.
      - 14 of 15 caught (7 by ``fallback_one_value`` first); one,
        the core copy without its reset, changes no port: a second result
        only comes with ``cfg_valid`` set, and once it is set the copy equals
-       the reset one (two property proofs, not in the repository)
+       the reset one (two property proofs, ``make r14-mutant-proof``, each
+       seen to fail on a planted fault by ``make r14-mutant-proof-faults``;
+       the second fault's counterexample is found by a bounded search, not by
+       the proof engine within its time-out)
    * - ``make r14-equiv``
      - the 1.4 synthesis against the 1.4 RTL
      - equivalent

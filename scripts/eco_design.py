@@ -8,7 +8,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("design")
 parser.add_argument("copy", help="folder of the patched copy, from the project's root")
 parser.add_argument("output")
-parser.add_argument("--runs", help="file of bench runs to add, one set of plusargs a line")
+parser.add_argument("--runs", help="file of the bench runs that the description lists, one set of plusargs a line")
 args = parser.parse_args()
 
 design = json.load(open(args.design))
@@ -29,10 +29,12 @@ bench["data"] = moved(bench["data"])
 bench["defines"] = ["MVR_CASES=\"%stests/cases/\"" % prefix]
 design["model"] = prefix + design["model"]
 if args.runs:
+    runs = []
     for line in open(args.runs):
         line = line.split("#")[0].strip()
-        if line and line not in bench["plusargs"]:
-            bench["plusargs"].append(line)
+        if line:
+            runs.append(line)
+    bench["plusargs"] = runs
 
 with open(args.output, "w") as output:
     json.dump(design, output, indent=2)

@@ -8,16 +8,21 @@ R14_MUTANT_DIR := $(R14_DIR)/mutants
 R14_MUTANT_PATCHES := $(sort $(wildcard tests/r14_mutants/*.patch))
 R14_MUTANT_VERDICTS := $(patsubst tests/r14_mutants/%.patch,$(R14_MUTANT_DIR)/%/verdict,$(R14_MUTANT_PATCHES))
 # The core copy of SINGULAR_EITHER is read only where a block's result is
-# assembled, and a block starts only once cfg_valid is set, by the same
-# capture that loads the copy after a core reset. Its reset value therefore
-# never reaches a port, so the mutant that leaves it out can only survive.
+# assembled, on a second result. r14-mutant-proof proves that a second result
+# comes only once cfg_valid is set, and that from then on a copy without
+# reset equals the core copy. Its reset value therefore never reaches a port,
+# so the mutant that leaves it out can only survive. That verdict is given
+# only after the proof has passed.
 R14_EQUIVALENT := core_copy_no_reset
 R14_CPUS ?= 0-3
 R14_JOBS ?= 4
 
-# Every run of the copy's design description, and the 1.4 runs alone
-R14_ALL_RUNS = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(R14_DIR)/design.json
-R14_NEW_RUNS = sed -e 's/\#.*//' -e 's/^ *//' -e 's/ *$$//' -e '/^$$/d' $(R14)/runs.txt
+# Every run: the locked bench's and those of the 1.4 description; and the
+# runs that 1.4 adds
+R14_LISTED_RUNS = sed -e 's/\#.*//' -e 's/^ *//' -e 's/ *$$//' -e '/^$$/d' $(R14)/runs.txt
+R14_LOCKED_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+R14_ALL_RUNS = { $(R14_LOCKED_RUNS); $(R14_LISTED_RUNS); } | awk '!seen[$$0]++'
+R14_NEW_RUNS = $(R14_LISTED_RUNS) | grep -vxF -f <($(R14_LOCKED_RUNS))
 
 # A result that matches neither expectation, a register read that differs
 # from the bench's model, or an assertion of the RTL
@@ -107,6 +112,62 @@ $(R14_MUTANT_DIR)/%/verdict: tests/r14_mutants/%.patch $(R14_DIR)/design.json
 	    if echo "$$line" | grep -qE '$(R14_CAUGHT)'; then verdict=caught; run=$$failed; first=$$line; break; fi; \
 	done; \
 	if [ $$verdict = survived ] && [ -n "$(filter $*,$(R14_EQUIVALENT))" ]; then \
-	    verdict=equivalent; first="reset value never read, see R14_EQUIVALENT"; \
+	    verdict=equivalent; first="reset value never read, proved by r14-mutant-proof"; \
 	fi; \
 	printf '%-26s %-10s %-28s %s\n' $* $$verdict "$$run" "$$first" > $@
+
+# Proof behind the verdict "equivalent" of core_copy_no_reset: the tasks of
+# tests/formal/core_copy.sby on a copy of the patched RTL. Each task must end
+# PASS; a counterexample, a time-out, an error or an unknown fails the target.
+R14_PROOF_DIR := $(R14_DIR)/proof
+R14_PROOFS := second_needs_config copy_after_capture
+R14_PROOF_PASSED := $(patsubst %,$(R14_PROOF_DIR)/%/passed,$(R14_PROOFS))
+R14_PROOF_HARNESS := tests/formal/core_copy.sby tests/formal/formal_top.sv tests/formal/stubs.sv
+R14_PROOF_TIMEOUT ?= 300
+
+# $(call run_proof,FOLDER,TASK,FAULT PATCH) runs one task in FOLDER on the
+# harness and the RTL, with the fault applied if one is given, and leaves the
+# task's status in $$result and its wall time in $$elapsed
+define run_proof
+rm -rf $(1) && mkdir -p $(1); \
+cp $(R14_PROOF_HARNESS) $(1)/ && cp -r $(R14_SRC)/rtl $(1)/rtl; \
+if [ -n "$(3)" ] && ! patch -s -F0 -p1 --no-backup-if-mismatch -r - -d $(1) < "$(3)" > $(1)/patch.log 2>&1; then \
+    echo "$(3) does not apply: $$(head -1 $(1)/patch.log)"; exit 1; \
+fi; \
+start=$$SECONDS; rc=0; \
+(cd $(1) && timeout $(R14_PROOF_TIMEOUT) taskset -c $(R14_CPUS) sby -f -d work core_copy.sby $(2) > sby.log 2>&1) || rc=$$?; \
+elapsed=$$((SECONDS - start)); \
+if [ $$rc -eq 124 ]; then result=TIMEOUT; else result=$$(cut -d ' ' -f 1 $(1)/work/status 2>/dev/null || echo ERROR); fi
+endef
+
+.PHONY: r14-mutant-proof r14-mutant-proof-faults
+r14-mutant-proof: $(R14_PROOF_PASSED)
+	@cat $^
+
+$(R14_PROOF_DIR)/%/passed: $(R14_PROOF_HARNESS) $(R14_DIR)/design.json
+	@$(call run_proof,$(@D),$*,); \
+	if [ "$$result" != PASS ]; then \
+	    echo "$*: $$result after $$elapsed s, see $(@D)/sby.log"; tail -n 4 $(@D)/sby.log; exit 1; \
+	fi; \
+	echo "$*: PASS after $$elapsed s" > $@
+
+# An equivalent mutant's verdict waits for the proof
+$(patsubst %,$(R14_MUTANT_DIR)/%/verdict,$(R14_EQUIVALENT)): $(R14_PROOF_PASSED)
+
+# The proofs on faulty copies of the RTL, each of which must end FAIL with a
+# counterexample. A block started without cfg_valid gives its first second
+# result some 115 clk cycles after the reset, too deep for PDR to find within
+# minutes, so that fault runs the bounded search under plain traffic instead.
+R14_PROOF_FAULT_DIR := $(R14_PROOF_DIR)/faults
+
+# $(call proof_fault,FAULT,TASK)
+define proof_fault
+	@$(call run_proof,$(R14_PROOF_FAULT_DIR)/$(1),$(2),tests/formal/faults/$(1).patch); \
+	trace=$$(grep -m1 -o 'failed assertion .*' $(R14_PROOF_FAULT_DIR)/$(1)/sby.log || echo "no counterexample"); \
+	echo "$(1) ($(2)): $$result after $$elapsed s, $$trace"; \
+	[ "$$result" = FAIL ] || { tail -n 4 $(R14_PROOF_FAULT_DIR)/$(1)/sby.log; exit 1; }
+endef
+
+r14-mutant-proof-faults: $(R14_DIR)/design.json
+	$(call proof_fault,start_without_config,start_search)
+	$(call proof_fault,capture_skips_copy,copy_after_capture)
