@@ -21,7 +21,7 @@ continues the S rows with the release 1.3 spare plan: the spare note, the
 insertion and metal-only scripts and the rehearsal's configuration, read by
 one reviewer on a trial layout's clock tree database, with the spares
 inserted, legalized and counted there, before the rehearsal's list was
-written. A seventh round, M1 to M15, is the one-reviewer review of the
+written. A seventh round, M1 to M16, is the one-reviewer review of the
 release 1.4 change, held on its RTL patch and its list of changes against the
 specification and the spare note, with the synthesized difference against
 1.3 and the stage's result on the 1.3 routed database. Runs ``registers``,
@@ -702,3 +702,15 @@ the bench runs that release 1.4 adds.
        ``clk`` in the ring chain, a gate with its test enable on the tie,
        one inverted by a spare inverter, a good gate), each stopping on its
        own message
+   * - M16
+     - medium
+     - The names of the used spare flops. A flop renamed after its register
+       is, to sign-off's ``frozen`` check, a cell removed and another added,
+       so the first 1.4 sign-off run counted 3 and 3 against goals of 0,
+       although no cell of the base layers changed.
+     - The flops keep their instance names, and the stage writes a map from
+       instance to register. The map renames them for the equivalence proof
+       and the path report, and goes with the hand-off; sign-off's ``equiv``
+       and ``rtl`` checks pair them unaided.
+     - sign-off's ``frozen``, ``equiv`` and ``rtl`` on mvr-1.4;
+       ``make r14-equiv-layout``

@@ -408,10 +408,20 @@ on the 1.3 routed database. Two commands join those of the spare note:
     moves from its tie to a net. Inputs left out stay on the tie, at 0.
 
 ``use_flop SPARE REGISTER {CLK NET RESET_B NET D NET SCE NET} AFTER``
-    A free spare flop becomes the synthesized register and takes its name.
-    Its output drives a new net of the register's name, and it enters the
-    scan chain right after ``AFTER``: ``AFTER``'s scan output goes to its SCD
-    and its output to the SCD of the flop that followed.
+    A free spare flop becomes the synthesized register ``REGISTER``. Its
+    output drives a new net of the register's name, and it enters the scan
+    chain right after ``AFTER``: ``AFTER``'s scan output goes to its SCD and
+    its output to the SCD of the flop that followed. The flop keeps its
+    instance name, and the stage writes ``register_map.txt`` (instance and
+    register) beside the DEF. A flop given the register's name reads to
+    sign-off's ``frozen`` check as a cell removed and one added (3 and 3 on
+    the first 1.4 sign-off run, against goals of 0), so names stay with the
+    base layers and the map carries the register's name to the
+    equivalence proof (``make r14-equiv-layout``), to the path report and to
+    the hand-off (``mvr_register_map.txt``). Sign-off's own ``equiv`` and
+    ``rtl`` checks pair the flops with their registers without the map. The
+    setting ``eco_flop_names`` in ``flow/eco_settings.tcl`` gives the
+    register's name to the flop instead.
 
 ``connect_pin CELL/PIN NET``
     A pin moves to a net, as before. The stage stops on two drivers or a

@@ -348,10 +348,13 @@ The change uses 41 spares, 38 gates and 3 flops, in six clusters:
      - 9
 
 Every other cluster stays whole, and 109 spare flops remain on a tied clock,
-outside the chains. The three used flops are renamed after their registers
-(``u_registers.singular_either``, ``u_registers.config_hold[16]`` and
-``u_registers.cfg_singular_either``), while the used gates keep their
-``spare_c*`` names. The new registers join the scan chains, 4,031 flops in
+outside the chains. Every used spare keeps its ``spare_c*`` instance name,
+so the base layers' cells keep theirs. The hand-off's
+``mvr_register_map.txt`` names the register that each used flop became:
+``spare_c04_0`` is ``u_registers.singular_either`` (``CONTROL``),
+``spare_c04_1`` is ``u_registers.config_hold[16]`` and ``spare_c08_0`` is
+``u_registers.cfg_singular_either``. Test patterns and any flow that looks
+registers up by name need the map. The new registers join the scan chains, 4,031 flops in
 all, so chains 0 and 7 grow:
 
 .. list-table::

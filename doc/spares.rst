@@ -225,8 +225,10 @@ Spares in use
 
 A change that builds new logic from spares lists them in its change list
 with ``use_gate`` and ``use_flop``, as release 1.4 does in
-``eco/1.4/changes.tcl``. A used flop is renamed to the register it becomes,
-so it is found by that name. The spare report reads such a list with
+``eco/1.4/changes.tcl``. A used flop is found under the register's name if
+the change gave it that name, and under its spare name otherwise, as in
+release 1.4; a flop that keeps its spare name must drive a net from its
+output and have its clock off the tie. The spare report reads such a list with
 ``--changes FILE``, and the release's own checks pass it when
 ``SPARE_CHANGES`` is set. A line that names a spare or a register missing
 from the layout, or a ``use_`` line that cannot be read, fails the inputs.

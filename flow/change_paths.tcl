@@ -16,6 +16,17 @@ read_sdc $::env(SDC_FILE)
 # Data pins in the functional mode; scan inputs of the registers and of
 # their chain successors in the shift mode
 set block [ord::get_db_block]
+set instances {}
+if {[info exists ::env(CHANGE_MAP)]} {
+  set map [open $::env(CHANGE_MAP)]
+  foreach line [split [read $map] "\n"] {
+    set words [regexp -all -inline {\S+} [lindex [split $line "#"] 0]]
+    if {[llength $words] == 2} {
+      dict set instances [lindex $words 1] [lindex $words 0]
+    }
+  }
+  close $map
+}
 set pins {}
 set registers [open $::env(CHANGE_REGISTERS)]
 foreach line [split [read $registers] "\n"] {
@@ -23,7 +34,11 @@ foreach line [split [read $registers] "\n"] {
   if {$name eq ""} {
     continue
   }
-  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  set name [string map {[ \\[ ] \\]} $name]
+  if {[dict exists $instances $name]} {
+    set name [dict get $instances $name]
+  }
+  set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "change_paths: no register $name"
   }

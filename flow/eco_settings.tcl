@@ -7,3 +7,8 @@ set eco_held_layers {Metal5}
 
 # Liberty's fanout limit, which the change must keep without buffers
 set eco_max_fanout 8
+
+# A used spare flop keeps its instance name, so that the cells of the base
+# layers keep theirs too; register_map.txt names the register it became.
+# "register" gives the flop the synthesized register's name instead.
+set eco_flop_names spare

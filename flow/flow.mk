@@ -128,10 +128,12 @@ ECO_GDS := $(ECO_DIR)/final.gds
 ECO_HELD_LAYERS ?= TopVia1,TopMetal1,TopVia2,TopMetal2
 ECO_SCRIPTS := flow/setup.tcl $(ROUTER_HOOKS) flow/metal_eco.tcl flow/eco_settings.tcl flow/place_settings.tcl flow/route_settings.tcl
 
-$(STAMPS)/metal_eco.sha256: $(FINAL_DEF) FORCE
+ECO_STAMP := $(STAMPS)/metal_eco_$(notdir $(ECO_DIR)).sha256
+
+$(ECO_STAMP): $(FINAL_DEF) FORCE
 	$(call content_stamp,$(ROUTE_DIR)/final.odb $(ECO_CHANGES) $(ECO_SCRIPTS) $(SDC_FILES),)
 
-$(ECO_DEF): $(STAMPS)/metal_eco.sha256
+$(ECO_DEF): $(ECO_STAMP)
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	START_DB=$(ROUTE_DIR)/final.odb ECO_CHANGES=$(ECO_CHANGES) SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports NUM_CORES=$(ROUTER_THREADS) \

@@ -368,8 +368,10 @@ proc use_flop {name register pins chain_after} {
   }
   connect_pin $name/SCD [$chain_net getName]
   connect_pin [$next getName]/SCD $output_net
-  $inst rename $register
-  dict set used_flops $register [list $chain_after [$next getName]]
+  if {$::eco_flop_names eq "register"} {
+    $inst rename $register
+  }
+  dict set used_flops [$inst getName] [list $register $chain_after [$next getName]]
   puts "metal_eco: $name becomes $register, in the chain between $chain_after and [$next getName]"
 }
 
@@ -381,10 +383,10 @@ global_route -start_incremental
 source $::env(ECO_CHANGES)
 
 # Each used flop is clocked by the clock of its chain, on both sides of it
-foreach register [dict keys $used_flops] {
-  lassign [dict get $used_flops $register] before after
+foreach flop [dict keys $used_flops] {
+  lassign [dict get $used_flops $flop] register before after
   set roots {}
-  foreach name [list $register $before $after] {
+  foreach name [list $flop $before $after] {
     lappend roots [clock_root [[[$block findInst $name] findITerm CLK] getNet]]
   }
   if {[lindex $roots 0] eq "" || [llength [lsort -unique $roots]] != 1} {
@@ -424,6 +426,14 @@ foreach net_name $created_nets {
   }
 }
 puts "metal_eco: [llength $created_nets] new nets, [dict size $used_flops] spare flops used"
+
+# Which instance is which synthesized register, for equivalence and test
+set register_map [open $results_dir/register_map.txt w]
+puts $register_map "# instance register"
+foreach flop [dict keys $used_flops] {
+  puts $register_map "$flop [lindex [dict get $used_flops $flop] 0]"
+}
+close $register_map
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {

@@ -506,7 +506,7 @@ def cluster_table(layout, clusters, spares, ties, kinds, bounds):
 
 def used_spares(layout, changes, path, clusters):
     """Spares of the change list by their names in the DEF: a used flop goes by
-    its register's name."""
+    its register's name where the change gave it that name, else by its own."""
     used = []
     seen = set()
     for change in changes:
@@ -523,12 +523,14 @@ def used_spares(layout, changes, path, clusters):
             raise InputError(f"{line}: {spare} names cluster c{match.group(1)}, which is not in the DEF")
         if register is None and spare not in layout.components:
             raise InputError(f"{line}: spare {spare} is not in the DEF")
-        if register is not None and register not in layout.components:
-            raise InputError(f"{line}: register {register}, made from {spare}, is not in the DEF")
-        name = spare if register is None else register
+        renamed = register is not None and register in layout.components
+        if register is not None and not renamed and spare not in layout.components:
+            raise InputError(f"{line}: neither register {register} nor {spare}, which it is made from, is in the DEF")
+        name = register if renamed else spare
         if layout.components[name]["place"] is None:
             raise InputError(f"{line}: {name} is not placed")
-        used.append({"spare": spare, "name": name, "cluster": match.group(1), "flop": register is not None})
+        used.append({"spare": spare, "name": name, "cluster": match.group(1), "flop": register is not None,
+                     "renamed": renamed})
     return used
 
 
@@ -563,11 +565,23 @@ def check_used(layout, used, named_bounds, flop_masters, checks):
                 if net is None or len(layout.nets[net]) < 2:
                     problems.append(f"{name}/{pin} {'unconnected' if net is None else 'alone on ' + net}")
             continue
-        if entry["spare"] in layout.components:
-            problems.append(f"{entry['spare']} keeps its spare name beside {name}")
         if layout.components[name]["master"] not in flop_masters:
             problems.append(f"{name} ({entry['spare']}) is a {layout.components[name]['master']}, "
                             f"not a spare flop ({', '.join(short(kind) for kind in flop_masters)})")
+        if not entry["renamed"]:
+            # A flop that keeps its spare name stays where it was placed;
+            # in use, its output drives a net and its clock is off the tie
+            net = layout.pin_net.get((name, "Q"))
+            if net is None or len(layout.nets[net]) < 2:
+                problems.append(f"{name}/Q {'unconnected' if net is None else 'alone on ' + net}")
+            clock = layout.pin_net.get((name, "CLK"))
+            sources = [layout.components[instance]["master"] for instance, pin in layout.nets.get(clock, [])
+                       if instance != "PIN" and layout.drives(instance, pin)]
+            if clock is None or not sources or sources[0] in TIE_MASTERS:
+                problems.append(f"{name}/CLK {'unconnected' if clock is None else 'on a tie, ' + clock}")
+            continue
+        if entry["spare"] in layout.components:
+            problems.append(f"{entry['spare']} keeps its spare name beside {name}")
 
         # Measured against the box of the cells that keep their spare names,
         # ties included, so that the flop cannot stretch the box itself. A
@@ -758,7 +772,7 @@ def report(layout, cluster_cells, args, changes):
         named_bounds[cluster] = (min(box[0] for box in boxes), min(box[1] for box in boxes),
                                  max(box[2] for box in boxes), max(box[3] for box in boxes))
     for entry in used:
-        if entry["flop"]:
+        if entry["renamed"]:
             spares[entry["cluster"]].append(entry["name"])
     used_names = {entry["name"] for entry in used}
     used_flops = {entry["name"] for entry in used if entry["flop"]}

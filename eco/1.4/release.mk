@@ -68,10 +68,13 @@ R14_EQUIV_LAYOUT_DIR := $(R14_DIR)/equiv_layout
 r14-equiv-layout: $(R14_EQUIV_LAYOUT_DIR)/passed
 
 $(STAMPS)/r14_equiv_layout.sha256: r14-layout $(R14_EQUIV_DIR)/passed FORCE
-	$(call content_stamp,$(R14_SYNTH) $(R14_LAYOUT)/final.v $(EQUIV_NETLIST_JOB) scripts/strip_outputs.py,$(EQUIV_TOOL_VERSION))
+	$(call content_stamp,$(R14_SYNTH) $(R14_LAYOUT)/final.v $(R14_LAYOUT)/register_map.txt $(EQUIV_NETLIST_JOB) scripts/strip_outputs.py scripts/rename_instances.py,$(EQUIV_TOOL_VERSION))
 
+# Used spare flops keep their instance names in the layout, so the proof
+# pairs them with their registers by the stage's map
 $(R14_EQUIV_LAYOUT_DIR)/passed: $(STAMPS)/r14_equiv_layout.sha256
-	$(call run_netlist_equivalence,$(R14_SYNTH),$(R14_LAYOUT)/final.v,$(R14_EQUIV_LAYOUT_DIR),scan_out,scan_en: 0)
+	python3 scripts/rename_instances.py $(R14_LAYOUT)/final.v $(R14_LAYOUT)/register_map.txt $(R14_DIR)/final_registers.v
+	$(call run_netlist_equivalence,$(R14_SYNTH),$(R14_DIR)/final_registers.v,$(R14_EQUIV_LAYOUT_DIR),scan_out,scan_en: 0)
 	touch $@
 
 include eco/1.4/bench.mk
@@ -98,6 +101,7 @@ r14-signoff-power:
 
 r14-handoff:
 	$(MAKE) handoff $(R14_ON_LAYOUT)
+	cp $(R14_LAYOUT)/register_map.txt $(R14_DIR)/handoff/$(TOP)_register_map.txt
 
 R14_CHECKS ?= r14-model-test r14-unit r14-bench r14-bench-on-1.3 r14-mutants r14-eco-faults r14-pin-order
 
@@ -178,7 +182,7 @@ r14-paths:
 	@mkdir -p $(R14_PATHS)
 	for mode in func shift; do for corner in slow fast; do \
 	    MODE=$$mode CORNER=$$corner CHANGE_DB=$(R14_LAYOUT)/final.odb SPEF_DIR=$(R14_SPEF_DIR) \
-	    CHANGE_REGISTERS=$(R14)/registers.txt SDC_FILE=constraints/$(TOP)_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    CHANGE_REGISTERS=$(R14)/registers.txt CHANGE_MAP=$(R14_LAYOUT)/register_map.txt SDC_FILE=constraints/$(TOP)_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	    RESULTS_DIR=$(R14_PATHS) REPORTS_DIR=$(R14_PATHS) NUM_CORES=$(ROUTER_THREADS) taskset -c $(ROUTER_CPUS) \
 	    $(call run_router,flow/change_paths.tcl,$(R14_PATHS)/change_paths_$${mode}_$$corner.log) > /dev/null \
 	    || { tail -20 $(R14_PATHS)/change_paths_$${mode}_$$corner.log; exit 1; }; \
@@ -221,7 +225,7 @@ r14-spare-faults:
 	@mkdir -p $(R14_SPARE_FAULTS)
 	$(call spare_fault,free_spare,$$a use_gate spare_c05_3 eco14_spare {A eco14_control_write},spare_c05_3/X unconnected)
 	$(call spare_fault,missing_spare,s/^use_gate spare_c04_13 /use_gate spare_c04_31 /,spare spare_c04_31 is not in the DEF)
-	$(call spare_fault,missing_register,s/^use_flop spare_c08_0 {u_registers.cfg_singular_either/&_copy/,register u_registers.cfg_singular_either_copy)
+	$(call spare_fault,flop_tied,s/^use_flop spare_c08_0 /use_flop spare_c08_1 /,spare_c08_1/CLK on a tie)
 	$(call spare_fault,unparsed,s/^use_gate spare_c04_13 eco14_address0 .*/use_gate spare_c04_13 eco14_address0/,cannot read use_gate line)
 	$(call spare_fault,flop_outside,s/^use_flop spare_c08_0 {[^}]*}/use_flop spare_c08_0 {u_registers.config_acknowledge$$_DFF_PP0_}/,um outside c08)
 	$(call spare_fault,flop_kind,s/^use_flop spare_c08_0 {[^}]*}/use_flop spare_c08_0 {u_accumulator.sum_xt\\[0\\]$$_DFF_PP0_}/,not a spare flop)
