@@ -294,7 +294,8 @@ clock-power:
 
 # Everything that CI runs on a landing
 CI_STEPS := model-test unit bench-lanes8 bench-thr-max equiv-mutants result-mutants signoff-bench \
-    synth place equiv equiv-place early check-floorplan
+    synth place equiv equiv-place early check-floorplan \
+    r14-equiv r14-model-test r14-unit r14-bench r14-bench-on-1.3 r14-mutants r14-signoff-bench
 ci: $(CI_STEPS)
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 

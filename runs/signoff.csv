@@ -14,6 +14,21 @@ mvr,setup_slack_ns,0.506429
 mvr,synth_cells,31571
 mvr,timed_endpoints,24156
 mvr,wire_length_um,3.52584e+06
+mvr-1.4,bench_cycles,17197
+mvr-1.4,bench_cycles_per_vector,32
+mvr-1.4,cell_area_um2,632719
+mvr-1.4,core_area_um2,3.16037e+06
+mvr-1.4,die_area_um2,3.36097e+06
+mvr-1.4,excepted_endpoints,2002
+mvr-1.4,exceptions,10
+mvr-1.4,hold_slack_ns,0.078614
+mvr-1.4,max_delays_ns,47.407
+mvr-1.4,period_ns,7.407
+mvr-1.4,power_mw,35.6405
+mvr-1.4,setup_slack_ns,0.50645
+mvr-1.4,synth_cells,31558
+mvr-1.4,timed_endpoints,24175
+mvr-1.4,wire_length_um,3.53497e+06
 mvr_rehearsal,bench_cycles,17197
 mvr_rehearsal,bench_cycles_per_vector,32
 mvr_rehearsal,cell_area_um2,632719
