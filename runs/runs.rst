@@ -207,3 +207,37 @@ macros. Each row names its record.
      - 0
      - 632,719
      - 2026-12-24-release-1.3
+   * - release 1.4: first metal-only change on the 1.3 database, with a
+       first look at sign-off (frozen, slack, electrical, structure,
+       crossings)
+     - b808171
+     - metal-only change, 41 spares, 110 nets routed again; those checks pass
+     - +0.506
+     - 0
+     - +0.079 (fast)
+     - none
+     - 0 (router)
+     - 632,719
+     - 2026-12-25-release-1.4
+   * - release 1.4: --record run of the 1.4 layout (flops then renamed)
+     - 5f8a36a and the bench of 1eb3e09
+     - sign-off FAIL on design (17 bench runs, at most 12) and goals (3 cells
+       added, 3 removed); 28 passed; figures recorded
+     - +0.506
+     - 0
+     - +0.079 (fast)
+     - none
+     - 0
+     - 632,719
+     - 2026-12-25-release-1.4
+   * - release 1.4: make signoff from a clean checkout (1.3, then 1.4)
+     - 2930f6a
+     - 1.3 sign-off PASS (31 passed); 1.4 sign-off PASS (release, 31
+       passed), extra DRC rules, every own check, power runs, the copy's tests and mutants, hand-off; exit 0 in 126 min
+     - +0.506
+     - 0
+     - +0.079 (fast)
+     - none
+     - 0
+     - 632,719
+     - 2026-12-25-release-1.4

@@ -19,12 +19,14 @@ crosses the strips in bit order over the macros.
 
 ## Status
 
-Main holds release 1.3: the 1.2 RTL implemented anew on the same outline
-and pins, with 56 clusters of spare cells for metal-only fixes and a
-rehearsal of such a fix on its routed database. Release 1.3 was signed off
-from a clean checkout of commit c5c482e (`runs/2026-12-24-release-1.3.rst`);
-the commits after it change documents and records only, and the figures
-below are from that run unless a row says otherwise.
+Main holds release 1.4: the 1.3 layout with two registers added by metal
+alone from its spare cells, `REVISION` (0x0104) and `CONTROL`, whose bit
+`SINGULAR_EITHER` brings back the release 1.0 result for a block singular
+in either pass. `make signoff` from a clean checkout of commit 2930f6a
+rebuilt and signed off 1.3, then made the 1.4 change on its routed database
+and signed that off as a release (`runs/2026-12-25-release-1.4.rst`); the
+commits after it change documents and records only, and the figures below
+are from that run unless a row says otherwise.
 
 ## Releases
 
@@ -36,6 +38,52 @@ Each release is rebuilt from a clean checkout of its commit.
 | 1.1 | 3b072b4 | an ECO on the 1.0 layout: a block whose second pass alone is singular keeps its first pass's offset | `make signoff` (1.0, then the ECO on its database); hand-off by `make eco-handoff` |
 | 1.2 | e902467 | the 1.1 function implemented anew, RTL to GDS, for lower power; same outline and pins | `make signoff` |
 | 1.3 | c5c482e | the 1.2 RTL implemented anew with spare cells for metal-only fixes; same outline and pins | `make signoff`; the metal-only rehearsal by `make rehearsal` |
+| 1.4 | 2930f6a | `REVISION` and `CONTROL.SINGULAR_EITHER`, by metal alone on the 1.3 layout from 41 of its spares | `make signoff` (1.3, then 1.4 on its database); `make r14-signoff` alone; 1.3 alone by `make signoff-1.3` |
+
+## Release 1.4
+
+Release 1.4 adds `REVISION` (address 4, 0x0104) and `CONTROL` (address 5),
+whose bit 0 `SINGULAR_EITHER` gives a block singular in either pass the
+release 1.0 result: offset 0, confidence 0, `singular` set and counted. It
+is made in the metal masks alone on the signed-off 1.3 routed database,
+from 41 of its spare cells in clusters c04, c08, c09, c21, c34 and c40
+(`eco/1.4/changes.tcl`, `doc/eco.rst` section "Release 1.4",
+`runs/2026-12-25-release-1.4.rst`). The 1.4 RTL and bench are patches on the
+locked 1.3 sources (`eco/1.4/`), which the build applies to a copy. Each
+figure below is from the clean-checkout run of commit 2930f6a unless the row
+says otherwise.
+
+![Release 1.4, used spares marked](doc/spares_used.png)
+
+| Target | Release goal | Measured, release 1.4 | Run |
+| --- | --- | --- | --- |
+| Sign-off command | SIGNOFF PASS as a release on the 1.4 configuration | SIGNOFF PASS mvr-1.4 (31 passed; not applicable: rebuilt, levels, faults); record 17 of 17 | `make signoff`, 2930f6a |
+| Function | registers 4 and 5 as specified, on the 1.4 RTL and the layout's netlist | 17 of 17 bench runs on the 1.4 copy (12 locked, 5 new); the 5 new fail on the 1.3 RTL; 14 of 15 mutants caught, 1 proved to change no port | `make r14-bench`, `r14-bench-on-1.3`, `r14-mutants`, 2930f6a |
+| Base layers | unchanged against the 1.3 DEF; base layers, pins, pin order, outline, ports and TopVia1 to TopMetal2 frozen; no cell added, removed or resized | every frozen item unchanged; 0 added, 0 removed, 0 resized, 0 moved; 121 nets rerouted | sign-off `frozen` and goals, 2930f6a |
+| Masks changed | metal only | Via1 to Via4 and Metal2 to Metal5 (121 nets); Metal1 and below and TopVia1 to TopMetal2 unchanged; 9,131 um of wire added | `scripts/layer_changes.py`, 2930f6a |
+| Netlist | `equiv` and `rtl` against the 1.4 synthesis and RTL | both pass; the layout's netlist is also proved equal to the 1.4 synthesis register by register | sign-off; `make r14-equiv-layout`, 2930f6a |
+| New registers | spare flops, each on its own clock and in a chain of that clock; the chains shift | 3 spare flops: `CONTROL` and holding bit 16 in chain 7 (98 to 100), the core copy in chain 0 (561 to 562); 8 chains shift | stage check, `scripts/scan_shift_sim`, 2930f6a |
+| Full-load power | at most 36.2 mW | 35.64 mW (1.3: 35.63 mW) | sign-off, 2930f6a |
+| Quarter-load power | at most 38.0% of full load, by the power runs and by sign-off's own run | 37.3% standard cells, 33.2% total (sign-off's own run 37.7% and 34.2%); 1.3: 37.2% and 37.7% | own checks and `make r14-signoff-power`, 2930f6a |
+| Idle standard-cell power | at most 15% of full load | 6.6% (sign-off's own run 6.5%) | same |
+| Setup, slow corner | at least +0.20 ns func, >= 0 shift | +0.506 ns (func), +0.962 ns (shift); new paths +0.578 ns | sign-off; `make r14-paths`, 2930f6a |
+| Hold, every corner, both modes | slack >= 0 | +0.079 ns; new paths +0.167 ns (func), +0.153 ns (shift) | same |
+| Pin order | `doc/pin_order.rst` from the 1.4 DEF equals 1.3's apart from its source line | equal | `make r14-pin-order`, 2930f6a |
+| Static IR drop | at most 1.6% | 0.44% (5.32 mV) | sign-off, 2930f6a |
+| DRC, LVS, antennas | no marker | 0 markers (main and extra rules), LVS clean, strict antenna deck 0 markers | sign-off, `scripts/antenna_strict`, 2930f6a |
+| Spares | a report of used and free spares | 41 used (533 um2, 3 flops), 743 free (109 flops), every register within 173.2 um of a cluster | `scripts/spare_report.py --changes` (own check), 2930f6a |
+| Coverage, mutants | 90%; 85% and 70% | 99.2% lines, 97.6% branches; 27 of 30, 18 of 20 | sign-off, 2930f6a |
+
+Open or thin, and stated: the locked bench, unpatched, fails on the 1.4
+RTL at its first read of address 4 (its 1.3 register model), so 1.4 runs it
+with the 1.4 register model; five locked runs are outside sign-off's 1.4
+bench, which takes 12 runs, and run in `make r14-bench`; test patterns
+must be made again for the longer chains 0 and 7, and none were made; the
+used flops keep their spare names, and the hand-off's register map names
+their registers; the flow's extraction reads functional setup 57 ps under
+sign-off's, traced to its resistance and capacitance but not changed,
+since that would change the 1.3 layout; Metal5 is not holdable; density
+rules were not run. The full list is in the run record.
 
 ## Release 1.3
 
@@ -226,11 +274,12 @@ run. Integration notes are in `doc/integration.rst`.
 | `rtl/` | SystemVerilog, one module per file; top `mvr` |
 | `tb/` | top-level testbench `mvr_tb` with twelve runs, scan and reset checks; unit benches in `tb/unit/` |
 | `model/` | bit-exact reference model in Python |
-| `tests/` | model tests; `tests/cases/` holds the bench's case files, made by `scripts/gen_cases.py`; planted faults, mutant patches and a bad antenna layout |
+| `tests/` | model tests; `tests/cases/` holds the bench's case files, made by `scripts/gen_cases.py`; planted faults, mutant patches, a bad antenna layout, faulty change lists for the metal-only stage and the proof of the 1.4 mutant that changes no port |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS scripts with their make rules |
 | `scripts/` | the project's own checks (floorplan, power ratios, gated-flop share, scan shift, reset unknowns, stricter antennas) and the hand-off's reports and checks |
-| `signoff/` | sign-off configuration (`mvr.toml`), locked limits and the pending list |
+| `eco/` | metal-only changes on the routed database: the 1.3 rehearsal, and release 1.4 (its RTL and bench patches, change list and make rules) |
+| `signoff/` | sign-off configurations (`mvr.toml` for 1.3, `mvr_1.4.toml`, `mvr_rehearsal.toml`), locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, integration notes, verification and design review |
 | `runs/` | table of runs and a record of each run that decided something; `signoff.csv` holds the recorded sign-off figures |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions |
@@ -252,12 +301,19 @@ with the project's own checks counts as signed off.
     make equiv-mutants   # proofs that surviving mutants 13 and 21 change no port
     make result-mutants  # targeted mutants of the result assembly, each must be caught
     make unit            # the unit testbenches of the back end, front end and control
-    make signoff         # everything to GDS, the release sign-off, DRC with the extra rules,
-                         # the own checks, sign-off's power on the quarter and idle runs, the hand-off
+    make signoff         # release 1.3, then release 1.4 on its database (make r14-signoff);
+                         # for 1.3: everything to GDS, the release sign-off, DRC with the extra
+                         # rules, the own checks, sign-off's power on the quarter and idle runs,
+                         # the hand-off (make signoff-1.3 alone)
     make signoff-record  # a sign-off run that renews runs/signoff.csv
     make timing          # the final database timed with the flow's extraction and sign-off's parasitics
     make power-breakdown # sign-off's power of the three runs split into rows
     make ndr-spacing     # how much of the pass-through bus keeps its doubled spacing
+    make r14-signoff     # release 1.4 on the 1.3 database: its copy, synthesis, metal-only
+                         # change, proofs, sign-off, checks, power runs and hand-off
+    make r14-layout      # the 1.4 metal-only change alone (eco/1.4/changes.tcl)
+    make r14-bench       # every bench run on the 1.4 copy
+    make r14-paths       # the worst paths into the added and changed registers
     make ci              # what CI runs
 
 The test command is `make ci` (called by `.ci/run`). It runs the model tests,
@@ -268,7 +324,11 @@ runs at eight lanes (`make bench-lanes8`), the two runs at threshold 65535
 the targeted mutants of the result assembly (`make result-mutants`),
 `signoff run signoff/mvr.toml --only lock,design,bench,coverage,mutants`,
 synthesis, placement, the equivalence proofs of the synthesized and placed
-netlists, the early sign-off run on the placed DEF and the floorplan check.
+netlists, the early sign-off run on the placed DEF and the floorplan check,
+and for release 1.4 the proof of its synthesis, the model tests, unit
+benches and bench runs of its copy, the same runs on the 1.3 RTL (which must
+fail), its mutants with their proof, and sign-off's lock, design and bench
+checks on `signoff/mvr_1.4.toml`.
 
 `make handoff` writes the views that chip integration receives into
 `build/handoff/`: GDS, netlist, LEF abstract, Liberty and SPEF at the slow,
