@@ -148,11 +148,11 @@ result-mutants:
 	if [ $$status -ne 0 ]; then echo "a mutant of the result assembly was not caught"; fi; \
 	exit $$status
 
-# Top-level bench in the simulator, every run
+# Top-level bench in the simulator, every run of tests/bench_runs.txt
 bench: $(BENCH_DIR)/passed
 
 $(STAMPS)/bench.sha256: FORCE
-	$(call content_stamp,design.json $(RTL_FILES) $(BENCH_FILES) $(BENCH_DATA) scripts/run_bench.sh,)
+	$(call content_stamp,design.json $(RTL_FILES) $(BENCH_FILES) $(BENCH_DATA) tests/bench_runs.txt scripts/run_bench.sh,)
 
 $(BENCH_DIR)/passed: $(STAMPS)/bench.sha256
 	scripts/run_bench.sh
@@ -213,27 +213,20 @@ FINAL_NETLIST := $(ROUTE_DIR)/final.v
 # Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC and the pin order
 include scripts/reports.mk
 -include flow/handoff.mk
-include eco/1.4/release.mk
-
-# Release 1.3 is signed off first, then release 1.4 is made on its routed
-# database and signed off in turn (eco/1.4/release.mk)
-.PHONY: signoff-1.3
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-1.3 || status=1; \
-	$(MAKE) --no-print-directory r14-signoff || status=1; \
-	exit $$status
+include scripts/function.mk
 
 # A release run leaves the kit's extra DRC rules out at this size, so a
-# second run of DRC alone keeps them, beside the own checks
+# second run of DRC alone keeps them, beside the own checks, the metal-only
+# stage's fault lists and the pin order
 SIGNOFF_FLAGS ?=
-signoff-1.3: synth equiv gds
+signoff: synth equiv gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	signoff run $(SIGNOFF_CONFIG) -j 6 --only drc --out $(SIGNOFF_OUT).extra_drc > $(SIGNOFF_OUT).extra_drc.log 2>&1 & \
 	extra_drc=$$!; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-power || status=1; \
+	$(MAKE) --no-print-directory eco-faults pin-order-check || status=1; \
 	wait $$extra_drc || status=1; \
 	tail -n 4 $(SIGNOFF_OUT).extra_drc.log; \
 	$(MAKE) --no-print-directory handoff || status=1; \
@@ -244,19 +237,6 @@ signoff-1.3: synth equiv gds
 .PHONY: signoff-record
 signoff-record: synth equiv gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT).record
-
-# The metal-only rehearsal on the release database: its own sign-off, and
-# the scan shift and reset checks on its netlist
-REHEARSAL_CONFIG := signoff/$(TOP)_rehearsal.toml
-REHEARSAL_OUT := build/signoff/$(TOP)_rehearsal
-.PHONY: rehearsal
-rehearsal: synth equiv gds metal-eco
-	status=0; \
-	signoff run $(REHEARSAL_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(REHEARSAL_OUT) || status=$$?; \
-	scripts/own_check scan_shift scripts/scan_shift_sim $(ECO_DIR)/final.v --out $(ECO_DIR)/scan_sim || status=1; \
-	scripts/own_check reset_unknown scripts/reset_xcheck $(ECO_DIR)/final.v --out $(ECO_DIR)/reset_xcheck || status=1; \
-	scripts/own_check antenna_strict scripts/antenna_strict $(ECO_GDS) $(TOP) $(ECO_DIR)/antenna_strict || status=1; \
-	exit $$status
 
 # The project's own checks on the final layout, each under its key in
 # signoff/pending; power uses the parasitics that sign-off extracted
@@ -293,9 +273,8 @@ clock-power:
 	grep '^CLOCK POWER' $(POWER_OUT)/clock_power.log
 
 # Everything that CI runs on a landing
-CI_STEPS := model-test unit bench-lanes8 bench-thr-max equiv-mutants result-mutants signoff-bench \
-    synth place equiv equiv-place early check-floorplan \
-    r14-equiv r14-model-test r14-unit r14-bench r14-bench-on-1.3 r14-mutants r14-signoff-bench
+CI_STEPS := model-test unit bench bench-lanes8 bench-thr-max equiv-mutants result-mutants \
+    control-proof control-mutants signoff-bench synth place equiv equiv-place early check-floorplan
 ci: $(CI_STEPS)
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 

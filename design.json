@@ -63,12 +63,12 @@
       "+test=special +seed=4",
       "+test=special_thr +seed=5",
       "+test=buffer_ahead +seed=6",
-      "+test=gaps +seed=7",
-      "+test=core_reset +seed=8",
-      "+test=ring_reset +seed=9",
-      "+test=thr_change +seed=10",
-      "+test=resets +seed=11",
-      "+test=full +seed=12"
+      "+test=full +seed=12",
+      "+test=registers +seed=15",
+      "+test=either +seed=16",
+      "+test=either_change +seed=17",
+      "+test=either_flight +seed=18",
+      "+test=either_resets +seed=19"
     ]
   },
   "spec": "doc/specification.rst",

@@ -118,10 +118,10 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	    || { tail -20 $(ROUTE_DIR)/logs/gds.log; exit 1; }
 	tail -3 $(ROUTE_DIR)/logs/gds.log
 
-# Metal-only change on the routed database, from a list of changes. The
-# rehearsal's list swaps cells for spares; a fix would bring its own.
-ECO_CHANGES ?= eco/rehearsal.tcl
-ECO_DIR ?= build/rehearsal
+# Metal-only change on the routed database, from a list of changes that a
+# fix brings (ECO_CHANGES), into its own folder
+ECO_CHANGES ?=
+ECO_DIR ?= build/metal_eco
 ECO_DEF := $(ECO_DIR)/final.def
 ECO_GDS := $(ECO_DIR)/final.gds
 # Layers that the change must leave as released: the grid's top layers
@@ -134,6 +134,7 @@ $(ECO_STAMP): $(FINAL_DEF) FORCE
 	$(call content_stamp,$(ROUTE_DIR)/final.odb $(ECO_CHANGES) $(ECO_SCRIPTS) $(SDC_FILES),)
 
 $(ECO_DEF): $(ECO_STAMP)
+	@test -n "$(ECO_CHANGES)" || { echo "ECO_CHANGES names no list of changes"; exit 1; }
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	START_DB=$(ROUTE_DIR)/final.odb ECO_CHANGES=$(ECO_CHANGES) SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports NUM_CORES=$(ROUTER_THREADS) \
@@ -148,8 +149,43 @@ $(ECO_GDS): $(ECO_DEF) flow/gds.py
 	    || { tail -20 $(ECO_DIR)/logs/gds.log; exit 1; }
 	tail -3 $(ECO_DIR)/logs/gds.log
 
-.PHONY: metal-eco
+.PHONY: metal-eco eco-faults
 metal-eco: $(ECO_GDS)
+
+# The stage's own checks on change lists in tests/eco_faults, on the routed
+# database. A list names in an '# expect:' line the message that must stop
+# the stage, or 'routes' where it must run to its end with the router's
+# check clean. A list that ends otherwise fails the target.
+ECO_FAULT_LISTS := $(sort $(wildcard tests/eco_faults/*.tcl))
+ECO_FAULT_DIR := build/eco_faults
+
+eco-faults: $(FINAL_DEF)
+	@test -n "$(ECO_FAULT_LISTS)" || { echo "no change lists in tests/eco_faults"; exit 1; }
+	@status=0; \
+	for list in $(ECO_FAULT_LISTS); do \
+	    name=$$(basename $$list .tcl); dir=$(ECO_FAULT_DIR)/$$name; \
+	    expected=$$(sed -n 's/^# expect: //p' $$list); \
+	    rm -rf $$dir && mkdir -p $$dir/reports; \
+	    if [ -z "$$expected" ]; then echo "$$name: no '# expect:' line"; status=1; continue; fi; \
+	    rc=0; \
+	    START_DB=$(ROUTE_DIR)/final.odb ECO_CHANGES=$$list SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	        RESULTS_DIR=$$dir REPORTS_DIR=$$dir/reports NUM_CORES=$(ROUTER_THREADS) \
+	        taskset -c $(ROUTER_CPUS) $(call run_router,flow/metal_eco.tcl,$$dir/metal_eco.log) > /dev/null 2>&1 || rc=$$?; \
+	    if [ "$$expected" = routes ]; then \
+	        if [ $$rc -eq 0 ] && grep -q '^metal_eco: routed clean' $$dir/metal_eco.log; then \
+	            echo "$$name: routed as expected: $$(grep -m1 '^metal_eco: routed clean' $$dir/metal_eco.log)"; \
+	        else \
+	            echo "$$name: did not route: $$(grep -m1 -E 'metal_eco: .*|ERROR' $$dir/metal_eco.log | tail -1)"; status=1; \
+	        fi; \
+	    elif [ $$rc -eq 0 ]; then \
+	        echo "$$name: the stage ran to its end"; status=1; \
+	    elif grep -qF "$$expected" $$dir/metal_eco.log; then \
+	        echo "$$name: stopped as expected: $$expected"; \
+	    else \
+	        echo "$$name: stopped otherwise: $$(grep -m1 'metal_eco: .*' $$dir/metal_eco.log | tail -1)"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
 
 # Picture of the routed layout, the one in the README
 route-image: $(ROUTE_DIR)/final.png

@@ -460,6 +460,7 @@ puts "metal_eco: $faults wiring faults"
 if {$markers || $antennas || $faults} {
   error "metal_eco: the routed change is not clean"
 }
+puts "metal_eco: routed clean"
 
 write_db $results_dir/final.odb
 write_def $results_dir/final.def

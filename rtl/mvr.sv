@@ -265,6 +265,7 @@ module mvr #(
   // Configuration and status
   logic        cfg_valid;
   logic [15:0] cfg_threshold;
+  logic        cfg_singular_either;
   logic [15:0] stat_vectors;
   logic [15:0] stat_singular;
 
@@ -296,6 +297,7 @@ module mvr #(
     .res_exp       (res_exp),
     .cfg_valid     (cfg_valid),
     .cfg_threshold (cfg_threshold),
+    .cfg_singular_either (cfg_singular_either),
     .stat_vectors  (stat_vectors),
     .stat_singular (stat_singular)
   );
@@ -341,6 +343,7 @@ module mvr #(
     .reg_read_data  (reg_read_data),
     .cfg_valid      (cfg_valid),
     .cfg_threshold  (cfg_threshold),
+    .cfg_singular_either (cfg_singular_either),
     .stat_vectors   (stat_vectors),
     .stat_singular  (stat_singular),
     .test_mode      (test_mode)

@@ -1,4 +1,4 @@
-// THRESHOLD goes to the core and the status counters come back by four-phase
+// THRESHOLD and CONTROL go to the core and the status counters come back by four-phase
 // request and acknowledge handshakes through two-flop synchronizers. Each
 // sender starts a new transfer as soon as the last one has finished, from a
 // holding register that loads only while no request is open and has no reset.
@@ -14,6 +14,7 @@ module mvr_registers (
   output logic [15:0] reg_read_data,
   output logic        cfg_valid,
   output logic [15:0] cfg_threshold,
+  output logic        cfg_singular_either,
   input  logic [15:0] stat_vectors,
   input  logic [15:0] stat_singular,
   input  logic        test_mode
@@ -23,7 +24,9 @@ module mvr_registers (
     ADDRESS_ID        = 3'd0,
     ADDRESS_THRESHOLD = 3'd1,
     ADDRESS_VECTORS   = 3'd2,
-    ADDRESS_SINGULAR  = 3'd3
+    ADDRESS_SINGULAR  = 3'd3,
+    ADDRESS_REVISION  = 3'd4,
+    ADDRESS_CONTROL   = 3'd5
   } register_address_t;
 
   typedef enum logic [1:0] {
@@ -34,10 +37,13 @@ module mvr_registers (
   } send_state_t;
 
   localparam logic [15:0] BLOCK_ID = 16'h4D56;
+  // Release 1.4: major in bits 15:8, minor in bits 7:0
+  localparam logic [15:0] REVISION = 16'h0104;
 
   logic [15:0] threshold;
   logic [15:0] vectors;
   logic [15:0] singular;
+  logic        singular_either;
 
   // THRESHOLD register
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -48,6 +54,15 @@ module mvr_registers (
     end
   end
 
+  // CONTROL register, bit 0 SINGULAR_EITHER; bits 15:1 read 0
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      singular_either <= 1'b0;
+    end else if (reg_write && (reg_address == ADDRESS_CONTROL)) begin
+      singular_either <= reg_write_data[0];
+    end
+  end
+
   // Register read
   always_comb begin
     case (register_address_t'(reg_address))
@@ -55,6 +70,8 @@ module mvr_registers (
       ADDRESS_THRESHOLD: reg_read_data = threshold;
       ADDRESS_VECTORS:   reg_read_data = vectors;
       ADDRESS_SINGULAR:  reg_read_data = singular;
+      ADDRESS_REVISION:  reg_read_data = REVISION;
+      ADDRESS_CONTROL:   reg_read_data = {15'd0, singular_either};
       default:           reg_read_data = '0;
     endcase
   end
@@ -65,7 +82,7 @@ module mvr_registers (
   logic        config_acknowledge;
   logic        config_acknowledge_synced;
   logic        config_load;
-  logic [15:0] config_hold;
+  logic [16:0] config_hold;
 
   mvr_sync config_acknowledge_sync (
     .clk  (ring_clk),
@@ -109,7 +126,7 @@ module mvr_registers (
 
   always_ff @(posedge ring_clk) begin
     if (config_load) begin
-      config_hold <= threshold;
+      config_hold <= {singular_either, threshold};
     end
   end
 
@@ -152,8 +169,10 @@ module mvr_registers (
   always_ff @(posedge threshold_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_threshold <= '0;
+      cfg_singular_either <= 1'b0;
     end else if (config_capture) begin
-      cfg_threshold <= config_hold;
+      cfg_threshold <= config_hold[15:0];
+      cfg_singular_either <= config_hold[16];
     end
   end
 
@@ -264,11 +283,11 @@ module mvr_registers (
   // Each gated register takes exactly the value offered in a cycle whose
   // enable is set, and keeps it otherwise
   threshold_captured: assert property (@(posedge clk) disable iff (!rst_n)
-      config_capture |=> cfg_threshold == $past(config_hold))
+      config_capture |=> {cfg_singular_either, cfg_threshold} == $past(config_hold))
     else $error("mvr_registers: the threshold lost the value captured from the ring");
 
   threshold_kept: assert property (@(posedge clk) disable iff (!rst_n)
-      !config_capture |=> $stable(cfg_threshold))
+      !config_capture |=> $stable({cfg_singular_either, cfg_threshold}))
     else $error("mvr_registers: the threshold changed without a capture");
 
   status_captured: assert property (@(posedge clk) disable iff (!rst_n)

@@ -32,6 +32,7 @@ module mvr_sequencer #(
   input  logic [5:0]  res_exp,
   input  logic        cfg_valid,
   input  logic [15:0] cfg_threshold,
+  input  logic        cfg_singular_either,
   output logic [15:0] stat_vectors,
   output logic [15:0] stat_singular
 );
@@ -515,11 +516,23 @@ module mvr_sequencer #(
   // first pass's offset, the warp, with confidence 0 and singular clear. A
   // first pass that is singular stored a warp of 0, so such a block still
   // leaves with offset 0.
+  //
+  // From release 1.4 CONTROL.SINGULAR_EITHER brings back the 1.0 result: a
+  // block that is singular in either pass leaves with offset 0, confidence 0
+  // and singular set. The bit is read once, on the edge that assembles the
+  // block's result, and one net carries the decision to every field: a
+  // second pass that is singular clears the offset and sets singular. A
+  // singular first pass already gives both, so the first pass's flag is
+  // left out of it.
+  logic singular_fallback;
+
+  assign singular_fallback = cfg_singular_either & second_singular;
+
   always_ff @(posedge final_clk) begin
-    final_singular <= context_singular[final_index];
+    final_singular <= context_singular[final_index] | singular_fallback;
     final_confidence <= block_singular ? 4'd0 : confidence;
-    final_offset_x <= block_singular ? warp_x : clamped_x;
-    final_offset_y <= block_singular ? warp_y : clamped_y;
+    final_offset_x <= (block_singular ? warp_x : clamped_x) & {5{~singular_fallback}};
+    final_offset_y <= (block_singular ? warp_y : clamped_y) & {5{~singular_fallback}};
     final_vector <= context_vector[final_index];
   end
 
@@ -796,6 +809,33 @@ module mvr_sequencer #(
       second_result |-> ($signed(warp_x) >= -5'sd8 && $signed(warp_x) <= 5'sd8
                          && $signed(warp_y) >= -5'sd8 && $signed(warp_y) <= 5'sd8))
     else $error("mvr_sequencer: a warp of %0d, %0d is out of -8..8", $signed(warp_x), $signed(warp_y));
+
+  // From release 1.4: the result of a block takes one value of
+  // SINGULAR_EITHER for all of its fields. The bit and both passes' flags
+  // are kept from the edge that assembles the result; offset, confidence and
+  // singular must all follow that one value, whatever the bit does after it.
+  // SINGULAR counts the singular bit of the result as it leaves.
+  logic result_either;
+  logic result_first_singular;
+  logic result_second_singular;
+
+  always_ff @(posedge clk) begin
+    if (second_result) begin
+      result_either <= cfg_singular_either;
+      result_first_singular <= context_singular[final_index];
+      result_second_singular <= second_singular;
+    end
+  end
+
+  fallback_one_value: assert property (@(posedge clk) disable iff (!rst_n)
+      final_valid |->
+        (final_singular == (result_first_singular | (result_either & result_second_singular)))
+        && (!(result_first_singular | result_second_singular) || (final_confidence == 4'd0))
+        && (!(result_first_singular | (result_either & result_second_singular))
+            || (final_offset_x == 5'd0 && final_offset_y == 5'd0)))
+    else $error("mvr_sequencer: a result mixes SINGULAR_EITHER values: either %0d, passes %0d%0d, singular %0d, confidence %0d, offset %0d, %0d",
+                result_either, result_first_singular, result_second_singular, final_singular, final_confidence,
+                $signed(final_offset_x), $signed(final_offset_y));
 
   singular_warp_zero: assert property (@(posedge clk) disable iff (!rst_n)
       (second_result && context_singular[final_index]) |-> (warp_x == 5'd0 && warp_y == 5'd0))

@@ -4,24 +4,15 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 runs=("$@")
+# Without arguments, every run of tests/bench_runs.txt
 if [ ${#runs[@]} -eq 0 ]; then
-    runs=(
-        "+test=workload"
-        "+test=quarter"
-        "+test=idle"
-        "+test=special +seed=4"
-        "+test=special_thr +seed=5"
-        "+test=buffer_ahead +seed=6"
-        "+test=gaps +seed=7"
-        "+test=core_reset +seed=8"
-        "+test=ring_reset +seed=9"
-        "+test=thr_change +seed=10"
-        "+test=resets +seed=11"
-        "+test=full +seed=12"
-    )
+    mapfile -t runs < <(sed -e 's/#.*//' -e 's/^ *//' -e 's/ *$//' -e '/^$/d' tests/bench_runs.txt)
+    [ ${#runs[@]} -gt 0 ] || { echo "no runs in tests/bench_runs.txt"; exit 1; }
 fi
 
-period_ns=7.407
+# The core clock's period from the design description
+period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
+    || { echo "no clock period in design.json"; exit 1; }
 lanes=${MVR_BENCH_LANES:-}
 build=${MVR_BENCH_BUILD:-build/bench${lanes:+_lanes$lanes}}
 jobs=${MVR_BENCH_JOBS:-4}

@@ -1,5 +1,4 @@
-# Modes, ports, macros, crossings and the power goal, shared by the release,
-# the metal-only rehearsal and release 1.4
+# Modes, ports, macros, crossings and the power goal of the release
 
 patience = 3
 
@@ -89,6 +88,15 @@ from = ["u_registers.config_hold"]
 to = ["u_registers.cfg_threshold"]
 modes = ["func", "shift"]
 reason = "the holding register is stable while the request is open; the core captures it on the synchronized request's rising edge"
+
+# CONTROL.SINGULAR_EITHER rides in bit 16 of the configuration holding
+# register, beside the threshold
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.config_hold"]
+to = ["u_registers.cfg_singular_either"]
+modes = ["func", "shift"]
+reason = "bit 16 of the holding register is loaded with the threshold bits and is stable while the request is open; the core captures it on the synchronized request's rising edge, with the threshold"
 
 [[crossing]]
 scheme = "qualified"

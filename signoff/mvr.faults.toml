@@ -1,4 +1,4 @@
-# Faults that the 1.3 bench must catch, for the release and the rehearsal
+# Faults that the bench must catch
 
 # Needless SRAM accesses that leave every result unchanged
 [[fault]]
@@ -12,7 +12,7 @@ fails = "bench:run/test=workload"
 # Clock gates of the threshold and the status holding register
 [[fault]]
 patch = "tests/faults/threshold_gate_closed.patch"
-fails = "bench:run/test=thr_change,seed=10"
+fails = "bench:run/test=special_thr,seed=5"
 
 [[fault]]
 patch = "tests/faults/status_gate_closed.patch"

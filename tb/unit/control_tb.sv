@@ -553,6 +553,7 @@ module control_tb;
   logic [15:0] model_value;
   logic [7:0]  model_high;
   logic [15:0] model_threshold = '0;
+  logic        model_control = 1'b0;
   logic [15:0] status_read;
   int          status_reads = 0;
   int          ring_beats = 0;
@@ -564,6 +565,8 @@ module control_tb;
     case (address)
       3'd0: return 16'h4D56;
       3'd1: return model_threshold;
+      3'd4: return 16'h0104;
+      3'd5: return {15'd0, model_control};
       default: return 16'h0000;
     endcase
   endfunction
@@ -578,6 +581,7 @@ module control_tb;
       model_beat = 0;
       model_served = 1'b0;
       model_threshold = '0;
+      model_control = 1'b0;
       previous_status_pair = '0;
       threshold_seen[16'h0000] = 1'b1;
       expected_out_valid = 1'b0;
@@ -640,6 +644,9 @@ module control_tb;
             if (model_served && model_write && model_address == 3'd1) begin
               model_threshold = {model_high, ring_in_data};
               threshold_seen[model_threshold] = 1'b1;
+            end
+            if (model_served && model_write && model_address == 3'd5) begin
+              model_control = ring_in_data[0];
             end
             model_beat = 0;
           end
