@@ -284,11 +284,11 @@ module mvr_registers (
   // enable is set, and keeps it otherwise
   threshold_captured: assert property (@(posedge clk) disable iff (!rst_n)
       config_capture |=> {cfg_singular_either, cfg_threshold} == $past(config_hold))
-    else $error("mvr_registers: the threshold lost the value captured from the ring");
+    else $error("mvr_registers: the threshold or SINGULAR_EITHER lost the value captured from the ring");
 
   threshold_kept: assert property (@(posedge clk) disable iff (!rst_n)
       !config_capture |=> $stable({cfg_singular_either, cfg_threshold}))
-    else $error("mvr_registers: the threshold changed without a capture");
+    else $error("mvr_registers: the threshold or SINGULAR_EITHER changed without a capture");
 
   status_captured: assert property (@(posedge clk) disable iff (!rst_n)
       status_load |=> status_hold === $past({stat_singular, stat_vectors}))
