@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.407,
-      "target_ns": 7.407
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "ring_clk",

@@ -79,7 +79,7 @@ set_input_delay {*}$ring 0.0 [get_ports ring_rst_n]
 # Both resets are asserted asynchronously and released through two-flop
 # synchronizers, or straight to the flops under test_mode. Their paths are
 # bounded to one core clock period instead of being timed against an edge.
-set_max_delay -ignore_clock_latency 7.407 -from [get_ports {rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency 6.666 -from [get_ports {rst_n ring_rst_n}]
 # The synchronizers take the release on their own clock, so removal is not
 # checked from the reset ports.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
@@ -89,9 +89,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # two-flop synchronizers, with data from a holding register that stays still
 # while a request is open. The paths are bounded to one core clock period, so
 # that the data settles before the synchronized request can load it.
-set_max_delay -ignore_clock_latency 7.407 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 6.666 -from [get_clocks ring_clk] -to [get_clocks clk]
 # Status crosses back from clk to ring_clk by the same handshake, bounded alike.
-set_max_delay -ignore_clock_latency 7.407 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 6.666 -from [get_clocks clk] -to [get_clocks ring_clk]
 # The capture comes two or more clk cycles after the launch, so hold is not
 # checked on the configuration crossing.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,6 +1,6 @@
-# Functional mode: core clock at 135 MHz, register ring at 27 MHz
+# Functional mode: core clock at 150 MHz, register ring at 27 MHz
 
-create_clock -name clk -period 7.407 [get_ports clk]
+create_clock -name clk -period 6.666 [get_ports clk]
 create_clock -name ring_clk -period 37.037 [get_ports ring_clk]
 
 # The scan multiplexers pass functional data, because scan_en stays low outside test

@@ -18,6 +18,6 @@ set_input_delay {*}$core -max $shift_budget [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 # Chain 7 takes scan_en on ring_clk, so those paths cross from clk. The
 # tester moves scan_en one shift period ahead of the capture edge on either
-# clock, so the crossing is bounded by that period and not by the 7.407 ns of
+# clock, so the crossing is bounded by that period and not by the 6.666 ns of
 # the configuration handshake.
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports scan_en] -to [get_clocks ring_clk]

@@ -16,7 +16,8 @@ from concurrent.futures import ThreadPoolExecutor
 from netlist_reader import ReadError, pin_bits, read_liberty, read_netlist
 
 RUNS = ("workload", "quarter", "idle")
-PERIOD_NS = 7.407
+# Core clock period, from the design description
+PERIOD_NS = None
 SCOPE = "mvr_tb.dut"
 SRAM_MASTERS = ("RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist")
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -359,6 +360,13 @@ def measure(args):
         if run not in RUNS or not os.path.isfile(path):
             raise CheckError(f"--activity {item}: unknown run or missing file")
         given[run] = path
+
+    global PERIOD_NS
+    try:
+        with open(args.design) as file:
+            PERIOD_NS = float(json.load(file)["clocks"][0]["period_ns"])
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        raise CheckError(f"no core clock period in {args.design}: {error}")
 
     # Simulation, one run at a time with the simulator's threads
     file_list, top = write_file_list(args.out, args.netlist, args.design)

@@ -27,8 +27,8 @@ input_ns = [0.0, 3.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 1.85]
-output_ns = [0.0, 1.85]
+input_ns = [0.0, 1.66]
+output_ns = [0.0, 1.66]
 
 # Shift mode: functional ports keep their functional budgets, scan ports get a quarter of 40 ns
 [[timing.port]]
@@ -105,7 +105,8 @@ to = ["u_registers.vectors", "u_registers.singular"]
 modes = ["func", "shift"]
 reason = "the holding register is stable while the request is open; the ring side captures it on the synchronized request's rising edge"
 
-# Release 1.2: full-load power 5% under release 1.1's 38.11 mW
+# Full-load power: release 1.2's 36.2 mW scaled from 135 to 150 MHz, so that
+# the energy per vector does not rise
 [[goal]]
 figure = "power_mw"
-max = 36.2
+max = 40.2

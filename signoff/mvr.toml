@@ -8,3 +8,20 @@ gds = "build/route/final.gds"
 
 [power]
 workload = "test=workload"
+
+# Release 1.5, the 150 MHz speed grade
+[[goal]]
+figure = "period_ns"
+max = 6.666
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.20
+
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0

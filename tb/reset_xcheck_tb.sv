@@ -3,7 +3,7 @@
 
 module reset_xcheck_tb;
 
-  localparam real CLK_PERIOD = 7.407;
+  localparam real CLK_PERIOD = 6.666;
   localparam real RING_PERIOD = 37.037;
   localparam int ITEMS = 2;
   localparam int RUN_CYCLES = 700;
