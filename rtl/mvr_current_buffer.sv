@@ -486,7 +486,8 @@ module mvr_current_buffer #(
   // write is needed only if it stores the oldest accepted row not yet
   // written, in its block's bank and at its address. Reads whose row a core
   // reset cleared are counted as cut. The totals are checked and printed once
-  // the banks have been idle for TALLY_QUIET cycles.
+  // the banks have been idle and no row has been accepted for TALLY_QUIET
+  // cycles, since a row in the skid buffer is counted before its write.
   localparam int TALLY_QUIET = 256;
 
   // What the macros see
@@ -585,7 +586,7 @@ module mvr_current_buffer #(
     enabled_reads <= enabled_reads + int'(macro_read[0]) + int'(macro_read[1]);
     enabled_writes <= enabled_writes + int'(macro_enabled[0] & macro_write[0]) + int'(macro_enabled[1] & macro_write[1]);
     needed_reads <= needed_reads + int'(row_shift[0]) + int'(row_shift[1]);
-    quiet_cycles <= (!rst_n || (macro_enabled != '0)) ? 0 : quiet_cycles + 1;
+    quiet_cycles <= (!rst_n || (macro_enabled != '0) || accept) ? 0 : quiet_cycles + 1;
     if (quiet_cycles == TALLY_QUIET && enabled_reads + enabled_writes != reported) begin
       reported <= enabled_reads + enabled_writes;
       current_access_tally: assert (enabled_reads == needed_reads + cut_reads

@@ -852,7 +852,9 @@ module mvr_sequencer #(
   // not yet written, and a read only for the oldest result written and not
   // yet read, which the output register must take in the next cycle. Reads
   // whose data a core reset cleared are counted as cut. The totals are
-  // checked and printed once both FIFOs have been idle for TALLY_QUIET cycles.
+  // checked and printed once both FIFOs have been idle, and no vector or
+  // result has come in, for TALLY_QUIET cycles, since both are counted a few
+  // cycles before their writes.
   localparam int TALLY_QUIET = 256;
 
   // What the macros see
@@ -945,7 +947,8 @@ module mvr_sequencer #(
     vin_reads_used <= vin_reads_used + int'(rst_n & vector_capture);
     vout_enabled <= vout_enabled + int'(vout_write_enabled) + int'(vout_read_enabled);
     vout_reads_used <= vout_reads_used + int'(rst_n & vout_load);
-    quiet_cycles <= (!rst_n || vin_write_enabled || vin_read_enabled || vout_write_enabled || vout_read_enabled)
+    quiet_cycles <= (!rst_n || vin_write_enabled || vin_read_enabled || vout_write_enabled || vout_read_enabled
+                     || vin_accept || res_valid)
                   ? 0 : quiet_cycles + 1;
     if (quiet_cycles == TALLY_QUIET && vin_enabled + vout_enabled != reported) begin
       reported <= vin_enabled + vout_enabled;

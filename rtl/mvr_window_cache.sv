@@ -653,7 +653,8 @@ module mvr_window_cache #(
   // if it stores the oldest accepted row not yet written, in both banks of
   // its row group and at its address. Reads whose patch row a core reset
   // cleared are counted as cut. The totals are checked and printed once the
-  // banks have been idle for TALLY_QUIET cycles.
+  // banks have been idle and no row has been accepted for TALLY_QUIET cycles,
+  // since a row in the skid buffer is counted before its write.
   localparam int TALLY_QUIET = 256;
 
   function automatic int count_ones(input logic [7:0] bits);
@@ -757,7 +758,7 @@ module mvr_window_cache #(
     enabled_writes <= enabled_writes + count_ones(macro_enabled & macro_write);
     needed_reads <= needed_reads + count_ones(patch_use);
     cut_reads <= cut_reads + ((rst_n & rst_n_before) ? 0 : count_ones(read_before_2));
-    quiet_cycles <= (!rst_n || (macro_enabled != '0)) ? 0 : quiet_cycles + 1;
+    quiet_cycles <= (!rst_n || (macro_enabled != '0) || accept) ? 0 : quiet_cycles + 1;
     if (quiet_cycles == TALLY_QUIET && enabled_reads + enabled_writes != reported) begin
       reported <= enabled_reads + enabled_writes;
       window_access_tally: assert (enabled_reads == needed_reads + cut_reads
