@@ -16,18 +16,21 @@ module mvr_reciprocal (
 
   // stage valids
   logic normal_valid;
+  logic table_valid;
   logic seed_valid;
   logic error_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       normal_valid <= 1'b0;
+      table_valid <= 1'b0;
       seed_valid <= 1'b0;
       error_valid <= 1'b0;
       reciprocal_valid <= 1'b0;
     end else begin
       normal_valid <= divisor_valid;
-      seed_valid <= normal_valid;
+      table_valid <= normal_valid;
+      seed_valid <= table_valid;
       error_valid <= seed_valid;
       reciprocal_valid <= error_valid;
     end
@@ -65,7 +68,7 @@ module mvr_reciprocal (
     normal_mantissa <= normalized[28:14];
   end
 
-  // Seed table and first product. Every seed lies between 2^14 and 2^15, so
+  // Seed table, registered, and the first product. Every seed lies between 2^14 and 2^15, so
   // only its 14 lower bits are kept and the leading one is implied.
   function automatic logic [14:0] seed_value(input logic [5:0] index);
     // ((2^31 // (33024 + 512*index)) + 1) >> 1
@@ -137,10 +140,24 @@ module mvr_reciprocal (
     endcase
   endfunction
 
-  logic [14:0] seed_next;
+  logic        table_clock;
+  logic        table_positive;
+  logic [4:0]  table_shift;
+  logic [14:0] table_mantissa;
+  logic [14:0] table_seed;
 
-  always_comb begin
-    seed_next = seed_value(normal_mantissa[14:9]);
+  mvr_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (normal_valid),
+    .test_enable (test_mode),
+    .gated_clk   (table_clock)
+  );
+
+  always_ff @(posedge table_clock) begin
+    table_positive <= normal_positive;
+    table_shift <= normal_shift;
+    table_mantissa <= normal_mantissa;
+    table_seed <= seed_value(normal_mantissa[14:9]);
   end
 
   logic        seed_clock;
@@ -152,17 +169,17 @@ module mvr_reciprocal (
 
   mvr_clock_gate u_seed_gate (
     .clk         (clk),
-    .enable      (normal_valid),
+    .enable      (table_valid),
     .test_enable (test_mode),
     .gated_clk   (seed_clock)
   );
 
   always_ff @(posedge seed_clock) begin
-    seed_positive <= normal_positive;
-    seed_shift <= normal_shift;
-    seed_fraction <= seed_next[13:0];
-    seed_upper <= {1'b1, normal_mantissa[14:8]} * seed_next;
-    seed_lower <= normal_mantissa[7:0] * seed_next;
+    seed_positive <= table_positive;
+    seed_shift <= table_shift;
+    seed_fraction <= table_seed[13:0];
+    seed_upper <= {1'b1, table_mantissa[14:8]} * table_seed;
+    seed_lower <= table_mantissa[7:0] * table_seed;
   end
 
   // distance of mantissa * seed from 2^30

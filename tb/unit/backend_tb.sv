@@ -7,7 +7,7 @@ module backend_tb;
 
   localparam int PASS_CYCLES = 64 / LANES;
   localparam int ACCUMULATOR_LATENCY = 2;
-  localparam int SOLVER_LATENCY = 8;
+  localparam int SOLVER_LATENCY = 11;
   localparam int BACKEND_LATENCY = ACCUMULATOR_LATENCY + SOLVER_LATENCY;
   localparam int REPORT_LIMIT = 20;
 
