@@ -371,6 +371,16 @@ proc early_gate {inst} {
   return 0
 }
 
+proc early_gate_clock_delay {inst} {
+  global early_gate_clock_delays
+  foreach {pattern delay} $early_gate_clock_delays {
+    if {[string match $pattern [$inst getName]]} {
+      return $delay
+    }
+  }
+  return 0
+}
+
 proc early_gate_lead {inst} {
   global early_gate_leads
   foreach {pattern lead} $early_gate_leads {
@@ -577,6 +587,14 @@ array unset latest
 foreach gate $early_gates {
   set early_target [expr {$mean_arrival - [early_gate_lead $gate]}]
   set net [[$gate findITerm GCLK] getNet]
+  set gate_delay [early_gate_clock_delay $gate]
+  if {$gate_delay > 0} {
+    set cells [insert_delay [list [$gate findITerm CLK]] $gate_delay]
+    incr delay_count $cells
+    estimate_parasitics -placement
+    puts [format "early gate: %s clock delayed by %d cells, at %.2f ns" [$gate getName] $cells \
+      [get_property [iterm_pin [$gate findITerm CLK]] arrival_max_rise]]
+  }
   set latest_arrival [latest_behind $net]
   puts [format "early gate: %s registers at %.2f ns, aimed at %.2f ns" [$gate getName] $latest_arrival $early_target]
   if {$latest_arrival > $early_target} {

@@ -24,7 +24,7 @@ set macro_clock_lead 1.2
 set macro_clock_buffer sg13g2_buf_4
 
 # Repair at both corners
-set setup_margin 0.1
+set setup_margin 0.25
 set hold_margin 0.05
 
 # Gates kept out of the balancing, each with the time by which its latest
@@ -35,3 +35,8 @@ set hold_margin 0.05
 # (sign-off allows 0.5 ns of port skew with macros).
 set early_gate_leads {u_pass_through.stage_gate.* 0.20 u_pass_through.output_gate.* -0.15}
 set early_gate_window 0.4
+
+# The input column's gate takes its enable from pt_in_valid, 4.1 ns after the
+# mean arrival, and sits near the root so that its registers can lead. Delay
+# in front of the gate instead of behind it gives the enable that time.
+set early_gate_clock_delays {u_pass_through.stage_gate.* 0.34}
