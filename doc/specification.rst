@@ -9,7 +9,8 @@ block and the temporal difference against the reference, sums five products
 into a 2x2 system and solves it for an offset. The second pass reads the
 reference again at the offset of the first, with bilinear interpolation, and
 the output offset is the sum of both, clamped to one pel. The block is flat,
-named ``mvr``, on IHP SG13G2, with 12 SRAM macros, at 135 MHz (7.407 ns).
+named ``mvr``, on IHP SG13G2, with 12 SRAM macros, at 150 MHz (6.666 ns)
+from release 1.5 (135 MHz, 7.407 ns, up to release 1.4).
 
 Ports, formats and the ring are in the interface document. This document
 gives the arithmetic, the schedule, the units and their boundaries, the
@@ -312,17 +313,20 @@ At 4 lanes the two kinds of pass fill every cycle.
    * - adder tree and accumulation, normalization, six multiplies,
        determinant, reciprocal, offset multiply, round and clamp (back end
        latency ``B``)
-     - at most 20
+     - 13 (at most 20)
    * - held in the sequencer until the second pass command
      - the rest
    * - address, registered SRAM read, row-group mux, pixel shift, bilinear,
        temporal difference, products (front end latency ``F``)
-     - at most 12
+     - 9 (at most 12)
    * - last product of pass 1 to first product of pass 2
      - 33
 
 ``F + B`` must not exceed 32, so that the first pass's result is in the
-sequencer when the second pass command is issued.
+sequencer when the second pass command is issued. Release 1.5 adds three
+stages to the solver, so ``B`` grew from 10 to 13 and ``F + B`` from 19 to
+22 (see "Timing at 150 MHz"). The schedule does not depend on ``B``, so the
+loop stays at 33 cycles, which every RTL run asserts.
 
 Units
 -----
@@ -534,7 +538,7 @@ Clocks, resets and test
      - Mode ``func``
      - Mode ``shift``
    * - ``clk``
-     - 7.407 ns
+     - 6.666 ns (7.407 ns up to release 1.4)
      - 40 ns
    * - ``ring_clk``
      - 37.037 ns
@@ -590,6 +594,104 @@ hold. Every register on a port path stays within 0.4 ns of the mean, under
 the 0.5 ns of port skew allowed with macros. The tree's buffers go up to
 ``sg13g2_buf_8``. Every clock net, gate outputs included, drives at most 8
 loads, the kit's fanout limit. ``ring_clk`` has a tree of its own.
+
+Timing at 150 MHz
+-----------------
+
+Release 1.5 runs the 1.4 function at 150 MHz, so that the converter's 144 Hz
+variant gets one refined vector every 32 cycles from 72 Hz input frames
+(4,665,600 vectors a second, one per 32.15 cycles). Every port budget stays
+in ns, so each port path's inside share is 0.741 ns shorter than at 135 MHz.
+The numbers below hold at the slow corner with 5% derates and 220 ps of
+setup uncertainty.
+
+Stages
+~~~~~~
+
+A trial of the 1.4 RTL at 6.666 ns, placed and routed on the 1.4 floorplan,
+left the solver as the only unit short of the period (-0.020 ns, with 161
+endpoints within 0.75 ns of failing). The lanes, accumulator, interpolator,
+result assembly and SRAM reads kept at least +0.11 ns. Three stages are cut
+into the solver, each on a gated clock of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Takes from the stage before
+   * - products (new)
+     - ``product_ac``, ``product_bb``, ``product_cp``, ``product_bq``,
+       ``product_aq``, ``product_bp``
+     - the six 16 x 16 products of the scaled sums
+   * - system
+     - ``system_det``, ``system_nu``, ``system_nv``
+     - their three differences
+   * - reciprocal table (new)
+     - ``table_seed``, ``table_mantissa``
+     - the seed from the 64-entry table
+   * - partial offsets (new)
+     - ``partial_x_upper``, ``partial_x_lower`` and the ``y`` pair
+     - each numerator times the reciprocal's upper 8 and lower 7 bits
+   * - offsets
+     - ``offset_x``, ``offset_y``
+     - the negated sum of the partial products
+
+The solver's latency goes from 8 to 11 cycles and ``B`` from 10 to 13, so
+``F + B`` is 22 of the 32 allowed. The first pass's result waits 10 cycles
+longer in the sequencer's context, and the schedule, the frame counter and
+the loop of 33 cycles do not change. The partial offset stage reads the
+system registers six cycles after they load, so sums must come at least six
+cycles apart (assertion ``a_sums_spaced``). A pass takes at least eight.
+
+SRAM reads
+~~~~~~~~~~
+
+Read data leaves a macro up to 5.45 ns after its clock. Each macro's clock
+leads the registers' mean arrival by at least 1.2 ns, so its read path has
+6.666 + 1.2 - 5.45 = 2.42 ns for the wire to its capture flop, that flop's
+setup (about 0.35 ns) and the 220 ps of uncertainty, which leaves about
+1.85 ns of wire and repeaters. The capture flops stand at the channel mouths,
+at most about 400 um from the farthest DOUT pin, and the trial read +0.53 ns
+there. Neither the macros nor the capture stages move.
+
+Pass-through
+~~~~~~~~~~~~
+
+The bus arrives 4.1 ns after the mean clock and must leave 3.7 ns before the
+next one, so the input column has 6.666 - 4.1 - 0.22 = 2.35 ns less the
+flop's setup, and the output column 2.75 ns less its clock-to-output. The
+columns stay where they are, each register beside its pin. The input
+column's clock gate takes ``pt_in_valid`` as its enable, and the gate stands
+near the clock root, since its registers lead the mean by 0.20 ns; the
+trial read +0.08 ns at that enable. From 1.5 one delay cell sits in front of
+the gate in place of delay behind it, which moves the gate's clock 0.34 ns
+later and leaves the registers' arrival unchanged.
+
+Crossings and resets
+~~~~~~~~~~~~~~~~~~~~
+
+``ring_clk`` stays at 27 MHz, so the clock ratio goes from 5 to 5.56. The
+crossings are four-phase handshakes through two-flop synchronizers with a
+holding register that does not move while a request is open, so they hold
+at any ratio. Their paths are bounded to one core period, 6.666 ns, and
+each transfer takes a few cycles more of ``clk`` than before. The minimum
+reset lengths stay in cycles: 4 ``clk`` cycles (26.7 ns) for ``rst_n`` and 4
+``ring_clk`` cycles (148 ns) for ``ring_rst_n``, and the core still waits 32
+``clk`` cycles (213 ns) after a core reset before its first status
+snapshot. Hold is held at the fast corner as before.
+
+Clock tree and power
+~~~~~~~~~~~~~~~~~~~~
+
+The tree keeps its structure: gates near the root, delay behind the gates,
+SRAM clocks 1.2 ns ahead and the pass-through columns off the balance.
+Power that scales with the clock rises by 150/135, so release 1.2's goal of
+36.2 mW becomes 40.2 mW at the same energy per vector. The 1.4 layout read
+35.64 mW at 135 MHz, which scales to 39.60 mW. The trial at 6.666 ns read
+40.32 mW, 0.7 mW more than the scaled figure, from the repairs that the
+shorter period takes. The solver's new registers sit behind its stage gates
+and clock twice in 32 cycles.
 
 Floorplan
 ---------
