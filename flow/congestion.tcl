@@ -7,7 +7,7 @@ source $flow_dir/place_settings.tcl
 set stage $::env(STAGE)
 read_db $results_dir/$stage.odb
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+source $flow_dir/wire_rc.tcl
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

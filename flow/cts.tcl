@@ -8,7 +8,7 @@ source $flow_dir/cts_settings.tcl
 
 read_db $::env(PLACE_DB)
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+source $flow_dir/wire_rc.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $route_adjustments {

@@ -185,7 +185,7 @@ if {$::env(HANDOFF_SPEF) ne ""} {
   read_spef $::env(HANDOFF_SPEF)
   set parasitics [file tail $::env(HANDOFF_SPEF)]
 } else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source [file dirname [info script]]/wire_rc.tcl
   estimate_parasitics -global_routing
   set parasitics "the global-route estimate"
 }

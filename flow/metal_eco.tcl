@@ -10,7 +10,7 @@ source $flow_dir/eco_settings.tcl
 
 read_db $::env(START_DB)
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+source $flow_dir/wire_rc.tcl
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

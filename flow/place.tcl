@@ -6,7 +6,7 @@ source $flow_dir/place_settings.tcl
 
 read_db $results_dir/2_scan.odb
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+source $flow_dir/wire_rc.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $route_adjustments {

@@ -9,7 +9,7 @@ source $flow_dir/route_settings.tcl
 read_db $::env(CTS_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+source $flow_dir/wire_rc.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $route_adjustments {

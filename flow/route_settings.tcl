@@ -11,7 +11,7 @@ set route_cap_margin 20
 
 # Extraction by sign-off's rules, with its capacitance 12% over nominal at
 # the slow corner and 12% under at the fast one. The router's hook adjusts
-# both to its own extractor.
+# the slow one to its own extractor.
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 set extraction_scales {slow 1.12 fast 0.88}
 flow_hook extraction

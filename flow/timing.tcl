@@ -7,6 +7,7 @@ source $flow_dir/setup.tcl
 source $flow_dir/route_settings.tcl
 
 read_db $::env(TIMING_DB)
+source $flow_dir/wire_rc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
