@@ -560,6 +560,23 @@ foreach gate $macro_gates {
   move_gate_up $gate $advance
 }
 
+# Each SRAM clock's lead on the registers' mean arrival, once the repairs and
+# the spares have moved the gates
+proc report_macro_leads {stage} {
+  global macro_gates mean_arrival macro_clock_lead
+  foreach gate $macro_gates {
+    set macro_arrival 0
+    foreach iterm [sram_clock_pins $gate] {
+      set macro_arrival [expr {max($macro_arrival, [get_property [iterm_pin $iterm] arrival_max_rise])}]
+    }
+    set lead [expr {$mean_arrival - $macro_arrival}]
+    puts [format "%s: %s leads by %.2f ns" $stage [$gate getName] $lead]
+    if {$lead < $macro_clock_lead} {
+      error "cts: [$gate getName] leads the registers by [format %.2f $lead] ns, under $macro_clock_lead ns"
+    }
+  }
+}
+
 # The early gates' latest registers come to the others' mean arrival less
 # their lead: these are the pass-through columns, which would otherwise be
 # delayed to the latest arrival and need hold delay at their pins. A branch
@@ -598,6 +615,10 @@ foreach gate $early_gates {
   set latest_arrival [latest_behind $net]
   puts [format "early gate: %s registers at %.2f ns, aimed at %.2f ns" [$gate getName] $latest_arrival $early_target]
   if {$latest_arrival > $early_target} {
+    # Moving up would drop the delay in front of the gate, and its enable's time with it
+    if {$gate_delay > 0} {
+      error "cts: [$gate getName] has a delay in front and registers later than [format %.2f $early_target] ns"
+    }
     move_gate_up $gate [expr {$latest_arrival - $early_target}]
     estimate_parasitics -placement
   }
@@ -664,6 +685,7 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 report_macro_hold 5_cts
+report_macro_leads 5_cts
 report_stage 5_cts
 
 write_db $results_dir/5_cts.odb

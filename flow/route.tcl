@@ -136,6 +136,7 @@ write_db $results_dir/6_3_droute.odb
 
 # Repair on extracted wires, both modes
 set cells_before [llength [$block getInsts]]
+use_lef_cut_resistance
 flow_hook repair_extracted
 read_shift_mode
 read_extracted_parasitics $::env(SHIFT_SDC_FILE)

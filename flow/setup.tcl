@@ -68,6 +68,7 @@ proc dbu {value} {
 # port delays follow the clock tree, so the constraints are read again after.
 proc read_extracted_parasitics {sdc_file} {
   global extraction extraction_scales results_dir timing_corners
+  use_lef_cut_resistance
   extract_parasitics {*}$extraction
   write_spef $results_dir/extracted.spef
   set file [open $results_dir/extracted.spef]
