@@ -1,7 +1,9 @@
 // Reciprocal of a positive determinant for the offset division. The divisor
 // is normalized to a 16-bit mantissa between 2^15 and 2^16 and its exponent,
 // a 64-entry table gives a 15-bit seed from the six bits below the leading
-// one, and one Newton step refines the seed to about 2^30 / mantissa.
+// one, and one Newton step refines the seed to about 2^30 / mantissa. The
+// table and first product take two cycles: the normalized mantissa holds
+// still for that long, and the constraints give that path two cycles.
 module mvr_reciprocal (
   input  logic               clk,
   input  logic               rst_n,
@@ -16,21 +18,21 @@ module mvr_reciprocal (
 
   // stage valids
   logic normal_valid;
-  logic table_valid;
+  logic normal_settled;
   logic seed_valid;
   logic error_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       normal_valid <= 1'b0;
-      table_valid <= 1'b0;
+      normal_settled <= 1'b0;
       seed_valid <= 1'b0;
       error_valid <= 1'b0;
       reciprocal_valid <= 1'b0;
     end else begin
       normal_valid <= divisor_valid;
-      table_valid <= normal_valid;
-      seed_valid <= table_valid;
+      normal_settled <= normal_valid;
+      seed_valid <= normal_settled;
       error_valid <= seed_valid;
       reciprocal_valid <= error_valid;
     end
@@ -68,7 +70,7 @@ module mvr_reciprocal (
     normal_mantissa <= normalized[28:14];
   end
 
-  // Seed table, registered, and the first product. Every seed lies between 2^14 and 2^15, so
+  // Seed table and first product. Every seed lies between 2^14 and 2^15, so
   // only its 14 lower bits are kept and the leading one is implied.
   function automatic logic [14:0] seed_value(input logic [5:0] index);
     // ((2^31 // (33024 + 512*index)) + 1) >> 1
@@ -140,24 +142,10 @@ module mvr_reciprocal (
     endcase
   endfunction
 
-  logic        table_clock;
-  logic        table_positive;
-  logic [4:0]  table_shift;
-  logic [14:0] table_mantissa;
-  logic [14:0] table_seed;
+  logic [14:0] seed_next;
 
-  mvr_clock_gate u_table_gate (
-    .clk         (clk),
-    .enable      (normal_valid),
-    .test_enable (test_mode),
-    .gated_clk   (table_clock)
-  );
-
-  always_ff @(posedge table_clock) begin
-    table_positive <= normal_positive;
-    table_shift <= normal_shift;
-    table_mantissa <= normal_mantissa;
-    table_seed <= seed_value(normal_mantissa[14:9]);
+  always_comb begin
+    seed_next = seed_value(normal_mantissa[14:9]);
   end
 
   logic        seed_clock;
@@ -169,17 +157,17 @@ module mvr_reciprocal (
 
   mvr_clock_gate u_seed_gate (
     .clk         (clk),
-    .enable      (table_valid),
+    .enable      (normal_settled),
     .test_enable (test_mode),
     .gated_clk   (seed_clock)
   );
 
   always_ff @(posedge seed_clock) begin
-    seed_positive <= table_positive;
-    seed_shift <= table_shift;
-    seed_fraction <= table_seed[13:0];
-    seed_upper <= {1'b1, table_mantissa[14:8]} * table_seed;
-    seed_lower <= table_mantissa[7:0] * table_seed;
+    seed_positive <= normal_positive;
+    seed_shift <= normal_shift;
+    seed_fraction <= seed_next[13:0];
+    seed_upper <= {1'b1, normal_mantissa[14:8]} * seed_next;
+    seed_lower <= normal_mantissa[7:0] * seed_next;
   end
 
   // distance of mantissa * seed from 2^30
@@ -232,5 +220,14 @@ module mvr_reciprocal (
     reciprocal_shift <= error_shift;
     reciprocal <= refined[30:16];
   end
+
+`ifndef SYNTHESIS
+  // Two-cycle path into the seed registers: the normalized mantissa loaded
+  // two cycles before, and not in the cycle between
+  a_seed_two_cycles: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    normal_settled |-> $past(divisor_valid, 2) && !$past(divisor_valid, 1)
+  );
+`endif
 
 endmodule

@@ -1,12 +1,14 @@
 // Back-end latency B from prod_last to res_valid: 13 cycles (2 in the accumulator, 11 here).
 //
 // Solves the 2x2 system of one pass for its offset in 1/8 pel. The sums are
-// scaled by a common exponent to 16 bits, a stage of six products and a
-// stage of differences give the determinant and the two numerators, and the
-// offsets are the negated numerators times the determinant's reciprocal,
-// taken as two partial products and their sum, rounded at 2^(k+11) and
+// scaled by a common exponent to 16 bits, one stage of products gives the
+// determinant and the two numerators, and the offsets are the negated
+// numerators times the determinant's reciprocal, rounded at 2^(k+11) and
 // clamped to the pass's range. Every stage has its own valid bit, so the
-// sums of the next pass can enter while a pass is still inside.
+// sums of the next pass can enter while a pass is still inside. The two
+// multiply stages, like the reciprocal's first product, load two cycles
+// after the stage before them: their inputs hold still for that long, and
+// the constraints give those paths two cycles.
 module mvr_solver (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,38 +30,50 @@ module mvr_solver (
 
   // stage valids
   logic scale_valid;
-  logic product_valid;
+  logic scale_settled;
   logic system_valid;
-  logic partial_valid;
-  logic offset_valid;
   logic reciprocal_valid;
+  logic reciprocal_settled;
+  logic offset_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_valid <= 1'b0;
-      product_valid <= 1'b0;
+      scale_settled <= 1'b0;
       system_valid <= 1'b0;
-      partial_valid <= 1'b0;
+      reciprocal_settled <= 1'b0;
       offset_valid <= 1'b0;
       res_valid <= 1'b0;
     end else begin
       scale_valid <= sum_valid;
-      product_valid <= scale_valid;
-      system_valid <= product_valid;
-      partial_valid <= reciprocal_valid;
-      offset_valid <= partial_valid;
+      scale_settled <= scale_valid;
+      system_valid <= scale_settled;
+      reciprocal_settled <= reciprocal_valid;
+      offset_valid <= reciprocal_settled;
       res_valid <= offset_valid;
     end
   end
 
-  // The partial product stage takes det, nu, nv, the exponent and the pass
-  // flag straight from the system registers, six clocks after they were
-  // loaded, rather than carrying them through the reciprocal. That needs sums
-  // at least six cycles apart, and a pass of 64 pixels takes eight or more.
+  // The offset stage takes det, nu, nv, the exponent and the pass flag
+  // straight from the system registers, seven clocks after they were loaded,
+  // rather than carrying them through the reciprocal. That needs sums at
+  // least seven cycles apart, and a pass of 64 pixels takes eight or more.
   a_sums_spaced: assert property (
     @(posedge clk) disable iff (!rst_n)
     sum_valid |-> !($past(sum_valid, 1) || $past(sum_valid, 2) || $past(sum_valid, 3) || $past(sum_valid, 4)
-                    || $past(sum_valid, 5))
+                    || $past(sum_valid, 5) || $past(sum_valid, 6))
+  );
+
+  // Two-cycle paths into the system and offset registers: their sources
+  // loaded two cycles before, and not in the cycle between
+  a_system_two_cycles: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    scale_settled |-> $past(sum_valid, 2) && !$past(sum_valid, 1)
+  );
+
+  a_offset_two_cycles: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    reciprocal_settled |-> !reciprocal_valid && !system_valid
   );
 
   // common exponent and scaling
@@ -118,7 +132,7 @@ module mvr_solver (
     scale_q <= scaled_q;
   end
 
-  // products of the system
+  // determinant and numerators
   logic signed [15:0] signed_a;
   logic signed [15:0] signed_c;
 
@@ -127,35 +141,6 @@ module mvr_solver (
     signed_c = signed'({1'b0, scale_c});
   end
 
-  logic               product_clock;
-  logic               product_second;
-  logic        [3:0]  product_exponent;
-  logic signed [30:0] product_ac;
-  logic signed [30:0] product_bb;
-  logic signed [31:0] product_cp;
-  logic signed [31:0] product_bq;
-  logic signed [31:0] product_aq;
-  logic signed [31:0] product_bp;
-
-  mvr_clock_gate u_product_gate (
-    .clk         (clk),
-    .enable      (scale_valid),
-    .test_enable (test_mode),
-    .gated_clk   (product_clock)
-  );
-
-  always_ff @(posedge product_clock) begin
-    product_second <= scale_second;
-    product_exponent <= scale_exponent;
-    product_ac <= signed_a * signed_c;
-    product_bb <= scale_b * scale_b;
-    product_cp <= signed_c * scale_p;
-    product_bq <= scale_b * scale_q;
-    product_aq <= signed_a * scale_q;
-    product_bp <= scale_b * scale_p;
-  end
-
-  // determinant and numerators
   logic               system_clock;
   logic               system_second;
   logic        [3:0]  system_exponent;
@@ -165,17 +150,17 @@ module mvr_solver (
 
   mvr_clock_gate u_system_gate (
     .clk         (clk),
-    .enable      (product_valid),
+    .enable      (scale_settled),
     .test_enable (test_mode),
     .gated_clk   (system_clock)
   );
 
   always_ff @(posedge system_clock) begin
-    system_second <= product_second;
-    system_exponent <= product_exponent;
-    system_det <= product_ac - product_bb;
-    system_nu <= product_cp - product_bq;
-    system_nv <= product_aq - product_bp;
+    system_second <= scale_second;
+    system_exponent <= scale_exponent;
+    system_det <= signed_a * signed_c - scale_b * scale_b;
+    system_nu <= signed_c * scale_p - scale_b * scale_q;
+    system_nv <= signed_a * scale_q - scale_b * scale_p;
   end
 
   // reciprocal of the determinant
@@ -195,46 +180,14 @@ module mvr_solver (
     .reciprocal          (reciprocal)
   );
 
-  // Numerators times the reciprocal, as two partial products: the
-  // reciprocal's upper eight bits and its lower seven
-  logic               partial_clock;
-  logic               partial_second;
-  logic               partial_positive;
-  logic        [3:0]  partial_exponent;
-  logic        [4:0]  partial_shift;
-  logic signed [30:0] partial_det;
-  logic signed [39:0] partial_x_upper;
-  logic signed [38:0] partial_x_lower;
-  logic signed [39:0] partial_y_upper;
-  logic signed [38:0] partial_y_lower;
-
-  mvr_clock_gate u_partial_gate (
-    .clk         (clk),
-    .enable      (reciprocal_valid),
-    .test_enable (test_mode),
-    .gated_clk   (partial_clock)
-  );
-
-  always_ff @(posedge partial_clock) begin
-    partial_second <= system_second;
-    partial_positive <= reciprocal_positive;
-    partial_exponent <= system_exponent;
-    partial_shift <= reciprocal_shift;
-    partial_det <= system_det;
-    partial_x_upper <= system_nu * signed'({1'b0, reciprocal[14:7]});
-    partial_x_lower <= system_nu * signed'({1'b0, reciprocal[6:0]});
-    partial_y_upper <= system_nv * signed'({1'b0, reciprocal[14:7]});
-    partial_y_lower <= system_nv * signed'({1'b0, reciprocal[6:0]});
-  end
-
-  // Negated sums of the partial products. The 10 lowest bits of the 47-bit
+  // Negated numerators times reciprocal. The 10 lowest bits of the 47-bit
   // products are dropped, because the offsets are rounded at bit k+11 >= 11.
   logic signed [46:0] product_x;
   logic signed [46:0] product_y;
 
   always_comb begin
-    product_x = -({partial_x_upper, 7'd0} + {{8{partial_x_lower[38]}}, partial_x_lower});
-    product_y = -({partial_y_upper, 7'd0} + {{8{partial_y_lower[38]}}, partial_y_lower});
+    product_x = -(system_nu * signed'({1'b0, reciprocal}));
+    product_y = -(system_nv * signed'({1'b0, reciprocal}));
   end
 
   logic               offset_clock;
@@ -248,17 +201,17 @@ module mvr_solver (
 
   mvr_clock_gate u_offset_gate (
     .clk         (clk),
-    .enable      (partial_valid),
+    .enable      (reciprocal_settled),
     .test_enable (test_mode),
     .gated_clk   (offset_clock)
   );
 
   always_ff @(posedge offset_clock) begin
-    offset_second <= partial_second;
-    offset_positive <= partial_positive;
-    offset_exponent <= partial_exponent;
-    offset_shift <= partial_shift;
-    offset_det <= partial_det;
+    offset_second <= system_second;
+    offset_positive <= reciprocal_positive;
+    offset_exponent <= system_exponent;
+    offset_shift <= reciprocal_shift;
+    offset_det <= system_det;
     offset_x <= product_x[46:10];
     offset_y <= product_y[46:10];
   end
