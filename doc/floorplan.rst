@@ -108,6 +108,31 @@ at global placement, and legalization clears them.
 The capture flops of the read data therefore stand at the channel mouths,
 in the centre column, and not inside the channels.
 
+Wire budgets at 150 MHz
+-----------------------
+
+Release 1.5 keeps the outline, the strips, the channels and every pin. The
+outline has been frozen since the first RTL freeze, so the floorplan
+prints the core that the 1.5 netlist would have asked for (2,205.60 x
+1,470.42 um at 52%) and builds the frozen one, inside the check's band of
+51 to 57% utilization.
+
+The shorter period reaches the floorplan in three places:
+
+* SRAM reads. Read data leaves a macro up to 5.45 ns after its clock, and
+  the macro's clock leads the registers by at least 1.2 ns, which leaves
+  about 1.85 ns at 6.666 ns for the wire from DOUT to the capture flop at
+  the channel mouth, after that flop's setup and the uncertainty. A pin at
+  the far end of a 784 um macro is some 400 um of Metal2 and Metal3 from
+  the mouth, which the repair buffers once, and the trial of the 1.4 RTL at
+  6.666 ns read +0.53 ns on its worst read. No macro moves.
+* Pass-through bus. Both columns keep each register beside its pin, so the
+  4.1 ns input and 3.7 ns output budgets leave the ports' paths about 2 ns
+  of the cycle, most of it unused by a 60 um column. The path between the
+  columns crosses the die on Metal5 in one full cycle, as before.
+* Centre column. The solver's three two-cycle stages add three flops and no
+  area; the column keeps its 1.4 layout of units.
+
 Pins
 ----
 

@@ -24,7 +24,7 @@ Ports
      - 1
      -
      - south
-     - core clock, 135 MHz
+     - core clock, 150 MHz (135 MHz up to release 1.4)
    * - ``rst_n``
      - in
      - 1
@@ -200,9 +200,11 @@ with offset 0 and ``singular`` set. Such a fallback looks like a block that
 solved with confidence 0.
 
 The ``ID`` register reads 0x4D56 in every release. From release 1.4 the
-``REVISION`` register tells releases apart: it reads 0x0104 in 1.4, and 0 in
-1.3 and earlier, which have no register at address 4. Between 1.0 and 1.3
-the release is known from the chip's own identification.
+``REVISION`` register gives the release of the function and the register
+map: it reads 0x0104 in 1.4 and in 1.5, which is the 1.4 function at
+150 MHz, and 0 in 1.3 and earlier, which have no register at address 4. The
+speed grade, and the release before 1.4, are known from the chip's own
+identification.
 
 Release 1.4 lets software choose the rule with ``CONTROL.SINGULAR_EITHER``.
 At 0, the reset value, a block whose second pass alone is singular keeps its
@@ -330,8 +332,9 @@ although its beats are still passed on.
      - ``REVISION``
      - read
      - 0x0104
-     - from release 1.4, the release: major in bits 15:8, minor in bits 7:0;
-       0 in releases 1.0 to 1.3; writes are ignored
+     - from release 1.4, the release of the function and register map: major
+       in bits 15:8, minor in bits 7:0 (0x0104 in 1.4 and 1.5); 0 in releases
+       1.0 to 1.3; writes are ignored
    * - 5
      - ``CONTROL``
      - read, write
@@ -348,7 +351,7 @@ although its beats are still passed on.
 ``VECTORS`` and ``SINGULAR`` are snapshots that the core sends back
 continuously. They trail ``vout`` by a few ring cycles and read 0 after a ring
 reset until the next snapshot lands. After a core reset the core waits 32
-``clk`` cycles before it loads its first snapshot, so that a request cut short
+``clk`` cycles (213 ns) before it loads its first snapshot, so that a request cut short
 by the reset has left the ring side's synchronizer before the holding register
 changes.
 
@@ -395,7 +398,7 @@ synchronizer in their own domain. ``test_mode`` bypasses the synchronizers.
      - Minimum length
      - Effect
    * - ``rst_n`` alone
-     - 4 ``clk`` cycles
+     - 4 ``clk`` cycles (26.7 ns)
      - Empties every buffer, slot and FIFO, drops ``win_ready``,
        ``cur_ready``, ``vin_ready``, ``vout_valid`` and ``pt_out_valid``, and
        marks the core's configuration as not landed. The ring keeps

@@ -611,47 +611,55 @@ Stages
 A trial of the 1.4 RTL at 6.666 ns, placed and routed on the 1.4 floorplan,
 left the solver as the only unit short of the period (-0.020 ns, with 161
 endpoints within 0.75 ns of failing). The lanes, accumulator, interpolator,
-result assembly and SRAM reads kept at least +0.11 ns. Three stages are cut
-into the solver, each on a gated clock of its own:
+result assembly and SRAM reads kept at least +0.11 ns. The solver's three
+long paths are the two multiply stages and the reciprocal's table and first
+product:
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - Registers
-     - Takes from the stage before
-   * - products (new)
-     - ``product_ac``, ``product_bb``, ``product_cp``, ``product_bq``,
-       ``product_aq``, ``product_bp``
-     - the six 16 x 16 products of the scaled sums
-   * - system
-     - ``system_det``, ``system_nu``, ``system_nv``
-     - their three differences
-   * - reciprocal table (new)
-     - ``table_seed``, ``table_mantissa``
-     - the seed from the 64-entry table
-   * - partial offsets (new)
-     - ``partial_x_upper``, ``partial_x_lower`` and the ``y`` pair
-     - each numerator times the reciprocal's upper 8 and lower 7 bits
-   * - offsets
-     - ``offset_x``, ``offset_y``
-     - the negated sum of the partial products
+   * - Path
+     - Trial slack
+     - From 1.5
+   * - scaled sums to ``system_det``, ``system_nu``, ``system_nv``
+     - -0.020 ns
+     - two cycles
+   * - ``system_nu``, ``system_nv`` and the reciprocal to ``offset_x``,
+       ``offset_y``
+     - +0.019 ns
+     - two cycles
+   * - normalized mantissa to ``seed_upper``, ``seed_lower``
+     - +0.048 ns
+     - two cycles
+
+A first cut registered each of them instead: the six products, the
+reciprocal's seed and the offsets' partial products, 434 flops. It met
+timing with +0.36 ns, but its flops took 0.33 mW at full load and left the
+block at 40.27 mW, over the goal. From 1.5 these stages instead load two
+cycles after the stage before them, one more valid flop each
+(``scale_settled``, ``normal_settled``, ``reciprocal_settled``), and the
+functional constraints give the three paths two cycles. Their sources never
+load in the cycle between, since sums come at least seven cycles apart, and
+three assertions check that in every RTL run.
 
 The solver's latency goes from 8 to 11 cycles and ``B`` from 10 to 13, so
-``F + B`` is 22 of the 32 allowed. The first pass's result waits 10 cycles
-longer in the sequencer's context, and the schedule, the frame counter and
-the loop of 33 cycles do not change. The partial offset stage reads the
-system registers six cycles after they load, so sums must come at least six
-cycles apart (assertion ``a_sums_spaced``). A pass takes at least eight.
+``F + B`` is 22 of the 32 allowed. The first pass's result reaches the
+sequencer three cycles later and waits 11 cycles for the second pass
+command instead of 14, and the schedule, the frame counter and the loop of
+33 cycles do not change. The offset stage reads the system registers seven
+cycles after they load, so sums must come at least seven cycles apart
+(assertion ``a_sums_spaced``). A pass takes at least eight.
 
 SRAM reads
 ~~~~~~~~~~
 
-Read data leaves a macro up to 5.45 ns after its clock. Each macro's clock
-leads the registers' mean arrival by at least 1.2 ns, so its read path has
-6.666 + 1.2 - 5.45 = 2.42 ns for the wire to its capture flop, that flop's
-setup (about 0.35 ns) and the 220 ps of uncertainty, which leaves about
-1.85 ns of wire and repeaters. The capture flops stand at the channel mouths,
+Read data leaves a macro up to 5.45 ns after its clock, 5.72 ns with the 5%
+derate. Each macro's clock leads the registers' mean arrival by at least
+1.2 ns, so its read path has 6.666 + 1.2 - 5.72 = 2.14 ns for the wire to
+its capture flop, that flop's setup (about 0.35 ns) and the 220 ps of
+uncertainty, which leaves about 1.57 ns of wire and repeaters. Every 0.1 ns
+of lead lost comes off that, so the clock tree stage reports each macro's
+lead once the spares are in. The capture flops stand at the channel mouths,
 at most about 400 um from the farthest DOUT pin, and the trial read +0.53 ns
 there. Neither the macros nor the capture stages move.
 
@@ -659,14 +667,17 @@ Pass-through
 ~~~~~~~~~~~~
 
 The bus arrives 4.1 ns after the mean clock and must leave 3.7 ns before the
-next one, so the input column has 6.666 - 4.1 - 0.22 = 2.35 ns less the
-flop's setup, and the output column 2.75 ns less its clock-to-output. The
+next one. The input column is clocked 0.20 ns ahead of the mean and the
+output column 0.15 ns after it, so the input column has 6.666 - 0.20 - 4.1 -
+0.22 = 2.15 ns less the flop's setup, and the output column 6.666 - 0.15 -
+3.7 - 0.22 = 2.60 ns less its clock-to-output. The
 columns stay where they are, each register beside its pin. The input
 column's clock gate takes ``pt_in_valid`` as its enable, and the gate stands
 near the clock root, since its registers lead the mean by 0.20 ns; the
 trial read +0.08 ns at that enable. From 1.5 one delay cell sits in front of
 the gate in place of delay behind it, which moves the gate's clock 0.34 ns
-later and leaves the registers' arrival unchanged.
+later and leaves the registers' arrival unchanged. The clock tree stage
+stops if that gate must then move up the root, which would drop the cell.
 
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~

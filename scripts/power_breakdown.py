@@ -310,7 +310,7 @@ def port_group(port):
 # Rows
 
 GROUPS = ("clock", "pass-through bus", "registers", "logic", "hold buffers", "repair buffers",
-          "port buffers", "other", "macros")
+          "port buffers", "spares", "other", "macros")
 CLOCK_ROWS = ("clk root", "clk clock gates", "clk behind the gates, tree",
               "clk behind the gates, delay cells", "clk ungated branch, tree",
               "clk ungated branch, delay cells")
@@ -393,7 +393,9 @@ def classify(design, tables):
                if cell.kind == "register"}
     for name in design.instances:
         cell = design.cell(name)
-        if cell.memory:
+        if name.startswith("spare_"):
+            put(name, "spares", "spare cells")
+        elif cell.memory:
             put(name, "macros", "SRAM macros")
         elif cell.flop or cell.latch:
             unit = unit_of(name)
