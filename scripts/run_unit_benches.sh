@@ -123,7 +123,7 @@ done
 
 # Stand-in latencies: the design's own, the specified maxima, the bench's
 # default. The bench takes its seed from the simulator's own plusarg.
-latencies=([1]="9 10" [2]="12 20" [3]="10 22")
+latencies=([1]="9 13" [2]="12 20" [3]="10 22")
 for lanes in 4 8; do
     for seed in 1 2 3; do
         read -r front back <<< "${latencies[$seed]}"

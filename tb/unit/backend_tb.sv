@@ -15,7 +15,7 @@ module backend_tb;
   logic rst_n = 1'b0;
   logic test_mode = 1'b0;
 
-  always #3.7035 clk = ~clk;
+  always #3.333 clk = ~clk;
 
   // accumulator followed by solver
   logic                  prod_valid = 1'b0;

@@ -16,7 +16,7 @@ module control_tb;
   logic core_rst_n;
   logic ring_core_rst_n;
 
-  always #3.7035 clk = ~clk;
+  always #3.333 clk = ~clk;
   always #18.5185 ring_clk = ~ring_clk;
 
   mvr_reset_sync u_core_reset (
