@@ -235,6 +235,20 @@ timing: $(FINAL_DEF)
 	grep -h '^timing:' $(TIMING_DIR)/flow/timing.log | sed 's/^/flow extraction  /'
 	grep -h '^timing:' $(TIMING_DIR)/signoff/timing.log | sed 's/^/sign-off SPEF    /'
 
+# Worst setup paths at the slow corner by path group, with the endpoints
+# near failing in each, on a placed, clock-tree or routed database
+PATH_GROUPS_DB ?= $(PLACE_DIR)/4_place.odb
+PATH_GROUPS_DIR ?= build/path_groups
+.PHONY: path-groups
+path-groups:
+	@test -f $(PATH_GROUPS_DB) || { echo "no database $(PATH_GROUPS_DB)"; exit 1; }
+	@mkdir -p $(PATH_GROUPS_DIR)
+	PATH_GROUPS_DB=$(PATH_GROUPS_DB) SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    RESULTS_DIR=$(PATH_GROUPS_DIR) REPORTS_DIR=$(PATH_GROUPS_DIR) NUM_CORES=$(ROUTER_THREADS) \
+	    taskset -c $(ROUTER_CPUS) $(call run_router,flow/path_groups.tcl,$(PATH_GROUPS_DIR)/path_groups.log) > /dev/null \
+	    || { tail -20 $(PATH_GROUPS_DIR)/path_groups.log; exit 1; }
+	cat $(PATH_GROUPS_DIR)/path_groups.txt
+
 # Spacing that the pass-through bus keeps in the routed layout, measured from
 # its wires against every other net's metal on the same layer
 NDR_SPACING_DIR := build/ndr_spacing
