@@ -217,6 +217,15 @@ the runs behind them.
 Release 1.4
 -----------
 
+This is the plan and result of release 1.4, kept as its history. The files
+of ``eco/1.4`` that it names (``rtl.patch``, ``bench.patch``,
+``changes.tcl``, ``release.mk``, ``bench.mk``, ``runs.txt`` and
+``registers.txt``), the configuration ``signoff/mvr_1.4.toml`` and the
+``r14-*`` make targets are in commit 2930f6a, which rebuilds the release
+from the 1.3 sources and database. From release 1.5 (commit eaf42af) the 1.4
+RTL and bench are part of the sources, and the stage and its fault lists
+run on main's own routed database.
+
 Release 1.4 adds the ``REVISION`` register and ``CONTROL.SINGULAR_EITHER``,
 which brings back the 1.0 result for a block singular in either pass
 (specification, section "Result control"). It is made by metal alone on the
@@ -438,29 +447,54 @@ antenna or wiring fault), the stage stops when:
 * a net that the list names neither exists nor starts with ``eco``, so a
   misspelt layout net stops the stage instead of making a new one.
 
-``make r14-eco-faults`` runs the stage on the four lists of
-``tests/eco_faults``, each of which names the message that must stop it, in
-about 7 s:
+From release 1.5 the stage prints ``metal_eco: routed clean`` at its end,
+once the router's, antenna and wiring checks are clean. It takes a fix's own
+list in ``ECO_CHANGES``, which has no default, and writes into
+``build/metal_eco`` unless ``ECO_DIR`` names another folder.
+
+``make eco-faults`` runs the stage on the six change lists of
+``tests/eco_faults``, on the release's routed database. The lists look their
+nets up at run time from register pins, ports and spare ties
+(``tests/eco_faults/lookup.tcl.inc``), so no list names a net that the flow
+made. Each names in an ``# expect:`` line the message that must stop the
+stage, or ``routes`` where the stage must run to its end clean:
 
 .. list-table::
    :header-rows: 1
 
    * - List
      - Fault
-     - Stops on
+     - Expected
    * - ``clock_of_other_chain``
-     - the ``CONTROL`` flop on a ``clk`` leaf, in the ``ring_clk`` chain 7
-     - the clock check
+     - a new ``CONTROL`` bit from the spare flop nearest ``threshold[0]``, on
+       a ``clk`` leaf, in the ``ring_clk`` chain 7
+     - stops on the clock check
    * - ``gate_test_enable_tied``
      - a spare clock gate on ``ring_clk`` with its test enable on the tie
-     - the test-enable check
+     - stops on the test-enable check
    * - ``gate_test_enable_inverted``
      - a spare clock gate whose test enable is ``test_mode`` through a spare
        inverter
-     - the test-enable check
+     - stops on the test-enable check
    * - ``gate_test_enable_good``
      - the same gate with its test enable on ``test_mode``
-     - passes the test-enable check, then a new net with no load
+     - passes the test-enable check, then stops on a new net with no load
+   * - ``fanout_ninth_load``
+     - the clock of a spare flop near ``status_state[0]`` on a ``clk`` leaf
+       that already has eight loads
+     - stops on the fanout check of ``connect_pin`` (design review, row M8)
+   * - ``tie_and_new_net``
+     - a constant 1 from a spare inverter on its own tie, taken by the
+       nearest spare ``nand2``, whose other input moves to the nearest tie
+       with room by ``tie_pin``
+     - routes clean
+
+The first four are the lists of release 1.4, which ran as ``make
+r14-eco-faults`` on the 1.3 database and stopped on their messages in about
+7 s. All six gave their expected verdicts on a trial database at 6.666 ns and
+on the 1.4 routed database, and ``make signoff`` runs them on every release.
+The gaps that the rewrite found in the stage's checks are listed in the
+verification notes (section "Known weaknesses").
 
 Result
 ~~~~~~
@@ -503,6 +537,8 @@ Open items of 1.3
 
 Flow extraction against sign-off
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Taken up in release 1.5 (below). The measurements are those of 1.3.
 
 The release 1.3 run record left the flow's timing 57 ps below sign-off in
 functional setup (sign-off +0.506 ns) and 69 ps above it in shift setup
@@ -556,3 +592,40 @@ would reroute and change 1.3's layout, which must stay as released and on
 which 1.4 is built, so the change is not applied. It stays a known difference: the
 flow's slack is pessimistic in the functional mode by 42 to 57 ps and
 optimistic in shift by 44 to 69 ps.
+
+Release 1.5 lays the design out afresh at 6.666 ns, so the flow's extraction
+can change without touching a released layout. A routed design now gets the
+LEF's cut resistance in the database before it is extracted
+(``use_lef_cut_resistance`` in ``flow/wire_rc.tcl``), and wire resistance
+comes from the extraction rules, as in sign-off. The estimates up to global
+routing keep the platform's set. Written at every stage, the LEF's cuts also
+moved the global-route estimates, and the setup repairs at global routing
+added 861 buffers in a trial. The router's extractor still counts its metal
+patches and via metal, and has no option to leave them out, so the slow
+corner's capacitance factor is fitted to 1.075.
+
+.. list-table:: Trial database at 6.666 ns, flow against sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - Release 1.5
+   * - extracted resistance, of sign-off's
+     - 0.60
+     - 0.995
+   * - worst functional setup, flow minus sign-off
+     - -44 ps
+     - -49 ps
+   * - worst shift setup, flow minus sign-off
+     - +84 ps
+     - +48 ps
+   * - hold
+     -
+     - within 5 ps
+   * - the router's timer with sign-off's SPEF
+     -
+     - within 4 ps
+
+On the 1.3 database the same factor reads 59 ps under sign-off in functional
+setup, outside the 50 ps. For the figures on the 1.5 routed database, see
+the release 1.5 run record.

@@ -5,7 +5,7 @@ From release 1.3 the refiner carries spare cells in its base layers, so that
 a fix found late in chip integration or on silicon can be made in the metal
 masks alone. This note is for whoever makes that fix. It gives what the
 spares are, where they stand, how they are held while unused, and the steps
-of a metal-only change, which the release's rehearsal follows. Figures are
+of a metal-only change, which release 1.3's rehearsal followed. Figures are
 those of the release 1.3 layout, from its run record.
 
 Kinds and counts
@@ -169,27 +169,36 @@ The steps of a fix are:
 1. Synthesize the fixed RTL and find the changed registers' logic, as for
    the release 1.1 change. Pick spares in the clusters nearest that logic
    and write the list of changes.
-2. Run ``make metal-eco ECO_CHANGES=FILE ECO_DIR=build/FIX``. The stage
-   takes the whole wire off every net whose pins changed and routes those
-   nets again with the global router's incremental mode, kept off Metal5,
-   and the detailed router. It stops if a cell was added, removed or moved,
-   or on any router, antenna or wiring fault. ``scripts/layer_changes.py``
-   then lists the changed nets by layer against the release DEF and fails
-   if one of the grid's top layers changed.
+2. Run ``make metal-eco ECO_CHANGES=FILE ECO_DIR=build/FIX``. The list must
+   be given, and without ``ECO_DIR`` the change goes to ``build/metal_eco``.
+   The stage takes the whole wire off every net whose pins changed and
+   routes those nets again with the global router's incremental mode, kept
+   off Metal5, and the detailed router. It stops if a cell was added, removed
+   or moved, or on any router, antenna or wiring fault.
+   ``scripts/layer_changes.py`` then lists the changed nets by layer against
+   the release DEF and fails if one of the grid's top layers changed. A clean
+   change ends with ``metal_eco: routed clean``.
 3. Give the fix its own sign-off configuration, with the locked limits, the
    fixed RTL's synthesis as ``files.synth`` and a ``[frozen]`` table like
-   the rehearsal's, and run it with the scan shift, reset and strict
-   antenna checks on the fix's netlist and GDS.
+   those of the rehearsal and of release 1.4, and run it with the scan
+   shift, reset and strict antenna checks on the fix's netlist and GDS.
 
 The detailed router also moves neighbouring wires where it needs room, on
 any layer up to Metal5, so a change cannot promise to keep Metal5 or the
 lower layers. The layer list of step 2 gives the masks that change.
 
+The stage stays on main with its fault lists, which ``make eco-faults`` runs
+on the release's routed database (ECO document, section "Release 1.4").
+
 The rehearsal
 -------------
 
-``make rehearsal`` runs these steps with ``eco/rehearsal.tcl``, which swaps
-four cells for spares of the same master, so the function does not change:
+The rehearsal ran these steps on the 1.3 database. Its list
+``eco/rehearsal.tcl``, the target ``make rehearsal`` and its configuration
+``signoff/mvr_rehearsal.toml`` apply to the 1.3 sources and database, so
+they left main in release 1.5 and are rebuilt from commit c5c482e. The list
+swaps four cells for spares of the same master, so the function does not
+change:
 
 .. list-table::
    :header-rows: 1
@@ -215,21 +224,21 @@ four cells for spares of the same master, so the function does not change:
      - ``spare_c22_1``
      - 26.3 um
 
-Its configuration is ``signoff/mvr_rehearsal.toml``. Its ``[frozen]``
-table starts from the release DEF and keeps base layers, pins, pin order,
-outline, ports and the grid's top layers (TopMetal1, TopMetal2 and their
-vias). The rehearsal's figures are in the release 1.3 run record.
+The configuration's ``[frozen]`` table starts from the release DEF and
+keeps base layers, pins, pin order, outline, ports and the grid's top layers
+(TopMetal1, TopMetal2 and their vias). The rehearsal's figures are in the
+release 1.3 run record.
 
 Spares in use
 -------------
 
 A change that builds new logic from spares lists them in its change list
 with ``use_gate`` and ``use_flop``, as release 1.4 does in
-``eco/1.4/changes.tcl``. A used flop is found under the register's name if
-the change gave it that name, and under its spare name otherwise, as in
-release 1.4; a flop that keeps its spare name must drive a net from its
-output and have its clock off the tie. The spare report reads such a list with
-``--changes FILE``, and the release's own checks pass it when
+``eco/1.4/changes.tcl`` (commit 2930f6a). A used flop is found under the
+register's name if the change gave it that name, and under its spare name
+otherwise, as in release 1.4; a flop that keeps its spare name must drive a
+net from its output and have its clock off the tie. The spare report reads
+such a list with ``--changes FILE``, and the release's own checks pass it when
 ``SPARE_CHANGES`` is set. A line that names a spare or a register missing
 from the layout, or a ``use_`` line that cannot be read, fails the inputs.
 
@@ -258,9 +267,11 @@ are used in six clusters (533 um2, 3 of them flops), c04 has no free flop
 left, and the worst register is 331.5 um from a free flop, with 60 beyond
 200 um.
 
-``make r14-spare-image`` draws ``build/r14/layout/spares_used.png`` with the
-used cells in magenta and a wide frame and a count on each cluster that gives
-cells. ``make r14-spare-faults`` runs the report on faulty copies of the 1.4
-list (a free spare named as used, a missing spare or register, a line that
-cannot be read, a flop outside its cluster and a flop of another kind) and
-fails unless each is caught.
+For release 1.4, ``make r14-spare-image`` drew
+``build/r14/layout/spares_used.png`` with the used cells in magenta and a
+wide frame and a count on each cluster that gives cells. ``make
+r14-spare-faults`` ran the report on faulty copies of the 1.4 list (a free
+spare named as used, a missing spare or register, a line that cannot be
+read, a flop outside its cluster and a flop of another kind) and failed
+unless each was caught. Both targets are in commit 2930f6a, and the spare
+report's ``--changes`` option stays on main.

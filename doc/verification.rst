@@ -5,9 +5,10 @@ The refiner is checked against the reference model in ``model/``, which
 computes the arithmetic of the specification bit for bit. A self-checking
 top-level testbench (``tb/mvr_tb.sv``) drives the block through its ports
 with case sets made from the model, and sign-off measures it with coverage
-and mutants. Two checks of our own cover what the bench cannot see: a scan
-shift through every chain of a gate-level netlist, and a four-state run that
-looks for unknown control outputs after reset.
+and mutants. Unit testbenches drive the front end, the back end and the
+control side on their own. Two checks of our own cover what the bench cannot
+see: a scan shift through every chain of a gate-level netlist, and a
+four-state run that looks for unknown control outputs after reset.
 
 Case sets
 ---------
@@ -43,6 +44,11 @@ the generator and the model give today. Each set holds 64 blocks.
      - 65535 and 0
      - fallbacks, low-contrast blocks on both sides of 65535 and
        determinants of 65535 and 65536, described under bench runs
+   * - ``either``
+     - 8919
+     - blocks singular in the second pass only, in both passes, and solved
+       ones, with the results for both values of
+       ``CONTROL.SINGULAR_EITHER`` (``vout.hex``, ``vout_either.hex``)
 
 Every set holds a block that is singular in the second pass only.
 
@@ -77,7 +83,10 @@ Every run compares each refined vector with the model's word for the
 threshold the block used, follows the pass-through bus and the ring node
 beat by beat, checks every status read against the counts of a window of
 20 ring cycles and 64 ``clk`` cycles, and checks that readies and valids are
-low in reset and known outside it. The runs are named after their plusargs.
+low in reset and known outside it. The runs are named after their plusargs
+and listed in ``tests/bench_runs.txt``. ``make bench`` runs all 17 of them at
+the core clock's period from the design description (6.666 ns from release
+1.5).
 
 .. list-table::
    :header-rows: 1
@@ -129,9 +138,39 @@ low in reset and known outside it. The runs are named after their plusargs.
    * - ``full``, seed 12
      - texture
      - 256 vectors waiting, then 256 results waiting behind ``vout_ready``
+   * - ``registers``, seed 15
+     - none
+     - register reads and writes with no traffic: ``REVISION`` read only,
+       ``CONTROL`` keeping bit 0 alone, registers 6 and 7 reading 0, writes
+       elsewhere and frames for another node leaving ``CONTROL`` alone, and a
+       ring reset with the bit set
+   * - ``either``, seed 16
+     - either
+     - the whole set under each value of ``CONTROL.SINGULAR_EITHER``, with
+       ``SINGULAR`` counted exactly
+   * - ``either_change``, seed 17
+     - either
+     - the bit changed between blocks, one block in the core at a time
+   * - ``either_flight``, seed 18
+     - either
+     - the bit changed while blocks are in flight at full load, and every
+       result must be one of its block's two results in every field
+   * - ``either_resets``, seed 19
+     - either
+     - core resets at each cycle of the frame and at each offset of a
+       transfer that changes the bit, and a ring reset with the bit set
 
-The twelve runs take 1.7 s of simulation in Verilator, after a build of about
-21 s on four threads.
+Sign-off's bench takes at most 12 runs, the design description's:
+``workload``, ``quarter``, ``idle``, ``special``, ``special_thr``,
+``buffer_ahead``, ``full`` and the five runs of release 1.4. The other five
+(``gaps``, ``core_reset``, ``ring_reset``, ``thr_change`` and ``resets``) run
+in ``make bench``, which CI runs, and the targeted mutants run all 17. The
+twelve were chosen for sign-off's mutant score: with ``core_reset``,
+``ring_reset`` and ``thr_change`` in place of ``special``, ``buffer_ahead``
+and ``full``, sign-off's draw caught 25 of 30, under its 85%.
+
+The twelve runs of the first release took 1.7 s of simulation in Verilator,
+after a build of about 21 s on four threads.
 
 The bench instantiates the design without parameters, so it runs the RTL's
 default of four lanes. ``make bench-lanes8``, which CI runs, builds it a
@@ -139,7 +178,8 @@ second time with ``MVR_BENCH_LANES=8``, from a copy of ``rtl/mvr.sv`` whose
 ``LANES`` default is 8, and runs ``workload`` and ``core_reset`` (seed 8).
 The frame is 32 cycles at either lane count (specification, section
 Schedule), so the workload's limit of 32 cycles per vector holds at eight
-lanes too. Nothing else in the bench depends on the lane count.
+lanes too. Nothing else in the bench depends on the lane count. The figures
+below were measured at 135 MHz, before release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -154,18 +194,18 @@ lanes too. Nothing else in the bench depends on the lane count.
      - pass, 18512 cycles
      - pass, 17857 cycles
 
-The eight-lane build took 27 s on two cores and the two runs 0.4 s. All
-twelve runs passed once at eight lanes as well. Seen to fail: with lane 7's
-warped pixel tied to 0 in a copy of the top, which four lanes never build,
-both runs failed (``workload`` with ``result 0 (entry 0) is 1ffa0000,
-expected 1ff94010``). A top whose ``LANES`` line the script cannot rewrite
+The eight-lane build took 27 s on two cores and the two runs 0.4 s. The twelve
+runs of that time passed once at eight lanes as well. Seen to fail: with lane
+7's warped pixel tied to 0 in a copy of the top, which four lanes never build,
+both runs failed (``workload`` with ``result 0 (entry 0) is 1ffa0000, expected
+1ff94010``). A top whose ``LANES`` line the script cannot rewrite
 (one with a trailing comment was tried), or an RTL list without the top,
 stops the build with ``cannot set LANES = 8 in the top's RTL``.
 
 Threshold 65535
 ~~~~~~~~~~~~~~~
 
-None of the twelve runs writes the largest threshold, 65535, because each run
+None of the 17 runs writes the largest threshold, 65535, because each run
 loads its sets by fixed names and no set at that threshold can take one of
 those names (see Release 1.1). The bench does take its case folder from the
 define ``MVR_CASES``, which defaults to ``tests/cases/``. ``make
@@ -232,17 +272,17 @@ gives ``87fc0018`` and ``07fc001a``.
 The build took about 50 s on three threads and the two runs 0.6 s. Seen to
 fail: with bit 31 of entry 18 cleared in a copy of the folder, both runs
 failed with ``result 18 (entry 18) is 87fc0018, expected 07fc0018
-(threshold ffff)``. Two faults in copies of ``rtl/mvr_sequencer.sv`` pass all
-twelve runs and fail both of these at result 0 (``07f63ff8``, expected
-``07fa3ff8``): a limit of ``threshold + 1`` in 16 bits with ``<`` in place of
-``<=``, which wraps to 0 at 65535, in both passes, and the same in the second
-pass alone.
+(threshold ffff)``. Two faults in copies of ``rtl/mvr_sequencer.sv`` passed
+the twelve runs of that time and fail both of these at result 0 (``07f63ff8``,
+expected ``07fa3ff8``): a limit of ``threshold + 1`` in 16 bits with ``<`` in
+place of ``<=``, which wraps to 0 at 65535, in both passes, and the same in
+the second pass alone.
 
 In ``ring_reset`` a block may use the written threshold or the reset value
 0, depending on where the reset fell. With the special sets only 5 entries
 differed between the two, so a block that used the wrong one was seldom
 seen. The threshold-change blocks differ in 54 of 64 entries (55 are
-singular at 33217, one at 0), and in the current run 176 results showed the
+singular at 33217, one at 0), and in one run 176 results showed the
 written threshold and 200 the reset value.
 
 The largest confidence is 14, and the special set reaches it (blocks 22 to
@@ -299,10 +339,10 @@ The order counts restart with every core reset. A read whose consumer a core
 reset cleared is counted as cut, and a row or vector that a reset dropped
 before it was written is not needed. An assertion fails in the cycle of any
 access that is not needed, and the read checks also fail when a needed read
-is missing. Once a unit's macros have been idle for 256 cycles, the unit
-checks that the enabled cycles over the run equal the needed accesses plus
-the cut reads, and prints one line per group. The last line of a group in a
-run's log is the run's total::
+is missing. Once a unit's macros have been idle, and nothing has come in,
+for 256 cycles, the unit checks that the enabled cycles over the run equal
+the needed accesses plus the cut reads, and prints one line per group. The
+last line of a group in a run's log is the run's total::
 
     SRAM ACCESS window: enabled 47104 needed 47104 (reads 32768, writes 14336), reads cut by a reset 0
 
@@ -336,13 +376,24 @@ current accesses a block.
      - 0 / 0
      - 0 / 0
 
-The other nine runs balance as well. Only the reset runs cut reads:
+The other runs balance as well. Only the reset runs cut reads, at 135 MHz
 ``core_reset`` 232 window, 80 current and 4 reads of each FIFO, ``resets``
 24 window, 9 current and 1 ``vin_fifo`` read.
 
+Nothing coming in means no accepted row in the window cache and the current
+buffer, and no accepted vector or new result in the sequencer. Each unit
+counts a row, vector or result as needed a few cycles before its write (the
+window cache while the row waits in its skid buffer), so a tally taken in
+between finds one write fewer than needed. Up to release 1.4 the quiet
+window counted idle macros alone. At 6.666 ns, with the solver's new stages,
+a row arrived in the 256th quiet cycle of ``either_change`` and the window
+tally fired (5120 reads, 2240 writes, 1121 rows). The quiet window has waited
+for the inputs too since then, and the assertions on single accesses are
+unchanged.
+
 Two planted faults are kept as fault entries of the sign-off configuration.
 Neither changes a result, and with either of them the bench without this
-check passed all twelve runs.
+check passed the twelve runs of that time.
 
 * ``tests/faults/window_read_both_halves.patch`` makes the window cache's
   half-rate fetch equal to the full-rate one, so at four lanes every row's
@@ -360,6 +411,45 @@ faults were tried by hand: reads of a third row group, window reads in both
 cycles of a row with the write slots unchanged, and current-bank reads in both
 cycles. They collide with writes, so the wrappers' one-access assertion
 caught them in ten runs, but not in ``quarter``, where this check fails too.
+
+The configuration's other four faults hold the clock gate of the threshold
+or of the status holding register closed or open. Three must fail
+``workload``, and the closed threshold gate must fail ``special_thr`` (seed
+5). That fault was judged on ``thr_change`` (seed 10) up to release 1.4, and
+``thr_change`` left sign-off's list when the runs of release 1.4 joined it.
+
+Unit benches
+------------
+
+``make unit`` builds three unit testbenches at four and eight lanes and runs
+each with three seeds, 18 runs in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - What it drives
+     - Checked against
+   * - back end
+     - the accumulator and the solver, with whole passes of lane products
+       and with sums alone
+     - the model's sums and results, at the latencies of 2 and 11 cycles
+       (``B`` = 13)
+   * - front end
+     - the caches, the interpolator and the lanes
+     - the model's products, at ``F`` = 9
+   * - control
+     - the sequencer, the pass-through bus, the ring node and the registers
+       with their crossings, beside a stand-in front and back end
+     - the bench's own reference for the pass commands' timing, the refined
+       vectors, the pass-through beats and the ring's frames
+
+The control bench's stand-ins take the latencies ``F`` / ``B`` of 9 / 13
+(the design's own), 12 / 20 (the specified maxima) and 10 / 22 (the bench's
+default), one per seed. From release 1.5 the back-end and control benches
+run ``clk`` at 6.666 ns, and the control bench's ring clock stays at 27 MHz,
+which gives the ratio of 5.56. The front-end bench keeps its own 10 ns clock.
+All 18 runs pass.
 
 Mutants
 -------
@@ -593,8 +683,11 @@ alone, swapped axes, an inverted bit and two more); ``make result-mutants``
 passes only if each fails a run on a result or a sequencer assertion, and
 all seven do. Two of them (the x offset without fallback, and the y fallback
 taken only after a singular first pass) show only at a threshold above 0,
-and two are caught by one run alone (``special_thr``), so the margin there
-is thin.
+and in release 1.1 two were caught by one run alone (``special_thr``), so
+the margin there is thin. From release 1.5 the seven patches are made
+against the result assembly of release 1.4, whose lines also carry the
+``SINGULAR_EITHER`` fallback, and each mutant runs all 17 bench runs. All
+seven are caught.
 
 In release 1.1's commit, the patched bench was also run on the 1.0 RTL, where
 11 of the 12 runs failed on a result mismatch (``idle`` has no traffic), each
@@ -612,7 +705,7 @@ bits, not against the expected words.
 
 Fallback blocks 48 to 51 now keep a first offset with both axes inside
 -8..8, from a steeper ramp whose window is raised by a few levels only, and
-precision block 57 has a second-pass ``det`` of 1 at threshold 0. The twelve
+precision block 57 has a second-pass ``det`` of 1 at threshold 0. The bench's
 runs land only the thresholds of their case sets (0, 1571, 8919 and 33217) in
 the register, and none of these sets can move to 65535 without losing what it
 is for. The special threshold must sit among
@@ -621,43 +714,21 @@ fallback set, and the alternative threshold of ``thr_change`` is the
 determinant of one of its own blocks, chosen with the rest of the set around
 it, and is the value that the ``core_reset``, ``ring_reset`` and
 ``thr_change`` runs write. Threshold 65535 therefore has a set of its own,
-``thr_max``, run outside the twelve (section Threshold 65535).
+``thr_max``, run apart from the others (section Threshold 65535).
 
 Release 1.4
 -----------
 
-Release 1.4's RTL and bench are patches on the 1.3 sources, and its checks
-run on the patched copy in ``build/r14/src``. The copy's bench adds five runs,
-which load the ``either`` set (64 blocks at threshold 8919) with its results
-for both values of ``CONTROL.SINGULAR_EITHER``, and its sequencer carries the
-assertion ``fallback_one_value``. Sign-off takes at most 12 runs, so the 1.4
-design description lists the five new runs with seven of the locked ones
-(``workload``, ``quarter``, ``idle``, ``special_thr``, ``core_reset``,
-``ring_reset`` and ``thr_change``). The other five locked runs (``special``,
-``buffer_ahead``, ``gaps``, ``resets`` and ``full``) run on the copy in
-``make r14-bench`` and the mutants, outside sign-off's bench.
+Release 1.4 adds ``REVISION`` and ``CONTROL.SINGULAR_EITHER`` (specification,
+section "Result control"). It was released as patches on the 1.3 sources
+and checked on a patched copy. From release 1.5 (commit eaf42af) its RTL and
+bench are part of ``rtl/`` and ``tb/``, and ``tb/mvr_tb.sv`` equals the
+locked 1.4 bench. The sequencer carries the assertion ``fallback_one_value``,
+and the bench adds the ``either`` set and the runs ``registers`` to
+``either_resets`` (section Bench runs). The model tests (68), the unit
+benches and all 17 bench runs pass on main.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - What it covers
-   * - ``registers``, seed 15
-     - register reads and writes with no traffic: ``REVISION`` read only,
-       ``CONTROL`` keeping bit 0 alone, registers 6 and 7 reading 0, writes
-       elsewhere and frames for another node leaving ``CONTROL`` alone, and a
-       ring reset with the bit set
-   * - ``either``, seed 16
-     - the whole set under each value of the bit, with ``SINGULAR`` counted
-       exactly
-   * - ``either_change``, seed 17
-     - the bit changed between blocks, one block in the core at a time
-   * - ``either_flight``, seed 18
-     - the bit changed while blocks are in flight at full load; every result
-       must be one of its block's two results in every field
-   * - ``either_resets``, seed 19
-     - core resets at each cycle of the frame and at each offset of a
-       transfer that changes the bit, and a ring reset with the bit set
+The control logic has targeted checks of its own, which CI runs:
 
 .. list-table::
    :header-rows: 1
@@ -665,45 +736,124 @@ design description lists the five new runs with seven of the locked ones
    * - Target
      - Check
      - Result
-   * - ``make r14-model-test``
-     - the copy's model tests; the case sets of 1.3 must be unchanged apart
-       from the ``either`` set
-     - 68 tests pass; the 1.3 sets unchanged
-   * - ``make r14-unit``
-     - the unit benches on the copy, whose control bench models
-       ``REVISION`` and ``CONTROL`` in the patch
-     - 18 of 18 pass; the locked control bench fails its 6 runs on the 1.4
-       RTL, on reads of address 4 and 5
-   * - ``make r14-bench``
-     - every run of the copy, the twelve and the five above
-     - 17 of 17 pass
+   * - ``make control-mutants``
+     - the 15 mutants of ``tests/control_mutants``, each applied to a copy
+       of ``rtl/`` and run on all 17 bench runs; each must fail a run on a
+       result, a register read or an RTL assertion, and a patch that does
+       not apply, a failed build or a missing case file fails the target
+     - on the 1.4 copy, 14 of 15 caught (7 by ``fallback_one_value``
+       first) and one equivalent; on main, see the release 1.5 run record
+   * - ``make control-proof``
+     - the tasks ``second_needs_config`` and ``copy_after_capture`` of
+       ``tests/formal/core_copy.sby`` on ``rtl/``
+     - both PASS
+   * - ``make control-proof-faults``
+     - the same proofs on two planted faults, a block started without
+       ``cfg_valid`` and a capture that skips the core copy, each of which
+       must end in a counterexample
+     - both FAIL, as they must
+
+The one mutant that survives, the core copy without its reset, changes no
+port. A second result only comes with ``cfg_valid`` set, and once it is set
+the copy equals the reset one. The two proofs show exactly that, and the
+mutant's verdict ``equivalent`` is given only after both have passed. The
+first planted fault gives its first second result some 115 ``clk`` cycles
+after the reset, too deep for the proof engine within its time-out, so that
+fault runs a bounded search under plain traffic instead (at release 1.4 it
+found the counterexample at step 235).
+
+Some checks compared 1.4 with the 1.3 sources or database, or checked the
+1.4 layout built on it. They left main with ``eco/1.4`` and the rehearsal,
+and are rebuilt from the release commits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+     - Result at release
+     - Commit
    * - ``make r14-bench-on-1.3``
-     - the five 1.4 runs on the 1.3 RTL, each of which must fail on a result
-       or a register read
+     - the five 1.4 runs on the 1.3 RTL, each of which must fail on a
+       result or a register read
      - all 5 fail, each first on a register read
-   * - ``make r14-mutants``
-     - the mutants of the 1.4 logic in ``tests/r14_mutants``, each on
-       every run of the copy; each must fail a run on a result, a register
-       read or an RTL assertion
-     - 14 of 15 caught (7 by ``fallback_one_value`` first); one,
-       the core copy without its reset, changes no port: a second result
-       only comes with ``cfg_valid`` set, and once it is set the copy equals
-       the reset one (two property proofs, ``make r14-mutant-proof``, each
-       seen to fail on a planted fault by ``make r14-mutant-proof-faults``;
-       the second fault's counterexample is found by a bounded search, not by
-       the proof engine within its time-out)
+     - 2930f6a
    * - ``make r14-equiv``
      - the 1.4 synthesis against the 1.4 RTL
      - equivalent
+     - 2930f6a
    * - ``make r14-equiv-layout``
      - the netlist of the 1.4 layout against the 1.4 synthesis, register by
        register with ``scan_en`` at 0
      - equivalent
+     - 2930f6a
+   * - ``make r14-paths``
+     - the worst paths into the added and changed registers, on sign-off's
+       parasitics
+     - functional setup +0.578 ns into the result registers
+     - 2930f6a
+   * - ``make r14-spare-faults``
+     - the spare report on faulty copies of the 1.4 change list
+     - each caught
+     - 2930f6a
    * - ``make r14-eco-faults``
-     - the metal-only stage on four change lists that break its checks, each
-       of which must stop it with its own message (ECO document, section
-       "Release 1.4")
+     - the metal-only stage on four change lists on the 1.3 routed
+       database, each of which must stop it with its own message
      - each list stops on its message, about 7 s
+     - 2930f6a
+   * - ``make rehearsal``
+     - the 1.3 metal-only rehearsal, four cells swapped for spares, with its
+       own sign-off and the scan shift, reset and strict antenna checks
+     - PASS (release 1.3 run record)
+     - c5c482e
+
+Metal-only stage
+~~~~~~~~~~~~~~~~
+
+The stage of a metal-only fix stays on main with its fault lists. ``make
+eco-faults`` runs the six change lists of ``tests/eco_faults`` on the
+release's routed database (ECO document, section "Release 1.4", The stage).
+They are the four lists of release 1.4, rewritten to look their nets up at
+run time, and two new ones: ``fanout_ninth_load``, which the fanout check of
+``connect_pin`` must stop (design review, row M8), and ``tie_and_new_net``,
+which must route clean. ``make signoff`` runs the lists, and also ``make
+pin-order-check``, which compares the pin order of the final DEF with the
+pin order document apart from its source line.
+
+Release 1.5
+-----------
+
+Release 1.5 runs the 1.4 function at 150 MHz (specification, section "Timing
+at 150 MHz"). The bench takes the period of 6.666 ns from the design
+description. The solver's system, offset and seed registers now load two
+cycles after the registers that feed them, and the functional constraints
+give those paths two cycles. Four assertions in the solver and the
+reciprocal check this in every RTL run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Checks
+   * - ``a_system_two_cycles``
+     - the sums loaded two cycles before the system registers, and not in
+       between
+   * - ``a_offset_two_cycles``
+     - the offset registers' sources, the system registers and the
+       reciprocal, did not load in the cycle between
+   * - ``a_seed_two_cycles``
+     - the normalized mantissa loaded two cycles before the seed registers,
+       and not in between
+   * - ``a_sums_spaced``
+     - sums come at least seven cycles apart, since the offset stage reads
+       the system registers seven cycles after they load
+
+The back-end latency ``B`` is now 13 and the front end's ``F`` 9, and the
+loop from the last product of a first pass to the first product of its
+second pass stays at 33 cycles, which the top asserts
+(``refinement_loop``). The unit benches run at these latencies (section
+Unit benches). The SRAM access tallies wait for their inputs to go quiet as
+well as the macros (section SRAM access check).
 
 Known weaknesses
 ----------------
@@ -743,6 +893,28 @@ Known weaknesses
 * The threshold and status gates' assertions look at the gated clocks'
   rising edges in RTL simulation alone. The netlist's gates are judged by
   the equivalence proof and sign-off's clock-gating checks.
-* The access totals print only after 256 idle cycles. Every run ends with a
-  longer drain and status reads, but a shorter run would show an earlier
+* The access totals print only after 256 quiet cycles. Every run ends with
+  a longer drain and status reads, but a shorter run would show an earlier
   total.
+* Sign-off's coverage, mutants and faults see only the design description's
+  twelve runs. ``gaps``, ``core_reset``, ``ring_reset``, ``thr_change`` and
+  ``resets`` run in ``make bench`` and the targeted mutants alone.
+* The metal-only stage's checks have gaps, found while its fault lists were
+  rewritten and left open:
+
+  * A net made by ``new_net`` is not checked for one driver and a load.
+    Only the nets that ``use_gate`` and ``use_flop`` create are.
+  * ``connect_pin`` counts only cell outputs as drivers, so a second driver
+    on a net driven by an input port is not caught, and it does not count
+    output ports as loads.
+  * The fanout check is made only in ``connect_pin``, on the net being
+    joined and after the connection.
+  * ``make eco-faults`` takes a list that stops the stage as stopped as
+    expected when the expected text appears anywhere in the log, not only
+    as the stopping error. ``gate_test_enable_good`` relies on that: its
+    text is the check's passing line, and the stage then stops on a new net
+    with no load.
+  * The test-enable check covers only clock gates whose names start with
+    ``spare_``.
+  * Three lists still name their spares (``spare_c08_*`` and
+    ``spare_c04_*``) instead of looking them up.
