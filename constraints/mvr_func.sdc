@@ -19,8 +19,7 @@ set solver_scaled [get_cells {u_solver.scale_second* u_solver.scale_exponent* u_
     u_solver.scale_c* u_solver.scale_p* u_solver.scale_q*}]
 set solver_system [get_cells {u_solver.system_second* u_solver.system_exponent* u_solver.system_det*
     u_solver.system_nu* u_solver.system_nv*}]
-set solver_reciprocal [get_cells {u_solver.u_reciprocal.reciprocal_positive* u_solver.u_reciprocal.reciprocal_shift*
-    u_solver.u_reciprocal.reciprocal\[*}]
+set solver_reciprocal [get_cells {u_solver.u_reciprocal.reciprocal*}]
 set solver_offset [get_cells {u_solver.offset_second* u_solver.offset_positive* u_solver.offset_exponent*
     u_solver.offset_shift* u_solver.offset_det* u_solver.offset_x* u_solver.offset_y*}]
 set reciprocal_normal [get_cells {u_solver.u_reciprocal.normal_positive* u_solver.u_reciprocal.normal_shift*

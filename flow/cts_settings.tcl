@@ -24,7 +24,7 @@ set macro_clock_lead 1.2
 set macro_clock_buffer sg13g2_buf_4
 
 # Repair at both corners
-set setup_margin 0.25
+set setup_margin 0.1
 set hold_margin 0.05
 
 # Gates kept out of the balancing, each with the time by which its latest

@@ -1,7 +1,7 @@
 # Routing settings
 
 # Setup and hold margins at global route, for the wires to come
-set route_setup_margin 0.15
+set route_setup_margin 0.05
 set route_hold_margin 0.05
 
 # Capacitance margin at global route, as at placement: a detailed route can
