@@ -26,7 +26,11 @@ release 1.4 change, held on its RTL patch and its list of changes against the
 specification and the spare note, with the synthesized difference against
 1.3 and the stage's result on the 1.3 routed database. Runs ``registers``,
 ``either``, ``either_change``, ``either_flight`` and ``either_resets`` are
-the bench runs that release 1.4 adds.
+the bench runs that release 1.4 adds. An eighth round, G1 to G13, is the
+one-reviewer review of the release 1.5 plan (specification, section
+"Timing at 150 MHz"), held on the plan, the trial of the 1.4 RTL at
+6.666 ns and the first RTL and flow changes, with the reviewer's own short
+bench runs at 4 and 8 lanes; its fixes were made before the release run.
 
 .. list-table::
    :header-rows: 1
@@ -714,3 +718,118 @@ the bench runs that release 1.4 adds.
        and ``rtl`` checks pair them unaided.
      - sign-off's ``frozen``, ``equiv`` and ``rtl`` on mvr-1.4;
        ``make r14-equiv-layout``
+   * - G1
+     - high
+     - Full-load power against the 40.2 mW goal. 36.2 x 150/135 = 40.22 mW
+       and the 1.4 layout scales to 39.60 mW, but the trial at 6.666 ns
+       already read 40.32 mW, and the first cut of the solver added 434 flops
+       behind new gates (0.33 mW, 40.27 mW in all).
+     - The solver's long paths get two cycles instead of registers (three
+       valid flops), and the setup margins went back to 1.4's after a run
+       with 0.25 ns at the clock tree inserted 881 buffers there.
+     - sign-off's ``power_mw`` goal; the quarter and idle ratios by the power
+       runs and sign-off's own runs (release 1.5 run record)
+   * - G2
+     - high
+     - The trial missed the +0.20 ns goal outside the solver: lanes +0.110 ns
+       (``lane_count`` to ``gradient_y``) and the pass-through gate's enable
+       +0.082 ns, and its routed slacks came from the flow's extraction with
+       a tenth of the LEF's cut resistance.
+     - The extraction takes the LEF's cuts once routed and a fitted slow
+       factor; the pass-through gate's clock is delayed ahead of it. The
+       lanes met after the solver change without RTL work.
+     - ``make path-groups`` on the release database; sign-off's setup goal
+   * - G3
+     - medium
+     - The pass-through input gate with a delay cell in front: if its
+       registers still came later than their target, ``move_gate_up`` would
+       take the gate's clock off the delay cell's net and drop the cell, and
+       the enable would fall back to +0.08 ns without a message. The plan's
+       column budgets also left out the columns' leads (2.15 and 2.60 ns,
+       not 2.35 and 2.75).
+     - The clock tree stage stops in that case; the specification's budgets
+       are corrected.
+     - the stage's own error; sign-off setup at the gate's enable
+   * - G4
+     - medium
+     - An SRAM read with a late macro clock. The 1.2 ns lead is set once at
+       5_2, and repairs and spares move the gates after it; with the 5%
+       derate the wire budget is 6.666 + 1.2 - 5.72 - 0.22 - 0.35 = 1.57 ns,
+       not 1.85, and every 0.1 ns of lead lost comes off it.
+     - The clock tree stage reports every SRAM clock's lead at its end and
+       stops under 1.2 ns; the specification's arithmetic is corrected.
+     - ``5_cts: ... leads by`` lines of the stage log; sign-off setup and
+       hold at the macros
+   * - G5
+     - medium
+     - Throughput headroom of the 144 Hz variant: one vector per 32.15
+       cycles needed, one per 32 given, so the block may skip at most one
+       frame in 213 vectors, which happens when an input is late at frame
+       count 30 or ``vout_fifo`` is full.
+     - The integration notes state what the producers and the consumer must
+       keep up.
+     - ``workload`` reads 32.000 cycles per vector with inputs kept ahead; no
+       run models the variant's input rate (not covered)
+   * - G6
+     - low
+     - The reset ports are bounded to one core period (6.666 ns) in the
+       shift mode too, where the test bypass takes ``rst_n`` to every flop;
+       1.4 read +0.963 ns there at 7.407 ns.
+     - Kept: the clock tree stage's shift repair buffers the reset trees,
+       which are static in function and cost no power.
+     - sign-off shift setup (at least 0)
+   * - G7
+     - low
+     - Numbers left at 135 MHz in the integration notes, the README and the
+       control unit bench, and the locked clock limit of 7.407 ns, which is a
+       ceiling and still holds.
+     - The documents and the unit bench are brought to 150 MHz; the locked
+       limit is not changed.
+     - documents; ``make unit``
+   * - G8
+     - note
+     - A clock gate enable from the sequencer near the root has about
+       6.666 - 1.75 - 0.22 - setup = 4.6 ns; the trial's worst such enable
+       after the pass-through gate was +0.498 ns.
+     - none needed
+     - ``make path-groups`` (clock gates group); sign-off setup
+   * - G9
+     - note
+     - The ring crossings at a clock ratio of 5.56: configuration data has at
+       least 13.3 ns against its 6.666 ns bound, status 74 ns, and the
+       settle wait of 32 ``clk`` cycles (213 ns) exceeds the 3 ring cycles
+       needed.
+     - none needed
+     - runs ``registers``, ``thr_change``, ``ring_reset``, ``either_change``
+       and ``either_resets`` at 6.666 ns; the control unit bench at 5.56
+   * - G10
+     - note
+     - Reset lengths stay in cycles: 4 ``clk`` cycles (26.7 ns), 4 ring
+       cycles (148 ns).
+     - the interface document gives both
+     - runs ``core_reset``, ``resets``, ``either_resets``; the reset
+       unknowns check at the new clock
+   * - G11
+     - note
+     - Hold at the fast corner does not depend on the period; the delay
+       cell ahead of the pass-through gate leaves its registers' arrival
+       unchanged.
+     - none needed
+     - sign-off ``hold_slack_ns``
+   * - G12
+     - note
+     - The one-value rule (row M1) with ``B`` = 13: the bit is read on the
+       assembly edge, a context entry lives 85 cycles of the 128 before its
+       reuse at 4 lanes, and the bench's assembly bound does not include
+       ``B``.
+     - none needed
+     - assertion ``fallback_one_value``; runs ``either_flight``,
+       ``either_change``, ``either_resets`` at 4 and 8 lanes
+   * - G13
+     - note
+     - The sums' spacing with the solver's longer hold of the system
+       registers: sums come 8 cycles apart at 8 lanes and 16 at 4, back to
+       back included, and a core reset clears every valid.
+     - ``a_sums_spaced`` asks for seven
+     - the assertion, seen live (a copy that asks for nine fails in
+       ``workload``); ``backend`` unit runs with gaps of 0
