@@ -231,6 +231,21 @@ puts "5_1_tree: $free_count ungated registers behind [$free_buffer getName]"
 # deeper and 0.3 to 1 ns later.
 clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew \
   -buf_list $clock_buffers -root_buf $root_buffer -no_insertion_delay
+
+# Leaf buffers drive at most a cluster of clock pins, and toggle in every
+# cycle that their branch is open, so the largest ones are taken down to the
+# leaf size before the branches are balanced
+set leaf_master [[ord::get_db] findMaster $leaf_clock_buffer]
+set leaves_resized 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]
+      && [lsearch -exact $clock_buffers [[$inst getMaster] getName]] > [lsearch -exact $clock_buffers $leaf_clock_buffer]} {
+    $inst swapMaster $leaf_master
+    incr leaves_resized
+  }
+}
+detailed_placement
+puts "5_1_tree: $leaves_resized leaf buffers taken down to $leaf_clock_buffer"
 estimate_parasitics -placement
 report_macro_hold 5_1_tree
 
@@ -604,11 +619,18 @@ array unset latest
 foreach gate $early_gates {
   set early_target [expr {$mean_arrival - [early_gate_lead $gate]}]
   set net [[$gate findITerm GCLK] getNet]
+  # The delay in front of the gate takes at most the time by which its
+  # latest register is early, so that no register of the column comes late
   set gate_delay [early_gate_clock_delay $gate]
+  if {$gate_delay > 0} {
+    array unset latest
+    set gate_delay [expr {min($gate_delay, $early_target - [latest_behind $net])}]
+  }
   if {$gate_delay > 0} {
     set cells [insert_delay [list [$gate findITerm CLK]] $gate_delay]
     incr delay_count $cells
     estimate_parasitics -placement
+    array unset latest
     puts [format "early gate: %s clock delayed by %d cells, at %.2f ns" [$gate getName] $cells \
       [get_property [iterm_pin [$gate findITerm CLK]] arrival_max_rise]]
   }

@@ -6,6 +6,9 @@ set port_buffer sg13g2_buf_4
 set cluster_size 8
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set root_buffer sg13g2_buf_8
+# A leaf buffer drives at most a cluster; at full load a buf_8 leaf took
+# 9.8 uW against 5.4 uW for a buf_4
+set leaf_clock_buffer sg13g2_buf_4
 set max_skew 0.12
 
 # The ungated registers' branch starts at one buffer
@@ -34,7 +37,7 @@ set hold_margin 0.05
 # register on a port path must stay inside the window round the mean
 # (sign-off allows 0.5 ns of port skew with macros).
 set early_gate_leads {u_pass_through.stage_gate.* 0.20 u_pass_through.output_gate.* -0.15}
-set early_gate_window 0.4
+set early_gate_window 0.45
 
 # The input column's gate takes its enable from pt_in_valid, 4.1 ns after the
 # mean arrival, and sits near the root so that its registers can lead. Delay
