@@ -567,7 +567,7 @@ foreach gate $macro_gates {
   foreach iterm $pins {
     set macro_arrival [expr {max($macro_arrival, [get_property [iterm_pin $iterm] arrival_max_rise])}]
   }
-  set advance [expr {$macro_clock_lead - ($mean_arrival - $macro_arrival)}]
+  set advance [expr {$macro_clock_lead + $macro_clock_margin - ($mean_arrival - $macro_arrival)}]
   if {$advance <= 0} {
     puts [format "macro clock: %s leads by %.2f ns" [$gate getName] [expr {$mean_arrival - $macro_arrival}]]
     continue

@@ -18,17 +18,20 @@ set free_buffer_cell sg13g2_buf_8
 # corner. A branch may stay early by less than the last one.
 set delay_cells {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd2_1 0.48 sg13g2_dlygate4sd1_1 0.34 sg13g2_buf_1 0.10}
 set delay_rounds 8
-set delay_driver sg13g2_buf_4
+set delay_driver sg13g2_buf_2
 set delay_driver_delay 0.12
 
 # SRAM clocks lead the registers' mean arrival by this much at the slow corner
 set macro_clock_lead 1.2
+# The repairs and the spares move the gates after the tree, so it aims this
+# much further
+set macro_clock_margin 0.05
 # Drives each SRAM clock pin behind its gate
 set macro_clock_buffer sg13g2_buf_4
 
 # Repair at both corners
 set setup_margin 0.1
-set hold_margin 0.05
+set hold_margin 0.03
 
 # Gates kept out of the balancing, each with the time by which its latest
 # register leads the others' mean arrival at the slow corner. The input

@@ -121,7 +121,12 @@ repair_timing -hold -hold_margin $route_hold_margin
 read_shift_mode
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+
+# Functional mode again: the shift mode's hold cells sit on functional paths
+# too, and have taken up to 0.5 ns of their setup slack
 read_sdc $::env(SDC_FILE)
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/6_2_congestion.rpt
 estimate_parasitics -global_routing

@@ -2,7 +2,7 @@
 
 # Setup and hold margins at global route, for the wires to come
 set route_setup_margin 0.05
-set route_hold_margin 0.05
+set route_hold_margin 0.03
 
 # Capacitance margin at global route, as at placement: a detailed route can
 # come out longer than its global route, and a macro output pin has a hard
