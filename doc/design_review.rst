@@ -726,7 +726,10 @@ bench runs at 4 and 8 lanes; its fixes were made before the release run.
        behind new gates (0.33 mW, 40.27 mW in all).
      - The solver's long paths get two cycles instead of registers (three
        valid flops), and the setup margins went back to 1.4's after a run
-       with 0.25 ns at the clock tree inserted 881 buffers there.
+       with 0.25 ns at the clock tree inserted 881 buffers there. The clock
+       tree's leaves are at most ``buf_4``, delay chains start on a
+       ``buf_2``, and hold is repaired to 0.03 ns (specification, section
+       "Timing at 150 MHz").
      - sign-off's ``power_mw`` goal; the quarter and idle ratios by the power
        runs and sign-off's own runs (release 1.5 run record)
    * - G2

@@ -112,10 +112,10 @@ Wire budgets at 150 MHz
 -----------------------
 
 Release 1.5 keeps the outline, the strips, the channels and every pin. The
-outline has been frozen since the first RTL freeze, so the floorplan
-prints the core that the 1.5 netlist would have asked for (2,205.60 x
-1,470.42 um at 52%) and builds the frozen one, inside the check's band of
-51 to 57% utilization.
+outline has been frozen since the first RTL freeze; the 1.5 netlist (cells
+516,690 um2 with scan flops) would have asked for the same core at 52%, and
+the frozen core holds it at 51.9% utilization, inside the floorplan check's
+band of 51 to 57%.
 
 The shorter period reaches the floorplan in three places:
 

@@ -590,9 +590,10 @@ beat in every cycle that the bus does, at every load, and their pins have a
 minimum delay of 0 from the mean arrival, so the input column's latest
 register is clocked 0.20 ns ahead of the mean and the output column's
 0.15 ns after it, which cuts the delay cells that their pins need for
-hold. Every register on a port path stays within 0.4 ns of the mean, under
-the 0.5 ns of port skew allowed with macros. The tree's buffers go up to
-``sg13g2_buf_8``. Every clock net, gate outputs included, drives at most 8
+hold. Every register on a port path stays within 0.4 ns of the mean (0.45 ns
+for the pass-through columns from release 1.5), under the 0.5 ns of port
+skew allowed with macros. The tree's buffers go up to ``sg13g2_buf_8``, and
+from release 1.5 its leaves up to ``sg13g2_buf_4``. Every clock net, gate outputs included, drives at most 8
 loads, the kit's fanout limit. ``ring_clk`` has a tree of its own.
 
 Timing at 150 MHz
@@ -701,8 +702,27 @@ Power that scales with the clock rises by 150/135, so release 1.2's goal of
 36.2 mW becomes 40.2 mW at the same energy per vector. The 1.4 layout read
 35.64 mW at 135 MHz, which scales to 39.60 mW. The trial at 6.666 ns read
 40.32 mW, 0.7 mW more than the scaled figure, from the repairs that the
-shorter period takes. The solver's new registers sit behind its stage gates
-and clock twice in 32 cycles.
+shorter period takes, and the layouts of the 1.5 RTL read 40.3 to 40.8 mW
+before the plan below.
+
+Power comes down in the clock tree, where it is spent in every cycle that a
+branch is open:
+
+* Leaf buffers are at most ``sg13g2_buf_4``. The tree builder gave 153
+  leaves a ``buf_8``, which took 9.8 uW each at full load against 5.4 uW for
+  a ``buf_4``; the leaves are resized before the branches are balanced, so
+  the balance and the setup slack stay. The trees behind the gates keep
+  their larger trunk buffers: taken down too, they cost about 0.35 ns of
+  setup at the clock tree stage.
+* A delay chain behind a gate starts on a ``buf_2`` instead of a
+  ``buf_4``.
+* Hold is repaired to 0.03 ns of margin instead of 0.05 ns, which leaves
+  fewer hold cells on the scan paths, whose data toggles in functional mode
+  too.
+
+The solver's two-cycle paths keep its register count at 1.4's, where
+registers would have cost 0.33 mW. The release run's figures are in the
+run record.
 
 Floorplan
 ---------
