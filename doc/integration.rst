@@ -68,13 +68,13 @@ Clocks
      - Scan shift
      - Insertion delay to the registers, slow / typical / fast
    * - ``clk``
-     - 7.407 ns (135 MHz)
+     - 6.666 ns (150 MHz; 7.407 ns up to release 1.4)
      - 40 ns
-     - 2.45 / 1.53 / 1.02 ns
+     - 3.09 / 1.92 / 1.26 ns (1.4: 2.45 / 1.53 / 1.02 ns)
    * - ``ring_clk``
      - 37.037 ns (27 MHz)
      - 40 ns
-     - 0.49 / 0.31 / 0.20 ns
+     - 1.12 / 0.70 / 0.46 ns (1.4: 0.49 / 0.31 / 0.20 ns)
 
 The two clocks are asynchronous to each other. The insertion delays are the
 mean clock arrival at the block's registers, and the block's port budgets in
@@ -82,10 +82,11 @@ the interface document count from that arrival, not from the clock pin. The
 hand-off's constraint files have the reference already resolved: each is
 written per mode and corner with plain numbers, and
 ``mvr_port_reference.txt`` gives the register and the arrival they were
-taken from. For example, ``vin_data`` has an input budget of 2.6 ns, and at
-the slow corner the reference register's clock arrives 2.2977 ns (early) to
-2.6141 ns (late) after the clock port, so ``mvr_func_slow.sdc`` sets its
--max input delay to 5.2141 ns and its -min to 2.2977 ns. The numbers give a
+taken from. For example, in release 1.2 ``vin_data`` had an input budget of
+2.6 ns, and at the slow corner the reference register's clock arrived
+2.2977 ns (early) to 2.6141 ns (late) after the clock port, so
+``mvr_func_slow.sdc`` set its -max input delay to 5.2141 ns and its -min to
+2.2977 ns; each release's own numbers are in its ``mvr_port_reference.txt``. The numbers give a
 path no credit for clock buffers that it shares with the reference register,
 so they are slightly pessimistic. The chip's clock tree should deliver each
 clock to the block's clock pin so that the block's registers see the same
@@ -102,7 +103,7 @@ Resets
      - What it clears
      - The other domain meanwhile
    * - ``rst_n``
-     - 4 ``clk`` cycles
+     - 4 ``clk`` cycles (26.7 ns at 150 MHz)
      - every buffer, slot and FIFO, the readies, ``vout_valid`` and
        ``pt_out_valid``; the core's configuration is marked as not landed
      - the ring keeps answering with its registers and sends the whole
@@ -199,16 +200,17 @@ each 24 x 16.68 um at the die edge over the end of a TopMetal1 strap:
      - 378.60, 1,098.60, 1,818.60
 
 The chip's grid must reach every pin. At sign-off's full-load power
-(35.64 mW in release 1.2, typical corner) each net carries 29.70 mA, and 37.13 mA at 1.25
-times that load. The specification allows 2% (24 mV) of static drop on each
-rail at 1.25 times full-load power, from the chip's supply to the block's
-cells, and the drops add. The block's own grid takes 3.84 mV on VDD and
-6.65 mV on VSS of it, which leaves 20.2 mV (1.68%) on VDD and 17.4 mV (1.45%)
-on VSS for the chip's grid up to the block's pins (``mvr_ir.rpt``). In
-sign-off's solution the two north VSS pins carry about 14 mA each and the
-three south ones about 1 mA each, so the chip should not count on the south
-VSS pins to share the current evenly. The grid's current density at 1.25
-times full load is at most a third of the kit's limits, which the kit gives
+(40.06 mW in release 1.5, typical corner; 35.64 mW in releases 1.2 to 1.4)
+each net carries 33.38 mA, and 41.73 mA at 1.25 times that load. The
+specification allows 2% (24 mV) of static drop on each rail at 1.25 times
+full-load power, from the chip's supply to the block's cells, and the drops
+add. In release 1.5 the block's own grid takes 4.18 mV on VDD and 7.54 mV on
+VSS of it, which leaves 19.82 mV (1.65%) on VDD and 16.46 mV (1.37%) on VSS
+for the chip's grid up to the block's pins (``mvr_ir.rpt``). In sign-off's
+solution the two north VSS pins carry about 15 mA each and the three south
+ones about 1 mA each, so the chip should not count on the south VSS pins to
+share the current evenly. The grid's current density at 1.25 times full
+load is at most a third of the kit's limits (32.2% on VSS Metal1), which the kit gives
 for 105 C only; it gives none at 125 C.
 
 Metal fill and density
@@ -290,7 +292,8 @@ by at most 8.4 ps at the slow corner, 6.6 ps at typical and 4.8 ps at fast,
 inside the bounds that ``make handoff`` holds them to (2 ps optimistic,
 15 ps pessimistic). The views leave out the scan shift mode (``scan_en``
 and ``test_mode`` have no arcs), the reset bound (the block bounds ``rst_n``
-and ``ring_rst_n`` to 7.407 ns from the port to the synchronizers, and the
+and ``ring_rst_n`` to one core period, 6.666 ns from release 1.5, from the
+port to the synchronizers, and the
 views hold a looser recovery arc instead), clock uncertainty, power and
 noise. The fast view times the SRAMs with the kit's -55 C models, because the
 kit has no -40 C view for them; no port path passes through an SRAM.
@@ -380,3 +383,61 @@ chain 0 and by 1 or 2 in chain 7.
 The hand-off of 1.4 brings a new GDS, DEF, netlist, parasitics and timing
 models. The abstract (LEF) is that of 1.3, since outline, pins and
 obstructions are unchanged.
+
+Release 1.5
+-----------
+
+Release 1.5 is the 1.4 function implemented anew, from RTL to GDS, with the
+core clock at 150 MHz (6.666 ns), so that the converter's 144 Hz variant
+gets one refined vector every 32 cycles from 72 Hz input frames. The ring
+stays at 27 MHz and scan shift at 25 MHz. The block takes 1.4's place with
+new views and keeps everything the chip routes to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Against 1.4
+   * - outline, signal and supply pins, pin order, orientation
+     - unchanged (``doc/pin_order.rst`` from the 1.5 DEF equals 1.4's apart
+       from its source line)
+   * - LEF abstract
+     - new: the outline and pins are 1.4's, and the antenna values and the
+       obstructions (880 rectangles against 798) follow the new wiring
+   * - every mask (base layers, metal and vias)
+     - new: the layout is a new implementation
+   * - GDS, DEF, netlist, SPEF and Liberty at three corners, SDC per mode
+       and corner
+     - new, at 150 MHz
+   * - full-load power (sign-off, typical corner)
+     - 40.06 mW at 150 MHz (1.4: 35.64 mW at 135 MHz)
+   * - supply current per net at full load, and at 1.25 times that load
+     - 33.38 and 41.73 mA (1.4: 29.70 and 37.13 mA)
+   * - ``REVISION``
+     - 0x0104 in both: it gives the release of the function and register
+       map, which 1.4 and 1.5 share; the speed grade is known from the
+       chip's own identification
+   * - ports, formats, register map, results
+     - unchanged
+
+The port budgets in the interface document stay in ns and still count
+from the mean clock arrival at the block's registers, which is now
+3.09 ns after the clock pin at the slow corner. The reset ports
+are bounded to one core period, 6.666 ns, from the port to the
+synchronizers. The minimum reset lengths stay in cycles: 4 ``clk`` cycles
+(26.7 ns) for ``rst_n`` and 4 ``ring_clk`` cycles (148 ns) for
+``ring_rst_n``.
+
+The 144 Hz variant needs one vector every 32.15 cycles and the block gives
+one every 32, so it may lose at most one frame of 32 cycles in 213 vectors.
+A frame is lost when the next block's vector, window or current block is
+not complete when the frame counter starts a block, or when ``vout_fifo``
+has no room; the producers must keep at least one item ahead, as the
+``workload`` run does, and the consumer of ``vout_*`` must not hold
+``vout_ready`` low for longer than that headroom.
+
+Spares: the 1.5 layout holds its own spare clusters, by the rules of 1.3,
+all free (60 clusters, 840 cells, 120 of them flops, every register within 174.1 um of a cluster). The metal-only changes of 1.4 do not carry over,
+since the 1.4 registers are now in the RTL; the chains hold 4,034
+flops in all, seven of 562 on ``clk`` and one of 100 on ``ring_clk``, so
+every test pattern must be made again for 1.5.
