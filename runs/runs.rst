@@ -241,3 +241,47 @@ macros. Each row names its record.
      - 0
      - 632,719
      - 2026-12-25-release-1.4
+   * - release 1.5: trial of the 1.4 RTL at 6.666 ns on the 1.4 floorplan
+     - RTL of eaf42af, clock at 6.666 ns
+     - sign-off slack and power: setup +0.024 ns, 40.317 mW (goal 40.2)
+     - +0.024
+     - 0
+     - +0.067 (fast)
+     - none
+     - not run
+     - not read
+     - 2026-12-25-release-1.5
+   * - release 1.5: first full pass at 6.666 ns (solver stages as registers)
+     - 81ee3d9 to 9a07a0f
+     - sign-off slack, power, electrical, clocks pass; power 40.272 mW, over
+       the goal
+     - +0.361
+     - 0
+     - +0.075 (fast)
+     - none
+     - not run
+     - not read
+     - 2026-12-25-release-1.5
+   * - release 1.5: closure runs 2 to 15 (two-cycle solver, extraction,
+       clock tree power)
+     - 64c3fc7 to 7045db5 and trial settings
+     - see the record's table of closure runs; run 12 is the release's flow
+     - +0.304 (run 12)
+     - 0
+     - +0.075 (fast)
+     - none
+     - not run
+     - not read
+     - 2026-12-25-release-1.5
+   * - release 1.5: make signoff from a clean checkout
+     - 57f600b
+     - sign-off PASS (release, 31 passed, goals 7 of 7, record 18 of 18),
+       extra DRC rules, every own check, power runs, the stage's fault
+       lists, pin order, hand-off; exit 0 in 61 min
+     - +0.304
+     - 0
+     - +0.075 (fast)
+     - none
+     - 0
+     - 630,789
+     - 2026-12-25-release-1.5

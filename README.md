@@ -1,17 +1,18 @@
 # afloat-mvr
 
 afloat-mvr is the sub-pixel motion vector refiner of a 1080p 120 Hz
-frame-rate converter. It takes each 8x8 luma block with its integer vector and
-a 16x14 reference window, runs two Lucas-Kanade passes (the second on a
+frame-rate converter and, from release 1.5, of its 144 Hz variant. It takes
+each 8x8 luma block with its integer vector and a 16x14 reference window,
+runs two Lucas-Kanade passes (the second on a
 bilinear warp of the reference by the first pass's offset) and returns the
 vector refined to 1/8 pel with a determinant-based confidence, one vector
 every 32 cycles. It is one flat block on IHP SG13G2 with 12 SRAM macros,
-clocked at 135 MHz, with a register ring on its own 27 MHz clock and a
-272-bit read-return bus passing through it.
+clocked at 150 MHz from release 1.5 (135 MHz before), with a register ring
+on its own 27 MHz clock and a 272-bit read-return bus passing through it.
 
 ![Routed layout](doc/layout.png)
 
-The routed layout (2,245.32 x 1,496.88 um, 1.5:1): ten window and
+The routed layout of release 1.5 (2,245.32 x 1,496.88 um, 1.5:1): ten window and
 current-block banks and the two vector FIFOs stand in two strips, with the
 lanes, accumulator, solver and sequencer in the centre column and the
 pass-through stages at the west and east edges; the 272-bit pass-through bus
@@ -19,14 +20,13 @@ crosses the strips in bit order over the macros.
 
 ## Status
 
-Main holds release 1.4: the 1.3 layout with two registers added by metal
-alone from its spare cells, `REVISION` (0x0104) and `CONTROL`, whose bit
-`SINGULAR_EITHER` brings back the release 1.0 result for a block singular
-in either pass. `make signoff` from a clean checkout of commit 2930f6a
-rebuilt and signed off 1.3, then made the 1.4 change on its routed database
-and signed that off as a release (`runs/2026-12-25-release-1.4.rst`); the
-commits after it change documents and records only, and the figures below
-are from that run unless a row says otherwise.
+Main holds release 1.5: the release 1.4 function implemented anew, RTL to
+GDS, at 150 MHz (6.666 ns) on the 1.4 outline, pins and pin order.
+`make signoff` from a clean checkout of commit 57f600b built and signed it
+off as a release (`runs/2026-12-25-release-1.5.rst`); the commits after it
+change documents and records only, and the figures below are from that run
+unless a row says otherwise. Releases 1.3 and 1.4 are rebuilt from their
+commits (table below).
 
 ## Releases
 
@@ -39,6 +39,57 @@ Each release is rebuilt from a clean checkout of its commit.
 | 1.2 | e902467 | the 1.1 function implemented anew, RTL to GDS, for lower power; same outline and pins | `make signoff` |
 | 1.3 | c5c482e | the 1.2 RTL implemented anew with spare cells for metal-only fixes; same outline and pins | `make signoff`; the metal-only rehearsal by `make rehearsal` |
 | 1.4 | 2930f6a | `REVISION` and `CONTROL.SINGULAR_EITHER`, by metal alone on the 1.3 layout from 41 of its spares | `make signoff` (1.3, then 1.4 on its database); `make r14-signoff` alone; 1.3 alone by `make signoff-1.3` |
+| 1.5 | 57f600b | the 1.4 function implemented anew at 150 MHz, RTL to GDS; same outline, pins and pin order | `make signoff` |
+
+## Release 1.5
+
+Release 1.5 is the 1.4 function at 150 MHz (6.666 ns), so that the
+converter's 144 Hz variant gets its 4,665,600 vectors a second at one vector
+per 32 cycles. It is a new implementation, synthesis to GDS, on the 1.4
+outline, pins and pin order, with new timing views; `REVISION` still reads
+0x0104, since 1.4 and 1.5 share the function and register map. The plan is
+in the specification (section "Timing at 150 MHz") and the floorplan note,
+its review in the design review (rows G1 to G13), and the run in
+`runs/2026-12-25-release-1.5.rst`. The solver's three long paths
+take two cycles instead of new registers (back-end latency 10 to 13
+cycles, loop unchanged at 33), the flow extracts with the LEF's cut
+resistance and a fitted capacitance factor, and the clock tree's leaves are
+at most `buf_4`. Each figure below is from the clean-checkout run of commit
+57f600b unless the row says otherwise.
+
+| Target | Release goal | Measured, release 1.5 | Run |
+| --- | --- | --- | --- |
+| Sign-off command | SIGNOFF PASS as a release, with goals for the period, setup and power | SIGNOFF PASS mvr (31 passed; not applicable: frozen, rebuilt, levels); goals 7 of 7, record 18 of 18 | `make signoff`, 57f600b |
+| Core clock | 6.666 ns in the functional SDC; sign-off's period at most 6.666 ns | 6.666 ns (150 MHz) | sign-off, 57f600b |
+| Setup, slow corner, 5% OCV, 220 ps uncertainty | at least +0.20 ns func, at least 0 shift | +0.304 ns (func), +1.119 ns (shift); 1.4: +0.506, +0.962 | sign-off, 57f600b |
+| Hold, every corner and mode | at least 0 | +0.075 ns (fast) | same |
+| Throughput | at most 32 cycles per vector | 32.000, from the workload run at 6.666 ns | sign-off bench, 57f600b |
+| Loop and latencies | loop at most 34, asserted; F + B at most 32 | loop 33 (asserted in every RTL run); F 9, B 13 (1.4: 10), F + B 22 | bench, unit benches, 57f600b |
+| Full-load power | at most 40.2 mW | 40.059 mW (1.4: 35.640 mW at 135 MHz); workload energy 4,609 nJ (1.4: 4,541) | sign-off, 57f600b |
+| Quarter-load power | at most 38.0% of full load, by the power runs and by sign-off's own run | 36.6% standard cells, 32.7% total (sign-off's own run 37.1% and 33.7%) | own checks and `make signoff-power`, 57f600b |
+| Idle standard-cell power | at most 15% of full load | 6.2% (sign-off's own run 6.1%) | same |
+| Static IR drop | at most 1.6% | 0.50% (6.03 mV, VSS); VDD 0.28% | sign-off, 57f600b |
+| Outline, pins, pin order | those of 1.4; the locked die area | `doc/pin_order.rst` from the 1.5 DEF equals 1.4's apart from its source line; 2,245.32 x 1,496.88 um, 3,360,975 um2 | `make pin-order-check`, sign-off, 57f600b |
+| Port budgets | the specification's, in ns; registers on port paths within sign-off's skew bound | unchanged in ns; port skew 303 ps (bound 500 ps with macros) | sign-off, 57f600b |
+| Flow against sign-off | within 50 ps, both modes, on the routed database | functional setup 40 ps under (+0.264 against +0.304 ns), shift 42 ps over (+1.161 against +1.119), hold 1 ps | route stage's report against sign-off, 57f600b |
+| Spares | 1.3's rules | 60 clusters of 14 cells of 11 kinds, 15,568 um2 (2.54%), 120 flops, every register and clock gate within 174.1 um | `scripts/spare_report.py` (own check), 57f600b |
+| Flops behind clock gates | at least 90% | 96.0% (3,874 of 4,034) | `scripts/gated_share.py` (own check), 57f600b |
+| Cells | within the locked ceiling; the difference from 1.4 by unit | 31,130 synthesized (1.4: 31,558), ceiling 62,000; by unit in the run record | sign-off, 57f600b |
+| DRC, LVS, antennas | no marker | 0 markers (main and extra rules), LVS clean; strict antenna deck 0 markers | sign-off, `scripts/antenna_strict`, 57f600b |
+| Scan, reset unknowns, floorplan | own checks on the 1.5 netlist | 8 chains shift (4,034 flops), no unknown control output after reset (RTL and final netlist at 6.666 ns), floorplan check passes | `make signoff` own checks, 57f600b |
+| Coverage, mutants, faults | 90%; 85% and 70%; each caught | 99.2% lines, 97.6% branches; 27 of 30, 19 of 20; 6 of 6; result mutants 7 of 7, `CONTROL` mutants 14 of 15 and 1 proved | sign-off, `make result-mutants control-mutants control-proof`, 57f600b |
+| Metal-only stage | its fault lists on the 1.5 database, a ninth load and a good `tie_pin`/`new_net` list among them | 6 of 6 as expected; the good list routes clean | `make eco-faults`, 57f600b |
+| Hand-off | views at 150 MHz | GDS, netlist, LEF, Liberty and SPEF at three corners, SDC per mode and corner, pin order, power and IR reports; views within 2 ps optimistic and 15 ps pessimistic of the flat block | `make handoff`, 57f600b |
+
+Open or thin, and stated: power meets its goal by 0.14 mW, and the
+workload's energy is 1.5% above 1.4's; the flow's capacitance factor is
+fitted, so its 40 and 42 ps agreement with sign-off holds for this layout
+(the same factor reads 1.3's 59 ps under); the solver's two-cycle paths are
+covered by RTL assertions, not by a proof; the lanes are now the worst
+functional group; the metal-only stage has six gaps in its checks, listed
+in the verification notes; the abstract's antenna values and obstructions
+differ from 1.4's; no test pattern set exists for the new chains; density
+rules were not run. The full list is in the run record.
 
 ## Release 1.4
 
@@ -49,7 +100,8 @@ is made in the metal masks alone on the signed-off 1.3 routed database,
 from 41 of its spare cells in clusters c04, c08, c09, c21, c34 and c40
 (`eco/1.4/changes.tcl`, `doc/eco.rst` section "Release 1.4",
 `runs/2026-12-25-release-1.4.rst`). The 1.4 RTL and bench are patches on the
-locked 1.3 sources (`eco/1.4/`), which the build applies to a copy. Each
+locked 1.3 sources (`eco/1.4/` at 2930f6a), which the build applies to a
+copy; from 1.5 they are part of the sources. Each
 figure below is from the clean-checkout run of commit 2930f6a unless the row
 says otherwise.
 
@@ -272,14 +324,13 @@ run. Integration notes are in `doc/integration.rst`.
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; top `mvr` |
-| `tb/` | top-level testbench `mvr_tb` with twelve runs, scan and reset checks; unit benches in `tb/unit/` |
+| `tb/` | top-level testbench `mvr_tb` (the release 1.4 bench), scan and reset checks; unit benches in `tb/unit/` |
 | `model/` | bit-exact reference model in Python |
-| `tests/` | model tests; `tests/cases/` holds the bench's case files, made by `scripts/gen_cases.py`; planted faults, mutant patches, a bad antenna layout, faulty change lists for the metal-only stage and the proof of the 1.4 mutant that changes no port |
-| `constraints/` | SDC for the functional and scan shift modes |
+| `tests/` | model tests; `tests/cases/` holds the bench's case files, made by `scripts/gen_cases.py`; `tests/bench_runs.txt` lists every bench run; planted faults, mutant patches, a bad antenna layout, change lists for the metal-only stage and the proof behind the `CONTROL` mutant that changes no port |
+| `constraints/` | SDC for the functional (150 MHz) and scan shift modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS scripts with their make rules |
 | `scripts/` | the project's own checks (floorplan, power ratios, gated-flop share, scan shift, reset unknowns, stricter antennas) and the hand-off's reports and checks |
-| `eco/` | metal-only changes on the routed database: the 1.3 rehearsal, and release 1.4 (its RTL and bench patches, change list and make rules) |
-| `signoff/` | sign-off configurations (`mvr.toml` for 1.3, `mvr_1.4.toml`, `mvr_rehearsal.toml`), locked limits and the pending list |
+| `signoff/` | sign-off configuration (`mvr.toml`, release 1.5, with `mvr.common.toml` and `mvr.faults.toml`), locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, integration notes, verification and design review |
 | `runs/` | table of runs and a record of each run that decided something; `signoff.csv` holds the recorded sign-off figures |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions |
@@ -295,40 +346,38 @@ with the project's own checks counts as signed off.
     make synth           # synthesis at the slow corner
     make place           # floorplan, scan, placement
     make gds             # clock tree, routing, final database and GDS
-    make bench           # all bench runs in Verilator
+    make bench           # the seventeen bench runs of tests/bench_runs.txt in Verilator
     make bench-lanes8    # the workload and a core reset run at LANES = 8
     make bench-thr-max   # two runs on the thr_max set, at threshold 65535 and between 65535 and 0
     make equiv-mutants   # proofs that surviving mutants 13 and 21 change no port
     make result-mutants  # targeted mutants of the result assembly, each must be caught
+    make control-mutants # targeted mutants of REVISION and CONTROL, each caught or proved
+    make control-proof   # the proofs behind the one CONTROL mutant that changes no port
     make unit            # the unit testbenches of the back end, front end and control
-    make signoff         # release 1.3, then release 1.4 on its database (make r14-signoff);
-                         # for 1.3: everything to GDS, the release sign-off, DRC with the extra
-                         # rules, the own checks, sign-off's power on the quarter and idle runs,
-                         # the hand-off (make signoff-1.3 alone)
+    make signoff         # everything to GDS, the release sign-off, DRC with the extra rules,
+                         # the own checks, sign-off's power on the quarter and idle runs,
+                         # the metal-only stage's fault lists, the pin order check, the hand-off
     make signoff-record  # a sign-off run that renews runs/signoff.csv
+    make path-groups     # worst setup paths by group (PATH_GROUPS_DB, default the placed database)
     make timing          # the final database timed with the flow's extraction and sign-off's parasitics
     make power-breakdown # sign-off's power of the three runs split into rows
     make ndr-spacing     # how much of the pass-through bus keeps its doubled spacing
-    make r14-signoff     # release 1.4 on the 1.3 database: its copy, synthesis, metal-only
-                         # change, proofs, sign-off, checks, power runs and hand-off
-    make r14-layout      # the 1.4 metal-only change alone (eco/1.4/changes.tcl)
-    make r14-bench       # every bench run on the 1.4 copy
-    make r14-paths       # the worst paths into the added and changed registers
+    make metal-eco       # a metal-only change from ECO_CHANGES on the routed database
+    make eco-faults      # the metal-only stage on its fault lists
     make ci              # what CI runs
 
 The test command is `make ci` (called by `.ci/run`). It runs the model tests,
-the three unit testbenches (`make unit`), the workload and core reset bench
-runs at eight lanes (`make bench-lanes8`), the two runs at threshold 65535
+the three unit testbenches (`make unit`), all seventeen bench runs
+(`make bench`), the workload and core reset bench runs at eight lanes
+(`make bench-lanes8`), the two runs at threshold 65535
 (`make bench-thr-max`), the proofs of two surviving mutants
-(`make equiv-mutants`),
-the targeted mutants of the result assembly (`make result-mutants`),
+(`make equiv-mutants`), the targeted mutants of the result assembly
+(`make result-mutants`), the proofs behind the `CONTROL` mutant that changes
+no port and the targeted mutants of `REVISION` and `CONTROL`
+(`make control-proof control-mutants`),
 `signoff run signoff/mvr.toml --only lock,design,bench,coverage,mutants`,
 synthesis, placement, the equivalence proofs of the synthesized and placed
-netlists, the early sign-off run on the placed DEF and the floorplan check,
-and for release 1.4 the proof of its synthesis, the model tests, unit
-benches and bench runs of its copy, the same runs on the 1.3 RTL (which must
-fail), its mutants with their proof, and sign-off's lock, design and bench
-checks on `signoff/mvr_1.4.toml`.
+netlists, the early sign-off run on the placed DEF and the floorplan check.
 
 `make handoff` writes the views that chip integration receives into
 `build/handoff/`: GDS, netlist, LEF abstract, Liberty and SPEF at the slow,
