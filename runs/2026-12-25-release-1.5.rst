@@ -538,7 +538,13 @@ test bypass or ``scan_en``: +0.993 ns (1.4) and +1.160 ns (1.5) at worst.
 The worst functional path of 1.5 runs in a lane, from
 ``gradient_y[7]`` to ``product_xy[18]`` of lane 3 (24 cells, 19 of them
 logic), the 8x9 multiply of the product stage; the solver's worst is now the
-reciprocal's Newton step (+0.420 ns), a single-cycle stage.
+reciprocal's Newton step (+0.420 ns), a single-cycle stage. Sign-off's
+worst functional path is the same one, at +0.304 ns. Clock-pin slew is
+sign-off's to judge: 93.1 ps at typical at the registers (its clocks check,
+at most 150 ps), and the SRAM clock pins within their Liberty limit of
+0.595 ns at the slow corner (its electrical check, 19 of 19). Every SRAM
+clock led the registers' mean by at least 1.21 ns at the end of the clock
+tree stage.
 
 Tests
 -----
