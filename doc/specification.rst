@@ -675,10 +675,12 @@ output column 0.15 ns after it, so the input column has 6.666 - 0.20 - 4.1 -
 columns stay where they are, each register beside its pin. The input
 column's clock gate takes ``pt_in_valid`` as its enable, and the gate stands
 near the clock root, since its registers lead the mean by 0.20 ns; the
-trial read +0.08 ns at that enable. From 1.5 one delay cell sits in front of
-the gate in place of delay behind it, which moves the gate's clock 0.34 ns
-later and leaves the registers' arrival unchanged. The clock tree stage
-stops if that gate must then move up the root, which would drop the cell.
+trial read +0.08 ns at that enable. From 1.5 delay sits in front of the gate
+in place of delay behind it, up to 0.34 ns and no more than the room that
+its latest register leaves (0.3 ns in the release), which moves the gate's
+clock later and leaves the registers' arrival unchanged. The clock tree
+stage stops if that gate must then move up the root, which would drop the
+delay.
 
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~
