@@ -235,6 +235,22 @@ timing: $(FINAL_DEF)
 	grep -h '^timing:' $(TIMING_DIR)/flow/timing.log | sed 's/^/flow extraction  /'
 	grep -h '^timing:' $(TIMING_DIR)/signoff/timing.log | sed 's/^/sign-off SPEF    /'
 
+# Clock arrival from each clock port at the registers and the SRAMs, at the
+# slow corner on sign-off's parasitics of the final database
+CLOCK_INSERTION_DIR := build/clock_insertion
+CLOCK_INSERTION_SPEF = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+.PHONY: clock-insertion
+clock-insertion: $(FINAL_DEF)
+	@test -f $(ROUTE_DIR)/final.odb || { echo "no database $(ROUTE_DIR)/final.odb"; exit 1; }
+	@test -f $(CLOCK_INSERTION_SPEF) || { echo "no sign-off parasitics $(CLOCK_INSERTION_SPEF)"; exit 1; }
+	@mkdir -p $(CLOCK_INSERTION_DIR)
+	CLOCK_DB=$(ROUTE_DIR)/final.odb SPEF_FILE=$(CLOCK_INSERTION_SPEF) SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    RESULTS_DIR=$(CLOCK_INSERTION_DIR) REPORTS_DIR=$(CLOCK_INSERTION_DIR) NUM_CORES=$(ROUTER_THREADS) \
+	    taskset -c $(ROUTER_CPUS) $(call run_router,flow/clock_insertion.tcl,$(CLOCK_INSERTION_DIR)/clock_insertion.log) > /dev/null \
+	    || { tail -20 $(CLOCK_INSERTION_DIR)/clock_insertion.log; exit 1; }
+	cat $(CLOCK_INSERTION_DIR)/clock_insertion.txt
+	grep -h '^clock_insertion: [a-z_]* registers' $(CLOCK_INSERTION_DIR)/clock_insertion.log
+
 # Worst setup paths at the slow corner by path group, with the endpoints
 # near failing in each, on a placed, clock-tree or routed database
 PATH_GROUPS_DB ?= $(PLACE_DIR)/4_place.odb
