@@ -817,8 +817,7 @@ They are the four lists of release 1.4, rewritten to look their nets up at
 run time, and two new ones: ``fanout_ninth_load``, which the fanout check of
 ``connect_pin`` must stop (design review, row M8), and ``tie_and_new_net``,
 which must route clean. ``make signoff`` runs the lists, and also ``make
-pin-order-check``, which compares the pin order of the final DEF with the
-pin order document apart from its source line.
+pin-order-check`` (section "Pin sequence and clock arrival").
 
 Release 1.5
 -----------
@@ -854,6 +853,69 @@ second pass stays at 33 cycles, which the top asserts
 (``refinement_loop``). The unit benches run at these latencies (section
 Unit benches). The SRAM access tallies wait for their inputs to go quiet as
 well as the macros (section SRAM access check).
+
+Pin sequence and clock arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 lays the block out in a smaller die, so its pins move but must
+keep the order that the neighbours were built for. ``make pin-order-check``
+runs ``scripts/pin_sequence.py`` on the final DEF against
+``doc/pin_order_1.5.rst``, the pin order of release 1.5 kept as released.
+The script expands the reference's bus runs into single pins and compares
+the signal pins along each edge, west to east on the north and south edges
+and south to north on the west and east edges, with their coordinates
+ignored. It prints each edge's signal pin count and either "same sequence"
+or the first position that differs. Supply pins are counted apart: there
+must be five VDD and five VSS pins, all on the north and south edges. A
+difference, a missing file or a table line that does not parse fails the
+check. On the 1.5 DEF every edge has the same sequence (230 signal pins on
+the north edge, 273 on the east, 74 on the south and 273 on the west). ``make
+pin-order-fault`` runs the check on ``tests/pin_sequence/swapped_clk_rst_n.rst``,
+the reference with ``clk`` and ``rst_n`` swapped, and passes only if the
+check stops at position 39 of the south edge.
+
+``make clock-insertion`` reads the final database with sign-off's slow-corner
+SPEF and the functional constraints, and reports the arrival of each clock
+from its port at the register and SRAM clock pins. Each arrival is taken
+midway between early and late, as sign-off takes it, so the register mean is
+the clock arrival that sign-off quotes. The skew is the spread of the
+register arrivals. A missing database or SPEF fails the target. On the 1.5
+build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Clock pins
+     - Count
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+     - Skew (ns)
+   * - ``clk``
+     - registers
+     - 3,934
+     - 2.791
+     - 3.094
+     - 3.239
+     - 0.448
+   * - ``clk``
+     - SRAMs
+     - 14
+     - 1.020
+     - 1.603
+     - 1.869
+     -
+   * - ``ring_clk``
+     - registers
+     - 100
+     - 1.115
+     - 1.119
+     - 1.137
+     - 0.022
+
+The register means are sign-off's 3.094 and 1.119 ns. The latest register
+is 0.145 ns (``clk``) and 0.018 ns (``ring_clk``) later than the mean.
 
 Known weaknesses
 ----------------
