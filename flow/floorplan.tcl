@@ -35,25 +35,26 @@ foreach lib [$db getLibs] {
 set site_width [dbu [$site getWidth]]
 set row_height [dbu [$site getHeight]]
 set core_area [expr {($cell_area + $macro_area) / ($core_utilization / 100.0)}]
-set core_height [expr {round(sqrt($core_area / $outline_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $outline_aspect / $site_width) * $site_width}]
-puts [format "outline from the netlist: core %.2f x %.2f um" $core_width $core_height]
-if {[info exists frozen_core_size]} {
-  lassign $frozen_core_size core_width core_height
-  puts [format "outline frozen: core %.2f x %.2f um, %.1f%% utilization" $core_width $core_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-}
-set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set die_uy [expr {$core_height + 2 * $margin_y}]
-set die_ux [expr {round($die_uy * $die_aspect / 0.005) * 0.005}]
+puts [format "outline at %.0f%% from the netlist: core %.0f um2" $core_utilization $core_area]
 
-# The west margin is a whole number of sites, so that the rows start on the
-# tracks' grid, which counts from the die's origin. The east margin takes the
-# rest of the 1.5:1 die.
-set margin_x [expr {floor(($die_ux - $core_width) / 2.0 / $site_width + 1e-6) * $site_width}]
-if {$margin_x < $core_margin} {
-  error "floorplan: a 1.5:1 die leaves a west margin of $margin_x um"
+# Outline from the die's area bound
+set margin_y [expr {$die_margin_rows * $row_height}]
+set die_height_max [expr {sqrt($die_area_bound / $die_aspect)}]
+set core_rows [expr {int(floor(($die_height_max - 2 * $margin_y) / $row_height + 1e-9))}]
+set core_height [expr {$core_rows * $row_height}]
+set die_uy [expr {$core_height + 2 * $margin_y}]
+set die_ux [expr {floor($die_uy * $die_aspect / 0.005 + 1e-6) * 0.005}]
+set margin_x [expr {ceil($die_margin_x / $site_width - 1e-6) * $site_width}]
+set core_width [expr {floor(($die_ux - $margin_x - $die_margin_x) / $site_width + 1e-6) * $site_width}]
+if {$die_ux * $die_uy > $die_area_bound} {
+  error [format "floorplan: die %.2f x %.2f um is over the bound of %.0f um2" $die_ux $die_uy $die_area_bound]
 }
+if {$die_ux - $margin_x - $core_width < $die_margin_x - 1e-6} {
+  error [format "floorplan: east margin %.2f um" [expr {$die_ux - $margin_x - $core_width}]]
+}
+puts [format "outline from the bound: die %.2f x %.2f um, %.0f um2 of %.0f, %.4f:1; %.1f%% utilization" \
+  $die_ux $die_uy [expr {$die_ux * $die_uy}] $die_area_bound [expr {$die_ux / $die_uy}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 set core_lx $margin_x
 set core_ly $margin_y
 set core_ux [expr {$margin_x + $core_width}]

@@ -1,13 +1,27 @@
 # Floorplan and grid settings
 
-# Outline, sized from the netlist with its scan flops up to RTL freeze and
-# fixed since: the core of the frozen RTL's first synthesis at 52% and 1.5:1
-set core_utilization 52
-set outline_aspect 1.5
-set frozen_core_size {2177.28 1451.52}
-set core_margin 20
-# The die is 1.5:1 too: west and east margins take up the difference
+# Outline. Releases 1.0 to 1.5 sized the core from the netlist at 52% and
+# 1.5:1 and froze it at RTL freeze (2,177.28 x 1,451.52 um). Release 1.6 is
+# laid out in the chip's slot for the 144 Hz variant: a 1.5:1 die of at most
+# 2,856,000 um2, 85% of the 1.5 die. The die is the tallest whole number of
+# rows plus the north and south margins that the bound allows, 1.5 times as
+# wide; the core takes all of it but the margins.
+set die_area_bound 2856000.0
 set die_aspect 1.5
+# North and south margins in rows, for the supply pins on TopMetal2; west
+# and east margins of at least this many um, whole sites on the west
+set die_margin_rows 6
+set die_margin_x 20.0
+# The netlist's utilization at 52% is still reported, for comparison
+set core_utilization 52
+
+# Utilization of cells and macros over the core that the floorplan check
+# accepts. The 1.5 netlist with its scan flops fills 60.6% of this core at
+# the floorplan. Placement adds repair buffers, and a figure over 66% means
+# that repair has grown the cells by a tenth or more. The clock tree, hold
+# cells and spares add up to 4 points more once routed.
+set utilization_band {60 66}
+set routed_utilization_band {60 70}
 set site_name CoreSite
 
 # Macro strips, listed north to south

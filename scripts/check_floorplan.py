@@ -17,15 +17,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# Utilization of cells and macros over the core. The outline is sized for
-# 52% from the netlist with its scan flops; placement adds repair buffers.
-# Below 51% the outline was sized from a larger netlist than the one placed,
-# and above 57% repair has grown the cells by over a tenth, which leaves too
-# little for the clock tree and hold cells: either way the floorplan is rerun.
-UTILIZATION_BAND = (51.0, 57.0)
-# After the clock tree and hold repair, which add 7 to 10 points to a start
-# of 52%; filler cells are not counted
-ROUTED_UTILIZATION_BAND = (51.0, 65.0)
+# Utilization of cells and macros over the core, at placement and once
+# routed (fillers not counted). The bands are layout settings, since they
+# follow the outline: flow/floorplan_settings.tcl derives them.
 ASPECT_TOLERANCE = 0.01
 
 # Supply pins on TopMetal2 per the specification, west to east
@@ -322,26 +316,28 @@ def check(def_path, flow_dir, interface_path, lef_paths):
         return (x, y, x + master["width"], y + master["height"])
 
     # Outline and utilization
-    target = number(settings, "core_utilization")
-    aspect = number(settings, "outline_aspect")
     cell_area = sum(lef[c["master"]]["width"] * lef[c["master"]]["height"] for c in cells.values())
     macro_area = sum(lef[c["master"]]["width"] * lef[c["master"]]["height"] for c in macros.values())
     utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
-    band = ROUTED_UTILIZATION_BAND if design["routed_layers"] else UTILIZATION_BAND
+    routed = bool(design["routed_layers"])
+    band_name = "routed_utilization_band" if routed else "utilization_band"
+    if not isinstance(settings.get(band_name), list) or len(settings[band_name]) != 2:
+        raise CheckError(f"setting {band_name} is missing or not a pair of numbers")
+    band = [float(value) for value in settings[band_name]]
     report.result("utilization", band[0] <= utilization <= band[1],
                   f"{utilization:.1f}% of a {core_width:.2f} x {core_height:.2f} um core "
-                  f"(target {target:.0f}% at the floorplan, band {band[0]:.0f} "
-                  f"to {band[1]:.0f}%, fillers not counted)")
+                  f"(band {band[0]:.0f} to {band[1]:.0f}% {'once routed' if routed else 'at placement'}, "
+                  f"fillers not counted)")
     report.note(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, cells {cell_area:.0f} um2, "
-                f"macros {macro_area:.0f} um2")
-    ratio = core_width / core_height
-    report.result("aspect", abs(ratio - aspect) <= ASPECT_TOLERANCE,
-                  f"core width over height {ratio:.3f}, wanted {aspect}")
+                f"macros {macro_area:.0f} um2, core width over height {core_width / core_height:.3f}")
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     die_aspect = number(settings, "die_aspect")
-    report.result("die aspect", abs(die_width - die_aspect * die_height) <= design["site_width"] + 1e-6,
+    report.result("die aspect", abs(die_width / die_height - die_aspect) <= ASPECT_TOLERANCE * die_aspect,
                   f"die {die_width:.2f} x {die_height:.2f} um, {die_width / die_height:.4f}:1, "
-                  f"wanted {die_aspect}:1 within one site ({design['site_width']:.2f} um) of width")
+                  f"wanted {die_aspect}:1 within {100 * ASPECT_TOLERANCE:.0f}%")
+    bound = number(settings, "die_area_bound")
+    report.result("die area", die_width * die_height <= bound,
+                  f"{die_width * die_height:,.0f} um2, at most {bound:,.0f} um2")
 
     # Macro strips
     halo = number(settings, "macro_halo")
@@ -429,11 +425,16 @@ def check(def_path, flow_dir, interface_path, lef_paths):
     strip_boxes = [box for box in boxes.values()]
     west_inner = max((boxes[u][2] for u in strips["west"] if u in boxes), default=core[0])
     east_inner = min((boxes[u][0] for u in strips["east"] if u in boxes), default=core[2])
+    strip_north = max((box[3] for box in strip_boxes), default=core[3]) + halo
+    strip_south = min((box[1] for box in strip_boxes), default=core[1]) - halo
     regions = {"centre column": (west_inner + halo, core[1], east_inner - halo, core[3])}
+    for side, low, high in (("west", core[0], west_inner + halo), ("east", east_inner - halo, core[2])):
+        regions[f"north of the {side} strip"] = (low, strip_north, high, core[3])
+        regions[f"south of the {side} strip"] = (low, core[1], high, strip_south)
     for index, (side, box) in enumerate(channel_boxes):
         regions[f"{side} channel {index % 3}"] = box
-    regions["west pass-through column"] = (core[0], core[1], core[0] + pass_column, core[3])
-    regions["east pass-through column"] = (core[2] - pass_column, core[1], core[2], core[3])
+    regions["west pass-through column"] = (core[0], strip_south, core[0] + pass_column, strip_north)
+    regions["east pass-through column"] = (core[2] - pass_column, strip_south, core[2], strip_north)
     for region, box in regions.items():
         used = sum(area(clipped(cell_box(c), box)) for c in cells.values())
         free = area(box) - sum(area(clipped(grow(s, halo), box)) for s in strip_boxes)
