@@ -13,7 +13,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -allow_congestion -congestion_report_file $reports_dir/${stage}_congestion.rpt
+global_route -verbose -allow_congestion -congestion_report_file $reports_dir/${stage}_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns

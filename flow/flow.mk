@@ -274,3 +274,11 @@ ndr-spacing:
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/ndr_spacing.py $(FINAL_DEF) --rule spaced_nets \
 	    --csv $(NDR_SPACING_DIR)/nets.csv > $(NDR_SPACING_DIR)/summary.txt
 	cat $(NDR_SPACING_DIR)/summary.txt
+
+# Global-route overflow by floorplan region, at placement and at the route
+# stage's first global route
+.PHONY: congestion-map
+congestion-map:
+	@for report in $(PLACE_DIR)/reports/4_place_congestion.rpt $(ROUTE_DIR)/reports/6_1_congestion.rpt; do \
+	    python3 scripts/congestion_map.py $$report $(PLACE_DEF) || exit 1; echo; \
+	done

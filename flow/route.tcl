@@ -109,7 +109,7 @@ if {[info exists spaced_registers]} {
 }
 
 # Global route, which stops on overflow
-global_route -congestion_report_file $reports_dir/6_1_congestion.rpt
+global_route -verbose -congestion_report_file $reports_dir/6_1_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 6_1_grt
 
