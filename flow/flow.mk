@@ -153,9 +153,11 @@ $(ECO_GDS): $(ECO_DEF) flow/gds.py
 metal-eco: $(ECO_GDS)
 
 # The stage's own checks on change lists in tests/eco_faults, on the routed
-# database. A list names in an '# expect:' line the message that must stop
-# the stage, or 'routes' where it must run to its end with the router's
-# check clean. A list that ends otherwise fails the target.
+# database. A list names in one '# expect:' line either 'routes', where the
+# stage must run to its end and route clean, or the message that must stop
+# it, as a pattern that the whole stopping message (eco_stop.txt) must match.
+# A '*' stands for a name that the list looks up. A list that ends otherwise
+# fails the target.
 ECO_FAULT_LISTS := $(sort $(wildcard tests/eco_faults/*.tcl))
 ECO_FAULT_DIR := build/eco_faults
 
@@ -165,24 +167,34 @@ eco-faults: $(FINAL_DEF)
 	for list in $(ECO_FAULT_LISTS); do \
 	    name=$$(basename $$list .tcl); dir=$(ECO_FAULT_DIR)/$$name; \
 	    expected=$$(sed -n 's/^# expect: //p' $$list); \
+	    count=$$(grep -c '^# expect: ' $$list || true); \
 	    rm -rf $$dir && mkdir -p $$dir/reports; \
-	    if [ -z "$$expected" ]; then echo "$$name: no '# expect:' line"; status=1; continue; fi; \
+	    case "$$count:$$expected" in \
+	        "1:routes"|"1:metal_eco: "?*) ;; \
+	        *) echo "$$name: no single '# expect:' line with 'routes' or a metal_eco message"; status=1; continue;; \
+	    esac; \
 	    rc=0; \
 	    START_DB=$(ROUTE_DIR)/final.odb ECO_CHANGES=$$list SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	        RESULTS_DIR=$$dir REPORTS_DIR=$$dir/reports NUM_CORES=$(ROUTER_THREADS) \
 	        taskset -c $(ROUTER_CPUS) $(call run_router,flow/metal_eco.tcl,$$dir/metal_eco.log) > /dev/null 2>&1 || rc=$$?; \
+	    stopped=; \
+	    if [ -f $$dir/reports/eco_stop.txt ]; then stopped=$$(cat $$dir/reports/eco_stop.txt); fi; \
+	    last=$$(sed -n '/^metal_eco: /p' $$dir/metal_eco.log 2> /dev/null | tail -1 || true); \
 	    if [ "$$expected" = routes ]; then \
-	        if [ $$rc -eq 0 ] && grep -q '^metal_eco: routed clean' $$dir/metal_eco.log; then \
-	            echo "$$name: routed as expected: $$(grep -m1 '^metal_eco: routed clean' $$dir/metal_eco.log)"; \
+	        if [ $$rc -eq 0 ] && [ -z "$$stopped" ] && [ "$$last" = "metal_eco: routed clean" ] && [ -s $$dir/final.def ]; then \
+	            echo "$$name: routed as expected: $$last"; \
 	        else \
-	            echo "$$name: did not route: $$(grep -m1 -E 'metal_eco: .*|ERROR' $$dir/metal_eco.log | tail -1)"; status=1; \
+	            echo "$$name: did not route: $${stopped:-exit $$rc after '$$last'}"; status=1; \
 	        fi; \
 	    elif [ $$rc -eq 0 ]; then \
 	        echo "$$name: the stage ran to its end"; status=1; \
-	    elif grep -qF "$$expected" $$dir/metal_eco.log; then \
-	        echo "$$name: stopped as expected: $$expected"; \
+	    elif [ -z "$$stopped" ]; then \
+	        echo "$$name: stopped with no message of the stage, exit $$rc after '$$last'"; status=1; \
 	    else \
-	        echo "$$name: stopped otherwise: $$(grep -m1 'metal_eco: .*' $$dir/metal_eco.log | tail -1)"; status=1; \
+	        case "$$stopped" in \
+	            $$expected) echo "$$name: stopped as expected: $$stopped";; \
+	            *) echo "$$name: stopped otherwise: $$stopped"; status=1;; \
+	        esac; \
 	    fi; \
 	done; \
 	exit $$status

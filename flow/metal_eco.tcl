@@ -375,93 +375,104 @@ proc use_flop {name register pins chain_after} {
   puts "metal_eco: $name becomes $register, in the chain between $chain_after and [$next getName]"
 }
 
-# Changes. The global route keeps off the layers that the change must hold.
-foreach layer $eco_held_layers {
-  set_global_routing_layer_adjustment $layer 1.0
-}
-global_route -start_incremental
-source $::env(ECO_CHANGES)
+# The change, its checks and its route. The message that stops the stage is
+# also written to eco_stop.txt, so that a fault list is judged by the error
+# that ended the run and not by a line met on the way.
+file delete $reports_dir/eco_stop.txt
+if {[catch {
+  # Changes. The global route keeps off the layers that the change must hold.
+  foreach layer $eco_held_layers {
+    set_global_routing_layer_adjustment $layer 1.0
+  }
+  global_route -start_incremental
+  source $::env(ECO_CHANGES)
 
-# Each used flop is clocked by the clock of its chain, on both sides of it
-foreach flop [dict keys $used_flops] {
-  lassign [dict get $used_flops $flop] register before after
-  set roots {}
-  foreach name [list $flop $before $after] {
-    lappend roots [clock_root [[[$block findInst $name] findITerm CLK] getNet]]
+  # Each used flop is clocked by the clock of its chain, on both sides of it
+  foreach flop [dict keys $used_flops] {
+    lassign [dict get $used_flops $flop] register before after
+    set roots {}
+    foreach name [list $flop $before $after] {
+      lappend roots [clock_root [[[$block findInst $name] findITerm CLK] getNet]]
+    }
+    if {[lindex $roots 0] eq "" || [llength [lsort -unique $roots]] != 1} {
+      error "metal_eco: $register is clocked by '[lindex $roots 0]' in a chain of '[lindex $roots 1]' and '[lindex $roots 2]'"
+    }
+    puts "metal_eco: $register on [lindex $roots 0], as its chain"
   }
-  if {[lindex $roots 0] eq "" || [llength [lsort -unique $roots]] != 1} {
-    error "metal_eco: $register is clocked by '[lindex $roots 0]' in a chain of '[lindex $roots 1]' and '[lindex $roots 2]'"
-  }
-  puts "metal_eco: $register on [lindex $roots 0], as its chain"
-}
 
-# A used clock gate's test enable is test_mode, not inverted
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![string match spare_* [$inst getName]]} {
-    continue
+  # A used clock gate's test enable is test_mode, not inverted
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![string match spare_* [$inst getName]]} {
+      continue
+    }
+    if {[[$inst findITerm GCLK] getNet] eq "NULL"} {
+      continue
+    }
+    set enable [[$inst findITerm SCE] getNet]
+    if {$enable eq "NULL" || [driving_port $enable] ne {test_mode 0}} {
+      error "metal_eco: clock gate [$inst getName] has its test enable off test_mode"
+    }
+    puts "metal_eco: clock gate [$inst getName] has its test enable on test_mode"
   }
-  if {[[$inst findITerm GCLK] getNet] eq "NULL"} {
-    continue
-  }
-  set enable [[$inst findITerm SCE] getNet]
-  if {$enable eq "NULL" || [driving_port $enable] ne {test_mode 0}} {
-    error "metal_eco: clock gate [$inst getName] has its test enable off test_mode"
-  }
-  puts "metal_eco: clock gate [$inst getName] has its test enable on test_mode"
-}
 
-# Every net that the change brings has one driver and a load
-foreach net_name $created_nets {
-  set drivers 0
-  set loads 0
-  foreach iterm [[$block findNet $net_name] getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      incr drivers
-    } else {
-      incr loads
+  # Every net that the change brings has one driver and a load
+  foreach net_name $created_nets {
+    set drivers 0
+    set loads 0
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        incr drivers
+      } else {
+        incr loads
+      }
+    }
+    if {$drivers != 1 || $loads == 0} {
+      error "metal_eco: new net $net_name has $drivers drivers and $loads loads"
     }
   }
-  if {$drivers != 1 || $loads == 0} {
-    error "metal_eco: new net $net_name has $drivers drivers and $loads loads"
+  puts "metal_eco: [llength $created_nets] new nets, [dict size $used_flops] spare flops used"
+
+  # Which instance is which synthesized register, for equivalence and test
+  set register_map [open $results_dir/register_map.txt w]
+  puts $register_map "# instance register"
+  foreach flop [dict keys $used_flops] {
+    puts $register_map "$flop [lindex [dict get $used_flops $flop] 0]"
   }
-}
-puts "metal_eco: [llength $created_nets] new nets, [dict size $used_flops] spare flops used"
-
-# Which instance is which synthesized register, for equivalence and test
-set register_map [open $results_dir/register_map.txt w]
-puts $register_map "# instance register"
-foreach flop [dict keys $used_flops] {
-  puts $register_map "$flop [lindex [dict get $used_flops $flop] 0]"
-}
-close $register_map
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  close $register_map
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
+  puts "metal_eco: [dict size $touched] nets routed again"
+
+  detailed_route -output_drc $reports_dir/eco_route_drc.rpt -verbose 1
+
+  # Base layers: the same cells in the same places
+  if {[base_cells] ne $base} {
+    error "metal_eco: a cell was added, removed or moved"
+  }
+
+  # A metal-only change can add no diode or buffer, so any fault stops it
+  set markers [regexp -all {violation type} [read [open $reports_dir/eco_route_drc.rpt]]]
+  set antennas [check_antennas -report_file $reports_dir/eco_antennas.rpt]
+  set faults [flow_hook wiring_faults]
+  puts "metal_eco: $markers router violations"
+  puts "metal_eco: $antennas antenna violations"
+  puts "metal_eco: $faults wiring faults"
+  if {$markers || $antennas || $faults} {
+    error "metal_eco: the routed change is not clean"
+  }
+  puts "metal_eco: routed clean"
+
+  write_db $results_dir/final.odb
+  write_def $results_dir/final.def
+  write_verilog -remove_cells $filler_cells $results_dir/final.v
+} message options]} {
+  set stop [open $reports_dir/eco_stop.txt w]
+  puts $stop $message
+  close $stop
+  return -options $options $message
 }
-global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
-puts "metal_eco: [dict size $touched] nets routed again"
-
-detailed_route -output_drc $reports_dir/eco_route_drc.rpt -verbose 1
-
-# Base layers: the same cells in the same places
-if {[base_cells] ne $base} {
-  error "metal_eco: a cell was added, removed or moved"
-}
-
-# A metal-only change can add no diode or buffer, so any fault stops it
-set markers [regexp -all {violation type} [read [open $reports_dir/eco_route_drc.rpt]]]
-set antennas [check_antennas -report_file $reports_dir/eco_antennas.rpt]
-set faults [flow_hook wiring_faults]
-puts "metal_eco: $markers router violations"
-puts "metal_eco: $antennas antenna violations"
-puts "metal_eco: $faults wiring faults"
-if {$markers || $antennas || $faults} {
-  error "metal_eco: the routed change is not clean"
-}
-puts "metal_eco: routed clean"
-
-write_db $results_dir/final.odb
-write_def $results_dir/final.def
-write_verilog -remove_cells $filler_cells $results_dir/final.v

@@ -1,4 +1,4 @@
-# expect: has 1 drivers and 9 loads
+# expect: metal_eco: * has 1 drivers and 9 loads
 # A spare flop's clock on a leaf of clk that already has eight loads
 source [file join [file dirname [info script]] lookup.tcl.inc]
 

@@ -1,4 +1,4 @@
-# expect: metal_eco: clock gate spare_c08_2 has its test enable off test_mode
+# expect: metal_eco: clock gate * has its test enable off test_mode
 # A spare clock gate whose test enable is test_mode inverted by a spare inverter
 source [file join [file dirname [info script]] lookup.tcl.inc]
 

@@ -1,4 +1,4 @@
-# expect: metal_eco: clock gate spare_c04_2 has its test enable off test_mode
+# expect: metal_eco: clock gate * has its test enable off test_mode
 # A spare clock gate put on the ring clock with its test enable left on the tie
 source [file join [file dirname [info script]] lookup.tcl.inc]
 
