@@ -1,10 +1,14 @@
 # expect: metal_eco: clock gate * has its test enable off test_mode
-# A spare clock gate whose test enable is test_mode inverted by a spare inverter
+# A spare clock gate whose test enable is test_mode inverted by a spare
+# inverter
 source [file join [file dirname [info script]] lookup.tcl.inc]
 
-use_gate spare_c08_4 eco_fault_test_mode_n [list A [port_net test_mode spare_c08_4]]
+set gate [spare_near sg13g2_slgcp_1 {u_registers.status_state\[0\]$_DFFE_PP0P_}]
+set inverter [spare_near sg13g2_inv_1 $gate]
+set flop [spare_near sg13g2_sdfrbpq_1 $gate]
+use_gate $inverter eco_fault_test_mode_n [list A [port_net test_mode $inverter]]
 new_net eco_fault_gated_clock
-connect_pin spare_c08_2/SCE eco_fault_test_mode_n
-connect_pin spare_c08_2/CLK [clock_net clk spare_c08_2]
-connect_pin spare_c08_2/GCLK eco_fault_gated_clock
-connect_pin spare_c08_1/CLK eco_fault_gated_clock
+connect_pin $gate/SCE eco_fault_test_mode_n
+connect_pin $gate/CLK [clock_net clk $gate]
+connect_pin $gate/GCLK eco_fault_gated_clock
+connect_pin $flop/CLK eco_fault_gated_clock
