@@ -144,6 +144,28 @@ proc swap_cell {name {spare_name ""}} {
   $spare rename $name
 }
 
+# Drivers and loads of a net. An input port drives its net and an output
+# port loads it.
+proc drivers_and_loads {net} {
+  set drivers 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    switch [$bterm getIoType] {
+      INPUT {incr drivers}
+      OUTPUT {incr loads}
+      default {incr drivers; incr loads}
+    }
+  }
+  list $drivers $loads
+}
+
 # A pin moves to another net. A driven net takes one driver and at most the
 # fanout limit of loads, since no buffer can be added.
 proc connect_pin {pin_name net_name} {
@@ -168,15 +190,7 @@ proc connect_pin {pin_name net_name} {
   $iterm disconnect
   $iterm connect $net
   touch $net
-  set drivers 0
-  set loads 0
-  foreach other [$net getITerms] {
-    if {[$other getIoType] eq "OUTPUT"} {
-      incr drivers
-    } else {
-      incr loads
-    }
-  }
+  lassign [drivers_and_loads $net] drivers loads
   if {$drivers > 1 || $loads > $eco_max_fanout} {
     error "metal_eco: $net_name has $drivers drivers and $loads loads"
   }
@@ -417,15 +431,7 @@ if {[catch {
 
   # Every net that the change brings has one driver and a load
   foreach net_name $created_nets {
-    set drivers 0
-    set loads 0
-    foreach iterm [[$block findNet $net_name] getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        incr drivers
-      } else {
-        incr loads
-      }
-    }
+    lassign [drivers_and_loads [$block findNet $net_name]] drivers loads
     if {$drivers != 1 || $loads == 0} {
       error "metal_eco: new net $net_name has $drivers drivers and $loads loads"
     }
