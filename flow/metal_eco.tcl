@@ -26,6 +26,10 @@ proc base_cells {} {
   lsort $cells
 }
 set base [base_cells]
+set base_nets {}
+foreach net [$block getNets] {
+  dict set base_nets [$net getName] 1
+}
 
 set touched {}
 proc touch {net} {
@@ -238,7 +242,7 @@ proc tie_pin {pin_name} {
 # A net that the change brings. Names of new nets start with eco, so that a
 # misspelt layout net stops the stage instead of making a new one.
 proc change_net {net_name} {
-  global block created_nets
+  global block
   set net [$block findNet $net_name]
   if {$net ne "NULL"} {
     return $net
@@ -246,11 +250,8 @@ proc change_net {net_name} {
   if {![string match eco* $net_name]} {
     error "metal_eco: no net $net_name"
   }
-  set net [odb::dbNet_create $block $net_name]
-  lappend created_nets $net_name
-  return $net
+  odb::dbNet_create $block $net_name
 }
-set created_nets {}
 
 proc free_spare {name masters} {
   global block
@@ -371,7 +372,6 @@ proc use_flop {name register pins chain_after} {
     error "metal_eco: net $output_net exists"
   }
   odb::dbNet_create $block $output_net
-  lappend ::created_nets $output_net
   connect_pin $name/Q $output_net
   foreach {pin net_name} $pins {
     if {$pin ni {CLK RESET_B D SCE}} {
@@ -429,11 +429,17 @@ if {[catch {
     puts "metal_eco: clock gate [$inst getName] has its test enable on test_mode"
   }
 
-  # Every net that the change brings has one driver and a load
-  foreach net_name $created_nets {
-    lassign [drivers_and_loads [$block findNet $net_name]] drivers loads
+  # Every net that the change brings, however it was made, has one driver
+  # and a load
+  set created_nets {}
+  foreach net [$block getNets] {
+    if {[dict exists $base_nets [$net getName]]} {
+      continue
+    }
+    lappend created_nets [$net getName]
+    lassign [drivers_and_loads $net] drivers loads
     if {$drivers != 1 || $loads == 0} {
-      error "metal_eco: new net $net_name has $drivers drivers and $loads loads"
+      error "metal_eco: new net [$net getName] has $drivers drivers and $loads loads"
     }
   }
   puts "metal_eco: [llength $created_nets] new nets, [dict size $used_flops] spare flops used"
