@@ -49,6 +49,23 @@ proc signal_iterms {inst} {
   return $iterms
 }
 
+# Every signal pin's net and every port's, to find what a change moved
+proc connections {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [signal_iterms $inst] {
+      set net [$iterm getNet]
+      dict set pins [list [$inst getName] [[$iterm getMTerm] getName]] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    dict set pins [list [$bterm getName]] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pins
+}
+set base_connections [connections]
+
 proc is_free_spare {inst} {
   if {![regexp {^spare_c[0-9]+_[0-9]+$} [$inst getName]]} {
     return 0
@@ -401,6 +418,23 @@ if {[catch {
   global_route -start_incremental
   source $::env(ECO_CHANGES)
 
+  # Nets on both sides of every pin that the list moved, by a command of the
+  # stage or otherwise, are checked and routed again
+  set moved_pins 0
+  set connections [connections]
+  foreach pin [lsort -unique [concat [dict keys $base_connections] [dict keys $connections]]] {
+    set before [expr {[dict exists $base_connections $pin] ? [dict get $base_connections $pin] : ""}]
+    set after [expr {[dict exists $connections $pin] ? [dict get $connections $pin] : ""}]
+    if {$before ne $after} {
+      incr moved_pins
+      foreach name [list $before $after] {
+        if {$name ne ""} {
+          dict set touched $name 1
+        }
+      }
+    }
+  }
+
   # Each used flop is clocked by the clock of its chain, on both sides of it
   foreach flop [dict keys $used_flops] {
     lassign [dict get $used_flops $flop] register before after
@@ -442,7 +476,20 @@ if {[catch {
       error "metal_eco: new net [$net getName] has $drivers drivers and $loads loads"
     }
   }
-  puts "metal_eco: [llength $created_nets] new nets, [dict size $used_flops] spare flops used"
+
+  # Every net that the change touched has at most one driver, a driver if
+  # it has loads, and no more loads than the fanout limit
+  foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "metal_eco: changed net $name was removed"
+    }
+    lassign [drivers_and_loads $net] drivers loads
+    if {$drivers > 1 || ($drivers == 0 && $loads > 0) || $loads > $eco_max_fanout} {
+      error "metal_eco: changed net $name has $drivers drivers and $loads loads"
+    }
+  }
+  puts "metal_eco: $moved_pins pins moved, [llength $created_nets] new nets, [dict size $used_flops] spare flops used"
 
   # Which instance is which synthesized register, for equivalence and test
   set register_map [open $results_dir/register_map.txt w]
