@@ -448,20 +448,22 @@ if {[catch {
     puts "metal_eco: $register on [lindex $roots 0], as its chain"
   }
 
-  # A used clock gate's test enable is test_mode, not inverted
+  # Every clock gate that drives a net, spare or not, has test_mode on its
+  # test enable, not inverted. All are checked, so that a change to the
+  # buffer tree of test_mode is caught too.
+  set gates 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![string match spare_* [$inst getName]]} {
+    set gated_clock [$inst findITerm GCLK]
+    if {$gated_clock eq "NULL" || [$gated_clock getNet] eq "NULL"} {
       continue
     }
-    if {[[$inst findITerm GCLK] getNet] eq "NULL"} {
-      continue
-    }
-    set enable [[$inst findITerm SCE] getNet]
-    if {$enable eq "NULL" || [driving_port $enable] ne {test_mode 0}} {
+    set enable [$inst findITerm SCE]
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL" || [driving_port [$enable getNet]] ne {test_mode 0}} {
       error "metal_eco: clock gate [$inst getName] has its test enable off test_mode"
     }
-    puts "metal_eco: clock gate [$inst getName] has its test enable on test_mode"
+    incr gates
   }
+  puts "metal_eco: $gates clock gates have their test enable on test_mode"
 
   # Every net that the change brings, however it was made, has one driver
   # and a load
