@@ -433,31 +433,46 @@ on the 1.3 routed database. Two commands join those of the spare note:
     register's name to the flop instead.
 
 ``connect_pin CELL/PIN NET``
-    A pin moves to a net, as before. The stage stops on two drivers or a
-    ninth load, which holds the fanout limit of 8.
+    A pin moves to a net, as before. The stage stops on a second driver or
+    a ninth load, which holds the fanout limit of 8. An input port counts
+    as a driver of its net and an output port as a load.
 
 Besides its checks from 1.3 (no cell added, removed or moved, and no router,
 antenna or wiring fault), the stage stops when:
 
 * a used flop's clock root differs from that of its chain neighbours on
   either side (design review, row S9);
-* a used spare clock gate's test enable does not lead to ``test_mode``
-  through buffers and inverters without inversion (row S10);
-* a new net has other than one driver, or no load;
+* any clock gate that drives a net, spare or not, has a test enable that
+  does not lead to ``test_mode`` through buffers and inverters without
+  inversion (row S10);
+* a net that the change brings, whether from ``new_net``, ``use_gate``,
+  ``use_flop`` or any other command, has other than one driver, or no load;
+* a net on either side of a pin that the list moved has two drivers, loads
+  and no driver, or more than eight loads, or was removed;
 * a net that the list names neither exists nor starts with ``eco``, so a
   misspelt layout net stops the stage instead of making a new one.
 
+The stage finds the moved pins by comparing every pin's net after the list
+with the routed database, so a pin moved by plain database calls is
+checked and its nets are routed again, as with ``connect_pin``. Release 1.4's
+stage checked the test enable of spare gates alone, counted no ports, and
+checked fanout only in ``connect_pin``.
+
 From release 1.5 the stage prints ``metal_eco: routed clean`` at its end,
-once the router's, antenna and wiring checks are clean. It takes a fix's own
+once the router's, antenna and wiring checks are clean. The message that
+stops it is also written to ``reports/eco_stop.txt``. It takes a fix's own
 list in ``ECO_CHANGES``, which has no default, and writes into
 ``build/metal_eco`` unless ``ECO_DIR`` names another folder.
 
-``make eco-faults`` runs the stage on the six change lists of
+``make eco-faults`` runs the stage on the change lists of
 ``tests/eco_faults``, on the release's routed database. The lists look their
-nets up at run time from register pins, ports and spare ties
-(``tests/eco_faults/lookup.tcl.inc``), so no list names a net that the flow
-made. Each names in an ``# expect:`` line the message that must stop the
-stage, or ``routes`` where the stage must run to its end clean:
+spares and nets up at run time from register pins, ports and spare ties
+(``tests/eco_faults/lookup.tcl.inc``), so no list names a cell or net that
+the flow made. Each names in one ``# expect:`` line either ``routes``, where
+the stage must end with ``metal_eco: routed clean``, or the message that
+must stop it. The message is a pattern in which ``*`` stands for a
+looked-up name, and it must match the whole of ``eco_stop.txt``, so a list
+that stops on another check, or cannot run, fails:
 
 .. list-table::
    :header-rows: 1
@@ -470,31 +485,55 @@ stage, or ``routes`` where the stage must run to its end clean:
        a ``clk`` leaf, in the ``ring_clk`` chain 7
      - stops on the clock check
    * - ``gate_test_enable_tied``
-     - a spare clock gate on ``ring_clk`` with its test enable on the tie
+     - the spare clock gate nearest ``threshold[0]`` on ``ring_clk``, with
+       its test enable on the tie
      - stops on the test-enable check
    * - ``gate_test_enable_inverted``
-     - a spare clock gate whose test enable is ``test_mode`` through a spare
-       inverter
+     - the spare clock gate nearest ``status_state[0]`` on ``clk``, whose test
+       enable is ``test_mode`` through a spare inverter
+     - stops on the test-enable check
+   * - ``gate_test_enable_design``
+     - the design's clock gate nearest ``status_state[0]``, with its test
+       enable moved to a spare tie
      - stops on the test-enable check
    * - ``gate_test_enable_good``
-     - the same gate with its test enable on ``test_mode``
-     - passes the test-enable check, then stops on a new net with no load
+     - the spare gate of ``gate_test_enable_inverted`` with its test enable
+       on ``test_mode``, clocking a spare flop of its cluster
+     - routes clean
    * - ``fanout_ninth_load``
      - the clock of a spare flop near ``status_state[0]`` on a ``clk`` leaf
        that already has eight loads
      - stops on the fanout check of ``connect_pin`` (design review, row M8)
+   * - ``fanout_direct_connect``
+     - the same clock pin joined to the same leaf by a plain database
+       connect
+     - stops on the check of moved pins
+   * - ``port_second_driver``
+     - a spare inverter's output on the net of the ``test_mode`` input port
+     - stops on two drivers in ``connect_pin``
+   * - ``port_ninth_load``
+     - spare inputs on the net of the ``cur_ready`` output port, up to eight
+       cells, so the port is the ninth load
+     - stops on the fanout check of ``connect_pin``
+   * - ``new_net_unloaded``
+     - a spare inverter driving a net of ``new_net`` with no load
+     - stops on the new-net check
+   * - ``undriven_loads``
+     - the driver of ``status_state[0]``'s data input moved to a new net
+     - stops on the check of moved pins, with the data input undriven
    * - ``tie_and_new_net``
      - a constant 1 from a spare inverter on its own tie, taken by the
        nearest spare ``nand2``, whose other input moves to the nearest tie
        with room by ``tie_pin``
      - routes clean
 
-The first four are the lists of release 1.4, which ran as ``make
-r14-eco-faults`` on the 1.3 database and stopped on their messages in about
-7 s. All six gave their expected verdicts on a trial database at 6.666 ns and
-on the 1.4 routed database, and ``make signoff`` runs them on every release.
-The gaps that the rewrite found in the stage's checks are listed in the
-verification notes (section "Known weaknesses").
+``clock_of_other_chain`` and the tied, inverted and good gate lists come
+from release 1.4, which ran them as ``make r14-eco-faults`` on the 1.3
+database in about 7 s. The good list then stopped on a new net with no
+load, and now routes clean. All twelve give their expected verdicts on the
+release 1.5 routed database, and ``make signoff`` runs them on every
+release. What the checks cover and leave open is given in the verification
+notes (sections "Metal-only stage" and "Known weaknesses").
 
 Result
 ~~~~~~

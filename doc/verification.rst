@@ -811,12 +811,46 @@ Metal-only stage
 ~~~~~~~~~~~~~~~~
 
 The stage of a metal-only fix stays on main with its fault lists. ``make
-eco-faults`` runs the six change lists of ``tests/eco_faults`` on the
+eco-faults`` runs the twelve change lists of ``tests/eco_faults`` on the
 release's routed database (ECO document, section "Release 1.4", The stage).
-They are the four lists of release 1.4, rewritten to look their nets up at
-run time, and two new ones: ``fanout_ninth_load``, which the fanout check of
-``connect_pin`` must stop (design review, row M8), and ``tie_and_new_net``,
-which must route clean. ``make signoff`` runs the lists, and also ``make
+Every list looks its spares and nets up at run time, so no list names a
+cell or net of one layout. Ten must stop the stage, each on the check that
+it names, and two, ``gate_test_enable_good`` and ``tie_and_new_net``, must
+route clean. A list is judged by the message that stopped the stage, which
+the stage writes to ``reports/eco_stop.txt``, and not by any line of its
+log, so a list that stops on another check or cannot run fails.
+
+The stage's checks cover:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Covers
+     - Lists that stop on it
+   * - drivers and fanout in ``connect_pin``
+     - the net being joined, with an input port counted as a driver and an
+       output port as a load
+     - ``fanout_ninth_load``, ``port_second_driver``, ``port_ninth_load``
+   * - moved pins
+     - every net on either side of a pin that the list moved, by any
+       command: at most one driver, a driver if it has loads, at most eight
+       loads, and still present
+     - ``fanout_direct_connect``, ``undriven_loads``
+   * - new nets
+     - every net that the routed database did not have, ``new_net``'s
+       included: exactly one driver and at least one load
+     - ``new_net_unloaded``
+   * - clock root
+     - every flop used by ``use_flop`` against its two chain neighbours
+     - ``clock_of_other_chain``
+   * - test enable
+     - every clock gate that drives a net, spare or not
+     - ``gate_test_enable_tied``, ``gate_test_enable_inverted``,
+       ``gate_test_enable_design``
+
+Each list that came with a check routed clean on the stage as it was before
+that check. ``make signoff`` runs the lists, and also ``make
 pin-order-check`` (section "Pin sequence and clock arrival").
 
 Release 1.5
@@ -961,22 +995,15 @@ Known weaknesses
 * Sign-off's coverage, mutants and faults see only the design description's
   twelve runs. ``gaps``, ``core_reset``, ``ring_reset``, ``thr_change`` and
   ``resets`` run in ``make bench`` and the targeted mutants alone.
-* The metal-only stage's checks have gaps, found while its fault lists were
-  rewritten and left open:
-
-  * A net made by ``new_net`` is not checked for one driver and a load.
-    Only the nets that ``use_gate`` and ``use_flop`` create are.
-  * ``connect_pin`` counts only cell outputs as drivers, so a second driver
-    on a net driven by an input port is not caught, and it does not count
-    output ports as loads.
-  * The fanout check is made only in ``connect_pin``, on the net being
-    joined and after the connection.
-  * ``make eco-faults`` takes a list that stops the stage as stopped as
-    expected when the expected text appears anywhere in the log, not only
-    as the stopping error. ``gate_test_enable_good`` relies on that: its
-    text is the check's passing line, and the stage then stops on a new net
-    with no load.
-  * The test-enable check covers only clock gates whose names start with
-    ``spare_``.
-  * Three lists still name their spares (``spare_c08_*`` and
-    ``spare_c04_*``) instead of looking them up.
+* The metal-only stage checks connections, not function. Timing, slew and
+  load capacitance of a change are left to the fix's sign-off, and the
+  fanout limit counts pins only. A cell whose loads all move away is left
+  driving nothing and passes.
+* Only a flop used through ``use_flop`` has its clock root and scan chain
+  checked. A spare flop clocked by ``connect_pin``, as in
+  ``gate_test_enable_good``, joins no chain and does not stop the stage. The
+  clock check compares roots alone, so a flop on another leaf or behind a
+  gate of the same clock passes.
+* The fault lists ran on the release 1.5 routed database and on a copy of it
+  with its spare clusters numbered afresh. A layout with the spares in other
+  places has not been tried.
