@@ -4,6 +4,13 @@
 set route_setup_margin 0.05
 set route_hold_margin 0.03
 
+# Setup slack that the repair on extracted wires aims for. Its goal is
+# +0.16 ns on this stage's extraction (+0.20 ns at sign-off, less the 40 ps
+# by which the router's timing read under sign-off's on release 1.5), but the
+# repair extracts at nominal capacitance, without the slow corner's scale,
+# and there read 0.09 to 0.14 ns more slack on the same routed database.
+set route_extracted_setup_margin 0.30
+
 # Capacitance margin at global route, as at placement: a detailed route can
 # come out longer than its global route, and a macro output pin has a hard
 # limit of 64 fF at the slow corner
