@@ -23,9 +23,10 @@ set delay_driver_delay 0.12
 
 # SRAM clocks lead the registers' mean arrival by this much at the slow corner
 set macro_clock_lead 1.2
-# The repairs and the spares move the gates after the tree, so it aims this
-# much further
-set macro_clock_margin 0.05
+# The repairs and the spares move the gates and the registers' mean after the
+# tree, so it aims this much further. In the smaller 1.6 outline a gate's lead
+# fell by up to 0.07 ns after this step, twice under 1.2 ns with 0.05.
+set macro_clock_margin 0.10
 # Drives each SRAM clock pin behind its gate
 set macro_clock_buffer sg13g2_buf_4
 
