@@ -102,7 +102,7 @@ foreach unit [concat $west_strip $east_strip] {
 set west_inner [expr {$core_lx + $pass_column + $macro_halo + $widest}]
 set east_inner [snap_down [expr {$core_ux - $pass_column - $macro_halo - $widest}] $core_lx $site_width]
 set channels {}
-set strip_top [expr {($core_ly + $core_uy + $strip_height) / 2.0}]
+set strip_top [expr {($core_ly + $core_uy + $strip_height) / 2.0 + $strip_shift_north}]
 
 # Even places face south (R0), odd places north (MX): pairs face each other
 # across a channel and stand back to back across the gap.
@@ -134,10 +134,10 @@ foreach side {west east} units [list $west_strip $east_strip] {
     incr index
   }
 
-  # Snapping to rows lowers the strip: centre it again by whole rows
+  # Snapping to rows lowers the strip: set it again by whole rows
   set north [dbu [[[strip_macro [lindex $units 0]] getBBox] yMax]]
   set south [dbu [[[strip_macro [lindex $units end]] getBBox] yMin]]
-  set shift [expr {round((($core_ly + $core_uy) - ($north + $south)) / 2.0 / $row_height) * $row_height}]
+  set shift [expr {round((($core_ly + $core_uy + 2 * $strip_shift_north) - ($north + $south)) / 2.0 / $row_height) * $row_height}]
   foreach unit $units {
     set inst [strip_macro $unit]
     set location [$inst getLocation]

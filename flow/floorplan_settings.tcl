@@ -27,10 +27,12 @@ set site_name CoreSite
 # Macro strips, listed north to south
 set west_strip {vin_fifo win_bank0 win_bank2 win_bank4 win_bank6 cur_bank0}
 set east_strip {win_bank1 win_bank3 win_bank5 win_bank7 cur_bank1 vout_fifo}
-set pass_column 60
+set pass_column 40
 set pin_channel 80
 set back_gap 10
 set macro_halo 10
+# The strips' middle stands this far north of the core's, in whole rows
+set strip_shift_north 49.14
 
 # Signal pins
 set pin_layer_vertical Metal2

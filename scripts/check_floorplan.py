@@ -401,8 +401,9 @@ def check(def_path, flow_dir, interface_path, lef_paths):
                     channel_boxes.append((side, (min(boxes[unit][0], below[0]), below[3] + halo,
                                                  max(boxes[unit][2], below[2]), boxes[unit][1] - halo)))
         strip_middle = (boxes[units[0]][3] + boxes[units[-1]][1]) / 2
-        if abs(strip_middle - centre_y) > 2 * row_height:
-            problems.append(f"middle {strip_middle - centre_y:+.1f} um off the core's")
+        shift = number(settings, "strip_shift_north")
+        if abs(strip_middle - centre_y - shift) > 2 * row_height:
+            problems.append(f"middle {strip_middle - centre_y:+.1f} um off the core's, wanted {shift:+.1f}")
         report.result(f"{side} strip", not problems,
                       "; ".join(problems) or f"{len(units)} macros, pins facing their channels")
 
