@@ -2,6 +2,9 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/setup.tcl
+source $flow_dir/cts_settings.tcl
+set lead_lines {}
+set short_leads {}
 
 foreach path [list $::env(CLOCK_DB) $::env(SPEF_FILE)] {
   if {![file exists $path]} {
@@ -77,6 +80,14 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
   lassign [spread [lmap entry $srams {lindex $entry 0}]] sram_count sram_low sram_mean sram_high
   puts $report [format $row_format $clock registers $count [ns $low] [ns $mean] [ns $high] [ns $skew]]
   puts $report [format $row_format "" SRAMs $sram_count [ns $sram_low] [ns $sram_mean] [ns $sram_high] ""]
+  foreach entry [lsort -real -index 0 $srams] {
+    lassign $entry arrival name
+    set lead [expr {$mean - $arrival}]
+    lappend lead_lines [format "%s leads the %s registers' mean by %s ns" $name $clock [ns $lead]]
+    if {$lead < $macro_clock_lead} {
+      lappend short_leads "$name [ns $lead]"
+    }
+  }
   set ordered [lsort -real -index 0 $registers]
   lappend notes "$clock: first register [lindex $ordered 0 1] at [ns $low], last [lindex $ordered end 1] at\
     [ns $high]; early and late arrivals at the registers from [ns [tcl::mathfunc::min {*}$early_arrivals]]\
@@ -98,5 +109,16 @@ puts $report "Each arrival is taken midway between the early and the late one, a
 foreach note $notes {
   puts $report $note
 }
+puts $report ""
+foreach line $lead_lines {
+  puts $report $line
+}
 close $report
 puts "clock_insertion: report in $report_file"
+
+# The SRAM reads are timed with the macro clocks at least this far ahead,
+# which the clock tree stage sets on estimated wires
+if {[llength $short_leads]} {
+  error "clock_insertion: SRAM clocks under a lead of $macro_clock_lead ns: [join $short_leads {, }]"
+}
+puts "clock_insertion: every SRAM clock pin leads its registers' mean by at least $macro_clock_lead ns"
