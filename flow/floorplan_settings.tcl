@@ -17,11 +17,11 @@ set core_utilization 52
 
 # Utilization of cells and macros over the core that the floorplan check
 # accepts. The 1.5 netlist with its scan flops fills 60.6% of this core at
-# the floorplan. Placement adds repair buffers, and a figure over 66% means
-# that repair has grown the cells by a tenth or more. The clock tree, hold
-# cells and spares add up to 4 points more once routed.
-set utilization_band {60 66}
-set routed_utilization_band {60 70}
+# the floorplan, and the 1.6 trials read 62.7 to 62.9% placed and 64.8 to
+# 65.1% routed. Placed over 64%, repair has grown the cells by 18% or more;
+# routed over 67%, the tree, hold cells and spares have added 15% more.
+set utilization_band {61 64}
+set routed_utilization_band {63 67}
 set site_name CoreSite
 
 # Macro strips, listed north to south
