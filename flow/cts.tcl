@@ -244,8 +244,29 @@ foreach inst [$block getInsts] {
     incr leaves_resized
   }
 }
+
+# A leaf with a few clock pins needs no more than a buf_2
+set small_leaves 0
+if {$small_leaf_loads > 0} {
+  set small_master [[ord::get_db] findMaster $small_leaf_buffer]
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]] && [[$inst getMaster] getName] ne $small_leaf_buffer} {
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output $iterm
+        }
+      }
+      if {[net_loads [$output getNet]] <= $small_leaf_loads} {
+        $inst swapMaster $small_master
+        incr small_leaves
+      }
+    }
+  }
+}
 detailed_placement
 puts "5_1_tree: $leaves_resized leaf buffers taken down to $leaf_clock_buffer"
+puts "5_1_tree: $small_leaves leaves of $small_leaf_loads loads or fewer taken down to $small_leaf_buffer"
 estimate_parasitics -placement
 report_macro_hold 5_1_tree
 
