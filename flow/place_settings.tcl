@@ -1,7 +1,10 @@
 # Placement settings
 
 set gpl_mode -timing_driven
-set place_density 0.60
+# The 1.6 core leaves the logic about 1.1 mm2 of rows. At 0.60 the placer
+# spread it over every band, and at 0.75 the routed wire was 10% shorter;
+# 0.80 crowded the centre column (72%) and fast-corner hold (+0.011 ns).
+set place_density 0.75
 set place_seed 1
 set signal_layers Metal2-Metal5
 
