@@ -226,7 +226,8 @@ signoff: synth equiv gds
 	extra_drc=$$!; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-power || status=1; \
-	$(MAKE) --no-print-directory eco-faults pin-order-check || status=1; \
+	$(MAKE) --no-print-directory eco-faults pin-order-check pin-order-fault || status=1; \
+	$(MAKE) --no-print-directory clock-insertion congestion-map || status=1; \
 	wait $$extra_drc || status=1; \
 	tail -n 4 $(SIGNOFF_OUT).extra_drc.log; \
 	$(MAKE) --no-print-directory handoff || status=1; \
@@ -274,7 +275,7 @@ clock-power:
 
 # Everything that CI runs on a landing
 CI_STEPS := model-test unit bench bench-lanes8 bench-thr-max equiv-mutants result-mutants \
-    control-proof control-mutants signoff-bench synth place equiv equiv-place early check-floorplan
+    control-proof control-mutants signoff-bench synth place equiv equiv-place early check-floorplan pin-order-fault
 ci: $(CI_STEPS)
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 

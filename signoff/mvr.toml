@@ -9,7 +9,11 @@ gds = "build/route/final.gds"
 [power]
 workload = "test=workload"
 
-# Release 1.5, the 150 MHz speed grade
+# Release 1.6, the release 1.5 block at 150 MHz in the 144 Hz variant's slot
+[[goal]]
+figure = "die_area_um2"
+max = 2856000
+
 [[goal]]
 figure = "period_ns"
 max = 6.666
