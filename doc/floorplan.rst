@@ -248,15 +248,195 @@ output reaches no other flop. Each chain starts at the end nearer the scan
 ports. ``scan_out`` no longer comes from the tie of the RTL but from the
 last flop of its chain.
 
+Release 1.6
+-----------
+
+Release 1.6 lays the 1.5 netlist out in the slot that the 144 Hz variant's
+chip gives the refiner: a 1.5:1 die of at most 2,856,000 um2, 85% of the 1.5
+die. The outline is derived from that bound and not from the 52% formula.
+The die takes the tallest whole number of rows that the bound allows with
+six rows of margin north and south, and is 1.5 times as wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - 1.5
+     - 1.6
+   * - die
+     - 2,245.32 x 1,496.88 um, 3,360,975 um2
+     - 2,069.55 x 1,379.70 um, 2,855,358 um2
+   * - core
+     - 2,177.28 x 1,451.52 um (384 rows)
+     - 2,028.96 x 1,334.34 um (353 rows)
+   * - margins west, east, north and south
+     - 33.60, 34.44, 22.68, 22.68 um
+     - 20.16, 20.43, 22.68, 22.68 um
+   * - utilization of the netlist with scan flops
+     - 51.9%
+     - 60.6%
+
+A trial laid the 1.5 netlist on this outline in the 1.5 arrangement (60 um
+pass-through columns, 80 um channels, a placement density of 0.60) through
+routing (``runs/data/trial_1.6.txt``, with its picture). It routed clean,
+but the centre column was 300 um wide, the logic spread into the bands north
+and south of the strips, and the global route's overfull edges went from 83
+on 1.5 to 574, most of them south of the strips at the east strip's inner
+end, where the current buffer's capture stage meets the lanes. Sign-off read
++0.205 ns of functional setup and 41.24 mW, 1.2 mW over 1.5, of which
+0.6 mW was clock tree and delay cells and 0.4 mW repair buffers. The plan
+below keeps the arrangement and sizes each part from what it holds.
+
+Macros. The two strips, their order and their orientations stay as in 1.5:
+the SRAM pins lie along one long edge, so pairs face each other across a
+channel, and the pass-through bus crosses both strips straight over the
+macros on Metal5. Twelve macros turned upright (R90) in one row would take
+1,460 um of width and six channels, but their Metal4 supply pins would then
+run east to west under the Metal5 stripes that must cross them, and two rows
+of 784 um do not fit in 1,334 um.
+
+Channels. Each window or current bank has 140 signal pins (64 ``A_DOUT``, 64
+``A_DIN``, 8 ``A_ADDR`` and four controls) and 206 tied off; a FIFO has 118.
+A channel's 280 signal wires leave through its mouth on the two east-west
+layers, Metal3 and Metal5, at a pitch of 0.42 um, so they need 59 um of
+channel at full use. The global router holds back half of Metal3 and 15% of
+Metal5, which leaves 262 tracks in an 81.6 um channel, a little under the 280
+wires; the trial's channels showed 149 tracks over that adjusted capacity,
+all with free tracks beneath it. The channels therefore stay at 80 um.
+
+Pass-through columns. Each column holds 274 or 273 scan flops (17,400 um2)
+and their port buffers next to the 1,001 um of pin stretch. The trial's
+60 um columns were 27% full. At 40 um they are about 40% full, which leaves
+room for hold cells, and the centre column gains 40 um.
+
+Centre column and bands. Across the core come a 40 um column, a 10 um
+keep-out, the 784.48 um macros and another keep-out on each side, which
+leaves a centre column of 340.0 um (1.5: 448.3 um). The strips are about
+1,003 um tall as placed in a 1,334 um core. The lanes, accumulator and the
+current buffer's capture stage sit south of the strips, by the current
+banks and the output FIFO, and a centred strip left that band 172 um high
+where 1.5 gave it 225. The strips therefore stand 13 rows (49.14 um) north
+of the core's middle. Between the keep-outs and the core's edge this leaves
+205.5 um south and 105.6 um north, where the registers, the input side of
+the sequencer and the north pins' wires run.
+
+The placement density target is 0.75 instead of 0.60, so that the logic
+stays compact rather than spreading over the bands. The trials, each routed
+and read by sign-off's slack and power checks, show the trend:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Columns, strips, density
+     - Routed wire (m)
+     - Functional setup (ns)
+     - Power (mW)
+   * - a
+     - 60 um, centred, 0.60
+     - 3.77
+     - +0.205
+     - 41.24
+   * - d
+     - 40 um, centred, 0.70
+     - 3.58
+     - +0.062
+     - 40.35
+   * - i
+     - 40 um, 49 um north, 0.70, repair aimed at +0.30 ns
+     - 3.75
+     - +0.242
+     - 40.30
+   * - p
+     - as i, density 0.75
+     - 3.40
+     - +0.347
+     - 40.43
+   * - u
+     - as p, leaves of up to six pins on ``buf_2``
+     - 3.42
+     - +0.265
+     - 40.15
+
+A density of 0.80 filled the centre column to 72% and left fast-corner hold
+at +0.011 ns. Power does not follow the wire: trial p had the least wire
+but 0.7 mW more in the clock tree than trial i, whose builder had chosen
+fewer ``buf_8`` drivers. Leaves of up to six clock pins now take a
+``buf_2``, as the builder already gives some of them, which cut 0.28 mW on
+p's placement (trial u). The run record lists every trial.
+
+.. list-table:: Standard-cell density by region, routed trial u
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Density
+   * - centre column
+     - 339.8 x 1,334.3
+     - 69.2%
+   * - north of the west and east strips
+     - 844.4 x 105.6
+     - 54.9%, 20.2%
+   * - south of the west and east strips
+     - 844.4 x 205.5
+     - 55.1%, 51.5%
+   * - pass-through columns
+     - 40.0 x 1,023.3
+     - 36.2%, 31.5%
+   * - channels
+     - 784.5 x 61.6
+     - 10% to 13%
+
+Pass-through bus. The strips keep their heights relative to each other, so
+the bus keeps its eight shared stretches, 647.13 um, and one pin every
+2.37 um. Over the macros Metal5 offers some 1,160 tracks in that height; the
+273 nets at twice the spacing take about 550 of them. The crossing is
+2,029 um instead of 2,177 um and stays inside one cycle.
+
+SRAM reads at 150 MHz. The macros keep their width, so a pin at the far end
+of a macro is still about 400 um of wire from a capture flop at the channel
+mouth, inside the 1.57 ns wire budget of design review row G4. The current
+buffer's capture flops stand in the south band under ``cur_bank0``, so the
+current banks' reads are the longest. The tree now aims each SRAM clock
+0.10 ns past its 1.2 ns lead (0.05 ns before), because in two trials a lead
+fell by up to 0.07 ns after the step and the stage stopped at 1.18 and
+1.19 ns. ``make clock-insertion`` checks every lead again on sign-off's
+parasitics.
+
+Grid and taps. The grid keeps its layers, widths and 60 um pitch, and the
+five VDD and five VSS taps on TopMetal2 stand at sixths of the core's width
+on the north and south edges. The core is 7% narrower, so each tap feeds
+the same share of a smaller, denser block.
+
+Spares, clock root and scan order. The spare clusters keep their 160 um
+radius on a 20 um grid, which gives 53 to 55 clusters on the smaller die,
+two flops in each. The clock root stays at ``clk`` in the middle of the
+south edge, and the scan chains keep their Hilbert order over the die.
+
+Timing on the routed trials. The worst functional paths were in the lanes:
+``lane_count`` to the gradient registers, through a select that reaches all
+four lanes, and the 8x9 multiplies of the product stage. On trial j the
+select path ended on an ``a22oi_1`` driving 140 fF with a 1.8 ns
+transition, which the router's extraction read 58 ps lighter than
+sign-off. A transition limit of 1 ns (and of 0.8 ns) on every net in the
+layout stages was tried on two trials. Their detailed routes had not
+converged after 40 minutes (2,599 and 6,202 violations left), so the limit
+was dropped. The repair on extracted wires aims at +0.30 ns of its own
+view, which extracts without the slow corner's scale; on trial d's
+placement (trial j) it took the routed functional setup from +0.028 to
++0.247 ns in the flow.
+
 Checks
 ------
 
-``scripts/check_floorplan.py`` reads the placed DEF and checks the outline
-(the core's and the die's 1.5:1, the die within one site of width), the
+``scripts/check_floorplan.py`` reads the placed or routed DEF and checks the
+outline (the die's area against its bound and its 1.5:1 within 1%), the
 strips, keep-outs, pin edges against the interface document, pin layers,
 each bus in bit order along its edge, every bit of the pass-through bus at
 one height on both edges, the supply pins, the chains and the pass-through
-columns. It
-accepts a utilization of cells and macros over the core of 51 to 57%.
-Placement adds repair buffers to the 52% of the floorplan, and a value
-outside the band means that the outline no longer fits the netlist.
+columns. It reports the cell density of each region: the centre column, the
+bands north and south of each strip, each channel and the pass-through
+columns. The utilization bands are layout settings. For release 1.6 it
+accepts 61 to 64% of cells and macros over the core once placed and 63 to
+67% once routed; the 1.5 layout (55.5%, and a die 18% over the bound) fails
+it.

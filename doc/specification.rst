@@ -750,3 +750,17 @@ macro to reach its Metal4 supply pins. Supply enters at five VDD and five VSS
 pins on TopMetal2: VDD three on the north edge and two on the south, VSS two
 north and three south. IR drop scales with current, so the limit of 2% at
 1.25 times full-load power is 1.6% at the full-load workload.
+
+Derivative outline of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.5 keep the outline above, sized at 52% utilization.
+Release 1.6 is a derivative: the 1.5 block, with its function, clocks,
+modes, port budgets and pin order, laid out anew from the same RTL in the
+slot that the 144 Hz variant's chip gives it, a 1.5:1 die of at most
+2,856,000 um2 (85% of the 1.5 die). Its outline comes from that bound, not
+from the utilization formula. The pins keep their edges and their sequence
+along every edge, with new coordinates, and every pass-through pair stays
+level across the block. The strips, channels and columns are sized for the
+smaller core in the floorplan note, section "Release 1.6". ``REVISION``
+still reads 0x0104.
