@@ -30,7 +30,12 @@ the bench runs that release 1.4 adds. An eighth round, G1 to G13, is the
 one-reviewer review of the release 1.5 plan (specification, section
 "Timing at 150 MHz"), held on the plan, the trial of the 1.4 RTL at
 6.666 ns and the first RTL and flow changes, with the reviewer's own short
-bench runs at 4 and 8 lanes; its fixes were made before the release run.
+bench runs at 4 and 8 lanes; its fixes were made before the release run. A
+ninth round, A1 to A15, is the one-reviewer review of the release 1.6 plan
+(floorplan note, section "Release 1.6"), held on the plan, the trial in the
+1.5 arrangement at the die bound and the routed trials of the plan's
+floorplan (a, d, h, i, j), each read by sign-off's slack and power checks.
+Trials are named as in the release 1.6 run record.
 
 .. list-table::
    :header-rows: 1
@@ -836,3 +841,158 @@ bench runs at 4 and 8 lanes; its fixes were made before the release run.
      - ``a_sums_spaced`` asks for seven
      - the assertion, seen live (a copy that asks for nine fails in
        ``workload``); ``backend`` unit runs with gaps of 0
+   * - A1
+     - medium
+     - Channel overflow at global route. Trial i had 609 gcell edges over
+       the adjusted capacity by 835 tracks at the route stage's first global
+       route, against 670 and 799 on trial a and 88 and 101 on release 1.5.
+       Of the 177 tracks over inside the channels, 136 lay in the quarter by
+       the pass-through columns, on the bus's nets, and 41 at the mouths
+       that the plan's count of 262 tracks covers. Every overfull edge had
+       free tracks beneath it, and detailed routing ended with no violation.
+     - The 80 um channels stay, from the pin count. The plan quotes the route
+       stage's figures by region; the release's trial u read 466 edges and
+       667 tracks, fewer than trial a, all with free tracks.
+     - ``make congestion-map`` in ``make signoff``; the route stage stops on
+       overflow beyond the free tracks
+   * - A2
+     - medium
+     - The centre column's density around the solver. The column narrows
+       from 448.3 to 339.8 um. Routed, trial i filled it to 67.3% against
+       56.1% on release 1.5, with 50 um squares up to 94% at the mouth
+       between ``win_bank6`` and ``cur_bank0``, and the solver's registers
+       spread from x 354 to 1,652 um. Its endpoints read +0.441 ns at
+       sign-off with 46 under 0.75 ns (1.5: 13). At a density of 0.80 the
+       column reached 71.6% and fast-corner hold +0.011 ns.
+     - The plan takes 0.75, between the trials at 0.70 and 0.80, since it gave
+       the most setup slack (trial p, +0.347 ns) with hold at +0.047 ns; the
+       column is 69.2% full on trial u. No limit on a region's density is
+       checked; the floorplan check reports each region.
+     - ``scripts/check_floorplan.py`` region notes (report only); sign-off
+       setup and hold
+   * - A3
+     - medium
+     - The pass-through crossing at 40 um columns. On trial i the input ports
+       read +0.686 ns, ``pt_in_valid`` to the input gate's enable
+       +0.322 ns, the output ports +1.421 ns and the crossing +2.764 ns, all
+       inside the 4.1 ns and 3.7 ns budgets. The input column's registers
+       were clocked from 0.437 ns before the mean arrival, 13 ps inside the
+       flow's 0.45 ns window, and the columns and margins held 280 of the
+       route stage's overfull tracks (75 with 60 um columns).
+     - The columns stay at 40 um, which gives the centre column 40 um. Port
+       skew stays sign-off's to judge (at most 0.5 ns with macros); the
+       clock tree stage keeps its 0.45 ns window. A 50 um column was not
+       tried.
+     - sign-off setup and hold at the ``pt_*`` ports and its clocks check in
+       the release run
+   * - A4
+     - low
+     - An SRAM read into its capture flop with the macro's clock late. The
+       clock tree stage stops under a lead of 1.2 ns on estimated wires, and
+       nothing checked the lead on the routed layout. With each lead cut to
+       1.2 ns the worst read would still have +0.463 ns on trial i. The
+       worst reads are the current banks, whose capture flops stand in the
+       south band under ``cur_bank0``, not at a channel mouth.
+     - The tree aims 0.10 ns past the lead. ``make clock-insertion`` gives
+       every SRAM clock's lead on sign-off's parasitics and stops under
+       1.2 ns (seen to stop with the lead set to 1.7 ns). The plan names the
+       current banks' reads.
+     - ``make clock-insertion`` in ``make signoff``; the ``5_cts`` lead lines
+   * - A5
+     - low
+     - Hold at the fast corner in a denser placement. Trials i, j and a read
+       +0.058, +0.057 and +0.061 ns against +0.075 ns on release 1.5, and
+       trial h (0.80) +0.011 ns. Trial i held 1,295 hold cells (0.196 mW;
+       1.5: 977, 0.154 mW).
+     - The hold margins stay at 0.03 ns and the density at 0.75, which read
+       +0.047 ns (p) and +0.065 ns (u).
+     - sign-off ``hold_slack_ns``; the route stage's ``6_4`` report
+   * - A6
+     - low
+     - IR drop on the smaller grid, limit 1.6%. The pins, widths and 60 um
+       pitch stay, the core is shorter and power is about the same, so the
+       drop should stay near 1.5's 0.50%, but no trial ran sign-off's ``ir``
+       check.
+     - Sign-off's ``ir`` check in the release run gives the figure.
+     - sign-off ``ir_drop_pct``
+   * - A7
+     - note
+     - Spare reach at the strips' ends. Trial i has 55 clusters and 110 spare
+       flops, every register and clock gate within 174.4 um, worst
+       ``cur_bank0``'s clock gate in the west channel; the strips' ends read
+       172.1 and 158.2 um.
+     - The 160 um radius, 20 um grid and 175 um reach stay.
+     - ``scripts/spare_report.py`` in the own checks
+   * - A8
+     - medium
+     - The floorplan check's utilization window. Every trial passed the
+       first 1.6 bands (60 to 66% placed, 60 to 70% routed), and 66% of the
+       core allows the cells to grow by 28%, not a tenth.
+     - The bands are 61 to 64% placed and 63 to 67% routed, with their real
+       growth in the settings' comment. The 1.5 layout fails them.
+     - ``make check-floorplan`` in CI; the own checks of ``make signoff``
+   * - A9
+     - high
+     - Full-load power against 40.2 mW. Trials i and j read 40.302 and
+       40.349 mW against 40.059 mW on release 1.5. The cut from trial a's
+       41.24 mW is not a margin to the goal.
+     - Leaves of up to six clock pins take a ``buf_2``, which cut 0.28 mW on
+       trial p's placement; trial u read 40.149 mW. Power recovery on the
+       global routes (40.25 mW) broke shift-mode setup, as in release 1.5's
+       run 15, and smaller drivers in the trees behind the gates cost 0.5 ns
+       of setup at global route; neither was taken.
+     - sign-off's ``power_mw`` goal in the release run
+   * - A10
+     - medium
+     - Flow against sign-off within 50 ps in both modes. Trial j read 55 ps
+       optimistic in functional setup, trial i 101 ps pessimistic in shift,
+       trial a 72 ps in shift. The route stage's aim assumed 1.5's 40 ps the
+       other way.
+     - Both modes are measured on the release database by ``make timing``,
+       and the run record gives the cause of any figure over 50 ps. A new
+       capacitance factor is taken only if one value puts 1.3, 1.5 and 1.6
+       within 50 ps.
+     - ``make timing`` against sign-off's parasitics, release run record
+   * - A11
+     - low
+     - Clock insertion delay no longer than 1.5's. At sign-off the mean
+       ``clk`` arrival was 2.899 ns on trial i against 3.094 ns, but the
+       neighbours' budgets count from the block's arrival, so the
+       integration notes must take the 1.6 figures.
+     - The integration notes quote the release's ``make clock-insertion``
+       figures.
+     - ``make clock-insertion``; sign-off's clocks check
+   * - A12
+     - low
+     - The north band after the strips move north. As placed the strips are
+       1,003 um tall, so the bands are 105.6 um north and 205.5 um south,
+       not the 123 and 221 um that the plan first gave. The north band
+       routed without an overfull edge and the north ports kept their margin
+       (``vin_valid`` +0.507 ns, 1.5: +0.543).
+     - The plan gives the depths that the check measures.
+     - ``scripts/check_floorplan.py`` region notes; sign-off setup at the
+       north ports
+   * - A13
+     - medium
+     - The 1 ns transition limit's cost was unknown: no trial had run it.
+     - Two trials ran it at 1.0 and 0.8 ns; their detailed routes had not
+       converged after 40 minutes, and the limit was dropped.
+     - trials n and o in the run record
+   * - A14
+     - medium
+     - The shift mode's reset path. Trial i's shift setup was +0.175 ns
+       (1.5: +1.119): from ``rst_n`` through the test bypass mux and a chain
+       of 19 buffers to a reset pin, bounded to one period.
+     - Not changed. Trial u reads +1.286 ns in shift; the reset tree is not
+       built before repair, and the chain stays a weakness of the repair.
+     - sign-off's shift setup goal
+   * - A15
+     - medium
+     - The plan's evidence against its settings. Its density table came from
+       trial i, which lacked two of the plan's settings, its wire cut held
+       for trial j but not i, and the lead stops of 1.18 and 1.19 ns came
+       from trials whose builds were not kept.
+     - The plan now quotes trial u, which has every setting of the release,
+       and lists each trial's figures; the two stopped trials are named in
+       the run record with the stage's message only.
+     - the run record's trial table
