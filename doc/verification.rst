@@ -951,6 +951,30 @@ build:
 The register means are sign-off's 3.094 and 1.119 ns. The latest register
 is 0.145 ns (``clk``) and 0.018 ns (``ring_clk``) later than the mean.
 
+The report also gives each SRAM clock pin's lead over its clock's register
+mean and stops when one is under the clock tree's 1.2 ns lead, since the
+tree sets the lead on estimated wires. On a 1.6 trial layout the leads were
+1.283 to 1.743 ns; with the lead raised to 1.7 ns in a copy of the settings
+the report stopped and named nine pins.
+
+Release 1.6 checks
+~~~~~~~~~~~~~~~~~~
+
+Release 1.6 keeps the RTL, bench and function of 1.5, so every RTL check
+stands as in 1.5. The layout checks change with the outline:
+
+* ``scripts/check_floorplan.py`` checks the die's area against its bound of
+  2,856,000 um2 and its aspect within 1% of 1.5:1, and takes its
+  utilization bands (61 to 64% placed, 63 to 67% routed) and the strips'
+  shift from the layout settings. On the 1.5 routed DEF it fails twice, on
+  the utilization (55.5%) and on the die area (3,360,975 um2).
+* ``make pin-order-check`` holds the 1.6 pins to 1.5's sequence (above).
+* ``make eco-faults`` runs the twelve change lists on the 1.6 routed
+  database, which has other spares in other places than 1.5's; every list
+  gave its expected verdict on a 1.6 trial database.
+* ``scripts/congestion_map.py`` (``make congestion-map``) is a report. It
+  stops when it cannot read every entry of the router's congestion report.
+
 Known weaknesses
 ----------------
 
