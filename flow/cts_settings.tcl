@@ -13,6 +13,9 @@ set leaf_clock_buffer sg13g2_buf_4
 # some of them. On a 1.6 trial this cut full-load power by 0.28 mW.
 set small_leaf_loads 6
 set small_leaf_buffer sg13g2_buf_2
+# Span of the pins, um, up to which a leaf that drives registers keeps a
+# buf_2 once routed: the builder's own buf_2 leaves spanned at most 93 um
+set small_leaf_span 100
 set max_skew 0.12
 
 # The ungated registers' branch starts at one buffer

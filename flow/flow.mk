@@ -72,7 +72,7 @@ SHIFT_SDC := constraints/$(TOP)_shift.sdc
 
 CTS_SCRIPTS := flow/setup.tcl $(ROUTER_HOOKS) flow/cts.tcl flow/cts_settings.tcl flow/place_settings.tcl \
     flow/spares.tcl flow/spare_settings.tcl
-ROUTE_SCRIPTS := flow/setup.tcl $(ROUTER_HOOKS) flow/route.tcl flow/route_settings.tcl flow/place_settings.tcl
+ROUTE_SCRIPTS := flow/setup.tcl $(ROUTER_HOOKS) flow/route.tcl flow/route_settings.tcl flow/place_settings.tcl flow/cts_settings.tcl
 FINISH_SCRIPTS := flow/setup.tcl $(ROUTER_HOOKS) flow/finish.tcl flow/route_settings.tcl
 
 # $(call route_step,SCRIPT,FOLDER,LOG): a stage after placement, in its own folder

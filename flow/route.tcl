@@ -5,6 +5,7 @@ set timing_corners {slow fast}
 source $flow_dir/setup.tcl
 source $flow_dir/place_settings.tcl
 source $flow_dir/route_settings.tcl
+source $flow_dir/cts_settings.tcl
 
 read_db $::env(CTS_DB)
 set ::clock_tree_built 1
@@ -147,6 +148,69 @@ read_shift_mode
 read_extracted_parasitics $::env(SHIFT_SDC_FILE)
 report_stage 6_4_shift
 flow_hook repair_extracted
+
+# Clock leaves that the tree stage gave a buf_2 by their pin count alone.
+# Where one drives registers spread wider than the builder's own buf_2
+# leaves, their clock pins can miss the clock slew limit at the typical
+# corner, so it goes back to the leaf size, and the cells and nets that
+# move are routed again.
+set wide_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]] || [[$inst getMaster] getName] ne $small_leaf_buffer} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_net [$iterm getNet]
+    }
+  }
+  set xs {}
+  set ys {}
+  set registers 0
+  foreach iterm [$leaf_net getITerms] {
+    set sink [$iterm getInst]
+    lappend xs [[$sink getBBox] xCenter]
+    lappend ys [[$sink getBBox] yCenter]
+    if {$sink ne $inst && ![string match *lgcp* [[$sink getMaster] getName]]} {
+      incr registers
+    }
+  }
+  set span [dbu [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$registers > 0 && $span > $small_leaf_span} {
+    lappend wide_leaves $inst
+  }
+}
+if {[llength $wide_leaves] > 0} {
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  global_route -start_incremental
+  set leaf_master [[ord::get_db] findMaster $leaf_clock_buffer]
+  foreach inst $wide_leaves {
+    $inst swapMaster $leaf_master
+  }
+  detailed_placement
+  set moved_nets {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $wide_leaves $inst] < 0 && [dict get $places [$inst getName]] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set moved_nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+  foreach net [dict values $moved_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports_dir/6_4_leaf_drc.rpt -verbose 0
+}
+puts "6_4_leaves: [llength $wide_leaves] clock leaves back to $leaf_clock_buffer, [expr {[llength $wide_leaves] ? [dict size $moved_nets] : 0}] nets routed again"
 
 # Scan enable, from its port to the scan flops at the slow corner
 report_checks -from [get_ports scan_en] -path_delay max -scenes slow -group_path_count 3 \
