@@ -14,8 +14,11 @@ set leaf_clock_buffer sg13g2_buf_4
 set small_leaf_loads 6
 set small_leaf_buffer sg13g2_buf_2
 # Span of the pins, um, up to which a leaf that drives registers keeps a
-# buf_2 once routed: the builder's own buf_2 leaves spanned at most 93 um
-set small_leaf_span 100
+# buf_2 once routed. On the routed 1.6 trial, at the typical corner on
+# sign-off's parasitics, the register clock pins behind such leaves stayed
+# under 115 ps up to a span of 255 um and reached 167 ps at 375 um, against
+# a limit of 150 ps; 300 um is about 135 ps on that trend.
+set small_leaf_span 300
 set max_skew 0.12
 
 # The ungated registers' branch starts at one buffer
