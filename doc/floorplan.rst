@@ -409,7 +409,7 @@ on the north and south edges. The core is 7% narrower, so each tap feeds
 the same share of a smaller, denser block.
 
 Spares, clock root and scan order. The spare clusters keep their 160 um
-radius on a 20 um grid, which gives 53 to 55 clusters on the smaller die,
+radius on a 20 um grid, which gives 51 to 55 clusters on the smaller die,
 two flops in each. The clock root stays at ``clk`` in the middle of the
 south edge, and the scan chains keep their Hilbert order over the die.
 

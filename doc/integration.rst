@@ -1,7 +1,8 @@
 Integration notes
 =================
 
-The refiner is delivered as one flat hard macro, 2,245.32 x 1,496.88 um, with
+The refiner is delivered as one flat hard macro, 2,069.55 x 1,379.70 um from
+release 1.6 (2,245.32 x 1,496.88 um for releases 1.0 to 1.5), with
 its 12 SRAMs inside. This note is for the chip team: what the block needs
 from the chip, what the hand-off files are, and where the figures come from.
 The ports themselves are specified in the interface document. Figures below
@@ -10,7 +11,8 @@ come from the release run named in the README.
 Outline and orientation
 -----------------------
 
-The die is 2,245.32 um wide and 1,496.88 um tall (1.5:1, 3,360,975 um2), and
+The die of release 1.6 is 2,069.55 um wide and 1,379.70 um tall (1.5:1,
+2,855,358 um2; releases 1.0 to 1.5: 2,245.32 x 1,496.88 um), and
 is meant to be placed unrotated (R0, the orientation of the DEF and the LEF
 abstract), with ``win_*``, ``cur_*`` and ``vin_*`` on the north edge. A
 mirrored placement works electrically but reverses the pin order that the
@@ -40,7 +42,8 @@ neighbours route to.
 
 Every bus is in bit order along its edge. The pass-through bus enters and
 leaves at the same heights, bit ``n`` of ``pt_in_data`` level with bit ``n``
-of ``pt_out_data``, spread from y = 246.96 to 1,246.98 um in eight stretches,
+of ``pt_out_data``, spread from y = 239.40 to 1,239.42 um in release 1.6
+(246.96 to 1,246.98 um before) in eight stretches,
 so the memory controller and the frame interpolator connect to it without
 reordering. ``mvr_pins.csv`` and the pin order document give each pin's edge,
 layer, centre and width.
@@ -441,3 +444,56 @@ all free (60 clusters, 840 cells, 120 of them flops, every register within 174.1
 since the 1.4 registers are now in the RTL; the chains hold 4,034
 flops in all, seven of 562 on ``clk`` and one of 100 on ``ring_clk``, so
 every test pattern must be made again for 1.5.
+
+Release 1.6
+-----------
+
+Release 1.6 is the release 1.5 block, laid out anew from the same RTL in
+the slot that the 144 Hz variant's chip gives the refiner: a 1.5:1 die of
+at most 2,856,000 um2. It takes the chip's slot, not 1.5's place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Against 1.5
+   * - outline
+     - new: 2,069.55 x 1,379.70 um, 2,855,358 um2 (1.5: 2,245.32 x
+       1,496.88 um), placed unrotated as before
+   * - signal pins
+     - same edges, layers and sequence along every edge, new coordinates
+       (``doc/pin_order.rst`` and ``mvr_pins.csv`` from the 1.6 DEF); the
+       pass-through pairs stay level, from y = 239.40 to 1,239.42 um
+   * - supply taps
+     - five VDD and five VSS on TopMetal2, 24 um wide, at new coordinates:
+       north VDD, VSS, VDD, VSS, VDD at x = 335.16, 725.16, 1,055.16,
+       1,385.16 and 1,715.16 um; south VSS, VDD, VSS, VDD, VSS at x =
+       365.16, 695.16, 1,025.16, 1,355.16 and 1,685.16 um
+   * - LEF abstract
+     - new: outline, pins and obstructions of the 1.6 layout
+   * - every mask (base layers, metal and vias)
+     - new: the layout is a new implementation
+   * - GDS, DEF, netlist, SPEF and Liberty at three corners, SDC per mode
+       and corner
+     - new
+   * - clock arrival at the registers, slow corner (mean)
+     - ``clk`` 2.90 ns (1.5: 3.09), ``ring_clk`` 1.32 ns (1.5: 1.12)
+   * - full-load power (sign-off, typical corner)
+     - 40.16 mW (1.5: 40.06 mW); 14.1 mW/mm2 over the die (1.5: 11.9)
+   * - supply current per net at full load, and at 1.25 times that load
+     - 33.47 and 41.83 mA (1.5: 33.38 and 41.73 mA)
+   * - function, ``REVISION`` (0x0104), ports, formats, register map,
+       port budgets in ns, clocks and modes
+     - unchanged
+
+The port budgets count from the mean clock arrival at the block's
+registers, so the neighbours take the 1.6 timing views and the arrivals
+above: ``clk`` arrives 0.20 ns earlier than on 1.5 and ``ring_clk`` 0.20 ns
+later. The block draws about the same current from a die 15% smaller, so
+the chip's grid over the slot carries 18% more current per area.
+
+Spares: the 1.6 layout holds its own spare clusters by the rules of 1.3,
+all free (51 clusters, 714 cells, 102 of them flops, every register and clock gate within 171.6 um of a cluster). Their names and places differ from 1.5's, and the
+metal-only stage's change lists look them up at run time. The chains are
+1.5's, 4,034 flops in eight chains, but their order follows the new
+placement, so every test pattern must be made again for 1.6.
