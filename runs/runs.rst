@@ -285,3 +285,39 @@ macros. Each row names its record.
      - 0
      - 630,789
      - 2026-12-25-release-1.5
+   * - release 1.6: trial of the 1.5 netlist in the 1.5 arrangement at the
+       die bound (trial a)
+     - 3c9dc48
+     - routed; sign-off slack and power only (41.24 mW)
+     - +0.205
+     - 0
+     - +0.061 (fast)
+     - 670 edges over the adjusted capacity, all with free tracks
+     - not run
+     - not read
+     - 2026-12-25-release-1.6
+   * - release 1.6: trials b to x (columns, strip shift, density, repair
+       aim, clock leaves)
+     - 7e3e49d to e11ed9b and trial settings
+     - see the record's table of trials; u with the leaf step is the
+       release's flow
+     - +0.265 (u)
+     - 0
+     - +0.065 (fast, u)
+     - all with free tracks where routed
+     - not run
+     - not read
+     - 2026-12-25-release-1.6
+   * - release 1.6: make signoff from a clean checkout
+     - e11ed9b
+     - sign-off PASS (release, 31 passed, goals 8 of 8, record 18 of 18),
+       extra DRC rules, own checks, the stage's fault lists, pin sequence,
+       hand-off; sign-off's own quarter-load run 38.1% against 38.0%, so
+       make exited 2 after 51 min
+     - +0.265
+     - 0
+     - +0.064 (fast)
+     - 466 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 634,969
+     - 2026-12-25-release-1.6
