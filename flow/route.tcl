@@ -180,6 +180,17 @@ foreach inst [$block getInsts] {
     lappend wide_leaves $inst
   }
 }
+
+# The ungated registers' branch toggles in every cycle at any load, so its
+# buffers below the branch's first one are held to the leaf size too
+set free_branch_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_*_clk_free* [$inst getName]]
+      && [lsearch -exact $clock_buffers [[$inst getMaster] getName]] > [lsearch -exact $clock_buffers $leaf_clock_buffer]} {
+    lappend free_branch_buffers $inst
+  }
+}
+set wide_leaves [concat $wide_leaves $free_branch_buffers]
 if {[llength $wide_leaves] > 0} {
   set places {}
   foreach inst [$block getInsts] {
@@ -210,7 +221,7 @@ if {[llength $wide_leaves] > 0} {
   global_route -end_incremental
   detailed_route -output_drc $reports_dir/6_4_leaf_drc.rpt -verbose 0
 }
-puts "6_4_leaves: [llength $wide_leaves] clock leaves back to $leaf_clock_buffer, [expr {[llength $wide_leaves] ? [dict size $moved_nets] : 0}] nets routed again"
+puts "6_4_leaves: [expr {[llength $wide_leaves] - [llength $free_branch_buffers]}] clock leaves and [llength $free_branch_buffers] ungated branch buffers to $leaf_clock_buffer, [expr {[llength $wide_leaves] ? [dict size $moved_nets] : 0}] nets routed again"
 
 # Scan enable, from its port to the scan flops at the slow corner
 report_checks -from [get_ports scan_en] -path_delay max -scenes slow -group_path_count 3 \
