@@ -10,29 +10,37 @@ budgets, pin edges and pin sequence are 1.5's, and ``REVISION`` still reads
 1.6"). The plan is in the floorplan note, section "Release 1.6", and its
 review in the design review, rows A1 to A15.
 
-``make signoff`` ran from a clean clone of commit e11ed9b, with an empty
-home, on 4 router threads and up to 8 sign-off cores, and exited 2
-after 51 minutes (3,078 s), on its ``signoff-power`` step alone. The flow
-rebuilt everything from synthesis. The release run ended
-``SIGNOFF PASS mvr: 31 passed; not applicable: frozen, rebuilt, levels``,
-with goals 8 of 8 (die area, period, functional and shift setup, hold,
-power and the common goals) and record 18 of 18. ``runs/signoff.csv`` was
-renewed (commit 1b0be0e) by a ``--record`` run of trial u, the release's
-layout before the route stage's clock leaf step, and the release's figures
-lie within 2% of it. DRC with the kit's extra rules passed (1,698 s), the
-strict antenna deck found 0 markers in 31 rule categories (1,166 s), and
-every own check passed: floorplan with its 1.6 window, scan shift through 8
-chains (4,034 flops), reset unknowns on the RTL and the final netlist,
-gated share 96.0%, power runs (quarter 37.7%, idle 7.2% of full load in
-standard cells), spares. The metal-only stage's twelve change lists gave
-their expected verdicts on the 1.6 database, the pin sequence equals
-1.5's on every edge, the clock arrival report found every SRAM lead at
-1.28 ns or more, and the hand-off was written with its views held to the
-flat block. Sign-off's own quarter-load run read 38.1% of full load in
-standard cells against the 38.0% limit (idle 7.0%), and ``make
-signoff-power`` failed on it; that is the one target of the release that is
-not met besides the shift-mode correlation (below). A clean-clone CI run
-(``make ci``, 17 steps) passed on e11ed9b in 34 minutes (2,029 s).
+``make signoff`` ran from a clean clone of commit 2aa14c7, with an empty
+home, on 4 router threads and up to 8 sign-off cores, and exited 0 after
+48 minutes (2,851 s). The flow
+rebuilt everything from synthesis. The release run ended ``SIGNOFF PASS
+mvr: 31 passed; not applicable: frozen, rebuilt, levels``, with goals 8 of 8
+(die area, period, functional and shift setup, hold, power and the common
+goals) and record 18 of 18. ``runs/signoff.csv`` was renewed (commit
+1b0be0e) by a ``--record`` run of trial u, the release's layout before the
+route stage's clock step, and the release's figures lie within 2% of it.
+DRC with the kit's extra rules passed (1,580 s), the strict antenna deck
+found 0 markers in 31 rule categories (1,137 s), and every own check
+passed: floorplan with its 1.6 window, scan shift through 8 chains (4,034
+flops), reset unknowns on the RTL and the final netlist, gated share 96.0%,
+power runs (quarter 37.4%, idle 6.8% of full load in standard cells),
+spares. Sign-off's own quarter and idle runs read 37.9% and 6.7%. The
+metal-only stage's twelve change lists gave their expected verdicts on the
+1.6 database, the pin sequence equals 1.5's on every edge, the clock arrival
+report found every SRAM lead at 1.29 ns or more, and the hand-off was
+written with its views held to the flat block (DEF sha256 30c99609...).
+
+A first release run, of e11ed9b, had ended the same way in sign-off (SIGNOFF
+PASS, 40.161 mW, hold +0.064 ns) but exited 2 after 51 minutes (3,078 s):
+sign-off's own quarter-load run read 38.1% of full load in standard cells
+against the 38.0% limit. Its power breakdown showed the cause. The ungated
+clock branch, which toggles at any load, had grown to 35 cells and
+0.673 mW (1.5: 26 cells, 0.413 mW), most of it in ``buf_8`` drivers. Commit
+2aa14c7 takes that branch's buffers below its first one down to ``buf_4`` in
+the route stage's clock step on the routed database (19 buffers), which
+left everything else of the layout as it was. A clean-clone CI run (``make
+ci``, 17 steps) passed on e11ed9b in 34 minutes (2,029 s); 2aa14c7 changes
+the route stage alone, which CI does not run.
 
 Outline and plan
 ----------------
@@ -198,9 +206,14 @@ builder already gives some of them, cut 0.28 mW (trial u, 40.149 mW), but
 one leaf over 375 um left five register clock pins at 166.6 ps at the
 typical corner, over the 150 ps limit. The route stage now takes register
 leaves wider than 300 um back to ``buf_4`` on the routed database and routes
-the moved cells and nets again; in the release that was 3 leaves and 10
-nets, and power read 40.161 mW. Taking every register leaf over 100 um back
-(33 leaves, trial x) had cost 0.067 mW and missed the goal.
+the moved cells and nets again; in e11ed9b's run that was 3 leaves and 10
+nets, and power read 40.161 mW. The same step now holds the ungated
+branch's buffers to ``buf_4`` (19 more), and the release reads 40.020 mW,
+with sign-off's own quarter-load ratio at 37.9%. Those buffers made the
+ungated registers later, so port skew rose from 332 to 416 ps (bound
+500 ps), the registers' arrival spread from 0.48 to 0.75 ns, and hold fell
+from +0.064 to +0.021 ns at the fast corner. Taking every register leaf
+over 100 um back instead (33 leaves, trial x) had cost 0.067 mW.
 
 Setup followed the repair on extracted wires. That repair extracts at
 nominal capacitance, without the slow corner's scale, and read 0.09 to
@@ -216,7 +229,7 @@ Before and after
 ----------------
 
 Sign-off figures of the release runs: 1.5 from the clean-clone run of
-57f600b, 1.6 from the clean-clone run of e11ed9b.
+57f600b, 1.6 from the clean-clone run of 2aa14c7.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +248,7 @@ Sign-off figures of the release runs: 1.5 from the clean-clone run of
      -
    * - placed cells, cell area (um2)
      - 43,111, 630,789
-     - 43,768, 634,969
+     - 43,768, 634,797
      -
    * - utilization (cells and macros over the core)
      - 55.5%
@@ -248,11 +261,11 @@ Sign-off figures of the release runs: 1.5 from the clean-clone run of
      -
    * - wire length (m): Metal2, Metal3, Metal4, Metal5, all
      - 0.540, 1.040, 0.870, 1.289, 3.739
-     - 0.550, 1.005, 0.795, 1.125, 3.475
+     - 0.552, 1.005, 0.794, 1.124, 3.475
      -
    * - vias
      - 334,766
-     - 337,073
+     - 337,243
      -
    * - first global route: gcell edges over the adjusted capacity, tracks
      - 88, 101
@@ -260,52 +273,52 @@ Sign-off figures of the release runs: 1.5 from the clean-clone run of
      -
    * - setup, functional and shift, slow corner (ns)
      - +0.304, +1.119
-     - +0.265, +1.287
+     - +0.265, +1.281
      - at least +0.20, 0
    * - hold, fast corner (ns)
      - +0.075
-     - +0.064
+     - +0.021
      - at least 0
    * - full-load power (mW)
      - 40.059
-     - 40.161
+     - 40.020
      - at most 40.2
    * - internal, switching, leakage (mW)
      - 25.919, 14.130, 0.010
-     - 25.959, 14.191, 0.010
+     - 25.852, 14.158, 0.010
      -
    * - clock network, sequential, combinational, macros (mW)
      - 7.397, 16.976, 10.549, 5.137
-     - 7.697, 16.861, 10.467, 5.134
+     - 7.558, 16.861, 10.467, 5.134
      -
    * - workload energy (nJ)
      - 4,609
-     - 4,621
+     - 4,605
      -
    * - quarter and idle standard-cell power over full load, power runs
        (sign-off's own run)
      - 36.6% (37.1%), 6.2% (6.1%)
-     - 37.7% (38.1%, over), 7.2% (7.0%)
+     - 37.4% (37.9%), 6.8% (6.7%)
      - 38%, 15%
    * - static IR drop
      - 0.50% (6.03 mV)
-     - 0.51% (6.14 mV)
+     - 0.51% (6.12 mV)
      - 1.6%
    * - ``clk`` arrival at the registers, slow corner, mean (min to max)
      - 3.094 (2.791 to 3.239)
-     - 2.896 (2.563 to 3.041)
+     - 2.901 (2.566 to 3.317)
      - no longer than 1.5's
    * - ``ring_clk`` arrival, slow corner, mean
      - 1.119
-     - 1.316
+     - 1.309
      -
    * - clock skew, port skew (ps); clock slew at typical (ps)
      - 447, 303; 93.1
-     - 477, 332; 120.0
+     - 751, 416; 120.0
      - port skew 500; slew 150
    * - wire capacitance, slow corner (pF)
      - 611.6
-     - 586.7
+     - 586.6
      -
 
 By region the router's overfull edges at the first global route lay in the
@@ -325,7 +338,7 @@ runs in lane 0, ``gradient_y[1]`` to ``product_yt[17]`` (sign-off +0.265 ns),
 the 8x9 multiply of the product stage, as on 1.5; the accumulator is now
 second (+0.265 ns in the flow, 39 endpoints within 0.75 ns). The worst shift
 path is the reset recovery from ``rst_n`` through the test bypass to
-``bank_control[6].address[0]`` (+1.287 ns).
+``bank_control[6].address[0]`` (+1.281 ns).
 
 Power by group against 1.5: the clock network rose 0.30 mW (its leaves and
 the builder's branch drivers), while sequential and combinational power fell
@@ -337,9 +350,9 @@ Correlation
 
 The route stage's capacitance factor stays at 1.075. ``make timing`` on the
 release database read functional setup +0.216 ns with the flow's extraction
-against +0.265 ns at sign-off (49 ps under) and shift setup +1.342 against
-+1.287 ns (55 ps over); hold agreed within 5 ps. With sign-off's parasitics
-in the flow's timer the same paths read +0.264 and +1.299 ns, so the
+against +0.265 ns at sign-off (49 ps under) and shift setup +1.332 against
++1.281 ns (51 ps over); hold agreed within 2 ps. With sign-off's parasitics
+in the flow's timer the same paths read +0.264 and +1.295 ns, so the
 difference is the extraction, not the timer. The two modes part in
 opposite directions, as on 1.5 (40 ps under, 42 over): the functional worst
 is a lane's multiply, on short nets that the router's extraction reads
@@ -347,7 +360,7 @@ heavier, and the shift worst a reset tree of long buffered nets that it
 reads lighter. A larger factor would bring shift in and push functional
 further out, so no single value puts 1.6 within 50 ps in both modes, and
 the factor was not refitted (1.3 reads 59 ps under with it, 1.5 40 and 42
-ps). Shift misses the 50 ps target by 5 ps; it is listed below.
+ps). Shift misses the 50 ps target by 1 ps; it is listed below.
 
 Checks
 ------
@@ -367,10 +380,10 @@ Checks
    * - scan shift, reset unknowns (RTL and netlist), gated share
      - pass; 96.0% (3,874 of 4,034)
    * - power runs
-     - quarter 37.7%, idle 7.2% of full load in standard cells
+     - quarter 37.4%, idle 6.8% of full load in standard cells
    * - sign-off's own quarter and idle runs (``make signoff-power``)
-     - quarter 13.891 mW, 38.1% in standard cells (limit 38.0%): fails;
-       idle 2.471 mW, 7.0%
+     - quarter 13.751 mW, 37.9% in standard cells (limit 38.0%); idle
+       2.332 mW, 6.7% (e11ed9b's run: 38.1%, over)
    * - spares (``scripts/spare_report.py``)
      - 51 clusters of 14 cells of 11 kinds, 13,232 um2 (2.14% of cell
        area), 102 flops, every register and clock gate within 171.6 um
@@ -383,8 +396,8 @@ Checks
      - 12 of 12 as expected on the 1.6 database; the lists picked spares
        c39 and c46 here (c52 and c44 on 1.5)
    * - clock arrival (``make clock-insertion``)
-     - ``clk`` 2.563 to 3.041 ns, mean 2.896, skew 0.478; SRAM leads
-       1.28 ns or more; ``ring_clk`` mean 1.317 ns
+     - ``clk`` 2.566 to 3.317 ns, mean 2.901, skew 0.751; SRAM leads
+       1.29 ns or more; ``ring_clk`` mean 1.310 ns
 
 Hand-off
 --------
@@ -392,7 +405,7 @@ Hand-off
 ``make handoff`` wrote the GDS, DEF, netlist, LEF abstract, Liberty and
 SPEF at three corners, SDC per mode and corner, the pin list with the new
 coordinates, the port reference and the power, IR and current-density
-reports, with checksums and a manifest naming e11ed9b and the sign-off run.
+reports, with checksums and a manifest naming 2aa14c7 and the sign-off run.
 The Liberty views agree with flat timing of the block within the 2 ps
 optimistic and 15 ps pessimistic bounds. The integration notes' section for
 1.6 lists what changes for the chip (outline, pin and tap coordinates, the
@@ -402,20 +415,15 @@ does not.
 What stays open
 ---------------
 
-* Sign-off's own quarter-load run reads 38.1% of full-load standard-cell
-  power against the 38.0% limit (the power runs 37.7%), so ``make
-  signoff`` exits non-zero on ``signoff-power``. Full-load power fell with
-  the smaller clock leaves and the quarter-load power, which the always-on
-  clock trunk dominates, fell less. No attempt at this target was made
-  after the release run.
-* Flow against sign-off in the shift mode: 55 ps, over the 50 ps target;
+* Flow against sign-off in the shift mode: 51 ps, over the 50 ps target;
   functional 49 ps. The cause is above; no factor fixes both.
-* Power meets its goal by 0.04 mW, and layouts of the same netlist differed
-  by up to 0.7 mW in the clock tree alone.
-* The quarter-load ratio is 37.7% by the power runs against 38%.
-* ``ring_clk`` now arrives 0.20 ns later at its registers (1.316 ns against
-  1.119 ns); ``clk``, whose arrival the target names, arrives 0.20 ns
-  earlier.
+* Power meets its goal by 0.18 mW, the quarter-load ratio by 0.1 point
+  (sign-off's own run) and hold by 21 ps; layouts of the same netlist
+  differed by up to 0.7 mW in the clock tree alone.
+* ``ring_clk`` now arrives 0.19 ns later at its registers (1.310 ns against
+  1.119 ns). ``clk``'s mean arrival is 0.19 ns earlier, but its latest
+  register, on the ungated branch, is 0.08 ns later than 1.5's (3.317
+  against 3.239 ns).
 * Clock leaves that drive only clock gates keep a ``buf_2`` whatever their
   span (one is 1.2 mm long); their slew is within the kit's limits and
   sign-off's electrical check, but is not held to the register pins' 150 ps.

@@ -308,16 +308,27 @@ macros. Each row names its record.
      - not run
      - not read
      - 2026-12-25-release-1.6
-   * - release 1.6: make signoff from a clean checkout
+   * - release 1.6: make signoff from a clean checkout (first run)
      - e11ed9b
      - sign-off PASS (release, 31 passed, goals 8 of 8, record 18 of 18),
-       extra DRC rules, own checks, the stage's fault lists, pin sequence,
-       hand-off; sign-off's own quarter-load run 38.1% against 38.0%, so
-       make exited 2 after 51 min
+       every other check passed; sign-off's own quarter-load run 38.1%
+       against 38.0%, so make exited 2 after 51 min
      - +0.265
      - 0
      - +0.064 (fast)
      - 466 edges over the adjusted capacity, all with free tracks
      - 0
      - 634,969
+     - 2026-12-25-release-1.6
+   * - release 1.6: make signoff from a clean checkout
+     - 2aa14c7
+     - sign-off PASS (release, 31 passed, goals 8 of 8, record 18 of 18),
+       extra DRC rules, every own check, sign-off's quarter and idle runs,
+       the stage's fault lists, pin sequence, hand-off; exit 0 in 48 min
+     - +0.265
+     - 0
+     - +0.021 (fast)
+     - 466 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 634,797
      - 2026-12-25-release-1.6
