@@ -940,7 +940,10 @@ Trials are named as in the release 1.6 run record.
        trial p's placement; trial u read 40.149 mW. Power recovery on the
        global routes (40.25 mW) broke shift-mode setup, as in release 1.5's
        run 15, and smaller drivers in the trees behind the gates cost 0.5 ns
-       of setup at global route; neither was taken.
+       of setup at global route; neither was taken. The first release run
+       then read sign-off's own quarter-load ratio at 38.1%, and the route
+       stage now also holds the ungated clock branch to ``buf_4``: 40.020 mW
+       and 37.9% in the release.
      - sign-off's ``power_mw`` goal in the release run
    * - A10
      - medium

@@ -477,20 +477,20 @@ at most 2,856,000 um2. It takes the chip's slot, not 1.5's place:
        and corner
      - new
    * - clock arrival at the registers, slow corner (mean)
-     - ``clk`` 2.90 ns (1.5: 3.09), ``ring_clk`` 1.32 ns (1.5: 1.12)
+     - ``clk`` 2.90 ns (1.5: 3.09), ``ring_clk`` 1.31 ns (1.5: 1.12)
    * - full-load power (sign-off, typical corner)
-     - 40.16 mW (1.5: 40.06 mW); 14.1 mW/mm2 over the die (1.5: 11.9)
+     - 40.02 mW (1.5: 40.06 mW); 14.0 mW/mm2 over the die (1.5: 11.9)
    * - supply current per net at full load, and at 1.25 times that load
-     - 33.47 and 41.83 mA (1.5: 33.38 and 41.73 mA)
+     - 33.35 and 41.69 mA (1.5: 33.38 and 41.73 mA)
    * - function, ``REVISION`` (0x0104), ports, formats, register map,
        port budgets in ns, clocks and modes
      - unchanged
 
 The port budgets count from the mean clock arrival at the block's
 registers, so the neighbours take the 1.6 timing views and the arrivals
-above: ``clk`` arrives 0.20 ns earlier than on 1.5 and ``ring_clk`` 0.20 ns
+above: ``clk`` arrives 0.19 ns earlier than on 1.5 and ``ring_clk`` 0.19 ns
 later. The block draws about the same current from a die 15% smaller, so
-the chip's grid over the slot carries 18% more current per area.
+the chip's grid over the slot carries 17% more current per area.
 
 Spares: the 1.6 layout holds its own spare clusters by the rules of 1.3,
 all free (51 clusters, 714 cells, 102 of them flops, every register and clock gate within 171.6 um of a cluster). Their names and places differ from 1.5's, and the

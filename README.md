@@ -26,11 +26,10 @@ modes, port budgets and pin order, laid out anew from the same RTL in the
 144 Hz variant's slot, a 1.5:1 die of at most 2,856,000 um2 (85% of the 1.5
 die). Its outline is a derivative of the specification's: releases 1.0 to
 1.5 keep the outline sized at 52% utilization. `make signoff` from a clean
-checkout of commit e11ed9b built it, and sign-off passed it as a release
-(`runs/2026-12-25-release-1.6.rst`), but the target exited 1: sign-off's own
-quarter-load run read 38.1% of full load in standard cells, over the 38.0%
-limit, so release 1.6 is not closed on that target. The commits after it
-change documents and records only, and the figures below are from that run unless a row says
+checkout of commit 2aa14c7 built and signed it off as a release
+(`runs/2026-12-25-release-1.6.rst`); a first release run of e11ed9b had
+failed on sign-off's own quarter-load ratio (38.1%), which 2aa14c7 mends.
+The commits after 2aa14c7 change documents and records only, and the figures below are from that run unless a row says
 otherwise. Release 1.5 and the earlier releases are rebuilt from their
 commits (table below). The tools that the build names are listed, with the
 step each one runs, in `tools/README.rst`.
@@ -47,7 +46,7 @@ Each release is rebuilt from a clean checkout of its commit.
 | 1.3 | c5c482e | the 1.2 RTL implemented anew with spare cells for metal-only fixes; same outline and pins | `make signoff`; the metal-only rehearsal by `make rehearsal` |
 | 1.4 | 2930f6a | `REVISION` and `CONTROL.SINGULAR_EITHER`, by metal alone on the 1.3 layout from 41 of its spares | `make signoff` (1.3, then 1.4 on its database); `make r14-signoff` alone; 1.3 alone by `make signoff-1.3` |
 | 1.5 | 57f600b | the 1.4 function implemented anew at 150 MHz, RTL to GDS; same outline, pins and pin order | `make signoff` |
-| 1.6 | e11ed9b | the 1.5 block laid out anew from the same RTL in a derivative outline, 85% of the 1.5 die; same function, edges and pin sequence | `make signoff` |
+| 1.6 | 2aa14c7 | the 1.5 block laid out anew from the same RTL in a derivative outline, 85% of the 1.5 die; same function, edges and pin sequence | `make signoff` |
 
 ## Release 1.6
 
@@ -63,43 +62,43 @@ review in the design review (rows A1 to A15), and the run in
 `runs/2026-12-25-release-1.6.rst`. The two macro strips stay, 13 rows north
 of the core's middle, with 40 um pass-through columns, a centre column of
 340 um and a placement density of 0.75; clock-tree leaves of up to six pins
-take a `buf_2`, and the repair on extracted wires aims at +0.30 ns of its own
-view. Each figure below is from the clean-checkout run of commit e11ed9b
+take a `buf_2`, the ungated clock branch is held to `buf_4`, and the repair
+on extracted wires aims at +0.30 ns of its own view. Each figure below is from the clean-checkout run of commit 2aa14c7
 unless the row says otherwise.
 
 | Target | Release goal | Measured, release 1.6 (1.5) | Run |
 | --- | --- | --- | --- |
-| Sign-off command | SIGNOFF PASS as a release, with goals for the die area, period, setup and power | SIGNOFF PASS mvr (31 passed; not applicable: frozen, rebuilt, levels); goals 8 of 8, record 18 of 18 | `make signoff`, e11ed9b |
-| Die area | at most 2,856,000 um2, 1.5:1 within 1% | 2,855,358 um2, 2,069.55 x 1,379.70 um, 1.5000:1 (3,360,975 um2) | sign-off goal, e11ed9b |
-| Utilization | cells and macros over the core, with the density of each region | 65.0% (55.5%); cell density: centre column 69.2% (56.1%), north of the west and east strips 54.9% and 20.2%, south 55.1% and 51.5%, pass-through columns 36.2% and 31.5% | `scripts/check_floorplan.py` (own check), e11ed9b |
-| Pins | 1.5's edges and sequence along every edge; pass-through pairs level; five VDD and five VSS taps on TopMetal2, north and south | same sequence on all four edges (230, 273, 74 and 273 signal pins); 273 pairs level from y = 239.40 to 1,239.42 um; 5 VDD and 5 VSS taps; new coordinates in `doc/pin_order.rst` | `make pin-order-check`, floorplan check, e11ed9b |
-| Core clock, setup | 6.666 ns; at least +0.20 ns func, at least 0 shift | +0.265 ns func (+0.304), +1.287 ns shift (+1.119) | sign-off, e11ed9b |
-| Hold, every corner and mode | at least 0 | +0.064 ns, fast corner (+0.075) | same |
-| Throughput, loop | at most 32 cycles per vector; loop at most 34, asserted | 32.000 cycles per vector; loop 33, asserted | sign-off bench, e11ed9b |
-| Full-load power | at most 40.2 mW | 40.161 mW (40.059); workload energy 4,621 nJ (4,609); clock network 7.70 mW (7.40) | sign-off, e11ed9b |
-| Quarter and idle standard-cell power | at most 38.0% by the power runs and by sign-off's own run; idle at most 15% | quarter 37.7% by the power runs, but 38.1% by sign-off's own run, over the limit (1.5: 36.6% and 37.1%); idle 7.2% and 7.0% | own checks and `make signoff-power`, e11ed9b |
-| Static IR drop | at most 1.6% | 0.51% (0.50%), 6.14 mV | sign-off, e11ed9b |
-| Port budgets, port skew | the specification's, in ns; within sign-off's skew bound | unchanged in ns; port skew 332 ps (303 ps), bound 500 ps | sign-off, e11ed9b |
-| Clock insertion, slow corner | reported by the project's own script; no longer than 1.5's | `clk` mean 2.896 ns, 2.563 to 3.041 ns (1.5: 3.094, 2.791 to 3.239); SRAM leads 1.28 ns or more; `ring_clk` 1.316 ns (1.119 ns), longer | `make clock-insertion`, e11ed9b |
-| Spares | 1.3's rules | 51 clusters of 14 cells of 11 kinds, 13,232 um2 (2.14% of cell area), 102 flops, every register and clock gate within 171.6 um (1.5: 60 clusters, 174.1 um) | `scripts/spare_report.py` (own check), e11ed9b |
-| Flow against sign-off | within 50 ps in both modes | functional setup 49 ps under (+0.216 against +0.265 ns), shift 55 ps over (+1.342 against +1.287 ns), over the target; hold 5 ps; factor kept at 1.075 (run record) | `make timing` against sign-off's parasitics, e11ed9b |
-| Flops behind clock gates | at least 90% | 96.0% (3,874 of 4,034) | `scripts/gated_share.py` (own check), e11ed9b |
-| Global-route overflow | reported | 466 gcell edges over the adjusted capacity by 667 tracks, all with free tracks beneath (1.5: 88 and 101); 0 after detailed routing | route stage, `make congestion-map`, e11ed9b |
-| DRC, LVS, antennas | 0 markers, extra rules, strict deck | 0 markers (main and extra rules), LVS clean, strict antenna deck 0 markers in 31 rule categories | sign-off, `scripts/antenna_strict`, e11ed9b |
-| Metal-only stage | its checks' six gaps closed, each seen to fail; the lists on the 1.6 database | 12 of 12 lists as expected: 10 stop on their own check's message, 2 route clean | `make eco-faults`, e11ed9b |
-| Scan, reset unknowns, floorplan | own checks on the 1.6 netlist | 8 chains shift (4,034 flops), no unknown control output after reset (RTL and final netlist), floorplan check with its 1.6 window passes | `make signoff` own checks, e11ed9b |
-| Hand-off | the views, pin order, power and IR reports | GDS, DEF, netlist, LEF abstract, Liberty and SPEF at three corners, SDC per mode and corner, pin order with the new coordinates, power, IR and current-density reports; views within the 2 ps optimistic and 15 ps pessimistic bounds of the flat block | `make handoff`, e11ed9b |
+| Sign-off command | SIGNOFF PASS as a release, with goals for the die area, period, setup and power | SIGNOFF PASS mvr (31 passed; not applicable: frozen, rebuilt, levels); goals 8 of 8, record 18 of 18 | `make signoff`, 2aa14c7 |
+| Die area | at most 2,856,000 um2, 1.5:1 within 1% | 2,855,358 um2, 2,069.55 x 1,379.70 um, 1.5000:1 (3,360,975 um2) | sign-off goal, 2aa14c7 |
+| Utilization | cells and macros over the core, with the density of each region | 65.0% (55.5%); cell density: centre column 69.2% (56.1%), north of the west and east strips 54.9% and 20.2%, south 55.1% and 51.5%, pass-through columns 36.2% and 31.5% | `scripts/check_floorplan.py` (own check), 2aa14c7 |
+| Pins | 1.5's edges and sequence along every edge; pass-through pairs level; five VDD and five VSS taps on TopMetal2, north and south | same sequence on all four edges (230, 273, 74 and 273 signal pins); 273 pairs level from y = 239.40 to 1,239.42 um; 5 VDD and 5 VSS taps; new coordinates in `doc/pin_order.rst` | `make pin-order-check`, floorplan check, 2aa14c7 |
+| Core clock, setup | 6.666 ns; at least +0.20 ns func, at least 0 shift | +0.265 ns func (+0.304), +1.281 ns shift (+1.119) | sign-off, 2aa14c7 |
+| Hold, every corner and mode | at least 0 | +0.021 ns, fast corner (+0.075) | same |
+| Throughput, loop | at most 32 cycles per vector; loop at most 34, asserted | 32.000 cycles per vector; loop 33, asserted | sign-off bench, 2aa14c7 |
+| Full-load power | at most 40.2 mW | 40.020 mW (40.059); workload energy 4,605 nJ (4,609); clock network 7.56 mW (7.40) | sign-off, 2aa14c7 |
+| Quarter and idle standard-cell power | at most 38.0% by the power runs and by sign-off's own run; idle at most 15% | quarter 37.4% by the power runs and 37.9% by sign-off's own run (1.5: 36.6% and 37.1%); idle 6.8% and 6.7% | own checks and `make signoff-power`, 2aa14c7 |
+| Static IR drop | at most 1.6% | 0.51% (0.50%), 6.12 mV | sign-off, 2aa14c7 |
+| Port budgets, port skew | the specification's, in ns; within sign-off's skew bound | unchanged in ns; port skew 416 ps (303 ps), bound 500 ps | sign-off, 2aa14c7 |
+| Clock insertion, slow corner | reported by the project's own script; no longer than 1.5's | `clk` mean 2.901 ns (3.094), 2.566 to 3.317 ns (2.791 to 3.239): the mean is shorter, the latest register 0.08 ns later; SRAM leads 1.29 ns or more; `ring_clk` 1.310 ns (1.119 ns), longer | `make clock-insertion`, 2aa14c7 |
+| Spares | 1.3's rules | 51 clusters of 14 cells of 11 kinds, 13,232 um2 (2.14% of cell area), 102 flops, every register and clock gate within 171.6 um (1.5: 60 clusters, 174.1 um) | `scripts/spare_report.py` (own check), 2aa14c7 |
+| Flow against sign-off | within 50 ps in both modes | functional setup 49 ps under (+0.216 against +0.265 ns), shift 51 ps over (+1.332 against +1.281 ns), over the target by 1 ps; hold 2 ps; factor kept at 1.075 (run record) | `make timing` against sign-off's parasitics, 2aa14c7 |
+| Flops behind clock gates | at least 90% | 96.0% (3,874 of 4,034) | `scripts/gated_share.py` (own check), 2aa14c7 |
+| Global-route overflow | reported | 466 gcell edges over the adjusted capacity by 667 tracks, all with free tracks beneath (1.5: 88 and 101); 0 after detailed routing | route stage, `make congestion-map`, 2aa14c7 |
+| DRC, LVS, antennas | 0 markers, extra rules, strict deck | 0 markers (main and extra rules), LVS clean, strict antenna deck 0 markers in 31 rule categories | sign-off, `scripts/antenna_strict`, 2aa14c7 |
+| Metal-only stage | its checks' six gaps closed, each seen to fail; the lists on the 1.6 database | 12 of 12 lists as expected: 10 stop on their own check's message, 2 route clean | `make eco-faults`, 2aa14c7 |
+| Scan, reset unknowns, floorplan | own checks on the 1.6 netlist | 8 chains shift (4,034 flops), no unknown control output after reset (RTL and final netlist), floorplan check with its 1.6 window passes | `make signoff` own checks, 2aa14c7 |
+| Hand-off | the views, pin order, power and IR reports | GDS, DEF, netlist, LEF abstract, Liberty and SPEF at three corners, SDC per mode and corner, pin order with the new coordinates, power, IR and current-density reports; views within the 2 ps optimistic and 15 ps pessimistic bounds of the flat block | `make handoff`, 2aa14c7 |
 
-Missed: sign-off's own quarter-load run reads 38.1% of full-load
-standard-cell power against 38.0% (the power runs read 37.7%), so `make
-signoff` exits 1 at its `signoff-power` step, and the flow's timing stands
-55 ps from sign-off's in the shift mode against a target of 50 ps (the
-functional mode 49 ps; no single capacitance factor brings both in).
+Missed: the flow's timing stands 51 ps from sign-off's in the shift mode
+against a target of 50 ps (the functional mode 49 ps; no single capacitance
+factor brings both in).
 
-Open or thin, and stated: full-load power meets its goal by 0.04 mW, and
-layouts of the same netlist differed by up to 0.7 mW in the clock tree
-alone; `ring_clk` arrives 0.20 ns later at its registers than on 1.5
-(`clk` 0.20 ns earlier); clock leaves that drive only clock gates keep a
+Open or thin, and stated: full-load power meets its goal by 0.18 mW, the
+quarter-load ratio by 0.1 point and hold by 21 ps; layouts of the same
+netlist differed by up to 0.7 mW in the clock tree alone; the ungated
+branch's smaller buffers delay its 60 registers, and port skew rose to
+416 ps; `ring_clk` arrives 0.19 ns later at its registers than on 1.5,
+and `clk`'s latest register 0.08 ns later (its mean 0.19 ns earlier); clock leaves that drive only clock gates keep a
 `buf_2` at any span; the reset tree is a buffer chain grown by repair; no
 region's density is limited by a check; the metal-only stage's remaining
 weaknesses are in the verification notes; no test patterns exist for the
