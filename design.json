@@ -1,6 +1,7 @@
 {
   "top": "mvr",
   "files": [
+    "rtl/mvr_config.sv",
     "rtl/mvr_clock_gate.sv",
     "rtl/mvr_sync.sv",
     "rtl/mvr_reset_sync.sv",

@@ -1,6 +1,9 @@
-// Refiner top; front-end latency F = 9 cycles from cmd_valid to prod_first
+// Refiner top; front-end latency F = 9 cycles from cmd_valid to prod_first.
+// LEAN selects the lean memory configuration.
 module mvr #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter bit LEAN = mvr_config::LEAN_DEFAULT,
+  localparam int SLOT_BITS = $clog2(mvr_config::slots(LEAN))
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -63,8 +66,8 @@ module mvr #(
   // Pass commands and availability
   logic       cmd_valid;
   logic       cmd_second;
-  logic [5:0] cmd_slot;
-  logic [5:0] cmd_block;
+  logic [SLOT_BITS-1:0] cmd_slot;
+  logic [SLOT_BITS-1:0] cmd_block;
   logic [4:0] cmd_offset_x;
   logic [4:0] cmd_offset_y;
   logic       win_available;
@@ -82,7 +85,8 @@ module mvr #(
   logic [8*LANES+7:0] patch_bottom;
 
   mvr_window_cache #(
-    .LANES (LANES)
+    .LANES (LANES),
+    .LEAN  (LEAN)
   ) u_window_cache (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -117,7 +121,8 @@ module mvr #(
   logic               lane_double_y;
 
   mvr_current_buffer #(
-    .LANES (LANES)
+    .LANES (LANES),
+    .LEAN  (LEAN)
   ) u_current_buffer (
     .clk           (clk),
     .rst_n         (core_rst_n),
@@ -270,7 +275,8 @@ module mvr #(
   logic [15:0] stat_singular;
 
   mvr_sequencer #(
-    .LANES (LANES)
+    .LANES (LANES),
+    .LEAN  (LEAN)
   ) u_sequencer (
     .clk           (clk),
     .rst_n         (core_rst_n),

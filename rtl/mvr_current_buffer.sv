@@ -4,7 +4,10 @@
 // lanes, into a window of three rows, so that each lane gets its pixel, its
 // horizontal neighbours and the pixels above and below for the gradients.
 module mvr_current_buffer #(
-  parameter int LANES = 8
+  parameter int LANES = 8,
+  parameter bit LEAN = mvr_config::LEAN_DEFAULT,
+  localparam int SLOTS = mvr_config::slots(LEAN),
+  localparam int SLOT_BITS = $clog2(SLOTS)
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -16,7 +19,7 @@ module mvr_current_buffer #(
 
   input  logic               cmd_valid,
   input  logic               cmd_second,
-  input  logic [5:0]         cmd_block,
+  input  logic [SLOT_BITS-1:0] cmd_block,
   output logic               cur_available,
 
   output logic [8*LANES-1:0] lane_center,
@@ -34,17 +37,23 @@ module mvr_current_buffer #(
   localparam logic [COUNT_BITS-1:0] LAST_COUNT = COUNT_BITS'(PASS_CYCLES - 1);
   localparam logic [COUNT_BITS-1:0] WINDOW_COUNT = COUNT_BITS'(2 + ROW_CYCLES);
 
+  // Blocks held, alternating between the banks, eight rows a block
+  localparam int HELD_BITS = $clog2(SLOTS + 1);
+  localparam logic [HELD_BITS-1:0] ALL_HELD = HELD_BITS'(SLOTS);
+  localparam logic [HELD_BITS-1:0] ONE_FREE = HELD_BITS'(SLOTS - 1);
+  localparam int ADDRESS_BITS = SLOT_BITS + 2;
+
   // Pass start, delayed so that every row reaches the window exactly one row
   // ahead of the lanes
   localparam int START_DELAY = 3 - ROW_CYCLES;
 
   logic [START_DELAY-1:0] delay_valid;
   logic [START_DELAY-1:0] delay_second;
-  logic [5:0]             delay_block [START_DELAY];
+  logic [SLOT_BITS-1:0]   delay_block [START_DELAY];
   logic                   delay_clk;
   logic                   start_valid;
   logic                   start_second;
-  logic [5:0]             start_block;
+  logic [SLOT_BITS-1:0]   start_block;
 
   mvr_clock_gate delay_gate (
     .clk         (clk),
@@ -87,7 +96,7 @@ module mvr_current_buffer #(
   logic                  read_active;
   logic [COUNT_BITS-1:0] read_count;
   logic                  read_bank;
-  logic [4:0]            read_base;
+  logic [SLOT_BITS-2:0]  read_base;
   logic                  read_second;
   logic                  read_fetch;
   logic [2:0]            read_row;
@@ -140,7 +149,7 @@ module mvr_current_buffer #(
       read_count <= next_count;
       read_bank <= next_bank;
       if (start_valid) begin
-        read_base <= start_block[5:1];
+        read_base <= start_block[SLOT_BITS-1:1];
         read_second <= start_second;
       end
     end
@@ -153,8 +162,8 @@ module mvr_current_buffer #(
   logic       hold_valid;
   logic       hold_valid_next;
   logic [2:0] write_row;
-  logic [5:0] write_block;
-  logic [5:0] write_block_next;
+  logic [SLOT_BITS-1:0] write_block;
+  logic [SLOT_BITS-1:0] write_block_next;
   logic       write_free;
   logic       write_free_next;
   logic       write_issue;
@@ -162,10 +171,10 @@ module mvr_current_buffer #(
   logic [2:0] accept_row_next;
   logic       block_begin;
   logic       block_end;
-  logic [6:0] occupancy;
-  logic [6:0] occupancy_next;
-  logic [6:0] stored;
-  logic [6:0] stored_next;
+  logic [HELD_BITS-1:0] occupancy;
+  logic [HELD_BITS-1:0] occupancy_next;
+  logic [HELD_BITS-1:0] stored;
+  logic [HELD_BITS-1:0] stored_next;
   logic       ready_next;
   logic       started;
 
@@ -173,7 +182,7 @@ module mvr_current_buffer #(
   assign write_issue = hold_valid & write_free;
   assign hold_valid_next = accept | (hold_valid & !write_issue);
   assign block_end = write_issue & (write_row == 3'd7);
-  assign write_block_next = block_end ? write_block + 6'd1 : write_block;
+  assign write_block_next = block_end ? write_block + SLOT_BITS'(1) : write_block;
   assign write_free_next = !(next_fetch & (next_bank == write_block_next[0]));
   assign block_begin = accept & (accept_row == 3'd0);
   assign accept_row_next = accept ? accept_row + 3'd1 : accept_row;
@@ -182,8 +191,8 @@ module mvr_current_buffer #(
   always_comb begin
     case ({block_begin, read_release})
       2'b00: occupancy_next = occupancy;
-      2'b01: occupancy_next = occupancy - 7'd1;
-      2'b10: occupancy_next = occupancy + 7'd1;
+      2'b01: occupancy_next = occupancy - HELD_BITS'(1);
+      2'b10: occupancy_next = occupancy + HELD_BITS'(1);
       2'b11: occupancy_next = occupancy;
     endcase
   end
@@ -191,19 +200,19 @@ module mvr_current_buffer #(
   always_comb begin
     case ({block_end, started})
       2'b00: stored_next = stored;
-      2'b01: stored_next = stored - 7'd1;
-      2'b10: stored_next = stored + 7'd1;
+      2'b01: stored_next = stored - HELD_BITS'(1);
+      2'b10: stored_next = stored + HELD_BITS'(1);
       2'b11: stored_next = stored;
     endcase
   end
 
   // A new block needs a free slot, so the ready waits for the release of the
-  // oldest block once all 64 slots hold one. The port's valid only enters the
+  // oldest block once every slot holds one. The port's valid only enters the
   // last gates of this decision.
   logic slots_full_next;
   logic row_zero_next;
 
-  assign slots_full_next = ((occupancy == 7'd64) & !(read_release & !block_begin)) | ((occupancy == 7'd63) & block_begin & !read_release);
+  assign slots_full_next = ((occupancy == ALL_HELD) & !(read_release & !block_begin)) | ((occupancy == ONE_FREE) & block_begin & !read_release);
   assign row_zero_next = accept ? (accept_row == 3'd7) : (accept_row == 3'd0);
   assign ready_next = (!hold_valid_next | write_free_next) & !(row_zero_next & slots_full_next);
 
@@ -239,7 +248,7 @@ module mvr_current_buffer #(
       accept_row <= accept_row_next;
       occupancy <= occupancy_next;
       stored <= stored_next;
-      cur_available <= (stored_next != 7'd0);
+      cur_available <= (stored_next != '0);
     end
   end
 
@@ -276,7 +285,7 @@ module mvr_current_buffer #(
   // Bank control, lane reads first
   logic [1:0]  bank_read;
   logic [1:0]  bank_write;
-  logic [7:0]  bank_address [2];
+  logic [ADDRESS_BITS-1:0] bank_address [2];
   logic [63:0] bank_read_data [2];
   logic [1:0]  bank_clk;
 
@@ -286,7 +295,7 @@ module mvr_current_buffer #(
     logic       control_clk;
     logic       read_flag;
     logic       write_flag;
-    logic [7:0] address;
+    logic [ADDRESS_BITS-1:0] address;
 
     assign read_here = read_fetch & (read_bank == 1'(bank));
     assign write_here = write_issue & (write_block[0] == 1'(bank));
@@ -306,7 +315,7 @@ module mvr_current_buffer #(
       end else begin
         read_flag <= read_here;
         write_flag <= write_here;
-        address <= read_here ? {read_base, read_row} : {write_block[5:1], write_row};
+        address <= read_here ? {read_base, read_row} : {write_block[SLOT_BITS-1:1], write_row};
       end
     end
 
@@ -324,7 +333,9 @@ module mvr_current_buffer #(
   end
 
   // Banks
-  mvr_sram_sp cur_bank0 (
+  mvr_sram_sp #(
+    .LEAN (LEAN)
+  ) cur_bank0 (
     .clk        (bank_clk[0]),
     .read       (bank_read[0]),
     .write      (bank_write[0]),
@@ -333,7 +344,9 @@ module mvr_current_buffer #(
     .read_data  (bank_read_data[0])
   );
 
-  mvr_sram_sp cur_bank1 (
+  mvr_sram_sp #(
+    .LEAN (LEAN)
+  ) cur_bank1 (
     .clk        (bank_clk[1]),
     .read       (bank_read[1]),
     .write      (bank_write[1]),
@@ -476,8 +489,8 @@ module mvr_current_buffer #(
 
   // Schedule checks
   command_outside_pass: assert property (@(posedge clk) disable iff (!rst_n) !(start_valid && read_active && (read_count != LAST_COUNT)));
-  block_present_at_start: assert property (@(posedge clk) disable iff (!rst_n) !(started && (stored == 7'd0)));
-  slot_held_at_release: assert property (@(posedge clk) disable iff (!rst_n) !(read_release && (occupancy == 7'd0)));
+  block_present_at_start: assert property (@(posedge clk) disable iff (!rst_n) !(started && (stored == '0)));
+  slot_held_at_release: assert property (@(posedge clk) disable iff (!rst_n) !(read_release && (occupancy == '0)));
 
 `ifndef SYNTHESIS
   // SRAM access check. A bank read is needed only if the capture register
@@ -493,7 +506,7 @@ module mvr_current_buffer #(
   // What the macros see
   logic [1:0] macro_enabled;
   logic [1:0] macro_write;
-  logic [7:0] macro_address [2];
+  logic [ADDRESS_BITS-1:0] macro_address [2];
   logic [1:0] macro_read;
 
   assign macro_enabled = {cur_bank1.macro_enable, cur_bank0.macro_enable};
@@ -551,11 +564,11 @@ module mvr_current_buffer #(
   int accepted_total = 0;
   int written_block;
   logic [1:0] written_mask;
-  logic [7:0] written_address;
+  logic [ADDRESS_BITS-1:0] written_address;
 
   assign written_block = rows_written / 8;
   assign written_mask = 2'b01 << (written_block % 2);
-  assign written_address = {5'((written_block / 2) % 32), 3'(rows_written % 8)};
+  assign written_address = {(SLOT_BITS-1)'((written_block / 2) % (SLOTS / 2)), 3'(rows_written % 8)};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -5,7 +5,10 @@
 // offset. We keep a small context for each block in flight and turn its second
 // result into the refined vector that waits in vout_fifo.
 module mvr_sequencer #(
-  parameter int LANES = 8
+  parameter int LANES = 8,
+  parameter bit LEAN = mvr_config::LEAN_DEFAULT,
+  localparam int SLOTS = mvr_config::slots(LEAN),
+  localparam int SLOT_BITS = $clog2(SLOTS)
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,8 +23,8 @@ module mvr_sequencer #(
   input  logic        cur_available,
   output logic        cmd_valid,
   output logic        cmd_second,
-  output logic [5:0]  cmd_slot,
-  output logic [5:0]  cmd_block,
+  output logic [SLOT_BITS-1:0] cmd_slot,
+  output logic [SLOT_BITS-1:0] cmd_block,
   output logic [4:0]  cmd_offset_x,
   output logic [4:0]  cmd_offset_y,
   input  logic        res_valid,
@@ -43,7 +46,12 @@ module mvr_sequencer #(
   localparam logic [4:0] START_CHECK = 5'd30;
   localparam logic [4:0] FRAME_LAST = 5'd31;
   localparam logic [4:0] SECOND_CHECK = 5'(PASS_CYCLES - 2);
-  localparam logic [8:0] FIFO_FULL = 9'd256;
+
+  // vin_fifo and vout_fifo entries, and their fill counts
+  localparam int ENTRIES = mvr_config::fifo_entries(LEAN);
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
+  localparam int FILL_BITS = $clog2(ENTRIES + 1);
+  localparam logic [FILL_BITS-1:0] FIFO_FULL = FILL_BITS'(ENTRIES);
 
   // Frame counter
   logic [4:0] frame_count;
@@ -85,8 +93,8 @@ module mvr_sequencer #(
 
   // Vector count and ready
   logic       vector_read;
-  logic [8:0] vin_count;
-  logic [8:0] vin_count_next;
+  logic [FILL_BITS-1:0] vin_count;
+  logic [FILL_BITS-1:0] vin_count_next;
   logic       vin_count_enable;
   logic       vin_count_clk;
 
@@ -96,9 +104,9 @@ module mvr_sequencer #(
   always_comb begin
     vin_count_next = vin_count;
     if (vin_accept && !vector_read) begin
-      vin_count_next = vin_count + 9'd1;
+      vin_count_next = vin_count + FILL_BITS'(1);
     end else if (!vin_accept && vector_read) begin
-      vin_count_next = vin_count - 9'd1;
+      vin_count_next = vin_count - FILL_BITS'(1);
     end
   end
 
@@ -128,8 +136,8 @@ module mvr_sequencer #(
   // Vector FIFO addresses
   logic       vin_write_clk;
   logic       vin_read_clk;
-  logic [7:0] vin_write_address;
-  logic [7:0] vin_read_address;
+  logic [ENTRY_BITS-1:0] vin_write_address;
+  logic [ENTRY_BITS-1:0] vin_read_address;
 
   mvr_clock_gate vin_write_gate (
     .clk        (clk),
@@ -142,7 +150,7 @@ module mvr_sequencer #(
     if (!rst_n) begin
       vin_write_address <= '0;
     end else begin
-      vin_write_address <= vin_write_address + 8'd1;
+      vin_write_address <= vin_write_address + ENTRY_BITS'(1);
     end
   end
 
@@ -157,7 +165,7 @@ module mvr_sequencer #(
     if (!rst_n) begin
       vin_read_address <= '0;
     end else begin
-      vin_read_address <= vin_read_address + 8'd1;
+      vin_read_address <= vin_read_address + ENTRY_BITS'(1);
     end
   end
 
@@ -172,7 +180,9 @@ module mvr_sequencer #(
     .gated_clk  (vin_fifo_clk)
   );
 
-  mvr_sram_tp vin_fifo (
+  mvr_sram_tp #(
+    .LEAN (LEAN)
+  ) vin_fifo (
     .clk          (vin_fifo_clk),
     .write        (vin_write),
     .write_address(vin_write_address),
@@ -184,7 +194,7 @@ module mvr_sequencer #(
 
   // Output space held for blocks in flight and results in vout_fifo
   logic       vout_read;
-  logic [8:0] reserved_count;
+  logic [FILL_BITS-1:0] reserved_count;
   logic       reserved_clk;
 
   mvr_clock_gate reserved_gate (
@@ -198,9 +208,9 @@ module mvr_sequencer #(
     if (!rst_n) begin
       reserved_count <= '0;
     end else if (vector_read && !vout_read) begin
-      reserved_count <= reserved_count + 9'd1;
+      reserved_count <= reserved_count + FILL_BITS'(1);
     end else if (!vector_read && vout_read) begin
-      reserved_count <= reserved_count - 9'd1;
+      reserved_count <= reserved_count - FILL_BITS'(1);
     end
   end
 
@@ -212,7 +222,7 @@ module mvr_sequencer #(
   logic previous_frame_block;
 
   assign start_ready = (frame_count == START_CHECK)
-                     & (vin_count != 9'd0)
+                     & (vin_count != '0)
                      & win_available
                      & cur_available
                      & cfg_valid
@@ -241,8 +251,8 @@ module mvr_sequencer #(
   // Block numbers of the next first and second pass
   logic       first_block_clk;
   logic       second_block_clk;
-  logic [5:0] first_block;
-  logic [5:0] second_block;
+  logic [SLOT_BITS-1:0] first_block;
+  logic [SLOT_BITS-1:0] second_block;
 
   mvr_clock_gate first_block_gate (
     .clk        (clk),
@@ -255,7 +265,7 @@ module mvr_sequencer #(
     if (!rst_n) begin
       first_block <= '0;
     end else begin
-      first_block <= first_block + 6'd1;
+      first_block <= first_block + SLOT_BITS'(1);
     end
   end
 
@@ -270,7 +280,7 @@ module mvr_sequencer #(
     if (!rst_n) begin
       second_block <= '0;
     end else begin
-      second_block <= second_block + 6'd1;
+      second_block <= second_block + SLOT_BITS'(1);
     end
   end
 
@@ -395,7 +405,7 @@ module mvr_sequencer #(
 
   // Pass command
   logic       command_clk;
-  logic [5:0] command_block;
+  logic [SLOT_BITS-1:0] command_block;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -616,9 +626,9 @@ module mvr_sequencer #(
 
   // Output FIFO addresses and count
   logic       vout_load;
-  logic [7:0] vout_write_address;
-  logic [7:0] vout_read_address;
-  logic [8:0] vout_count;
+  logic [ENTRY_BITS-1:0] vout_write_address;
+  logic [ENTRY_BITS-1:0] vout_read_address;
+  logic [FILL_BITS-1:0]  vout_count;
   logic       vout_address_clk;
   logic       vout_read_clk;
   logic       vout_count_clk;
@@ -634,7 +644,7 @@ module mvr_sequencer #(
     if (!rst_n) begin
       vout_write_address <= '0;
     end else begin
-      vout_write_address <= vout_write_address + 8'd1;
+      vout_write_address <= vout_write_address + ENTRY_BITS'(1);
     end
   end
 
@@ -649,7 +659,7 @@ module mvr_sequencer #(
     if (!rst_n) begin
       vout_read_address <= '0;
     end else begin
-      vout_read_address <= vout_read_address + 8'd1;
+      vout_read_address <= vout_read_address + ENTRY_BITS'(1);
     end
   end
 
@@ -664,9 +674,9 @@ module mvr_sequencer #(
     if (!rst_n) begin
       vout_count <= '0;
     end else if (vout_write && !vout_read) begin
-      vout_count <= vout_count + 9'd1;
+      vout_count <= vout_count + FILL_BITS'(1);
     end else if (!vout_write && vout_read) begin
-      vout_count <= vout_count - 9'd1;
+      vout_count <= vout_count - FILL_BITS'(1);
     end
   end
 
@@ -681,7 +691,9 @@ module mvr_sequencer #(
     .gated_clk  (vout_fifo_clk)
   );
 
-  mvr_sram_tp vout_fifo (
+  mvr_sram_tp #(
+    .LEAN (LEAN)
+  ) vout_fifo (
     .clk          (vout_fifo_clk),
     .write        (vout_write),
     .write_address(vout_write_address),
@@ -700,7 +712,7 @@ module mvr_sequencer #(
       vout_load <= 1'b0;
       vout_valid <= 1'b0;
     end else begin
-      vout_read <= (vout_count != 9'd0) & ~vout_read & ~vout_load & (~vout_valid | vout_ready);
+      vout_read <= (vout_count != '0) & ~vout_read & ~vout_load & (~vout_valid | vout_ready);
       vout_load <= vout_read;
       vout_valid <= vout_load | (vout_valid & ~vout_ready);
     end
@@ -911,11 +923,11 @@ module mvr_sequencer #(
   end
 
   vin_write_needed: assert property (@(posedge clk) disable iff (!rst_n)
-      vin_write_enabled |-> (vectors_accepted > vectors_written) && (vin_fifo.write_address == 8'(vectors_written)))
+      vin_write_enabled |-> (vectors_accepted > vectors_written) && (vin_fifo.write_address == ENTRY_BITS'(vectors_written)))
     else $error("mvr_sequencer: vin_fifo write with %0d of %0d accepted vectors written", vectors_written, vectors_accepted);
 
   vin_read_needed: assert property (@(posedge clk) disable iff (!rst_n)
-      vin_read_enabled |-> (vectors_written > vectors_read) && (vin_fifo.read_address == 8'(vectors_read)))
+      vin_read_enabled |-> (vectors_written > vectors_read) && (vin_fifo.read_address == ENTRY_BITS'(vectors_read)))
     else $error("mvr_sequencer: vin_fifo read with %0d of %0d written vectors read", vectors_read, vectors_written);
 
   vin_read_captured: assert property (@(posedge clk) disable iff (!rst_n)
@@ -923,11 +935,11 @@ module mvr_sequencer #(
     else $error("mvr_sequencer: vin_fifo read but no context register took the vector");
 
   vout_write_needed: assert property (@(posedge clk) disable iff (!rst_n)
-      vout_write_enabled |-> (results_solved > results_written) && (vout_fifo.write_address == 8'(results_written)))
+      vout_write_enabled |-> (results_solved > results_written) && (vout_fifo.write_address == ENTRY_BITS'(results_written)))
     else $error("mvr_sequencer: vout_fifo write with %0d of %0d results written", results_written, results_solved);
 
   vout_read_needed: assert property (@(posedge clk) disable iff (!rst_n)
-      vout_read_enabled |-> (results_written > results_read) && (vout_fifo.read_address == 8'(results_read)))
+      vout_read_enabled |-> (results_written > results_read) && (vout_fifo.read_address == ENTRY_BITS'(results_read)))
     else $error("mvr_sequencer: vout_fifo read with %0d of %0d written results read", results_read, results_written);
 
   vout_read_captured: assert property (@(posedge clk) disable iff (!rst_n)

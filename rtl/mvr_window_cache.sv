@@ -6,7 +6,10 @@
 // free. Read data is captured straight from the bank outputs and then muxed by
 // row group and shifted by the integer part of the horizontal offset.
 module mvr_window_cache #(
-  parameter int LANES = 8
+  parameter int LANES = 8,
+  parameter bit LEAN = mvr_config::LEAN_DEFAULT,
+  localparam int SLOTS = mvr_config::slots(LEAN),
+  localparam int SLOT_BITS = $clog2(SLOTS)
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -18,7 +21,7 @@ module mvr_window_cache #(
 
   input  logic         cmd_valid,
   input  logic         cmd_second,
-  input  logic [5:0]   cmd_slot,
+  input  logic [SLOT_BITS-1:0] cmd_slot,
   input  logic [4:0]   cmd_offset_x,
   input  logic [4:0]   cmd_offset_y,
   output logic         win_available,
@@ -39,6 +42,12 @@ module mvr_window_cache #(
   localparam int COUNT_BITS = $clog2(PASS_CYCLES);
   localparam logic [COUNT_BITS-1:0] LAST_COUNT = COUNT_BITS'(PASS_CYCLES - 1);
   localparam logic [COUNT_BITS-1:0] LAST_FETCH = COUNT_BITS'(PASS_CYCLES - ROW_CYCLES);
+
+  // Slots held, and bank addresses of four row groups a slot
+  localparam int HELD_BITS = $clog2(SLOTS + 1);
+  localparam logic [HELD_BITS-1:0] ALL_HELD = HELD_BITS'(SLOTS);
+  localparam logic [HELD_BITS-1:0] ONE_FREE = HELD_BITS'(SLOTS - 1);
+  localparam int ADDRESS_BITS = SLOT_BITS + 2;
 
   // Pass command decode
   logic [3:0] command_row;
@@ -67,7 +76,7 @@ module mvr_window_cache #(
   logic [COUNT_BITS-1:0] read_count;
   logic [3:0]            read_row;
   logic [3:0]            read_row_below;
-  logic [5:0]            read_slot;
+  logic [SLOT_BITS-1:0]  read_slot;
   logic [1:0]            read_shift;
   logic [2:0]            read_fraction_x;
   logic [2:0]            read_fraction_y;
@@ -155,7 +164,7 @@ module mvr_window_cache #(
   logic       hold_valid_next;
   logic [3:0] write_row;
   logic [3:0] write_row_next;
-  logic [5:0] write_slot;
+  logic [SLOT_BITS-1:0] write_slot;
   logic       write_free;
   logic       write_free_next;
   logic       write_issue;
@@ -163,10 +172,10 @@ module mvr_window_cache #(
   logic [3:0] accept_row_next;
   logic       window_begin;
   logic       window_end;
-  logic [6:0] occupancy;
-  logic [6:0] occupancy_next;
-  logic [6:0] stored;
-  logic [6:0] stored_next;
+  logic [HELD_BITS-1:0] occupancy;
+  logic [HELD_BITS-1:0] occupancy_next;
+  logic [HELD_BITS-1:0] stored;
+  logic [HELD_BITS-1:0] stored_next;
   logic       ready_next;
   logic       started;
 
@@ -183,8 +192,8 @@ module mvr_window_cache #(
   always_comb begin
     case ({window_begin, read_release})
       2'b00: occupancy_next = occupancy;
-      2'b01: occupancy_next = occupancy - 7'd1;
-      2'b10: occupancy_next = occupancy + 7'd1;
+      2'b01: occupancy_next = occupancy - HELD_BITS'(1);
+      2'b10: occupancy_next = occupancy + HELD_BITS'(1);
       2'b11: occupancy_next = occupancy;
     endcase
   end
@@ -192,19 +201,19 @@ module mvr_window_cache #(
   always_comb begin
     case ({window_end, started})
       2'b00: stored_next = stored;
-      2'b01: stored_next = stored - 7'd1;
-      2'b10: stored_next = stored + 7'd1;
+      2'b01: stored_next = stored - HELD_BITS'(1);
+      2'b10: stored_next = stored + HELD_BITS'(1);
       2'b11: stored_next = stored;
     endcase
   end
 
   // A new window needs a free slot, so the ready waits for the release of the
-  // oldest block once all 64 slots hold a window. The port's valid only enters
+  // oldest block once every slot holds a window. The port's valid only enters
   // the last gates of this decision.
   logic slots_full_next;
   logic row_zero_next;
 
-  assign slots_full_next = ((occupancy == 7'd64) & !(read_release & !window_begin)) | ((occupancy == 7'd63) & window_begin & !read_release);
+  assign slots_full_next = ((occupancy == ALL_HELD) & !(read_release & !window_begin)) | ((occupancy == ONE_FREE) & window_begin & !read_release);
   assign row_zero_next = accept ? (accept_row == 4'd13) : (accept_row == 4'd0);
   assign ready_next = (!hold_valid_next | write_free_next) & !(row_zero_next & slots_full_next);
 
@@ -235,12 +244,12 @@ module mvr_window_cache #(
       write_free <= write_free_next;
       write_row <= write_row_next;
       if (window_end) begin
-        write_slot <= write_slot + 6'd1;
+        write_slot <= write_slot + SLOT_BITS'(1);
       end
       accept_row <= accept_row_next;
       occupancy <= occupancy_next;
       stored <= stored_next;
-      win_available <= (stored_next != 7'd0);
+      win_available <= (stored_next != '0);
     end
   end
 
@@ -277,7 +286,7 @@ module mvr_window_cache #(
   // Bank control, lane reads first
   logic [7:0]  bank_read;
   logic [7:0]  bank_write;
-  logic [7:0]  bank_address [8];
+  logic [ADDRESS_BITS-1:0] bank_address [8];
   logic [63:0] bank_read_data [8];
   logic [7:0]  bank_clk;
 
@@ -286,11 +295,11 @@ module mvr_window_cache #(
 
     logic       read_here;
     logic       write_here;
-    logic [7:0] address_next;
+    logic [ADDRESS_BITS-1:0] address_next;
     logic       control_clk;
     logic       read_flag;
     logic       write_flag;
-    logic [7:0] address;
+    logic [ADDRESS_BITS-1:0] address;
 
     assign read_here = read_fetch & ((GROUP == read_row[1:0]) | (GROUP == read_row_below[1:0]));
     assign write_here = write_issue & (GROUP == write_row[1:0]);
@@ -337,7 +346,9 @@ module mvr_window_cache #(
   end
 
   // Banks
-  mvr_sram_sp win_bank0 (
+  mvr_sram_sp #(
+    .LEAN (LEAN)
+  ) win_bank0 (
     .clk        (bank_clk[0]),
     .read       (bank_read[0]),
     .write      (bank_write[0]),
@@ -346,7 +357,9 @@ module mvr_window_cache #(
     .read_data  (bank_read_data[0])
   );
 
-  mvr_sram_sp win_bank1 (
+  mvr_sram_sp #(
+    .LEAN (LEAN)
+  ) win_bank1 (
     .clk        (bank_clk[1]),
     .read       (bank_read[1]),
     .write      (bank_write[1]),
@@ -355,7 +368,9 @@ module mvr_window_cache #(
     .read_data  (bank_read_data[1])
   );
 
-  mvr_sram_sp win_bank2 (
+  mvr_sram_sp #(
+    .LEAN (LEAN)
+  ) win_bank2 (
     .clk        (bank_clk[2]),
     .read       (bank_read[2]),
     .write      (bank_write[2]),
@@ -364,7 +379,9 @@ module mvr_window_cache #(
     .read_data  (bank_read_data[2])
   );
 
-  mvr_sram_sp win_bank3 (
+  mvr_sram_sp #(
+    .LEAN (LEAN)
+  ) win_bank3 (
     .clk        (bank_clk[3]),
     .read       (bank_read[3]),
     .write      (bank_write[3]),
@@ -373,7 +390,9 @@ module mvr_window_cache #(
     .read_data  (bank_read_data[3])
   );
 
-  mvr_sram_sp win_bank4 (
+  mvr_sram_sp #(
+    .LEAN (LEAN)
+  ) win_bank4 (
     .clk        (bank_clk[4]),
     .read       (bank_read[4]),
     .write      (bank_write[4]),
@@ -382,7 +401,9 @@ module mvr_window_cache #(
     .read_data  (bank_read_data[4])
   );
 
-  mvr_sram_sp win_bank5 (
+  mvr_sram_sp #(
+    .LEAN (LEAN)
+  ) win_bank5 (
     .clk        (bank_clk[5]),
     .read       (bank_read[5]),
     .write      (bank_write[5]),
@@ -391,7 +412,9 @@ module mvr_window_cache #(
     .read_data  (bank_read_data[5])
   );
 
-  mvr_sram_sp win_bank6 (
+  mvr_sram_sp #(
+    .LEAN (LEAN)
+  ) win_bank6 (
     .clk        (bank_clk[6]),
     .read       (bank_read[6]),
     .write      (bank_write[6]),
@@ -400,7 +423,9 @@ module mvr_window_cache #(
     .read_data  (bank_read_data[6])
   );
 
-  mvr_sram_sp win_bank7 (
+  mvr_sram_sp #(
+    .LEAN (LEAN)
+  ) win_bank7 (
     .clk        (bank_clk[7]),
     .read       (bank_read[7]),
     .write      (bank_write[7]),
@@ -643,8 +668,8 @@ module mvr_window_cache #(
 
   // Schedule checks
   command_outside_pass: assert property (@(posedge clk) disable iff (!rst_n) !(cmd_valid && read_active && (read_count != LAST_COUNT)));
-  window_present_at_start: assert property (@(posedge clk) disable iff (!rst_n) !(started && (stored == 7'd0)));
-  slot_held_at_release: assert property (@(posedge clk) disable iff (!rst_n) !(read_release && (occupancy == 7'd0)));
+  window_present_at_start: assert property (@(posedge clk) disable iff (!rst_n) !(started && (stored == '0)));
+  slot_held_at_release: assert property (@(posedge clk) disable iff (!rst_n) !(read_release && (occupancy == '0)));
 
 `ifndef SYNTHESIS
   // SRAM access check. A bank read is needed only if the capture register
@@ -666,7 +691,7 @@ module mvr_window_cache #(
   // What the macros see
   logic [7:0] macro_enabled;
   logic [7:0] macro_write;
-  logic [7:0] macro_address [8];
+  logic [ADDRESS_BITS-1:0] macro_address [8];
   logic [7:0] macro_read;
 
   assign macro_enabled = {win_bank7.macro_enable, win_bank6.macro_enable, win_bank5.macro_enable, win_bank4.macro_enable,
@@ -719,12 +744,12 @@ module mvr_window_cache #(
   int written_row;
   int written_window;
   logic [7:0] written_mask;
-  logic [7:0] written_address;
+  logic [ADDRESS_BITS-1:0] written_address;
 
   assign written_row = rows_written % 14;
   assign written_window = rows_written / 14;
   assign written_mask = 8'b11 << (2 * (written_row % 4));
-  assign written_address = {6'(written_window % 64), 2'(written_row / 4)};
+  assign written_address = {SLOT_BITS'(written_window % SLOTS), 2'(written_row / 4)};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

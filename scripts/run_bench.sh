@@ -38,9 +38,9 @@ if [ -n "$lanes" ]; then
     done
     mkdir -p "$build/rtl"
     if [ $top -ge 0 ]; then
-        sed -E "s/^(  parameter int LANES = )[0-9]+\$/\1$lanes/" "${rtl[$top]}" > "$build/rtl/mvr.sv"
+        sed -E "s/^(  parameter int LANES = )[0-9]+(,?)\$/\1$lanes\2/" "${rtl[$top]}" > "$build/rtl/mvr.sv"
     fi
-    if [ $top -lt 0 ] || [ "$(grep -c "^  parameter int LANES = $lanes\$" "$build/rtl/mvr.sv")" -ne 1 ]; then
+    if [ $top -lt 0 ] || [ "$(grep -c -E "^  parameter int LANES = $lanes,?\$" "$build/rtl/mvr.sv")" -ne 1 ]; then
         echo "cannot set LANES = $lanes in the top's RTL"
         echo "0 passed, ${#runs[@]} failed (build)"
         exit 1
