@@ -8,14 +8,20 @@ file mkdir $out/reports
 # Libraries: standard cells first, since they set the units. The cells'
 # views are the platform's, which sign-off times with.
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+foreach master $::env(SYNTH_MACROS) {
+    read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
 
 # Wires from the process, in place of the library's wire load model
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef -library $platform/lef/sg13g2_stdcell.lef
-read_lef -library $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
-read_lef -library $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+foreach master $::env(SYNTH_MACROS) {
+    if {[file exists $platform/lef/$master.lef]} {
+        read_lef -library $platform/lef/$master.lef
+    } else {
+        read_lef -library $kit/sg13g2_sram/lef/$master.lef
+    }
+}
 
 # Cells barred by the platform, and the pads
 set config [open $platform/config.mk]
@@ -35,10 +41,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# LANES follows the RTL unless the build names it
+# LANES and LEAN follow the RTL unless the build names them
 set parameters {}
 if {$::env(SYNTH_LANES) ne ""} {
     lappend parameters -parameter LANES=$::env(SYNTH_LANES)
+}
+if {$::env(SYNTH_LEAN) ne ""} {
+    lappend parameters -parameter LEAN=$::env(SYNTH_LEAN)
 }
 read_rtl -top $top {*}$parameters {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)

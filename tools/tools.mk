@@ -1,5 +1,6 @@
 # Tool invocations for the root Makefile: synthesis, equivalence, the router
-# and the simulator. The Makefile sets TOP, LANES, RTL_FILES and CLOCK_PORTS.
+# and the simulator. The Makefile sets TOP, LANES, LEAN, SRAM_MASTERS, RTL_FILES
+# and CLOCK_PORTS.
 
 GATESYN := gatesyn
 EQCHECK := eqcheck
@@ -14,17 +15,18 @@ EQUIV_TOOL_VERSION := $(shell $(EQCHECK) --version 2>&1 | head -1)
 # cells' views are the platform's, as sign-off reads them
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
-             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+             $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
 
 SYNTH_SCRIPT := tools/synth.tcl
 EQUIV_JOB := tools/equiv.job
 
-# Synthesis into folder $(1) with the constraints $(2)
+# Synthesis into folder $(1) with the constraints $(2); the script $(3) and
+# the RTL files $(4) are the project's unless given
 define run_synthesis
 	rm -rf $(1) && mkdir -p $(1)
-	SYNTH_OUT=$(1) SYNTH_SDC=$(2) SYNTH_LANES='$(LANES)' SYNTH_FILES='$(RTL_FILES)' \
-	    $(GATESYN) --run-record $(1)/run.json $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 \
+	SYNTH_OUT=$(1) SYNTH_SDC=$(2) SYNTH_LANES='$(LANES)' SYNTH_LEAN='$(LEAN)' \
+	    SYNTH_MACROS='$(SRAM_MASTERS)' SYNTH_FILES='$(or $(4),$(RTL_FILES))' \
+	    $(GATESYN) --run-record $(1)/run.json $(or $(3),$(SYNTH_SCRIPT)) > $(1)/synth.log 2>&1 \
 	    || { tail -20 $(1)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(1)/synth.log
 	cat $(1)/reports/timing.txt
@@ -36,7 +38,7 @@ endef
 define run_equivalence
 	rm -rf $(3) && mkdir -p $(3)/in
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) \
-	    $(if $(LANES),-G LANES=$(LANES)) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
+	    $(if $(LANES),-G LANES=$(LANES)) $(if $(LEAN),-G LEAN=$(LEAN)) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
 	    --findings $(3)/in/ref.findings -o $(3)/in/ref.v $(RTL_FILES) > $(3)/ref.log 2>&1 \
 	    || { tail -20 $(3)/ref.log; exit 1; }
 	cp $(1) $(3)/in/netlist.v
