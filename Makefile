@@ -12,6 +12,21 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 # Empty LANES builds the RTL's default, which sign-off also reads
 LANES ?=
 
+# Memory configuration. The full one is the release; CONFIG=lean builds the
+# lean one, with its own macros, under build/lean.
+CONFIG ?= full
+ifeq ($(CONFIG),full)
+BUILD := build
+LEAN :=
+SRAM_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+else ifeq ($(CONFIG),lean)
+BUILD := build/lean
+LEAN := 1
+SRAM_MASTERS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_64x32_c2
+else
+$(error CONFIG is full or lean, not $(CONFIG))
+endif
+
 # Sources and clocks from the design description
 design_field = $(shell python3 -c 'import json; design = json.load(open("design.json")); print(" ".join($(1)))')
 RTL_FILES := $(call design_field,design["files"])
@@ -28,7 +43,7 @@ include tools/tools.mk
 # Content stamps. A stage reruns when the content of its inputs or its
 # settings changes, whatever the files' dates: the stamp is rewritten only
 # when the hashes differ from the last run.
-STAMPS := build/stamps
+STAMPS := $(BUILD)/stamps
 define content_stamp
 	@mkdir -p $(@D)
 	@for input in $(1); do [ -e "$$input" ] || { echo "missing input $$input"; exit 1; }; done
@@ -40,9 +55,9 @@ endef
 FORCE:
 
 # Stage outputs
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-EQUIV_DIR := build/equiv
+EQUIV_DIR := $(BUILD)/equiv
 BENCH_DIR := build/bench
 
 # Layout rules: flow/flow.mk builds these files
@@ -65,7 +80,7 @@ all: synth
 synth: $(SYNTH_NETLIST)
 
 $(STAMPS)/synth.sha256: FORCE
-	$(call content_stamp,design.json $(RTL_FILES) $(FUNC_SDC) constraints/$(TOP)_common.tcl $(SYNTH_SCRIPT),LANES=$(LANES) $(SYNTH_TOOL_VERSION))
+	$(call content_stamp,design.json $(RTL_FILES) $(FUNC_SDC) constraints/$(TOP)_common.tcl $(SYNTH_SCRIPT),LANES=$(LANES) LEAN=$(LEAN) $(SRAM_MASTERS) $(SYNTH_TOOL_VERSION))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 	$(call run_synthesis,$(SYNTH_DIR),$(FUNC_SDC))
@@ -74,7 +89,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 equiv: $(EQUIV_DIR)/passed
 
 $(STAMPS)/equiv.sha256: $(EQUIV_NETLIST) FORCE
-	$(call content_stamp,design.json $(RTL_FILES) $(EQUIV_NETLIST) $(EQUIV_JOB),LANES=$(LANES) $(EQUIV_CONSTANTS) $(EQUIV_REMOVED_PORTS) $(EQUIV_TOOL_VERSION))
+	$(call content_stamp,design.json $(RTL_FILES) $(EQUIV_NETLIST) $(EQUIV_JOB),LANES=$(LANES) LEAN=$(LEAN) $(SRAM_MASTERS) $(EQUIV_CONSTANTS) $(EQUIV_REMOVED_PORTS) $(EQUIV_TOOL_VERSION))
 
 $(EQUIV_DIR)/passed: $(STAMPS)/equiv.sha256
 	$(call run_equivalence,$(EQUIV_NETLIST),$(EQUIV_STAGES),$(EQUIV_DIR))
@@ -96,6 +111,24 @@ $(STAMPS)/equiv_place.sha256: $(PLACE_DEF) $(EQUIV_DIR)/passed FORCE
 $(EQUIV_PLACE_DIR)/passed: $(STAMPS)/equiv_place.sha256
 	$(call run_netlist_equivalence,$(SYNTH_NETLIST),$(PLACE_NETLIST),$(EQUIV_PLACE_DIR),scan_out,scan_en: 0)
 	touch $@
+
+# The full configuration against release 1.6. The release's RTL, constraints
+# and synthesis script are synthesized again from its commit. The two
+# netlists must match line by line once the macros' new scope is taken out of
+# their instance names, and are proved equal register by register.
+RELEASE_COMMIT := 2aa14c7
+RELEASE_DIR := build/release_1.6
+RELEASE_RTL := $(addprefix $(RELEASE_DIR)/source/,$(filter-out rtl/mvr_config.sv,$(RTL_FILES)))
+
+.PHONY: release-netlist
+release-netlist: $(SYNTH_NETLIST)
+	@[ "$(CONFIG)" = full ] || { echo "release 1.6 is the full configuration"; exit 1; }
+	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)/source
+	git archive $(RELEASE_COMMIT) rtl constraints tools/synth.tcl | tar -x -C $(RELEASE_DIR)/source
+	$(call run_synthesis,$(RELEASE_DIR)/synth,$(RELEASE_DIR)/source/$(FUNC_SDC),$(RELEASE_DIR)/source/tools/synth.tcl,$(RELEASE_RTL))
+	python3 scripts/netlist_compare.py $(RELEASE_DIR)/synth/$(TOP).v $(SYNTH_NETLIST) --rename .memory.macro=.macro \
+	    | tee $(RELEASE_DIR)/compare.txt
+	$(call run_netlist_equivalence,$(RELEASE_DIR)/synth/$(TOP).v,$(SYNTH_NETLIST),$(RELEASE_DIR)/equiv,,)
 
 # Survivors of sign-off's mutant draw that change no port, each proved on
 # the module that it touches, from reset

@@ -30,8 +30,8 @@ def strip(text, names):
 
 
 def main():
-    if len(sys.argv) < 4:
-        raise SystemExit("usage: strip_outputs.py IN.v OUT.v PORT [PORT ...]")
+    if len(sys.argv) < 3:
+        raise SystemExit("usage: strip_outputs.py IN.v OUT.v [PORT ...]")
     source, target, names = sys.argv[1], sys.argv[2], sys.argv[3:]
     with open(source) as handle:
         text = handle.read()
