@@ -130,6 +130,21 @@ release-netlist: $(SYNTH_NETLIST)
 	    | tee $(RELEASE_DIR)/compare.txt
 	$(call run_netlist_equivalence,$(RELEASE_DIR)/synth/$(TOP).v,$(SYNTH_NETLIST),$(RELEASE_DIR)/equiv,,)
 
+# The full configuration's layout against release 1.6: the final DEF with the
+# macros' new scope taken out of their instance names must have the release
+# DEF's checksum
+RELEASE_DEF_SHA256 := 30c996091c10be610e460af44e8aa2f310635f200e3f792c749975161fa121ea
+
+.PHONY: release-def
+release-def: $(FINAL_DEF)
+	@[ "$(CONFIG)" = full ] || { echo "release 1.6 is the full configuration"; exit 1; }
+	@checksum=$$(sed 's/\.memory\.macro/.macro/g' $(FINAL_DEF) | sha256sum | cut -d' ' -f1); \
+	renamed=$$(grep -c '\.memory\.macro' $(FINAL_DEF)); \
+	echo "final DEF $$(sha256sum < $(FINAL_DEF) | cut -d' ' -f1), $$renamed lines renamed"; \
+	echo "renamed DEF $$checksum"; \
+	echo "release 1.6 $(RELEASE_DEF_SHA256)"; \
+	if [ "$$checksum" = "$(RELEASE_DEF_SHA256)" ]; then echo "DEF SAME AS RELEASE 1.6"; else echo "DEF DIFFERS FROM RELEASE 1.6"; exit 1; fi
+
 # Survivors of sign-off's mutant draw that change no port, each proved on
 # the module that it touches, from reset
 EQUIV_MUTANT_DIR := build/equiv_mutants
@@ -250,7 +265,7 @@ include scripts/function.mk
 
 # A release run leaves the kit's extra DRC rules out at this size, so a
 # second run of DRC alone keeps them, beside the own checks, the metal-only
-# stage's fault lists and the pin order
+# stage's fault lists, the pin order and the comparison with release 1.6
 SIGNOFF_FLAGS ?=
 signoff: synth equiv gds
 	status=0; \
@@ -261,6 +276,7 @@ signoff: synth equiv gds
 	$(MAKE) --no-print-directory signoff-power || status=1; \
 	$(MAKE) --no-print-directory eco-faults pin-order-check pin-order-fault || status=1; \
 	$(MAKE) --no-print-directory clock-insertion congestion-map || status=1; \
+	$(MAKE) --no-print-directory release-netlist release-def || status=1; \
 	wait $$extra_drc || status=1; \
 	tail -n 4 $(SIGNOFF_OUT).extra_drc.log; \
 	$(MAKE) --no-print-directory handoff || status=1; \
@@ -308,7 +324,7 @@ clock-power:
 
 # Everything that CI runs on a landing
 CI_STEPS := model-test unit bench bench-lanes8 bench-thr-max equiv-mutants result-mutants \
-    control-proof control-mutants signoff-bench synth place equiv equiv-place early check-floorplan pin-order-fault
+    control-proof control-mutants signoff-bench synth release-netlist place equiv equiv-place early check-floorplan pin-order-fault
 ci: $(CI_STEPS)
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 
