@@ -7,6 +7,11 @@ ports. A transfer happens in a cycle where both valid and ready are high at
 the rising edge of the interface's clock. Every ready and every valid that the
 block drives comes straight from a flip-flop.
 
+The block comes in two memory configurations, full (release 1.6 and the
+default) and lean, chosen when the block is built. Both have the ports,
+formats, budgets and pins below and differ only in how many items the block
+holds (section "Items held").
+
 Ports
 -----
 
@@ -234,8 +239,9 @@ three streams are independent of each other: any of them may run ahead of
 the others. The block sits at column 4, row 3 of its window, so current
 pixel ``(x, y)`` lies over window pixel ``(x + 4, y + 3)``.
 
-The block holds up to 64 windows, 64 current blocks and 256 vectors that have
-not been started. The k-th refined vector leaves on ``vout_data`` in order.
+The block holds windows, current blocks and vectors that have not been
+started, up to the figures of section "Items held". The k-th refined vector
+leaves on ``vout_data`` in order.
 
 The streams carry no framing. The producers on ``clk`` therefore restart at
 row 0 of item 0 whenever ``rst_n`` is asserted.
@@ -247,8 +253,51 @@ Every ready may drop in any cycle, ``cur_ready`` included, and a producer
 must hold valid and data until the transfer happens. ``win_ready`` and
 ``cur_ready`` drop while the stream's one-row skid buffer is full or while
 the buffer has no free slot for the item being written. ``vin_ready`` drops
-while 256 vectors wait. ``vout_valid`` stays high with the same data until
+while ``vin_fifo`` is full. ``vout_valid`` stays high with the same data until
 ``vout_ready`` is seen high.
+
+Items held
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Items
+     - Full
+     - Lean
+   * - windows, from the first row until the block's second pass has read
+       the window
+     - 64
+     - 16
+   * - current blocks, likewise
+     - 64
+     - 16
+   * - vectors accepted and not yet started
+     - 256
+     - 64
+   * - results in ``vout_fifo`` or being computed, besides the one on
+       ``vout_data``
+     - 256
+     - 64
+
+A window or current block takes its slot with its first row and keeps it
+until the second pass of its block has read it, so the items of running
+blocks count against the table too. With no block running, the block takes
+exactly the table's number of windows and current blocks ahead of the
+vectors. ``win_ready`` is low from the edge that accepts the last row of the
+window in the last free slot until a block's second pass frees one, and
+``cur_ready`` behaves the same way. A vector counts from the edge that
+accepts it, so ``vin_ready`` falls at the edge that accepts the vector that
+fills ``vin_fifo``. The skid buffers and the vector input register hold
+parts of items already counted, so they add nothing to the table.
+
+A block starts only while its result will have room, counting every started
+block whose result has not yet left ``vout_fifo`` for the output register.
+With ``vout_ready`` held low, one result waits on ``vout_data`` and the
+table's number more wait in ``vout_fifo`` or are being computed, so the
+block starts 257 blocks in the full configuration and 65 in the lean one,
+and then starts no more until ``vout_ready`` takes a result. Windows,
+current blocks and vectors are still taken while there is room for them.
 
 Pass-through bus
 ----------------

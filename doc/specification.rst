@@ -16,6 +16,13 @@ Ports, formats and the ring are in the interface document. This document
 gives the arithmetic, the schedule, the units and their boundaries, the
 memories, clocks, resets, scan, gating and the floorplan.
 
+The block comes in two memory configurations built from the same RTL. The
+full configuration, which is release 1.6 and the default, holds 64 windows,
+64 current blocks, 256 vectors and 256 results. The lean configuration holds
+a quarter of each in smaller macros. Figures below are the full
+configuration's unless a section says otherwise, and section "Lean memory
+configuration" gives every one that changes.
+
 Arithmetic
 ----------
 
@@ -764,3 +771,277 @@ along every edge, with new coordinates, and every pass-through pair stays
 level across the block. The strips, channels and columns are sized for the
 smaller core in the floorplan note, section "Release 1.6". ``REVISION``
 still reads 0x0104.
+
+Lean memory configuration
+-------------------------
+
+The lean configuration is the refiner for chips whose estimator delivers
+each window and current block shortly before the block that uses it, so
+the refiner needs far fewer of them in flight. It holds 16 windows and 16
+current blocks instead of 64, and 64 vectors and 64 results instead of 256,
+in macros of a quarter of the depth. The function, the interfaces, the
+clocks (``clk`` at 6.666 ns), the modes, the port budgets, the pin edges and
+the pin sequence are those of the full configuration, and every unit is the
+same RTL. The full configuration stays as released in 1.6 and remains the
+default. The lean configuration is signed off as a level of its own,
+``mvr_lean``, whose outline bound comes with its implementation.
+
+Selection
+~~~~~~~~~
+
+The top's parameter ``LEAN`` (a bit, 0 by default) selects the
+configuration. ``mvr`` passes it to the window cache, the current buffer and
+the sequencer, and they pass it to their memory wrappers. The package
+``mvr_config`` gives the capacities as functions of it, ``slots(LEAN)`` for
+the window and current-block slots and ``fifo_entries(LEAN)`` for the
+entries of each FIFO, and the units derive every width from these with
+``$clog2``. The wrappers choose the macro, and its address width, from
+``LEAN`` directly.
+
+A testbench or a tool that instantiates ``mvr`` without parameters selects
+the lean configuration by defining ``MVR_LEAN``. The define sets the
+package's ``LEAN_DEFAULT`` to 1, which is the default of ``LEAN`` in the top,
+the units and the wrappers alike, so the design agrees with a bench that
+takes its figures from the package.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro, lean
+     - Size (um)
+     - Organization
+   * - ``win_bank0`` to ``win_bank7``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - 16 windows, row ``y``, column word ``w`` of slot ``s`` in bank
+       ``2*(y mod 4) + w`` at address ``4*s + y/4``
+   * - ``cur_bank0``, ``cur_bank1``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - 16 blocks, block ``k`` in bank ``k mod 2`` at address
+       ``8*((k/2) mod 8) + row``
+   * - ``vin_fifo``
+     - RM_IHPSG13_2P_64x32_c2
+     - 702.83 x 74.87
+     - 64 vectors
+   * - ``vout_fifo``
+     - RM_IHPSG13_2P_64x32_c2
+     - 702.83 x 74.87
+     - 64 results
+
+The twelve macros cover 610,133 um2, against 1,124,339 um2 in the full
+configuration (54%). The banks are as wide as the full ones and a
+little over half as tall. The row-group interleaving, the one access of four
+banks for a two-row, nine-pixel patch, the alternation of the current
+banks, the registered read and the access rules of section "Memories" stay
+as they are. The kit holds the lean macros' views at all three corners.
+
+Counts and widths
+~~~~~~~~~~~~~~~~~
+
+A window's slot and a current block's slot are still the block number
+modulo the slot count, now 16, which ``cmd_slot`` and ``cmd_block`` carry in
+4 bits. The sequencer's four block contexts are indexed by the block number
+modulo 4 in both configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Full
+     - Lean
+   * - window slots and current-block slots (``slots``)
+     - 64
+     - 16
+   * - entries of ``vin_fifo`` and of ``vout_fifo`` (``fifo_entries``),
+       also ``FIFO_FULL``
+     - 256
+     - 64
+   * - ``cmd_slot``, ``cmd_block`` and the block numbers behind them
+       (``first_block``, ``second_block``, the window cache's ``write_slot``
+       and ``read_slot``, the current buffer's ``write_block``), bits
+     - 6
+     - 4
+   * - the current buffer's ``read_base`` (block number / 2), bits
+     - 5
+     - 3
+   * - ``occupancy`` and ``stored`` in both buffers, bits
+     - 7
+     - 5
+   * - window and current bank addresses, bits
+     - 8
+     - 6
+   * - ``vin_count``, ``vout_count`` and ``reserved_count``, bits
+     - 9
+     - 7
+   * - FIFO read and write addresses, bits
+     - 8
+     - 6
+
+Capacity rules
+~~~~~~~~~~~~~~
+
+The rules are the same in both configurations, with the figures of the
+table above.
+
+The window cache and the current buffer each count ``occupancy``, the slots
+held. It rises when the first row of an item is accepted and falls when the
+second pass of the item's block issues its last read of it
+(``read_release``). Their ready falls when the next row to be accepted would
+begin an item while ``occupancy``, with this cycle's changes, equals the
+slot count (``slots_full_next``). With 16 slots the slot of block ``n`` is
+taken again by window ``n + 16`` and current block ``n + 16``. The
+accounting alone keeps that write behind the old item's reads, because the
+new item's first row is not accepted before the cycle after block ``n``'s
+release, and it then passes the skid buffer and the write register before
+it reaches a bank. Each buffer also counts ``stored``, the complete items
+not yet started. It rises when an item's last row is issued to the banks
+and falls with the item's first-pass command, and ``win_available`` and
+``cur_available`` are ``stored`` not zero. The assertions
+``window_present_at_start``, ``block_present_at_start`` and
+``slot_held_at_release`` check that neither count is used at zero.
+
+In the sequencer, ``vin_count`` counts the vectors accepted and not yet read
+by a first-pass command, including the one in the input register.
+``vin_ready`` is registered from the next value of the count and is low
+exactly while the count equals ``FIFO_FULL``. A block can start only while
+``vin_count`` is not zero, which is the empty check of ``vin_fifo``.
+``reserved_count`` counts the blocks started whose result has not yet been
+read out of ``vout_fifo`` into the output register, and a block starts only
+while it differs from ``FIFO_FULL``. This is the room check. ``vout_count``
+counts the results written and not yet read, and the output register reads
+only while it is not zero. Every result in ``vout_fifo`` belongs to a block
+counted in ``reserved_count``, so ``vout_count`` never exceeds
+``FIFO_FULL`` and ``vout_fifo`` needs no full check of its own. With
+``vout_ready`` held low the room check stops new blocks once 64 results (256
+in the full configuration) wait in ``vout_fifo`` or are being computed,
+behind the one result held on ``vout_data``.
+
+The SRAM access checks take their expected addresses at the configuration's
+widths. A window row write is expected at slot ``s mod 16`` and row group
+``y/4`` in 6 bits, a current row write at ``8*((k/2) mod 8) + row`` in 6
+bits, and a FIFO access at the count of its earlier writes or reads modulo
+64. The tallies compare enabled cycles against needed accesses, which do not
+depend on capacity, and keep their 256 quiet cycles. The schedule checks
+compare their counts with zero at any width.
+
+Macro timing at 6.666 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the kit's Liberty views at the slow corner
+(``slow_1p08V_125C``). Clock-to-output is the largest entry of the
+``cell_rise`` table, at 0.5952 ns of clock transition and 0.064 pF of load.
+Setup is the largest entry of the ``setup_rising`` tables, at 0.008 ns of
+clock transition and 0.5952 ns on the data or control pin. The two-port
+macros' B pins have the same figures as their A pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - RM_IHPSG13_2P_64x32_c2
+   * - clock to ``A_DOUT`` or ``B_DOUT``
+     - 5.4600
+     - 5.4644
+     - 5.5671
+     - 5.5243
+   * - setup of ``MEN``
+     - 0.9738
+     - 0.9738
+     - 0.9738
+     - 0.9738
+   * - setup of ``WEN``
+     - 0.9699
+     - 0.9699
+     - 0.9699
+     - 0.9699
+   * - setup of ``REN``
+     - 0.6457
+     - 0.6457
+     - 0.6457
+     - 0.6457
+   * - setup of ``ADDR``
+     - -0.0730
+     - -0.0730
+     - -0.0730
+     - -0.0730
+   * - setup of ``DIN``
+     - -0.3076
+     - -0.3082
+     - -0.3403
+     - -0.2916
+   * - minimum clock pulse, high
+     - 0.4
+     - 0.4
+     - 0.4
+     - 0.4
+
+Over the whole table, RM_IHPSG13_1P_64x64_c2_bm_bist's ``A_DOUT`` is
+1.1 to 4.4 ps slower than that of the full configuration's single-port macro,
+and RM_IHPSG13_2P_64x32_c2's ``B_DOUT`` is 42 to 45 ps faster than that of
+the full two-port macro. Applied to the read budget of section "SRAM reads",
+with the 5% derate, the 1.2 ns lead, 0.35 ns of capture setup and 220 ps of
+uncertainty, the table's largest entries leave the following for wire and
+repeaters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reads from
+     - Full
+     - Lean
+   * - window and current banks
+     - 6.666 + 1.2 - 5.733 - 0.22 - 0.35 = 1.563 ns
+     - 6.666 + 1.2 - 5.738 - 0.22 - 0.35 = 1.558 ns
+   * - ``vin_fifo`` and ``vout_fifo``
+     - 6.666 + 1.2 - 5.845 - 0.22 - 0.35 = 1.451 ns
+     - 6.666 + 1.2 - 5.801 - 0.22 - 0.35 = 1.495 ns
+
+The banks' reads lose 5 ps and the FIFOs' reads gain about 45 ps, so the
+lean macros leave the read budget of section "SRAM reads" as it is. Note
+that the largest entries of all four macros lie above the 5.45 ns that
+section uses. Sign-off times every read at its own
+clock transition and load, so what matters for the lean configuration is
+the comparison at the same table point. The setups of
+``ADDR``, ``MEN``, ``WEN`` and ``REN`` equal the full macros' at every point
+of their tables. The two-port macro's ``DIN`` setup is up to 49 ps larger
+and still negative everywhere, and its ``DIN`` hold is 35 to 49 ps smaller,
+so the inputs keep the margins that the 1.2 ns lead gives them. The single
+port's ``DIN`` setup and hold differ by less than 1 ps. Every pin's
+capacitance is that of the same pin on the full macro, or lower for the top
+address bit, and the lean macros have two address bits fewer, so no net
+that drives them gets more load. The clock pins keep their 0.5952 ns limit
+on transition.
+
+Bit masks, BIST and scan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The full configuration's wrappers tie every BIST input inactive, with
+``A_BIST_EN`` (and ``B_BIST_EN``) low, and hold the bit masks at all ones,
+because every write stores a whole word. RM_IHPSG13_1P_64x64_c2_bm_bist has
+the same ports with a 6-bit BIST address, and its wrapper ties them the
+same way. RM_IHPSG13_2P_64x32_c2 has neither bit masks nor BIST ports, so
+its wrapper connects only the functional pins. Port A writes with ``A_REN``
+low and ``A_DOUT`` open, port B reads with ``B_WEN`` low and ``B_DIN`` at
+zero, and both ``DLY`` pins are high. Since no write is ever partial and
+BIST is never enabled, the missing pins change no behaviour, and neither
+configuration can reach BIST from the block's ports.
+
+Scan treats the macros alike in both configurations. ``test_mode`` opens
+every clock gate through its test enable, the macros' gates included, so in
+test every macro is clocked in every cycle. The macros' ``MEN``, ``WEN`` and
+``REN`` come from flops on the scan chains (the bank flags in the window
+cache and the current buffer, and ``vin_write``, ``cmd_valid`` with
+``cmd_second``, ``vout_write`` and ``vout_read`` in the sequencer), so during
+shift and capture the macros read and write wherever the shifted values
+point. Their contents after test are arbitrary, and the capture flops behind
+``DOUT`` take values that no pattern controls, so test generation must
+treat the macros' outputs as unknown. After test the core reset empties
+every count, and no word is read before it has been written again.
