@@ -804,6 +804,12 @@ package's ``LEAN_DEFAULT`` to 1, which is the default of ``LEAN`` in the top,
 the units and the wrappers alike, so the design agrees with a bench that
 takes its figures from the package.
 
+In both configurations a macro is the instance ``macro`` in the wrapper's
+block ``memory``, for example ``u_window_cache.win_bank0.memory.macro``,
+where release 1.6 named it ``u_window_cache.win_bank0.macro``. Apart from
+these names, the full configuration synthesizes to the netlist of release
+1.6.
+
 Memories
 ~~~~~~~~
 
