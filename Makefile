@@ -115,14 +115,24 @@ $(EQUIV_PLACE_DIR)/passed: $(STAMPS)/equiv_place.sha256
 # The full configuration against release 1.6. The release's RTL, constraints
 # and synthesis script are synthesized again from its commit. The two
 # netlists must match line by line once the macros' new scope is taken out of
-# their instance names, and are proved equal register by register.
+# their instance names, and are proved equal register by register. CI, whose
+# checkout may lack the history, compares the checksum alone.
 RELEASE_COMMIT := 2aa14c7
 RELEASE_DIR := build/release_1.6
 RELEASE_RTL := $(addprefix $(RELEASE_DIR)/source/,$(filter-out rtl/mvr_config.sv,$(RTL_FILES)))
 
-.PHONY: release-netlist
-release-netlist: $(SYNTH_NETLIST)
+# The release netlist's checksum, for a checkout without the history
+RELEASE_NETLIST_SHA256 := 4373e47bd4e59345cae28fbd790b7e13a93a31e0b5b65f10f08b4949c6d7267d
+
+.PHONY: release-netlist release-netlist-checksum
+release-netlist-checksum: $(SYNTH_NETLIST)
 	@[ "$(CONFIG)" = full ] || { echo "release 1.6 is the full configuration"; exit 1; }
+	@checksum=$$(sed 's/\.memory\.macro/.macro/g' $(SYNTH_NETLIST) | sha256sum | cut -d' ' -f1); \
+	echo "renamed netlist $$checksum"; \
+	echo "release 1.6     $(RELEASE_NETLIST_SHA256)"; \
+	if [ "$$checksum" = "$(RELEASE_NETLIST_SHA256)" ]; then echo "NETLIST SAME AS RELEASE 1.6"; else echo "NETLIST DIFFERS FROM RELEASE 1.6"; exit 1; fi
+
+release-netlist: release-netlist-checksum
 	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)/source
 	git archive $(RELEASE_COMMIT) rtl constraints tools/synth.tcl | tar -x -C $(RELEASE_DIR)/source
 	$(call run_synthesis,$(RELEASE_DIR)/synth,$(RELEASE_DIR)/source/$(FUNC_SDC),$(RELEASE_DIR)/source/tools/synth.tcl,$(RELEASE_RTL))
@@ -324,7 +334,7 @@ clock-power:
 
 # Everything that CI runs on a landing
 CI_STEPS := model-test unit bench bench-lanes8 bench-thr-max equiv-mutants result-mutants \
-    control-proof control-mutants signoff-bench synth release-netlist place equiv equiv-place early check-floorplan pin-order-fault
+    control-proof control-mutants signoff-bench synth release-netlist-checksum place equiv equiv-place early check-floorplan pin-order-fault
 ci: $(CI_STEPS)
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 
