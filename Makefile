@@ -101,7 +101,7 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv.sha256
 # low, so the functional logic is compared. With the proof of the synthesized
 # netlist against the RTL this ties the placed netlist to the RTL.
 PLACE_NETLIST := $(PLACE_DIR)/4_place.v
-EQUIV_PLACE_DIR := build/equiv_place
+EQUIV_PLACE_DIR := $(BUILD)/equiv_place
 
 equiv-place: $(EQUIV_PLACE_DIR)/passed
 

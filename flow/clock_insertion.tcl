@@ -2,7 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/setup.tcl
-source $flow_dir/cts_settings.tcl
+source [settings_file cts]
 set lead_lines {}
 set short_leads {}
 

@@ -3,8 +3,8 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set timing_corners {slow fast}
 source $flow_dir/setup.tcl
-source $flow_dir/place_settings.tcl
-source $flow_dir/cts_settings.tcl
+source [settings_file place]
+source [settings_file cts]
 
 read_db $::env(PLACE_DB)
 read_sdc $::env(SDC_FILE)

@@ -4,7 +4,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(PLATFORM_DIR)
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
-foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+foreach master $::env(SRAM_MASTERS) {
   if {[file exists $platform_dir/lef/$master.lef]} {
     read_lef $platform_dir/lef/$master.lef
   } else {

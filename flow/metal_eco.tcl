@@ -4,9 +4,9 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set timing_corners {slow fast}
 source $flow_dir/setup.tcl
-source $flow_dir/place_settings.tcl
-source $flow_dir/route_settings.tcl
-source $flow_dir/eco_settings.tcl
+source [settings_file place]
+source [settings_file route]
+source [settings_file eco]
 
 read_db $::env(START_DB)
 read_sdc $::env(SDC_FILE)

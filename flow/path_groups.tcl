@@ -2,7 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/setup.tcl
-source $flow_dir/route_settings.tcl
+source [settings_file route]
 
 read_db $::env(PATH_GROUPS_DB)
 set block [ord::get_db_block]

@@ -2,7 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/setup.tcl
-source $flow_dir/place_settings.tcl
+source [settings_file place]
 
 read_db $results_dir/2_scan.odb
 read_sdc $::env(SDC_FILE)

@@ -3,9 +3,9 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set timing_corners {slow fast}
 source $flow_dir/setup.tcl
-source $flow_dir/place_settings.tcl
-source $flow_dir/route_settings.tcl
-source $flow_dir/cts_settings.tcl
+source [settings_file place]
+source [settings_file route]
+source [settings_file cts]
 
 read_db $::env(CTS_DB)
 set ::clock_tree_built 1

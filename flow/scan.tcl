@@ -2,8 +2,8 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/setup.tcl
-source $flow_dir/scan_settings.tcl
-source $flow_dir/place_settings.tcl
+source [settings_file scan]
+source [settings_file place]
 
 read_db $results_dir/1_floorplan.odb
 set db [ord::get_db]

@@ -6,7 +6,23 @@ set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 file mkdir $results_dir $reports_dir
 
-set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+# The configuration's SRAM masters, and its settings: a configuration other
+# than the full one keeps its own files in a folder of its name, which stand
+# in for the full configuration's files of the same name
+if {![info exists ::env(SRAM_MASTERS)] || [llength $::env(SRAM_MASTERS)] == 0} {
+  error "setup: SRAM_MASTERS names no SRAM masters"
+}
+set sram_masters $::env(SRAM_MASTERS)
+set layout_config [expr {[info exists ::env(LAYOUT_CONFIG)] ? $::env(LAYOUT_CONFIG) : "full"}]
+
+proc settings_file {stage} {
+  global layout_config
+  set own $::flow_dir/$layout_config/${stage}_settings.tcl
+  if {$layout_config ne "full" && [file exists $own]} {
+    return $own
+  }
+  return $::flow_dir/${stage}_settings.tcl
+}
 
 set_thread_count $::env(NUM_CORES)
 

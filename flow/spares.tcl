@@ -1,6 +1,6 @@
 # Spare cell clusters, sourced by the clock tree stage once the tree is built
 
-source $flow_dir/spare_settings.tcl
+source [settings_file spare]
 
 set block [ord::get_db_block]
 set grid [um $spare_grid]

@@ -4,7 +4,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set timing_corners {slow fast}
 source $flow_dir/setup.tcl
-source $flow_dir/route_settings.tcl
+source [settings_file route]
 
 read_db $::env(TIMING_DB)
 source $flow_dir/wire_rc.tcl
