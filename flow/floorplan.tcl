@@ -2,8 +2,8 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/setup.tcl
-source $flow_dir/floorplan_settings.tcl
-source $flow_dir/scan_settings.tcl
+source [settings_file floorplan]
+source [settings_file scan]
 
 read_verilog $::env(NETLIST)
 link_design mvr
@@ -73,7 +73,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1
 make_tracks TopMetal2
 
-# Macro strips
+# Macros
 proc snap_down {value origin step} {
   return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
 }
@@ -86,64 +86,135 @@ proc strip_macro {unit} {
   return [lindex $insts 0]
 }
 
-set strip_height 0.0
-foreach unit $west_strip {
-  set master [[strip_macro $unit] getMaster]
-  set strip_height [expr {$strip_height + [dbu [$master getHeight]]}]
-}
-set strip_height [expr {$strip_height + 3 * $pin_channel + 2 * $back_gap}]
-
-set widest 0.0
-foreach unit [concat $west_strip $east_strip] {
-  set width [dbu [[[strip_macro $unit] getMaster] getWidth]]
-  set widest [expr {max($widest, $width)}]
-}
-
-set west_inner [expr {$core_lx + $pass_column + $macro_halo + $widest}]
-set east_inner [snap_down [expr {$core_ux - $pass_column - $macro_halo - $widest}] $core_lx $site_width]
-set channels {}
-set strip_top [expr {($core_ly + $core_uy + $strip_height) / 2.0 + $strip_shift_north}]
-
-# Even places face south (R0), odd places north (MX): pairs face each other
-# across a channel and stand back to back across the gap.
-foreach side {west east} units [list $west_strip $east_strip] {
-  set top $strip_top
-  set index 0
-  foreach unit $units {
-    set inst [strip_macro $unit]
-    set master [$inst getMaster]
-    set width [dbu [$master getWidth]]
-    set height [dbu [$master getHeight]]
-    if {$side eq "west"} {
-      set x [snap_down [expr {$west_inner - $width}] $core_lx $site_width]
-    } else {
-      set x $east_inner
-    }
-    set y [snap_down [expr {$top - $height}] $core_ly $row_height]
-    set orient [expr {$index % 2 == 0 ? "R0" : "MX"}]
-    $inst setOrient $orient
-    $inst setLocation [um $x] [um $y]
-    $inst setPlacementStatus FIRM
-    set gap [expr {$index % 2 == 0 ? $pin_channel : $back_gap}]
-    set top [expr {$y - $gap}]
-    if {$index % 2 == 0} {
-      set upper $inst
-    } else {
-      lappend channels [list $side $upper $inst]
-    }
-    incr index
+if {$arrangement eq "rows"} {
+  # Rows of a west and an east macro, listed north to south. Even rows face
+  # north (MX) and odd rows south (R0): each pair of rows stands back to
+  # back, and the logic lies in bands along the pin edges, between the pairs
+  # and at the north and south edges of the core.
+  set west_strip [lmap row $macro_rows {lindex $row 0}]
+  set east_strip [lmap row $macro_rows {lindex $row 1}]
+  if {[llength $macro_rows] % 2 || [llength $band_shares] != [llength $macro_rows] / 2 + 1} {
+    error "floorplan: [llength $macro_rows] macro rows and [llength $band_shares] bands"
   }
 
-  # Snapping to rows lowers the strip: set it again by whole rows
-  set north [dbu [[[strip_macro [lindex $units 0]] getBBox] yMax]]
-  set south [dbu [[[strip_macro [lindex $units end]] getBBox] yMin]]
-  set shift [expr {round((($core_ly + $core_uy + 2 * $strip_shift_north) - ($north + $south)) / 2.0 / $row_height) * $row_height}]
-  foreach unit $units {
-    set inst [strip_macro $unit]
-    set location [$inst getLocation]
-    $inst setPlacementStatus PLACED
-    $inst setLocation [lindex $location 0] [expr {[lindex $location 1] + [um $shift]}]
-    $inst setPlacementStatus FIRM
+  set widest 0.0
+  set row_heights {}
+  foreach row $macro_rows {
+    set height 0.0
+    foreach unit $row {
+      set master [[strip_macro $unit] getMaster]
+      set widest [expr {max($widest, [dbu [$master getWidth]])}]
+      set height [expr {max($height, [dbu [$master getHeight]])}]
+    }
+    lappend row_heights $height
+  }
+  set west_inner [expr {$core_lx + $macro_inset + $widest}]
+  set east_inner [snap_down [expr {$core_ux - $macro_inset - $widest}] $core_lx $site_width]
+  set channels {}
+
+  set band_total [expr [join $band_shares +]]
+  set free_height [expr {$core_uy - $core_ly - [expr [join $row_heights +]] \
+    - [llength $macro_rows] / 2 * $back_gap}]
+  set top $core_uy
+  for {set index 0} {$index < [llength $macro_rows]} {incr index} {
+    set row [lindex $macro_rows $index]
+    set height [lindex $row_heights $index]
+    if {$index % 2 == 0} {
+      set band [lindex $band_shares [expr {$index / 2}]]
+      set top [expr {$top - $free_height * $band / $band_total}]
+      set orient MX
+    } else {
+      set orient R0
+    }
+    set row_y [snap_down [expr {$top - $height}] $core_ly $row_height]
+    foreach unit $row side {west east} {
+      set inst [strip_macro $unit]
+      set master [$inst getMaster]
+      set width [dbu [$master getWidth]]
+      set x [expr {$side eq "west" ? [snap_down [expr {$west_inner - $width}] $core_lx $site_width] : $east_inner}]
+      # Pin edges in line: a row facing north aligns its macros' tops
+      set y $row_y
+      if {$orient eq "MX"} {
+        set y [snap_down [expr {$top - [dbu [$master getHeight]]}] $core_ly $row_height]
+      }
+      $inst setOrient $orient
+      $inst setLocation [um $x] [um $y]
+      $inst setPlacementStatus FIRM
+    }
+    set top [expr {$index % 2 == 0 ? $row_y - $back_gap : $row_y}]
+  }
+
+  # The centre gap is the only way north or south past a pair of rows below
+  # Metal5. A soft blockage over it at each pair's height keeps the placer
+  # out and leaves its tracks to the wires between the bands.
+  for {set index 0} {$index < [llength $macro_rows]} {incr index 2} {
+    set upper [strip_macro [lindex $macro_rows $index 0]]
+    set lower [strip_macro [lindex $macro_rows [expr {$index + 1}] 0]]
+    set y_low [expr {[dbu [[$lower getBBox] yMin]] - $macro_halo}]
+    set y_high [expr {[dbu [[$upper getBBox] yMax]] + $macro_halo}]
+    create_blockage -soft -region [list $west_inner $y_low $east_inner $y_high]
+    puts [format "centre gap: %.2f um wide, %.2f to %.2f um" [expr {$east_inner - $west_inner}] $y_low $y_high]
+  }
+} else {
+  set strip_height 0.0
+  foreach unit $west_strip {
+    set master [[strip_macro $unit] getMaster]
+    set strip_height [expr {$strip_height + [dbu [$master getHeight]]}]
+  }
+  set strip_height [expr {$strip_height + 3 * $pin_channel + 2 * $back_gap}]
+
+  set widest 0.0
+  foreach unit [concat $west_strip $east_strip] {
+    set width [dbu [[[strip_macro $unit] getMaster] getWidth]]
+    set widest [expr {max($widest, $width)}]
+  }
+
+  set west_inner [expr {$core_lx + $pass_column + $macro_halo + $widest}]
+  set east_inner [snap_down [expr {$core_ux - $pass_column - $macro_halo - $widest}] $core_lx $site_width]
+  set channels {}
+  set strip_top [expr {($core_ly + $core_uy + $strip_height) / 2.0 + $strip_shift_north}]
+
+  # Even places face south (R0), odd places north (MX): pairs face each other
+  # across a channel and stand back to back across the gap.
+  foreach side {west east} units [list $west_strip $east_strip] {
+    set top $strip_top
+    set index 0
+    foreach unit $units {
+      set inst [strip_macro $unit]
+      set master [$inst getMaster]
+      set width [dbu [$master getWidth]]
+      set height [dbu [$master getHeight]]
+      if {$side eq "west"} {
+        set x [snap_down [expr {$west_inner - $width}] $core_lx $site_width]
+      } else {
+        set x $east_inner
+      }
+      set y [snap_down [expr {$top - $height}] $core_ly $row_height]
+      set orient [expr {$index % 2 == 0 ? "R0" : "MX"}]
+      $inst setOrient $orient
+      $inst setLocation [um $x] [um $y]
+      $inst setPlacementStatus FIRM
+      set gap [expr {$index % 2 == 0 ? $pin_channel : $back_gap}]
+      set top [expr {$y - $gap}]
+      if {$index % 2 == 0} {
+        set upper $inst
+      } else {
+        lappend channels [list $side $upper $inst]
+      }
+      incr index
+    }
+
+    # Snapping to rows lowers the strip: set it again by whole rows
+    set north [dbu [[[strip_macro [lindex $units 0]] getBBox] yMax]]
+    set south [dbu [[[strip_macro [lindex $units end]] getBBox] yMin]]
+    set shift [expr {round((($core_ly + $core_uy + 2 * $strip_shift_north) - ($north + $south)) / 2.0 / $row_height) * $row_height}]
+    foreach unit $units {
+      set inst [strip_macro $unit]
+      set location [$inst getLocation]
+      $inst setPlacementStatus PLACED
+      $inst setLocation [lindex $location 0] [expr {[lindex $location 1] + [um $shift]}]
+      $inst setPlacementStatus FIRM
+    }
   }
 }
 
@@ -231,6 +302,13 @@ set east_from [dbu [$east_box xMin]]
 set east_to [dbu [$east_box xMax]]
 set centre_from [expr {$west_to + $macro_halo}]
 set centre_to [expr {$east_from - $macro_halo}]
+# A narrow centre gap spreads its pins wider, over the macros' inner ends
+if {[info exists centre_pin_stretch] && $centre_to - $centre_from < $centre_pin_stretch} {
+  set centre_from [expr {($west_to + $east_from - $centre_pin_stretch) / 2.0}]
+  set centre_to [expr {$centre_from + $centre_pin_stretch}]
+  set west_to $centre_from
+  set east_from $centre_to
+}
 
 place_pin_row [bits win_data 0 63] north [list [list $west_from $west_to]]
 place_pin_row [ports vin_valid vin_ready vin_data* cur_valid cur_ready cur_data* win_valid win_ready] \
@@ -269,11 +347,30 @@ foreach stretch [lsort -real -index 0 $shared] {
     lappend lanes [list $low $high]
   }
 }
+
+# Macros that stand flush with the core's edges leave no room for the bus
+# flops beside them, so the bus takes the heights of the bands instead, which
+# the rows and their keep-outs leave free
+if {[info exists pass_through_heights] && $pass_through_heights eq "bands"} {
+  set free {}
+  set low $core_ly
+  foreach stretch $lanes {
+    set high [expr {[lindex $stretch 0] - $macro_halo}]
+    if {$high > $low} {
+      lappend free [list $low $high]
+    }
+    set low [expr {max($low, [lindex $stretch 1] + $macro_halo)}]
+  }
+  if {$core_uy > $low} {
+    lappend free [list $low $core_uy]
+  }
+  set lanes $free
+}
 set bus_height 0.0
 foreach stretch $lanes {
   set bus_height [expr {$bus_height + [lindex $stretch 1] - [lindex $stretch 0]}]
 }
-puts [format "pass-through bus: %d stretches, %.2f um of shared height" [llength $lanes] $bus_height]
+puts [format "pass-through bus: %d stretches, %.2f um of height" [llength $lanes] $bus_height]
 
 set pass_in [concat pt_in_valid [bits pt_in_data 0 271]]
 set pass_out [concat pt_out_valid [bits pt_out_data 0 271]]

@@ -25,6 +25,7 @@ set routed_utilization_band {63 67}
 set site_name CoreSite
 
 # Macro strips, listed north to south
+set arrangement strips
 set west_strip {vin_fifo win_bank0 win_bank2 win_bank4 win_bank6 cur_bank0}
 set east_strip {win_bank1 win_bank3 win_bank5 win_bank7 cur_bank1 vout_fifo}
 set pass_column 40

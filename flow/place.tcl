@@ -25,7 +25,7 @@ proc report_stage {stage} {
 }
 
 # Global placement
-global_placement $gpl_mode -density $place_density -random_seed $place_seed
+global_placement {*}$gpl_mode -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 report_stage 3_gpl
 write_db $results_dir/3_gpl.odb

@@ -1,0 +1,50 @@
+# Floorplan and grid settings of the lean configuration
+
+# Outline: a 1.5:1 die under this bound, built as in the full configuration
+set die_area_bound 2500000.0
+set die_aspect 1.5
+set die_margin_rows 6
+set die_margin_x 20.0
+set core_utilization 52
+
+# Utilization of cells and macros over the core that the floorplan check
+# accepts
+set utilization_band {45 60}
+set routed_utilization_band {47 63}
+set site_name CoreSite
+
+# Macro rows, north to south, each a west and an east macro. Rows 0, 2 and 4
+# face north, rows 1, 3 and 5 south, so the window banks of one row group
+# pair up west (word 0) and east (word 1), and four bands of logic lie along
+# the pin edges. The shares divide the height that the rows leave among the
+# bands, north to south.
+set arrangement rows
+set macro_rows {
+  {cur_bank0 cur_bank1}
+  {win_bank0 win_bank1}
+  {win_bank2 win_bank3}
+  {win_bank4 win_bank5}
+  {win_bank6 win_bank7}
+  {vin_fifo vout_fifo}
+}
+set band_shares {0.7 1.3 1.3 0.7}
+set pass_column 40
+set macro_inset 50
+set back_gap 10
+set macro_halo 10
+set centre_pin_stretch 200
+
+# Signal pins
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+
+# Power grid
+set rail_width 0.44
+set strap_width 10.0
+set strap_pitch 60.0
+set strap_via_columns 4
+set macro_stripe_width 2.0
+set macro_stripe_pitch 20.0
+set supply_pins_north {VDD VSS VDD VSS VDD}
+set supply_pins_south {VSS VDD VSS VDD VSS}
+set supply_pin_width 24.0
