@@ -55,9 +55,23 @@ $(PLACE_DEF): $(STAMPS)/place.sha256
 	grep -E '^(3_gpl|4_repair|4_place):' $(PLACE_DIR)/logs/4_place.log
 
 # Floorplan rules on the placed design
-.PHONY: check-floorplan place-images
+FLOORPLAN_SETTINGS := $(or $(filter flow/$(CONFIG)/floorplan_settings.tcl,$(LAYOUT_SETTINGS)),flow/floorplan_settings.tcl)
+
+.PHONY: check-floorplan place-images place-trial
 check-floorplan: $(PLACE_DEF)
-	python3 scripts/check_floorplan.py $(PLACE_DEF)
+	python3 scripts/check_floorplan.py $(PLACE_DEF) --config $(CONFIG)
+
+# A placed trial and its reports: the floorplan check, global-route overflow
+# by region after global and detailed placement, the slow corner's paths by
+# group and the pictures
+place-trial: $(PLACE_DEF)
+	python3 scripts/check_floorplan.py $(PLACE_DEF) --config $(CONFIG) | tee $(PLACE_DIR)/reports/check_floorplan.txt
+	for stage in 3_gpl 4_place; do \
+	    python3 scripts/congestion_map.py $(PLACE_DIR)/reports/$${stage}_congestion.rpt $(PLACE_DIR)/$$stage.def \
+	        --settings $(FLOORPLAN_SETTINGS) || exit 1; echo; \
+	done | tee $(PLACE_DIR)/reports/congestion_map.txt
+	$(MAKE) --no-print-directory path-groups PATH_GROUPS_DB=$(PLACE_DIR)/4_place.odb PATH_GROUPS_DIR=$(PLACE_DIR)/path_groups
+	$(MAKE) --no-print-directory place-images
 
 # Pictures of the global and detailed placement
 place-images: $(PLACE_DIR)/3_gpl.png $(PLACE_DIR)/4_place.png
@@ -298,5 +312,5 @@ ndr-spacing:
 .PHONY: congestion-map
 congestion-map:
 	@for report in $(PLACE_DIR)/reports/4_place_congestion.rpt $(ROUTE_DIR)/reports/6_1_congestion.rpt; do \
-	    python3 scripts/congestion_map.py $$report $(PLACE_DEF) || exit 1; echo; \
+	    python3 scripts/congestion_map.py $$report $(PLACE_DEF) --settings $(FLOORPLAN_SETTINGS) || exit 1; echo; \
 	done

@@ -33,8 +33,17 @@ CORE_CLOCK = "clk"
 RING_CLOCK = "ring_clk"
 
 
+# SRAM views of both memory configurations
+SRAM_MASTERS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist",
+                "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_2P_64x32_c2"]
+
+
 class CheckError(Exception):
     pass
+
+
+def sram_lefs(kit):
+    return [kit / "sg13g2_sram" / "lef" / f"{master}.lef" for master in SRAM_MASTERS]
 
 
 # Settings
@@ -266,6 +275,32 @@ def clipped(a, b):
     return (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
 
 
+def read_braced(path, name):
+    """Raw text of a braced `set name {...}` value, nested braces kept."""
+    text = path.read_text()
+    match = re.search(rf"^set\s+{name}\s+\{{", text, re.M)
+    if not match:
+        raise CheckError(f"setting {name} is missing")
+    depth = 1
+    for index in range(match.end(), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        if depth == 0:
+            return text[match.end():index]
+    raise CheckError(f"setting {name} has no closing brace")
+
+
+def row_walls(boxes, halo):
+    """Rows of macros with their keep-outs, merged, north to south, as (top, bottom)."""
+    walls = []
+    for box in sorted(boxes, key=lambda box: -box[3]):
+        top, bottom = box[3] + halo, box[1] - halo
+        if walls and top >= walls[-1][1]:
+            walls[-1][1] = min(bottom, walls[-1][1])
+        else:
+            walls.append([top, bottom])
+    return [tuple(wall) for wall in walls]
+
+
 # The checks
 
 class Report:
@@ -281,14 +316,16 @@ class Report:
         print(f"     {text}")
 
 
-def check(def_path, flow_dir, interface_path, lef_paths):
+def check(def_path, flow_dir, interface_path, lef_paths, scan_settings_path=None):
+    scan_settings_path = scan_settings_path or flow_dir / "scan_settings.tcl"
     for path in [def_path, interface_path, *lef_paths,
-                 flow_dir / "floorplan_settings.tcl", flow_dir / "scan_settings.tcl"]:
+                 flow_dir / "floorplan_settings.tcl", scan_settings_path]:
         if not path.is_file():
             raise CheckError(f"missing input {path}")
 
-    settings = read_tcl_settings(flow_dir / "floorplan_settings.tcl")
-    scan_settings = read_tcl_settings(flow_dir / "scan_settings.tcl")
+    settings_path = flow_dir / "floorplan_settings.tcl"
+    settings = read_tcl_settings(settings_path)
+    scan_settings = read_tcl_settings(scan_settings_path)
     lef = read_lef_macros(lef_paths)
     design = read_def(def_path)
     edges_expected = interface_edges(interface_path)
@@ -339,14 +376,19 @@ def check(def_path, flow_dir, interface_path, lef_paths):
     report.result("die area", die_width * die_height <= bound,
                   f"{die_width * die_height:,.0f} um2, at most {bound:,.0f} um2")
 
-    # Macro strips
+    # Macro strips, or rows of a west and an east macro
     halo = number(settings, "macro_halo")
-    channel = number(settings, "pin_channel")
     back_gap = number(settings, "back_gap")
     pass_column = number(settings, "pass_column")
     row_height = design["row_height"]
     boxes = {}
-    strips = {"west": settings.get("west_strip", []), "east": settings.get("east_strip", [])}
+    rows = settings.get("arrangement") == "rows"
+    if rows:
+        macro_rows = [row.split() for row in re.findall(r"\{([^{}]*)\}", read_braced(settings_path, "macro_rows"))]
+        strips = {"west": [row[0] for row in macro_rows], "east": [row[1] for row in macro_rows]}
+    else:
+        channel = number(settings, "pin_channel")
+        strips = {"west": settings.get("west_strip", []), "east": settings.get("east_strip", [])}
     expected_units = strips["west"] + strips["east"]
     report.result("macro count", len(macros) == len(expected_units),
                   f"{len(macros)} macros, {len(expected_units)} in the strips")
@@ -362,7 +404,9 @@ def check(def_path, flow_dir, interface_path, lef_paths):
     centre_x = (core[0] + core[2]) / 2
     centre_y = (core[1] + core[3]) / 2
     channel_boxes = []
-    for side, units in strips.items():
+    if rows:
+        check_rows(report, settings, macro_rows, boxes, macros, unit_of, lef, core, row_height)
+    for side, units in ({} if rows else strips).items():
         units = [unit for unit in units if unit in boxes]
         if not units:
             continue
@@ -428,14 +472,26 @@ def check(def_path, flow_dir, interface_path, lef_paths):
     east_inner = min((boxes[u][0] for u in strips["east"] if u in boxes), default=core[2])
     strip_north = max((box[3] for box in strip_boxes), default=core[3]) + halo
     strip_south = min((box[1] for box in strip_boxes), default=core[1]) - halo
-    regions = {"centre column": (west_inner + halo, core[1], east_inner - halo, core[3])}
-    for side, low, high in (("west", core[0], west_inner + halo), ("east", east_inner - halo, core[2])):
-        regions[f"north of the {side} strip"] = (low, strip_north, high, core[3])
-        regions[f"south of the {side} strip"] = (low, core[1], high, strip_south)
-    for index, (side, box) in enumerate(channel_boxes):
-        regions[f"{side} channel {index % 3}"] = box
-    regions["west pass-through column"] = (core[0], strip_south, core[0] + pass_column, strip_north)
-    regions["east pass-through column"] = (core[2] - pass_column, strip_south, core[2], strip_north)
+    if rows:
+        regions = {}
+        walls = row_walls(strip_boxes, halo)
+        edges = [core[3]] + [edge for wall in walls for edge in wall] + [core[1]]
+        for index in range(len(walls) + 1):
+            regions[f"band {index + 1}"] = (core[0] + pass_column, edges[2 * index + 1],
+                                             core[2] - pass_column, edges[2 * index])
+        for index, (high, low) in enumerate(walls):
+            regions[f"centre gap {index + 1}"] = (west_inner, low, east_inner, high)
+        regions["west pass-through column"] = (core[0], core[1], core[0] + pass_column, core[3])
+        regions["east pass-through column"] = (core[2] - pass_column, core[1], core[2], core[3])
+    else:
+        regions = {"centre column": (west_inner + halo, core[1], east_inner - halo, core[3])}
+        for side, low, high in (("west", core[0], west_inner + halo), ("east", east_inner - halo, core[2])):
+            regions[f"north of the {side} strip"] = (low, strip_north, high, core[3])
+            regions[f"south of the {side} strip"] = (low, core[1], high, strip_south)
+        for index, (side, box) in enumerate(channel_boxes):
+            regions[f"{side} channel {index % 3}"] = box
+        regions["west pass-through column"] = (core[0], strip_south, core[0] + pass_column, strip_north)
+        regions["east pass-through column"] = (core[2] - pass_column, strip_south, core[2], strip_north)
     for region, box in regions.items():
         used = sum(area(clipped(cell_box(c), box)) for c in cells.values())
         free = area(box) - sum(area(clipped(grow(s, halo), box)) for s in strip_boxes)
@@ -545,6 +601,49 @@ def check(def_path, flow_dir, interface_path, lef_paths):
 
     check_scan(report, design, lef, cells, scan_settings, core, pass_column)
     return report
+
+
+def check_rows(report, settings, macro_rows, boxes, macros, unit_of, lef, core, row_height):
+    """Rows north to south, west and east macros aligned on the centre gap,
+    even rows facing north and odd rows south, pairs back to back."""
+    inset = number(settings, "macro_inset")
+    back_gap = number(settings, "back_gap")
+    problems = []
+    placed = [row for row in macro_rows if all(unit in boxes for unit in row)]
+    if len(placed) != len(macro_rows):
+        problems.append(f"{len(macro_rows) - len(placed)} rows with a missing macro")
+    west_inner = [boxes[row[0]][2] for row in placed]
+    east_inner = [boxes[row[1]][0] for row in placed]
+    if west_inner and max(west_inner) - min(west_inner) > 0.5:
+        problems.append("west inner edges not aligned")
+    if east_inner and max(east_inner) - min(east_inner) > 0.5:
+        problems.append("east inner edges not aligned")
+    if west_inner and east_inner and min(east_inner) <= max(west_inner):
+        problems.append("no centre gap")
+    for index, row in enumerate(placed):
+        west, east = boxes[row[0]], boxes[row[1]]
+        if west[0] < core[0] + inset - 0.5 or east[2] > core[2] - inset + 0.5:
+            problems.append(f"row {index} closer than {inset:.0f} um to the core's edge")
+        wanted = "north" if index % 2 == 0 else "south"
+        for unit in row:
+            component = macros[unit_of[unit]]
+            master = lef[component["master"]]
+            pin_y = [y for pin in master["pins"].values() if pin["use"] == "SIGNAL"
+                     for rect in pin["rects"] for y in (rect[1], rect[3])]
+            pins_low = max(pin_y) < master["height"] / 2
+            facing = "south" if (component["orient"] == "N") == pins_low else "north"
+            if component["orient"] not in ("N", "FS") or facing != wanted:
+                problems.append(f"{unit} is {component['orient']} with pins {facing}, wanted {wanted}")
+        if index + 1 < len(placed):
+            below = placed[index + 1]
+            gap = min(west[1], east[1]) - max(boxes[below[0]][3], boxes[below[1]][3])
+            if gap <= 0:
+                problems.append(f"row {index + 1} not south of row {index}")
+            elif index % 2 == 0 and abs(gap - back_gap) > row_height + 0.01:
+                problems.append(f"{gap:.2f} um between rows {index} and {index + 1}, wanted {back_gap:.0f}")
+    report.result("macro rows", not problems,
+                  "; ".join(problems) or f"{len(placed)} rows of two, pairs back to back, centre gap "
+                  f"{min(east_inner) - max(west_inner):.2f} um")
 
 
 def check_scan(report, design, lef, cells, scan_settings, core, pass_column):
@@ -712,6 +811,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file", type=Path, help="placed DEF")
     parser.add_argument("--flow", type=Path, default=ROOT / "flow", help="folder of the layout settings")
+    parser.add_argument("--config", default="full",
+                        help="memory configuration, whose own settings stand in a folder of its name under --flow")
     parser.add_argument("--interface", type=Path, default=ROOT / "doc" / "interface.rst")
     args = parser.parse_args()
 
@@ -720,11 +821,10 @@ def main():
         print("FAIL inputs: PDK_ROOT is not set, so the LEF views cannot be read")
         return 1
     kit = Path(pdk) / "ihp-sg13g2" / "libs.ref"
-    lef_paths = [kit / "sg13g2_stdcell" / "lef" / "sg13g2_stdcell.lef",
-                 kit / "sg13g2_sram" / "lef" / "RM_IHPSG13_1P_256x64_c2_bm_bist.lef",
-                 kit / "sg13g2_sram" / "lef" / "RM_IHPSG13_2P_256x32_c2_bm_bist.lef"]
+    lef_paths = [kit / "sg13g2_stdcell" / "lef" / "sg13g2_stdcell.lef", *sram_lefs(kit)]
+    flow_dir = args.flow if args.config == "full" else args.flow / args.config
     try:
-        report = check(args.def_file, args.flow, args.interface, lef_paths)
+        report = check(args.def_file, flow_dir, args.interface, lef_paths, args.flow / "scan_settings.tcl")
     except (CheckError, OSError, ValueError, KeyError, IndexError, AttributeError) as error:
         print(f"FAIL inputs: {error}")
         return 1
