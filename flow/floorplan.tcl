@@ -86,6 +86,16 @@ proc strip_macro {unit} {
   return [lindex $insts 0]
 }
 
+# Pairs of rows that stand closer to the core's west and east edges, by
+# flush_inset, and their macros, which the pass-through bus does not cross
+if {![info exists flush_pairs]} {
+  set flush_pairs {}
+}
+set flush_units {}
+foreach pair $flush_pairs {
+  lappend flush_units {*}[lindex $macro_rows [expr {2 * $pair}]] {*}[lindex $macro_rows [expr {2 * $pair + 1}]]
+}
+
 if {$arrangement eq "rows"} {
   # Rows of a west and an east macro, listed north to south. Even rows face
   # north (MX) and odd rows south (R0): each pair of rows stands back to
@@ -132,6 +142,10 @@ if {$arrangement eq "rows"} {
       set master [$inst getMaster]
       set width [dbu [$master getWidth]]
       set x [expr {$side eq "west" ? [snap_down [expr {$west_inner - $width}] $core_lx $site_width] : $east_inner}]
+      if {[expr {$index / 2}] in $flush_pairs} {
+        set x [expr {$side eq "west" ? [snap_down [expr {$core_lx + $flush_inset}] $core_lx $site_width]
+                     : [snap_down [expr {$core_ux - $flush_inset - $width}] $core_lx $site_width]}]
+      }
       # Pin edges in line: a row facing north aligns its macros' tops
       set y $row_y
       if {$orient eq "MX"} {
@@ -152,8 +166,10 @@ if {$arrangement eq "rows"} {
     set lower [strip_macro [lindex $macro_rows [expr {$index + 1}] 0]]
     set y_low [expr {[dbu [[$lower getBBox] yMin]] - $macro_halo}]
     set y_high [expr {[dbu [[$upper getBBox] yMax]] + $macro_halo}]
-    create_blockage -soft -region [list $west_inner $y_low $east_inner $y_high]
-    puts [format "centre gap: %.2f um wide, %.2f to %.2f um" [expr {$east_inner - $west_inner}] $y_low $y_high]
+    set x_low [dbu [[$upper getBBox] xMax]]
+    set x_high [dbu [[[strip_macro [lindex $macro_rows $index 1]] getBBox] xMin]]
+    create_blockage -soft -region [list $x_low $y_low $x_high $y_high]
+    puts [format "centre gap: %.2f um wide, %.2f to %.2f um" [expr {$x_high - $x_low}] $y_low $y_high]
   }
 } else {
   set strip_height 0.0
@@ -326,8 +342,14 @@ place_pin_row [ports vout_valid vout_ready vout_data*] south [list [list $east_f
 # the same height on both edges (doc/floorplan.rst gives the track count).
 set shared {}
 foreach west_unit $west_strip {
+  if {$west_unit in $flush_units} {
+    continue
+  }
   set west_box [[strip_macro $west_unit] getBBox]
   foreach east_unit $east_strip {
+    if {$east_unit in $flush_units} {
+      continue
+    }
     set east_box [[strip_macro $east_unit] getBBox]
     set low [dbu [expr {max([$west_box yMin], [$east_box yMin])}]]
     set high [dbu [expr {min([$west_box yMax], [$east_box yMax])}]]

@@ -1,7 +1,7 @@
 # Floorplan and grid settings of the lean configuration
 
 # Outline: a 1.5:1 die under this bound, built as in the full configuration
-set die_area_bound 2500000.0
+set die_area_bound 2570000.0
 set die_aspect 1.5
 set die_margin_rows 6
 set die_margin_x 20.0
@@ -9,8 +9,8 @@ set core_utilization 52
 
 # Utilization of cells and macros over the core that the floorplan check
 # accepts
-set utilization_band {45 60}
-set routed_utilization_band {47 63}
+set utilization_band {44 49}
+set routed_utilization_band {46 52}
 set site_name CoreSite
 
 # Macro rows, north to south, each a west and an east macro. Rows 0, 2 and 4
@@ -27,9 +27,16 @@ set macro_rows {
   {win_bank6 win_bank7}
   {vin_fifo vout_fifo}
 }
+# The middle bands face two rows of banks each and carry the window reads
 set band_shares {0.7 1.3 1.3 0.7}
+# Outer macro edges stand a pass-through column and a keep-out in from the
+# core's edge. A pair listed in flush_pairs stands only flush_inset in and
+# widens the centre gap at its height (trials r and s in the run record);
+# none is listed yet.
 set pass_column 40
 set macro_inset 50
+set flush_pairs {}
+set flush_inset 20
 set back_gap 10
 set macro_halo 10
 set centre_pin_stretch 200
