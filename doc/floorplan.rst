@@ -440,3 +440,117 @@ columns. The utilization bands are layout settings. For release 1.6 it
 accepts 61 to 64% of cells and macros over the core once placed and 63 to
 67% once routed; the 1.5 layout (55.5%, and a die 18% over the bound) fails
 it.
+
+Lean configuration
+------------------
+
+The lean configuration (``CONFIG=lean``) has the same netlist structure
+with smaller macros: ten single-port banks ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+of 784.48 x 64.36 um and two FIFOs ``RM_IHPSG13_2P_64x32_c2`` of 702.83 x
+74.87 um, 610,133 um2 in all against 1,124,339 um2. Its netlist has 31,043
+standard cells (full: 31,130), 512,367 um2 with every flop counted as its
+scan twin. Its settings are in ``flow/lean``, which stand in for the full
+configuration's files of the same name, and ``make CONFIG=lean
+place-trial`` builds and checks its placed trial under ``build/lean``.
+
+Why not two strips. The banks are as wide as the full ones, so 1.6's strips
+need 2 x (40 + 10 + 784.48 + 10) um of core beside a centre column, 2,029 um
+with 1.6's 340 um column. A 1.5:1 die that wide is 1.6's die whatever the
+macros' height, so a smaller die needs the macros in another arrangement.
+
+Rows. Every data pin of a bank lies on its south edge in R0, spread from
+x = 3 to 781 um (``A_DOUT`` 10.6 to 773.6 um), with the address and
+controls in the middle. We therefore let the logic face that edge along its
+whole length instead of reaching it through a channel mouth 400 um away.
+The macros stand in six rows of two, a west and an east macro, north to
+south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West, east
+     - Pins face
+   * - 0
+     - ``cur_bank0``, ``cur_bank1``
+     - north, band 1
+   * - 1
+     - ``win_bank0``, ``win_bank1``
+     - south, band 2
+   * - 2
+     - ``win_bank2``, ``win_bank3``
+     - north, band 2
+   * - 3
+     - ``win_bank4``, ``win_bank5``
+     - south, band 3
+   * - 4
+     - ``win_bank6``, ``win_bank7``
+     - north, band 3
+   * - 5
+     - ``vin_fifo``, ``vout_fifo``
+     - south, band 4
+
+Rows 0 and 1, 2 and 3, 4 and 5 stand back to back 10 um apart, so four
+bands of logic lie along the pin edges: one at the north edge, two between
+the pairs and one at the south edge. Each window row holds one row group,
+bank 2g (word 0) on the west and bank 2g+1 (word 1) on the east, as in 1.6's
+strips. The row-group select of a word bit then takes all four of its
+inputs from one side, and ``win_data[63:0]``, which enters over the west
+half of the north edge, is written to west banks only. A trial that paired
+banks by word instead (word 0 in band 2, word 1 in band 3) crossed each band
+from west to east and overflowed 1.7 times as much (trial f of the run
+record). The current banks face the north band, where ``cur_data`` enters,
+and the FIFOs the south band, ``vout_fifo`` on the east above the ``vout``
+pins. Bands 2 and 3 face two rows of banks each (4 x 138 signal pins) and
+hold the window reads, so they take 1.3 shares of the free height against
+0.7 for bands 1 and 4.
+
+Centre gap. Below Metal5, the only way north or south past a pair of rows
+is the gap between its west and east macros (the pass-through columns aside).
+Metal2 and Metal4 give it about 2.5 tracks per um after the global router's
+adjustments (0.65 and 0.15), and in the trials about 320, 670 and 175 nets
+crossed the three pairs, most of them the window capture flops of row
+groups 2 and 3 on their way to the row-group select. The gap therefore sets
+the die's width:
+
+    core width = 2 x 784.48 + 2 x (40 + 10) + gap
+
+with 40 um pass-through columns and 10 um keep-outs as in 1.6. A soft
+blockage over the gap at each pair's height keeps the placer out of it. At
+a gap of 116 um (a die of 2.22 mm2) the gap overflowed by 1,100 to 2,900
+tracks; at 252 um (2.57 mm2) it carried every crossing. Macros stand
+inner-aligned on the gap, so the narrower FIFOs leave 81.65 um more at the
+outer end of row 5.
+
+Pass-through bus and pins. The bus keeps 1.6's rule: its pins stand at the
+heights where a west and an east macro overlap, six stretches of 396.67 um
+in all (one pin every 1.45 um, against 2.37 um in 1.6), and its flops stay
+in the 40 um columns. Over the macros Metal5 offers about 720 free tracks in
+that height, which the 273 nets fill to 38% at normal spacing. Putting the
+bus in the bands instead, with the macros flush with the core's edges, gave
+a gap of 216 um on a 2.22 mm2 die but took a quarter of the bands' east-west
+tracks and overflowed by 7,174 tracks (trial d). Every pin keeps its edge
+and its place in 1.6's sequence; only the coordinates change. Because the
+centre gap is narrow, the north pins of the centre group spread over at
+least 200 um (``centre_pin_stretch``).
+
+Outline. The die is derived from the bound as in 1.6: 2,570,000 um2 gives
+1,961.82 x 1,307.88 um (2,565,825 um2, 90% of 1.6's die) and a core of
+1,921.44 x 1,262.52 um with a 252.32 um gap. The lean netlist fills 46.3%
+of it at the floorplan. The placement density target is 0.60 rather than
+1.6's 0.75: at 0.75 the logic gathered around the gap and the bands' east
+and west ends stayed empty, while 0.60 brought the capture flops nearer to
+their pins and cut the overflow of a 2.49 mm2 trial from 1,500 to 429
+tracks, and to 158 with the band shares. The floorplan check accepts 44 to
+49% of cells and macros over the core once placed.
+
+Open. No trial reached a global route without overflow. From 2.49 to
+2.64 mm2 the overflow stays at 94 to 158 tracks, scattered over the
+keep-outs beside the gap, the pass-through columns and the die margin. That
+is less than release 1.6's own 113 at the same stage, which routed clean,
+but the lean bound is not settled until a trial reaches zero. The most
+promising direction is to stand only the middle pair, whose gap carries
+twice the crossings of the others, 20 um from the core's edges
+(``flush_pairs``). On a 2.35 mm2 die it cut the overflow from 2,000 to 789
+tracks (trials l and r), with the remainder in the die margin and the
+keep-outs beside that pair.

@@ -332,3 +332,25 @@ macros. Each row names its record.
      - 0
      - 634,797
      - 2026-12-25-release-1.6
+   * - lean configuration: placed trials a to s (rows, gap, bands,
+       density, die)
+     - working copies between a885afe and e5c850e
+     - placement and global route; see the record's table of trials
+     - +0.270 to +0.588
+     - 0
+     - not timed
+     - 94 to 8,201 tracks over after placement
+     - not run
+     - not read
+     - 2026-12-25-lean-trial
+   * - lean configuration: make CONFIG=lean place-trial, die 1,961.82 x
+       1,307.88 um (trial p)
+     - e5c850e
+     - placement and global route
+     - +0.355
+     - 0
+     - not timed
+     - 94 tracks on 70 edges after placement (1.6: 113)
+     - not run
+     - 558,516
+     - 2026-12-25-lean-trial
