@@ -2,7 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/setup.tcl
-source $flow_dir/place_settings.tcl
+source [settings_file place]
 
 read_db $results_dir/2_scan.odb
 read_sdc $::env(SDC_FILE)
@@ -25,7 +25,7 @@ proc report_stage {stage} {
 }
 
 # Global placement
-global_placement $gpl_mode -density $place_density -random_seed $place_seed
+global_placement {*}$gpl_mode -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 report_stage 3_gpl
 write_db $results_dir/3_gpl.odb
