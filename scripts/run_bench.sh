@@ -14,7 +14,9 @@ fi
 period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
     || { echo "no clock period in design.json"; exit 1; }
 lanes=${MVR_BENCH_LANES:-}
-build=${MVR_BENCH_BUILD:-build/bench${lanes:+_lanes$lanes}}
+lean=${MVR_BENCH_LEAN:-}
+[ "$lean" = 0 ] && lean=
+build=${MVR_BENCH_BUILD:-build/bench${lean:+_lean}${lanes:+_lanes$lanes}}
 jobs=${MVR_BENCH_JOBS:-4}
 cases=${MVR_BENCH_CASES:-}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -53,13 +55,20 @@ fi
 defines=(-DFUNCTIONAL)
 [ -n "$cases" ] && defines+=("-DMVR_CASES=\"${cases%/}/\"")
 
+# The lean configuration is the default of design and bench alike once
+# MVR_LEAN is defined. Both configurations' macro models are always read.
+[ -n "$lean" ] && defines+=(-DMVR_LEAN)
+
 verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps "${defines[@]}" \
     --top-module mvr_tb -Itb -Mdir "$build/obj" -o mvr_tb \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    "$sram/RM_IHPSG13_2P_core_behavioral_ideal.v" \
     "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
+    "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
+    "$sram/RM_IHPSG13_2P_64x32_c2.v" \
     "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
     "${rtl[@]}" tb/mvr_tb.sv > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then

@@ -16,6 +16,19 @@ module mvr_tb;
   localparam int SET_ENTRIES = 64;
   localparam int MAX_ENTRIES = 2 * SET_ENTRIES;
 
+  // Capacities of the configuration that MVR_LEAN selects, stated here
+  // rather than taken from the RTL's package, so that a wrong capacity in
+  // the design fails a run
+`ifdef MVR_LEAN
+  localparam bit LEAN = 1'b1;
+`else
+  localparam bit LEAN = 1'b0;
+`endif
+  localparam int WINDOW_SLOTS = LEAN ? 16 : 64;
+  localparam int BLOCK_SLOTS = LEAN ? 16 : 64;
+  localparam int VECTOR_ENTRIES = LEAN ? 64 : 256;
+  localparam int RESULT_ENTRIES = LEAN ? 64 : 256;
+
   // Clocks, resets and ports
   real clk_period;
   real ring_period;
@@ -1025,19 +1038,20 @@ module mvr_tb;
     read_expectations({`MVR_CASES, "texture/vout.hex"}, 0);
     pt_mode = 2;
     configure(threshold_main);
-    set_items(192);
+    set_items(3 * WINDOW_SLOTS);
     allow_items[VIN] = 0;
     traffic_on = 1;
     start = cycle;
-    while (done_items[WIN] < 64 || done_items[CUR] < 64) begin
+    while (done_items[WIN] < WINDOW_SLOTS || done_items[CUR] < BLOCK_SLOTS) begin
       @(negedge clk);
       if (cycle - start > 3000) begin
-        fail($sformatf("the block took %0d windows and %0d blocks, not 64 each", done_items[WIN], done_items[CUR]));
+        fail($sformatf("the block took %0d windows and %0d blocks, not %0d and %0d", done_items[WIN], done_items[CUR],
+                       WINDOW_SLOTS, BLOCK_SLOTS));
         conclude();
       end
     end
     clk_cycles(300);
-    if (done_items[WIN] != 64 || done_items[CUR] != 64 || out_count != 0)
+    if (done_items[WIN] != WINDOW_SLOTS || done_items[CUR] != BLOCK_SLOTS || out_count != 0)
       fail($sformatf("%0d windows and %0d blocks taken without vectors", done_items[WIN], done_items[CUR]));
     gap_percent[VIN] = 30;
     allow_items[VIN] = item_limit;
@@ -1296,7 +1310,7 @@ module mvr_tb;
     final_status();
   endtask
 
-  // Full vector FIFOs: 256 vectors waiting, then 256 results waiting
+  // Full vector FIFOs: every vector place taken, then every result place
   task automatic run_full();
     load_inputs("texture");
     read_value({`MVR_CASES, "texture/threshold.hex"}, threshold_main);
@@ -1304,18 +1318,18 @@ module mvr_tb;
     pt_mode = 2;
     poll_gap = 30;
     configure(threshold_main);
-    set_items(320);
+    set_items(VECTOR_ENTRIES + WINDOW_SLOTS);
     allow_items[WIN] = 0;
     allow_items[CUR] = 0;
     poll_on = 1;
     traffic_on = 1;
     clk_cycles(600);
-    if (done_items[VIN] != 256)
-      fail($sformatf("%0d vectors taken with no windows, expected 256", done_items[VIN]));
+    if (done_items[VIN] != VECTOR_ENTRIES)
+      fail($sformatf("%0d vectors taken with no windows, expected %0d", done_items[VIN], VECTOR_ENTRIES));
     vout_ready_low = 1;
     allow_items[WIN] = item_limit;
     allow_items[CUR] = item_limit;
-    clk_cycles(270 * 32);
+    clk_cycles((RESULT_ENTRIES + 14) * 32);
     if (vout_valid !== 1'b1)
       fail("no result waiting with vout_ready low");
     if (done_items[VIN] != item_limit || done_items[WIN] != item_limit)
@@ -1323,6 +1337,49 @@ module mvr_tb;
     vout_ready_percent = 50;
     vout_ready_low = 0;
     finish_traffic(10000);
+    final_status();
+  endtask
+
+  // Every buffer filled behind vout_ready held low. The room check lets one
+  // block start for each vout_fifo entry and one for the output register, so
+  // each input stream takes those blocks and its own buffer's worth besides,
+  // and a window or block that would need a slot is not begun.
+  task automatic fill_behind_vout(input string when);
+    int blocks;
+    blocks = RESULT_ENTRIES + 1;
+    vout_ready_low = 1;
+    clk_cycles((blocks + 20) * 32);
+    if (vout_valid !== 1'b1 || out_count != 0)
+      fail($sformatf("%s: vout_valid %b and %0d results taken with vout_ready low", when, vout_valid, out_count));
+    if (done_items[VIN] != blocks + VECTOR_ENTRIES || done_items[WIN] != blocks + WINDOW_SLOTS
+        || done_items[CUR] != blocks + BLOCK_SLOTS)
+      fail($sformatf("%s: %0d vectors, %0d windows and %0d blocks taken behind vout_ready, expected %0d, %0d and %0d",
+                     when, done_items[VIN], done_items[WIN], done_items[CUR], blocks + VECTOR_ENTRIES,
+                     blocks + WINDOW_SLOTS, blocks + BLOCK_SLOTS));
+    if (next_row[WIN] != 0 || next_row[CUR] != 0)
+      fail($sformatf("%s: window row %0d and block row %0d taken with every slot held", when, next_row[WIN], next_row[CUR]));
+  endtask
+
+  // Room for results at its limit, then a core reset with every buffer
+  // full. The room must be whole again after the reset.
+  task automatic run_room();
+    int items;
+    load_inputs("texture");
+    read_value({`MVR_CASES, "texture/threshold.hex"}, threshold_main);
+    read_expectations({`MVR_CASES, "texture/vout.hex"}, 0);
+    pt_mode = 2;
+    poll_gap = 30;
+    configure(threshold_main);
+    items = RESULT_ENTRIES + 1 + VECTOR_ENTRIES + 8;
+    set_items(items);
+    poll_on = 1;
+    traffic_on = 1;
+    fill_behind_vout("before the reset");
+    core_reset(4, items);
+    fill_behind_vout("after the reset");
+    vout_ready_percent = 70;
+    vout_ready_low = 0;
+    finish_traffic(items * 40);
     final_status();
   endtask
 
@@ -1743,6 +1800,7 @@ module mvr_tb;
       "thr_change": run_thr_change();
       "resets": run_resets();
       "full": run_full();
+      "room": run_room();
       "registers": run_registers();
       "either": run_either();
       "either_change": run_either_change();
