@@ -3,14 +3,19 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-build=${MVR_UNIT_BUILD:-build/unit}
+lean=${MVR_UNIT_LEAN:-}
+[ "$lean" = 0 ] && lean=
+build=${MVR_UNIT_BUILD:-build/unit${lean:+_lean}}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 models=(
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+    "$sram/RM_IHPSG13_2P_core_behavioral_ideal.v"
     "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
     "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+    "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
+    "$sram/RM_IHPSG13_2P_64x32_c2.v"
     "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"
 )
 
@@ -24,6 +29,10 @@ else
     mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
     cp tb/unit/backend.f "$build/backend.f"
 fi
+
+# MVR_LEAN selects the lean configuration for the units and benches alike
+defines=(-DFUNCTIONAL)
+[ -n "$lean" ] && defines+=(-DMVR_LEAN)
 
 passed=0
 failed=0
@@ -43,7 +52,7 @@ build_bench() {
     # binary gone, so the old objects go too
     rm -rf "$obj"
     verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-        --timescale 1ns/1ps -DFUNCTIONAL -GLANES="$lanes" \
+        --timescale 1ns/1ps "${defines[@]}" -GLANES="$lanes" \
         --top-module "${bench}_tb" -Mdir "$obj" -o tb \
         "${sources[@]}" > "$build/logs/build_${bench}_$lanes.log" 2>&1
     if [ $? -eq 0 ] && [ -x "$obj/tb" ]; then

@@ -7,6 +7,18 @@ module control_tb;
   parameter int LANES = 8;
   localparam int PASS_CYCLES = 64 / LANES;
 
+  // Slots and FIFO entries of the configuration that MVR_LEAN selects
+`ifdef MVR_LEAN
+  localparam int SLOTS = 16;
+  localparam int VECTOR_ENTRIES = 64;
+  localparam int RESULT_ENTRIES = 64;
+`else
+  localparam int SLOTS = 64;
+  localparam int VECTOR_ENTRIES = 256;
+  localparam int RESULT_ENTRIES = 256;
+`endif
+  localparam int SLOT_BITS = $clog2(SLOTS);
+
   // Clocks and resets
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -44,8 +56,8 @@ module control_tb;
   logic         cur_available = 1'b0;
   logic         cmd_valid;
   logic         cmd_second;
-  logic [5:0]   cmd_slot;
-  logic [5:0]   cmd_block;
+  logic [SLOT_BITS-1:0] cmd_slot;
+  logic [SLOT_BITS-1:0] cmd_block;
   logic [4:0]   cmd_offset_x;
   logic [4:0]   cmd_offset_y;
   logic         res_valid = 1'b0;
@@ -340,7 +352,7 @@ module control_tb;
         fail("block did not start although everything was present");
       end
       if ((position == 30) && (vin_queue.size() != 0) && win_available && cur_available
-          && cfg_valid && (outstanding < 256)) begin
+          && cfg_valid && (outstanding < RESULT_ENTRIES)) begin
         start_due = now + 2;
       end
 
@@ -355,8 +367,8 @@ module control_tb;
         if (vin_queue.size() == 0) begin
           fail("block started without a vector");
         end
-        if (cmd_block != 6'(first_count) || cmd_slot != 6'(first_count)) begin
-          fail($sformatf("first pass block %0d slot %0d, expected %0d", cmd_block, cmd_slot, first_count % 64));
+        if (cmd_block != SLOT_BITS'(first_count) || cmd_slot != SLOT_BITS'(first_count)) begin
+          fail($sformatf("first pass block %0d slot %0d, expected %0d", cmd_block, cmd_slot, first_count % SLOTS));
         end
         if (cmd_offset_x != 0 || cmd_offset_y != 0) begin
           fail("first pass with a warp");
@@ -391,7 +403,7 @@ module control_tb;
           if (now != block.first_cycle + PASS_CYCLES + 32) begin
             fail($sformatf("second pass %0d cycles after its first", now - block.first_cycle));
           end
-          if (cmd_block != 6'(second_count) || cmd_slot != 6'(second_count)) begin
+          if (cmd_block != SLOT_BITS'(second_count) || cmd_slot != SLOT_BITS'(second_count)) begin
             fail("second pass block or slot number");
           end
           warp_x = ($signed(block.det) <= $signed({16'd0, block.threshold})) ? 5'd0 : block.offset_x[4:0];
@@ -455,7 +467,7 @@ module control_tb;
       if (accepted) begin
         vin_queue.push_back(vin_data);
       end
-      expected_ready = (vin_queue.size() != 256);
+      expected_ready = (vin_queue.size() != VECTOR_ENTRIES);
       check_ready = 1'b1;
       if (!vin_valid || vin_ready) begin
         vin_valid <= !vin_stop && ($urandom_range(99, 0) < vin_percent);
@@ -899,8 +911,8 @@ module control_tb;
     vout_percent = 0;
     outstanding_peak = 0;
     wait_clk(32 * 300);
-    if (outstanding_peak != 257) begin
-      fail($sformatf("%0d blocks held back, expected 257", outstanding_peak));
+    if (outstanding_peak != RESULT_ENTRIES + 1) begin
+      fail($sformatf("%0d blocks held back, expected %0d", outstanding_peak, RESULT_ENTRIES + 1));
     end
     $display("output stalled: %0d blocks held", outstanding_peak);
     drain();
@@ -910,7 +922,7 @@ module control_tb;
     // vin_fifo full
     drain();
     wait_clk(600);
-    if (vin_queue.size() != 256 || vin_ready) begin
+    if (vin_queue.size() != VECTOR_ENTRIES || vin_ready) begin
       fail($sformatf("%0d vectors waiting with vin_ready %b", vin_queue.size(), vin_ready));
     end
     $display("input stalled: %0d vectors waiting", vin_queue.size());

@@ -10,6 +10,14 @@ module frontend_tb;
   localparam int WINDOW_RELEASE = 1 + PASS_CYCLES - ROW_CYCLES;
   localparam int BLOCK_RELEASE = 4 + 6 * ROW_CYCLES;
 
+  // Window and block slots of the configuration that MVR_LEAN selects
+`ifdef MVR_LEAN
+  localparam int SLOTS = 16;
+`else
+  localparam int SLOTS = 64;
+`endif
+  localparam int SLOT_BITS = $clog2(SLOTS);
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
@@ -30,8 +38,8 @@ module frontend_tb;
   logic [63:0]        cur_data;
   logic               cmd_valid;
   logic               cmd_second;
-  logic [5:0]         cmd_slot;
-  logic [5:0]         cmd_block;
+  logic [SLOT_BITS-1:0] cmd_slot;
+  logic [SLOT_BITS-1:0] cmd_block;
   logic [4:0]         cmd_offset_x;
   logic [4:0]         cmd_offset_y;
   logic               win_available;
@@ -150,8 +158,8 @@ module frontend_tb;
     end else begin
       if (win_valid && win_ready) begin
         if (window_sent % 14 == 0) begin
-          if (window_sent / 14 >= windows_released + 64) begin
-            $error("window %0d accepted with all 64 slots in use", window_sent / 14);
+          if (window_sent / 14 >= windows_released + SLOTS) begin
+            $error("window %0d accepted with all %0d slots in use", window_sent / 14, SLOTS);
             errors++;
           end
           if (window_sent / 14 - windows_released + 1 > window_fill_peak) begin
@@ -187,8 +195,8 @@ module frontend_tb;
     end else begin
       if (cur_valid && cur_ready) begin
         if (block_sent % 8 == 0) begin
-          if (block_sent / 8 >= blocks_released + 64) begin
-            $error("block %0d accepted with all 64 slots in use", block_sent / 8);
+          if (block_sent / 8 >= blocks_released + SLOTS) begin
+            $error("block %0d accepted with all %0d slots in use", block_sent / 8, SLOTS);
             errors++;
           end
           if (block_sent / 8 - blocks_released + 1 > block_fill_peak) begin
@@ -248,8 +256,8 @@ module frontend_tb;
         pass = second_due.pop_front();
         cmd_valid <= 1'b1;
         cmd_second <= 1'b1;
-        cmd_slot <= 6'(pass.item);
-        cmd_block <= 6'(pass.item);
+        cmd_slot <= SLOT_BITS'(pass.item);
+        cmd_block <= SLOT_BITS'(pass.item);
         cmd_offset_x <= offsets[run_base + pass.item][9:5];
         cmd_offset_y <= offsets[run_base + pass.item][4:0];
         issued.push_back(pass);
@@ -265,8 +273,8 @@ module frontend_tb;
           pass.second = 1'b0;
           cmd_valid <= 1'b1;
           cmd_second <= 1'b0;
-          cmd_slot <= 6'(started);
-          cmd_block <= 6'(started);
+          cmd_slot <= SLOT_BITS'(started);
+          cmd_block <= SLOT_BITS'(started);
           cmd_offset_x <= '0;
           cmd_offset_y <= '0;
           issued.push_back(pass);
@@ -442,7 +450,7 @@ module frontend_tb;
     $display("passes checked %0d, window slots peak %0d, block slots peak %0d, window stall cycles %0d",
              passes_checked, window_fill_peak, block_fill_peak, window_stall_cycles);
     $display("lane clock in %0d of %0d cycles", lane_clock_edges, clock_edges);
-    if (window_fill_peak < 64 || block_fill_peak < 64) begin
+    if (window_fill_peak < SLOTS || block_fill_peak < SLOTS) begin
       $error("the slot limit was never reached");
       errors++;
     end
