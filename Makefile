@@ -223,6 +223,86 @@ $(BENCH_THR_MAX_DIR)/passed: $(STAMPS)/bench_thr_max.sha256
 	MVR_BENCH_CASES=$(BENCH_THR_MAX_DIR)/cases MVR_BENCH_BUILD=$(BENCH_THR_MAX_DIR) scripts/run_bench.sh $(BENCH_THR_MAX_RUNS)
 	touch $@
 
+# The room run fills every buffer behind vout_ready and resets the core with
+# them full. It runs beside the seventeen in the lean configuration, and on
+# its own in the full one, whose bench list stays as released.
+BENCH_ROOM_DIR := build/bench_room
+BENCH_ROOM_RUNS := "+test=room +seed=20"
+
+bench-room: $(BENCH_ROOM_DIR)/passed
+
+$(STAMPS)/bench_room.sha256: FORCE
+	$(call content_stamp,design.json $(RTL_FILES) $(BENCH_FILES) $(BENCH_DATA) scripts/run_bench.sh,$(BENCH_ROOM_RUNS))
+
+$(BENCH_ROOM_DIR)/passed: $(STAMPS)/bench_room.sha256
+	MVR_BENCH_BUILD=$(BENCH_ROOM_DIR) scripts/run_bench.sh $(BENCH_ROOM_RUNS)
+	touch $@
+
+# Lean configuration at RTL: MVR_LEAN turns the default of design and bench
+# alike, and every run and case set of the full configuration runs again
+BENCH_RUNS := $(shell sed -e 's/\#.*//' -e 's/^ *//' -e 's/ *$$//' -e '/^$$/d' -e 's/.*/"&"/' tests/bench_runs.txt)
+BENCH_LEAN_DIR := build/bench_lean
+BENCH_LEAN_LANES8_DIR := build/bench_lean_lanes8
+BENCH_LEAN_THR_MAX_DIR := build/bench_lean_thr_max
+
+.PHONY: bench-room bench-lean bench-lean-lanes8 bench-lean-thr-max unit-lean reset-xcheck-lean
+
+bench-lean: $(BENCH_LEAN_DIR)/passed
+
+$(STAMPS)/bench_lean.sha256: FORCE
+	$(call content_stamp,design.json $(RTL_FILES) $(BENCH_FILES) $(BENCH_DATA) tests/bench_runs.txt scripts/run_bench.sh,$(BENCH_ROOM_RUNS))
+
+$(BENCH_LEAN_DIR)/passed: $(STAMPS)/bench_lean.sha256
+	MVR_BENCH_LEAN=1 MVR_BENCH_BUILD=$(BENCH_LEAN_DIR) scripts/run_bench.sh $(BENCH_RUNS) $(BENCH_ROOM_RUNS)
+	touch $@
+
+bench-lean-lanes8: $(BENCH_LEAN_LANES8_DIR)/passed
+
+$(STAMPS)/bench_lean_lanes8.sha256: FORCE
+	$(call content_stamp,design.json $(RTL_FILES) $(BENCH_FILES) $(BENCH_DATA) scripts/run_bench.sh,$(BENCH_LANES8_RUNS))
+
+$(BENCH_LEAN_LANES8_DIR)/passed: $(STAMPS)/bench_lean_lanes8.sha256
+	MVR_BENCH_LEAN=1 MVR_BENCH_LANES=8 MVR_BENCH_BUILD=$(BENCH_LEAN_LANES8_DIR) scripts/run_bench.sh $(BENCH_LANES8_RUNS)
+	touch $@
+
+bench-lean-thr-max: $(BENCH_LEAN_THR_MAX_DIR)/passed
+
+$(STAMPS)/bench_lean_thr_max.sha256: FORCE
+	$(call content_stamp,design.json $(RTL_FILES) $(BENCH_FILES) $(BENCH_DATA) scripts/run_bench.sh,$(BENCH_THR_MAX_RUNS))
+
+$(BENCH_LEAN_THR_MAX_DIR)/passed: $(STAMPS)/bench_lean_thr_max.sha256
+	rm -rf $(BENCH_LEAN_THR_MAX_DIR)/cases && mkdir -p $(BENCH_LEAN_THR_MAX_DIR)/cases
+	cp -r tests/cases/texture $(BENCH_LEAN_THR_MAX_DIR)/cases/
+	for name in special_thr fallback thr_change; do cp -r tests/cases/thr_max $(BENCH_LEAN_THR_MAX_DIR)/cases/$$name; done
+	MVR_BENCH_LEAN=1 MVR_BENCH_CASES=$(BENCH_LEAN_THR_MAX_DIR)/cases MVR_BENCH_BUILD=$(BENCH_LEAN_THR_MAX_DIR) \
+	    scripts/run_bench.sh $(BENCH_THR_MAX_RUNS)
+	touch $@
+
+unit-lean:
+	MVR_UNIT_LEAN=1 scripts/run_unit_benches.sh
+
+reset-xcheck-lean:
+	scripts/reset_xcheck --lean --out build/reset_xcheck_lean
+
+# Sign-off's twelve runs on the lean configuration's synthesized netlist, in
+# the four-state simulator with the kit's cell models
+LEAN_NETLIST := build/lean/synth/$(TOP).v
+BENCH_LEAN_NETLIST_DIR := build/bench_lean_netlist
+
+# The lean synthesis is a stage of its own make run, since in that run the
+# netlist is the synthesis target itself
+.PHONY: bench-lean-netlist
+bench-lean-netlist:
+	$(MAKE) --no-print-directory CONFIG=lean synth
+	$(MAKE) --no-print-directory $(BENCH_LEAN_NETLIST_DIR)/passed
+
+$(STAMPS)/bench_lean_netlist.sha256: FORCE
+	$(call content_stamp,design.json $(LEAN_NETLIST) $(BENCH_FILES) $(BENCH_DATA) scripts/run_bench_netlist.sh tools/tools.mk,)
+
+$(BENCH_LEAN_NETLIST_DIR)/passed: $(STAMPS)/bench_lean_netlist.sha256
+	MVR_BENCH_LEAN=1 MVR_BENCH_BUILD=$(BENCH_LEAN_NETLIST_DIR) scripts/run_bench_netlist.sh $(LEAN_NETLIST)
+	touch $@
+
 # Reference model
 model-test:
 	python3 -m pytest -q tests
@@ -308,7 +388,8 @@ clock-power:
 
 # Everything that CI runs on a landing
 CI_STEPS := model-test unit bench bench-lanes8 bench-thr-max equiv-mutants result-mutants \
-    control-proof control-mutants signoff-bench synth place equiv equiv-place early check-floorplan pin-order-fault
+    control-proof control-mutants signoff-bench synth place equiv equiv-place early check-floorplan pin-order-fault \
+    bench-room bench-lean bench-lean-lanes8 bench-lean-thr-max unit-lean reset-xcheck-lean bench-lean-netlist
 ci: $(CI_STEPS)
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 
