@@ -975,6 +975,177 @@ stands as in 1.5. The layout checks change with the outline:
 * ``scripts/congestion_map.py`` (``make congestion-map``) is a report. It
   stops when it cannot read every entry of the router's congestion report.
 
+Lean configuration
+------------------
+
+The lean configuration is the same RTL with the define ``MVR_LEAN``, which
+turns the default of the top's ``LEAN`` parameter for the design and for the
+benches alike. The top-level and unit benches state the capacities themselves
+from that define, rather than reading them from the RTL's package, so a wrong
+capacity in the design fails a run, and a fault in the package's default
+cannot carry the bench along with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capacity (bench name)
+     - Full
+     - Lean
+   * - windows and current blocks held (``WINDOW_SLOTS``, ``BLOCK_SLOTS``)
+     - 64
+     - 16
+   * - vectors in ``vin_fifo`` (``VECTOR_ENTRIES``)
+     - 256
+     - 64
+   * - results in ``vout_fifo`` (``RESULT_ENTRIES``)
+     - 256
+     - 64
+
+In ``tb/mvr_tb.sv`` these figures replace the literals of two runs.
+``buffer_ahead`` sends three buffers' worth of blocks and expects a full
+buffer of windows and current blocks to be taken before any vector. ``full``
+sends ``VECTOR_ENTRIES + WINDOW_SLOTS`` blocks, expects ``VECTOR_ENTRIES``
+vectors to be taken with no windows, and then waits ``RESULT_ENTRIES + 14``
+frames behind ``vout_ready``. In the front-end unit bench they set the widths
+of ``cmd_slot`` and ``cmd_block`` and the slot limit that must be reached but
+never passed, and in the control unit bench the room check, the vector
+queue's limit, the blocks held behind ``vout_ready`` (``RESULT_ENTRIES + 1``)
+and the slot numbers. The case sets hold 64 blocks in both configurations,
+and the workload still measures from result 64.
+
+For the full configuration nothing else changed. We ran all 17 bench runs
+and the 18 unit runs before and after the change, and their logs are the
+same but for the source line of ``$finish`` and the wall times: the same
+results, status reads, access totals and figures (``workload`` 32.000
+cycles per vector in 17261 cycles).
+
+The room run
+~~~~~~~~~~~~
+
+``room`` (seed 20, texture set) holds ``vout_ready`` low with every input at
+full rate until the block stops. The room check lets one block start for
+each ``vout_fifo`` entry and one more for the output register, so the bench
+expects exactly ``RESULT_ENTRIES + 1`` blocks started. It sees them as that
+many vectors beyond a full ``vin_fifo``, that many windows and current blocks
+beyond full slots, no row of a further window or block, and a result waiting
+on ``vout``. The core is then reset with every buffer full, the fill is
+repeated to show that the whole room came back, and the results drain with
+``vout_ready`` high 70% of the time, each checked against the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Blocks started
+     - Vectors, windows, blocks taken
+     - Results, cycles
+   * - full
+     - 257
+     - 513, 321, 321
+     - 521, 27062
+   * - lean
+     - 65
+     - 129, 81, 81
+     - 137, 8626
+
+``full`` cannot see a room check that stops one block early, because its
+blocks run out first. ``room`` can (below). The run stays out of
+``tests/bench_runs.txt``, so the full configuration's ``make bench`` and
+sign-off's list are as released, and runs in ``make bench-room`` and ``make
+bench-lean``.
+
+Lean runs
+~~~~~~~~~
+
+Every lean target runs in CI beside the full ones. Together they took about
+9 minutes on three cores, most of it in the simulator's builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - Result
+   * - ``make bench-lean``
+     - the 17 runs of ``tests/bench_runs.txt`` and ``room``, lean
+     - 18 pass, ``workload`` 32.000 cycles per vector in 17261 cycles
+   * - ``make bench-lean-lanes8``
+     - ``workload`` and ``core_reset`` (seed 8) at eight lanes, lean
+     - both pass, 32.000 cycles per vector in 17244 cycles
+   * - ``make bench-lean-thr-max``
+     - ``special_thr`` (seed 13) and ``thr_change`` (seed 14) on ``thr_max``,
+       lean
+     - both pass, 4970 and 11116 cycles
+   * - ``make bench-room``
+     - ``room`` in the full configuration
+     - pass
+   * - ``make unit-lean``
+     - the three unit benches at four and eight lanes, three seeds each, lean
+     - 18 pass, slots peak at 16, 65 blocks held and 64 vectors waiting
+   * - ``make reset-xcheck-lean``
+     - the reset unknown check on the lean RTL
+     - pass
+   * - ``make bench-lean-netlist``
+     - the design description's twelve runs on the lean synthesized netlist
+       (``make CONFIG=lean synth``), in the four-state simulator with the
+       kit's cell and macro models and without timing
+     - 12 pass, ``workload`` 32.000 cycles per vector, 22 s of runs
+
+The other six runs of ``make bench-lean`` passed once on the lean netlist as
+well (14 s). ``scripts/run_bench.sh`` builds the lean bench with ``MVR_BENCH_LEAN=1``,
+``scripts/run_unit_benches.sh`` the unit benches with ``MVR_UNIT_LEAN=1``, and
+``scripts/run_bench_netlist.sh`` runs the bench on a netlist, lean with
+``MVR_BENCH_LEAN=1``. The macro models of both configurations are always
+read, as they are by the reset and scan shift checks. The loop from the last
+product of a first pass to the first product of its second pass is asserted
+at 33 cycles in the top (``refinement_loop``) in every RTL run of either
+configuration.
+
+The review's cases are covered by these runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Full
+     - Lean
+   * - a slot reused while its previous window's second pass still reads
+     - ``buffer_ahead``: 64 windows and blocks ahead, then 192 blocks;
+       front-end unit bench
+     - ``buffer_ahead``: 16 ahead, then 48 blocks; front-end unit bench
+   * - the room check, and ``vout_ready`` low with every result place taken
+     - ``full`` (256 vectors, then results behind ``vout_ready``), ``room``
+       (257 blocks exactly); control unit bench (257 held)
+     - ``full`` (64 vectors), ``room`` (65 blocks exactly); control unit
+       bench (65 held)
+   * - throughput with the bench's traffic, and the 33-cycle loop
+     - ``workload``, 32.000 cycles per vector at four and eight lanes;
+       ``refinement_loop``
+     - the same, with 16 windows ahead
+   * - a core reset in mid-traffic with the buffers full
+     - ``room`` (257 results waiting, ``vin_fifo`` and every slot full);
+       ``core_reset``, ``either_resets``, ``resets``
+     - ``room`` (65 results waiting); the same three runs
+
+Seen to fail, each in a copy of the RTL or with a wrong build:
+
+* The bench built without ``MVR_LEAN`` on the lean netlist failed
+  ``full`` with ``64 vectors taken with no windows, expected 256`` and
+  ``buffer_ahead`` with ``the block took 16 windows and 16 blocks, not 64
+  and 64``.
+* A room check that stops one block early (``reserved_count != FIFO_FULL -
+  1``) passed ``full`` in both configurations and failed ``room`` in both,
+  lean with ``before the reset: 128 vectors, 80 windows and 80 blocks taken
+  behind vout_ready, expected 129, 81 and 81``.
+* A window slot released at the end of the first pass instead of the second
+  (``!read_second`` in ``read_release``) failed the lean ``buffer_ahead``
+  with ``result 0 (entry 0) is 1ff9c010, expected 1ff94010``, and
+  ``workload`` and ``room`` at result 36.
+* ``refinement_loop`` at 34 cycles failed the lean ``workload`` at the first
+  block's second pass.
+* ``scripts/reset_xcheck --lean`` without the lean macro models failed, so
+  the check does build the lean memories.
+
 Known weaknesses
 ----------------
 
@@ -1019,6 +1190,21 @@ Known weaknesses
 * Sign-off's coverage, mutants and faults see only the design description's
   twelve runs. ``gaps``, ``core_reset``, ``ring_reset``, ``thr_change`` and
   ``resets`` run in ``make bench`` and the targeted mutants alone.
+* The benches learn the configuration from ``MVR_LEAN`` alone. A lean
+  sign-off must give the define to the bench as well as to the RTL; without
+  it the bench judges the lean design by the full capacities and fails
+  ``full`` and ``buffer_ahead``.
+* ``room`` is not among the design description's twelve runs, so sign-off's
+  coverage and mutants of either configuration never see it, and nothing
+  but ``full`` holds ``vout_ready`` low with every result place taken there.
+* A window slot released at the second pass's first fetch instead of its
+  last passed ``buffer_ahead``, ``workload`` and ``room`` in the lean
+  configuration. The next window's rows seem to be written only behind the
+  pass's reads, so the early release would not show at the ports, but this
+  is not proved.
+* The lean netlist runs are on the synthesized netlist, without timing.
+  No lean layout exists yet, so the scan shift check and the placed and
+  routed netlists are untried in the lean configuration.
 * The metal-only stage checks connections, not function. Timing, slew and
   load capacitance of a change are left to the fix's sign-off, and the
   fanout limit counts pins only. A cell whose loads all move away is left
