@@ -123,3 +123,10 @@ endef
 define run_four_state
 	$(SIMULATOR) -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threads $(SIMULATOR_THREADS)
 endef
+
+# The same with the cell models' flops and latches starting at $(3): 0, 1 or
+# random:SEED in place of unknown
+# $(call run_four_state_start,FILES.f,TOP,START)
+define run_four_state_start
+	$(SIMULATOR) -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threads $(SIMULATOR_THREADS) -initreg $(3)
+endef
