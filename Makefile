@@ -285,9 +285,11 @@ reset-xcheck-lean:
 	scripts/reset_xcheck --lean --out build/reset_xcheck_lean
 
 # Sign-off's twelve runs on the lean configuration's synthesized netlist, in
-# the four-state simulator with the kit's cell models
+# the four-state simulator with the kit's cell models, with the flops
+# starting unknown, at 1 and at three random states
 LEAN_NETLIST := build/lean/synth/$(TOP).v
 BENCH_LEAN_NETLIST_DIR := build/bench_lean_netlist
+BENCH_LEAN_NETLIST_STARTS := unknown 1 random:1 random:2 random:3
 
 # The lean synthesis is a stage of its own make run, since in that run the
 # netlist is the synthesis target itself
@@ -297,10 +299,16 @@ bench-lean-netlist:
 	$(MAKE) --no-print-directory $(BENCH_LEAN_NETLIST_DIR)/passed
 
 $(STAMPS)/bench_lean_netlist.sha256: FORCE
-	$(call content_stamp,design.json $(LEAN_NETLIST) $(BENCH_FILES) $(BENCH_DATA) scripts/run_bench_netlist.sh tools/tools.mk,)
+	$(call content_stamp,design.json $(LEAN_NETLIST) $(BENCH_FILES) $(BENCH_DATA) scripts/run_bench_netlist.sh tools/tools.mk,$(BENCH_LEAN_NETLIST_STARTS))
 
 $(BENCH_LEAN_NETLIST_DIR)/passed: $(STAMPS)/bench_lean_netlist.sha256
-	MVR_BENCH_LEAN=1 MVR_BENCH_BUILD=$(BENCH_LEAN_NETLIST_DIR) scripts/run_bench_netlist.sh $(LEAN_NETLIST)
+	status=0; \
+	for start in $(BENCH_LEAN_NETLIST_STARTS); do \
+	    echo "flops starting $$start"; \
+	    MVR_BENCH_LEAN=1 MVR_BENCH_START=$$start MVR_BENCH_BUILD=$(BENCH_LEAN_NETLIST_DIR)/$$(echo $$start | tr : _) \
+	        scripts/run_bench_netlist.sh $(LEAN_NETLIST) || status=1; \
+	done; \
+	exit $$status
 	touch $@
 
 # Reference model

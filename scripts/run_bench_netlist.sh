@@ -18,6 +18,8 @@ period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clock
     || { echo "no clock period in design.json"; exit 1; }
 lean=${MVR_BENCH_LEAN:-}
 [ "$lean" = 0 ] && lean=
+# Flops start unknown, or at 0, 1 or random:SEED
+start=${MVR_BENCH_START:-unknown}
 build=${MVR_BENCH_BUILD:-build/bench_netlist${lean:+_lean}}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -40,9 +42,15 @@ mkdir -p "$build"
 } > "$build/files.f"
 
 # The simulator's command line comes from the tools' make include
+if [ "$start" = unknown ]; then
+    call="\$(call run_four_state,$build/files.f,mvr_tb)"
+else
+    call="\$(call run_four_state_start,$build/files.f,mvr_tb,$start)"
+fi
 command=$(make -s --no-print-directory -f tools/tools.mk \
-    --eval "show-command: ; @printf '%s\\n' '\$(call run_four_state,$build/files.f,mvr_tb)'" show-command) \
+    --eval "show-command: ; @printf '%s\\n' '$call'" show-command) \
     && [ -n "$command" ] || { echo "tools/tools.mk gives no simulator command"; exit 1; }
+echo "$command" > "$build/command.txt"
 
 passed=0
 failed=0
