@@ -1088,11 +1088,13 @@ Every lean target runs in CI beside the full ones. Together they took about
    * - ``make bench-lean-netlist``
      - the design description's twelve runs on the lean synthesized netlist
        (``make CONFIG=lean synth``), in the four-state simulator with the
-       kit's cell and macro models and without timing
-     - 12 pass, ``workload`` 32.000 cycles per vector, 22 s of runs
+       kit's cell and macro models and without timing, with the flops
+       starting unknown, at 1 and at three random states
+     - 60 pass, ``workload`` 32.000 cycles per vector, about 20 s of runs
+       a start
 
 The other six runs of ``make bench-lean`` passed once on the lean netlist as
-well (14 s). ``scripts/run_bench.sh`` builds the lean bench with ``MVR_BENCH_LEAN=1``,
+well, from unknown flops (14 s). ``scripts/run_bench.sh`` builds the lean bench with ``MVR_BENCH_LEAN=1``,
 ``scripts/run_unit_benches.sh`` the unit benches with ``MVR_UNIT_LEAN=1``, and
 ``scripts/run_bench_netlist.sh`` runs the bench on a netlist, lean with
 ``MVR_BENCH_LEAN=1``. The macro models of both configurations are always
