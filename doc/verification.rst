@@ -1138,7 +1138,13 @@ Seen to fail, each in a copy of the RTL or with a wrong build:
 * A room check that stops one block early (``reserved_count != FIFO_FULL -
   1``) passed ``full`` in both configurations and failed ``room`` in both,
   lean with ``before the reset: 128 vectors, 80 windows and 80 blocks taken
-  behind vout_ready, expected 129, 81 and 81``.
+  behind vout_ready, expected 129, 81 and 81``. The lean control unit bench
+  failed all six runs with ``64 blocks held back, expected 65``.
+* A window cache that takes row 0 of a new window into its hold register
+  with every slot held failed the lean ``room`` (132 windows taken, expected
+  81), ``buffer_ahead`` (37 windows taken without vectors) and ``full`` (a
+  result). The check for a window or block begun with every slot held was
+  seen to fail only in a copy of the bench that expected row 1.
 * A window slot released at the end of the first pass instead of the second
   (``!read_second`` in ``read_release``) failed the lean ``buffer_ahead``
   with ``result 0 (entry 0) is 1ff9c010, expected 1ff94010``, and
