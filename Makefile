@@ -115,20 +115,45 @@ $(EQUIV_PLACE_DIR)/passed: $(STAMPS)/equiv_place.sha256
 # The full configuration against release 1.6. The release's RTL, constraints
 # and synthesis script are synthesized again from its commit. The two
 # netlists must match line by line once the macros' new scope is taken out of
-# their instance names, and are proved equal register by register.
+# their instance names, and are proved equal register by register. CI, whose
+# checkout may lack the history, compares the checksum alone.
 RELEASE_COMMIT := 2aa14c7
 RELEASE_DIR := build/release_1.6
 RELEASE_RTL := $(addprefix $(RELEASE_DIR)/source/,$(filter-out rtl/mvr_config.sv,$(RTL_FILES)))
 
-.PHONY: release-netlist
-release-netlist: $(SYNTH_NETLIST)
+# The release netlist's checksum, for a checkout without the history
+RELEASE_NETLIST_SHA256 := 4373e47bd4e59345cae28fbd790b7e13a93a31e0b5b65f10f08b4949c6d7267d
+
+.PHONY: release-netlist release-netlist-checksum
+release-netlist-checksum: $(SYNTH_NETLIST)
 	@[ "$(CONFIG)" = full ] || { echo "release 1.6 is the full configuration"; exit 1; }
+	@checksum=$$(sed 's/\.memory\.macro/.macro/g' $(SYNTH_NETLIST) | sha256sum | cut -d' ' -f1); \
+	echo "renamed netlist $$checksum"; \
+	echo "release 1.6     $(RELEASE_NETLIST_SHA256)"; \
+	if [ "$$checksum" = "$(RELEASE_NETLIST_SHA256)" ]; then echo "NETLIST SAME AS RELEASE 1.6"; else echo "NETLIST DIFFERS FROM RELEASE 1.6"; exit 1; fi
+
+release-netlist: release-netlist-checksum
 	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)/source
 	git archive $(RELEASE_COMMIT) rtl constraints tools/synth.tcl | tar -x -C $(RELEASE_DIR)/source
 	$(call run_synthesis,$(RELEASE_DIR)/synth,$(RELEASE_DIR)/source/$(FUNC_SDC),$(RELEASE_DIR)/source/tools/synth.tcl,$(RELEASE_RTL))
 	python3 scripts/netlist_compare.py $(RELEASE_DIR)/synth/$(TOP).v $(SYNTH_NETLIST) --rename .memory.macro=.macro \
 	    | tee $(RELEASE_DIR)/compare.txt
 	$(call run_netlist_equivalence,$(RELEASE_DIR)/synth/$(TOP).v,$(SYNTH_NETLIST),$(RELEASE_DIR)/equiv,,)
+
+# The full configuration's layout against release 1.6: the final DEF with the
+# macros' new scope taken out of their instance names must have the release
+# DEF's checksum
+RELEASE_DEF_SHA256 := 30c996091c10be610e460af44e8aa2f310635f200e3f792c749975161fa121ea
+
+.PHONY: release-def
+release-def: $(FINAL_DEF)
+	@[ "$(CONFIG)" = full ] || { echo "release 1.6 is the full configuration"; exit 1; }
+	@checksum=$$(sed 's/\.memory\.macro/.macro/g' $(FINAL_DEF) | sha256sum | cut -d' ' -f1); \
+	renamed=$$(grep -c '\.memory\.macro' $(FINAL_DEF)); \
+	echo "final DEF $$(sha256sum < $(FINAL_DEF) | cut -d' ' -f1), $$renamed lines renamed"; \
+	echo "renamed DEF $$checksum"; \
+	echo "release 1.6 $(RELEASE_DEF_SHA256)"; \
+	if [ "$$checksum" = "$(RELEASE_DEF_SHA256)" ]; then echo "DEF SAME AS RELEASE 1.6"; else echo "DEF DIFFERS FROM RELEASE 1.6"; exit 1; fi
 
 # Survivors of sign-off's mutant draw that change no port, each proved on
 # the module that it touches, from reset
@@ -338,7 +363,7 @@ include scripts/function.mk
 
 # A release run leaves the kit's extra DRC rules out at this size, so a
 # second run of DRC alone keeps them, beside the own checks, the metal-only
-# stage's fault lists and the pin order
+# stage's fault lists, the pin order and the comparison with release 1.6
 SIGNOFF_FLAGS ?=
 signoff: synth equiv gds
 	status=0; \
@@ -349,6 +374,7 @@ signoff: synth equiv gds
 	$(MAKE) --no-print-directory signoff-power || status=1; \
 	$(MAKE) --no-print-directory eco-faults pin-order-check pin-order-fault || status=1; \
 	$(MAKE) --no-print-directory clock-insertion congestion-map || status=1; \
+	$(MAKE) --no-print-directory release-netlist release-def || status=1; \
 	wait $$extra_drc || status=1; \
 	tail -n 4 $(SIGNOFF_OUT).extra_drc.log; \
 	$(MAKE) --no-print-directory handoff || status=1; \
@@ -396,7 +422,7 @@ clock-power:
 
 # Everything that CI runs on a landing
 CI_STEPS := model-test unit bench bench-lanes8 bench-thr-max equiv-mutants result-mutants \
-    control-proof control-mutants signoff-bench synth place equiv equiv-place early check-floorplan pin-order-fault \
+    control-proof control-mutants signoff-bench synth release-netlist-checksum place equiv equiv-place early check-floorplan pin-order-fault \
     bench-room bench-lean bench-lean-lanes8 bench-lean-thr-max unit-lean reset-xcheck-lean bench-lean-netlist
 ci: $(CI_STEPS)
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
