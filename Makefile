@@ -247,6 +247,7 @@ FINAL_NETLIST := $(ROUTE_DIR)/final.v
 include scripts/reports.mk
 -include flow/handoff.mk
 include scripts/function.mk
+include scripts/lean_mutants.mk
 
 # A release run leaves the kit's extra DRC rules out at this size, so a
 # second run of DRC alone keeps them, beside the own checks, the metal-only
