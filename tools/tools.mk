@@ -73,16 +73,17 @@ endef
 
 # Proof that the mutant in patch $(1) leaves module $(2) equal to the RTL's
 # at its ports from reset, with clocks $(3) and resets $(4) (port names,
-# active low), in folder $(5). The checker takes word-level cells in the
-# golden alone, so the mutant's reference is lowered to gate cells first.
+# active low), in folder $(5), and the module's parameters $(6) (NAME=VALUE)
+# if given. The checker takes word-level cells in the golden alone, so the
+# mutant's reference is lowered to gate cells first.
 MUTANT_JOB := tools/equiv_mutant.job
 define run_mutant_equivalence
 	rm -rf $(5) && mkdir -p $(5)/in $(5)/mutant
 	cp -r rtl $(5)/mutant/
 	patch -s -p1 -d $(5)/mutant < $(1)
-	$(GATESYN) ref --top $(2) $(addprefix --lib ,$(SLOW_LIBS)) -o $(5)/in/ref.v $(RTL_FILES) \
+	$(GATESYN) ref --top $(2) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -G ,$(6)) -o $(5)/in/ref.v $(RTL_FILES) \
 	    > $(5)/ref.log 2>&1 || { tail -20 $(5)/ref.log; exit 1; }
-	cd $(5)/mutant && $(GATESYN) ref --top $(2) $(addprefix --lib ,$(SLOW_LIBS)) -o ../mutant_ref.v $(RTL_FILES) \
+	cd $(5)/mutant && $(GATESYN) ref --top $(2) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -G ,$(6)) -o ../mutant_ref.v $(RTL_FILES) \
 	    > ../mutant_ref.log 2>&1 || { tail -20 ../mutant_ref.log; exit 1; }
 	yosys -q -l $(5)/lower.log -p 'read_liberty -lib $(SLOW_LIBS); read_verilog -icells $(5)/mutant_ref.v; hierarchy -top $(2); techmap; setundef -zero; opt_clean; write_verilog -noexpr -noattr $(5)/in/mutant.v' \
 	    > /dev/null || { tail -20 $(5)/lower.log; exit 1; }
