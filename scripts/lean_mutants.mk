@@ -15,7 +15,7 @@ LEAN_PERIOD_NS := $(call design_field,[str(design["clocks"][0]["period_ns"])])
 # while the bench selects it by MVR_LEAN. The parameter runs build the RTL
 # without MVR_LEAN and with the top's LEAN set, so that a unit that does not
 # take LEAN from the top fails the bench's capacity checks.
-LEAN_PARAMETER_RUNS ?= +test=buffer_ahead +seed=6|+test=full +seed=12
+LEAN_PARAMETER_RUNS ?= +test=buffer_ahead +seed=6|+test=full +seed=12|+test=room +seed=20
 
 # The kit's models of both configurations' macros, read in every build
 LEAN_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
@@ -94,12 +94,15 @@ else \
 fi
 endef
 
-# Every run of tests/bench_runs.txt, and the parameter runs
+# Every run of tests/bench_runs.txt, the runs that only the lean bench needs
+# unless that list has their test, and the parameter runs
 LEAN_RUN_LIST ?= tests/bench_runs.txt
+LEAN_EXTRA_RUNS ?= +test=room +seed=20
 
 $(LEAN_MUTANT_DIR)/runs.txt: $(LEAN_RUN_LIST) FORCE
 	@mkdir -p $(@D)
-	@sed -e 's/#.*//' -e 's/^ *//' -e 's/ *$$//' -e '/^$$/d' $< > $@.new
+	@{ sed -e 's/#.*//' -e 's/^ *//' -e 's/ *$$//' -e '/^$$/d' $<; echo '$(LEAN_EXTRA_RUNS)' | tr '|' '\n'; } \
+	    | awk 'NF && !seen[$$1]++' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(LEAN_MUTANT_DIR)/parameter_runs.txt: FORCE
@@ -141,7 +144,9 @@ $(LEAN_MUTANT_DIR)/%/verdict: tests/lean_mutants/%.patch $(LEAN_MUTANT_DIR)/unmu
 	fi; \
 	cp $$dir/define/summary.txt $$dir/summary.txt; \
 	first=$$(grep -m1 -v '^PASS' $$dir/summary.txt || true); \
-	if [ -z "$$first" ]; then verdict=survived; run=-; line="every run passed"; \
+	if [ -z "$$first" ] && [ -n "$(filter $*,$(LEAN_EQUIVALENT))" ]; then \
+	    verdict=equivalent; run=-; line="every run passed, proved equal by lean-mutant-proof"; \
+	elif [ -z "$$first" ]; then verdict=survived; run=-; line="every run passed"; \
 	else \
 	    verdict=$$(case "$$first" in FAIL*) echo caught;; *) echo error;; esac); \
 	    run=$$(echo "$$first" | cut -d ' ' -f 2); line=$$(echo "$$first" | cut -d ' ' -f 3-); \
@@ -150,6 +155,31 @@ $(LEAN_MUTANT_DIR)/%/verdict: tests/lean_mutants/%.patch $(LEAN_MUTANT_DIR)/unmu
 
 lean-mutant-verdicts: $(LEAN_MUTANT_VERDICTS)
 
+# The ONE_FREE term of either buffer's slot accounting needs the first row of
+# a window or block accepted, and the ready only takes it when the next row
+# is the first, so it never reaches a port, in either configuration. Its
+# mutants therefore survive every run. The verdict "equivalent" is given only
+# once the mutated buffer is proved equal to the RTL's at its ports from
+# reset, in the lean configuration at four lanes.
+LEAN_EQUIVALENT := wc_one_free_early cb_one_free_early
+LEAN_PROOF_DIR := $(LEAN_MUTANT_DIR)/proof
+lean_proof_module = $(if $(filter wc_%,$(1)),mvr_window_cache,mvr_current_buffer)
+
+.PHONY: lean-mutant-proof
+lean-mutant-proof: $(patsubst %,$(LEAN_PROOF_DIR)/%/passed,$(LEAN_EQUIVALENT))
+	@cat $^
+
+# The proof reads the lean macros' views, which CONFIG=lean selects
+$(LEAN_PROOF_DIR)/%/passed: tests/lean_mutants/%.patch $(RTL_FILES)
+ifeq ($(CONFIG),lean)
+	$(call run_mutant_equivalence,$<,$(call lean_proof_module,$*),clk,rst_n,$(@D)/equiv,LANES=4 LEAN=1)
+	echo "$*: $(call lean_proof_module,$*) with the mutant proved equal to the RTL's at its ports" > $@
+else
+	@$(MAKE) --no-print-directory CONFIG=lean $@
+endif
+
+$(patsubst %,$(LEAN_MUTANT_DIR)/%/verdict,$(LEAN_EQUIVALENT)): $(LEAN_MUTANT_DIR)/%/verdict: $(LEAN_PROOF_DIR)/%/passed
+
 # The table, then the verdict: every mutant must be caught
 lean-mutants: $(LEAN_MUTANT_DIR)/runs.txt $(LEAN_MUTANT_DIR)/parameter_runs.txt
 	@test -n "$(LEAN_MUTANT_PATCHES)" || { echo "no patches in tests/lean_mutants"; exit 1; }
@@ -157,5 +187,6 @@ lean-mutants: $(LEAN_MUTANT_DIR)/runs.txt $(LEAN_MUTANT_DIR)/parameter_runs.txt
 	@printf '%-30s %-9s %-28s %-9s %s\n' mutant verdict "first failing run" changes "first error"
 	@cat $(LEAN_MUTANT_VERDICTS) | tee $(LEAN_MUTANT_DIR)/table.txt
 	@caught=$$(awk '$$2 == "caught"' $(LEAN_MUTANT_VERDICTS) | wc -l); \
-	echo "$$caught of $(words $(LEAN_MUTANT_VERDICTS)) lean mutants caught"; \
-	[ $$caught -eq $(words $(LEAN_MUTANT_VERDICTS)) ] || { echo "a lean mutant was not caught"; exit 1; }
+	equivalent=$$(awk '$$2 == "equivalent"' $(LEAN_MUTANT_VERDICTS) | wc -l); \
+	echo "$$caught of $(words $(LEAN_MUTANT_VERDICTS)) lean mutants caught, $$equivalent proved equivalent"; \
+	[ $$((caught + equivalent)) -eq $(words $(LEAN_MUTANT_VERDICTS)) ] || { echo "a lean mutant was not caught"; exit 1; }
