@@ -1,4 +1,4 @@
-# Modes, ports, macros, crossings and the power goal of the release
+# Modes, ports, crossings and the power goal of both configurations
 
 patience = 3
 
@@ -48,12 +48,6 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.6]
 output_ns = [0.0, 3.0]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # Scan chains are stitched during layout
 [[inserted]]

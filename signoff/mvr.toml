@@ -9,6 +9,12 @@ gds = "build/route/final.gds"
 [power]
 workload = "test=workload"
 
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 # Release 1.6, the release 1.5 block at 150 MHz in the 144 Hz variant's slot
 [[goal]]
 figure = "die_area_um2"
