@@ -165,9 +165,21 @@ LEAN_EQUIVALENT := wc_one_free_early cb_one_free_early
 LEAN_PROOF_DIR := $(LEAN_MUTANT_DIR)/proof
 lean_proof_module = $(if $(filter wc_%,$(1)),mvr_window_cache,mvr_current_buffer)
 
+# Sign-off's survivor 'GROUP == read_row[1:0]' stuck at 1 in the window
+# cache (tests/mutants/21.patch) is proved again at the lean widths
+LEAN_SIGNOFF_PROOFS := window_group_stuck
+
 .PHONY: lean-mutant-proof
-lean-mutant-proof: $(patsubst %,$(LEAN_PROOF_DIR)/%/passed,$(LEAN_EQUIVALENT))
+lean-mutant-proof: $(patsubst %,$(LEAN_PROOF_DIR)/%/passed,$(LEAN_EQUIVALENT) $(LEAN_SIGNOFF_PROOFS))
 	@cat $^
+
+$(LEAN_PROOF_DIR)/window_group_stuck/passed: tests/mutants/21.patch $(RTL_FILES)
+ifeq ($(CONFIG),lean)
+	$(call run_mutant_equivalence,$<,mvr_window_cache,clk,rst_n,$(@D)/equiv,LANES=4 LEAN=1)
+	echo "window_group_stuck: mvr_window_cache with tests/mutants/21.patch proved equal to the RTL's at its ports" > $@
+else
+	@$(MAKE) --no-print-directory CONFIG=lean $@
+endif
 
 # The proof reads the lean macros' views, which CONFIG=lean selects
 $(LEAN_PROOF_DIR)/%/passed: tests/lean_mutants/%.patch $(RTL_FILES)
