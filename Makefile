@@ -240,6 +240,11 @@ early: $(PLACE_DEF)
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).bench
 
+# The same checks of the lean level
+.PHONY: signoff-bench-lean
+signoff-bench-lean:
+	signoff run signoff/$(TOP)_lean.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_lean.bench
+
 SIGNOFF_OUT := build/signoff/$(TOP)
 FINAL_NETLIST := $(ROUTE_DIR)/final.v
 
@@ -309,7 +314,7 @@ clock-power:
 
 # Everything that CI runs on a landing
 CI_STEPS := model-test unit bench bench-lanes8 bench-thr-max equiv-mutants result-mutants \
-    control-proof control-mutants signoff-bench synth place equiv equiv-place early check-floorplan pin-order-fault
+    control-proof control-mutants lean-mutants signoff-bench signoff-bench-lean synth place equiv equiv-place early check-floorplan pin-order-fault
 ci: $(CI_STEPS)
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 
