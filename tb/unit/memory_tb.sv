@@ -60,28 +60,41 @@ module memory_tb;
   endtask
 
   task automatic check_macros();
-    check_width("full window bank 0 address", $bits(full_top.u_window_cache.win_bank0.memory.macro.A_ADDR), 8);
-    check_width("full window bank 7 address", $bits(full_top.u_window_cache.win_bank7.memory.macro.A_ADDR), 8);
-    check_width("full current bank 0 address", $bits(full_top.u_current_buffer.cur_bank0.memory.macro.A_ADDR), 8);
-    check_width("full current bank 1 address", $bits(full_top.u_current_buffer.cur_bank1.memory.macro.A_ADDR), 8);
-    check_width("full vin_fifo write address", $bits(full_top.u_sequencer.vin_fifo.memory.macro.A_ADDR), 8);
-    check_width("full vin_fifo read address", $bits(full_top.u_sequencer.vin_fifo.memory.macro.B_ADDR), 8);
-    check_width("full vout_fifo write address", $bits(full_top.u_sequencer.vout_fifo.memory.macro.A_ADDR), 8);
-    check_width("full vout_fifo read address", $bits(full_top.u_sequencer.vout_fifo.memory.macro.B_ADDR), 8);
-    check_width("lean window bank 0 address", $bits(lean_top.u_window_cache.win_bank0.memory.macro.A_ADDR), 6);
-    check_width("lean window bank 1 address", $bits(lean_top.u_window_cache.win_bank1.memory.macro.A_ADDR), 6);
-    check_width("lean window bank 2 address", $bits(lean_top.u_window_cache.win_bank2.memory.macro.A_ADDR), 6);
-    check_width("lean window bank 3 address", $bits(lean_top.u_window_cache.win_bank3.memory.macro.A_ADDR), 6);
-    check_width("lean window bank 4 address", $bits(lean_top.u_window_cache.win_bank4.memory.macro.A_ADDR), 6);
-    check_width("lean window bank 5 address", $bits(lean_top.u_window_cache.win_bank5.memory.macro.A_ADDR), 6);
-    check_width("lean window bank 6 address", $bits(lean_top.u_window_cache.win_bank6.memory.macro.A_ADDR), 6);
-    check_width("lean window bank 7 address", $bits(lean_top.u_window_cache.win_bank7.memory.macro.A_ADDR), 6);
-    check_width("lean current bank 0 address", $bits(lean_top.u_current_buffer.cur_bank0.memory.macro.A_ADDR), 6);
-    check_width("lean current bank 1 address", $bits(lean_top.u_current_buffer.cur_bank1.memory.macro.A_ADDR), 6);
-    check_width("lean vin_fifo write address", $bits(lean_top.u_sequencer.vin_fifo.memory.macro.A_ADDR), 6);
-    check_width("lean vin_fifo read address", $bits(lean_top.u_sequencer.vin_fifo.memory.macro.B_ADDR), 6);
-    check_width("lean vout_fifo write address", $bits(lean_top.u_sequencer.vout_fifo.memory.macro.A_ADDR), 6);
-    check_width("lean vout_fifo read address", $bits(lean_top.u_sequencer.vout_fifo.memory.macro.B_ADDR), 6);
+    int bits [2];
+
+    bits = '{8, 6};
+    for (int lean = 0; lean < 2; lean++) begin
+      string name;
+      name = lean ? "lean" : "full";
+      check_width({name, " window bank 0 address"}, lean ? $bits(lean_top.u_window_cache.win_bank0.memory.macro.A_ADDR)
+                                                         : $bits(full_top.u_window_cache.win_bank0.memory.macro.A_ADDR), bits[lean]);
+      check_width({name, " window bank 1 address"}, lean ? $bits(lean_top.u_window_cache.win_bank1.memory.macro.A_ADDR)
+                                                         : $bits(full_top.u_window_cache.win_bank1.memory.macro.A_ADDR), bits[lean]);
+      check_width({name, " window bank 2 address"}, lean ? $bits(lean_top.u_window_cache.win_bank2.memory.macro.A_ADDR)
+                                                         : $bits(full_top.u_window_cache.win_bank2.memory.macro.A_ADDR), bits[lean]);
+      check_width({name, " window bank 3 address"}, lean ? $bits(lean_top.u_window_cache.win_bank3.memory.macro.A_ADDR)
+                                                         : $bits(full_top.u_window_cache.win_bank3.memory.macro.A_ADDR), bits[lean]);
+      check_width({name, " window bank 4 address"}, lean ? $bits(lean_top.u_window_cache.win_bank4.memory.macro.A_ADDR)
+                                                         : $bits(full_top.u_window_cache.win_bank4.memory.macro.A_ADDR), bits[lean]);
+      check_width({name, " window bank 5 address"}, lean ? $bits(lean_top.u_window_cache.win_bank5.memory.macro.A_ADDR)
+                                                         : $bits(full_top.u_window_cache.win_bank5.memory.macro.A_ADDR), bits[lean]);
+      check_width({name, " window bank 6 address"}, lean ? $bits(lean_top.u_window_cache.win_bank6.memory.macro.A_ADDR)
+                                                         : $bits(full_top.u_window_cache.win_bank6.memory.macro.A_ADDR), bits[lean]);
+      check_width({name, " window bank 7 address"}, lean ? $bits(lean_top.u_window_cache.win_bank7.memory.macro.A_ADDR)
+                                                         : $bits(full_top.u_window_cache.win_bank7.memory.macro.A_ADDR), bits[lean]);
+      check_width({name, " current bank 0 address"}, lean ? $bits(lean_top.u_current_buffer.cur_bank0.memory.macro.A_ADDR)
+                                                          : $bits(full_top.u_current_buffer.cur_bank0.memory.macro.A_ADDR), bits[lean]);
+      check_width({name, " current bank 1 address"}, lean ? $bits(lean_top.u_current_buffer.cur_bank1.memory.macro.A_ADDR)
+                                                          : $bits(full_top.u_current_buffer.cur_bank1.memory.macro.A_ADDR), bits[lean]);
+      check_width({name, " vin_fifo write address"}, lean ? $bits(lean_top.u_sequencer.vin_fifo.memory.macro.A_ADDR)
+                                                          : $bits(full_top.u_sequencer.vin_fifo.memory.macro.A_ADDR), bits[lean]);
+      check_width({name, " vin_fifo read address"}, lean ? $bits(lean_top.u_sequencer.vin_fifo.memory.macro.B_ADDR)
+                                                         : $bits(full_top.u_sequencer.vin_fifo.memory.macro.B_ADDR), bits[lean]);
+      check_width({name, " vout_fifo write address"}, lean ? $bits(lean_top.u_sequencer.vout_fifo.memory.macro.A_ADDR)
+                                                           : $bits(full_top.u_sequencer.vout_fifo.memory.macro.A_ADDR), bits[lean]);
+      check_width({name, " vout_fifo read address"}, lean ? $bits(lean_top.u_sequencer.vout_fifo.memory.macro.B_ADDR)
+                                                          : $bits(full_top.u_sequencer.vout_fifo.memory.macro.B_ADDR), bits[lean]);
+    end
     check_width("lean window bank data", $bits(lean_top.u_window_cache.win_bank0.memory.macro.A_DIN), 64);
     check_width("lean current bank data", $bits(lean_top.u_current_buffer.cur_bank0.memory.macro.A_DIN), 64);
     check_width("lean vin_fifo data", $bits(lean_top.u_sequencer.vin_fifo.memory.macro.B_DOUT), 32);
