@@ -1,4 +1,4 @@
-include = ["signoff/mvr_lean.limits.toml", "signoff/mvr.common.toml"]
+include = ["signoff/mvr_lean.limits.toml", "signoff/mvr.common.toml", "signoff/mvr.faults.toml"]
 design = "design_lean.json"
 
 [files]
