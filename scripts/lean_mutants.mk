@@ -149,7 +149,7 @@ $(LEAN_MUTANT_DIR)/%/verdict: tests/lean_mutants/%.patch $(LEAN_MUTANT_DIR)/unmu
 	elif [ -z "$$first" ]; then verdict=survived; run=-; line="every run passed"; \
 	else \
 	    verdict=$$(case "$$first" in FAIL*) echo caught;; *) echo error;; esac); \
-	    run=$$(echo "$$first" | cut -d ' ' -f 2); line=$$(echo "$$first" | cut -d ' ' -f 3-); \
+	    run=$$(echo "$$first" | cut -d ' ' -f 2); line=$$(echo "$$first" | cut -d ' ' -f 3- | sed "s|$$dir/||g"); \
 	fi; \
 	printf '%-30s %-9s %-28s %-9s %s\n' $* $$verdict "$$run" "$$changes" "$$line" > $@
 
@@ -192,7 +192,8 @@ endif
 
 $(patsubst %,$(LEAN_MUTANT_DIR)/%/verdict,$(LEAN_EQUIVALENT)): $(LEAN_MUTANT_DIR)/%/verdict: $(LEAN_PROOF_DIR)/%/passed
 
-# The table, then the verdict: every mutant must be caught
+# The table, then the verdict: every mutant must be caught or proved
+# equivalent
 lean-mutants: $(LEAN_MUTANT_DIR)/runs.txt $(LEAN_MUTANT_DIR)/parameter_runs.txt
 	@test -n "$(LEAN_MUTANT_PATCHES)" || { echo "no patches in tests/lean_mutants"; exit 1; }
 	@$(MAKE) --no-print-directory -j $(LEAN_MUTANT_JOBS) lean-mutant-verdicts
