@@ -555,6 +555,162 @@ instead of bit 3 the count reaches 31 after 16 cycles, and the checker
 reports a difference at ``reg_read_data[11]``. With the stuck-at moved to
 bank 1 (row group 0) it reports one at ``win_bank1``'s ``A_ADDR[0]``.
 
+Lean mutants and coverage
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lean configuration changes the memory wrappers, the widths that follow
+from 16 slots and 64 FIFO entries, and every rule that compares a count with
+a capacity. ``tests/lean_mutants`` holds 41 faults of exactly that code. The
+first line of each patch says that it is a deliberate fault, and the second
+says which configuration it changes: ``lean`` (14 mutants, the lean branch of
+a wrapper, the lean capacities or a check at the lean widths), ``both`` (24,
+a width or capacity rule written for either configuration) or ``parameter``
+(3, a unit that does not take ``LEAN`` from the top, which only shows when
+the top's parameter alone selects the configuration, as in synthesis).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Mutants
+     - Faults
+   * - single-port wrapper
+     - 5
+     - the 256-word macro, a 5-bit address, address bit 5 tied low, the bit
+       mask of the lowest pixel low, the BIST enable high
+   * - two-port wrapper
+     - 5
+     - the 256-word macro, 5-bit addresses, read address bit 5 tied low, the
+       port enables swapped, the read port writing zero
+   * - configuration package and top
+     - 6
+     - ``MVR_LEAN`` leaving the default full, 8 slots, 32 entries,
+       ``cmd_slot`` a bit narrow, ``LEAN`` not passed to the window cache or
+       the sequencer
+   * - window cache
+     - 6
+     - the held count a bit narrow, full at 17, one free at 14, the read slot
+       a bit narrow, the row group above the slot in the write address, the
+       write slot wrapping at 15
+   * - current buffer
+     - 7
+     - as in the window cache, with the read base taken one bit low, the top
+       block bit dropped from the write address, and bank 1 not given ``LEAN``
+   * - sequencer
+     - 12
+     - the fill counts a bit narrow, ``vin_ready`` falling at 65, at 63 or a
+       cycle late, the room check at 65 and at 63, the reserved and
+       ``vout_fifo`` counts a bit narrow, a FIFO address a bit narrow, the
+       second-pass block number a bit narrow, the ``vin_fifo`` write check at
+       release 1.6's 8-bit address
+
+``make lean-mutants`` first runs the unmutated lean RTL, which must pass
+everything below. Then each mutant is applied to a copy of ``rtl/`` and run
+in the four-state simulator, one run at a time, until a run fails:
+
+1. every run of ``tests/bench_runs.txt`` and ``room``, with ``MVR_LEAN``
+   defined for design and bench alike (18 runs);
+2. ``buffer_ahead``, ``full`` and ``room`` with ``LEAN`` set on a copy of
+   ``rtl/mvr.sv`` and ``MVR_LEAN`` defined for the bench alone, so that every
+   unit gets the configuration from the top, as the synthesis does;
+3. ``tb/unit/memory_tb.sv``, which elaborates both tops by parameter, checks
+   the address width of all twelve macros of each, and writes and reads back
+   every word of a single-port and a two-port wrapper in each configuration,
+   with every bit written both ways.
+
+A run that does not end within 300 s counts as a hang. A patch that does not
+apply, a failed build or an unreadable case file gives the verdict
+``error``. The target prints the mutant, its verdict, the first failing run
+and its first error line, and fails unless every mutant is caught or proved
+equivalent. The whole target takes about two and a half minutes on four
+cores.
+
+All 41 are dealt with: 39 caught and 2 proved equivalent. ``workload``
+catches 26 of them, most by the SRAM access assertions (a write address that
+is not the oldest row's) or by a wrong result. ``full``, ``room`` and
+``buffer_ahead`` catch the capacity faults by their exact counts, for example
+``room`` with the room check at 65: ``130 vectors, 82 windows and 82 blocks
+taken behind vout_ready, expected 129, 81 and 81``. Six mutants survived the
+lean bench alone and got a test or a proof:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutants
+     - Why the bench cannot see them
+     - Answer
+   * - ``sp_macro_256``, ``cb_bank_default``
+     - The 256-word macro with the 6-bit address zero-extended behaves
+       exactly as the 64-word one.
+     - The memory bench (``lean window bank 0 address has 8 bits, expected
+       6``).
+   * - ``top_cache_default``, ``top_sequencer_default``
+     - ``MVR_LEAN`` turns every unit's default to lean, so a unit that the
+       top does not pass ``LEAN`` to is lean all the same.
+     - The parameter runs (``buffer_ahead``: ``37 windows and 16 blocks
+       taken without vectors``, ``full``: ``80 vectors taken with no
+       windows, expected 64``), and the memory bench.
+   * - ``wc_one_free_early``, ``cb_one_free_early``
+     - The ``ONE_FREE`` term of ``slots_full_next`` needs the first row of a
+       window or block accepted in the cycle, while the ready only takes the
+       term when the next row is the first, so it never reaches a port. The
+       term is redundant in both configurations, as it was at 63 in 1.6.
+     - ``make lean-mutant-proof`` proves each mutated buffer equal to the RTL
+       at its ports from reset, at four lanes in the lean configuration.
+
+With release 1.6's bench, whose ``buffer_ahead`` and ``full`` runs expect
+the full capacities and were left out, and without the memory bench and the
+parameter runs' capacity checks, 13 mutants survived, among them every FIFO
+and room limit and the package's capacities.
+Seen to fail: a patch that only changes a comment of ``mvr_config.sv``
+survived and the target failed with ``a lean mutant was not caught``, a run
+list with an unknown run failed the unmutated runs, and the proof of
+``wc_all_held_late`` ended ``NOT-EQUIVALENT``.
+
+Sign-off measures the lean level with ``signoff/mvr_lean.toml``, which reads
+``design_lean.json``: the design description with ``MVR_LEAN`` defined for
+the RTL and the bench, and the lean macros. It includes the locked lean
+limits, the modes, ports and crossings of ``signoff/mvr.common.toml`` and the
+six faults of ``signoff/mvr.faults.toml``, each of which fails its run in the
+lean configuration as well (``--only faults``, 6 of 6 in 171 s). Each
+configuration lists its own macros. Its twelve runs take ``ring_reset`` in
+place of ``either``. The ring-reset frame of that run catches the
+synchronizer bypass (``test_mode`` stuck at 1 in ``u_ring_reset``), which
+today's draw leaves in both configurations, and the other figures stay as
+they were.
+``make signoff-bench-lean`` runs the same checks as ``make
+signoff-bench``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Full (``mvr``)
+     - Lean (``mvr_lean``)
+   * - lines
+     - 99.2% (1140 of 1149)
+     - 99.2% (1140 of 1149)
+   * - branches
+     - 97.6% (412 of 422)
+     - 97.6% (412 of 422)
+   * - mutants, all modules
+     - 27 of 30
+     - 27 of 30
+   * - mutants, control logic
+     - 18 of 20
+     - 19 of 20
+   * - time on four cores
+     - 3 min 55 s
+     - 4 min 8 s
+
+Toggles are not given, because sign-off holds only emitted Verilog to them.
+The nine lines and ten branches left uncovered are the same in both
+configurations, and none of them is in code that the lean configuration
+changed. The lean draw's other survivors are the four described above,
+numbered 7, 12, 22 and 107 in this draw: the command gate's inverted clock,
+``settle_count[3]``, the window group stuck at 1 (proved again at the lean
+widths by ``make lean-mutant-proof``) and ``vout_write`` without its reset.
+
 Scan shift check
 ----------------
 
