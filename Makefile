@@ -115,20 +115,45 @@ $(EQUIV_PLACE_DIR)/passed: $(STAMPS)/equiv_place.sha256
 # The full configuration against release 1.6. The release's RTL, constraints
 # and synthesis script are synthesized again from its commit. The two
 # netlists must match line by line once the macros' new scope is taken out of
-# their instance names, and are proved equal register by register.
+# their instance names, and are proved equal register by register. CI, whose
+# checkout may lack the history, compares the checksum alone.
 RELEASE_COMMIT := 2aa14c7
 RELEASE_DIR := build/release_1.6
 RELEASE_RTL := $(addprefix $(RELEASE_DIR)/source/,$(filter-out rtl/mvr_config.sv,$(RTL_FILES)))
 
-.PHONY: release-netlist
-release-netlist: $(SYNTH_NETLIST)
+# The release netlist's checksum, for a checkout without the history
+RELEASE_NETLIST_SHA256 := 4373e47bd4e59345cae28fbd790b7e13a93a31e0b5b65f10f08b4949c6d7267d
+
+.PHONY: release-netlist release-netlist-checksum
+release-netlist-checksum: $(SYNTH_NETLIST)
 	@[ "$(CONFIG)" = full ] || { echo "release 1.6 is the full configuration"; exit 1; }
+	@checksum=$$(sed 's/\.memory\.macro/.macro/g' $(SYNTH_NETLIST) | sha256sum | cut -d' ' -f1); \
+	echo "renamed netlist $$checksum"; \
+	echo "release 1.6     $(RELEASE_NETLIST_SHA256)"; \
+	if [ "$$checksum" = "$(RELEASE_NETLIST_SHA256)" ]; then echo "NETLIST SAME AS RELEASE 1.6"; else echo "NETLIST DIFFERS FROM RELEASE 1.6"; exit 1; fi
+
+release-netlist: release-netlist-checksum
 	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)/source
 	git archive $(RELEASE_COMMIT) rtl constraints tools/synth.tcl | tar -x -C $(RELEASE_DIR)/source
 	$(call run_synthesis,$(RELEASE_DIR)/synth,$(RELEASE_DIR)/source/$(FUNC_SDC),$(RELEASE_DIR)/source/tools/synth.tcl,$(RELEASE_RTL))
 	python3 scripts/netlist_compare.py $(RELEASE_DIR)/synth/$(TOP).v $(SYNTH_NETLIST) --rename .memory.macro=.macro \
 	    | tee $(RELEASE_DIR)/compare.txt
 	$(call run_netlist_equivalence,$(RELEASE_DIR)/synth/$(TOP).v,$(SYNTH_NETLIST),$(RELEASE_DIR)/equiv,,)
+
+# The full configuration's layout against release 1.6: the final DEF with the
+# macros' new scope taken out of their instance names must have the release
+# DEF's checksum
+RELEASE_DEF_SHA256 := 30c996091c10be610e460af44e8aa2f310635f200e3f792c749975161fa121ea
+
+.PHONY: release-def
+release-def: $(FINAL_DEF)
+	@[ "$(CONFIG)" = full ] || { echo "release 1.6 is the full configuration"; exit 1; }
+	@checksum=$$(sed 's/\.memory\.macro/.macro/g' $(FINAL_DEF) | sha256sum | cut -d' ' -f1); \
+	renamed=$$(grep -c '\.memory\.macro' $(FINAL_DEF)); \
+	echo "final DEF $$(sha256sum < $(FINAL_DEF) | cut -d' ' -f1), $$renamed lines renamed"; \
+	echo "renamed DEF $$checksum"; \
+	echo "release 1.6 $(RELEASE_DEF_SHA256)"; \
+	if [ "$$checksum" = "$(RELEASE_DEF_SHA256)" ]; then echo "DEF SAME AS RELEASE 1.6"; else echo "DEF DIFFERS FROM RELEASE 1.6"; exit 1; fi
 
 # Survivors of sign-off's mutant draw that change no port, each proved on
 # the module that it touches, from reset
@@ -223,6 +248,94 @@ $(BENCH_THR_MAX_DIR)/passed: $(STAMPS)/bench_thr_max.sha256
 	MVR_BENCH_CASES=$(BENCH_THR_MAX_DIR)/cases MVR_BENCH_BUILD=$(BENCH_THR_MAX_DIR) scripts/run_bench.sh $(BENCH_THR_MAX_RUNS)
 	touch $@
 
+# The room run fills every buffer behind vout_ready and resets the core with
+# them full. It runs beside the seventeen in the lean configuration, and on
+# its own in the full one, whose bench list stays as released.
+BENCH_ROOM_DIR := build/bench_room
+BENCH_ROOM_RUNS := "+test=room +seed=20"
+
+bench-room: $(BENCH_ROOM_DIR)/passed
+
+$(STAMPS)/bench_room.sha256: FORCE
+	$(call content_stamp,design.json $(RTL_FILES) $(BENCH_FILES) $(BENCH_DATA) scripts/run_bench.sh,$(BENCH_ROOM_RUNS))
+
+$(BENCH_ROOM_DIR)/passed: $(STAMPS)/bench_room.sha256
+	MVR_BENCH_BUILD=$(BENCH_ROOM_DIR) scripts/run_bench.sh $(BENCH_ROOM_RUNS)
+	touch $@
+
+# Lean configuration at RTL: MVR_LEAN turns the default of design and bench
+# alike, and every run and case set of the full configuration runs again
+BENCH_RUNS := $(shell sed -e 's/\#.*//' -e 's/^ *//' -e 's/ *$$//' -e '/^$$/d' -e 's/.*/"&"/' tests/bench_runs.txt)
+BENCH_LEAN_DIR := build/bench_lean
+BENCH_LEAN_LANES8_DIR := build/bench_lean_lanes8
+BENCH_LEAN_THR_MAX_DIR := build/bench_lean_thr_max
+
+.PHONY: bench-room bench-lean bench-lean-lanes8 bench-lean-thr-max unit-lean reset-xcheck-lean
+
+bench-lean: $(BENCH_LEAN_DIR)/passed
+
+$(STAMPS)/bench_lean.sha256: FORCE
+	$(call content_stamp,design.json $(RTL_FILES) $(BENCH_FILES) $(BENCH_DATA) tests/bench_runs.txt scripts/run_bench.sh,$(BENCH_ROOM_RUNS))
+
+$(BENCH_LEAN_DIR)/passed: $(STAMPS)/bench_lean.sha256
+	MVR_BENCH_LEAN=1 MVR_BENCH_BUILD=$(BENCH_LEAN_DIR) scripts/run_bench.sh $(BENCH_RUNS) $(BENCH_ROOM_RUNS)
+	touch $@
+
+bench-lean-lanes8: $(BENCH_LEAN_LANES8_DIR)/passed
+
+$(STAMPS)/bench_lean_lanes8.sha256: FORCE
+	$(call content_stamp,design.json $(RTL_FILES) $(BENCH_FILES) $(BENCH_DATA) scripts/run_bench.sh,$(BENCH_LANES8_RUNS))
+
+$(BENCH_LEAN_LANES8_DIR)/passed: $(STAMPS)/bench_lean_lanes8.sha256
+	MVR_BENCH_LEAN=1 MVR_BENCH_LANES=8 MVR_BENCH_BUILD=$(BENCH_LEAN_LANES8_DIR) scripts/run_bench.sh $(BENCH_LANES8_RUNS)
+	touch $@
+
+bench-lean-thr-max: $(BENCH_LEAN_THR_MAX_DIR)/passed
+
+$(STAMPS)/bench_lean_thr_max.sha256: FORCE
+	$(call content_stamp,design.json $(RTL_FILES) $(BENCH_FILES) $(BENCH_DATA) scripts/run_bench.sh,$(BENCH_THR_MAX_RUNS))
+
+$(BENCH_LEAN_THR_MAX_DIR)/passed: $(STAMPS)/bench_lean_thr_max.sha256
+	rm -rf $(BENCH_LEAN_THR_MAX_DIR)/cases && mkdir -p $(BENCH_LEAN_THR_MAX_DIR)/cases
+	cp -r tests/cases/texture $(BENCH_LEAN_THR_MAX_DIR)/cases/
+	for name in special_thr fallback thr_change; do cp -r tests/cases/thr_max $(BENCH_LEAN_THR_MAX_DIR)/cases/$$name; done
+	MVR_BENCH_LEAN=1 MVR_BENCH_CASES=$(BENCH_LEAN_THR_MAX_DIR)/cases MVR_BENCH_BUILD=$(BENCH_LEAN_THR_MAX_DIR) \
+	    scripts/run_bench.sh $(BENCH_THR_MAX_RUNS)
+	touch $@
+
+unit-lean:
+	MVR_UNIT_LEAN=1 scripts/run_unit_benches.sh
+
+reset-xcheck-lean:
+	scripts/reset_xcheck --lean --out build/reset_xcheck_lean
+
+# Sign-off's twelve runs on the lean configuration's synthesized netlist, in
+# the four-state simulator with the kit's cell models, with the flops
+# starting unknown, at 1 and at three random states
+LEAN_NETLIST := build/lean/synth/$(TOP).v
+BENCH_LEAN_NETLIST_DIR := build/bench_lean_netlist
+BENCH_LEAN_NETLIST_STARTS := unknown 1 random:1 random:2 random:3
+
+# The lean synthesis is a stage of its own make run, since in that run the
+# netlist is the synthesis target itself
+.PHONY: bench-lean-netlist
+bench-lean-netlist:
+	$(MAKE) --no-print-directory CONFIG=lean synth
+	$(MAKE) --no-print-directory $(BENCH_LEAN_NETLIST_DIR)/passed
+
+$(STAMPS)/bench_lean_netlist.sha256: FORCE
+	$(call content_stamp,design.json $(LEAN_NETLIST) $(BENCH_FILES) $(BENCH_DATA) scripts/run_bench_netlist.sh tools/tools.mk,$(BENCH_LEAN_NETLIST_STARTS))
+
+$(BENCH_LEAN_NETLIST_DIR)/passed: $(STAMPS)/bench_lean_netlist.sha256
+	status=0; \
+	for start in $(BENCH_LEAN_NETLIST_STARTS); do \
+	    echo "flops starting $$start"; \
+	    MVR_BENCH_LEAN=1 MVR_BENCH_START=$$start MVR_BENCH_BUILD=$(BENCH_LEAN_NETLIST_DIR)/$$(echo $$start | tr : _) \
+	        scripts/run_bench_netlist.sh $(LEAN_NETLIST) || status=1; \
+	done; \
+	exit $$status
+	touch $@
+
 # Reference model
 model-test:
 	python3 -m pytest -q tests
@@ -256,7 +369,7 @@ include scripts/lean_mutants.mk
 
 # A release run leaves the kit's extra DRC rules out at this size, so a
 # second run of DRC alone keeps them, beside the own checks, the metal-only
-# stage's fault lists and the pin order
+# stage's fault lists, the pin order and the comparison with release 1.6
 SIGNOFF_FLAGS ?=
 signoff: synth equiv gds
 	status=0; \
@@ -267,6 +380,7 @@ signoff: synth equiv gds
 	$(MAKE) --no-print-directory signoff-power || status=1; \
 	$(MAKE) --no-print-directory eco-faults pin-order-check pin-order-fault || status=1; \
 	$(MAKE) --no-print-directory clock-insertion congestion-map || status=1; \
+	$(MAKE) --no-print-directory release-netlist release-def || status=1; \
 	wait $$extra_drc || status=1; \
 	tail -n 4 $(SIGNOFF_OUT).extra_drc.log; \
 	$(MAKE) --no-print-directory handoff || status=1; \
@@ -314,7 +428,8 @@ clock-power:
 
 # Everything that CI runs on a landing
 CI_STEPS := model-test unit bench bench-lanes8 bench-thr-max equiv-mutants result-mutants \
-    control-proof control-mutants lean-mutants signoff-bench signoff-bench-lean synth place equiv equiv-place early check-floorplan pin-order-fault
+    control-proof control-mutants lean-mutants signoff-bench signoff-bench-lean synth release-netlist-checksum place equiv equiv-place early \
+    check-floorplan pin-order-fault bench-room bench-lean bench-lean-lanes8 bench-lean-thr-max unit-lean reset-xcheck-lean bench-lean-netlist
 ci: $(CI_STEPS)
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 
