@@ -622,8 +622,8 @@ A run that does not end within 300 s counts as a hang. A patch that does not
 apply, a failed build or an unreadable case file gives the verdict
 ``error``. The target prints the mutant, its verdict, the first failing run
 and its first error line, and fails unless every mutant is caught or proved
-equivalent. The whole target takes about two and a half minutes on four
-cores.
+equivalent. The whole target takes one and a half to two and a half minutes
+on four cores. The memory bench also passes in Verilator.
 
 All 41 are dealt with: 39 caught and 2 proved equivalent. ``workload``
 catches 26 of them, most by the SRAM access assertions (a write address that
@@ -665,7 +665,7 @@ and room limit and the package's capacities.
 Seen to fail: a patch that only changes a comment of ``mvr_config.sv``
 survived and the target failed with ``a lean mutant was not caught``, a run
 list with an unknown run failed the unmutated runs, and the proof of
-``wc_all_held_late`` ended ``NOT-EQUIVALENT``.
+``wc_all_held_late`` failed on the difference.
 
 Sign-off measures the lean level with ``signoff/mvr_lean.toml``, which reads
 ``design_lean.json``: the design description with ``MVR_LEAN`` defined for
@@ -673,13 +673,17 @@ the RTL and the bench, and the lean macros. It includes the locked lean
 limits, the modes, ports and crossings of ``signoff/mvr.common.toml`` and the
 six faults of ``signoff/mvr.faults.toml``, each of which fails its run in the
 lean configuration as well (``--only faults``, 6 of 6 in 171 s). Each
-configuration lists its own macros. Its twelve runs take ``ring_reset`` in
-place of ``either``. The ring-reset frame of that run catches the
-synchronizer bypass (``test_mode`` stuck at 1 in ``u_ring_reset``), which
-today's draw leaves in both configurations, and the other figures stay as
-they were.
-``make signoff-bench-lean`` runs the same checks as ``make
-signoff-bench``.
+configuration lists its own macros. ``make signoff-bench-lean`` runs the
+same checks as ``make signoff-bench``.
+
+The draw moved with the lean RTL, and in both configurations it now holds
+the ring reset synchronizer bypassed (``test_mode`` stuck at 1 in
+``u_ring_reset``). Only ``ring_reset`` and ``resets`` send a frame while the
+synchronizer still holds the node, and neither is among the twelve runs, so
+the full configuration's control score fell from release 1.6's 19 of 20 to
+18 of 20. The lean description takes ``ring_reset`` in place of ``either``,
+which catches it, and the other figures stay as they were. The full
+description keeps release 1.6's runs.
 
 .. list-table::
    :header-rows: 1
@@ -701,7 +705,7 @@ signoff-bench``.
      - 19 of 20
    * - time on four cores
      - 3 min 55 s
-     - 4 min 8 s
+     - 3 min 32 s
 
 Toggles are not given, because sign-off holds only emitted Verilog to them.
 The nine lines and ten branches left uncovered are the same in both
