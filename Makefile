@@ -353,6 +353,11 @@ early: $(PLACE_DEF)
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).bench
 
+# The same checks of the lean level
+.PHONY: signoff-bench-lean
+signoff-bench-lean:
+	signoff run signoff/$(TOP)_lean.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_lean.bench
+
 SIGNOFF_OUT := build/signoff/$(TOP)
 FINAL_NETLIST := $(ROUTE_DIR)/final.v
 
@@ -360,6 +365,7 @@ FINAL_NETLIST := $(ROUTE_DIR)/final.v
 include scripts/reports.mk
 -include flow/handoff.mk
 include scripts/function.mk
+include scripts/lean_mutants.mk
 
 # A release run leaves the kit's extra DRC rules out at this size, so a
 # second run of DRC alone keeps them, beside the own checks, the metal-only
@@ -422,8 +428,8 @@ clock-power:
 
 # Everything that CI runs on a landing
 CI_STEPS := model-test unit bench bench-lanes8 bench-thr-max equiv-mutants result-mutants \
-    control-proof control-mutants signoff-bench synth release-netlist-checksum place equiv equiv-place early check-floorplan pin-order-fault \
-    bench-room bench-lean bench-lean-lanes8 bench-lean-thr-max unit-lean reset-xcheck-lean bench-lean-netlist
+    control-proof control-mutants lean-mutants signoff-bench signoff-bench-lean synth release-netlist-checksum place equiv equiv-place early \
+    check-floorplan pin-order-fault bench-room bench-lean bench-lean-lanes8 bench-lean-thr-max unit-lean reset-xcheck-lean bench-lean-netlist
 ci: $(CI_STEPS)
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 
