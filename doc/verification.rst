@@ -1135,6 +1135,42 @@ stands as in 1.5. The layout checks change with the outline:
 * ``scripts/congestion_map.py`` (``make congestion-map``) is a report. It
   stops when it cannot read every entry of the router's congestion report.
 
+Comparison with release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lean configuration's RTL must leave the full configuration as released.
+The only change that synthesis sees is the generate block ``memory`` in both
+memory wrappers, which puts each macro one scope deeper
+(``u_window_cache.win_bank0.memory.macro`` where 1.6 has
+``u_window_cache.win_bank0.macro``). Three targets hold the full
+configuration to release 1.6:
+
+* ``make release-netlist`` extracts the RTL, constraints and synthesis script
+  of the release commit (2aa14c7), synthesizes them again, and compares the
+  two netlists line by line with ``scripts/netlist_compare.py`` after taking
+  ``.memory`` out of the new netlist's instance names. The twelve macro lines
+  are the only ones renamed and no line differs. It then proves the two
+  netlists equal register by register, the twelve macros compared at their
+  pins.
+* ``make release-netlist-checksum`` compares the renamed netlist's SHA-256
+  with the release netlist's. CI runs it, since a checkout may lack the
+  history that the first target reads.
+* ``make release-def`` does the same with the final DEF, against the release
+  DEF's SHA-256 (``30c99609...``). The rename touches 6,582 lines of the DEF
+  (components, nets and their pins), and the renamed DEF carries the release
+  checksum, so placement, clock tree and routing are those of 1.6. The GDS
+  of the same build has the release GDS's geometry on every layer (an XOR
+  of each layer in KLayout left nothing). Its checksum differs, since the
+  instance names are written into it.
+
+Each was seen to fail once. ``scripts/netlist_compare.py`` reported one
+differing line for a netlist in which one ``sg13g2_nand2_1`` had become a
+``sg13g2_nand2_2``, and failed a rename that matched nothing. The
+equivalence run on that netlist with a NAND turned into a NOR ended with no
+proof (exit 2), which the target takes as a failure. The two checksum
+targets failed on a netlist with one changed cell and on a DEF with one
+added space.
+
 Lean configuration
 ------------------
 
