@@ -35,7 +35,15 @@ ninth round, A1 to A15, is the one-reviewer review of the release 1.6 plan
 (floorplan note, section "Release 1.6"), held on the plan, the trial in the
 1.5 arrangement at the die bound and the routed trials of the plan's
 floorplan (a, d, h, i, j), each read by sign-off's slack and power checks.
-Trials are named as in the release 1.6 run record.
+Trials are named as in the release 1.6 run record. A tenth round, L1 to L14,
+is the one-reviewer review of the lean configuration's change, held on the
+RTL patch, the specification's section "Lean memory configuration", the
+benches and their runs: the lean and full bench runs at four and eight
+lanes, with a monitor bound into both buffers for the review that tags
+every bank word with the window or block written into it and checks every
+bank read against its pass, copies of the RTL with the faults that the
+rows name, the lean unit benches, a lint of both configurations, the kit's
+Liberty views at the slow corner and ``make release-netlist-checksum``.
 
 .. list-table::
    :header-rows: 1
@@ -999,3 +1007,224 @@ Trials are named as in the release 1.6 run record.
        and lists each trial's figures; the two stopped trials are named in
        the run record with the stage's message only.
      - the run record's trial table
+   * - L1
+     - high
+     - A slot taken again at 16 while the previous window's second pass still
+       reads it. At four lanes the second pass of block ``n`` makes its last
+       fetch (rows ``iy + 7`` and ``iy + 8``) in cycle ``t``, and
+       ``read_release`` is high in that cycle. The read flags and the address
+       are registered at edge ``t + 1`` and the macros read at edge
+       ``t + 2``. ``slots_full_next`` already counts the release, so
+       ``win_ready`` is high in cycle ``t + 1`` and row 0 of window
+       ``n + 16`` is accepted at edge ``t + 2`` at the earliest. It waits in
+       the skid buffer in cycle ``t + 2``, issues there if its group is free,
+       is registered with its write flag at edge ``t + 3`` and reaches the
+       bank at edge ``t + 4``, two edges after the last read of the old
+       window, and row ``r`` at edge ``t + 4 + r`` at the earliest. Every
+       word of slot ``s`` has had its last read by edge ``t + 2``. The
+       current buffer releases at the fetch of row 7 and gives the same
+       order. At eight lanes the fetches come every cycle and the order is
+       the same.
+     - None needed. The release at the last fetch keeps every write of the
+       new item behind every read of the old one.
+     - the 18 lean runs of ``make bench-lean`` at four lanes, and
+       ``buffer_ahead`` (16 ahead, then 48 blocks), ``workload``, ``room``,
+       ``full`` and ``core_reset`` at eight, each result against the model
+       (window ``n + 16`` holds other data than ``n``). The review's monitor
+       saw no bank read return another item's word in these runs, and the
+       closest write after the last read of its word was 12 cycles (window)
+       and 9 (current) in ``room``. With the
+       window slot released at the end of the first pass the monitor flagged
+       ``bank 0 address 1 read for block 0 holds item 16`` and
+       ``buffer_ahead`` failed at result 0. Closed.
+   * - L2
+     - low
+     - The surviving fault that releases the slot at the second pass's first
+       fetch. At four lanes the fetch in cycle ``t0 + 2k`` reads row groups
+       ``iy + k`` and ``iy + k + 1`` (``iy`` is 2, 3 or 4), so old row ``r``
+       has its last read at ``t0 + 2(r - iy)``. A write may not issue in a
+       fetch cycle that reads its group. Once a row has waited for a fetch,
+       the next fetch reads the next row's group, so the stream locks to one
+       row every two cycles by row 2 at the latest, and row ``r`` issues at
+       ``t0 + 2r + 1`` at the earliest. The earliest schedule bounds every
+       other, whatever gaps the port has. At eight lanes row ``r`` cannot
+       issue before ``t0 + 2 + r``, after its read at ``t0 + r - iy``. The
+       current buffer's writes share the bank under read and issue only in
+       cycles without a fetch. No write can overtake a read, so the fault
+       changes only the cycle at which ``win_ready`` or ``cur_ready`` rises
+       (14 cycles earlier at four lanes), which the specification leaves
+       free, and no result can show it.
+     - None needed. The release stays at the last fetch for its margin.
+     - the review's copies with the first-fetch release: window cache, all
+       18 lean runs pass with no read of another item's word (closest write
+       after its word's last read 5 cycles); current buffer, six lean runs
+       (closest 2 cycles); both at eight lanes, five runs (5 and 8 cycles).
+       The front-end unit bench counts a slot free only at the last fetch
+       (``WINDOW_RELEASE``, ``BLOCK_RELEASE``) and catches the fault: with
+       both copies, lean, its six runs failed (``block 20 accepted with all
+       16 slots in use``, ``window 29 accepted with all 16 slots in use``).
+       Closed.
+   * - L3
+     - medium
+     - The room check with ``vout_ready`` low and 64 results waiting.
+       ``reserved_count`` rises with a first pass's vector read and falls
+       when ``vout_read`` moves a result into the output register, and a
+       block starts only while it differs from ``FIFO_FULL`` (64). With
+       ``vout_ready`` low, 64 results wait in ``vout_fifo`` or in flight and
+       one on ``vout_data``, so 65 blocks start. ``vout_count`` never
+       exceeds ``reserved_count``, so ``vout_fifo`` is never written full
+       and a write never meets the read address. The 7-bit counts hold 64.
+     - None needed.
+     - lean ``room`` (65 blocks, 129 vectors, 81 windows and 81 blocks, the
+       same after the core reset, 8626 cycles) and ``full`` (64 vectors
+       taken with no windows). With ``FIFO_FULL + 1`` in the room check,
+       lean ``room`` failed with ``130 vectors, 82 windows and 82 blocks
+       taken behind vout_ready, expected 129, 81 and 81``. Closed.
+   * - L4
+     - medium
+     - A FIFO written over an unread entry passes every result check. The
+       case sets hold 64 blocks and the bench repeats them, so block
+       ``n + 64`` carries the inputs and the result of block ``n``, and both
+       FIFOs are 64 or 256 deep. With ``FIFO_FULL + 1`` in the room check,
+       lean ``full`` wrote ``vout_fifo`` 66 times behind ``vout_ready`` with
+       one read (65 results in 64 entries): result 65 overwrote result 1
+       before it was read, and all 80 results compared equal. The access
+       assertions compare the address with the count modulo the depth and
+       pass too, and only ``room``'s exact count catches it.
+     - Open. An assertion in the sequencer that neither FIFO is written
+       while it holds ``FIFO_FULL`` unread entries would catch it in every
+       run of both configurations.
+     - the failing run above; lean ``room`` catches this fault by its count
+   * - L5
+     - medium
+     - RM_IHPSG13_2P_64x32_c2 has no bit masks and no BIST ports (the kit's
+       model has 16 pins). The wrapper connects the functional pins alone:
+       ``A_REN`` low, ``B_WEN`` low, ``B_DIN`` zero, both ``DLY`` high.
+       Every write stores a whole word, and BIST was tied inactive in the
+       full macros, so nothing changes in function. The lean single-port
+       macro ties its BIST pins as before with a 6-bit ``A_BIST_ADDR``. In
+       scan ``test_mode`` opens every macro's clock gate and ``MEN``,
+       ``WEN`` and ``REN`` come from chain flops, so both ports of a FIFO
+       can meet at one address during shift. The read data is then unknown,
+       as it already is in the full configuration, and the core reset
+       empties every count after test.
+     - None in the RTL.
+     - lean runs and the lint of both configurations, with no pin missing
+       or of another width. Open for scan: the scan shift check
+       needs a lean layout, and no run has shifted a lean netlist.
+   * - L6
+     - medium
+     - The lean macros' access and setup at 6.666 ns, slow corner. Read from
+       the kit's Liberty: clock to ``DOUT`` at most 5.4644 ns
+       (RM_IHPSG13_1P_64x64_c2_bm_bist) and 5.5243 ns (RM_IHPSG13_2P_64x32_c2),
+       setup of ``MEN`` 0.9738, ``WEN`` 0.9699, ``REN`` 0.6457, ``ADDR``
+       -0.0730 and ``DIN`` -0.3082 and -0.2916 ns, as the specification's
+       table gives. Point by point the single port's ``A_DOUT`` is 1.1 to
+       4.4 ps slower than the full one's and the two-port's ``B_DOUT`` 42 to
+       45 ps faster, which leaves 1.558 and 1.495 ns of wire. The
+       specification said no pin takes more load, but the two-port macro's
+       top address bit takes the bus default, 12.96 fF against 11.21 fF.
+     - The specification gives the top bit's load on both macros (a
+       documentation fix). 1.8 fF is far inside the address pins' margin.
+     - the Liberty views; the lean trial's placed timing (``sram_read`` worst
+       +0.355 ns on ideal clocks). Sign-off's slack on a lean layout comes
+       with the implementation. Closed.
+   * - L7
+     - low
+     - The full configuration's sections said data leave a macro up to
+       5.45 ns, and the wire budget of section "SRAM reads" used 5.72 ns
+       with the derate. The tables' largest entries are 5.4600 ns for the
+       banks and 5.5671 ns for the FIFOs, 5.733 and 5.845 ns with the
+       derate, which leaves 1.563 and 1.451 ns, not 1.57. Sign-off times
+       every read at its own point, so release 1.6 is not affected.
+     - The specification gives both figures (a documentation fix). The
+       floorplan note's timing list still gives 5.45 ns and 1.85 ns and is
+       open.
+     - the Liberty views; row L6
+   * - L8
+     - medium
+     - The address widths in the SRAM access assertions. The window write
+       is expected at ``{SLOT_BITS'(window % SLOTS), row / 4}``, the current
+       write at ``{(SLOT_BITS-1)'((block / 2) % (SLOTS / 2)), row % 8}`` and
+       each FIFO access at ``ENTRY_BITS'(count)``, each at the
+       configuration's width, so a write address with a wrong or missing bit
+       fails at the first wrap in either configuration. Read addresses are
+       not compared, and the expected widths come from the same package as
+       the RTL, so a wrong capacity in the package passes them.
+     - None needed. A wrong read address is left to the results and a wrong
+       capacity to the benches' own figures.
+     - the current buffer's write address without its top bit failed
+       ``current_write_needed`` in ``buffer_ahead`` lean and full; the window
+       cache's read slot without its top bit failed lean ``buffer_ahead`` at
+       result 8. Closed.
+   * - L9
+     - medium
+     - Throughput with 16 windows and the bench's traffic. A window holds its
+       slot from its first row to its block's second pass, about two frames
+       after its block starts, so 16 slots keep a dozen windows or more
+       ahead of one block every 32 cycles.
+     - None needed.
+     - lean ``workload`` 32.000 cycles per vector in 17261 cycles at four
+       lanes and 17244 at eight, with ``refinement_loop`` asserting the
+       33-cycle loop in every run. Closed.
+   * - L10
+     - high
+     - A core reset in mid-traffic with every buffer full. ``room`` resets
+       the core with 65 blocks started, ``vin_fifo`` full and every slot
+       held, fills again to the same counts and drains with each result
+       checked. After the reset no read may see a word written before it.
+     - None needed.
+     - lean ``room`` and ``core_reset`` (seed 8) at four and eight lanes;
+       the monitor, cleared by the reset, saw no read of an older or later
+       item's word. Closed.
+   * - L11
+     - medium
+     - The define and the parameter disagree. The top passes ``LEAN`` to
+       the three units and they to every wrapper, so a parameter on the top
+       alone, which synthesis and the equivalence reference use, gives one
+       configuration throughout. The define moves the default alone. The
+       benches know their capacities only from the define, so a lean design
+       under a full bench, or the reverse, must fail a run.
+     - None in the RTL. A lean sign-off gives the define to the bench and
+       the RTL (weakness noted in the verification notes).
+     - the full top under the lean bench failed ``buffer_ahead`` (``37
+       windows and 48 blocks taken without vectors``) and ``full`` (``80
+       vectors taken with no windows, expected 64``); the lean netlist under
+       the full bench fails as the verification notes give. Closed.
+   * - L12
+     - low
+     - The macro instances move into the wrappers' block ``memory``
+       (``u_window_cache.win_bank0.memory.macro``). ``make
+       release-netlist-checksum`` gave ``NETLIST SAME AS RELEASE 1.6`` with
+       the scope taken out. Release 1.6's hand-off is rebuilt from its own
+       commit and keeps its names, but the netlist, DEF, GDS and SPEF of any
+       later hand-off from this RTL carry the new names, and a chip script
+       that names a macro instance (memory test lists, parasitic or LVS
+       maps) must take them.
+     - Open. The integration notes should name the new instance paths with
+       the next hand-off built from this RTL.
+     - ``make release-netlist-checksum``; ``make release-def`` runs in
+       ``make signoff`` and was not run in this review
+   * - L13
+     - low
+     - The widths and counters at the lean sizes. ``SLOT_BITS`` 4,
+       ``HELD_BITS`` 5 (holds 16), bank addresses 6, ``read_base`` 3,
+       ``FILL_BITS`` 7 (holds 64) and ``ENTRY_BITS`` 6, as the
+       specification's table gives. The block numbers wrap at 16 with the
+       slots, the contexts take the block number modulo 4 and the current
+       bank its bit 0, both unchanged by the wrap. The parameter port lists
+       now hold localparams, which the lane count's text edit in
+       ``scripts/run_bench.sh`` must step over.
+     - None needed.
+     - a lint of both configurations with every warning on: no width or pin
+       warning from a changed line, and the same list in both; lean
+       ``workload`` at eight lanes through the edited top. Closed.
+   * - L14
+     - low
+     - The wrappers take their address width from ``LEAN`` (6 or 8) and the
+       units from ``mvr_config``. A capacity changed in the package alone
+       would leave a port of another width, which the benches' builds do not
+       report, since their lint warnings are off.
+     - Open. A check at elaboration in each wrapper against the width the
+       unit drives would stop such a build.
+     - the benches' own capacities fail such a design at run time

@@ -522,7 +522,7 @@ Lane reads have priority. Each write stream has a one-row skid buffer and
 writes in the first cycle where its banks are free, which the fixed read
 schedule tells a cycle ahead.
 
-Read data leaves a macro up to 5.45 ns after the clock at the slow corner, so
+Read data leaves a macro up to 5.57 ns after the clock at the slow corner, so
 DOUT goes straight into capture flip-flops with no logic in between, and the
 row-group mux comes a cycle later. A macro's ``MEN`` is high only in a cycle
 with a needed access: a read whose data the next stage captures and uses, or
@@ -661,11 +661,13 @@ cycles after they load, so sums must come at least seven cycles apart
 SRAM reads
 ~~~~~~~~~~
 
-Read data leaves a macro up to 5.45 ns after its clock, 5.72 ns with the 5%
-derate. Each macro's clock leads the registers' mean arrival by at least
-1.2 ns, so its read path has 6.666 + 1.2 - 5.72 = 2.14 ns for the wire to
-its capture flop, that flop's setup (about 0.35 ns) and the 220 ps of
-uncertainty, which leaves about 1.57 ns of wire and repeaters. Every 0.1 ns
+Read data leaves a window or current bank up to 5.46 ns after its clock
+and a FIFO up to 5.57 ns, the largest entries of the slow corner's tables,
+or 5.73 and 5.85 ns with the 5% derate. Each macro's clock leads the
+registers' mean arrival by at least 1.2 ns, so a bank's read path has
+6.666 + 1.2 - 5.73 = 2.13 ns for the wire to its capture flop, that flop's
+setup (about 0.35 ns) and the 220 ps of uncertainty, which leaves about
+1.56 ns of wire and repeaters. A FIFO's read leaves 1.45 ns. Every 0.1 ns
 of lead lost comes off that, so the clock tree stage reports each macro's
 lead once the spares are in. The capture flops stand at the channel mouths,
 at most about 400 um from the farthest DOUT pin, and the trial read +0.53 ns
@@ -1011,20 +1013,22 @@ repeaters.
      - 6.666 + 1.2 - 5.801 - 0.22 - 0.35 = 1.495 ns
 
 The banks' reads lose 5 ps and the FIFOs' reads gain about 45 ps, so the
-lean macros leave the read budget of section "SRAM reads" as it is. Note
-that the largest entries of all four macros lie above the 5.45 ns that
-section uses. Sign-off times every read at its own
-clock transition and load, so what matters for the lean configuration is
-the comparison at the same table point. The setups of
+lean macros leave the read budget of section "SRAM reads" as it is.
+Sign-off times every read at its own clock transition and load, so what
+matters for the lean configuration is the comparison at the same table
+point. The setups of
 ``ADDR``, ``MEN``, ``WEN`` and ``REN`` equal the full macros' at every point
 of their tables. The two-port macro's ``DIN`` setup is up to 49 ps larger
 and still negative everywhere, and its ``DIN`` hold is 35 to 49 ps smaller,
 so the inputs keep the margins that the 1.2 ns lead gives them. The single
 port's ``DIN`` setup and hold differ by less than 1 ps. Every pin's
-capacitance is that of the same pin on the full macro, or lower for the top
-address bit, and the lean macros have two address bits fewer, so no net
-that drives them gets more load. The clock pins keep their 0.5952 ns limit
-on transition.
+capacitance is that of the same pin on the full macro, except the top
+address bit, which takes the bus's default. That is lower on the
+single-port macro (7.70 fF on ``A_ADDR[5]`` against 9.64 fF) and higher on
+the two-port macro (12.96 fF on ``A_ADDR[5]`` and ``B_ADDR[5]`` against
+11.21 and 11.18 fF, the load of the full macro's ``A_ADDR[7]``). The FIFO
+address nets' extra 1.8 fF is far inside the margin that the 1.2 ns lead
+gives the inputs. The clock pins keep their 0.5952 ns limit on transition.
 
 Bit masks, BIST and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~
