@@ -1061,9 +1061,10 @@ Liberty views at the slow corner and ``make release-netlist-checksum``.
        (closest 2 cycles); both at eight lanes, five runs (5 and 8 cycles).
        The front-end unit bench counts a slot free only at the last fetch
        (``WINDOW_RELEASE``, ``BLOCK_RELEASE``) and catches the fault: with
-       both copies, lean, its six runs failed (``block 20 accepted with all
-       16 slots in use``, ``window 29 accepted with all 16 slots in use``).
-       Closed.
+       the window cache's copy alone, ``make unit-lean`` failed all six
+       front-end runs at four and eight lanes (``window 51 accepted with all
+       16 slots in use``), and with both copies ``block 20 accepted with all
+       16 slots in use`` as well. Closed.
    * - L3
      - medium
      - The room check with ``vout_ready`` low and 64 results waiting.

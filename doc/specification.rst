@@ -1025,8 +1025,8 @@ port's ``DIN`` setup and hold differ by less than 1 ps. Every pin's
 capacitance is that of the same pin on the full macro, except the top
 address bit, which takes the bus's default. That is lower on the
 single-port macro (7.70 fF on ``A_ADDR[5]`` against 9.64 fF) and higher on
-the two-port macro (12.96 fF on ``A_ADDR[5]`` and ``B_ADDR[5]`` against
-11.21 and 11.18 fF, the load of the full macro's ``A_ADDR[7]``). The FIFO
+the two-port macro (12.96 fF on ``A_ADDR[5]`` and ``B_ADDR[5]``, the load
+of the full macro's top bit, against 11.21 and 11.18 fF). The FIFO
 address nets' extra 1.8 fF is far inside the margin that the 1.2 ns lead
 gives the inputs. The clock pins keep their 0.5952 ns limit on transition.
 
