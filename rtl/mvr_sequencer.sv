@@ -926,6 +926,17 @@ module mvr_sequencer #(
       vin_write_enabled |-> (vectors_accepted > vectors_written) && (vin_fifo.write_address == ENTRY_BITS'(vectors_written)))
     else $error("mvr_sequencer: vin_fifo write with %0d of %0d accepted vectors written", vectors_written, vectors_accepted);
 
+  // A write into a full FIFO would overwrite an unread entry one lap back,
+  // which the address checks above cannot see and the case sets, that repeat
+  // every 64 blocks, may not either
+  vin_write_room: assert property (@(posedge clk) disable iff (!rst_n)
+      vin_write_enabled |-> (vectors_written - vectors_read < ENTRIES))
+    else $error("mvr_sequencer: vin_fifo write with all %0d entries unread", vectors_written - vectors_read);
+
+  vout_write_room: assert property (@(posedge clk) disable iff (!rst_n)
+      vout_write_enabled |-> (results_written - results_read < ENTRIES))
+    else $error("mvr_sequencer: vout_fifo write with all %0d entries unread", results_written - results_read);
+
   vin_read_needed: assert property (@(posedge clk) disable iff (!rst_n)
       vin_read_enabled |-> (vectors_written > vectors_read) && (vin_fifo.read_address == ENTRY_BITS'(vectors_read)))
     else $error("mvr_sequencer: vin_fifo read with %0d of %0d written vectors read", vectors_read, vectors_written);
