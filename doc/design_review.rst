@@ -1092,10 +1092,14 @@ Liberty views at the slow corner and ``make release-netlist-checksum``.
        before it was read, and all 80 results compared equal. The access
        assertions compare the address with the count modulo the depth and
        pass too, and only ``room``'s exact count catches it.
-     - Open. An assertion in the sequencer that neither FIFO is written
-       while it holds ``FIFO_FULL`` unread entries would catch it in every
-       run of both configurations.
-     - the failing run above; lean ``room`` catches this fault by its count
+     - Fixed. The sequencer asserts ``vin_write_room`` and
+       ``vout_write_room``: neither FIFO is written while every entry holds
+       an unread item. The assertions are simulation-only, so the netlist is
+       unchanged.
+     - with the same fault, lean ``full`` now fails on ``vout_write_room``
+       ("vout_fifo write with all 64 entries unread"); lean ``full``,
+       ``room`` and ``workload`` pass without it; lean ``room`` also
+       catches the fault by its count
    * - L5
      - medium
      - RM_IHPSG13_2P_64x32_c2 has no bit masks and no BIST ports (the kit's
@@ -1138,9 +1142,8 @@ Liberty views at the slow corner and ``make release-netlist-checksum``.
        banks and 5.5671 ns for the FIFOs, 5.733 and 5.845 ns with the
        derate, which leaves 1.563 and 1.451 ns, not 1.57. Sign-off times
        every read at its own point, so release 1.6 is not affected.
-     - The specification gives both figures (a documentation fix). The
-       floorplan note's timing list still gives 5.45 ns and 1.85 ns and is
-       open.
+     - The specification and the floorplan note's timing list give both
+       figures (a documentation fix).
      - the Liberty views; row L6
    * - L8
      - medium
@@ -1202,8 +1205,9 @@ Liberty views at the slow corner and ``make release-netlist-checksum``.
        later hand-off from this RTL carry the new names, and a chip script
        that names a macro instance (memory test lists, parasitic or LVS
        maps) must take them.
-     - Open. The integration notes should name the new instance paths with
-       the next hand-off built from this RTL.
+     - The integration notes (section "Macro instance names from the lean
+       configuration's RTL") name the new paths for any hand-off built from
+       this RTL.
      - ``make release-netlist-checksum``; ``make release-def`` runs in
        ``make signoff`` and was not run in this review
    * - L13

@@ -119,10 +119,12 @@ band of 51 to 57%.
 
 The shorter period reaches the floorplan in three places:
 
-* SRAM reads. Read data leaves a macro up to 5.45 ns after its clock, and
-  the macro's clock leads the registers by at least 1.2 ns, which leaves
-  about 1.85 ns at 6.666 ns for the wire from DOUT to the capture flop at
-  the channel mouth, after that flop's setup and the uncertainty. A pin at
+* SRAM reads. Read data leaves a bank up to 5.46 ns after its clock and a
+  FIFO up to 5.57 ns (the largest entries of the slow corner's tables,
+  5.73 and 5.85 ns with the 5% derate), and the macro's clock leads the
+  registers by at least 1.2 ns, which leaves about 1.56 ns and 1.45 ns at
+  6.666 ns for the wire from DOUT to the capture flop at the channel mouth,
+  after that flop's setup and the uncertainty. A pin at
   the far end of a 784 um macro is some 400 um of Metal2 and Metal3 from
   the mouth, which the repair buffers once, and the trial of the 1.4 RTL at
   6.666 ns read +0.53 ns on its worst read. No macro moves.

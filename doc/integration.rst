@@ -497,3 +497,19 @@ all free (51 clusters, 714 cells, 102 of them flops, every register and clock ga
 metal-only stage's change lists look them up at run time. The chains are
 1.5's, 4,034 flops in eight chains, but their order follows the new
 placement, so every test pattern must be made again for 1.6.
+
+Macro instance names from the lean configuration's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL that adds the lean memory configuration puts each SRAM one scope
+deeper, in its wrapper's block ``memory``. A hand-off built from it names the
+twelve macros ``u_window_cache.win_bank0.memory.macro`` to
+``win_bank7.memory.macro``, ``u_current_buffer.cur_bank0.memory.macro`` and
+``cur_bank1.memory.macro``, and ``u_sequencer.vin_fifo.memory.macro`` and
+``vout_fifo.memory.macro``, where release 1.6's hand-off, rebuilt from its
+commit, has ``u_window_cache.win_bank0.macro`` and so on. Nothing else
+changes in the full configuration: its netlist and DEF with ``.memory`` taken
+out of these names are release 1.6's, checksum for checksum, and its GDS has
+1.6's geometry. Chip scripts that name a macro instance (memory test lists,
+parasitic or LVS name maps) must take the new paths with a hand-off from this
+RTL.
