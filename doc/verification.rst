@@ -1402,10 +1402,13 @@ Known weaknesses
   coverage and mutants of either configuration never see it, and nothing
   but ``full`` holds ``vout_ready`` low with every result place taken there.
 * A window slot released at the second pass's first fetch instead of its
-  last passed ``buffer_ahead``, ``workload`` and ``room`` in the lean
-  configuration. The next window's rows seem to be written only behind the
-  pass's reads, so the early release would not show at the ports, but this
-  is not proved.
+  last passes ``buffer_ahead``, ``workload`` and ``room`` in the lean
+  configuration. Design review row L2 traces why no write can then overtake
+  a read (a write never issues in a fetch cycle of its row group, so the
+  write stream falls in behind the reads), so only the cycle at which the
+  ready rises moves. The front-end unit bench, which counts a slot free only
+  at the last fetch, fails it in all six lean runs. The trace is an
+  argument, not a proof.
 * The lean netlist runs are on the synthesized netlist, without timing.
   No lean layout exists yet, so the scan shift check and the placed and
   routed netlists are untried in the lean configuration.
