@@ -86,14 +86,17 @@ proc strip_macro {unit} {
   return [lindex $insts 0]
 }
 
-# Pairs of rows that stand closer to the core's west and east edges, by
-# flush_inset, and their macros, which the pass-through bus does not cross
-if {![info exists flush_pairs]} {
-  set flush_pairs {}
+# Pairs of rows whose macros stand at their own insets from the core's west
+# and east edges (pair_insets), and pairs whose heights the pass-through bus
+# leaves free (bus_free_pairs)
+foreach setting {pair_insets bus_free_pairs} {
+  if {![info exists $setting]} {
+    set $setting {}
+  }
 }
-set flush_units {}
-foreach pair $flush_pairs {
-  lappend flush_units {*}[lindex $macro_rows [expr {2 * $pair}]] {*}[lindex $macro_rows [expr {2 * $pair + 1}]]
+set bus_free_units {}
+foreach pair $bus_free_pairs {
+  lappend bus_free_units {*}[lindex $macro_rows [expr {2 * $pair}]] {*}[lindex $macro_rows [expr {2 * $pair + 1}]]
 }
 
 if {$arrangement eq "rows"} {
@@ -141,11 +144,14 @@ if {$arrangement eq "rows"} {
       set inst [strip_macro $unit]
       set master [$inst getMaster]
       set width [dbu [$master getWidth]]
-      set x [expr {$side eq "west" ? [snap_down [expr {$west_inner - $width}] $core_lx $site_width] : $east_inner}]
-      if {[expr {$index / 2}] in $flush_pairs} {
-        set x [expr {$side eq "west" ? [snap_down [expr {$core_lx + $flush_inset}] $core_lx $site_width]
-                     : [snap_down [expr {$core_ux - $flush_inset - $width}] $core_lx $site_width]}]
+      set row_west_inner $west_inner
+      set row_east_inner $east_inner
+      if {[dict exists $pair_insets [expr {$index / 2}]]} {
+        lassign [dict get $pair_insets [expr {$index / 2}]] west_inset east_inset
+        set row_west_inner [expr {$core_lx + $west_inset + $widest}]
+        set row_east_inner [snap_down [expr {$core_ux - $east_inset - $widest}] $core_lx $site_width]
       }
+      set x [expr {$side eq "west" ? [snap_down [expr {$row_west_inner - $width}] $core_lx $site_width] : $row_east_inner}]
       # Pin edges in line: a row facing north aligns its macros' tops
       set y $row_y
       if {$orient eq "MX"} {
@@ -159,8 +165,9 @@ if {$arrangement eq "rows"} {
   }
 
   # The centre gap is the only way north or south past a pair of rows below
-  # Metal5. A soft blockage over it at each pair's height keeps the placer
-  # out and leaves its tracks to the wires between the bands.
+  # Metal5. A blockage over it at each pair's height keeps the placer out and
+  # leaves its tracks to the wires between the bands. A soft one still takes
+  # repair buffers, which gap_blockage hard keeps out as well.
   for {set index 0} {$index < [llength $macro_rows]} {incr index 2} {
     set upper [strip_macro [lindex $macro_rows $index 0]]
     set lower [strip_macro [lindex $macro_rows [expr {$index + 1}] 0]]
@@ -168,8 +175,23 @@ if {$arrangement eq "rows"} {
     set y_high [expr {[dbu [[$upper getBBox] yMax]] + $macro_halo}]
     set x_low [dbu [[$upper getBBox] xMax]]
     set x_high [dbu [[[strip_macro [lindex $macro_rows $index 1]] getBBox] xMin]]
-    create_blockage -soft -region [list $x_low $y_low $x_high $y_high]
+    if {[info exists gap_blockage] && $gap_blockage eq "hard"} {
+      create_blockage -region [list $x_low $y_low $x_high $y_high]
+    } else {
+      create_blockage -soft -region [list $x_low $y_low $x_high $y_high]
+    }
     puts [format "centre gap: %.2f um wide, %.2f to %.2f um" [expr {$x_high - $x_low}] $y_low $y_high]
+
+    # The bands' wires turn into the gap at its mouths. A density limit there
+    # thins out the local wiring, which would otherwise take the tracks that
+    # the turning wires need.
+    if {[info exists mouth_density]} {
+      lassign $mouth_extent reach depth
+      foreach y_from [list $y_high [expr {$y_low - $depth}]] {
+        set region [list [expr {$x_low - $reach}] $y_from [expr {$x_high + $reach}] [expr {$y_from + $depth}]]
+        create_blockage -region $region -max_density $mouth_density
+      }
+    }
   }
 } else {
   set strip_height 0.0
@@ -342,12 +364,12 @@ place_pin_row [ports vout_valid vout_ready vout_data*] south [list [list $east_f
 # the same height on both edges (doc/floorplan.rst gives the track count).
 set shared {}
 foreach west_unit $west_strip {
-  if {$west_unit in $flush_units} {
+  if {$west_unit in $bus_free_units} {
     continue
   }
   set west_box [[strip_macro $west_unit] getBBox]
   foreach east_unit $east_strip {
-    if {$east_unit in $flush_units} {
+    if {$east_unit in $bus_free_units} {
       continue
     }
     set east_box [[strip_macro $east_unit] getBBox]

@@ -391,7 +391,7 @@ def check(def_path, flow_dir, interface_path, lef_paths, scan_settings_path=None
         strips = {"west": settings.get("west_strip", []), "east": settings.get("east_strip", [])}
     expected_units = strips["west"] + strips["east"]
     report.result("macro count", len(macros) == len(expected_units),
-                  f"{len(macros)} macros, {len(expected_units)} in the strips")
+                  f"{len(macros)} macros, {len(expected_units)} in the {'rows' if rows else 'strips'}")
     unit_of = {}
     for unit in expected_units:
         found = [name for name in macros if re.search(rf"(^|[./]){unit}([./]|$)", name)]
@@ -405,7 +405,7 @@ def check(def_path, flow_dir, interface_path, lef_paths, scan_settings_path=None
     centre_y = (core[1] + core[3]) / 2
     channel_boxes = []
     if rows:
-        check_rows(report, settings, macro_rows, boxes, macros, unit_of, lef, core, row_height)
+        check_rows(report, settings, settings_path, macro_rows, boxes, macros, unit_of, lef, core, row_height)
     for side, units in ({} if rows else strips).items():
         units = [unit for unit in units if unit in boxes]
         if not units:
@@ -480,7 +480,10 @@ def check(def_path, flow_dir, interface_path, lef_paths, scan_settings_path=None
             regions[f"band {index + 1}"] = (core[0] + pass_column, edges[2 * index + 1],
                                              core[2] - pass_column, edges[2 * index])
         for index, (high, low) in enumerate(walls):
-            regions[f"centre gap {index + 1}"] = (west_inner, low, east_inner, high)
+            inside = [box for box in strip_boxes if low < (box[1] + box[3]) / 2 < high]
+            gap_west = max((box[2] for box in inside if box[2] < (core[0] + core[2]) / 2), default=west_inner)
+            gap_east = min((box[0] for box in inside if box[0] > (core[0] + core[2]) / 2), default=east_inner)
+            regions[f"centre gap {index + 1}"] = (gap_west, low, gap_east, high)
         regions["west pass-through column"] = (core[0], core[1], core[0] + pass_column, core[3])
         regions["east pass-through column"] = (core[2] - pass_column, core[1], core[2], core[3])
     else:
@@ -603,27 +606,46 @@ def check(def_path, flow_dir, interface_path, lef_paths, scan_settings_path=None
     return report
 
 
-def check_rows(report, settings, macro_rows, boxes, macros, unit_of, lef, core, row_height):
-    """Rows north to south, west and east macros aligned on the centre gap,
-    even rows facing north and odd rows south, pairs back to back."""
+def pair_insets(settings_path):
+    """West and east insets of the pairs of rows that pair_insets lists."""
+    try:
+        text = read_braced(settings_path, "pair_insets")
+    except CheckError:
+        return {}
+    insets = {}
+    for pair, west, east in re.findall(r"(\d+)\s+\{\s*([\d.]+)\s+([\d.]+)\s*\}", text):
+        insets[int(pair)] = (float(west), float(east))
+    return insets
+
+
+def check_rows(report, settings, settings_path, macro_rows, boxes, macros, unit_of, lef, core, row_height):
+    """Rows north to south, west and east macros of each pair aligned on the
+    centre gap, even rows facing north and odd rows south, pairs back to back."""
     inset = number(settings, "macro_inset")
     back_gap = number(settings, "back_gap")
+    own_insets = pair_insets(settings_path)
     problems = []
     placed = [row for row in macro_rows if all(unit in boxes for unit in row)]
     if len(placed) != len(macro_rows):
         problems.append(f"{len(macro_rows) - len(placed)} rows with a missing macro")
     west_inner = [boxes[row[0]][2] for row in placed]
     east_inner = [boxes[row[1]][0] for row in placed]
-    if west_inner and max(west_inner) - min(west_inner) > 0.5:
-        problems.append("west inner edges not aligned")
-    if east_inner and max(east_inner) - min(east_inner) > 0.5:
-        problems.append("east inner edges not aligned")
-    if west_inner and east_inner and min(east_inner) <= max(west_inner):
+    for pair in range(0, len(placed) - 1, 2):
+        for side, inner in (("west", west_inner), ("east", east_inner)):
+            if abs(inner[pair] - inner[pair + 1]) > 0.5:
+                problems.append(f"{side} inner edges of pair {pair // 2} not aligned")
+    for side, inner in (("west", west_inner), ("east", east_inner)):
+        edges = [inner[index] for index in range(len(placed)) if index // 2 not in own_insets]
+        if edges and max(edges) - min(edges) > 0.5:
+            problems.append(f"{side} inner edges not aligned")
+    gaps = [east - west for west, east in zip(west_inner, east_inner)]
+    if gaps and min(gaps) <= 0:
         problems.append("no centre gap")
     for index, row in enumerate(placed):
         west, east = boxes[row[0]], boxes[row[1]]
-        if west[0] < core[0] + inset - 0.5 or east[2] > core[2] - inset + 0.5:
-            problems.append(f"row {index} closer than {inset:.0f} um to the core's edge")
+        west_inset, east_inset = own_insets.get(index // 2, (inset, inset))
+        if west[0] < core[0] + west_inset - 0.5 or east[2] > core[2] - east_inset + 0.5:
+            problems.append(f"row {index} closer than {min(west_inset, east_inset):.0f} um to the core's edge")
         wanted = "north" if index % 2 == 0 else "south"
         for unit in row:
             component = macros[unit_of[unit]]
@@ -641,9 +663,10 @@ def check_rows(report, settings, macro_rows, boxes, macros, unit_of, lef, core, 
                 problems.append(f"row {index + 1} not south of row {index}")
             elif index % 2 == 0 and abs(gap - back_gap) > row_height + 0.01:
                 problems.append(f"{gap:.2f} um between rows {index} and {index + 1}, wanted {back_gap:.0f}")
+    widths = ", ".join(f"{gaps[index]:.2f}" for index in range(0, len(gaps), 2))
     report.result("macro rows", not problems,
-                  "; ".join(problems) or f"{len(placed)} rows of two, pairs back to back, centre gap "
-                  f"{min(east_inner) - max(west_inner):.2f} um")
+                  "; ".join(problems) or f"{len(placed)} rows of two, pairs back to back, "
+                  f"centre gaps {widths} um north to south")
 
 
 def check_scan(report, design, lef, cells, scan_settings, core, pass_column):

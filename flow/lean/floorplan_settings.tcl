@@ -30,13 +30,19 @@ set macro_rows {
 # The middle bands face two rows of banks each and carry the window reads
 set band_shares {0.7 1.3 1.3 0.7}
 # Outer macro edges stand a pass-through column and a keep-out in from the
-# core's edge. A pair listed in flush_pairs stands only flush_inset in and
-# widens the centre gap at its height (trials r and s in the run record);
-# none is listed yet.
-set pass_column 40
-set macro_inset 50
-set flush_pairs {}
-set flush_inset 20
+# core's edge. A pair listed in pair_insets stands at its own west and east
+# insets instead, and the bus leaves the heights of the pairs in
+# bus_free_pairs. The 55 um columns hold the bus flops near their pins with
+# room for the wires that pass the rows there.
+set pass_column 55
+set macro_inset 65
+set pair_insets {0 {80 80}}
+set bus_free_pairs {1}
+# Cells at most 30% dense within 60 um of each centre gap's mouths, 40 um
+# into the bands, and none in the gaps
+set mouth_density 30
+set mouth_extent {60 40}
+set gap_blockage hard
 set back_gap 10
 set macro_halo 10
 set centre_pin_stretch 200
