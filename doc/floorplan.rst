@@ -506,51 +506,65 @@ hold the window reads, so they take 1.3 shares of the free height against
 0.7 for bands 1 and 4.
 
 Centre gap. Below Metal5, the only way north or south past a pair of rows
-is the gap between its west and east macros (the pass-through columns aside).
-Metal2 and Metal4 give it about 2.5 tracks per um after the global router's
-adjustments (0.65 and 0.15), and in the trials about 320, 670 and 175 nets
-crossed the three pairs, most of them the window capture flops of row
-groups 2 and 3 on their way to the row-group select. The gap therefore sets
-the die's width:
+is the gap between its west and east macros, or the channel between the
+macros' outer ends and the die's edge. The banks' LEF leaves Metal4 free
+at about 30% of their width, but a Metal4 bar across the macro at y = 39.1
+to 45.2 um (47.3 to 53.2 um in the FIFO) closes every such slot, so no
+vertical track crosses a lean macro and the global router gives it no
+vertical capacity. Metal2 and Metal4 give the gap about 2.5 tracks per um
+after the router's adjustments (0.65 and 0.15), and about 320, 670 and 175
+nets cross the three pairs, most of them the window capture flops of row
+groups 2 and 3 on their way to the row-group select. A hard blockage over
+the gap at each pair's height (``gap_blockage``) keeps every cell out of
+it, repair buffers included, which a soft one let in at 7 to 9% density.
+The gap is then wide enough at 193 um for the north pair and 223 um for
+the others, where a gap with cells needed 252 um. The die's width follows
+as
 
-    core width = 2 x 784.48 + 2 x (40 + 10) + gap
+    core width = 2 x 784.48 + 2 x (55 + 10) + gap
 
-with 40 um pass-through columns and 10 um keep-outs as in 1.6. A soft
-blockage over the gap at each pair's height keeps the placer out of it. At
-a gap of 116 um (a die of 2.22 mm2) the gap overflowed by 1,100 to 2,900
-tracks; at 252 um (2.57 mm2) it carried every crossing. Macros stand
-inner-aligned on the gap, so the narrower FIFOs leave 81.65 um more at the
-outer end of row 5.
+with 55 um pass-through columns and 10 um keep-outs. The narrower FIFOs
+stand inner-aligned on the gap, which leaves 81.65 um more at the outer
+end of row 5.
 
-Pass-through bus and pins. The bus keeps 1.6's rule: its pins stand at the
-heights where a west and an east macro overlap, six stretches of 396.67 um
-in all (one pin every 1.45 um, against 2.37 um in 1.6), and its flops stay
-in the 40 um columns. Over the macros Metal5 offers about 720 free tracks in
-that height, which the 273 nets fill to 38% at normal spacing. Putting the
-bus in the bands instead, with the macros flush with the core's edges, gave
-a gap of 216 um on a 2.22 mm2 die but took a quarter of the bands' east-west
-tracks and overflowed by 7,174 tracks (trial d). Every pin keeps its edge
-and its place in 1.6's sequence; only the coordinates change. Because the
-centre gap is narrow, the north pins of the centre group spread over at
-least 200 um (``centre_pin_stretch``).
+Gap mouths. The bands' wires turn into a gap at its north and south ends,
+where the cells' own wiring used the same tracks. Cells are therefore held
+to 30% density within 60 um either side of each gap and 40 um into the
+bands (``mouth_density``, ``mouth_extent``). Deeper or wider mouths crowd
+band 2 between them, and its horizontal overflow grew.
+
+Edges and bus. Besides the gap, the wires between two bands pass a pair in
+the channel at its ends: the die margin, the pass-through column and the
+keep-out. Where the bus crosses a pair, the column also holds its flops,
+and 273 flops a side do not fit beside two pairs of rows in 40 um. They
+spilled above and below the pairs and sent their wires along the column,
+which overflowed by up to 970 tracks in some placements. The columns are
+therefore 55 um wide, the north pair stands 80 um in from the core's edges
+(``pair_insets``), and the bus leaves the middle pair's height free
+(``bus_free_pairs``), since that pair is crossed by twice as many nets as
+the others. The bus keeps 1.6's rule at the other two pairs: its pins stand
+at the heights where a west and an east macro overlap, four stretches of
+267.95 um in all (one pin every 0.98 um, against 2.37 um in 1.6), and it
+runs over the macros on Metal5. Every pin keeps its edge and its place in
+1.6's sequence; only the coordinates change. Because the north gap is
+narrow, the north pins of the centre group spread over at least 200 um
+(``centre_pin_stretch``).
 
 Outline. The die is derived from the bound as in 1.6: 2,570,000 um2 gives
 1,961.82 x 1,307.88 um (2,565,825 um2, 90% of 1.6's die) and a core of
-1,921.44 x 1,262.52 um with a 252.32 um gap. The lean netlist fills 46.3%
-of it at the floorplan. The placement density target is 0.60 rather than
-1.6's 0.75: at 0.75 the logic gathered around the gap and the bands' east
-and west ends stayed empty, while 0.60 brought the capture flops nearer to
-their pins and cut the overflow of a 2.49 mm2 trial from 1,500 to 429
-tracks, and to 158 with the band shares. The floorplan check accepts 44 to
-49% of cells and macros over the core once placed.
+1,921.44 x 1,262.52 um. The lean netlist fills 46.3% of it at the
+floorplan. The placement density target is 0.60 rather than 1.6's 0.75:
+at 0.75 the logic gathered around the gap and the bands' ends stayed
+empty, while 0.60 brought the capture flops nearer to their pins. Targets
+of 0.50, 0.55, 0.65 and 0.70 all overflowed more. The floorplan check accepts 44
+to 49% of cells and macros over the core once placed.
 
-Open. No trial reached a global route without overflow. From 2.49 to
-2.64 mm2 the overflow stays at 94 to 158 tracks, scattered over the
-keep-outs beside the gap, the pass-through columns and the die margin. That
-is less than release 1.6's own 113 at the same stage, which routed clean,
-but the lean bound is not settled until a trial reaches zero. The most
-promising direction is to stand only the middle pair, whose gap carries
-twice the crossings of the others, 20 um from the core's edges
-(``flush_pairs``). On a 2.35 mm2 die it cut the overflow from 2,000 to 789
-tracks (trials l and r), with the remainder in the die margin and the
-keep-outs beside that pair.
+Open. The placed trial at this die meets the timing criterion with
++0.456 ns, but its global route still exceeds the adjusted capacity by 62
+tracks (10 to 334 over five seeds of the placer), nearly all in band 2
+beside the gaps' edges, where the window data cross to the row-group
+select and patch registers east of the gaps and the pixels come back to the
+lanes west of them. A larger die does not lower it (65 and 74 tracks at
+2.64 mm2) and a smaller one overflows the gaps again (2.49 mm2), so the
+bound stays at 2,570,000 um2 until a trial reaches zero. The run record
+``runs/2026-12-25-lean-trial.rst`` lists the trials.

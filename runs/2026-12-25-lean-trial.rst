@@ -4,10 +4,12 @@ Lean configuration: placed trial of the outline
 The lean configuration is laid out for the first time, as a placed trial
 that sizes its outline. Its floorplan is described and derived in the
 floorplan note, section "Lean configuration". Every figure below comes from
-``make CONFIG=lean place-trial`` at commit e5c850e (build/lean/place), with
+``make CONFIG=lean place-trial`` at commit ff6d9d3 (build/lean/place), with
 ROUTER_CPUS=8-11 and 4 router threads, unless a trial letter names another
-run. That commit's files give trial p, and its run reproduced trial p's
-figures exactly.
+run. That commit's files give trial an, and a run of the same target in a
+fresh clone of ff6d9d3 (ROUTER_CPUS=4-7) wrote the same placed DEF (sha256
+9f09f840...c15f) and the same congestion and path group reports. Trials a
+to s and their committed trial p (e5c850e) are kept below for the record.
 
 Netlist
 -------
@@ -37,17 +39,21 @@ lists 31,055 cells with the 12 macros), the areas the floorplan step's.
 Arrangement and outline
 -----------------------
 
-Six rows of a west and an east macro, pairs back to back, four bands of logic
-along the pin edges, a centre gap between the west and east macros, 40 um
-pass-through columns, the bus at the macros' heights:
+Six rows of a west and an east macro, pairs back to back, four bands of
+logic along the pin edges and a centre gap between the west and east macros
+of each pair. The pass-through columns are 55 um wide, the north pair stands
+80 um and the others 65 um in from the core's edges, and the bus keeps to
+the heights of the north and south pairs, leaving the middle pair's height
+free:
 
 .. image:: data/lean_trial_layout.png
 
 ``data/lean_trial_rudy.png`` shows the wire demand. The die is 1,961.82 x
 1,307.88 um (2,565,825 um2 under a bound of 2,570,000, 1.5000:1), 90% of
-1.6's 2,855,358 um2, with a core of 1,921.44 x 1,262.52 um and a 252.32 um
-centre gap. Cells and macros fill 46.3% of the core at the floorplan and
-48.2% once placed.
+1.6's 2,855,358 um2, with a core of 1,921.44 x 1,262.52 um. The centre gaps
+are 192.80, 222.56 and 222.56 um wide, north to south, and take no cells.
+Cells and macros fill 46.3% of the core at the floorplan and 48.0% once
+placed.
 
 .. list-table:: Cell density by region, placed
    :header-rows: 1
@@ -56,28 +62,28 @@ centre gap. Cells and macros fill 46.3% of the core at the floorplan and
      - Size (um)
      - Density
    * - band 1 (north)
-     - 1,841.4 x 137.3
-     - 27.2%
+     - 1,811.4 x 137.3
+     - 31.6%
    * - band 2
-     - 1,841.4 x 252.1
-     - 39.5%
+     - 1,811.4 x 252.1
+     - 43.0%
    * - band 3
-     - 1,841.4 x 252.1
-     - 38.9%
+     - 1,811.4 x 252.1
+     - 42.6%
    * - band 4 (south)
-     - 1,841.4 x 129.9
-     - 37.1%
+     - 1,811.4 x 129.9
+     - 21.0%
    * - centre gaps, north to south
-     - 252.3 x 160.0, 160.0, 171.3
-     - 2.7%, 1.7%, 0.6%
+     - 192.8 x 160.0, 222.6 x 160.0, 222.6 x 171.3
+     - 0.0%
    * - pass-through columns, west and east
-     - 40.0 x 1,262.5
-     - 34.7%, 34.3%
+     - 55.0 x 1,262.5
+     - 25.4%, 25.0%
 
 The floorplan check (``scripts/check_floorplan.py --config lean``) passed
 every check: utilization, aspect, area, rows and their facing, keep-outs,
 850 signal pins on their edges and layers, bus order, 273 level pass-through
-pairs (y = 163.38 to 1,137.36 um), supply pins, 8 scan chains of 553 to 554
+pairs (y = 162.96 to 1,137.36 um), supply pins, 8 scan chains of 553 to 554
 flops and 100 on ``ring_clk``, and the bus flops in their columns.
 ``scripts/pin_sequence.py doc/pin_order_1.5.rst`` on the placed DEF found
 1.5's (and 1.6's) sequence on all four edges, with 5 VDD and 5 VSS pins.
@@ -86,8 +92,8 @@ Timing and congestion
 ---------------------
 
 Placed setup at the slow corner, with scan flops, clock gates, derates and
-uncertainty, ideal clocks: worst +0.355 ns, total 0.00 ns (global
-placement -1.046 ns, after design repair -0.685 ns). By path group
+uncertainty, ideal clocks: worst +0.456 ns, total 0.00 ns (global
+placement -0.719 ns, after design repair -0.774 ns). By path group
 (``data/lean_trial_path_groups.txt``):
 
 .. list-table::
@@ -98,48 +104,48 @@ placement -1.046 ns, after design repair -0.685 ns). By path group
      - Worst (ns)
      - Total (ns)
    * - solver
-     - 1,102
-     - +0.537
+     - 1,087
+     - +0.692
      - 0
    * - sram_read
      - 640
-     - +0.355
+     - +0.456
      - 0
    * - interpolator
-     - 337
-     - +0.703
+     - 339
+     - +1.152
      - 0
    * - lanes
-     - 1,104
-     - +0.549
+     - 1,099
+     - +0.669
      - 0
    * - accumulator
-     - 713
-     - +0.724
+     - 708
+     - +0.856
      - 0
    * - result
-     - 239
-     - +1.045
+     - 258
+     - +1.027
      - 0
    * - pass_through
-     - 1,370
-     - +1.957
+     - 1,372
+     - +1.942
      - 0
    * - clock_gates
-     - 68
-     - +2.637
+     - 70
+     - +2.113
      - 0
    * - ring
-     - 524
-     - +2.702
+     - 523
+     - +3.787
      - 0
    * - other
-     - 3,783
-     - +1.008
+     - 3,784
+     - +1.065
      - 0
 
 The SRAM reads are the worst group, as in 1.6: the worst ends on
-``capture_stage[5].captured[31]`` from ``win_bank5``.
+``context_entry[1].vector[30]`` from ``vin_fifo``.
 
 Global route with the project's layer adjustments, final report:
 
@@ -153,33 +159,52 @@ Global route with the project's layer adjustments, final report:
      - Metal5
      - Total
    * - 3_gpl
-     - 80
-     - 81
-     - 27
-     - 268
-     - 456
+     - 3
+     - 1
+     - 1
+     - 56
+     - 61
    * - 4_place
-     - 55
-     - 29
-     - 5
-     - 5
-     - 94
+     - 8
+     - 43
+     - 4
+     - 7
+     - 62
 
-After placement the 94 tracks lie on 70 gcell edges: 25 in the keep-outs
-beside the centre gap, 18 in the pass-through columns, 13 in band 3, and
-the rest in ones and twos. Release 1.6's placement, built again from this
-commit, reads 113 over 81 edges at the same stage.
+After global placement the bus over the south pair is short of Metal5
+tracks (56 over a macro, 31 of them at x = 1,800 um), which placement
+clears. After placement the 62 tracks lie on 56 gcell edges: 39 in band 2,
+horizontal, along the east and west edges of the centre gaps, 12 vertical
+and 8 horizontal in the keep-outs beside the gaps and 3 in band 1. The
+worst 100 um squares are (1,100, 700) with 16, (1,100, 1,000) with 15,
+(1,100, 800) with 10 and (800, 1,000) with 8. The pass-through columns and
+the die margin hold none.
+
+Why north-south wires use only the gaps
+---------------------------------------
+
+The lean banks' LEF leaves about 30% of the x positions free of Metal4, in
+3.33 um slots between the obstructions, but each slot is closed by a
+horizontal Metal4 obstruction at y = 39.085 to 45.205 um (47.305 to
+53.15 um in the FIFO). No Metal4 track crosses either macro, and the
+router reports a vertical capacity of 0 in every gcell over a macro. The
+power grid adds nothing to this: over the macros it has only Metal5
+stripes (2 um every 20 um) on the macros' own Metal4 supply pins. Wires
+between two bands therefore pass a pair in its centre gap or in the
+channel between the core's edge and the macros (die margin, pass-through
+column and keep-out), and nowhere else.
 
 Trials
 ------
 
-All trials ran ``make CONFIG=lean place`` on the same netlist, on 4
+Trials a to s ran ``make CONFIG=lean place`` on the same netlist, on 4
 threads, in working copies between commits a885afe and e5c850e, and differ
 only in the lean settings named (trials d, n, o, r and s also in the code
-for flush macros that e5c850e keeps as settings). Only trial p's settings
-were committed, and its run at e5c850e matched it. Overflow is the 4_place
-global route's total. Every trial met the timing criterion, so its total
-negative slack (0.00 ns in each) is left out.
+for flush macros that e5c850e kept as settings, which ff6d9d3 replaced by
+``pair_insets`` and ``bus_free_pairs``). Trial p's settings were
+committed at e5c850e. Overflow is the 4_place global route's total. Every
+trial met the timing criterion, so its total negative slack (0.00 ns in
+each) is left out.
 
 .. list-table::
    :header-rows: 1
@@ -335,32 +360,376 @@ and giving the middle bands more height (i) each removed most of that. From
 2.49 mm2 on (j, p, q) the overflow no longer falls with the die and stays
 at 94 to 158 tracks, while below it the gap overflows again (k, l, m).
 
+Trials t to as ran the same target on the same netlist, two at a time on
+cores 4-7 and 8-11, in working copies between 227321a and ff6d9d3. Each
+changes what the one before it showed wrong. The overflow columns give the
+global route's total after global placement (3_gpl) and after placement
+(4_place), in tracks, and the worst slack is the placed one; every trial's
+total negative slack after placement was 0.00 ns. Dies are 2.566 mm2
+(bound 2,570,000 um2), 2.641 mm2 (2,645,000) and 2.492 mm2 (2,495,000).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Die (mm2)
+     - Change
+     - Why
+     - WNS (ns)
+     - 3_gpl
+     - 4_place
+     - Where it overflowed
+   * - t
+     - 2.566
+     - p with the middle pair 20 um from the core's edges and the bus off it
+     - p's residue lay beside the middle pair
+     - +0.348
+     - 762
+     - 285
+     - die margin and keep-outs at the middle pair's west end, 197
+   * - u
+     - 2.566
+     - p with the bus off the middle pair, macros as in p
+     - t's wires had no other way past the pair's ends
+     - +0.299
+     - 152
+     - 72
+     - none in the columns; band 3 at the middle gap's south-west corner, 22
+   * - v
+     - 2.566
+     - p with the middle pair's west macro 30 um further in, bus kept
+     - room beside the pair instead of moving the bus
+     - +0.431
+     - 158
+     - 94
+     - the narrower gap's south-west corner, 37
+   * - w
+     - 2.566
+     - u with the middle pair 15 um further out (gap 283 um)
+     - u's corner
+     - +0.375
+     - 168
+     - 78
+     - the same corner, 38
+   * - x
+     - 2.566
+     - u with cells at most 30% dense 100 um either side of each gap and
+       60 um into the bands (mouths)
+     - at u's corner the turning wires met the cells' own wiring
+     - +0.352
+     - 25
+     - 58
+     - band 2 along the gaps' edges, 40
+   * - y
+     - 2.566
+     - x with w's middle pair
+     - x's residue beside the gap
+     - +0.451
+     - 86
+     - 438
+     - the west end of the middle pair, 307
+   * - z
+     - 2.566
+     - x with band shares 0.6/1.4/1.3/0.7
+     - more tracks in band 2
+     - +0.428
+     - 475
+     - 122
+     - band 2 east of the gaps, 103
+   * - aa
+     - 2.566
+     - x with the patch and interpolator registers held within 150 um of
+       the gaps in band 2
+     - the row-group select and patch stood 500 um east of the gaps
+     - +0.343 (-5.5 placed globally)
+     - 3,311
+     - 2,695
+     - the lanes moved to the west end: columns 837, die margin 478 (on
+       u: 1,990)
+   * - ab
+     - 2.566
+     - x with density 0.55
+     - x's band 2
+     - +0.449
+     - 232
+     - 193
+     - band 2 east of the gaps, 152
+   * - ac
+     - 2.566
+     - x with the north and south pairs 65 um in (the FIFOs then stood
+       outer-aligned)
+     - draw 2 of x overflowed the east column at the north pair
+     - +0.308
+     - 102
+     - 37
+     - the north gap (223 um), 21
+   * - ad
+     - 2.641
+     - x with 55 um columns (macro inset 65 um), gaps 251 um
+     - the bus flops outgrow 40 um columns at the pairs' heights and push
+       their wires into the bands
+     - +0.342
+     - 130
+     - 51
+     - band 2 west of the gaps, 28
+   * - ae
+     - 2.641
+     - ad with band shares 0.6/1.45/1.35/0.6
+     - ad's band 2
+     - +0.416
+     - 125
+     - 65
+     - band 2 east of the gaps, 37
+   * - af
+     - 2.641
+     - ad with the mouths at 45%
+     - x's mouths crowd band 2 between them
+     - +0.441
+     - 97
+     - 79
+     - band 2 and the keep-outs beside the gaps
+   * - ag
+     - 2.641
+     - ad with a hard blockage over the gaps
+     - repair buffers filled 7 to 9% of the gaps in x and ad
+     - +0.320
+     - 81
+     - 48
+     - band 2 west of the gaps, 33
+   * - ah
+     - 2.641
+     - ag with mouths of 60 x 40 um
+     - af's finding, with the gaps now empty
+     - +0.345
+     - 41
+     - 45
+     - band 2 beside the gaps, 31
+   * - ai
+     - 2.641
+     - ag without mouths
+     - whether ag still needs them
+     - +0.364
+     - 154
+     - 80
+     - band 3 and the keep-outs at the middle gap's corners
+   * - aj
+     - 2.641
+     - ag with mouths of 100 x 130 um at 40%
+     - thinning band 2 beside the gaps over its whole height
+     - +0.238
+     - 127
+     - 22
+     - draw 2: 571, columns at the middle pair
+   * - ak
+     - 2.566
+     - ah with the placer's routability target at 0.9
+     - band 2
+     - +0.340
+     - 156
+     - 64
+     - band 2 beside the gaps, 47
+   * - al
+     - 2.566
+     - ah with density 0.65, 0.70, 0.55 and 0.50
+     - band 2
+     - +0.305 to +0.565
+     - 39 to 826
+     - 71, 295, 74, 216
+     - band 2 beside the gaps
+   * - am
+     - 2.566
+     - ah with the north pair 80 um in (north gap 193 um); committed
+       (ff6d9d3)
+     - draws 2 of x and ag overflowed the east column at the north pair
+     - +0.456
+     - 61
+     - 62
+     - band 2 at the gaps' east edge, 39
+   * - an
+     - 2.566
+     - am with mouths of 100 x 80 um
+     - am's band 2
+     - +0.366
+     - 124
+     - 216
+     - band 2 east of the gaps, 195
+   * - ao
+     - 2.566
+     - am with 15 um keep-outs
+     - keep-outs at the gaps' corners
+     - +0.476
+     - 77
+     - 60
+     - band 2 beside the gaps, 44
+   * - ap
+     - 2.566
+     - am with band shares 0.6/1.5/1.3/0.6
+     - band 2
+     - +0.512
+     - 97
+     - 83
+     - band 2 at the gaps' east edge, 73
+   * - aq
+     - 2.492
+     - am on a smaller die (gaps 164, 194, 194 um)
+     - the step down
+     - +0.456
+     - 206
+     - 80
+     - draws 2 and 3: 175 (east column), 427 (middle gap)
+   * - ar
+     - 2.641
+     - am on a larger die (gaps 221, 251, 251 um)
+     - whether the die still sets the overflow
+     - +0.413
+     - 16
+     - 65
+     - draw 2: 74, band 2 beside the gaps
+
+Because the residue moved between regions from one change to the next, the
+settings were also placed with other seeds of the global placer
+(``place_seed``). The 4_place overflow by draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Settings
+     - Die (mm2)
+     - Seed 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - p (e5c850e)
+     - 2.566
+     - 94
+     - 463
+     - 648
+     -
+     -
+   * - u
+     - 2.566
+     - 72
+     - 71
+     - 969
+     -
+     -
+   * - x
+     - 2.566
+     - 58
+     - 148
+     - 66
+     -
+     -
+   * - ad
+     - 2.641
+     - 51
+     - 30
+     -
+     -
+     -
+   * - ag
+     - 2.641
+     - 48
+     - 7
+     -
+     -
+     -
+   * - ag
+     - 2.566
+     - 48
+     - 1,197
+     -
+     -
+     -
+   * - ah
+     - 2.641
+     - 45
+     - 55
+     - 21
+     -
+     -
+   * - ah
+     - 2.566
+     - 60
+     - 66
+     -
+     -
+     -
+   * - am (ff6d9d3)
+     - 2.566
+     - 62
+     - 34
+     - 10
+     - 334
+     - 16
+   * - ap
+     - 2.566
+     - 83
+     - 204
+     - 9
+     - 6
+     -
+
+Every draw met the timing criterion (placed worst slack +0.053 ns at the
+lowest). p's 94 tracks were its best draw: its other draws overflowed the
+columns beside the middle pair by 400 to 650 tracks.
+
+What the trials showed. p's residue beside the middle pair was not a
+shortage of gap. That pair's ends carried the bus flops, which leave little
+room for the wires between bands 2 and 3 that run along the die's edges,
+and standing the pair closer to the edges (t) only made it worse. Taking
+the bus off that pair's height (u) cleared the columns in one draw, but the
+draws of p and u still overflowed them by up to 970 tracks: the 273 flops
+of each column do not fit beside two pairs in 40 um, spill into the bands
+and send their wires along the columns. 55 um columns (ad) and the north
+pair 15 um further in (am) removed that. Next came the gap's corners, where
+the wires of the bands turn into the gap. A density limit at the mouths
+(x) thinned the cells' own wiring there, and a hard blockage over the gaps
+(ag) kept out the repair buffers that the soft one let in, so the gaps took
+the crossings at 193 to 223 um where p needed 252 um. What is left, 10 to
+62 tracks in four of five draws, lies in band 2 beside the gaps'
+edges: the band carries the window data west to east to the row-group
+select and patch registers (x = 1,400 to 1,600 um), and the interpolated
+pixels back west to the lanes (x = 440 to 1,260 um), across both gap
+edges, and the lanes' own wiring meets the wires that turn into the gaps.
+Neither more height for band 2 (z, ae, ap), nor other densities (ab, al),
+nor the placer's routability target (ak) lowered it, and holding the patch
+and interpolator registers near the gaps with a fence (aa) pushed the lanes
+to the die's west end.
+
+The die no longer sets the overflow above 2.57 mm2: am on 2.641 mm2 (ar)
+read 65 and 74 tracks against 62 and 34, while on 2.492 mm2 (aq) the gaps
+(164 to 194 um) and the east column overflowed again in two of three draws.
+
 Proposed outline
 ----------------
 
 Every trial met the timing criterion (placed worst slack no worse than
--0.333 ns at the slow corner), the smallest die included. No trial met the
-second, a global route without overflow, so the trial does not yet give the
-lean release its bound. The smallest die measured with the overflow at its
-floor is trial p's: a bound of 2,570,000 um2, a die of 1,961.82 x
-1,307.88 um, 46.3% at the floorplan and 48.2% placed, +0.355 ns placed at
-the slow corner, and 94 tracks over after placement against release 1.6's
-113. It is the proposed bound until a trial reaches zero, and it is 90% of
-1.6's die against the first estimate of 70%: the macro area falls by 46%,
-but the die's width is set by two 784.48 um banks and the centre gap, which
-the crossings between bands need.
+-0.333 ns at the slow corner). No trial met the second, a global route
+without overflow after the adjustments, in every draw, so the trial still
+does not give the lean release its bound. The committed trial keeps trial
+p's bound of 2,570,000 um2 and its die of 1,961.82 x 1,307.88 um, the
+smallest at which the overflow stays at its floor, with the figures above:
+46.3% at the floorplan and 48.0% placed, band densities of 21.0 to 43.0%,
+61 tracks over after global placement and 62 after placement (10 to 334 over
+five draws, against p's 94 to 648), and a placed worst slack of +0.456 ns,
+the SRAM reads the worst group. It is 90% of 1.6's die.
 
 Not done
 --------
 
-* No trial reached a global route without overflow. The residue from 2.49
-  to 2.64 mm2 lies in the keep-outs beside the gap and in the pass-through
-  columns. Trial r (the middle pair 20 um in from the core's edges) cut a
-  2.35 mm2 die's overflow from 2,000 to 789 tracks and is the next thing to
-  try, with its die margin and keep-outs looked at.
+* No trial reached a global route without overflow in its committed draw.
+  The residue is band 2's east-west traffic beside the gaps. The next step
+  is to bring the row-group select, patch and interpolator nearer the gaps
+  without fencing out the lanes (a guide region, or the patch registers
+  alone), and to read the placer's draws as a spread: the committed seed
+  reads 62 tracks, the best draw 10.
+* The bus flops still outgrow the columns beside the north and south pairs
+  (25% column density, with flops above and below the pairs' heights).
 * No clock tree, route or sign-off of the lean configuration, and no hold
   figures. The 1.6 record shows setup about 0.6 ns worse at global route
-  than after the tree, which the trial's +0.355 ns does not cover.
+  than after the tree, which the trial's +0.456 ns does not cover.
 * The design review rows L for the floorplan are not written.
 * The power grid, supply taps and spares were not checked on the lean die
   beyond the placed design's own checks (supplies connected, macros legal).

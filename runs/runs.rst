@@ -354,3 +354,25 @@ macros. Each row names its record.
      - not run
      - 558,516
      - 2026-12-25-lean-trial
+   * - lean configuration: placed trials t to ar (bus heights, columns,
+       gap blockage, gap mouths, insets, die)
+     - working copies between 227321a and ff6d9d3
+     - placement and global route; see the record's table of trials
+     - +0.053 to +0.565
+     - 0
+     - not timed
+     - 6 to 2,695 tracks over after placement
+     - not run
+     - not read
+     - 2026-12-25-lean-trial
+   * - lean configuration: make CONFIG=lean place-trial, die 1,961.82 x
+       1,307.88 um (trial am)
+     - ff6d9d3
+     - placement and global route
+     - +0.456
+     - 0
+     - not timed
+     - 62 tracks on 56 edges after placement (10 to 334 over five seeds)
+     - not run
+     - 555,341
+     - 2026-12-25-lean-trial
