@@ -6,7 +6,7 @@ that sizes its outline. Its floorplan is described and derived in the
 floorplan note, section "Lean configuration". Every figure below comes from
 ``make CONFIG=lean place-trial`` at commit ff6d9d3 (build/lean/place), with
 ROUTER_CPUS=8-11 and 4 router threads, unless a trial letter names another
-run. That commit's files give trial an, and a run of the same target in a
+run. That commit's files give trial am, and a run of the same target in a
 fresh clone of ff6d9d3 (ROUTER_CPUS=4-7) wrote the same placed DEF (sha256
 9f09f840...c15f) and the same congestion and path group reports. Trials a
 to s and their committed trial p (e5c850e) are kept below for the record.
@@ -360,7 +360,7 @@ and giving the middle bands more height (i) each removed most of that. From
 2.49 mm2 on (j, p, q) the overflow no longer falls with the die and stays
 at 94 to 158 tracks, while below it the gap overflows again (k, l, m).
 
-Trials t to as ran the same target on the same netlist, two at a time on
+Trials t to at ran the same target on the same netlist, two at a time on
 cores 4-7 and 8-11, in working copies between 227321a and ff6d9d3. Each
 changes what the one before it showed wrong. The overflow columns give the
 global route's total after global placement (3_gpl) and after placement
@@ -585,6 +585,23 @@ total negative slack after placement was 0.00 ns. Dies are 2.566 mm2
      - 16
      - 65
      - draw 2: 74, band 2 beside the gaps
+   * - as
+     - 2.566
+     - am with the patch registers fenced in 120 x 100 um over the middle
+       gap's north mouth (a working-copy change)
+     - the select and patch stood east of the gaps
+     - +0.353
+     - 29
+     - 36
+     - draws 2 and 3: 226 and 111, band 2 at the gaps' east edge and band 1
+   * - at
+     - 2.566
+     - as with the interpolator's registers in the same fence, 200 x 150 um
+     - as moved the crossing to the patch's outputs
+     - +0.234
+     - 150
+     - 92
+     - draw 2: 114, band 2 at the gaps' east edge
 
 Because the residue moved between regions from one change to the next, the
 settings were also placed with other seeds of the global placer
@@ -694,9 +711,13 @@ select and patch registers (x = 1,400 to 1,600 um), and the interpolated
 pixels back west to the lanes (x = 440 to 1,260 um), across both gap
 edges, and the lanes' own wiring meets the wires that turn into the gaps.
 Neither more height for band 2 (z, ae, ap), nor other densities (ab, al),
-nor the placer's routability target (ak) lowered it, and holding the patch
-and interpolator registers near the gaps with a fence (aa) pushed the lanes
-to the die's west end.
+nor the placer's routability target (ak) lowered it. Holding the patch and
+interpolator registers near the gaps with a fence over band 2's whole height
+(aa) pushed the lanes to the die's west end, and a small fence over the
+middle gap's mouth (as, at) moved the crossing rather than removing it:
+the data of the east banks 5 and 7 come up the middle gap west of the east
+macros and must still reach the east half of the select, and the pixels
+still go back west to the lanes.
 
 The die no longer sets the overflow above 2.57 mm2: am on 2.641 mm2 (ar)
 read 65 and 74 tracks against 62 and 34, while on 2.492 mm2 (aq) the gaps
@@ -720,11 +741,11 @@ Not done
 --------
 
 * No trial reached a global route without overflow in its committed draw.
-  The residue is band 2's east-west traffic beside the gaps. The next step
-  is to bring the row-group select, patch and interpolator nearer the gaps
-  without fencing out the lanes (a guide region, or the patch registers
-  alone), and to read the placer's draws as a spread: the committed seed
-  reads 62 tracks, the best draw 10.
+  The residue is band 2's east-west traffic beside the gaps, which no
+  placement constraint tried here removed (as, at). More horizontal room
+  in band 2 beside the gaps, or fewer bits crossing there, is still to be
+  found. The placer's draws spread widely: the committed seed reads 62
+  tracks, the best of five 10.
 * The bus flops still outgrow the columns beside the north and south pairs
   (25% column density, with flops above and below the pairs' heights).
 * No clock tree, route or sign-off of the lean configuration, and no hold

@@ -354,7 +354,7 @@ macros. Each row names its record.
      - not run
      - 558,516
      - 2026-12-25-lean-trial
-   * - lean configuration: placed trials t to ar (bus heights, columns,
+   * - lean configuration: placed trials t to at (bus heights, columns,
        gap blockage, gap mouths, insets, die)
      - working copies between 227321a and ff6d9d3
      - placement and global route; see the record's table of trials
