@@ -10,6 +10,9 @@ run. That commit's files give trial am, and a run of the same target in a
 fresh clone of ff6d9d3 (ROUTER_CPUS=4-7) wrote the same placed DEF (sha256
 9f09f840...c15f) and the same congestion and path group reports. Trials a
 to s and their committed trial p (e5c850e) are kept below for the record.
+The full configuration's placement, rebuilt from floorplan to placement in
+a fresh clone of 4398387, gives the same placed DEF as before these changes
+(sha256 007d4ffe...548d) and the same floorplan check output.
 
 Netlist
 -------
