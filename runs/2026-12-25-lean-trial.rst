@@ -740,6 +740,17 @@ smallest at which the overflow stays at its floor, with the figures above:
 five draws, against p's 94 to 648), and a placed worst slack of +0.456 ns,
 the SRAM reads the worst group. It is 90% of 1.6's die.
 
+A later rerun of the committed trial's 4_place global route, the same
+database and script with 100 and then 200 congestion iterations in place of
+the router's default, ended at the same 62 tracks on 58 edges in both
+(Metal3 43, Metal5 7, Metal2 8 and Metal4 4). The router had stopped
+improving after five iterations, every overflowing edge lies within the
+share that the adjustments hold back (none is short of its real tracks),
+and the tightest gcell, at (907, 850) um, reads 97% of what detailed routing
+can fill. More effort from the global router does not remove the residue.
+The same run timed the placement with global-route parasitics at +0.20 ns
+worst slack, against +0.456 ns with the placer's estimate.
+
 Not done
 --------
 
