@@ -1115,8 +1115,12 @@ Liberty views at the slow corner and ``make release-netlist-checksum``.
        empties every count after test.
      - None in the RTL.
      - lean runs and the lint of both configurations, with no pin missing
-       or of another width. Open for scan: the scan shift check
-       needs a lean layout, and no run has shifted a lean netlist.
+       or of another width. After the review, the scan shift check
+       (``scripts/scan_shift_sim``) passed on the lean trial's placed
+       netlist (``make CONFIG=lean place-trial``, ff6d9d3): 3,976 flops in
+       eight chains of 554 to 100 flops, 256 of 256 bits out of each. No
+       test pattern has been made, so capture with the lean macros is
+       unchecked.
    * - L6
      - medium
      - The lean macros' access and setup at 6.666 ns, slow corner. Read from

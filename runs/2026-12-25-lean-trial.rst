@@ -751,6 +751,11 @@ can fill. More effort from the global router does not remove the residue.
 The same run timed the placement with global-route parasitics at +0.20 ns
 worst slack, against +0.456 ns with the placer's estimate.
 
+The scan shift check (``scripts/scan_shift_sim``) ran on the committed
+trial's placed netlist, whose flops were swapped and stitched by the flow's
+scan step: it passed with 3,976 flops in eight chains of 554, 554, 554, 554,
+553, 554, 553 and 100 flops, each shifting 256 of 256 bits out.
+
 Not done
 --------
 
