@@ -44,6 +44,14 @@ every bank word with the window or block written into it and checks every
 bank read against its pass, copies of the RTL with the faults that the
 rows name, the lean unit benches, a lint of both configurations, the kit's
 Liberty views at the slow corner and ``make release-netlist-checksum``.
+Rows L15 to L22 continue that round with the floorplan of the lean trial,
+read by one reviewer on the floorplan note (section "Lean configuration"),
+the lean settings and ``flow/floorplan.tcl``, the run record of the trial
+and the committed trial's own outputs at ff6d9d3 (placed DEF, logs,
+congestion reports and map, floorplan check and path groups), with the
+review's own counts from the placed DEF and the kit's LEF and a run of
+``scripts/pin_sequence.py``, and nothing laid out again. Trials are named as
+in the lean trial's run record.
 
 .. list-table::
    :header-rows: 1
@@ -1233,3 +1241,142 @@ Liberty views at the slow corner and ``make release-netlist-checksum``.
      - Open. A check at elaboration in each wrapper against the width the
        unit drives would stop such a build.
      - the benches' own capacities fail such a design at run time
+   * - L15
+     - medium
+     - Rows instead of 1.6's strips. Two strips need a core of
+       2 x (40 + 10 + 784.48 + 10) um plus the centre column, 2,028.96 um
+       with 1.6's 340 um column, which is 1.6's die at 1.5:1. That holds for
+       1.6's column only. The lean strips would be about 657 um tall and
+       leave bands north and south of them for the lanes, and strips with a
+       centre column under 232 um would give a narrower die than the
+       trial's 1,961.82 um. No lean trial in strips was run, so the choice
+       rests on the data flow (every bank's data pins along a band over
+       their whole length) and on trials of rows alone.
+     - Open. The note should give the column width at which strips match
+       the rows' die, and a strips trial with a narrow column would decide.
+     - none
+   * - L16
+     - medium
+     - Banks to rows and sides. Word 0 west and word 1 east keep each word
+       bit's four select inputs on one side, and trial f (paired by word)
+       overflowed more. But only two rows face a band, so row groups 2 and 3
+       (banks 4 to 7) are read into band 3 and must cross the middle pair to
+       the row-group select, which the placer put in band 2 at x = 1,400 to
+       1,600 um. No assignment of banks to rows removes that crossing. In
+       ff6d9d3's placed DEF every bank's address and read and write flags
+       (``bank_control``) also stand east of the gaps, at x = 1,236 to
+       1,494 um, the west banks' included, whose controls sit near
+       x = 480 um. ``bank_control[2]``'s nets are among the sources of the
+       overfull edges at the middle gap's north mouth.
+     - Open. Two things were not tried: the select and patch registers in
+       the middle gap (in place of its blockage), so that both bands feed
+       it from the two mouths and only the patch leaves, and each bank's
+       control flops held at its macro's control pins, as the SRAM clock
+       gates already are. Trials as and at fenced the registers at the north
+       mouth alone.
+     - trials f, g, as and at; ``4_place_congestion.rpt``
+   * - L17
+     - medium
+     - The gaps against the nets that cross the pairs. Metal2 and Metal4
+       have 2.08 tracks per um, 0.73 and 1.77 after the adjustments of 0.65
+       and 0.15, so 2.50 per um: 482 tracks in the north gap (192.80 um)
+       and 556 in each of the others (222.56 um). Over a lean macro there are
+       none. In the LEF every Metal4 track meets an obstruction within its
+       spacing (0.31 um from the track's centre), and the bar at
+       y = 39.085 to 45.205 um closes the free slots. In ff6d9d3's placement
+       398, 549 and 127 nets have pins on both sides of the north, middle and
+       south pairs (counted from cell positions), against the note's "about
+       320, 670 and 175", which no named placement gives. The middle pair's
+       549 nets fill 99% of its gap's adjusted tracks, and its ends, about
+       85 um with the bus taken off, carry the rest.
+     - Closed for the committed draw: the gaps hold no cells and no
+       overfull edge. The note should quote the crossing counts of the
+       committed placement, with how they were counted (documentation).
+     - ``check_floorplan.txt`` (gaps at 0.0%), ``congestion_map.txt``
+       (no region in the gaps)
+   * - L18
+     - low
+     - The bus and the pins. The bus pins stand at rows 0, 1, 4 and 5 only,
+       four stretches of 267.95 um, one pin every 0.98 um (1.6: 2.37 um),
+       and the bus runs over the macros on Metal5, where the horizontal
+       supply stripes (2 um every 20 um) take a tenth of the tracks. After
+       global placement the south pair was 56 Metal5 tracks short, which
+       placement cleared. The 273 pairs are level (y = 162.96 to
+       1,137.36 um), and ``pin_sequence.py`` on the placed DEF finds the
+       sequence of both ``doc/pin_order_1.5.rst`` and ``doc/pin_order.rst``
+       on all four edges (230, 273, 74 and 273 signal pins, 5 VDD and 5 VSS).
+     - Closed for placement. The bus has not been routed at this pitch,
+       which the implementation must do.
+     - ``check_floorplan.txt``; ``scripts/pin_sequence.py`` on
+       ``4_place.def``, run in this review
+   * - L19
+     - high
+     - The residual overflow. After placement 62 tracks on 56 edges exceed
+       the adjusted capacity (Metal3 43, Metal2 8, Metal5 7, Metal4 4),
+       usage 20 or 21 against 19 or 20 on each edge, all within the share
+       held back. Horizontal, 18 tracks lie at the middle gap's north-east
+       corner (x = 1,050 to 1,150 um, y = 700 to 800 um) and 29 around the
+       north gap's south mouth (x = 800 to 1,150 um, y = 850 to 1,000 um),
+       band 2 and its keep-outs. 12 are vertical in the keep-outs and 3 in
+       band 1, so more lies at the north gap than at the middle one. The
+       router's own log reaches 62 at its eleventh extra iteration and stops
+       there; reruns with 100 and 200 iterations, made after the trials and
+       not seen in this review, also ended at 62. The tightest area is at 97%
+       of what detailed routing can fill. Five seeds read 62, 34, 10, 334
+       and 16, and no draw of any setting reached zero (lowest 6). The job's
+       criterion, no overflow after the adjustments, is not met, so there
+       is no smallest die that meets it. 2.57 mm2 against 2.49 mm2 rests on
+       three and five draws whose ranges overlap (aq 80, am 334), and no die
+       in between was tried. 1.6 routed clean with 667 tracks over at its
+       first global route, but that was a different arrangement.
+     - Open. The 2,570,000 um2 bound is provisional, not the lean release's
+       outline bound. A route of this trial (tree, global and detailed
+       route) or a band 2 change that reaches zero decides it.
+     - ``4_place_congestion.rpt``, ``congestion_map.txt`` and
+       ``4_place_congestion.log`` at ff6d9d3; the seed table of the run
+       record
+   * - L20
+     - medium
+     - The placed margin. +0.456 ns is on ideal clocks and the placement
+       estimate, with all 640 SRAM reads within 0.75 ns. The trial's own
+       global route reads +0.20 ns with its parasitics
+       (``4_place_congestion.log``), 0.26 ns gone before any tree. The 1.6
+       record gives no placed slack. Its trial a read +0.130 ns at the
+       route stage's first global route, +0.309 ns after its repair,
+       +0.168 ns routed and +0.205 ns at sign-off. The nearest record from
+       placement to route is release 1.5's trial at 150 MHz: the solver
+       lost 0.44 ns and the lanes 0.42 ns, and the clock gate enables
+       dropped from +2.412 to +0.498 ns with propagated clocks, while the
+       SRAM reads gained from the clock lead. On that basis the lean lanes
+       (+0.669 ns) and solver (+0.692 ns) come near sign-off's +0.20 ns
+       before repair.
+     - Open. The 5% criterion (-0.333 ns) is met at placement and at global
+       route. The implementation's route stage gives the margin. The run
+       record cited a 0.6 ns loss at global route from the 1.6 record, which
+       has no such figure; it now quotes the figures above.
+     - ``path_groups.txt`` and ``4_place_congestion.log`` at ff6d9d3; the
+       1.5 record's 150 MHz trial; ``runs/data/trial_1.6.txt``
+   * - L21
+     - note
+     - Utilization at 48.0% placed leaves 1.26 mm2 of the core free, bands
+       at 21.0 to 43.0%. The core width (1,921.44 um) is two banks, two
+       columns and keep-outs and the gap, and 1.5:1 fixes the height at
+       1,262.52 um. The rows and back gaps take 427 um of it, and the cells
+       at 60% in 1,811 um bands would need about 510 um, so the aspect, not
+       the cells, sets the die. A smaller 1.5:1 die needs a narrower
+       arrangement. The kit's LEF allows R90, so banks in columns are one
+       untried candidate, with pin access and the grid to be worked out.
+     - None for this trial. The aspect is a requirement.
+     - ``check_floorplan.txt``
+   * - L22
+     - high
+     - What the trial did not do. The power grid over the rows is only
+       Metal5 stripes on the macros' supply pins, with the straps and the
+       supply pins of 1.6 and no IR figure on the lean die. No clock tree
+       (the SRAM leads of 1.2 ns, and trunks that pass the pairs through the
+       gaps and ends like every other wire), no route, hold, antenna, spare
+       reach or power figure. The scan shift of a lean netlist is open
+       (row L5).
+     - Open. The lean implementation must run each of these and give its
+       figure against ``signoff/mvr_lean.limits.toml``.
+     - none

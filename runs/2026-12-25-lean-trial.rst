@@ -752,8 +752,11 @@ Not done
 * The bus flops still outgrow the columns beside the north and south pairs
   (25% column density, with flops above and below the pairs' heights).
 * No clock tree, route or sign-off of the lean configuration, and no hold
-  figures. The 1.6 record shows setup about 0.6 ns worse at global route
-  than after the tree, which the trial's +0.456 ns does not cover.
+  figures. The placement's own global route reads +0.20 ns with its
+  parasitics (``logs/4_place_congestion.log``), and release 1.5's trial at
+  150 MHz lost 0.42 to 0.44 ns in the lanes and solver between placement
+  and route, which would leave the lean lanes and solver near +0.25 ns
+  before the route stage's repair.
 * The design review rows L for the floorplan are not written.
 * The power grid, supply taps and spares were not checked on the lean die
   beyond the placed design's own checks (supplies connected, macros legal).
