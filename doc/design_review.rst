@@ -1379,8 +1379,8 @@ in the lean trial's run record.
        supply pins of 1.6 and no IR figure on the lean die. No clock tree
        (the SRAM leads of 1.2 ns, and trunks that pass the pairs through the
        gaps and ends like every other wire), no route, hold, antenna, spare
-       reach or power figure. The scan shift of a lean netlist is open
-       (row L5).
+       reach or power figure. The scan shift check has since passed on the
+       trial's placed netlist (row L5); capture is not checked.
      - Open. The lean implementation must run each of these and give its
        figure against ``signoff/mvr_lean.limits.toml``.
      - none
