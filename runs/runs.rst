@@ -376,3 +376,17 @@ macros. Each row names its record.
      - not run
      - 555,341
      - 2026-12-25-lean-trial
+   * - full configuration from the lean configuration's RTL: make signoff
+       from a clean checkout, as a release
+     - e743569
+     - sign-off PASS (release, 31 passed, goals 8 of 8, record 18 of 18),
+       extra DRC rules, every own check, sign-off's quarter and idle runs,
+       the stage's fault lists, pin sequence, netlist and DEF against 1.6,
+       hand-off; exit 0 in 51 min
+     - +0.265
+     - 0
+     - +0.021 (fast)
+     - 466 edges over the adjusted capacity, all with free tracks (as 1.6)
+     - 0
+     - 634,797
+     - 2026-12-25-full-from-lean-rtl

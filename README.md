@@ -9,6 +9,8 @@ vector refined to 1/8 pel with a determinant-based confidence, one vector
 every 32 cycles. It is one flat block on IHP SG13G2 with 12 SRAM macros,
 clocked at 150 MHz from release 1.5 (135 MHz before), with a register ring
 on its own 27 MHz clock and a 272-bit read-return bus passing through it.
+The same RTL also builds a lean memory configuration, with a quarter of the
+memory depth, for chips whose estimator delivers its windows just in time.
 
 ![Routed layout](doc/layout.png)
 
@@ -21,18 +23,28 @@ strips in bit order over the macros.
 
 ## Status
 
-Main holds release 1.6: the release 1.5 block, with its function, clocks,
-modes, port budgets and pin order, laid out anew from the same RTL in the
-144 Hz variant's slot, a 1.5:1 die of at most 2,856,000 um2 (85% of the 1.5
-die). Its outline is a derivative of the specification's: releases 1.0 to
-1.5 keep the outline sized at 52% utilization. `make signoff` from a clean
-checkout of commit 2aa14c7 built and signed it off as a release
-(`runs/2026-12-25-release-1.6.rst`); a first release run of e11ed9b had
-failed on sign-off's own quarter-load ratio (38.1%), which 2aa14c7 mends.
-The commits after 2aa14c7 change documents and records only, and the figures below are from that run unless a row says
-otherwise. Release 1.5 and the earlier releases are rebuilt from their
-commits (table below). The tools that the build names are listed, with the
-step each one runs, in `tools/README.rst`.
+Main holds release 1.6 as its full configuration, the default and the only
+release, and the lean memory configuration at its trial. The full
+configuration is built from the RTL that now selects either configuration
+by one top-level parameter, `LEAN`. Its synthesized netlist and final DEF
+are release 1.6's once `.memory` is taken out of the twelve macro instance
+names (`u_window_cache.win_bank0.memory.macro` was
+`u_window_cache.win_bank0.macro`), and the two netlists are proved equal.
+`make signoff` from a clean checkout of commit e743569 built it and signed
+it off as a release with every check of 1.6
+(`runs/2026-12-25-full-from-lean-rtl.rst`). The figures of section "Release
+1.6" are from 1.6's own run of 2aa14c7, and the checksums show the layout
+unchanged.
+
+The lean configuration (section "Lean configuration") has its RTL,
+benches, mutants and coverage, and a placed trial of its outline, which is
+not finished: every trial met placed timing, none reached a global route
+without overflow after the adjustments, so the lean release has no outline
+bound yet. It has no clock tree, route or sign-off.
+
+Release 1.5 and the earlier releases are rebuilt from their commits (table
+below). The tools that the build names are listed, with the step each one
+runs, in `tools/README.rst`.
 
 ## Releases
 
@@ -47,6 +59,56 @@ Each release is rebuilt from a clean checkout of its commit.
 | 1.4 | 2930f6a | `REVISION` and `CONTROL.SINGULAR_EITHER`, by metal alone on the 1.3 layout from 41 of its spares | `make signoff` (1.3, then 1.4 on its database); `make r14-signoff` alone; 1.3 alone by `make signoff-1.3` |
 | 1.5 | 57f600b | the 1.4 function implemented anew at 150 MHz, RTL to GDS; same outline, pins and pin order | `make signoff` |
 | 1.6 | 2aa14c7 | the 1.5 block laid out anew from the same RTL in a derivative outline, 85% of the 1.5 die; same function, edges and pin sequence | `make signoff` |
+
+From e743569 on, main's `make signoff` builds the same 1.6 layout from the
+RTL that also holds the lean configuration, with the new macro instance
+names (section "Lean configuration").
+
+## Lean configuration
+
+The lean configuration is the same block at 150 MHz, with the same
+function, interfaces, clocks, modes, port budgets, pin edges and pin
+sequence, and smaller memories: 16 windows and 16 current blocks in
+RM_IHPSG13_1P_64x64_c2_bm_bist banks, and 64 vectors and 64 results in
+RM_IHPSG13_2P_64x32_c2 FIFOs, 610,133 um2 of macros against 1,124,339. It is
+the top's parameter `LEAN` (or the define `MVR_LEAN` for a bench or tool
+that instantiates the top without parameters), and `make CONFIG=lean ...`
+builds it under `build/lean`. Its sign-off level is `mvr_lean`
+(`signoff/mvr_lean.toml` with the locked `mvr_lean.limits.toml`), so far
+run on its front end alone. The specification's section "Lean memory
+configuration" and the interface's section "Items held" give the
+capacities and rules, the design review rows L1 to L14 the review of the
+change, and the verification notes the benches, mutants and coverage.
+
+| Item | Goal | Result | Run |
+| --- | --- | --- | --- |
+| Full configuration left as released | synthesis of the new RTL gives 1.6's netlist; any renamed instance proved equal, and 1.6's figures held | netlist equal to 1.6's line by line apart from the 12 renamed macro instances, and proved equal register by register; final DEF with the names restored carries 1.6's checksum (30c99609...); SIGNOFF PASS as a release with every 1.6 check | `make release-netlist release-def` and `make signoff`, e743569 |
+| Synthesis | cell count against the full configuration's 31,130 | 31,043 standard cells (3,976 registers, 512,367 um2 with scan twins) and 12 macros, proved equal to the lean RTL | `make CONFIG=lean synth equiv`, 357fc0d |
+| Throughput and loop | 32.000 cycles per vector in both; loop 33, asserted | 32.000 in both (17,261 cycles; 17,244 at eight lanes); `refinement_loop` asserts 33 in every run | `make bench bench-lean`, e743569 |
+| Runs and case sets | every run and case set passes in both configurations; the lean netlist passes sign-off's runs | 17 bench runs, `room`, eight-lane and threshold 65535 runs and 18 unit runs pass in both; sign-off's twelve runs pass on the lean synthesized netlist from five start states | `make ci` targets, e743569 |
+| Lean mutants | the code that the lean configuration adds or changes; every survivor answered by a test | 41 mutants of the wrappers, widths and capacity rules: 39 caught, 2 proved equivalent (the one-free term, redundant in both configurations); four bench survivors killed by the memory bench and the parameter runs | `make lean-mutants lean-mutant-proof`, e743569 |
+| Coverage and sign-off's mutants | the lean configuration's coverage reported | lines 99.2%, branches 97.6% (the same as the full configuration's); sign-off's mutants 27 of 30 and 19 of 20 in control logic; faults 6 of 6 | `make signoff-bench-lean`, e743569 |
+| Trial floorplan | smallest 1.5:1 die with placed timing within 5% of the period and a global route without overflow after adjustment | not reached, so no bound is proposed for the release; the provisional bound is 2,570,000 um2: at 1,961.82 x 1,307.88 um (2,565,825 um2, 90% of 1.6's die) placed worst slack +0.456 ns, but 62 tracks over the adjusted capacity on 56 gcell edges after placement (10 to 334 over five placer seeds), none short of its real tracks | `make CONFIG=lean place-trial`, ff6d9d3 |
+
+The trial's floorplan stands the lean macros in six rows of a west and an
+east macro, pairs back to back, with four bands of logic along their pin
+edges and a centre gap in each pair that carries every north-south wire,
+since no Metal4 track crosses a lean macro. 1.6's two side-by-side strips
+would need 1.6's width. The reasons, sizes and trials are in the floorplan
+note (section "Lean configuration"), the review rows from L15, and
+`runs/2026-12-25-lean-trial.rst`.
+
+Open: the lean outline bound (the residual overflow lies in band 2 at the
+gaps' mouths, where the window data cross to the row-group select and the
+pixels go back to the lanes; more router effort does not remove it, and the
+review, rows L15 to L22, holds it open with the untried lean strips and bank
+control placement); the placed slack is +0.20 ns with global-route
+parasitics; no clock tree, route, hold,
+power grid check or sign-off of the lean configuration; the scan shift
+check passed on the trial's placed netlist, but no test pattern exists; the
+lean runs are on the synthesized netlist without timing; `room` is not among sign-off's twelve
+runs; the full configuration's control mutant score moved from 19 to 18 of
+20 with the new draw (the bar is 14).
 
 ## Release 1.6
 
@@ -387,14 +449,14 @@ run. Integration notes are in `doc/integration.rst`.
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/` | SystemVerilog, one module per file; top `mvr` |
-| `tb/` | top-level testbench `mvr_tb` (the release 1.4 bench), scan and reset checks; unit benches in `tb/unit/` |
+| `rtl/` | SystemVerilog, one module per file; top `mvr`, whose parameter `LEAN` selects the memory configuration (`rtl/mvr_config.sv`) |
+| `tb/` | top-level testbench `mvr_tb` (the release 1.4 bench, with its capacities from the configuration), scan and reset checks; unit benches, with the memory bench of both configurations, in `tb/unit/` |
 | `model/` | bit-exact reference model in Python |
-| `tests/` | model tests; `tests/cases/` holds the bench's case files, made by `scripts/gen_cases.py`; `tests/bench_runs.txt` lists every bench run; planted faults, mutant patches, a bad antenna layout, change lists for the metal-only stage and the proof behind the `CONTROL` mutant that changes no port |
+| `tests/` | model tests; `tests/cases/` holds the bench's case files, made by `scripts/gen_cases.py`; `tests/bench_runs.txt` lists every bench run; planted faults, mutant patches (the lean configuration's in `tests/lean_mutants/`), a bad antenna layout, change lists for the metal-only stage and the proof behind the `CONTROL` mutant that changes no port |
 | `constraints/` | SDC for the functional (150 MHz) and scan shift modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS scripts with their make rules |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS scripts with their make rules; `flow/lean/` holds the lean configuration's settings, which stand in for the files of the same names |
 | `scripts/` | the project's own checks (floorplan, power ratios, gated-flop share, scan shift, reset unknowns, stricter antennas) and the hand-off's reports and checks |
-| `signoff/` | sign-off configuration (`mvr.toml`, release 1.6, with `mvr.common.toml` and `mvr.faults.toml`), locked limits and the pending list |
+| `signoff/` | sign-off configuration (`mvr.toml`, release 1.6, with `mvr.common.toml` and `mvr.faults.toml`; `mvr_lean.toml` for the lean level, with `design_lean.json`), locked limits of both levels and the pending list |
 | `doc/` | specification, interface, floorplan, integration notes, verification and design review |
 | `runs/` | table of runs and a record of each run that decided something; `signoff.csv` holds the recorded sign-off figures |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions |
@@ -408,6 +470,7 @@ command, which is the project's sign-off: only its `SIGNOFF PASS` together
 with the project's own checks counts as signed off.
 
     make synth           # synthesis at the slow corner
+    make CONFIG=lean synth equiv place-trial  # the lean configuration, under build/lean
     make place           # floorplan, scan, placement
     make gds             # clock tree, routing, final database and GDS
     make bench           # the seventeen bench runs of tests/bench_runs.txt in Verilator
@@ -428,6 +491,13 @@ with the project's own checks counts as signed off.
     make ndr-spacing     # how much of the pass-through bus keeps its doubled spacing
     make metal-eco       # a metal-only change from ECO_CHANGES on the routed database
     make eco-faults      # the metal-only stage on its fault lists
+    make release-netlist # release 1.6 synthesized from its commit and compared with the full configuration
+    make release-def     # the final DEF, names restored, against release 1.6's checksum
+    make bench-lean      # the seventeen runs and room in the lean configuration (bench-room: room, full)
+    make unit-lean       # the unit testbenches, lean
+    make bench-lean-netlist  # sign-off's twelve runs on the lean synthesized netlist
+    make lean-mutants    # the lean configuration's targeted mutants, each caught or proved
+    make signoff-bench-lean  # sign-off's front-end checks of the lean level
     make ci              # what CI runs
 
 The test command is `make ci` (called by `.ci/run`). It runs the model tests,
@@ -440,8 +510,15 @@ the three unit testbenches (`make unit`), all seventeen bench runs
 no port and the targeted mutants of `REVISION` and `CONTROL`
 (`make control-proof control-mutants`),
 `signoff run signoff/mvr.toml --only lock,design,bench,coverage,mutants`,
-synthesis, placement, the equivalence proofs of the synthesized and placed
-netlists, the early sign-off run on the placed DEF and the floorplan check.
+synthesis, the full netlist's checksum against release 1.6's, placement,
+the equivalence proofs of the synthesized and placed netlists, the early
+sign-off run on the placed DEF, the floorplan check and the pin order fault.
+For the lean configuration it runs `room` in both configurations, the
+lean bench runs, the eight-lane and threshold 65535 runs, the unit benches,
+the reset unknown check, sign-off's twelve runs on the lean synthesized
+netlist, the lean mutants and sign-off's front-end checks of `mvr_lean`.
+`make signoff` adds the synthesis of release 1.6 from its commit with the
+proof, and the DEF checksum.
 
 `make handoff` writes the views that chip integration receives into
 `build/handoff/`: GDS, netlist, LEF abstract, Liberty and SPEF at the slow,
