@@ -84,17 +84,18 @@ change, and the verification notes the benches, mutants and coverage.
 | --- | --- | --- | --- |
 | Full configuration left as released | synthesis of the new RTL gives 1.6's netlist; any renamed instance proved equal, and 1.6's figures held | netlist equal to 1.6's line by line apart from the 12 renamed macro instances, and proved equal register by register; final DEF with the names restored carries 1.6's checksum (30c99609...); SIGNOFF PASS as a release with every 1.6 check | `make release-netlist release-def` and `make signoff`, e743569 |
 | Synthesis | cell count against the full configuration's 31,130 | 31,043 standard cells (3,976 registers, 512,367 um2 with scan twins) and 12 macros, proved equal to the lean RTL | `make CONFIG=lean synth equiv`, 357fc0d |
-| Throughput and loop | 32.000 cycles per vector in both; loop 33, asserted | 32.000 in both (17,261 cycles; 17,244 at eight lanes); `refinement_loop` asserts 33 in every run | `make bench bench-lean`, e743569 |
-| Runs and case sets | every run and case set passes in both configurations; the lean netlist passes sign-off's runs | 17 bench runs, `room`, eight-lane and threshold 65535 runs and 18 unit runs pass in both; sign-off's twelve runs pass on the lean synthesized netlist from five start states | `make ci` targets, e743569 |
-| Lean mutants | the code that the lean configuration adds or changes; every survivor answered by a test | 41 mutants of the wrappers, widths and capacity rules: 39 caught, 2 proved equivalent (the one-free term, redundant in both configurations); four bench survivors killed by the memory bench and the parameter runs | `make lean-mutants lean-mutant-proof`, e743569 |
-| Coverage and sign-off's mutants | the lean configuration's coverage reported | lines 99.2%, branches 97.6% (the same as the full configuration's); sign-off's mutants 27 of 30 and 19 of 20 in control logic; faults 6 of 6 | `make signoff-bench-lean`, e743569 |
+| Throughput and loop | 32.000 cycles per vector in both; loop 33, asserted | 32.000 in both (17,261 cycles; 17,244 at eight lanes; 17,262 on the lean netlist); `refinement_loop` asserts 33 in every RTL run | `make bench bench-lean bench-lean-lanes8 bench-lean-netlist`, `make ci` at 329b680 |
+| Runs and case sets | every run and case set passes in both configurations; the lean netlist passes sign-off's runs | 17 bench runs, `room`, eight-lane and threshold 65535 runs and 18 unit runs pass in both; sign-off's twelve runs pass on the lean synthesized netlist from five start states | `make ci` at 329b680 (27 steps, 2,946 s on seven cores) |
+| Lean mutants | the code that the lean configuration adds or changes; every survivor answered by a test | 41 mutants of the wrappers, widths and capacity rules: 39 caught, 2 proved equivalent (the one-free term, redundant in both configurations); four bench survivors killed by the memory bench and the parameter runs | `make lean-mutants` (with its proofs), `make ci` at 329b680 |
+| Coverage and sign-off's mutants | the lean configuration's coverage reported | lines 99.2%, branches 97.6% (1,140 of 1,149 and 412 of 422, the same as the full configuration's); sign-off's mutants 27 of 30 and 19 of 20 in control logic; its six faults all fail their runs on the lean level | `make signoff-bench-lean`, `make ci` at 329b680; faults by `--only faults` at 3528396 |
 | Trial floorplan | smallest 1.5:1 die with placed timing within 5% of the period and a global route without overflow after adjustment | not reached, so no bound is proposed for the release; the provisional bound is 2,570,000 um2: at 1,961.82 x 1,307.88 um (2,565,825 um2, 90% of 1.6's die) placed worst slack +0.456 ns, but 62 tracks over the adjusted capacity on 56 gcell edges after placement (10 to 334 over five placer seeds), none short of its real tracks | `make CONFIG=lean place-trial`, ff6d9d3 |
 
 The trial's floorplan stands the lean macros in six rows of a west and an
 east macro, pairs back to back, with four bands of logic along their pin
 edges and a centre gap in each pair that carries every north-south wire,
 since no Metal4 track crosses a lean macro. 1.6's two side-by-side strips
-would need 1.6's width. The reasons, sizes and trials are in the floorplan
+of 784 um banks would need a core nearly as wide as 1.6's; strips with a
+centre column narrower than 1.6's 340 um were not tried (review row L15). The reasons, sizes and trials are in the floorplan
 note (section "Lean configuration"), the review rows from L15, and
 `runs/2026-12-25-lean-trial.rst`.
 
