@@ -1256,9 +1256,12 @@ in the lean trial's run record.
        trial's 1,961.82 um. No lean trial in strips was run, so the choice
        rests on the data flow (every bank's data pins along a band over
        their whole length) and on trials of rows alone.
-     - Open. The note should give the column width at which strips match
-       the rows' die, and a strips trial with a narrow column would decide.
-     - none
+     - Closed after the review by two strips trials with the lean macros
+       (centre columns of 193 um on the committed die and less on 2.42
+       mm2). Both met placed timing but overflowed by 7,925 and 13,669
+       tracks, mostly vertical in the centre column, against the rows'
+       62, so rows stay.
+     - the strips trials in the lean trial's record
    * - L16
      - medium
      - Banks to rows and sides. Word 0 west and word 1 east keep each word

@@ -751,6 +751,17 @@ can fill. More effort from the global router does not remove the residue.
 The same run timed the placement with global-route parasitics at +0.20 ns
 worst slack, against +0.456 ns with the placer's estimate.
 
+Two trials after the review (row L15) tried 1.6's arrangement with the
+lean macros: two strips of six, 80 um pin channels, 70 um pass-through
+columns, the committed placement settings, on the committed die (2,565,825
+um2, centre column 193 um) and on a 2,420,000 um2 bound. Both met placed
+timing (+0.253 and +0.250 ns) but overflowed by 7,925 and 13,669 tracks
+after placement, 6,547 of the first in the centre column's vertical edges:
+with the strips only 657 um tall, the logic north and south of them
+reaches the lanes and the other strip through that one column. Rows stay.
+The two runs used working copies of 9dfd415 with only the lean floorplan
+settings changed.
+
 The scan shift check (``scripts/scan_shift_sim``) ran on the committed
 trial's placed netlist, whose flops were swapped and stitched by the flow's
 scan step: it passed with 3,976 flops in eight chains of 554, 554, 554, 554,

@@ -494,7 +494,7 @@ with the project's own checks counts as signed off.
     make eco-faults      # the metal-only stage on its fault lists
     make release-netlist # release 1.6 synthesized from its commit and compared with the full configuration
     make release-def     # the final DEF, names restored, against release 1.6's checksum
-    make bench-lean      # the seventeen runs and room in the lean configuration (bench-room: room, full)
+    make bench-lean      # the seventeen runs and room in the lean configuration (bench-room: room in the full one)
     make unit-lean       # the unit testbenches, lean
     make bench-lean-netlist  # sign-off's twelve runs on the lean synthesized netlist
     make lean-mutants    # the lean configuration's targeted mutants, each caught or proved
