@@ -94,16 +94,17 @@ The trial's floorplan stands the lean macros in six rows of a west and an
 east macro, pairs back to back, with four bands of logic along their pin
 edges and a centre gap in each pair that carries every north-south wire,
 since no Metal4 track crosses a lean macro. 1.6's two side-by-side strips
-of 784 um banks would need a core nearly as wide as 1.6's; strips with a
-centre column narrower than 1.6's 340 um were not tried (review row L15). The reasons, sizes and trials are in the floorplan
+of 784 um banks would need a core nearly as wide as 1.6's, and with a
+centre column of 193 um on the trial's die they overflowed by 7,925 tracks
+in that column (review row L15). The reasons, sizes and trials are in the floorplan
 note (section "Lean configuration"), the review rows from L15, and
 `runs/2026-12-25-lean-trial.rst`.
 
 Open: the lean outline bound (the residual overflow lies in band 2 at the
 gaps' mouths, where the window data cross to the row-group select and the
 pixels go back to the lanes; more router effort does not remove it, and the
-review, rows L15 to L22, holds it open with the untried lean strips and bank
-control placement); the placed slack is +0.20 ns with global-route
+review, rows L15 to L22, holds it open with the untried placement of the
+bank control flops by their macros); the placed slack is +0.20 ns with global-route
 parasitics; no clock tree, route, hold,
 power grid check or sign-off of the lean configuration; the scan shift
 check passed on the trial's placed netlist, but no test pattern exists; the
