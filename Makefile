@@ -57,6 +57,22 @@ FORCE:
 # Stage outputs
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+# The full configuration's layout is release 1.6's, and release 1.7 changes it
+# by metal alone. Its floorplan therefore takes a netlist synthesized from the
+# sources with the registers unit as release 1.6 had it, which the patch
+# eco/1.7/base.patch makes from a copy. The lean configuration lays out its
+# own synthesis.
+ifeq ($(CONFIG),full)
+BASE_DIR := $(BUILD)/base
+BASE_PATCH := eco/1.7/base.patch
+BASE_REGISTERS := $(BASE_DIR)/rtl/$(TOP)_registers.sv
+BASE_RTL_FILES := $(patsubst rtl/$(TOP)_registers.sv,$(BASE_REGISTERS),$(RTL_FILES))
+BASE_SYNTH_DIR := $(BASE_DIR)/synth
+LAYOUT_NETLIST := $(BASE_SYNTH_DIR)/$(TOP).v
+else
+LAYOUT_NETLIST := $(SYNTH_NETLIST)
+endif
 EQUIV_DIR := $(BUILD)/equiv
 BENCH_DIR := build/bench
 
@@ -85,6 +101,28 @@ $(STAMPS)/synth.sha256: FORCE
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 	$(call run_synthesis,$(SYNTH_DIR),$(FUNC_SDC))
 
+# The layout's base netlist: the registers unit of release 1.6 on a copy of
+# the sources
+ifeq ($(CONFIG),full)
+.PHONY: base-synth
+base-synth: $(LAYOUT_NETLIST)
+
+$(STAMPS)/base_registers.sha256: FORCE
+	$(call content_stamp,rtl/$(TOP)_registers.sv $(BASE_PATCH),)
+
+$(BASE_REGISTERS): $(STAMPS)/base_registers.sha256
+	mkdir -p $(@D)
+	cp rtl/$(TOP)_registers.sv $@.new
+	patch -s -F0 --no-backup-if-mismatch -r - $@.new < $(BASE_PATCH)
+	mv $@.new $@
+
+$(STAMPS)/base_synth.sha256: $(BASE_REGISTERS) FORCE
+	$(call content_stamp,design.json $(BASE_RTL_FILES) $(FUNC_SDC) constraints/$(TOP)_common.tcl $(SYNTH_SCRIPT),LANES=$(LANES) LEAN=$(LEAN) $(SRAM_MASTERS) $(SYNTH_TOOL_VERSION))
+
+$(LAYOUT_NETLIST): $(STAMPS)/base_synth.sha256
+	$(call run_synthesis,$(BASE_SYNTH_DIR),$(FUNC_SDC),,$(BASE_RTL_FILES))
+endif
+
 # Equivalence of the synthesized netlist to the RTL
 equiv: $(EQUIV_DIR)/passed
 
@@ -95,28 +133,28 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv.sha256
 	$(call run_equivalence,$(EQUIV_NETLIST),$(EQUIV_STAGES),$(EQUIV_DIR))
 	touch $@
 
-# Equivalence of the placed netlist, with its scan chains, to the proven
-# synthesized netlist. Placement keeps every register's name, so the proof
-# pairs them one to one; scan outputs leave both designs and scan_en is held
-# low, so the functional logic is compared. With the proof of the synthesized
-# netlist against the RTL this ties the placed netlist to the RTL.
+# Equivalence of the placed netlist, with its scan chains, to the netlist
+# that the layout starts from. Placement keeps every register's name, so the
+# proof pairs them one to one; scan outputs leave both designs and scan_en is
+# held low, so the functional logic is compared.
 PLACE_NETLIST := $(PLACE_DIR)/4_place.v
 EQUIV_PLACE_DIR := $(BUILD)/equiv_place
 
 equiv-place: $(EQUIV_PLACE_DIR)/passed
 
 $(STAMPS)/equiv_place.sha256: $(PLACE_DEF) $(EQUIV_DIR)/passed FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) $(PLACE_NETLIST) $(EQUIV_NETLIST_JOB) scripts/strip_outputs.py,$(EQUIV_TOOL_VERSION))
+	$(call content_stamp,$(LAYOUT_NETLIST) $(PLACE_NETLIST) $(EQUIV_NETLIST_JOB) scripts/strip_outputs.py,$(EQUIV_TOOL_VERSION))
 
 $(EQUIV_PLACE_DIR)/passed: $(STAMPS)/equiv_place.sha256
-	$(call run_netlist_equivalence,$(SYNTH_NETLIST),$(PLACE_NETLIST),$(EQUIV_PLACE_DIR),scan_out,scan_en: 0)
+	$(call run_netlist_equivalence,$(LAYOUT_NETLIST),$(PLACE_NETLIST),$(EQUIV_PLACE_DIR),scan_out,scan_en: 0)
 	touch $@
 
-# The full configuration against release 1.6. The release's RTL, constraints
-# and synthesis script are synthesized again from its commit. The two
-# netlists must match line by line once the macros' new scope is taken out of
-# their instance names, and are proved equal register by register. CI, whose
-# checkout may lack the history, compares the checksum alone.
+# The layout's base netlist against release 1.6. The release's RTL,
+# constraints and synthesis script are synthesized again from its commit.
+# The two netlists must match line by line once the macros' new scope is
+# taken out of their instance names, and are proved equal register by
+# register. CI, whose checkout may lack the history, compares the checksum
+# alone.
 RELEASE_COMMIT := 2aa14c7
 RELEASE_DIR := build/release_1.6
 RELEASE_RTL := $(addprefix $(RELEASE_DIR)/source/,$(filter-out rtl/mvr_config.sv,$(RTL_FILES)))
@@ -125,9 +163,9 @@ RELEASE_RTL := $(addprefix $(RELEASE_DIR)/source/,$(filter-out rtl/mvr_config.sv
 RELEASE_NETLIST_SHA256 := 4373e47bd4e59345cae28fbd790b7e13a93a31e0b5b65f10f08b4949c6d7267d
 
 .PHONY: release-netlist release-netlist-checksum
-release-netlist-checksum: $(SYNTH_NETLIST)
+release-netlist-checksum: $(LAYOUT_NETLIST)
 	@[ "$(CONFIG)" = full ] || { echo "release 1.6 is the full configuration"; exit 1; }
-	@checksum=$$(sed 's/\.memory\.macro/.macro/g' $(SYNTH_NETLIST) | sha256sum | cut -d' ' -f1); \
+	@checksum=$$(sed 's/\.memory\.macro/.macro/g' $(LAYOUT_NETLIST) | sha256sum | cut -d' ' -f1); \
 	echo "renamed netlist $$checksum"; \
 	echo "release 1.6     $(RELEASE_NETLIST_SHA256)"; \
 	if [ "$$checksum" = "$(RELEASE_NETLIST_SHA256)" ]; then echo "NETLIST SAME AS RELEASE 1.6"; else echo "NETLIST DIFFERS FROM RELEASE 1.6"; exit 1; fi
@@ -136,13 +174,13 @@ release-netlist: release-netlist-checksum
 	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)/source
 	git archive $(RELEASE_COMMIT) rtl constraints tools/synth.tcl | tar -x -C $(RELEASE_DIR)/source
 	$(call run_synthesis,$(RELEASE_DIR)/synth,$(RELEASE_DIR)/source/$(FUNC_SDC),$(RELEASE_DIR)/source/tools/synth.tcl,$(RELEASE_RTL))
-	python3 scripts/netlist_compare.py $(RELEASE_DIR)/synth/$(TOP).v $(SYNTH_NETLIST) --rename .memory.macro=.macro \
+	python3 scripts/netlist_compare.py $(RELEASE_DIR)/synth/$(TOP).v $(LAYOUT_NETLIST) --rename .memory.macro=.macro \
 	    | tee $(RELEASE_DIR)/compare.txt
-	$(call run_netlist_equivalence,$(RELEASE_DIR)/synth/$(TOP).v,$(SYNTH_NETLIST),$(RELEASE_DIR)/equiv,,)
+	$(call run_netlist_equivalence,$(RELEASE_DIR)/synth/$(TOP).v,$(LAYOUT_NETLIST),$(RELEASE_DIR)/equiv,,)
 
-# The full configuration's layout against release 1.6: the final DEF with the
-# macros' new scope taken out of their instance names must have the release
-# DEF's checksum
+# The base layout against release 1.6: the final DEF with the macros' new
+# scope taken out of their instance names must have the release DEF's
+# checksum
 RELEASE_DEF_SHA256 := 30c996091c10be610e460af44e8aa2f310635f200e3f792c749975161fa121ea
 
 .PHONY: release-def
@@ -367,29 +405,86 @@ include scripts/reports.mk
 include scripts/function.mk
 include scripts/lean_mutants.mk
 
+# Release 1.7: the register crossings' fix by metal alone on the release 1.6
+# routed database, from the spare cells that eco/1.7/changes.tcl names
+FIX_CHANGES := eco/1.7/changes.tcl
+RELEASE_LAYOUT := $(BUILD)/release
+RELEASE_NETLIST := $(RELEASE_LAYOUT)/final.v
+
+.PHONY: release-layout release-equiv
+release-layout: $(FINAL_DEF)
+	$(MAKE) --no-print-directory ECO_CHANGES=$(FIX_CHANGES) ECO_DIR=$(RELEASE_LAYOUT) metal-eco
+
+# Proof of the release netlist against the synthesized netlist of the
+# sources, register by register with scan held off. The used spare flops
+# keep their instance names, so the proof pairs them with their registers by
+# the stage's map.
+RELEASE_EQUIV_DIR := $(BUILD)/equiv_release
+
+release-equiv: $(RELEASE_EQUIV_DIR)/passed
+
+$(STAMPS)/equiv_release.sha256: release-layout $(EQUIV_DIR)/passed FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) $(RELEASE_NETLIST) $(RELEASE_LAYOUT)/register_map.txt $(EQUIV_NETLIST_JOB) scripts/strip_outputs.py scripts/rename_instances.py,$(EQUIV_TOOL_VERSION))
+
+$(RELEASE_EQUIV_DIR)/passed: $(STAMPS)/equiv_release.sha256
+	mkdir -p $(RELEASE_EQUIV_DIR)
+	python3 scripts/rename_instances.py $(RELEASE_NETLIST) $(RELEASE_LAYOUT)/register_map.txt $(RELEASE_EQUIV_DIR)/registers.v
+	$(call run_netlist_equivalence,$(SYNTH_NETLIST),$(RELEASE_EQUIV_DIR)/registers.v,$(RELEASE_EQUIV_DIR)/proof,scan_out,scan_en: 0)
+	touch $@
+
+# The checks, power runs and hand-off on the release layout take its files
+# in place of the base layout's and never remake them
+ON_RELEASE := --no-print-directory ROUTE_DIR=$(RELEASE_LAYOUT) FINAL_DEF=$(RELEASE_LAYOUT)/final.def \
+    FINAL_GDS=$(RELEASE_LAYOUT)/final.gds FINAL_NETLIST=$(RELEASE_NETLIST) SPARE_CHANGES=$(FIX_CHANGES) \
+    -o $(RELEASE_LAYOUT)/final.def -o $(RELEASE_LAYOUT)/final.gds -o $(RELEASE_LAYOUT)/final.odb -o $(RELEASE_NETLIST)
+
+.PHONY: release-own-checks release-signoff-power release-handoff release-clock-insertion release-pin-order release-timing release-image
+release-own-checks:
+	$(MAKE) own-checks $(ON_RELEASE)
+
+release-signoff-power:
+	$(MAKE) signoff-power $(ON_RELEASE)
+
+release-handoff:
+	$(MAKE) handoff $(ON_RELEASE)
+	cp $(RELEASE_LAYOUT)/register_map.txt $(HANDOFF_DIR)/$(TOP)_register_map.txt
+
+release-clock-insertion:
+	$(MAKE) clock-insertion $(ON_RELEASE)
+
+release-pin-order:
+	$(MAKE) pin-order-check $(ON_RELEASE)
+
+release-timing:
+	$(MAKE) timing $(ON_RELEASE)
+
+release-image:
+	$(MAKE) route-image $(ON_RELEASE)
+
 # A release run leaves the kit's extra DRC rules out at this size, so a
 # second run of DRC alone keeps them, beside the own checks, the metal-only
-# stage's fault lists, the pin order and the comparison with release 1.6
+# stage's fault lists on the base database, the pin order and the comparison
+# of the base with release 1.6
 SIGNOFF_FLAGS ?=
-signoff: synth equiv gds
+signoff: synth equiv release-layout release-equiv
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	signoff run $(SIGNOFF_CONFIG) -j 6 --only drc --out $(SIGNOFF_OUT).extra_drc > $(SIGNOFF_OUT).extra_drc.log 2>&1 & \
 	extra_drc=$$!; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-power || status=1; \
-	$(MAKE) --no-print-directory eco-faults pin-order-check pin-order-fault || status=1; \
-	$(MAKE) --no-print-directory clock-insertion congestion-map || status=1; \
+	$(MAKE) --no-print-directory release-own-checks || status=1; \
+	$(MAKE) --no-print-directory release-signoff-power || status=1; \
+	$(MAKE) --no-print-directory eco-faults pin-order-fault || status=1; \
+	$(MAKE) --no-print-directory release-pin-order release-clock-insertion congestion-map || status=1; \
 	$(MAKE) --no-print-directory release-netlist release-def || status=1; \
 	wait $$extra_drc || status=1; \
 	tail -n 4 $(SIGNOFF_OUT).extra_drc.log; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory release-handoff || status=1; \
 	exit $$status
 
 # A release compares its figures with runs/signoff.csv, which only a run of
 # its own may renew
 .PHONY: signoff-record
-signoff-record: synth equiv gds
+signoff-record: synth equiv release-layout release-equiv
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT).record
 
 # The project's own checks on the final layout, each under its key in

@@ -22,15 +22,15 @@ PLACE_SCRIPTS := flow/setup.tcl $(LAYOUT_SETTINGS) $(ROUTER_HOOKS) flow/place.tc
 # $(call layout_step,SCRIPT,LOG[,STAGE])
 define layout_step
 	@mkdir -p $(PLACE_DIR)/logs $(PLACE_DIR)/reports
-	NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) $(LAYOUT_ENV) \
+	NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(FUNC_SDC) $(LAYOUT_ENV) \
 	    RESULTS_DIR=$(PLACE_DIR) REPORTS_DIR=$(PLACE_DIR)/reports NUM_CORES=$(ROUTER_THREADS) STAGE=$(3) \
 	    taskset -c $(ROUTER_CPUS) $(call run_router,$(1),$(PLACE_DIR)/logs/$(2).log) > /dev/null \
 	    || { tail -20 $(PLACE_DIR)/logs/$(2).log; exit 1; }
 endef
 
 # Floorplan, macro strips, pins and grid
-$(STAMPS)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS),$(PLATFORM_DIR))
+$(STAMPS)/floorplan.sha256: $(LAYOUT_NETLIST) FORCE
+	$(call content_stamp,$(LAYOUT_NETLIST) $(FLOORPLAN_SCRIPTS),$(PLATFORM_DIR))
 
 $(FLOORPLAN_DEF): $(STAMPS)/floorplan.sha256
 	$(call layout_step,flow/floorplan.tcl,1_floorplan)
