@@ -87,8 +87,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # Configuration and status between the clocks
 # Configuration crosses from ring_clk to clk by a four-phase handshake through
 # two-flop synchronizers, with data from a holding register that stays still
-# while a request is open. The paths are bounded to one core clock period, so
-# that the data settles before the synchronized request can load it.
+# while a request is open, through a ring reset and for three ring cycles
+# after it. The paths are bounded to one core clock period, so that the data
+# settles before the synchronized request can load it.
 set_max_delay -ignore_clock_latency 6.666 -from [get_clocks ring_clk] -to [get_clocks clk]
 # Status crosses back from clk to ring_clk by the same handshake, bounded alike.
 set_max_delay -ignore_clock_latency 6.666 -from [get_clocks clk] -to [get_clocks ring_clk]

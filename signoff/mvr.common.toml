@@ -81,7 +81,7 @@ scheme = "qualified"
 from = ["u_registers.config_hold"]
 to = ["u_registers.cfg_threshold"]
 modes = ["func", "shift"]
-reason = "the holding register is stable while the request is open; the core captures it on the synchronized request's rising edge"
+reason = "the holding register loads only while no request is open and the ring side has settled after a reset, so it is still from the request's rise to the capture; the core captures it on the synchronized request's rising edge, and only once settled after a core reset"
 
 # CONTROL.SINGULAR_EITHER rides in bit 16 of the configuration holding
 # register, beside the threshold
@@ -90,14 +90,14 @@ scheme = "qualified"
 from = ["u_registers.config_hold"]
 to = ["u_registers.cfg_singular_either"]
 modes = ["func", "shift"]
-reason = "bit 16 of the holding register is loaded with the threshold bits and is stable while the request is open; the core captures it on the synchronized request's rising edge, with the threshold"
+reason = "bit 16 of the holding register is loaded with the threshold bits and is still from the request's rise to the capture, through a ring reset too; the core captures it on the synchronized request's rising edge, with the threshold"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.status_hold"]
 to = ["u_registers.vectors", "u_registers.singular"]
 modes = ["func", "shift"]
-reason = "the holding register is stable while the request is open; the ring side captures it on the synchronized request's rising edge"
+reason = "the holding register loads only while no request is open and not for 32 core cycles after a core reset, so it is still from the request's rise to the capture; the ring side captures it on the synchronized request's rising edge, and only once settled after a ring reset"
 
 # Full-load power: release 1.2's 36.2 mW scaled from 135 to 150 MHz, so that
 # the energy per vector does not rise
