@@ -131,7 +131,7 @@ Pass-through bus
 
 The 272-bit read-return bus passes through two ``clk`` register stages with
 no ready: a beat at ``pt_in_*`` at edge ``n`` leaves on ``pt_out_*`` from edge
-``n + 2`` for one cycle. Its flops stand in 60 um columns along the west and
+``n + 2`` for one cycle. Its flops stand in 40 um columns along the west and
 east edges, next to their pins. In reset ``pt_out_valid`` is low and
 ``pt_out_data`` holds its last valid beat, and a beat presented during reset
 is lost, which the controller's own reset ensures does not happen.

@@ -249,12 +249,15 @@ row 0 of item 0 whenever ``rst_n`` is asserted.
 Ready behaviour
 ---------------
 
-Every ready may drop in any cycle, ``cur_ready`` included, and a producer
-must hold valid and data until the transfer happens. ``win_ready`` and
-``cur_ready`` drop while the stream's one-row skid buffer is full or while
-the buffer has no free slot for the item being written. ``vin_ready`` drops
-while ``vin_fifo`` is full. ``vout_valid`` stays high with the same data until
-``vout_ready`` is seen high.
+A producer must hold valid and data until the transfer happens.
+``win_ready`` and ``cur_ready`` may drop in any cycle. Apart from the slot
+rule of section "Items held", each is low only while the row in its stream's
+one-row skid buffer waits for its banks. That lasts at most 1 cycle at a time
+at 4 lanes. At 8 lanes it lasts at most 3 cycles for ``win_ready`` and 8 for
+``cur_ready``, because a pass then reads its current bank in every one of its
+8 cycles and a row for that bank waits out the pass. ``vin_ready`` is low
+exactly while ``vin_fifo`` is full. ``vout_valid`` stays high with the same
+data until ``vout_ready`` is seen high.
 
 Items held
 ----------
@@ -337,13 +340,14 @@ consecutive beats with ``ring_in_valid`` high:
      - data bits 7:0
 
 The node passes every beat to ``ring_out_*`` one ``ring_clk`` cycle later. It
-decrements ``hop`` modulo 16 in the header of every frame. A frame that
-arrives with ``hop`` equal to 0 is served by this node: a write updates the
-register when beat 2 arrives and is passed on unchanged, and a read has
-beats 1 and 2 replaced by the register's value. A beat counter counts 0, 1, 2
-and returns to 0 after beat 2 and whenever ``ring_in_valid`` is low, so a
-frame cut short by a gap is dropped from the count and changes nothing,
-although its beats are still passed on.
+decrements ``hop`` modulo 16 in the header of every frame, served, passed on
+or cut short. A frame that arrives with ``hop`` equal to 0 is served by this
+node: a write updates the register when beat 2 arrives and is passed on with
+only its ``hop`` changed, and a read has beats 1 and 2 replaced by the
+register's value. A beat counter counts 0, 1, 2 and returns to 0 after beat 2
+and whenever ``ring_in_valid`` is low, so a frame cut short by a gap is
+dropped from the count and changes nothing, although its beats are still
+passed on.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -368,12 +372,14 @@ although its beats are still passed on.
      - ``VECTORS``
      - read
      - 0x0000
-     - refined vectors handed out on ``vout``, modulo 65536
+     - refined vectors transferred on ``vout`` (``vout_valid`` and
+       ``vout_ready`` high), modulo 65536
    * - 3
      - ``SINGULAR``
      - read
      - 0x0000
-     - refined vectors handed out with ``singular`` set, modulo 65536; from
+     - refined vectors transferred on ``vout`` (``vout_valid`` and
+       ``vout_ready`` high) with ``singular`` set, modulo 65536; from
        release 1.1 these are the blocks whose first pass is singular, and a
        block that falls back to its first pass is not counted unless
        ``SINGULAR_EITHER`` is set
@@ -398,11 +404,12 @@ although its beats are still passed on.
      - read as 0; writes are ignored
 
 ``VECTORS`` and ``SINGULAR`` are snapshots that the core sends back
-continuously. They trail ``vout`` by a few ring cycles and read 0 after a ring
-reset until the next snapshot lands. After a core reset the core waits 32
-``clk`` cycles (213 ns) before it loads its first snapshot, so that a request cut short
-by the reset has left the ring side's synchronizer before the holding register
-changes.
+continuously. A read includes every ``vout`` transfer made at least 9
+``ring_clk`` cycles before the ring edge that takes its beat 1. After a ring
+reset both read 0 until the first snapshot that the core loaded after the
+release lands, at most 11 ``ring_clk`` cycles after the release of
+``ring_rst_n``. What a core reset does to them is given in section
+"Resets".
 
 Where requests meet
 -------------------
@@ -434,6 +441,14 @@ Where requests meet
    * - Two frames served by this node back to back
      - Served in order; a read after a write sees the written value.
 
+A write of ``THRESHOLD`` or ``CONTROL`` whose beat 2 comes after the core's
+32-cycle wait (section "Clocks") lands in the core at most 7 ``ring_clk``
+cycles plus 3 ``clk`` cycles after the ring edge that takes that beat. The
+holding register loads once every 7 ``ring_clk`` cycles, and the core
+captures a transfer on the third ``clk`` edge after its load. A write made
+during a core reset or its wait goes with the first configuration after the
+reset (section "Resets").
+
 Resets
 ------
 
@@ -449,17 +464,27 @@ synchronizer in their own domain. ``test_mode`` bypasses the synchronizers.
    * - ``rst_n`` alone
      - 4 ``clk`` cycles (26.7 ns)
      - Empties every buffer, slot and FIFO, drops ``win_ready``,
-       ``cur_ready``, ``vin_ready``, ``vout_valid`` and ``pt_out_valid``, and
-       marks the core's configuration as not landed. The ring keeps
-       answering with its registers unchanged and sends the whole
-       configuration again. No block starts until it has landed.
+       ``cur_ready``, ``vin_ready``, ``vout_valid`` and ``pt_out_valid``,
+       clears the ``VECTORS`` and ``SINGULAR`` counts, which the registers
+       show from the first snapshot after the 32-cycle wait, and marks the
+       core's configuration as not landed. The ring keeps answering with its
+       registers unchanged and may be written. The core takes no
+       configuration during its wait. The first one it takes was loaded
+       after the release, so it holds every write whose beat 2 came before
+       the release, and it lands at most 7 ``ring_clk`` cycles plus 37
+       ``clk`` cycles after the release. No block starts until it has
+       landed.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles (148 ns)
      - Returns the registers to their reset values and drops
        ``ring_out_valid``. The core keeps running with its last landed
-       configuration and takes the reset values at the first block start
-       after their transfer has landed (``SINGULAR_EITHER`` at the first
-       result assembled after it).
+       configuration. The first transfer after the reset is loaded after the
+       release, so it carries the reset values unless a write has come in
+       between, and it lands at most 6 ``ring_clk`` cycles plus 3 ``clk``
+       cycles after the release. The core takes the values at the first
+       block start after that (``SINGULAR_EITHER`` at the first result
+       assembled after it). ``VECTORS`` and ``SINGULAR`` read 0 until a new
+       snapshot lands (section "Register ring").
    * - both
      - the longer of the two
      - as both together
@@ -482,5 +507,21 @@ Clocks
 ``clk`` and ``ring_clk`` are asynchronous to each other. Configuration and
 status cross between them by a four-phase request and acknowledge handshake
 through two-flop synchronizers. The data of a transfer comes from a holding
-register that loads only while no request is open and is not reset, so a
-reset of the sending side cannot change it while the other side captures it.
+register that has no reset. It loads only while no request is open and once
+its own side has settled after a reset, which takes 32 ``clk`` cycles
+(213 ns) after a core reset and 3 ``ring_clk`` cycles after a ring reset. By
+then a request cut short by the reset has left the other side's
+synchronizer. A receiver captures nothing until its own side has settled in
+the same way. A request that it finds open before then is acknowledged
+without a capture, and the sender loads its holding register again and
+sends a new transfer.
+
+A holding register therefore never changes while the other side may capture
+it, and after a reset of either side every transfer that lands was loaded
+after the release. The only exception is a transfer already in flight when the
+sending side's reset begins. It can still land, with the values from before
+the reset, up to 2 cycles of the receiving side's clock after the reset
+begins.
+
+The bounds in cycles that this document gives for the crossings hold with
+``clk`` at 150 MHz and ``ring_clk`` at 27 MHz.

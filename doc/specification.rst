@@ -253,31 +253,36 @@ assembles the block's result, the cycle after the second pass's result
     confidence = as in the 1.1 rule
 
 A block takes one value of the bit, the one present on that edge, for all of
-its fields. ``SINGULAR`` counts bit 31 of the result as it leaves on ``vout``,
-so the count follows the same value. The RTL assertion
+its fields. ``SINGULAR`` counts bit 31 of the result when it is transferred
+on ``vout``, so the count follows the same value. The RTL assertion
 ``fallback_one_value`` in ``mvr_sequencer`` checks on every result that
 offset, confidence and ``singular`` follow the value of the bit kept from the
 assembling edge.
 
 A write reaches the core as the threshold does. The ring write sets
 ``CONTROL`` on ``ring_clk``, and the configuration holding register carries
-the bit in its bit 16, beside the threshold in bits 15:0. The holding
-register loads only while no request is open, so a write that comes while a
-request is open waits in ``CONTROL`` and goes with the next transfer, and the
-holding bit never changes while the core may capture it. Like the other
-holding bits, bit 16 has no reset. The request crosses through a two-flop
-synchronizer, and the core copy (``cfg_singular_either``) takes the bit on
-the synchronized request's rising edge, together with the threshold. The
-threshold is captured per block at its start, while ``SINGULAR_EITHER`` is
-read at result assembly, so a write takes effect for every block whose
-result is assembled after the new value has reached the core.
+the bit in its bit 16, beside the threshold in bits 15:0. The holding register
+loads only while no request is open, and neither during a ring reset nor in
+the ring side's wait after it (interface document, section "Clocks"). So a
+write that comes while a request is open waits in ``CONTROL`` and goes with
+the next transfer, and the holding bit never changes while the core may
+capture it. Like the other holding bits, bit 16 has no reset. The request
+crosses through a two-flop synchronizer, and the core copy
+(``cfg_singular_either``) takes the bit on the synchronized request's rising
+edge, together with the threshold. The threshold is captured per block at its
+start, while ``SINGULAR_EITHER`` is read at result assembly, so a write takes
+effect for every block whose result is assembled after the new value has
+reached the core. The interface document bounds that time, section "Where
+requests meet".
 
 The ring reset clears ``CONTROL``, and the core keeps its copy until the
 transfer of the reset value lands. The core reset clears the core copy to 0
-and leaves ``CONTROL`` as it was. The ring side sends the holding register
-again continually, so the copy returns to ``CONTROL``'s value with the next
-transfer, a few ring cycles later, as the threshold's copy does. After a
-core reset no block starts until that transfer has landed.
+and leaves ``CONTROL`` as it was. During the core's wait after the reset it
+acknowledges any transfer without taking it, so the ring side loads the
+holding register again and sends a new one. The copy thus returns to
+``CONTROL``'s value with the first transfer loaded after the release of the
+core reset, which holds every write made before the release, as the
+threshold's copy does. No block starts until that transfer has landed.
 
 Schedule
 --------
@@ -328,6 +333,13 @@ At 4 lanes the two kinds of pass fill every cycle.
      - 9 (at most 12)
    * - last product of pass 1 to first product of pass 2
      - 33
+
+With ``vout_ready`` high, a block's result reaches ``vout_data`` exactly
+``L = 2*NP + F + B + 37`` cycles after its start cycle, 91 cycles at 4 lanes
+and 75 at 8. The second pass command comes ``NP + 32`` cycles after the
+start, its result ``F + NP - 1 + B`` cycles after that, and the result
+assembly, ``vout_fifo`` and the output register take 6 more. Since blocks
+start only at frame counter 0, results then leave whole frames apart.
 
 ``F + B`` must not exceed 32, so that the first pass's result is in the
 sequencer when the second pass command is issued. Release 1.5 adds three
@@ -490,7 +502,7 @@ pixel ``j`` in the first and pixel ``4 + j`` in the second.
      - the landed ``SINGULAR_EITHER``, from release 1.4
    * - ``stat_vectors``, ``stat_singular``
      - 16, 16
-     - counters of handed-out vectors, sent to the ring
+     - counters of vectors transferred on ``vout``, sent to the ring
 
 Memories
 --------
@@ -553,10 +565,13 @@ Clocks, resets and test
 
 The ring node and registers run on ``ring_clk``. Configuration crosses to
 ``clk`` and status back by the handshake described in the interface
-document. The ring side starts a new transfer whenever the last one has
-finished, so the core receives the configuration again within a few ring
-cycles of either reset, and the status snapshots follow the counters
-continuously.
+document, section "Clocks". Each side starts a new transfer whenever its
+last one has finished, so the core's copy follows the registers and the
+snapshots follow the counters continuously. After a reset of either side,
+each direction's first transfer to land was loaded after the release,
+except one already in flight when the sending side's reset began. The
+bounds on these times are in the interface document, sections "Register
+ring", "Where requests meet" and "Resets".
 
 Full scan uses scan flip-flops with reset in 8 chains, stitched by placement:
 chains 0 to 6 in the ``clk`` domain and chain 7 in the ``ring_clk`` domain, so
@@ -696,13 +711,18 @@ Crossings and resets
 
 ``ring_clk`` stays at 27 MHz, so the clock ratio goes from 5 to 5.56. The
 crossings are four-phase handshakes through two-flop synchronizers with a
-holding register that does not move while a request is open, so they hold
-at any ratio. Their paths are bounded to one core period, 6.666 ns, and
-each transfer takes a few cycles more of ``clk`` than before. The minimum
-reset lengths stay in cycles: 4 ``clk`` cycles (26.7 ns) for ``rst_n`` and 4
-``ring_clk`` cycles (148 ns) for ``ring_rst_n``, and the core still waits 32
-``clk`` cycles (213 ns) after a core reset before its first status
-snapshot. Hold is held at the fast corner as before.
+holding register that does not move while a request is open, so they hold at
+any ratio. Only the waits after a reset and the bounds in cycles that the
+interface document gives depend on it. After a core reset the core loads no
+status snapshot and takes no configuration until its wait is over, and after a
+ring reset the ring side does the same with the configuration and the
+snapshots. The interface document gives both waits, section "Clocks". Each is
+longer than the time in which a transfer cut short by the reset can still land
+on the other side. The crossings' paths are bounded to one core period,
+6.666 ns, and each transfer takes a few cycles more of ``clk`` than before.
+The minimum reset lengths stay in cycles: 4 ``clk`` cycles (26.7 ns) for
+``rst_n`` and 4 ``ring_clk`` cycles (148 ns) for ``ring_rst_n``. Hold is held
+at the fast corner as before.
 
 Clock tree and power
 ~~~~~~~~~~~~~~~~~~~~
