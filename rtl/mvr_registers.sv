@@ -3,9 +3,9 @@
 // sender starts a new transfer as soon as the last one has finished, from a
 // holding register that loads only while no request is open and has no reset.
 // A receiver captures on the rising edge of its synchronized request, but only
-// once its side has settled after a reset: a request that it finds open then
-// was loaded before the reset, so it is acknowledged without a capture and the
-// sender loads and sends again.
+// once its side has settled after a reset. A request that it finds open before
+// then may have been loaded before the reset, so it is acknowledged without a
+// capture and the sender loads and sends again.
 module mvr_registers (
   input  logic        ring_clk,
   input  logic        ring_rst_n,

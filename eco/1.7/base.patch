@@ -1,5 +1,3 @@
-diff --git b/rtl/mvr_registers.sv a/rtl/mvr_registers.sv
-index de76c06..f0c6b4f 100644
 --- b/rtl/mvr_registers.sv
 +++ a/rtl/mvr_registers.sv
 @@ -2,10 +2,7 @@
@@ -7,14 +5,14 @@ index de76c06..f0c6b4f 100644
  // sender starts a new transfer as soon as the last one has finished, from a
  // holding register that loads only while no request is open and has no reset.
 -// A receiver captures on the rising edge of its synchronized request, but only
--// once its side has settled after a reset: a request that it finds open then
--// was loaded before the reset, so it is acknowledged without a capture and the
--// sender loads and sends again.
+-// once its side has settled after a reset. A request that it finds open before
+-// then may have been loaded before the reset, so it is acknowledged without a
+-// capture and the sender loads and sends again.
 +// A receiver captures on the rising edge of its synchronized request.
  module mvr_registers (
    input  logic        ring_clk,
    input  logic        ring_rst_n,
-@@ -94,27 +91,7 @@ module mvr_registers (
+@@ -94,27 +91,7 @@
      .q    (config_acknowledge_synced)
    );
  
@@ -43,7 +41,7 @@ index de76c06..f0c6b4f 100644
  
    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
      if (!ring_rst_n) begin
-@@ -129,13 +106,13 @@ module mvr_registers (
+@@ -129,13 +106,13 @@
            end
          end
          SEND_REQUEST: begin
@@ -59,7 +57,7 @@ index de76c06..f0c6b4f 100644
              config_state <= SEND_IDLE;
            end
          end
-@@ -165,9 +142,8 @@ module mvr_registers (
+@@ -165,9 +142,8 @@
  
    logic config_capture;
    logic threshold_clk;
@@ -70,7 +68,7 @@ index de76c06..f0c6b4f 100644
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -202,8 +178,7 @@ module mvr_registers (
+@@ -202,8 +178,7 @@
  
    // Status sender on clk. After a core reset we wait 32 cycles before loading
    // the holding register, because a request cut short by the reset can still
@@ -80,7 +78,7 @@ index de76c06..f0c6b4f 100644
    send_state_t status_state;
    logic [4:0]  settle_count;
    logic        status_request;
-@@ -220,7 +195,6 @@ module mvr_registers (
+@@ -220,7 +195,6 @@
    );
  
    assign status_load = (status_state == SEND_IDLE) & ~status_acknowledge_synced;
@@ -88,7 +86,7 @@ index de76c06..f0c6b4f 100644
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -283,7 +257,6 @@ module mvr_registers (
+@@ -283,7 +257,6 @@
  
    // Status receiver on ring_clk
    logic status_request_synced;
@@ -96,7 +94,7 @@ index de76c06..f0c6b4f 100644
  
    mvr_sync status_request_sync (
      .clk  (ring_clk),
-@@ -292,8 +265,6 @@ module mvr_registers (
+@@ -292,8 +265,6 @@
      .q    (status_request_synced)
    );
  
@@ -105,7 +103,7 @@ index de76c06..f0c6b4f 100644
    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
      if (!ring_rst_n) begin
        status_acknowledge <= 1'b0;
-@@ -301,7 +272,7 @@ module mvr_registers (
+@@ -301,7 +272,7 @@
        singular <= '0;
      end else begin
        status_acknowledge <= status_request_synced;
