@@ -287,8 +287,8 @@ $(BENCH_THR_MAX_DIR)/passed: $(STAMPS)/bench_thr_max.sha256
 	touch $@
 
 # The room run fills every buffer behind vout_ready and resets the core with
-# them full. It runs beside the seventeen in the lean configuration, and on
-# its own in the full one, whose bench list stays as released.
+# them full. It runs beside the runs of tests/bench_runs.txt in the lean
+# configuration, and on its own in the full one.
 BENCH_ROOM_DIR := build/bench_room
 BENCH_ROOM_RUNS := "+test=room +seed=20"
 

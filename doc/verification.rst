@@ -84,7 +84,7 @@ threshold the block used, follows the pass-through bus and the ring node
 beat by beat, checks every status read against the counts of a window of
 20 ring cycles and 64 ``clk`` cycles, and checks that readies and valids are
 low in reset and known outside it. The runs are named after their plusargs
-and listed in ``tests/bench_runs.txt``. ``make bench`` runs all 17 of them at
+and listed in ``tests/bench_runs.txt``. ``make bench`` runs all 20 of them at
 the core clock's period from the design description (6.666 ns from release
 1.5).
 
@@ -159,12 +159,34 @@ the core clock's period from the design description (6.666 ns from release
      - either
      - core resets at each cycle of the frame and at each offset of a
        transfer that changes the bit, and a ring reset with the bit set
+   * - ``startup``, seed 21
+     - either
+     - eight start-ups with both resets low: the ring released first,
+       ``THRESHOLD`` and ``CONTROL`` = 1 written 4 to 20 ring cycles later and
+       ``rst_n`` released 20 to 60 ring cycles after that with blocks offered.
+       Every block must use the written values, and the first two are a
+       block singular in its first pass only at 8919 and one singular in its
+       second pass alone
+   * - ``reset_write``, seed 22
+     - thr_change at 1571 and 33217, either
+     - eight core resets in traffic, with ``THRESHOLD`` (thr_change) or
+       ``CONTROL`` (either) changed 20 to 40 ring cycles into the reset and
+       the reset released 20 to 40 ring cycles after the write. Every block
+       after the release must use the new value
+   * - ``status_reset``, seed 23
+     - thr_change at 33217 and 0
+     - six ring resets of 40 to 124 ring cycles at full rate, each followed
+       by ``VECTORS`` and ``SINGULAR`` read back to back from the first ring
+       cycle that the node serves. Each read must hold every ``vout``
+       transfer made 20 ring cycles or more before it, and may read 0 only
+       within 20 ring cycles of the release
 
 Sign-off's bench takes at most 12 runs, the design description's:
 ``workload``, ``quarter``, ``idle``, ``special``, ``special_thr``,
-``buffer_ahead``, ``full`` and the five runs of release 1.4. The other five
-(``gaps``, ``core_reset``, ``ring_reset``, ``thr_change`` and ``resets``) run
-in ``make bench``, which CI runs, and the targeted mutants run all 17. The
+``buffer_ahead``, ``full`` and the five runs of release 1.4. The other eight
+(``gaps``, ``core_reset``, ``ring_reset``, ``thr_change``, ``resets``,
+``startup``, ``reset_write`` and ``status_reset``) run in ``make bench``,
+which CI runs, and the targeted mutants run all 20. The
 twelve were chosen for sign-off's mutant score: with ``core_reset``,
 ``ring_reset`` and ``thr_change`` in place of ``special``, ``buffer_ahead``
 and ``full``, sign-off's draw caught 25 of 30, under its 85%.
@@ -205,7 +227,7 @@ stops the build with ``cannot set LANES = 8 in the top's RTL``.
 Threshold 65535
 ~~~~~~~~~~~~~~~
 
-None of the 17 runs writes the largest threshold, 65535, because each run
+None of the 20 runs writes the largest threshold, 65535, because each run
 loads its sets by fixed names and no set at that threshold can take one of
 those names (see Release 1.1). The bench does take its case folder from the
 define ``MVR_CASES``, which defaults to ``tests/cases/``. ``make
@@ -442,7 +464,10 @@ each with three seeds, 18 runs in all:
      - the sequencer, the pass-through bus, the ring node and the registers
        with their crossings, beside a stand-in front and back end
      - the bench's own reference for the pass commands' timing, the refined
-       vectors, the pass-through beats and the ring's frames
+       vectors, the pass-through beats and the ring's frames, and a check
+       that the configuration holding register never changes while either
+       stage of the core's request synchronizer holds a request that the
+       core has not acknowledged
 
 The control bench's stand-ins take the latencies ``F`` / ``B`` of 9 / 13
 (the design's own), 12 / 20 (the specified maxima) and 10 / 22 (the bench's
@@ -450,6 +475,14 @@ default), one per seed. From release 1.5 the back-end and control benches
 run ``clk`` at 6.666 ns, and the control bench's ring clock stays at 27 MHz,
 which gives the ratio of 5.56. The front-end bench keeps its own 10 ns clock.
 All 18 runs pass.
+
+Each control run ends with four core resets of at least 300 ns with a
+threshold landed, each released after a ``clk`` edge chosen so that a ring
+edge comes 0.5 to 6 ns before the core acknowledges the request that it
+finds open, with ``ring_rst_n`` asserted 1 to 4 ns ahead of that ring edge.
+A run fails if no ring edge in such a ring reset finds the core holding the
+open request, so the holding register check cannot pass without being
+exercised.
 
 Mutants
 -------

@@ -143,6 +143,15 @@ module mvr_tb;
   bit either_main;
   bit either_other;
 
+  // A run may choose the entries of the first items of every session
+  int lead_entries [$];
+
+  function automatic int entry_of(input int index);
+    if (index < lead_entries.size())
+      return lead_entries[index];
+    return index % entries;
+  endfunction
+
   // Sentinels show a file that was missing or short
   task automatic read_value(input string path, output logic [15:0] value);
     threshold_file[0] = 32'hFFFF_FFFF;
@@ -258,7 +267,7 @@ module mvr_tb;
     int matched;
     string candidates;
     logic [31:0] word;
-    entry = index % entries;
+    entry = entry_of(index);
     low = 0;
     high = 0;
     matched = -1;
@@ -323,6 +332,45 @@ module mvr_tb;
   // A run that knows the SINGULAR count exactly sets singular_expected
   int singular_expected;
 
+  // With status_bound_ns set, a read must hold every vout transfer made that
+  // long before it, and may read 0 only that long after a ring reset. The
+  // run must have no core reset, so the counts are those of the whole run.
+  realtime status_bound_ns;
+  realtime first_count_release;
+  realtime first_count_latest;
+
+  task automatic check_status_bound(input logic [2:0] address, input logic [15:0] value, input realtime at);
+    int first;
+    int count;
+    int oldest;
+    int newest;
+    bit matched;
+    first = 0;
+    for (int i = 0; i < history_time.size(); i++) begin
+      if (history_time[i] <= at - status_bound_ns)
+        first = i;
+    end
+    if (value != 16'h0000 && first_count_release != ring_release_time) begin
+      first_count_release = ring_release_time;
+      if (at - ring_release_time > first_count_latest)
+        first_count_latest = at - ring_release_time;
+    end
+    matched = (value == 16'h0000) && (at - ring_release_time <= status_bound_ns);
+    oldest = -1;
+    newest = -1;
+    for (int i = first; i < history_time.size() && history_time[i] <= at; i++) begin
+      count = (address == 3'd2) ? history_vectors[i] : history_singular[i];
+      if (value == count[15:0])
+        matched = 1;
+      if (oldest < 0)
+        oldest = count;
+      newest = count;
+    end
+    if (!matched)
+      fail($sformatf("register %0d reads %0d %0.1f ring cycles after the ring reset, count %0d %0.0f ring cycles before the read and %0d at it",
+                     address, value, (at - ring_release_time) / ring_period, oldest, status_bound_ns / ring_period, newest));
+  endtask
+
   // Whether the core counters restart with rst_n is left open, so both
   // counts are accepted. A read may be torn between two snapshots.
   task automatic check_status(input logic [2:0] address, input logic [15:0] value, input realtime at);
@@ -336,6 +384,10 @@ module mvr_tb;
     if (address == 3'd3 && singular_expected >= 0) begin
       if (value != 16'(singular_expected))
         fail($sformatf("register 3 reads %0d, expected %0d", value, singular_expected));
+      return;
+    end
+    if (status_bound_ns > 0) begin
+      check_status_bound(address, value, at);
       return;
     end
     first = 0;
@@ -489,7 +541,7 @@ module mvr_tb;
 
   function automatic logic [127:0] beat_of(input int s);
     int entry;
-    entry = next_item[s] % entries;
+    entry = entry_of(next_item[s]);
     case (s)
       WIN: return win_mem[entry*WINDOW_ROWS + next_row[s]];
       CUR: return {64'h0, cur_mem[entry*BLOCK_ROWS + next_row[s]]};
@@ -672,15 +724,27 @@ module mvr_tb;
     epoch_value.push_back(value);
   endtask
 
+  // The core keeps its landed configuration through a ring reset. A run with
+  // long ring resets sets reset_epoch_at_release, so that the reset values
+  // are due only from the release and never while the reset lasts.
+  bit reset_epoch_at_release;
+  int reset_epoch;
+
   always @(negedge ring_rst_n) begin
     ring_reset_hit = 1;
     model_threshold = 16'h0000;
     model_either = 1'b0;
     add_epoch(17'h00000);
+    reset_epoch = epoch_time.size() - 1;
+    if (reset_epoch_at_release)
+      epoch_time[reset_epoch] = 1.0e12;
   end
 
-  always @(posedge ring_rst_n)
+  always @(posedge ring_rst_n) begin
     ring_release_time = $realtime;
+    if (reset_epoch_at_release)
+      epoch_time[reset_epoch] = $realtime;
+  end
 
   task automatic serve_read(input int beat);
     logic [15:0] value;
@@ -1404,7 +1468,7 @@ module mvr_tb;
     int total;
     total = 0;
     for (int i = first; i < first + count; i++)
-      total += either ? expect_other[i % entries][31] : expect_main[i % entries][31];
+      total += either ? expect_other[entry_of(i)][31] : expect_main[entry_of(i)][31];
     return total;
   endfunction
 
@@ -1529,7 +1593,7 @@ module mvr_tb;
       ring_cycles(20);
       allow(i + 1);
       wait_results(i + 1, 2000, $sformatf("block %0d", i));
-      singular += value ? expect_other[i % entries][31] : expect_main[i % entries][31];
+      singular += value ? expect_other[entry_of(i)][31] : expect_main[entry_of(i)][31];
     end
     finish_traffic(2000);
     singular_check(singular);
@@ -1624,6 +1688,175 @@ module mvr_tb;
       fail($sformatf("%0d results with the bit clear and %0d with it set", results_main_only, results_other_only));
   endtask
 
+  // A moment within the first half of a clk period after its falling edge,
+  // clear of both edges
+  task automatic clk_phase();
+    @(negedge clk);
+    #(clk_period * (0.05 + 0.4 * real'($urandom % 1000) / 1000.0));
+  endtask
+
+  // Start-up with both resets low. The ring is released first, THRESHOLD and
+  // CONTROL = 1 are written 4 to 20 ring cycles later, and rst_n is released
+  // 20 to 60 ring cycles after the writes with blocks already offered. Every
+  // block must use the written values, the first of each start-up included.
+  // The first two blocks are one whose first pass is singular only under the
+  // written threshold and one whose second pass alone is singular, in either
+  // order.
+  task automatic run_startup();
+    int sensitive;
+    int second_alone;
+    load_either();
+    pt_mode = 2;
+    for (int round = 0; round < 8; round++) begin
+      // Entries 42 to 47 of the either set have a first-pass determinant in
+      // 1..8919 and entries 0 to 39 a second pass alone singular
+      sensitive = 42 + $urandom % 6;
+      second_alone = $urandom % 40;
+      if (!expect_other[sensitive][31] || expect_main[second_alone] == expect_other[second_alone]) begin
+        fail($sformatf("entries %0d and %0d of the either set are not the blocks this run needs", sensitive, second_alone));
+        conclude();
+      end
+      lead_entries.delete();
+      lead_entries.push_back(round % 2 == 0 ? sensitive : second_alone);
+      lead_entries.push_back(round % 2 == 0 ? second_alone : sensitive);
+
+      ring_acquire();
+      clk_phase();
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      set_items(4 + $urandom % 5);
+      traffic_on = 1;
+      #((4.0 + $urandom % 5 + real'($urandom % 1000) / 1000.0) * ring_period);
+      ring_rst_n = 1'b1;
+      ring_cycles(3 + $urandom % 17);
+      ring_frame(1'b1, 3'd1, threshold_main, 4'd0, 1'b1);
+      ring_frame(1'b1, 3'd5, {15'($urandom), 1'b1}, 4'd0, 1'b1);
+      ring_busy = 0;
+      epoch_now = epoch_time.size() - 1;
+      ring_cycles(20 + $urandom % 41);
+      clk_phase();
+      rst_n = 1'b1;
+      wait_results(item_limit, 3000, $sformatf("start-up %0d", round));
+    end
+    lead_entries.delete();
+    final_status();
+  endtask
+
+  // THRESHOLD and CONTROL written during a core reset in operation. Each
+  // round lands one setting and runs blocks with it, asserts rst_n, writes
+  // the other setting 20 to 40 ring cycles later and releases rst_n 20 to 40
+  // ring cycles after the writes with blocks offered. Every block after the
+  // release must use the new setting. THRESHOLD changes on the
+  // threshold-change set and CONTROL on the either set, in alternate rounds,
+  // and the first two blocks after each release are ones whose results
+  // differ between the two settings.
+  task automatic run_reset_write();
+    logic [16:0] old_setting;
+    logic [16:0] new_setting;
+    int differing [$];
+    pt_mode = 2;
+    vout_ready_percent = 90;
+    for (int round = 0; round < 8; round++) begin
+      if (round % 2 == 0) begin
+        load_inputs("thr_change");
+        read_value({`MVR_CASES, "thr_change/threshold.hex"}, threshold_main);
+        read_expectations({`MVR_CASES, "thr_change/vout.hex"}, 0);
+        read_value({`MVR_CASES, "thr_change/alt_threshold.hex"}, threshold_other);
+        read_expectations({`MVR_CASES, "thr_change/vout_alt.hex"}, 1);
+        either_other = 1'b0;
+        other_valid = 1;
+      end else begin
+        load_either();
+      end
+      old_setting = {either_main, threshold_main};
+      new_setting = {either_other, threshold_other};
+      if ((round / 2) % 2 == 1) begin
+        old_setting = new_setting;
+        new_setting = {either_main, threshold_main};
+      end
+      differing.delete();
+      for (int e = 0; e < entries; e++) begin
+        if (expect_main[e] != expect_other[e])
+          differing.push_back(e);
+      end
+      lead_entries.delete();
+      repeat (2)
+        lead_entries.push_back(differing[$urandom % differing.size()]);
+
+      // Old setting landed, blocks running with it
+      ring_write(3'd1, old_setting[15:0], 4'd0);
+      ring_write(3'd5, {15'($urandom), old_setting[16]}, 4'd0);
+      ring_cycles(20);
+      epoch_now = epoch_time.size() - 1;
+      set_items(SET_ENTRIES);
+      traffic_on = 1;
+      wait_results(out_count + 2 + $urandom % 6, 4000, $sformatf("before core reset %0d", round));
+
+      // New setting written in the core reset
+      clk_phase();
+      rst_n = 1'b0;
+      set_items(4 + $urandom % 5);
+      ring_cycles(20 + $urandom % 21);
+      ring_acquire();
+      ring_frame(1'b1, 3'd1, new_setting[15:0], 4'd0, 1'b1);
+      ring_frame(1'b1, 3'd5, {15'($urandom), new_setting[16]}, 4'd0, 1'b1);
+      ring_busy = 0;
+      epoch_now = epoch_time.size() - 1;
+      ring_cycles(20 + $urandom % 21);
+      clk_phase();
+      rst_n = 1'b1;
+      wait_results(item_limit, 3000, $sformatf("after core reset %0d", round));
+    end
+    lead_entries.delete();
+    final_status();
+  endtask
+
+  // Ring resets of 40 to 124 ring cycles at random moments, with results
+  // flowing at full rate, most of them singular. From the first ring cycle
+  // at which the node serves again, VECTORS and SINGULAR are read back to
+  // back, and every read must hold each vout transfer made 20 ring cycles or
+  // more before it. THRESHOLD is written again after the reads.
+  task automatic run_status_reset();
+    load_inputs("thr_change");
+    read_value({`MVR_CASES, "thr_change/alt_threshold.hex"}, threshold_main);
+    read_expectations({`MVR_CASES, "thr_change/vout_alt.hex"}, 0);
+    threshold_other = 16'h0000;
+    read_expectations({`MVR_CASES, "thr_change/vout_zero.hex"}, 1);
+    other_valid = 1;
+    pt_mode = 2;
+    status_bound_ns = 20.0 * ring_period;
+    reset_epoch_at_release = 1;
+    configure(threshold_main);
+    set_items(600);
+    traffic_on = 1;
+    wait_results(8, 2000, "before the first ring reset");
+    for (int round = 0; round < 6; round++) begin
+      ring_acquire();
+      #(ring_period * real'($urandom % 1000) / 1000.0);
+      ring_rst_n = 1'b0;
+      #((40 + $urandom % 85) * ring_period);
+      @(negedge ring_clk);
+      #(ring_period / 4.0);
+      ring_rst_n = 1'b1;
+
+      // The node's reset synchronizer lets go at the second edge, so the
+      // first header is driven after it
+      @(posedge ring_clk);
+      @(posedge ring_clk);
+      for (int frame = 0; frame < 24; frame++)
+        ring_frame(1'b0, frame % 2 == 0 ? 3'd2 : 3'd3, 16'($urandom), 4'd0, frame == 23);
+      ring_frame(1'b1, 3'd1, threshold_main, 4'd0, 1'b1);
+      ring_busy = 0;
+      ring_cycles(20 + $urandom % 40);
+    end
+    item_limit = (next_item[WIN] > next_item[CUR] ? next_item[WIN] : next_item[CUR]) + 16;
+    allow(item_limit);
+    finish_traffic(10000);
+    final_status();
+    $display("run %s: a count read first at most %0.1f ring cycles after a ring reset", test_name,
+             first_count_latest / ring_period);
+  endtask
+
   // Power-up and dispatch
   initial begin : main
     real period_arg;
@@ -1672,6 +1905,11 @@ module mvr_tb;
     assembly_bound = 0;
     report_either = 0;
     singular_expected = -1;
+    status_bound_ns = 0;
+    reset_epoch_at_release = 0;
+    reset_epoch = 0;
+    first_count_release = -1;
+    first_count_latest = 0;
     entries = SET_ENTRIES;
     set_base = 0;
     set_count = SET_ENTRIES;
@@ -1806,6 +2044,9 @@ module mvr_tb;
       "either_change": run_either_change();
       "either_flight": run_either_flight();
       "either_resets": run_either_resets();
+      "startup": run_startup();
+      "reset_write": run_reset_write();
+      "status_reset": run_status_reset();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 

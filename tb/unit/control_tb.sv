@@ -674,6 +674,33 @@ module control_tb;
     end
   end
 
+  // The configuration holding register must stay still while either stage
+  // of the core's request synchronizer holds a request that the core has not
+  // acknowledged, because the core may capture it at any clk edge then. The
+  // register moves only on ring_clk, so each edge compares its value after
+  // the edge with the value and the request held before it.
+  int held_edges = 0;
+  int held_reset_edges = 0;
+
+  always @(posedge ring_clk iff settled) begin
+    logic [16:0] hold_before;
+    bit          request_held;
+    hold_before = u_registers.config_hold;
+    request_held = (u_registers.config_request_sync.meta || u_registers.config_request_sync.q)
+                   && !u_registers.config_acknowledge;
+    #0.001;
+    if (request_held) begin
+      held_edges++;
+      if (!ring_core_rst_n) begin
+        held_reset_edges++;
+      end
+      if (u_registers.config_hold !== hold_before) begin
+        fail($sformatf("config_hold changed from %h to %h while the core held an unacknowledged request",
+                       hold_before, u_registers.config_hold));
+      end
+    end
+  end
+
   function automatic bit status_value_seen(input logic [15:0] value, input bit singular);
     if (value == 16'h0000) begin
       return 1'b1;
@@ -759,6 +786,83 @@ module control_tb;
       @(posedge ring_clk);
     end
     ring_resetting = 1'b0;
+  endtask
+
+  // Edge times and periods, for resets placed against both clocks
+  realtime clk_rise = 0;
+  realtime clk_period_ns = 0;
+  realtime ring_rise = 0;
+  realtime ring_period_ns = 0;
+
+  always @(posedge clk) begin
+    if (clk_rise > 0) begin
+      clk_period_ns = $realtime - clk_rise;
+    end
+    clk_rise = $realtime;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rise > 0) begin
+      ring_period_ns = $realtime - ring_rise;
+    end
+    ring_rise = $realtime;
+  end
+
+  // A ring reset just after a core reset. With THRESHOLD landed, rst_n is
+  // held low for at least 300 ns and released after a clk edge chosen so that
+  // a ring edge comes 0.5 to 6 ns before the clk edge at which the core
+  // acknowledges the open request, while its synchronizer holds that request.
+  // ring_rst_n is asserted 1 to 4 ns ahead of that ring edge.
+  task automatic ring_reset_at_capture(input logic [15:0] threshold);
+    realtime capture_at;
+    realtime ring_edge;
+    realtime gap;
+    realtime lead;
+    int      reset_edges;
+    int      searched;
+    ring_frame(4'd0, 1'b1, 3'd1, threshold);
+    ring_idle(2);
+    wait_config("before the core reset");
+    reset_edges = held_reset_edges;
+    gap = $urandom_range(45, 5) / 10.0;
+    lead = $urandom_range(40, 10) / 10.0;
+
+    @(negedge clk);
+    rst_n_in = 1'b0;
+    #300;
+
+    // The reset synchronizer lets go two clk edges after the release, and the
+    // request synchronizer and the acknowledge take three more
+    searched = 0;
+    do begin
+      @(posedge clk);
+      searched++;
+      capture_at = $realtime + 5 * clk_period_ns;
+      ring_edge = ring_rise + ring_period_ns * $ceil((capture_at - gap - 1.5 - ring_rise) / ring_period_ns);
+    end while (capture_at - ring_edge < gap && searched < 400);
+    if (searched >= 400) begin
+      fail("no clk edge found for the core reset's release");
+    end
+    #1;
+    rst_n_in = 1'b1;
+    raw_release_edges = 0;
+
+    #(ring_edge - lead - $realtime);
+    ring_resetting = 1'b1;
+    ring_rst_n_in = 1'b0;
+    repeat ($urandom_range(6, 4)) begin
+      @(posedge ring_clk);
+    end
+    #($urandom_range(30000, 0) / 1000.0);
+    ring_rst_n_in = 1'b1;
+    repeat (3) begin
+      @(posedge ring_clk);
+    end
+    ring_resetting = 1'b0;
+    if (held_reset_edges == reset_edges) begin
+      fail("no ring edge in the ring reset found the core holding the open request");
+    end
+    wait_config("after the ring reset at the capture");
   endtask
 
   task automatic wait_clk(input int cycles);
@@ -979,8 +1083,15 @@ module control_tb;
       fail($sformatf("SINGULAR %0d, counter %0d", value, stat_singular));
     end
 
+    // ring resets as the core takes the open request after a core reset
+    ring_reset_at_capture(16'hABCD);
+    repeat (3) begin
+      ring_reset_at_capture(16'($urandom_range(65535, 1)));
+    end
+
     $display("blocks %0d, refined vectors %0d (%0d singular), %0d keeping the first offset, bus beats %0d, ring beats %0d, status reads %0d",
              started_total, transfers, singular_transfers, kept_blocks, pt_beats, ring_beats, status_reads);
+    $display("configuration requests held across %0d ring edges, %0d of them in a ring reset", held_edges, held_reset_edges);
     if (errors != 0) begin
       $fatal(1, "FAIL: %0d errors", errors);
     end

@@ -475,7 +475,7 @@ with the project's own checks counts as signed off.
     make CONFIG=lean synth equiv place-trial  # the lean configuration, under build/lean
     make place           # floorplan, scan, placement
     make gds             # clock tree, routing, final database and GDS
-    make bench           # the seventeen bench runs of tests/bench_runs.txt in Verilator
+    make bench           # the twenty bench runs of tests/bench_runs.txt in Verilator
     make bench-lanes8    # the workload and a core reset run at LANES = 8
     make bench-thr-max   # two runs on the thr_max set, at threshold 65535 and between 65535 and 0
     make equiv-mutants   # proofs that surviving mutants 13 and 21 change no port
@@ -495,7 +495,7 @@ with the project's own checks counts as signed off.
     make eco-faults      # the metal-only stage on its fault lists
     make release-netlist # release 1.6 synthesized from its commit and compared with the full configuration
     make release-def     # the final DEF, names restored, against release 1.6's checksum
-    make bench-lean      # the seventeen runs and room in the lean configuration (bench-room: room in the full one)
+    make bench-lean      # the twenty runs and room in the lean configuration (bench-room: room in the full one)
     make unit-lean       # the unit testbenches, lean
     make bench-lean-netlist  # sign-off's twelve runs on the lean synthesized netlist
     make lean-mutants    # the lean configuration's targeted mutants, each caught or proved
@@ -503,7 +503,7 @@ with the project's own checks counts as signed off.
     make ci              # what CI runs
 
 The test command is `make ci` (called by `.ci/run`). It runs the model tests,
-the three unit testbenches (`make unit`), all seventeen bench runs
+the three unit testbenches (`make unit`), all twenty bench runs
 (`make bench`), the workload and core reset bench runs at eight lanes
 (`make bench-lanes8`), the two runs at threshold 65535
 (`make bench-thr-max`), the proofs of two surviving mutants
