@@ -1,12 +1,142 @@
 ECOs
 ====
 
-The refiner's function has changed twice after its first sign-off, each
-time on the routed database of the release before, so that the rest of the
-layout stays as it was signed off. Release 1.1 changed the result of a block
-whose second pass alone is singular, as an ECO on the 1.0 layout. Release
-1.4 adds ``REVISION`` and ``CONTROL`` to the ring and lets software choose
-between the two rules, by metal alone from the 1.3 spare cells.
+The refiner's function has changed three times after its first sign-off,
+each time on the routed database of the release before, so that the rest of
+the layout stays as it was signed off. Release 1.1 changed the result of a
+block whose second pass alone is singular, as an ECO on the 1.0 layout.
+Release 1.4 adds ``REVISION`` and ``CONTROL`` to the ring and lets software
+choose between the two rules, by metal alone from the 1.3 spare cells.
+Release 1.7 mends the register crossings after a reset of either side, by
+metal alone from the 1.6 spare cells.
+
+Release 1.7
+-----------
+
+Release 1.7 changes ``mvr_registers`` alone. After a reset, each side of
+the two handshakes now waits until its synchronizers hold values sampled
+after the reset before it captures or loads (interface, sections "Resets"
+and "Clocks"):
+
+* the ring side counts three ``ring_clk`` cycles after ``ring_rst_n``
+  (``ring_settle_count``). Until then the configuration sender takes its
+  acknowledge as high (``config_acknowledge_seen``), so the holding register
+  stays still through a ring reset and the three cycles after it, and the
+  status receiver acknowledges a request without capturing it;
+* the core side's configuration receiver captures only once the status
+  sender has left its 32-cycle settle state after ``rst_n``.
+
+A request that a side finds open after its own reset was loaded before that
+reset, so it is acknowledged without a capture, and the sender loads its
+register again and sends a new transfer. ``cfg_valid`` is set by a capture
+only, so no block starts on a configuration from before a core reset.
+
+The sources hold the mended RTL. The layout's base is release 1.6's:
+``eco/1.7/base.patch`` takes a copy of ``mvr_registers.sv`` back to 1.6, the
+flow lays out the synthesis of that copy, and ``make release-def`` finds
+1.6's DEF. The stage then applies ``eco/1.7/changes.tcl`` to that routed
+database (``make release-layout``, into ``build/release``), and sign-off
+judges the result as release 1.7 with ``signoff/mvr.toml``, whose
+``[frozen]`` table starts from the 1.6 DEF, keeps base layers, pins, pin
+order, outline, ports and the grid's top layers, and allows no cell to be
+added, removed or resized. ``REVISION`` still reads 0x0104.
+
+Synthesized difference
+~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of the mended RTL adds two registers,
+``u_registers.ring_settle_count[1:0]`` (``dfrbpq_1``), to 1.6's 4,034, and
+gives 31,294 standard cells against 31,130. As for 1.4, synthesis optimizes
+the whole netlist afresh, so the count says little about the change. On the
+layout's own nets the change needs one new term in four places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout net or cell
+     - Function in 1.6
+     - Change
+   * - ``u_registers.config_acknowledge_sync.q`` into ``_54254_``,
+       ``_54340_`` and ``_54342_``
+     - the synchronized acknowledge in the sender's state machine and load
+     - replaced by ``config_acknowledge_seen``, the acknowledge or a ring
+       side not yet settled
+   * - ``_28285_`` (``nor2b``), pin A
+     - ``status_acknowledge``; the gate gives the status capture
+     - ``status_acknowledge`` or a ring side not yet settled
+   * - ``_28136_`` (``nor2b``), pin A
+     - ``config_acknowledge``; the gate gives the configuration capture,
+       which every capture-enabled cell takes through ``_01148_``
+     - ``config_acknowledge`` or ``_27340_``
+   * - ``_27340_`` (``_54328_``, ``nor2``)
+     - ``status_state == SEND_SETTLE``
+     - unchanged, one load more
+
+Mapping onto spares
+~~~~~~~~~~~~~~~~~~~
+
+The list uses 12 spares in three clusters near the registers along the
+north edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Place (um)
+     - Used
+     - What the spares carry
+   * - c39
+     - 315, 1,251
+     - 7
+     - both flops of the count, on the ring leaves 6 and 5 of their chain
+       neighbours, their next state (an ``o21ai`` as NAND2 with an
+       inverter, and a ``mux2`` as OR2), the ``nand2`` for the unsettled
+       state and a ``buf_2`` that takes it 250 um east
+   * - c46
+     - 255, 1,285
+     - 2
+     - the status capture's ``mux2`` as OR2, and a ``buf_2`` that takes
+       ``_27340_`` 330 um east
+   * - c47
+     - 575, 1,304
+     - 3
+     - the sender's ``mux2`` as OR2 for ``config_acknowledge_seen``, and a
+       ``nor2`` with an inverter for the configuration capture
+
+``ring_settle_count[0]`` enters chain 7 after ``u_ring_node.ring_out_data[6]``
+and ``ring_settle_count[1]`` after ``u_registers.vectors[6]``, so chain 7
+holds 102 flops. The flops keep their spare names (``spare_c39_0`` and
+``spare_c39_1``), and ``register_map.txt`` beside the DEF, copied into the
+hand-off, names their registers.
+
+Result
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - spares used
+     - 12, 10 gates and 2 flops, in 3 clusters
+   * - pins moved, new nets, nets routed again
+     - 49, 12, 33
+   * - router violations, antenna violations, wiring faults
+     - 0, 0, 0
+   * - run time of the stage
+     - under 30 s
+   * - masks changed against 1.6
+     - Metal2 to Metal5 and Via1 to Via4, on 33 nets
+   * - masks unchanged
+     - base layers, Metal1, TopVia1, TopMetal1, TopVia2, TopMetal2
+   * - ``make release-equiv``
+     - the layout netlist equals the synthesis of the mended RTL, register
+       by register with ``scan_en`` at 0
+   * - ``make release-netlist-checksum``, ``make release-def``
+     - the base netlist and DEF are 1.6's
+
+The run record (``runs/2026-12-26-release-1.7.rst``) gives the sign-off
+figures.
 
 Release 1.1
 -----------
