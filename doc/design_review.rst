@@ -118,11 +118,20 @@ in the lean trial's run record.
      - medium
      - The configuration crossing breaks when one side resets alone: a ring
        reset during a capture could give a mix of old and default bits.
-     - Transfer data comes from a holding register that loads only while no
-       request is open and is not reset. The whole configuration is sent
-       again continuously, and no block starts until it has landed.
-     - runs ``ring_reset`` (reset in each cycle of a transfer) and
-       ``core_reset`` (core reset after a non-default write)
+     - Transfer data comes from a holding register that is not reset and
+       loads only while no request is open and its side has settled after a
+       reset, so it stays still through a ring reset and three ring cycles
+       after it. Each receiver captures only once its own side has settled,
+       and acknowledges without a capture a request that it finds open
+       before then, so the sender loads and sends again. The whole
+       configuration is sent again continuously, and after a core reset no
+       block starts until a transfer loaded after the release has landed.
+     - runs ``ring_reset`` (reset in each cycle of a transfer),
+       ``core_reset`` (core reset after a non-default write), ``startup``
+       and ``reset_write`` (writes while the core is in reset) and
+       ``status_reset`` (status reads from the first cycle after a ring
+       reset); the control unit bench's check that the holding register
+       stays still while the core holds an unacknowledged request
    * - R8
      - medium
      - A singular system can give a slightly negative determinant, which read
@@ -585,10 +594,11 @@ in the lean trial's run record.
      - medium
      - A ring reset with the bit at 1. ``CONTROL`` returns to 0 at once, but
        the core copy keeps 1 until the reset value's transfer lands, so the
-       results assembled in those few ring cycles still follow the 1.0 rule.
+       results assembled until then still follow the 1.0 rule.
      - Kept, as for the threshold (row S2): the core runs on its last landed
-       configuration and takes the reset value when its transfer lands. The
-       specification and the interface say so.
+       configuration and takes the reset value when its transfer lands, at
+       most 6 ring cycles and 3 core cycles after the ring reset's release.
+       The specification and the interface say so.
      - runs ``registers`` (ring reset with the bit set, ``CONTROL`` reads 0)
        and ``either_resets``
    * - M3
@@ -596,19 +606,21 @@ in the lean trial's run record.
      - A core reset with the bit at 1. The core copy resets to 0 while
        ``CONTROL`` holds 1, so a block could follow the 1.1 rule although
        software chose the 1.0 rule.
-     - The ring side sends the holding register again continually, so the
-       copy returns to ``CONTROL``'s value with the next transfer, and after a
-       core reset no block starts until the configuration has landed.
-     - run ``either_resets`` (core resets at each cycle of the frame and at
-       each offset of a transfer that changes the bit)
+     - The core takes no transfer during its 32-cycle wait after the reset,
+       so the copy returns to ``CONTROL``'s value with the first transfer
+       loaded after the release, and no block starts until it has landed.
+     - runs ``either_resets`` (core resets at each cycle of the frame and at
+       each offset of a transfer that changes the bit) and ``startup`` and
+       ``reset_write`` (``CONTROL`` written while the core is in reset)
    * - M4
      - high
      - The holding register while a request is open. Had bit 16 loaded
        while the core may capture it, the core could take a new bit with an
        old threshold, or a bit that is changing.
      - Bit 16 loads under the threshold bits' enable, only while no request
-       is open. A ``CONTROL`` write during an open request waits in
-       ``CONTROL`` and goes with the next transfer.
+       is open and the ring side has settled after a reset. A ``CONTROL``
+       write during an open request waits in ``CONTROL`` and goes with the
+       next transfer.
      - the RTL assertion ``threshold_captured``, which now compares both
        fields with the holding register; sign-off's crossings check on
        mvr-1.4 (holding register to ``cfg_singular_either``, qualified, in
@@ -643,8 +655,11 @@ in the lean trial's run record.
        while it waits, which would keep bit 16 at 0, and on a reset net a
        ring reset could change the bit while the core captures it (row R7).
      - The reset pin goes to the constant 1 (``net1006``) of the other
-       holding bits. The holding register has no reset.
-     - ``make r14-equiv-layout``
+       holding bits. The holding register has no reset, and from release 1.7
+       it does not load during a ring reset or the three ring cycles after
+       it.
+     - ``make r14-equiv-layout``; the control unit bench's holding register
+       check
    * - M8
      - medium
      - The fanout limit. ``reg_address[0]`` had room for one more load only,
