@@ -513,3 +513,54 @@ out of these names are release 1.6's, checksum for checksum, and its GDS has
 1.6's geometry. Chip scripts that name a macro instance (memory test lists,
 parasitic or LVS name maps) must take the new paths with a hand-off from this
 RTL.
+
+Release 1.7
+-----------
+
+Release 1.7 is the release 1.6 layout with the register crossings mended by
+metal alone (ECO notes, section "Release 1.7"). After a reset of either
+side, each side of the configuration and status handshakes waits until its
+synchronizers have settled before it captures or loads, so a transfer that
+lands after a reset was loaded after it (interface, sections "Resets" and
+"Clocks"). For the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Against 1.6
+   * - outline, pins, supply taps, LEF abstract, base layers, Metal1 and the
+       grid's top layers (TopVia1 to TopMetal2)
+     - unchanged
+   * - Metal2 to Metal5 and Via1 to Via4
+     - changed on 33 nets along the north edge
+   * - GDS, DEF, netlist, SPEF and Liberty at three corners
+     - new; the SDC is unchanged
+   * - cells
+     - none added, removed or resized; 12 spares in clusters c39, c46 and
+       c47 take on the change, among them 2 flops
+   * - scan chains
+     - chain 7 (``ring_clk``) holds 102 flops, with
+       ``ring_settle_count[0]`` after ``u_ring_node.ring_out_data[6]`` and
+       ``ring_settle_count[1]`` after ``u_registers.vectors[6]``; every test
+       pattern of chain 7 must be made again
+   * - register names
+     - the two new flops keep their instance names ``spare_c39_0`` and
+       ``spare_c39_1``; ``mvr_register_map.txt`` in the hand-off names
+       their registers
+   * - after ``rst_n``
+     - the configuration lands with the first transfer loaded after the
+       release, at most 7 ``ring_clk`` plus 37 ``clk`` cycles later, and
+       holds every write made before the release
+   * - after ``ring_rst_n``
+     - ``VECTORS`` and ``SINGULAR`` read 0 until a snapshot loaded after
+       the release lands
+   * - ``REVISION`` (0x0104), ports, formats, register map, port budgets,
+       clocks and modes
+     - unchanged
+
+On release 1.6 a ``THRESHOLD`` or ``CONTROL`` write made while ``rst_n``
+held the core landed one handshake after the release, so the first blocks
+could run with the values from before the write. From 1.7 the first block
+after the release uses it. ``REVISION`` reads 0x0104 on both, so software
+cannot tell them apart by the register.
