@@ -1,20 +1,20 @@
 name,figure,value
 mvr,bench_cycles,17261
 mvr,bench_cycles_per_vector,32
-mvr,cell_area_um2,634953
+mvr,cell_area_um2,634797
 mvr,core_area_um2,2.70732e+06
 mvr,die_area_um2,2.85536e+06
-mvr,excepted_endpoints,2578
+mvr,excepted_endpoints,2588
 mvr,exceptions,16
-mvr,hold_slack_ns,0.065156
+mvr,hold_slack_ns,0.022216
 mvr,max_delays_ns,46.666
 mvr,multicycles,3
 mvr,period_ns,6.666
-mvr,power_mw,40.1489
+mvr,power_mw,40.0247
 mvr,setup_slack_ns,0.265072
-mvr,synth_cells,31130
-mvr,timed_endpoints,24196
-mvr,wire_length_um,3.47539e+06
+mvr,synth_cells,31294
+mvr,timed_endpoints,24210
+mvr,wire_length_um,3.47699e+06
 mvr-1.4,bench_cycles,17197
 mvr-1.4,bench_cycles_per_vector,32
 mvr-1.4,cell_area_um2,632719
