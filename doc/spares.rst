@@ -234,7 +234,8 @@ Spares in use
 
 A change that builds new logic from spares lists them in its change list
 with ``use_gate`` and ``use_flop``, as release 1.4 does in
-``eco/1.4/changes.tcl`` (commit 2930f6a). A used flop is found under the
+``eco/1.4/changes.tcl`` (commit 2930f6a) and release 1.7 in
+``eco/1.7/changes.tcl``. A used flop is found under the
 register's name if the change gave it that name, and under its spare name
 otherwise, as in release 1.4; a flop that keeps its spare name must drive a
 net from its output and have its clock off the tie. The spare report reads
@@ -265,7 +266,10 @@ nearest cluster that still has a free flop. That last figure is for the
 next change and is not held to the 200 um limit. On the 1.4 layout 41 spares
 are used in six clusters (533 um2, 3 of them flops), c04 has no free flop
 left, and the worst register is 331.5 um from a free flop, with 60 beyond
-200 um.
+200 um. On the 1.7 layout, release 1.6's with ``eco/1.7/changes.tcl``, 12
+spares are used in clusters c39, c46 and c47 (234 um2, 2 of them flops), c39
+has no free flop left, and the worst register is 182.8 um from a free flop,
+with none beyond 200 um.
 
 For release 1.4, ``make r14-spare-image`` drew
 ``build/r14/layout/spares_used.png`` with the used cells in magenta and a
