@@ -1175,8 +1175,9 @@ The lean configuration's RTL must leave the full configuration as released.
 The only change that synthesis sees is the generate block ``memory`` in both
 memory wrappers, which puts each macro one scope deeper
 (``u_window_cache.win_bank0.memory.macro`` where 1.6 has
-``u_window_cache.win_bank0.macro``). Three targets hold the full
-configuration to release 1.6:
+``u_window_cache.win_bank0.macro``). From release 1.7 the layout's base is
+synthesized from the sources with the registers unit taken back to 1.6
+(``eco/1.7/base.patch``), and three targets hold that base to release 1.6:
 
 * ``make release-netlist`` extracts the RTL, constraints and synthesis script
   of the release commit (2aa14c7), synthesizes them again, and compares the
@@ -1203,6 +1204,32 @@ equivalence run on that netlist with a NAND turned into a NOR ended with no
 proof (exit 2), which the target takes as a failure. The two checksum
 targets failed on a netlist with one changed cell and on a DEF with one
 added space.
+
+Release 1.7 checks
+~~~~~~~~~~~~~~~~~~
+
+Release 1.7 changes the release 1.6 layout by metal alone. Besides sign-off,
+whose ``frozen`` check and goals hold base layers, pins, pin order,
+outline, ports and the grid's top layers to the 1.6 DEF with no cell added,
+removed or resized:
+
+* ``make release-equiv`` renames the two used spare flops to their
+  registers by the stage's map and proves the layout's netlist equal to the
+  synthesis of the sources, register by register with ``scan_en`` at 0.
+  With ``make equiv`` this ties the layout to the mended RTL.
+* The metal-only stage's own checks pass on the change list (one driver and
+  at most eight loads on every touched net, the new flops' clock roots
+  equal to their chain neighbours', every clock gate's test enable on
+  ``test_mode``), and ``scripts/layer_changes.py`` finds only Metal2 to
+  Metal5 and Via1 to Via4 changed.
+* The spare report with ``--changes eco/1.7/changes.tcl`` checks the used
+  spares, and the scan shift check runs on the 1.7 netlist, whose chain 7
+  holds 102 flops.
+* The three bench runs and the control unit bench's check on the holding
+  register (section "Top-level bench" and the unit benches) fail on the 1.6
+  RTL and pass on 1.7's in both configurations. The base patch, applied
+  with ``-F0``, stops the build if the registers unit moves away from the
+  text that it reverts.
 
 Lean configuration
 ------------------
@@ -1393,7 +1420,18 @@ Known weaknesses
 * A status read is accepted against any count of its window and may be torn
   between two snapshots, so a late or early snapshot of a few cycles passes.
 * Blocks near a threshold write may take either value. A crossing that
-  delivered the threshold a few ring cycles late would not be seen.
+  delivered the threshold a few ring cycles late would not be seen by the
+  runs other than the three of the register crossings across resets.
+* After a core reset the bench accepts either count in ``VECTORS`` and
+  ``SINGULAR``, although the interface states that ``rst_n`` clears them.
+* In ``reset_write`` a ``CONTROL`` write during a core reset lands before
+  any result is assembled even on the 1.6 RTL, so only its ``THRESHOLD``
+  rounds catch the stale transfer. ``startup`` writes the ``either`` set's
+  threshold, 8919, since no case set has results for a higher threshold
+  with ``SINGULAR_EITHER`` set.
+* The core side's wait after a reset is the status sender's settle state,
+  so a fault that shortened that state would shorten both waits. No mutant
+  of that state has been run against the new runs.
 * The precision blocks are noise found by search. Each is sensitive to the
   one dropped bit that it was chosen for, and other faults in the solver rest
   on the remaining sets.
