@@ -1430,8 +1430,10 @@ Known weaknesses
   threshold, 8919, since no case set has results for a higher threshold
   with ``SINGULAR_EITHER`` set.
 * The core side's wait after a reset is the status sender's settle state,
-  so a fault that shortened that state would shorten both waits. No mutant
-  of that state has been run against the new runs.
+  so a fault that shortens that state shortens both waits. A copy with the
+  wait cut to 2 cycles fails ``startup`` and ``reset_write`` on their first
+  result, as the 1.6 RTL does, and passes ``core_reset``; that copy was
+  run once by hand and is not among the targeted mutants.
 * The precision blocks are noise found by search. Each is sensitive to the
   one dropped bit that it was chosen for, and other faults in the solver rest
   on the remaining sets.
