@@ -82,7 +82,8 @@ Bench runs
 Every run compares each refined vector with the model's word for the
 threshold the block used, follows the pass-through bus and the ring node
 beat by beat, checks every status read against the counts of a window of
-20 ring cycles and 64 ``clk`` cycles, and checks that readies and valids are
+20 ring cycles and 64 ``clk`` cycles (``status_reset`` holds them to the
+interface's bounds instead), and checks that readies and valids are
 low in reset and known outside it. The runs are named after their plusargs
 and listed in ``tests/bench_runs.txt``. ``make bench`` runs all 20 of them at
 the core clock's period from the design description (6.666 ns from release
@@ -166,20 +167,30 @@ the core clock's period from the design description (6.666 ns from release
        ``rst_n`` released 20 to 60 ring cycles after that with blocks offered.
        Every block must use the written values, and the first two are a
        block singular in its first pass only at 8919 and one singular in its
-       second pass alone
+       second pass alone. The first configuration must land with the written
+       values within 7 ``ring_clk`` cycles plus 37 ``clk`` cycles of the
+       release (505.9 ns)
    * - ``reset_write``, seed 22
      - thr_change at 1571 and 33217, either
      - eight core resets in traffic, with ``THRESHOLD`` (thr_change) or
        ``CONTROL`` (either) changed 20 to 40 ring cycles into the reset and
        the reset released 20 to 40 ring cycles after the write. Every block
-       after the release must use the new value
+       after the release must use the new value, which must land within 7
+       ``ring_clk`` cycles plus 37 ``clk`` cycles of the release. Each write
+       of the old value in traffic must land within 7 ``ring_clk`` cycles
+       plus 3 ``clk`` cycles of the ring edge that takes its beat 2
+       (279.3 ns)
    * - ``status_reset``, seed 23
      - thr_change at 33217 and 0
      - six ring resets of 40 to 124 ring cycles at full rate, each followed
-       by ``VECTORS`` and ``SINGULAR`` read back to back from the first ring
-       cycle that the node serves. Each read must hold every ``vout``
-       transfer made 20 ring cycles or more before it, and may read 0 only
-       within 20 ring cycles of the release
+       by ``VECTORS`` and ``SINGULAR`` read back to back from the first,
+       second or third ring cycle that the node serves, in turn. Each read
+       must hold every ``vout`` transfer made 9 ring cycles or more before
+       the ring edge that takes its beat 1, and may read 0 only if that edge
+       comes within 11 ring cycles of the release. The reset values must
+       land in the core within 6 ``ring_clk`` cycles plus 3 ``clk`` cycles of
+       the release (242.2 ns), and ``THRESHOLD``, written again after the
+       reads, within 279.3 ns of its beat 2
 
 Sign-off's bench takes at most 12 runs, the design description's:
 ``workload``, ``quarter``, ``idle``, ``special``, ``special_thr``,
@@ -315,6 +326,116 @@ An interior gradient is at most 255 and an edge one 510, so ``Sxx`` and
 ``abs(Sxy)`` at most the larger of ``Sxx`` and ``Syy``. All lie below 2^23,
 so ``e`` is at most 8 and ``k`` at most 29, which gives 45. No input reaches
 the clamp at 15.
+
+Crossing bounds
+~~~~~~~~~~~~~~~
+
+``startup``, ``reset_write`` and ``status_reset`` hold the register
+crossings to the bounds of the interface (sections "Register ring", "Where
+requests meet" and "Resets"). A landing in the core shows at no port, so
+these runs read the registers unit of the RTL. The core captures a transfer
+at the ``clk`` edge where ``config_acknowledge`` rises while
+``core_settled`` is high, and ``cfg_threshold`` and
+``cfg_singular_either`` give the value it took. The bench reads them only
+when ``MVR_CORE_PROBE`` is defined, which ``scripts/run_bench.sh`` and the
+lean mutants' builds do, because a flattened netlist has no such names and
+sign-off's bench rules forbid reaching inside the design. Built without it,
+the three runs fail.
+
+Each bound is timed from the point where the interface sets it: the release
+of ``rst_n`` or ``ring_rst_n`` at the port, the ring edge that takes beat 2
+of a write, or the one that takes beat 1 of a read, which is where the node
+samples the register. The simulator rounds each half period to 1 ps, so the
+ring clock runs at 37.038 ns rather than 37.037 ns. Over 7 cycles that is
+7 ps, which matters because a write can land within 0.1 ns of its bound, so
+the bench takes both periods as they run.
+
+The figures below are the worst that the RTL can give in these runs, worked
+out from the handshakes, and the largest that the committed seeds and seeds
+100 to 110 gave, in both configurations (all 72 runs passed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Interface
+     - RTL in these runs
+     - Largest seen
+   * - first configuration after ``rst_n``
+     - 505.9 ns
+     - 7 ring + 7.45 clk, 308.9 ns
+     - 296.3 ns
+   * - first configuration after ``ring_rst_n``
+     - 242.2 ns
+     - 5.25 ring + 3 clk, 214.4 ns
+     - 214.4 ns
+   * - write in traffic
+     - 279.3 ns
+     - 7 ring + 3 clk, 279.3 ns
+     - 279.2 ns
+   * - oldest transfer left out of a read
+     - under 9 ring
+     - under 9 ring - 2 clk, 8.64 ring
+     - 8.64 ring
+   * - first read of a count after ``ring_rst_n``
+     - 0 allowed up to 11 ring
+     - snapshot lands at the 11th edge, 10.25 ring
+     - 0 read at 10.25 ring, a count at 11.25
+
+A write can just miss a load of the holding register, which then loads 7
+ring cycles later, and the core captures on the third ``clk`` edge after
+that, so the bound is reached. The status handshake takes 6 ring cycles. A
+snapshot is loaded 3 to 4 ``clk`` cycles after the ring edge 3 cycles
+before its capture, holds the transfers made up to 2 ``clk`` cycles before
+its load, and is read until the next capture, so a read leaves out no
+transfer older than 9 ring cycles less 2 ``clk`` cycles. After a ring reset
+the core's open request is acknowledged without a capture at the fifth ring
+edge, and the first snapshot loaded after the release lands at the
+eleventh. The bench releases ``ring_rst_n`` a quarter period before an edge,
+so the reset values and that snapshot land 0.75 ring cycles inside their
+bounds.
+
+The bound after ``rst_n`` is not reached. The core resets of these runs are
+long, so the ring side waits with its request open, the core acknowledges it
+without a capture at the fifth ``clk`` edge after the release, and the next
+load comes 7 ring cycles later. The last 29 ``clk`` cycles of the bound are
+for a transfer that reaches the core just as its wait ends, which no run
+arranges.
+
+Each change below, made in a copy of ``rtl/mvr_registers.sv``, failed the
+runs named at their own seeds and at each of seeds 100 to 110, and passed
+the rest of the three at all of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Fails
+     - Errors seen
+   * - ring side settled one cycle later (a 3-bit count to 4)
+     - ``status_reset``
+     - ``the first configuration landed 248.2 ns after the release of
+       ring_rst_n, over 242.2 ns``
+   * - configuration request raised one ring cycle after the load
+     - ``reset_write``, ``status_reset``
+     - ``threshold 81c1, SINGULAR_EITHER, written 281.3 ns before, has not
+       landed in the core``
+   * - status acknowledge falling one ring cycle late
+     - ``status_reset``
+     - ``register 2 reads 0 11.25 ring cycles after the ring reset`` and
+       ``register 3 reads 40 25.25 ring cycles after the ring reset, count
+       41 9 ring cycles before the read``
+   * - core wait of 64 ``clk`` cycles
+     - ``startup``, ``reset_write``
+     - ``no configuration landed in the core within 505.9 ns of the release
+       of rst_n``
+
+With the windows that these runs had before (20 ring cycles, and the
+results alone for the landings), all four copies passed all three runs at
+their own seeds. The
+two one-cycle changes to the configuration side leave ``startup`` passing,
+since they move its landing after ``rst_n`` by a ring cycle at most and the
+bound has more than 5 in hand there.
 
 SRAM access check
 ~~~~~~~~~~~~~~~~~
@@ -1417,18 +1538,22 @@ Known weaknesses
   sign-off's bench, coverage and mutants see four lanes alone.
 * Survivors 8 and 109 rest on the arguments in the section on mutants. No
   proof or test covers them.
-* A status read is accepted against any count of its window and may be torn
-  between two snapshots, so a late or early snapshot of a few cycles passes.
-* Blocks near a threshold write may take either value. A crossing that
-  delivered the threshold a few ring cycles late would not be seen by the
-  runs other than the three of the register crossings across resets.
+* Outside ``status_reset``, a status read is accepted against any count of
+  its window and may be torn between two snapshots, so a late or early
+  snapshot of a few cycles passes.
+* Blocks near a threshold write may take either value. Only the three runs of
+  section "Crossing bounds" time the landing itself, and they read it inside
+  the RTL, so no netlist run does.
+* No run brings a transfer to the core just as its wait ends, where the
+  bound after a release of ``rst_n`` is reached, so a fault that breaks that
+  bound only there would pass (section "Crossing bounds").
 * After a core reset the bench accepts either count in ``VECTORS`` and
   ``SINGULAR``, although the interface states that ``rst_n`` clears them.
 * In ``reset_write`` a ``CONTROL`` write during a core reset lands before
   any result is assembled even on the 1.6 RTL, so only its ``THRESHOLD``
-  rounds catch the stale transfer. ``startup`` writes the ``either`` set's
-  threshold, 8919, since no case set has results for a higher threshold
-  with ``SINGULAR_EITHER`` set.
+  rounds catch the stale transfer at the ports. ``startup`` writes the
+  ``either`` set's threshold, 8919, since no case set has results for a
+  higher threshold with ``SINGULAR_EITHER`` set.
 * The core side's wait after a reset is the status sender's settle state,
   so a fault that shortens that state shortens both waits. A copy with the
   wait cut to 2 cycles fails ``startup`` and ``reset_write`` on their first

@@ -31,10 +31,12 @@ LEAN_CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/v
 # by KIND (define or parameter), and writes one line a run to
 # FOLDER/summary.txt, up to the first run that does not pass if STOP is set.
 # A run passes when the simulator exits 0 and its last line is BENCH PASS. A
-# run that outlives LEAN_RUN_SECONDS counts as a hang.
+# run that outlives LEAN_RUN_SECONDS counts as a hang. MVR_CORE_PROBE lets
+# the bench time the configuration's landing inside the RTL, as in make
+# bench.
 define lean_bench
 mkdir -p $(1)/runs; \
-printf '`define FUNCTIONAL\n' > $(1)/functional.sv; \
+printf '`define FUNCTIONAL\n`define MVR_CORE_PROBE\n' > $(1)/functional.sv; \
 printf '`define MVR_LEAN\n' > $(1)/lean.sv; \
 rtl=""; \
 for file in $(RTL_FILES); do rtl="$$rtl $(2)/$$file"; done; \

@@ -50,9 +50,11 @@ if [ -n "$lanes" ]; then
     rtl[$top]="$build/rtl/mvr.sv"
 fi
 
-# Another case folder replaces tests/cases/ in the bench's paths, so its
-# runs read the sets that the folder holds under the usual names
-defines=(-DFUNCTIONAL)
+# The bench times the configuration's landing through the registers unit,
+# which the RTL keeps as a level of its own. Another case folder replaces
+# tests/cases/ in the bench's paths, so its runs read the sets that the
+# folder holds under the usual names.
+defines=(-DFUNCTIONAL -DMVR_CORE_PROBE)
 [ -n "$cases" ] && defines+=("-DMVR_CASES=\"${cases%/}/\"")
 
 # The lean configuration is the default of design and bench alike once

@@ -333,17 +333,21 @@ module mvr_tb;
   int singular_expected;
 
   // With status_bound_ns set, a read must hold every vout transfer made that
-  // long before it, and may read 0 only that long after a ring reset. The
-  // run must have no core reset, so the counts are those of the whole run.
+  // long before the ring edge of its beat 1, and may read 0 only if that edge
+  // comes within status_zero_ns of the release of ring_rst_n. The run must
+  // have no core reset, so the counts are those of the whole run.
   realtime status_bound_ns;
+  realtime status_zero_ns;
   realtime first_count_release;
   realtime first_count_latest;
+  realtime status_missed_latest;
 
   task automatic check_status_bound(input logic [2:0] address, input logic [15:0] value, input realtime at);
     int first;
     int count;
     int oldest;
     int newest;
+    int last_match;
     bit matched;
     first = 0;
     for (int i = 0; i < history_time.size(); i++) begin
@@ -355,19 +359,27 @@ module mvr_tb;
       if (at - ring_release_time > first_count_latest)
         first_count_latest = at - ring_release_time;
     end
-    matched = (value == 16'h0000) && (at - ring_release_time <= status_bound_ns);
+    matched = (value == 16'h0000) && (at - ring_release_time <= status_zero_ns);
     oldest = -1;
     newest = -1;
+    last_match = -1;
     for (int i = first; i < history_time.size() && history_time[i] <= at; i++) begin
       count = (address == 3'd2) ? history_vectors[i] : history_singular[i];
-      if (value == count[15:0])
+      if (value == count[15:0]) begin
         matched = 1;
+        last_match = i;
+      end
       if (oldest < 0)
         oldest = count;
       newest = count;
     end
+
+    // Age of the oldest transfer that the read leaves out
+    if (last_match >= 0 && last_match + 1 < history_time.size() && history_time[last_match + 1] <= at
+        && at - history_time[last_match + 1] > status_missed_latest)
+      status_missed_latest = at - history_time[last_match + 1];
     if (!matched)
-      fail($sformatf("register %0d reads %0d %0.1f ring cycles after the ring reset, count %0d %0.0f ring cycles before the read and %0d at it",
+      fail($sformatf("register %0d reads %0d %0.2f ring cycles after the ring reset, count %0d %0.0f ring cycles before the read and %0d at it",
                      address, value, (at - ring_release_time) / ring_period, oldest, status_bound_ns / ring_period, newest));
   endtask
 
@@ -800,10 +812,12 @@ module mvr_tb;
           if (ring_serve && ring_header[7] && ring_header[6:4] == 3'd1) begin
             model_threshold = {ring_high, ring_in_data};
             add_epoch({model_either, model_threshold});
+            landing_write_due();
           end
           if (ring_serve && ring_header[7] && ring_header[6:4] == 3'd5) begin
             model_either = ring_in_data[0];
             add_epoch({model_either, model_threshold});
+            landing_write_due();
           end
           if (ring_serve && !ring_header[7])
             serve_read(2);
@@ -836,6 +850,178 @@ module mvr_tb;
       end
     end
   end
+
+  // Landing of the configuration in the core, against the bounds of the
+  // interface: the first transfer after a release of rst_n within
+  // core_landing_ns of it, the first after a release of ring_rst_n alone
+  // within ring_landing_ns, and a write made after the core's wait within
+  // write_landing_ns of the ring edge of its beat 2. A run sets
+  // landing_checks to time them.
+  bit landing_checks;
+  realtime clk_period_run;
+  realtime ring_period_run;
+  realtime clk_edge_last;
+  realtime ring_edge_last;
+  realtime core_release_time;
+  realtime core_landing_ns;
+  realtime ring_landing_ns;
+  realtime write_landing_ns;
+  bit core_landing_due;
+  bit ring_landing_due;
+  int core_landing_epoch;
+  int write_pending [$];
+  int core_landings;
+  int ring_landings;
+  int write_landings;
+  realtime core_landing_latest;
+  realtime ring_landing_latest;
+  realtime write_landing_latest;
+
+  // The simulator rounds each half period to the time precision, so that
+  // the ring clock runs at 37.038 ns. The bounds take the periods as run.
+  always @(posedge clk) begin
+    if (clk_edge_last >= 0)
+      clk_period_run = $realtime - clk_edge_last;
+    clk_edge_last = $realtime;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_edge_last >= 0)
+      ring_period_run = $realtime - ring_edge_last;
+    ring_edge_last = $realtime;
+  end
+
+  always @(posedge rst_n) begin
+    core_release_time = $realtime;
+    if (landing_checks && ring_rst_n === 1'b1) begin
+      core_landing_due = 1;
+      core_landing_epoch = epoch_time.size() - 1;
+    end
+  end
+
+  // A write in a core reset or its wait goes with the first configuration
+  // after the release, and one cut off by a ring reset never lands
+  always @(negedge rst_n) begin
+    core_landing_due = 0;
+    write_pending.delete();
+  end
+
+  always @(negedge ring_rst_n) begin
+    ring_landing_due = 0;
+    write_pending.delete();
+  end
+
+  always @(posedge ring_rst_n) begin
+    if (landing_checks && rst_n === 1'b1)
+      ring_landing_due = 1;
+  end
+
+  // Called at the ring edge of a write's beat 2, once its epoch is added
+  task automatic landing_write_due();
+    if (landing_checks && rst_n === 1'b1 && $realtime - core_release_time >= 34.0 * clk_period)
+      write_pending.push_back(epoch_time.size() - 1);
+  endtask
+
+  // The latest epoch from first on, and no later than at, whose setting the
+  // core holds, or -1
+  function automatic int landed_epoch(input logic [16:0] value, input int first, input realtime at);
+    for (int e = epoch_time.size() - 1; e >= first; e--) begin
+      if (epoch_time[e] <= at && epoch_value[e] == value)
+        return e;
+    end
+    return -1;
+  endfunction
+
+`ifdef MVR_CORE_PROBE
+  // The bench reads the registers unit through the hierarchy, which only the
+  // RTL keeps, so the RTL builds alone define MVR_CORE_PROBE. The core
+  // captures a transfer at the clk edge where its acknowledge rises after
+  // its wait.
+  logic probe_acknowledge;
+  logic probe_settled;
+
+  always @(negedge clk) begin : landing_monitor
+    realtime edge_time;
+    logic [16:0] landed;
+    bit captured;
+    int kept [$];
+    edge_time = $realtime - clk_period / 2.0;
+    landed = {dut.u_registers.cfg_singular_either, dut.u_registers.cfg_threshold};
+    captured = (rst_n === 1'b1) && (probe_settled === 1'b1) && (probe_acknowledge === 1'b0)
+               && (dut.u_registers.config_acknowledge === 1'b1);
+    probe_acknowledge = dut.u_registers.config_acknowledge;
+    probe_settled = dut.u_registers.core_settled;
+
+    // First transfer after rst_n
+    if (core_landing_due && (captured || edge_time - core_release_time > core_landing_ns)) begin
+      core_landing_due = 0;
+      core_landings++;
+      if (!captured)
+        fail($sformatf("no configuration landed in the core within %0.1f ns of the release of rst_n", core_landing_ns));
+      else if (edge_time - core_release_time > core_landing_ns)
+        fail($sformatf("the first configuration landed %0.1f ns after the release of rst_n, over %0.1f ns",
+                       edge_time - core_release_time, core_landing_ns));
+      else if (landed_epoch(landed, core_landing_epoch, edge_time) < 0)
+        fail($sformatf("the first configuration after rst_n is %s, expected %s",
+                       setting_name(landed), setting_name(epoch_value[core_landing_epoch])));
+      if (captured && edge_time - core_release_time > core_landing_latest)
+        core_landing_latest = edge_time - core_release_time;
+    end
+
+    // First transfer after ring_rst_n
+    if (ring_landing_due && (captured || edge_time - ring_release_time > ring_landing_ns)) begin
+      ring_landing_due = 0;
+      ring_landings++;
+      if (!captured)
+        fail($sformatf("no configuration landed in the core within %0.1f ns of the release of ring_rst_n", ring_landing_ns));
+      else if (edge_time - ring_release_time > ring_landing_ns)
+        fail($sformatf("the first configuration landed %0.1f ns after the release of ring_rst_n, over %0.1f ns",
+                       edge_time - ring_release_time, ring_landing_ns));
+      else if (landed_epoch(landed, reset_epoch, edge_time) < 0)
+        fail($sformatf("the first configuration after ring_rst_n is %s, expected %s",
+                       setting_name(landed), setting_name(epoch_value[reset_epoch])));
+      if (captured && edge_time - ring_release_time > ring_landing_latest)
+        ring_landing_latest = edge_time - ring_release_time;
+    end
+
+    // Writes
+    kept.delete();
+    foreach (write_pending[i]) begin
+      if (landed_epoch(landed, write_pending[i], edge_time) >= 0) begin
+        write_landings++;
+        if (edge_time - epoch_time[write_pending[i]] > write_landing_latest)
+          write_landing_latest = edge_time - epoch_time[write_pending[i]];
+      end else if (edge_time - epoch_time[write_pending[i]] > write_landing_ns) begin
+        write_landings++;
+        fail($sformatf("%s, written %0.1f ns before, has not landed in the core (%s there), over %0.1f ns",
+                       setting_name(epoch_value[write_pending[i]]), edge_time - epoch_time[write_pending[i]],
+                       setting_name(landed), write_landing_ns));
+      end else begin
+        kept.push_back(write_pending[i]);
+      end
+    end
+    write_pending = kept;
+  end
+`endif
+
+  // Figures of a run with landing checks. A build without the probe cannot
+  // time the landings, so such a run fails.
+  task automatic landing_summary();
+`ifndef MVR_CORE_PROBE
+    fail("the landing checks need the probe of the registers unit, which this build leaves out (MVR_CORE_PROBE)");
+`endif
+    if (core_landings + ring_landings + write_landings == 0)
+      fail("no landing of the configuration was timed");
+    if (core_landings > 0)
+      $display("run %s: %0d landings after rst_n, the latest %0.1f ns after the release (bound %0.1f ns)",
+               test_name, core_landings, core_landing_latest, core_landing_ns);
+    if (ring_landings > 0)
+      $display("run %s: %0d landings after ring_rst_n, the latest %0.1f ns after the release (bound %0.1f ns)",
+               test_name, ring_landings, ring_landing_latest, ring_landing_ns);
+    if (write_landings > 0)
+      $display("run %s: %0d writes landed, the latest %0.1f ns after its beat 2 (bound %0.1f ns)",
+               test_name, write_landings, write_landing_latest, write_landing_ns);
+  endtask
 
   // Ring frames; the caller holds ring_busy
   task automatic ring_frame(input bit write, input logic [2:0] address, input logic [15:0] data,
@@ -1698,15 +1884,17 @@ module mvr_tb;
   // Start-up with both resets low. The ring is released first, THRESHOLD and
   // CONTROL = 1 are written 4 to 20 ring cycles later, and rst_n is released
   // 20 to 60 ring cycles after the writes with blocks already offered. Every
-  // block must use the written values, the first of each start-up included.
-  // The first two blocks are one whose first pass is singular only under the
-  // written threshold and one whose second pass alone is singular, in either
-  // order.
+  // block must use the written values, the first of each start-up included,
+  // and the first configuration must land with them within 7 ring_clk
+  // cycles plus 37 clk cycles of the release. The first two blocks are one
+  // whose first pass is singular only under the written threshold and one
+  // whose second pass alone is singular, in either order.
   task automatic run_startup();
     int sensitive;
     int second_alone;
     load_either();
     pt_mode = 2;
+    landing_checks = 1;
     for (int round = 0; round < 8; round++) begin
       // Entries 42 to 47 of the either set have a first-pass determinant in
       // 1..8919 and entries 0 to 39 a second pass alone singular
@@ -1740,22 +1928,26 @@ module mvr_tb;
     end
     lead_entries.delete();
     final_status();
+    landing_summary();
   endtask
 
   // THRESHOLD and CONTROL written during a core reset in operation. Each
   // round lands one setting and runs blocks with it, asserts rst_n, writes
   // the other setting 20 to 40 ring cycles later and releases rst_n 20 to 40
   // ring cycles after the writes with blocks offered. Every block after the
-  // release must use the new setting. THRESHOLD changes on the
-  // threshold-change set and CONTROL on the either set, in alternate rounds,
-  // and the first two blocks after each release are ones whose results
-  // differ between the two settings.
+  // release must use the new setting, which must land within 7 ring_clk
+  // cycles plus 37 clk cycles of the release, and each write of the old
+  // setting must land within 7 ring_clk cycles plus 3 clk cycles of its
+  // beat 2. THRESHOLD changes on the threshold-change set and CONTROL on the
+  // either set, in alternate rounds, and the first two blocks after each
+  // release are ones whose results differ between the two settings.
   task automatic run_reset_write();
     logic [16:0] old_setting;
     logic [16:0] new_setting;
     int differing [$];
     pt_mode = 2;
     vout_ready_percent = 90;
+    landing_checks = 1;
     for (int round = 0; round < 8; round++) begin
       if (round % 2 == 0) begin
         load_inputs("thr_change");
@@ -1809,13 +2001,18 @@ module mvr_tb;
     end
     lead_entries.delete();
     final_status();
+    landing_summary();
   endtask
 
   // Ring resets of 40 to 124 ring cycles at random moments, with results
-  // flowing at full rate, most of them singular. From the first ring cycle
-  // at which the node serves again, VECTORS and SINGULAR are read back to
-  // back, and every read must hold each vout transfer made 20 ring cycles or
-  // more before it. THRESHOLD is written again after the reads.
+  // flowing at full rate, most of them singular. From the first, second or
+  // third ring cycle at which the node serves again, in turn, VECTORS and
+  // SINGULAR are read back to back. Every read must hold each vout transfer
+  // made 9 ring cycles or more before the ring edge of its beat 1, and may
+  // read 0 only if that edge comes within 11 ring cycles of the release. The
+  // reset values must land in the core within 6 ring cycles plus 3 clk
+  // cycles of the release. THRESHOLD is written again after the reads, and
+  // must land within 7 ring cycles plus 3 clk cycles.
   task automatic run_status_reset();
     load_inputs("thr_change");
     read_value({`MVR_CASES, "thr_change/alt_threshold.hex"}, threshold_main);
@@ -1824,8 +2021,10 @@ module mvr_tb;
     read_expectations({`MVR_CASES, "thr_change/vout_zero.hex"}, 1);
     other_valid = 1;
     pt_mode = 2;
-    status_bound_ns = 20.0 * ring_period;
+    status_bound_ns = 9.0 * ring_period_run;
+    status_zero_ns = 11.0 * ring_period_run;
     reset_epoch_at_release = 1;
+    landing_checks = 1;
     configure(threshold_main);
     set_items(600);
     traffic_on = 1;
@@ -1840,9 +2039,12 @@ module mvr_tb;
       ring_rst_n = 1'b1;
 
       // The node's reset synchronizer lets go at the second edge, so the
-      // first header is driven after it
+      // first header is driven after it. The start moves by a cycle from
+      // round to round, so that beat 1 of some read falls on each ring edge
+      // after the release.
       @(posedge ring_clk);
       @(posedge ring_clk);
+      repeat (round % 3) @(posedge ring_clk);
       for (int frame = 0; frame < 24; frame++)
         ring_frame(1'b0, frame % 2 == 0 ? 3'd2 : 3'd3, 16'($urandom), 4'd0, frame == 23);
       ring_frame(1'b1, 3'd1, threshold_main, 4'd0, 1'b1);
@@ -1853,8 +2055,9 @@ module mvr_tb;
     allow(item_limit);
     finish_traffic(10000);
     final_status();
-    $display("run %s: a count read first at most %0.1f ring cycles after a ring reset", test_name,
-             first_count_latest / ring_period);
+    $display("run %s: a count read first at most %0.2f ring cycles after a ring reset, a transfer left out at most %0.2f ring cycles old",
+             test_name, first_count_latest / ring_period, status_missed_latest / ring_period);
+    landing_summary();
   endtask
 
   // Power-up and dispatch
@@ -1906,10 +2109,28 @@ module mvr_tb;
     report_either = 0;
     singular_expected = -1;
     status_bound_ns = 0;
+    status_zero_ns = 0;
+    landing_checks = 0;
+    clk_period_run = 0;
+    ring_period_run = 0;
+    clk_edge_last = -1;
+    ring_edge_last = -1;
+    core_release_time = 0;
+    core_landing_due = 0;
+    ring_landing_due = 0;
+    core_landing_epoch = 0;
+    write_pending.delete();
+    core_landings = 0;
+    ring_landings = 0;
+    write_landings = 0;
+    core_landing_latest = 0;
+    ring_landing_latest = 0;
+    write_landing_latest = 0;
     reset_epoch_at_release = 0;
     reset_epoch = 0;
     first_count_release = -1;
     first_count_latest = 0;
+    status_missed_latest = 0;
     entries = SET_ENTRIES;
     set_base = 0;
     set_count = SET_ENTRIES;
@@ -2024,6 +2245,9 @@ module mvr_tb;
     ring_rst_n = 1'b1;
     core_reset(2);
     ring_cycles(4);
+    core_landing_ns = 7.0 * ring_period_run + 37.0 * clk_period_run;
+    ring_landing_ns = 6.0 * ring_period_run + 3.0 * clk_period_run;
+    write_landing_ns = 7.0 * ring_period_run + 3.0 * clk_period_run;
 
     case (test_name)
       "workload": run_workload();
