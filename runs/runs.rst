@@ -390,3 +390,19 @@ macros. Each row names its record.
      - 0
      - 634,797
      - 2026-12-25-full-from-lean-rtl
+   * - release 1.7: the register crossings' fix by metal alone on the 1.6
+       routed database, make signoff from a clean checkout, as a release
+     - e124134
+     - base netlist and DEF equal to 1.6's, 12 spares used and 33 nets
+       rerouted clean, layout netlist proved equal to the mended RTL's
+       synthesis, sign-off PASS (release, 32 passed, frozen 9 of 9, goals
+       11 of 11, record 18 of 18 after its renewal), extra DRC rules, every
+       own check, sign-off's quarter and idle runs, hand-off; exit 0 in
+       39 min
+     - +0.265
+     - 0
+     - +0.022 (fast)
+     - base as 1.6; 0 router violations on the change
+     - 0
+     - 634,797
+     - 2026-12-26-release-1.7

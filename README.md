@@ -14,7 +14,8 @@ memory depth, for chips whose estimator delivers its windows just in time.
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of release 1.6 (2,069.55 x 1,379.70 um, 1.5:1): ten window and
+The routed layout of release 1.6 (2,069.55 x 1,379.70 um, 1.5:1), which
+release 1.7 keeps apart from 33 nets in metal: ten window and
 current-block banks and the two vector FIFOs stand in two strips, set 49 um
 north of the core's middle, with the solver and sequencer in the centre
 column, the lanes and accumulator south of the strips and the pass-through
@@ -23,18 +24,19 @@ strips in bit order over the macros.
 
 ## Status
 
-Main holds release 1.6 as its full configuration, the default and the only
-release, and the lean memory configuration at its trial. The full
-configuration is built from the RTL that now selects either configuration
-by one top-level parameter, `LEAN`. Its synthesized netlist and final DEF
-are release 1.6's once `.memory` is taken out of the twelve macro instance
-names (`u_window_cache.win_bank0.memory.macro` was
-`u_window_cache.win_bank0.macro`), and the two netlists are proved equal.
-`make signoff` from a clean checkout of commit e743569 built it and signed
-it off as a release with every check of 1.6
-(`runs/2026-12-25-full-from-lean-rtl.rst`). The figures of section "Release
-1.6" are from 1.6's own run of 2aa14c7, and the checksums show the layout
-unchanged.
+Main holds release 1.7 as its full configuration, the default and the only
+release, and the lean memory configuration at its trial. Release 1.7 is the
+release 1.6 layout with the register crossings mended by metal alone: after
+a reset of either side, each side of the configuration and status
+handshakes now settles before it captures or loads, so no transfer that
+lands after a reset carries values from before it (section "Release 1.7").
+The build lays out release 1.6 from the sources with the registers unit
+taken back to 1.6 (`eco/1.7/base.patch`), checks its netlist and DEF against
+1.6's checksums, and makes the fix on that routed database from 12 spare
+cells. `make signoff` from a clean checkout of commit e124134 built it and
+signed it off as a release, with 1.6's figures held (section "Release
+1.7"). The full configuration is built from the RTL that selects either
+configuration by one top-level parameter, `LEAN`.
 
 The lean configuration (section "Lean configuration") has its RTL,
 benches, mutants and coverage, and a placed trial of its outline, which is
@@ -42,7 +44,7 @@ not finished: every trial met placed timing, none reached a global route
 without overflow after the adjustments, so the lean release has no outline
 bound yet. It has no clock tree, route or sign-off.
 
-Release 1.5 and the earlier releases are rebuilt from their commits (table
+Release 1.6 and the earlier releases are rebuilt from their commits (table
 below). The tools that the build names are listed, with the step each one
 runs, in `tools/README.rst`.
 
@@ -59,10 +61,58 @@ Each release is rebuilt from a clean checkout of its commit.
 | 1.4 | 2930f6a | `REVISION` and `CONTROL.SINGULAR_EITHER`, by metal alone on the 1.3 layout from 41 of its spares | `make signoff` (1.3, then 1.4 on its database); `make r14-signoff` alone; 1.3 alone by `make signoff-1.3` |
 | 1.5 | 57f600b | the 1.4 function implemented anew at 150 MHz, RTL to GDS; same outline, pins and pin order | `make signoff` |
 | 1.6 | 2aa14c7 | the 1.5 block laid out anew from the same RTL in a derivative outline, 85% of the 1.5 die; same function, edges and pin sequence | `make signoff` |
+| 1.7 | e124134 | the register crossings settle after a reset, by metal alone on the 1.6 layout from 12 of its spares | `make signoff` (1.6 from the sources with the registers unit of 1.6, then 1.7 on its database) |
 
-From e743569 on, main's `make signoff` builds the same 1.6 layout from the
-RTL that also holds the lean configuration, with the new macro instance
-names (section "Lean configuration").
+From e743569 on, the 1.6 layout is built from the RTL that also holds the
+lean configuration, with the new macro instance names (section "Lean
+configuration"), and from e124134 on, `make signoff` builds 1.7.
+
+## Release 1.7
+
+Release 1.7 mends the register crossings after a reset of either side. On
+1.6, a `THRESHOLD` or `CONTROL` write made while `rst_n` held the core
+reached the first blocks after the release one handshake late, the first
+`VECTORS` and `SINGULAR` snapshot after a long ring reset was as old as the
+reset, and a ring reset reloaded the configuration holding register while
+the core could still capture it. Now each side settles after its own reset
+before it captures or loads, and acknowledges without a capture a request
+that it finds open before then (interface, sections "Resets" and "Clocks";
+ECO notes, section "Release 1.7"). The change is made by metal alone on the
+release 1.6 routed database, from 12 of its spare cells, so outline, pins,
+cells, clock tree and base layers are 1.6's. `REVISION` still reads 0x0104.
+The run is in `runs/2026-12-26-release-1.7.rst`. Each figure below is from
+the clean-checkout run of commit e124134 unless the row says
+otherwise.
+
+| Target | Release goal | Measured, release 1.7 (1.6) | Run |
+| --- | --- | --- | --- |
+| Sign-off command | SIGNOFF PASS as a release, with 1.6's goals and no cell added, removed or resized | SIGNOFF PASS mvr (32 passed; not applicable: rebuilt, levels); goals 11 of 11, record 18 of 18 after its renewal by a `--record` run of this layout | `make signoff`, e124134 |
+| Base layers and cells | frozen against the 1.6 DEF: base layers, pins, pin order, outline, ports, TopVia1 to TopMetal2 | every frozen item unchanged (9 of 9); 0 cells added, removed, resized or moved; 33 nets rerouted | sign-off `frozen` and goals, e124134 |
+| Masks changed | metal only | Metal2 to Metal5 and Via1 to Via4 on 33 nets; Metal1 and the grid's top layers unchanged | `scripts/layer_changes.py` in `make release-layout`, e124134 |
+| Base | 1.6's layout from the sources | base netlist and DEF carry 1.6's checksums (4373e47b..., 30c99609...), the base netlist proved equal to 1.6's synthesis from 2aa14c7 | `make release-netlist release-def`, e124134 |
+| Netlist | the layout's netlist equal to the mended RTL | proved equal to the synthesis of the sources register by register (`make release-equiv`), and that synthesis to the RTL; sign-off's `equiv` and `rtl` pass | e124134 |
+| Function | tests that fail on the 1.6 RTL, in both configurations | bench runs `startup`, `reset_write` and `status_reset`, and the control unit bench's holding register check, fail on the 1.6 RTL and pass on 1.7's, full and lean; the three runs hold the interface's new bounds, each seen to fail on a copy that breaks one; every other run passes | `make bench bench-lean unit unit-lean`, in `make ci` at f3a71b6 |
+| Setup, functional and shift, slow corner | at least +0.20 ns func, at least 0 shift | +0.265 ns, +1.281 ns (+0.265, +1.281) | sign-off, e124134 |
+| Hold, every corner and mode | at least 0 | +0.022 ns, fast corner (+0.021) | same |
+| Full-load power | at most 40.2 mW | 40.025 mW (40.020) | same |
+| Quarter and idle standard-cell power | at most 38.0% by the power runs and by sign-off's own run; idle at most 15% | quarter 37.4% by the power runs and 37.9% by sign-off's own run (37.4%, 37.9%); idle 6.8% and 6.7% (6.8%, 6.7%) | own checks and `make release-signoff-power`, e124134 |
+| Static IR drop, port skew | at most 1.6%; within sign-off's bound | 0.51% (0.51%); port skew within its 500 ps bound | sign-off, e124134 |
+| DRC, LVS, antennas | 0 markers, extra rules, strict deck | 0 markers (main rules in the release run, extra rules in a run of its own), LVS clean, strict antenna deck 0 markers in 31 rule categories | sign-off, `scripts/antenna_strict`, e124134 |
+| Scan, reset unknowns, spares | own checks on the 1.7 netlist | 8 chains shift (4,036 flops, chain 7 now 102), no unknown control output after reset (RTL and final netlist), gated share 96.0%, floorplan check passes; 12 spares used, 234 um2, every register still within 171.6 um of a cluster | `make signoff` own checks, e124134 |
+| Hand-off | the views, pin order, power and IR reports, register map | GDS, DEF, netlist, LEF abstract, Liberty and SPEF at three corners, SDC per mode and corner, pin order, power, IR and current-density reports, `mvr_register_map.txt`; views within 2 ps optimistic and 15 ps pessimistic of the flat block; the 12 metal-only fault lists give their verdicts on the base database | `make release-handoff`, e124134 |
+
+Open or thin, and stated: the sign-off record was renewed for this layout, since
+10 more endpoints fell under an exception (2,588 against 2,578), which was
+not traced to the exceptions; test patterns must be made again for chain 7
+and none exist; `REVISION` reads 0x0104 as on 1.6, so software cannot tell
+the two apart by the register; the bench still accepts either count after a
+core reset, and outside `status_reset` its status window (20 ring cycles and
+64 `clk` cycles) is looser than the bounds that the interface now gives; no
+run reaches the bound on the first configuration after `rst_n`; the core
+side's wait after a reset is the status sender's settle state, so the two
+are coupled;
+1.6's thin margins stay (power 0.18 mW, quarter-load ratio 0.1 point, hold
+22 ps). The full list is in the run record.
 
 ## Lean configuration
 
@@ -458,7 +508,7 @@ run. Integration notes are in `doc/integration.rst`.
 | `constraints/` | SDC for the functional (150 MHz) and scan shift modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS scripts with their make rules; `flow/lean/` holds the lean configuration's settings, which stand in for the files of the same names |
 | `scripts/` | the project's own checks (floorplan, power ratios, gated-flop share, scan shift, reset unknowns, stricter antennas) and the hand-off's reports and checks |
-| `signoff/` | sign-off configuration (`mvr.toml`, release 1.6, with `mvr.common.toml` and `mvr.faults.toml`; `mvr_lean.toml` for the lean level, with `design_lean.json`), locked limits of both levels and the pending list |
+| `signoff/` | sign-off configuration (`mvr.toml`, release 1.7, with `mvr.common.toml` and `mvr.faults.toml`; `mvr_lean.toml` for the lean level, with `design_lean.json`), locked limits of both levels and the pending list |
 | `doc/` | specification, interface, floorplan, integration notes, verification and design review |
 | `runs/` | table of runs and a record of each run that decided something; `signoff.csv` holds the recorded sign-off figures |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions |
@@ -474,7 +524,9 @@ with the project's own checks counts as signed off.
     make synth           # synthesis at the slow corner
     make CONFIG=lean synth equiv place-trial  # the lean configuration, under build/lean
     make place           # floorplan, scan, placement
-    make gds             # clock tree, routing, final database and GDS
+    make gds             # clock tree, routing, final database and GDS of the base (release 1.6)
+    make release-layout  # release 1.7: the fix of eco/1.7/changes.tcl on the base's routed database
+    make release-equiv   # the release 1.7 netlist proved equal to the synthesis of the sources
     make bench           # the twenty bench runs of tests/bench_runs.txt in Verilator
     make bench-lanes8    # the workload and a core reset run at LANES = 8
     make bench-thr-max   # two runs on the thr_max set, at threshold 65535 and between 65535 and 0
@@ -483,9 +535,10 @@ with the project's own checks counts as signed off.
     make control-mutants # targeted mutants of REVISION and CONTROL, each caught or proved
     make control-proof   # the proofs behind the one CONTROL mutant that changes no port
     make unit            # the unit testbenches of the back end, front end and control
-    make signoff         # everything to GDS, the release sign-off, DRC with the extra rules,
-                         # the own checks, sign-off's power on the quarter and idle runs,
-                         # the metal-only stage's fault lists, the pin order check, the hand-off
+    make signoff         # everything to release 1.7's GDS, the release sign-off, DRC with the
+                         # extra rules, the own checks, sign-off's power on the quarter and idle
+                         # runs, the metal-only stage's fault lists, the pin order check, the
+                         # comparison of the base with release 1.6, the hand-off
     make signoff-record  # a sign-off run that renews runs/signoff.csv
     make path-groups     # worst setup paths by group (PATH_GROUPS_DB, default the placed database)
     make timing          # the final database timed with the flow's extraction and sign-off's parasitics
@@ -493,8 +546,8 @@ with the project's own checks counts as signed off.
     make ndr-spacing     # how much of the pass-through bus keeps its doubled spacing
     make metal-eco       # a metal-only change from ECO_CHANGES on the routed database
     make eco-faults      # the metal-only stage on its fault lists
-    make release-netlist # release 1.6 synthesized from its commit and compared with the full configuration
-    make release-def     # the final DEF, names restored, against release 1.6's checksum
+    make release-netlist # release 1.6 synthesized from its commit and compared with the base netlist
+    make release-def     # the base's final DEF, names restored, against release 1.6's checksum
     make bench-lean      # the twenty runs and room in the lean configuration (bench-room: room in the full one)
     make unit-lean       # the unit testbenches, lean
     make bench-lean-netlist  # sign-off's twelve runs on the lean synthesized netlist
@@ -512,21 +565,24 @@ the three unit testbenches (`make unit`), all twenty bench runs
 no port and the targeted mutants of `REVISION` and `CONTROL`
 (`make control-proof control-mutants`),
 `signoff run signoff/mvr.toml --only lock,design,bench,coverage,mutants`,
-synthesis, the full netlist's checksum against release 1.6's, placement,
+synthesis, the base netlist's checksum against release 1.6's, placement,
 the equivalence proofs of the synthesized and placed netlists, the early
 sign-off run on the placed DEF, the floorplan check and the pin order fault.
 For the lean configuration it runs `room` in both configurations, the
 lean bench runs, the eight-lane and threshold 65535 runs, the unit benches,
 the reset unknown check, sign-off's twelve runs on the lean synthesized
 netlist, the lean mutants and sign-off's front-end checks of `mvr_lean`.
-`make signoff` adds the synthesis of release 1.6 from its commit with the
-proof, and the DEF checksum.
+`make signoff` adds the layout, the release 1.7 change and its proof, the
+synthesis of release 1.6 from its commit with the proof, and the DEF
+checksum.
 
-`make handoff` writes the views that chip integration receives into
-`build/handoff/`: GDS, netlist, LEF abstract, Liberty and SPEF at the slow,
+`make release-handoff` writes the views of release 1.7 that chip
+integration receives into `build/handoff/` (`make handoff` writes those of
+the base layout): GDS, netlist, LEF abstract, Liberty and SPEF at the slow,
 typical and fast corners, one plain SDC per mode and corner, the pin order
 (also in `doc/pin_order.rst`), the power, IR and current-density reports,
-`SHA256SUMS` and `MANIFEST.txt`. It checks that each SDC reads back alone to
+`SHA256SUMS`, `MANIFEST.txt` and the register map of the used spare flops.
+It checks that each SDC reads back alone to
 the same port delays and that each timing view agrees with the block timed
 flat.
 
