@@ -438,7 +438,7 @@ ON_RELEASE := --no-print-directory ROUTE_DIR=$(RELEASE_LAYOUT) FINAL_DEF=$(RELEA
     FINAL_GDS=$(RELEASE_LAYOUT)/final.gds FINAL_NETLIST=$(RELEASE_NETLIST) SPARE_CHANGES=$(FIX_CHANGES) \
     -o $(RELEASE_LAYOUT)/final.def -o $(RELEASE_LAYOUT)/final.gds -o $(RELEASE_LAYOUT)/final.odb -o $(RELEASE_NETLIST)
 
-.PHONY: release-own-checks release-signoff-power release-handoff release-clock-insertion release-pin-order release-timing release-image
+.PHONY: release-own-checks release-signoff-power release-handoff release-clock-insertion release-pin-order release-timing release-image release-spare-image
 release-own-checks:
 	$(MAKE) own-checks $(ON_RELEASE)
 
@@ -460,6 +460,16 @@ release-timing:
 
 release-image:
 	$(MAKE) route-image $(ON_RELEASE)
+
+# The release layout with the spares that the fix uses marked
+release-spare-image: release-layout
+	python3 scripts/spare_report.py $(RELEASE_LAYOUT)/final.def --settings flow/spare_settings.tcl \
+	    --changes $(FIX_CHANGES) --markers $(RELEASE_LAYOUT)/reports/spares_used.tr > $(RELEASE_LAYOUT)/reports/spares.txt
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) IMAGE_DEF=$(RELEASE_LAYOUT)/final.def IMAGE_FILE=$(RELEASE_LAYOUT)/spares_used.png \
+	    IMAGE_USED=$(RELEASE_LAYOUT)/reports/spares_used.tr \
+	    taskset -c $(ROUTER_CPUS) openroad -gui -exit flow/spare_image.tcl > $(RELEASE_LAYOUT)/logs/spare_image.log 2>&1 \
+	    || { tail -20 $(RELEASE_LAYOUT)/logs/spare_image.log; exit 1; }
+	grep '^spare_image:' $(RELEASE_LAYOUT)/logs/spare_image.log
 
 # A release run leaves the kit's extra DRC rules out at this size, so a
 # second run of DRC alone keeps them, beside the own checks, the metal-only

@@ -84,6 +84,12 @@ The run is in `runs/2026-12-26-release-1.7.rst`. Each figure below is from
 the clean-checkout run of commit e124134 unless the row says
 otherwise.
 
+![Release 1.7, used spares marked](doc/spares_used_1.7.png)
+
+The picture, drawn by `make release-spare-image` and reduced to 1,400 pixels
+wide, marks the 12 used spares in magenta, in clusters c39, c46 and c47
+along the north edge.
+
 | Target | Release goal | Measured, release 1.7 (1.6) | Run |
 | --- | --- | --- | --- |
 | Sign-off command | SIGNOFF PASS as a release, with 1.6's goals and no cell added, removed or resized | SIGNOFF PASS mvr (32 passed; not applicable: rebuilt, levels); goals 11 of 11, record 18 of 18 after its renewal by a `--record` run of this layout | `make signoff`, e124134 |
@@ -527,6 +533,7 @@ with the project's own checks counts as signed off.
     make gds             # clock tree, routing, final database and GDS of the base (release 1.6)
     make release-layout  # release 1.7: the fix of eco/1.7/changes.tcl on the base's routed database
     make release-equiv   # the release 1.7 netlist proved equal to the synthesis of the sources
+    make release-spare-image  # the release 1.7 layout with its used spares marked
     make bench           # the twenty bench runs of tests/bench_runs.txt in Verilator
     make bench-lanes8    # the workload and a core reset run at LANES = 8
     make bench-thr-max   # two runs on the thr_max set, at threshold 65535 and between 65535 and 0
