@@ -61,7 +61,10 @@ from synthesis, found its netlist and DEF equal to release 1.6's, applied
     chain 7: 102 flops, 256 of 256 bits out after 102 shifts
     SCAN SHIFT PASS
 
-DRC with the kit's extra rules passed in a run of its own (1,142 s). Every
+A second clean-clone ``make signoff``, of 59e643a (with the tightened runs,
+this record's draft and the documents), exited 0 after 32 minutes (1,918 s)
+with the same verdicts and figures and the same release DEF. DRC with the
+kit's extra rules passed in a run of its own (1,142 s). Every
 own check passed on the release layout (floorplan, scan shift, reset
 unknowns on the RTL and the final netlist, gated share, power runs, strict
 antennas, spares with the change list), the pin sequence equals 1.5's on
@@ -169,6 +172,11 @@ configurations. Runs with core resets take
 longer (``core_reset`` 21,378 cycles against 19,117), since the
 configuration now lands only after the core's 32-cycle wait and one more
 handshake.
+
+A CI run of f3a71b6 (``.ci/run`` on a clean clone, with ``CI=true`` and an
+empty home, on eight cores) passed all 27 steps in 37 minutes (2,200 s),
+the targeted, control and lean mutants and sign-off's front-end checks of
+both levels among them.
 
 What stays open
 ---------------

@@ -35,7 +35,9 @@ taken back to 1.6 (`eco/1.7/base.patch`), checks its netlist and DEF against
 1.6's checksums, and makes the fix on that routed database from 12 spare
 cells. `make signoff` from a clean checkout of commit e124134 built it and
 signed it off as a release, with 1.6's figures held (section "Release
-1.7"). The full configuration is built from the RTL that selects either
+1.7"), and a second such run of 59e643a gave the same result. CI (`make
+ci`, 27 steps) passed on f3a71b6 from a clean clone in 37 minutes. The full
+configuration is built from the RTL that selects either
 configuration by one top-level parameter, `LEAN`.
 
 The lean configuration (section "Lean configuration") has its RTL,
