@@ -1000,8 +1000,8 @@ taken only after a singular first pass) show only at a threshold above 0,
 and in release 1.1 two were caught by one run alone (``special_thr``), so
 the margin there is thin. From release 1.5 the seven patches are made
 against the result assembly of release 1.4, whose lines also carry the
-``SINGULAR_EITHER`` fallback, and each mutant runs all 17 bench runs. All
-seven are caught.
+``SINGULAR_EITHER`` fallback, and each mutant runs every bench run of
+``tests/bench_runs.txt`` (20 from release 1.7). All seven are caught.
 
 In release 1.1's commit, the patched bench was also run on the 1.0 RTL, where
 11 of the 12 runs failed on a result mismatch (``idle`` has no traffic), each
@@ -1040,7 +1040,7 @@ bench are part of ``rtl/`` and ``tb/``, and ``tb/mvr_tb.sv`` equals the
 locked 1.4 bench. The sequencer carries the assertion ``fallback_one_value``,
 and the bench adds the ``either`` set and the runs ``registers`` to
 ``either_resets`` (section Bench runs). The model tests (68), the unit
-benches and all 17 bench runs pass on main.
+benches and all 20 bench runs pass on main.
 
 The control logic has targeted checks of its own, which CI runs:
 
@@ -1052,7 +1052,7 @@ The control logic has targeted checks of its own, which CI runs:
      - Result
    * - ``make control-mutants``
      - the 15 mutants of ``tests/control_mutants``, each applied to a copy
-       of ``rtl/`` and run on all 17 bench runs; each must fail a run on a
+       of ``rtl/`` and run on every bench run (20 from release 1.7); each must fail a run on a
        result, a register read or an RTL assertion, and a patch that does
        not apply, a failed build or a missing case file fails the target
      - on the 1.4 copy, 14 of 15 caught (7 by ``fallback_one_value``
