@@ -445,9 +445,11 @@ A write of ``THRESHOLD`` or ``CONTROL`` whose beat 2 comes after the core's
 32-cycle wait (section "Clocks") lands in the core at most 7 ``ring_clk``
 cycles plus 3 ``clk`` cycles after the ring edge that takes that beat. The
 holding register loads once every 7 ``ring_clk`` cycles, and the core
-captures a transfer on the third ``clk`` edge after its load. A write made
-during a core reset or its wait goes with the first configuration after the
-reset (section "Resets").
+captures a transfer on the third ``clk`` edge after its load. A write whose
+beat 2 comes before the release of ``rst_n`` goes with the first
+configuration after the reset (section "Resets"). One made during the core's
+wait lands within the bound above or with that first configuration, whichever
+is later.
 
 Resets
 ------

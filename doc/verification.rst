@@ -1547,6 +1547,10 @@ Known weaknesses
 * No run brings a transfer to the core just as its wait ends, where the
   bound after a release of ``rst_n`` is reached, so a fault that breaks that
   bound only there would pass (section "Crossing bounds").
+* The bench times no write whose beat 2 comes within 34 ``clk`` cycles of
+  the release of ``rst_n``, so no run checks when a write made during the
+  core's wait lands. The interface bounds it by the write bound or the first
+  configuration, whichever is later.
 * After a core reset the bench accepts either count in ``VECTORS`` and
   ``SINGULAR``, although the interface states that ``rst_n`` clears them.
 * In ``reset_write`` a ``CONTROL`` write during a core reset lands before
